@@ -1,0 +1,155 @@
+# ==============================================================================
+# aplite_cluster.sdc : cluster timing constraints by mode
+# ==============================================================================
+
+# The mode comes from SIGNOFF_MODE, as a Tcl global or an environment variable,
+# and is func when neither is set. Sign-off times func and shift. The flow may
+# also use merged, which keeps the func clocks and leaves scan_en and test_mode
+# free so that shift paths get hold repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift merged}} {
+    error "aplite_cluster.sdc: unknown mode '$sdc_mode' (func, shift or merged)"
+}
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+#                   func    shift   merged
+set core_period [dict get {func 6.666 shift 40.0 merged 6.666} $sdc_mode]
+set ring_period [dict get {func 40.0  shift 40.0 merged 40.0 } $sdc_mode]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.20 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 1.00 [get_clocks ring_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode pins
+# ------------------------------------------------------------------------------
+
+# Scan shift and the test bypass of reset roots and clock gates
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Each budget is the group's own, or 30% of its clock's period where that is
+# longer (shift), rounded up to 10 ps
+set core_floor [expr {ceil(30.0 * $core_period) / 100.0}]
+set ring_floor [expr {ceil(30.0 * $ring_period) / 100.0}]
+
+# ------------------------------------------------------------------------------
+# Core clock interfaces
+# ------------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+# Operations, west
+set west_budget [expr {max(3.0, $core_floor)}]
+set west_in     [get_ports {op_valid op_bundle*}]
+set west_out    [get_ports op_ready]
+set_input_delay  {*}$core_outside -max $west_budget $west_in
+set_input_delay  {*}$core_outside -min 0.0          $west_in
+set_output_delay {*}$core_outside -max $west_budget $west_out
+set_output_delay {*}$core_outside -min 0.0          $west_out
+
+# Results, east
+set east_budget [expr {max(2.7, $core_floor)}]
+set east_in     [get_ports res_ready]
+set east_out    [get_ports {res_valid res_data*}]
+set_input_delay  {*}$core_outside -max $east_budget $east_in
+set_input_delay  {*}$core_outside -min 0.0          $east_in
+set_output_delay {*}$core_outside -max $east_budget $east_out
+set_output_delay {*}$core_outside -min 0.0          $east_out
+
+# Sample cascade, north to south
+set cascade_budget [expr {max(2.4, $core_floor)}]
+set cascade_in     [get_ports {casc_in_valid casc_in_data*}]
+set cascade_out    [get_ports {casc_out_valid casc_out_data*}]
+set_input_delay  {*}$core_outside -max $cascade_budget $cascade_in
+set_input_delay  {*}$core_outside -min 0.0             $cascade_in
+set_output_delay {*}$core_outside -max $cascade_budget $cascade_out
+set_output_delay {*}$core_outside -min 0.0             $cascade_out
+
+# ------------------------------------------------------------------------------
+# Ring clock interfaces
+# ------------------------------------------------------------------------------
+
+set ring_outside [at_mean_arrival ring_clk]
+
+# Configuration ring, north to south
+set ring_budget [expr {max(20.0, $ring_floor)}]
+set ring_in     [get_ports {ring_in_valid ring_in_first ring_in_data*}]
+set ring_out    [get_ports {ring_out_valid ring_out_first ring_out_data*}]
+set_input_delay  {*}$ring_outside -max $ring_budget $ring_in
+set_input_delay  {*}$ring_outside -min 0.0          $ring_in
+set_output_delay {*}$ring_outside -max $ring_budget $ring_out
+set_output_delay {*}$ring_outside -min 0.0          $ring_out
+
+# ------------------------------------------------------------------------------
+# Test interface
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 19 shift on core_clk (16 in the slots, 4 in the top) and chain
+# 20 on ring_clk
+set test_core_in  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set test_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay  {*}$core_outside -max $core_floor $test_core_in
+set_input_delay  {*}$core_outside -min 0.0         $test_core_in
+set_output_delay {*}$core_outside -max $core_floor $test_core_out
+set_output_delay {*}$core_outside -min 0.0         $test_core_out
+
+set test_ring_in  [get_ports {scan_in[20]}]
+set test_ring_out [get_ports {scan_out[20]}]
+set_input_delay  {*}$ring_outside -max $ring_floor $test_ring_in
+set_input_delay  {*}$ring_outside -min 0.0         $test_ring_in
+set_output_delay {*}$ring_outside -max $ring_floor $test_ring_out
+set_output_delay {*}$ring_outside -min 0.0         $test_ring_out
+
+# In merged mode scan_en and test_mode also reach ring registers. Bound those
+# paths like a crossing, since the pins are timed against core_clk.
+if {$sdc_mode eq "merged"} {
+    set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+}
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# core_rst_n is asserted asynchronously. In func it reaches only the core
+# reset synchronizer, in test_mode every core register through the root muxes.
+# It is bounded to one core period, so that a release reaches every register in
+# the same cycle, and has no hold check.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ring_rst_n likewise, bounded to one ring period
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]

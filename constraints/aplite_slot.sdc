@@ -1,0 +1,86 @@
+# ==============================================================================
+# aplite_slot.sdc : slot partition timing constraints by mode
+# ==============================================================================
+
+# The mode comes from SIGNOFF_MODE, as a Tcl global or an environment variable,
+# and is func when neither is set. Sign-off times func and shift. The flow may
+# also use merged, which keeps the func clock and leaves scan_en and test_mode
+# free so that shift paths get hold repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+    set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift merged}} {
+    error "aplite_slot.sdc: unknown mode '$sdc_mode' (func, shift or merged)"
+}
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+#                   func    shift   merged
+set core_period [dict get {func 6.666 shift 40.0 merged 6.666} $sdc_mode]
+
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.20 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode pins
+# ------------------------------------------------------------------------------
+
+# Scan shift and the test bypass of the reset capture and clock gates
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Each budget is the slot's own, or 30% of the period where that is longer
+# (shift), rounded up to 10 ps
+set core_floor [expr {ceil(30.0 * $core_period) / 100.0}]
+set slot_budget [expr {max(2.0, $core_floor)}]
+
+set core_outside [at_mean_arrival clk]
+
+# ------------------------------------------------------------------------------
+# Transport interface to the top
+# ------------------------------------------------------------------------------
+
+# rst_n leaves a distribution register in the top like every other input, so
+# it is timed as data and needs no exception
+set transport_in  [get_ports {rst_n op_valid op_word* ld_valid ld_data*}]
+set transport_out [get_ports {res_valid res_data* sat_flag}]
+set_input_delay  {*}$core_outside -max $slot_budget $transport_in
+set_input_delay  {*}$core_outside -min 0.0          $transport_in
+set_output_delay {*}$core_outside -max $slot_budget $transport_out
+set_output_delay {*}$core_outside -min 0.0          $transport_out
+
+# ------------------------------------------------------------------------------
+# Test interface
+# ------------------------------------------------------------------------------
+
+set test_in  [get_ports {scan_en test_mode scan_in*}]
+set test_out [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max $core_floor $test_in
+set_input_delay  {*}$core_outside -min 0.0         $test_in
+set_output_delay {*}$core_outside -max $core_floor $test_out
+set_output_delay {*}$core_outside -min 0.0         $test_out

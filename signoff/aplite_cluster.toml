@@ -1,0 +1,74 @@
+# ==============================================================================
+# aplite_cluster.toml : sign-off configuration of the cluster
+# ==============================================================================
+include = "signoff/aplite_cluster.limits.toml"
+design  = "designs/aplite_cluster.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/cluster/synth.v"
+def   = "build/cluster/final.def"
+gds   = "build/cluster/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "aplite_slot"
+lef  = "build/slot/aplite_slot.lef"
+gds  = "build/slot/final.gds"
+lib  = { slow = "build/slot/aplite_slot_slow.lib", typical = "build/slot/aplite_slot_typ.lib", fast = "build/slot/aplite_slot_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/aplite_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/aplite_cluster.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously at the pins and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode selects the raw reset pin at every reset root, so the tester drives reset directly and holds it while shifting"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flip-flops and stitches the chains after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "fir_start_ns"
+to_ns    = "fir_end_ns"

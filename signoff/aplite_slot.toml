@@ -1,0 +1,95 @@
+# ==============================================================================
+# aplite_slot.toml : sign-off configuration of the slot partition
+# ==============================================================================
+include = "signoff/aplite_slot.limits.toml"
+design  = "designs/aplite_slot.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/slot/synth.v"
+def   = "build/slot/final.def"
+gds   = "build/slot/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/aplite_slot.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/aplite_slot.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Floor for every port in both modes
+[[timing.port]]
+name       = "*"
+modes      = ["func", "shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+
+# Transport registers in the top drive every input and capture every output
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name     = "op_*"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name     = "ld_*"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "sat_flag"
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flip-flops and stitches the chains after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The slot is exercised in place by the cluster testbench's workload
+[power]
+workload = "test=workload"
+from_ns  = "fir_start_ns"
+to_ns    = "fir_end_ns"
