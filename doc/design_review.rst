@@ -1,0 +1,197 @@
+..
+   ===========================================================================
+   design_review.rst : review findings against the plan and their coverage
+   ===========================================================================
+
+===================================
+Aplite-DSP cluster: design review
+===================================
+
+1. Scope
+========
+
+The plan was reviewed against the customer's requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the level boundary and the corners, the clock and power
+plans, and the design's own hazards. Each finding below was shown with a
+failing case. The plan was then changed, and every row names the test or run
+that covers the change. Rows F1 to F4 come from a second reading of the plan
+after the first review.
+
+2. Findings
+===========
+
+Table 1 lists the findings. Severity is serious where the block would give
+wrong results or fail integration, and moderate where a budget or a layout
+rule would be missed.
+
+.. list-table:: Table 1. Review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A 128-word sample area per bank held fewer samples than one output's
+       window plus the block being filled, and splitting taps across slots
+       left partial sums with no adder.
+     - serious
+     - Output-parallel mapping on output pairs, banks interleaved by word,
+       an 896-word sample ring in seven blocks, coefficients stored once and
+       read as broadcasts.
+     - Bench run ``test=workload``: 24 outputs of both parities across
+       three blocks, bit-exact, ``fir_cycles_per_output`` at most 64.
+   * - R2
+     - With the carry-save product inside the loop, the carries at bit 39
+       were not the overflow of accumulator plus product, so 2^39-1 plus 0
+       saturated and 2^39-1 plus 1 wrapped. The 20-bit lanes failed alike.
+     - serious
+     - The product is resolved in S4 and the loop adds two operands, taking
+       overflow from the sign-bit carries. Narrowing rounds with one extra
+       bit.
+     - Bench run ``test=arith`` and the model's own tests: accumulators at
+       +-2^39 and +-2^19 with products 0, +1 and -1, narrowing of 2^39-1 to
+       +32767, rounding ties of both parities.
+   * - R3
+     - An early read returning the old value made results depend on
+       backpressure, and two writes to one register could land in either
+       order.
+     - serious
+     - Reads and rewrites within a write's latency are illegal and return
+       unspecified values. The model reports them and the generators emit
+       only legal programs. An issue scoreboard was not taken because the
+       schedule is static.
+     - Bench runs ``test=random,bp=0`` and ``test=random,bp=1`` against one
+       expected stream; the model's test that rejects an early read and an
+       early rewrite.
+   * - R4
+     - One pointer per generator cannot interleave a moving sample stream
+       with a restarting coefficient stream.
+     - serious
+     - A sample set and a coefficient set per generator, chosen by the load,
+       with post-increment and an origin that advances.
+     - Bench runs ``test=workload`` and ``test=agu`` (wraps of both sets at
+       lengths that are not powers of two).
+   * - R5
+     - An unframed ring parsed the tail of a packet cut by a ring reset as a
+       new header.
+     - serious
+     - A first-byte flag on both ring ports. A node discards bytes up to the
+       next first byte after a ring reset. Accesses to a core in reset are
+       dropped and counted.
+     - Bench run ``test=resets``: ring reset at each byte of a packet, then a
+       packet in the first cycle after release; core reset during a ring
+       access.
+   * - R6
+     - A core reset of one cluster cut the cascade for every cluster south
+       of it, and its write pointer restarted out of phase.
+     - serious
+     - Cascade stages have no reset and keep forwarding. Capture stays idle
+       after reset until ``CAPTURE`` restarts it at word 0.
+     - Bench run ``test=resets`` with the cascade checked at ``casc_out``
+       through a core reset; two-cluster test top with the north cluster
+       reset (not built yet).
+   * - R7
+     - A registered ``res_ready`` lost the word shown when it fell and
+       repeated one when it rose.
+     - serious
+     - ``res_ready`` drives the load enable of the output register directly,
+       and the FIFO refills that register through a registered path.
+     - Bench run ``test=backpressure``: ``res_ready`` toggled every cycle and
+       held low for long periods, every word checked once and in order.
+   * - R8
+     - Reset synchronizer and distribution flops on a scan chain reset every
+       chain they feed when a 0 shifts through them.
+     - moderate
+     - In test mode a multiplexer at each reset root selects the raw pin.
+     - Scan shift simulation through every chain, with 0 and 1 on every reset
+       flop (not built yet).
+   * - R9
+     - The center channel ends on the SRAM column, so the cascade and ring
+       wires cannot run straight through the band.
+     - moderate
+     - Edge strips along the band, the wires through the west logic column,
+       and the cascade middle stage placed there.
+     - Placed and routed timing of the cascade paths at the slow corner.
+   * - R10
+     - A die height that is not a whole number of rows puts a stacked copy
+       off the track grid.
+     - moderate
+     - Every outline edge on the row and site grid.
+     - Floorplan check in CI; two-cluster test top routed with no DRC across
+       the shared edge (not built yet).
+   * - R11
+     - The outline sized from synthesized area left the placed slot at about
+       80% on Metal2 to Metal4.
+     - serious
+     - Outline sized from 1.18 times synthesized area and fixed at RTL freeze
+       from a routed trial.
+     - Utilization script on the routed trial and every later routed layout.
+   * - R12
+     - Metal5 is horizontal, so north-south Metal5 stripes in the slot could
+       not be built.
+     - moderate
+     - Slot grid of Metal1 rails, Metal4 straps and east-west Metal5 stripes
+       as pins, crossed by the top's north-south TopMetal1.
+     - Sign-off ``grid`` and ``ir`` at both levels, ``macros`` at the top.
+   * - R13
+     - Unassigned die height put the facing slot rows of two stacked clusters
+       more than 40 um apart.
+     - moderate
+     - Slots at most 20 um from the die's north and south edges.
+     - Floorplan check in CI; two-cluster test top.
+   * - R14
+     - The tree builder balanced the SRAM and slot clock pins as one macro
+       tree, leaving about 0.3 ns for the SRAM read.
+     - serious
+     - SRAM clock pins left off the tree and joined afterwards to a node
+       about 0.8 ns early; collision forwarding moved to the read crossbar
+       stage.
+     - Slow-corner timing from the SRAM clock into the output registers and
+       fast-corner hold into the SRAM inputs after the tree.
+   * - F1
+     - With 1,065 rows the rails alternate so that the north edge rail is
+       VDD and the south edge rail VSS. Two unflipped clusters stacked for
+       matching pin offsets put VSS on VDD. DRC, LVS and IR drop of one
+       cluster all pass.
+     - serious
+     - The die has an even number of rows (1,066), so both edge rails carry
+       the same supply. Slot outlines also have an even row count.
+     - Floorplan check in CI (even row count, same supply on both edge
+       rails); LVS of the two-cluster GDS (not built yet).
+   * - F2
+     - A ring reset in the core cycle that samples a ring write's held
+       address and data clears them while the core captures them, and the
+       core writes a mixture of old and cleared bits, possibly to another
+       register.
+     - serious
+     - The crossing's address and data registers have no reset, and are not
+       reloaded until the core has seen the request fall. The minimum reset
+       length covers that handshake.
+     - Bench run ``test=resets``: ring and core resets in each cycle of a
+       ring-to-core write, with the target read back whole or unchanged.
+   * - F3
+     - The plan left open whether a bundle is taken while ``op_ready`` is 0.
+       A queue built to one reading repeats a held bundle's accumulates, and
+       one built to the other drops a bundle.
+     - serious
+     - A bundle transfers only on an edge where ``op_valid`` and
+       ``op_ready`` are both 1 at the pins. The spare queue entries cover
+       only the cluster's own input pipeline.
+     - Bench runs ``test=random,bp=1`` and ``test=backpressure``, whose
+       sender holds bundles over several cycles of ``op_ready`` = 0.
+   * - F4
+     - A MAC that must replace the old sum is not a dependent accumulate,
+       and a readout in S1 came several bundles after the last accumulate,
+       so the FIR needed at least 513 / 8 = 64.1 cycles an output against a
+       limit of 64.
+     - serious
+     - A ``replace`` modifier on every MAC, and an accumulator readout field
+       on every slot operation that reads at S5, before the same bundle's
+       MAC. A readout is legal in the bundle right after the last
+       accumulate.
+     - Bench run ``test=workload`` (readout and replace in the same bundle,
+       no gap), the model's tests of both.
