@@ -1,0 +1,16 @@
+rtl/lib/aplite_clock_gate.sv
+rtl/slot/aplite_full_adder.sv
+rtl/slot/aplite_carry_save_adder.sv
+rtl/slot/aplite_booth_recoder.sv
+rtl/slot/aplite_booth_multiplier.sv
+rtl/slot/aplite_product_combine.sv
+rtl/slot/aplite_product_adder.sv
+rtl/slot/aplite_accumulate_adder.sv
+rtl/slot/aplite_accumulator.sv
+rtl/slot/aplite_mac_unit.sv
+rtl/slot/aplite_lane_adder.sv
+rtl/slot/aplite_lane_shifter.sv
+rtl/slot/aplite_alu.sv
+rtl/slot/aplite_regfile.sv
+rtl/slot/aplite_narrow.sv
+rtl/slot/aplite_slot.sv
