@@ -13,16 +13,23 @@ module aplite_booth_multiplier (
 
   // Radix-4 recoding
   logic [16:0] recode_bits;
+  logic [2:0]  digit_bits [8];
   logic [7:0]  one;
   logic [7:0]  two;
   logic [7:0]  negative;
 
-  // In split mode the high byte is recoded on its own, so digit 4 sees 0 below it
-  assign recode_bits = {multiplier[15:8], multiplier[7] & ~split, multiplier[6:0], 1'b0};
+  assign recode_bits = {multiplier, 1'b0};
 
   for (genvar j = 0; j < 8; j++) begin : g_digit
+    // In split mode the high byte is recoded on its own, so digit 4 sees 0 below it
+    if (j == 4) begin : g_split_digit
+      assign digit_bits[j] = {recode_bits[10:9], recode_bits[8] & ~split};
+    end else begin : g_digit_bits
+      assign digit_bits[j] = recode_bits[2*j+2:2*j];
+    end
+
     aplite_booth_recoder u_recoder (
-      .bits     (recode_bits[2*j+2:2*j]),
+      .bits     (digit_bits[j]),
       .negate   (negate),
       .one      (one[j]),
       .two      (two[j]),
