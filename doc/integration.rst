@@ -1,0 +1,206 @@
+..
+   ===========================================================================
+   integration.rst : placing and connecting the cluster in a chip
+   ===========================================================================
+
+=========================================
+Aplite-DSP cluster: integration notes
+=========================================
+
+1. Block
+========
+
+The Aplite-DSP cluster (``aplite_cluster``) is a hard macro of 1342.08 x
+4029.48 µm (5.41 mm²) on IHP SG13G2 that runs at 150 MHz at the slow corner.
+It is placed in a column between the digital front end on the west and the
+LDPC decoder on the east, and copies abut on their north and south edges. Its
+ports and registers are specified in "Aplite-DSP cluster: interface", and its
+architecture, floorplan and clocking in "Aplite-DSP cluster: plan". The
+outline is that of the first floorplan and is fixed at RTL freeze.
+
+2. Deliverables
+===============
+
+Table 1 lists the views that the chip team receives. They are to be built by
+the Makefile from a checkout of the repository.
+
+.. table:: Table 1. Views
+
+   =========  ==================================================================
+   View       Contents
+   =========  ==================================================================
+   GDS        layout of the cluster with its slots and SRAM macros merged
+   LEF        abstract with the outline, the pins, obstructions on Metal1 to
+              TopMetal1, and the supply pins on TopMetal1
+   Liberty    timing models at the slow (1.08 V, 125 °C), typical (1.20 V,
+              25 °C) and fast (1.32 V, -40 °C) corners
+   Netlist    routed gate-level Verilog of the cluster and its slots
+   SPEF       parasitics of the routed cluster
+   SDC        the cluster's constraints in the ``func`` and ``shift`` modes
+   =========  ==================================================================
+
+The kit models the SRAM macro at the fast corner only at -55 °C, so the fast
+view combines cells at -40 °C with the macro at -55 °C.
+
+3. Placement in a column
+========================
+
+Copies are stacked in the same orientation (R0), each directly on the one
+south of it with no space between the outlines. The following properties of
+the outline make that possible:
+
+* The outline lies on the row (3.78 µm) and site (0.48 µm) grid, so a copy
+  stays on the track grid of the one below it.
+* The die has 1,066 rows, an even number. Its north and south edges carry the
+  same rail (VSS), so the Metal1 rails of two copies meet on the same net at
+  the shared edge.
+* Every north pin has its south counterpart at the same x offset and on the
+  same layer (Metal4). The cascade and ring outputs of one copy meet the
+  inputs of the copy south of it by abutment, and no routing crosses the
+  shared edge.
+* The slots lie 15.12 µm inside the north and south edges, and the facing slot
+  rows of two copies are 30.24 µm apart, within the specification's 40 µm.
+
+A flipped copy is not supported, because it would exchange the north and south
+pins. The chip drives ``casc_in_*`` and ``ring_in_*`` of the northmost cluster
+from the sample source and the ring's source. It receives ``casc_out_*`` and
+``ring_out_*`` of the southmost cluster, and ring responses leave the column
+there.
+
+4. Pins
+=======
+
+Table 2 gives the pin sides. The exact offsets are in the LEF.
+
+.. table:: Table 2. Pin sides
+
+   ======  ==============================================  ================  =========
+   Edge    Pins                                            Span              Layer
+   ======  ==============================================  ================  =========
+   West    ``core_clk``, ``core_rst_n``, ``ring_clk``,     band's height,    Metal3
+           ``ring_rst_n``, ``op_valid``, ``op_bundle``,    y = 1262.52 to
+           ``op_ready``, ``scan_en``, ``test_mode``,       2766.96 µm
+           ``scan_in``, ``scan_out``
+   East    ``res_valid``, ``res_data``, ``res_ready``      band's height     Metal3
+   North   ``casc_in_valid``, ``casc_in_data``,            x = 651.36 to     Metal4
+           ``ring_in_valid``, ``ring_in_first``,           690.72 µm
+           ``ring_in_data``
+   South   ``casc_out_valid``, ``casc_out_data``,          as north, same    Metal4
+           ``ring_out_valid``, ``ring_out_first``,         offsets
+           ``ring_out_data``
+   ======  ==============================================  ================  =========
+
+``core_clk`` lies at the middle of the west edge (y = 2014.74 µm).
+
+5. Supply
+=========
+
+The cluster's supply pins (VDD and VSS) are its TopMetal1 stripes, which run
+north-south over the whole cluster. The chip's TopMetal2 straps run east-west
+across them and connect at the crossings. TopMetal2 is free for the chip over
+the whole cluster, and Metal1 to TopMetal1 are obstructed in the LEF. The
+cluster's static IR drop is budgeted at 3% per rail from its TopMetal1 pins,
+1.5% in the top and 1.5% in the slots. The drop in the chip's grid up to those
+pins is not part of that budget.
+
+6. Clocks
+=========
+
+``core_clk`` runs at 150 MHz in functional mode. Its insertion delay inside
+the cluster is targeted at 3.5 ns against the specification's limit of 4.6 ns,
+and the Liberty models carry the measured value. The chip
+balances its tree against that delay, both with its other sinks on
+``core_clk`` and between the clusters of a column. A difference in clock
+arrival between two abutted clusters is taken from the cascade's margins, of
+which at least 1.6 ns remain at setup. The difference allowed at hold is found
+on the two-cluster test top (Section 10).
+
+``ring_clk`` runs at 25 MHz and is asynchronous to ``core_clk``. The cluster
+generates and divides no clock.
+
+7. Port timing
+==============
+
+The port budgets are given in the interface (Section 9). They are counted from
+the mean clock arrival at the cluster's port registers, not from the clock
+pin, so the chip's timing adds the insertion delay of the Liberty model. Every
+budget has a minimum of 0 ns. Every port group is registered next to its pins
+inside the cluster, and ``res_ready`` acts in the cycle in which it is
+sampled. Ports without a named budget, the test ports among them, are timed at
+the specification's floor of 30% of the period on each side (2.0 ns in
+``func`` mode and 12 ns in ``shift`` mode).
+
+The views are accepted when a test top of two abutted clusters, built from the
+LEF and the Liberty models, routes with no DRC across the shared edge and
+meets 150 MHz at the slow and fast corners, and when its port timing from the
+models agrees with the timing of the full netlists within 50 ps.
+
+8. Resets
+=========
+
+Table 3 gives the reset requirements from the interface (Section 8).
+
+.. table:: Table 3. Resets
+
+   ==============  ================================  ====================================
+   Pin             Assertion and release             Minimum length
+   ==============  ================================  ====================================
+   ``core_rst_n``  asynchronous, active low,         320 ns with both clocks running
+                   released through a synchronizer
+                   inside
+   ``ring_rst_n``  asynchronous, active low,         320 ns with both clocks running
+                   released through a synchronizer
+                   inside
+   ==============  ================================  ====================================
+
+The two resets may be asserted and released in any order, and either may be
+used alone while the other domain runs. The cascade keeps forwarding through a
+core reset, so one cluster of a column can be reset without interrupting the
+clusters south of it. The cascade stages have no reset. The chip must drive
+``casc_in_valid`` of the northmost cluster to a known value (0 when idle) from
+power-up with ``core_clk`` running, and the valid bits of a column are known
+three cycles per cluster later. Bank contents survive a core reset and are
+unknown after power-up.
+
+9. Test
+=======
+
+In functional mode the chip holds ``scan_en`` and ``test_mode`` at 0. In shift
+mode both are 1 and both clocks run at 25 MHz. The 21 chains are served by
+``scan_in`` and ``scan_out`` as Table 4 gives.
+
+.. table:: Table 4. Scan chains
+
+   ===============  ============  ==============================
+   Bits             Clock         Chains
+   ===============  ============  ==============================
+   4k to 4k+3       ``core_clk``  slot ``k`` (``k`` = 0 to 3)
+   16 to 19         ``core_clk``  top core logic
+   20               ``ring_clk``  ring node
+   ===============  ============  ==============================
+
+With ``test_mode`` = 1 every reset root takes the raw reset pin and every
+clock gate is enabled, so the tester controls reset directly. The SRAMs are
+not on the chains and their BIST inputs are tied off. The chip tests the banks
+by writing and reading them over the configuration ring (interface, Section
+7).
+
+10. Open items
+==============
+
+These items wait for layout and test runs that have not been made:
+
+* The pin offsets, the insertion delay and the scan chain lengths come from
+  the first routed layout.
+* The difference in ``core_clk`` arrival allowed between two abutted clusters
+  at hold comes from the two-cluster test top at the fast corner.
+* The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
+  is to be agreed with the chip team.
+* Scan capture (``scan_en`` = 0, ``test_mode`` = 1) is timed by neither mode.
+
+11. Status
+==========
+
+None of the views has been produced yet, and no layout or two-cluster test top
+has been run. Every figure in these notes is a target or an estimate from the
+plan, and the sizes may change at RTL freeze.

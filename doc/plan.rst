@@ -1,0 +1,643 @@
+..
+   ===========================================================================
+   plan.rst : architecture, floorplan and clocking of the cluster
+   ===========================================================================
+
+=============================
+Aplite-DSP cluster: plan
+=============================
+
+1. Overview
+===========
+
+The Aplite-DSP cluster is a partitioned-SIMD VLIW execution block for the
+baseband DSP of a LEO terminal modem. It is hardened on IHP SG13G2 as a macro
+that runs at 150 MHz at the slow corner (1.08 V, 125 °C) and abuts copies of
+itself on its north and south edges. The modem places two clusters in one
+column between its digital front end on the west and its LDPC decoder on the
+east, and a later part places three.
+
+The design has two levels. The slot (``aplite_slot``) is a hardened partition
+that is placed four times, as ``u_slot0`` to ``u_slot3``. The top
+(``aplite_cluster``) contains its own logic, eight SRAM macros and the four
+slots. Each level is signed off under its module name against the
+specification's limits for that level. The slot count is the parameter
+``NUM_SLOTS``, planned at 4 and accepted from 2 to 5. It is set after the
+first synthesis to bring the cluster nearest 128,000 cells, and the figures
+below assume 4.
+
+The behaviour at the ports and registers (formats, latencies, the bank map,
+the register map and the resets) is specified in "Aplite-DSP cluster:
+interface". Sizes, delays and areas in this document are estimates from the
+kit's libraries and the first floorplan unless a line gives another source. No
+layout has been run yet, and measured figures will be kept in the run records.
+
+2. Operation
+============
+
+2.1 Data flow
+-------------
+
+The chip's sequencer sends one bundle per cycle over the operation port on the
+west edge. A bundle holds four 48-bit slot operations and one 32-bit cluster
+operation. It transfers only on a rising edge at which ``op_valid`` and
+``op_ready`` are both 1, waits in the dispatch queue, and issues to all four
+slots in the same cycle. Slot ``k`` executes its operation on its own register
+file and accumulators. The operation may carry one 64-bit load, which address
+generator ``k`` resolves in the banks, and one 64-bit result, which joins the
+result stream to the east pins.
+
+The slots have no interlocks. Every operation class has a fixed latency in
+bundles, and the sequencer schedules around it under the legality rule of the
+interface (Section 3.2). Issue stalls when the result credits run out or a
+``WAIT`` is not yet satisfied. A stall delays later bundles and changes no
+result.
+
+Sample words enter from the north on the 64-bit cascade and leave south three
+cycles later. Each word is also written once into the sample ring of the
+banks. Coefficients and settings arrive over the configuration ring, which
+runs on its own 25 MHz clock. Ring packets are framed by a first-byte flag and
+address a cluster by hop count. Identical clusters in a column therefore need
+no identity strap.
+
+2.2 FIR mapping and throughput
+------------------------------
+
+The workload that sizes the design is a 256-tap complex FIR, computed
+output-parallel. Slot ``k`` computes the output pair ``y[n+2k]`` and
+``y[n+2k+1]`` on its two accumulator pairs with one complex MAC per cycle,
+alternating between the two outputs. One pair takes 2 x 256 = 512 cycles.
+
+A 64-bit word holds two complex samples or two complex coefficients. One pair
+needs the 256 coefficients (128 words) and the 257 samples ``x[n+2k-255]`` to
+``x[n+2k+1]``, which span 129 words for either parity of ``n``. That is 257
+loads in 512 cycles, about half of the one load that each bundle can carry.
+All four slots load the same coefficient word in the same bundle, which the
+crossbar serves as one broadcast read. Their sample loads fall on four
+consecutive words, which the interleaving places in four different banks, and
+the workload has no bank conflicts.
+
+One pair follows the next without a gap. The first MAC of a new pair carries
+the ``replace`` modifier and needs no cycle to clear the accumulator. The
+readout of the finished pair travels in that same bundle, because a readout
+takes the accumulators in S5 as they stand before the bundle's own MAC. All
+four slots read out in one bundle, a readout round, and their four words leave
+in slot order. The four slots therefore deliver eight outputs every 512
+cycles, one output every 64 cycles, which is the specification's rate with no
+margin.
+
+The workload testbench prints ``FIGURE fir_cycles_per_output N``. ``N`` is the
+number of cycles from the first result word of the first readout round to the
+first result word of the last round, divided by the number of outputs of the
+rounds before the last. A run covers at least 16 such outputs of both parities
+and at least three sample blocks, and ``N`` must not exceed 64.
+
+3. Levels and partitions
+========================
+
+3.1 Slot
+--------
+
+The slot executes one 48-bit operation per cycle. Table 1 lists its units.
+
+.. table:: Table 1. Slot units
+
+   ==============  ==========================================================
+   Unit            Contents
+   ==============  ==========================================================
+   Register file   16 x 64-bit flip-flops, two read ports (each one register
+                   or an even/odd pair), an execute write port and a load
+                   write port, one clock gate per register
+   Multipliers     four 16 x 16 radix-4 Booth multipliers, each splittable
+                   into two 8 x 8, carry-save trees, complex combine, product
+                   carry-propagate adders
+   Accumulators    four 40-bit accumulators with 8 guard bits, split into
+                   eight 20-bit accumulators in 8-bit mode
+   ALU             packed add, subtract and compare in 16-bit or 8-bit lanes,
+                   shifts, saturation, byte lane shuffle
+   Narrowing       accumulator to 16 bits with round-half-even, then
+                   saturation
+   Control         decode, writeback arbitration, clock gate enables
+   ==============  ==========================================================
+
+Every slot input is captured by a register in the slot, and every output
+leaves a register. The top drives each slot input from a transport register
+placed next to the slot's pins. The pins lie on the slot's inner edge, which
+faces the bank band, over the adjacent logic column (Section 7).
+
+3.2 Top
+-------
+
+Table 2 lists the top's units.
+
+.. table:: Table 2. Top units
+
+   ==================  ======================================================
+   Unit                Contents
+   ==================  ======================================================
+   Dispatch queue      input register at the west pins, four-entry queue,
+                       registered ``op_ready``, result credit counter, issue
+                       register
+   Operation path      per slot an operation register and a transport
+                       register (Section 4.1)
+   Address generators  four modulo generators, each with a sample pointer set
+                       and a coefficient pointer set
+   Banks               four 64-bit banks, each two SRAM wrappers with input
+                       registers and a register at the macro output pins
+   Crossbars           address crossbar with broadcast and conflict
+                       detection, 4 x 4 64-bit read crossbar with collision
+                       forwarding
+   Cascade             three register stages, sample write pointer, block
+                       counter, overrun flag
+   Ring node           framed packet logic on ``ring_clk``, registers at the
+                       north and south pins, handshake to the configuration
+                       registers, status counters
+   Result collector    merge in slot order, 16 x 64-bit FIFO, output register
+                       at the east pins, credit return
+   Reset and test      reset synchronizers with test bypass, distribution
+                       registers
+   ==================  ======================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers (``aplite_sram_2p``, ``aplite_clock_gate``, ``aplite_sync`` and
+``aplite_reset_sync``).
+
+``op_ready`` leaves a register. It falls while the queue, the bundle in the
+input register and the bundle transferring in the same cycle would leave no
+place for one more. The spare entries thus cover only the cluster's input
+pipeline. ``res_ready`` drives the load enable of the output register at the
+east pins directly, and the FIFO refills that register through a registered
+path. No word is then lost or repeated when ``res_ready`` changes.
+
+3.3 Banks
+---------
+
+Each bank is two RM_IHPSG13_2P_256x32_c2_bm_bist macros, which hold bits 31:0
+and 63:32 of its 256 rows. Word ``w`` lies in bank ``w mod 4`` at row ``w div
+4``, and the regions are given in the interface (Section 6.1). Port A serves
+slot loads. Port B takes cascade writes first and ring writes when the cascade
+leaves it free, so a ring write waits one cycle at most. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST inputs are tied off, as the macro's
+datasheet requires.
+
+The macro has no conflict handling, and the crossbars produce the outcomes
+that the interface specifies (Section 6.2). The address crossbar detects a
+broadcast (every slot of a bank on one word) and a conflict (different rows of
+one bank). In a conflict every slot on that bank receives the row of the
+lowest-numbered one, and the sticky ``conflict`` flag is set. A port A read
+and a port B write of one row in the same cycle give undefined read data, so
+the read crossbar stage replaces the data with the write data, which is held
+until then.
+
+4. Pipeline
+===========
+
+Cycles count from the issue cycle ``I``, in which a bundle sits in the issue
+register and does not stall. The cycle given for a stage is the cycle in which
+its logic works, and its result is loaded into the next register at the end of
+that cycle.
+
+4.1 Top and load path
+---------------------
+
+Table 3 gives the path of one bundle through the top and of its loads.
+
+.. table:: Table 3. Top pipeline
+
+   =======  ==========================================  ==============================================
+   Cycle    Operation                                   Load
+   =======  ==========================================  ==============================================
+   I-2      input register at the west pins
+   I-1      dispatch queue, issue register
+   I        issue, cluster operation, operation         address generation, pointer update
+            register
+   I+1      transport to the slot's pins                address crossbar, macro clock edge at the end
+   I+2      slot operation register (S0)                macro access into the register at its pins
+   I+3      S0 decode                                   read crossbar, collision forwarding
+   I+4      S1 register read and bypass                 transport to the slot's pins
+   I+5      S2                                          slot load register
+   I+6      S3, register file write at the end          register file write at the end
+   =======  ==========================================  ==============================================
+
+The loads of a bundle reach the banks at the end of ``I+1``, which is the
+cycle that the interface relates to cascade writes (Section 6.4). The load
+data reaches the slot load register at the end of ``I+5`` for every slot and
+bank, within the specification's bound of five cycles.
+
+The operation register holds each slot operation for one cycle before its
+transport register. The slot then reads its registers (S1, ``I+4``) in the
+cycle in which the loads of the bundle issued two cycles earlier sit in the
+slot load register, and the bypass from that register gives loads the latency
+of 2 bundles that the interface states (Section 3.2). ALU results are written
+at the end of S3 together with the loads of the same bundle, and the bypass
+from S3 gives ALU operations the same latency. The four operation registers
+cost about 200 flip-flops (estimate).
+
+Results leave each slot's output register in ``I+11`` and reach the result
+collector, which merges them in slot order into the FIFO. Issue takes one
+credit for each result word of a bundle, and each word that leaves the FIFO
+returns one.
+
+4.2 Slot
+--------
+
+Table 4 gives the slot's stages.
+
+.. table:: Table 4. Slot pipeline
+
+   ======  =====  ===================================================  ===============================
+   Stage   Cycle  MAC path                                             ALU and result path
+   ======  =====  ===================================================  ===============================
+   S0      I+3    operation register, decode                           operation register, decode
+   S1      I+4    register read and bypass                             register read and bypass
+   S2      I+5    Booth recoding, partial products, first compression  execute
+   S3      I+6    compression to carry-save, complex combine           writeback
+   S4      I+7    product carry-propagate add                          register result carried along
+   S5      I+8    accumulate loop, accumulator readout                 register result carried along
+   S6      I+9    narrowing shift and rounding                         register result carried along
+   S7      I+10   narrowing saturation                                 result select
+   Output  I+11   result word and ``sat_flag`` at the slot's pins
+   ======  =====  ===================================================  ===============================
+
+In complex mode the four multipliers form the four products of one 16-bit
+complex pair, and S3 merges them into two carry-save terms (real and
+imaginary) for an accumulator pair. In 16-bit mode each multiplier feeds its
+own accumulator, and in 8-bit mode each forms two 8 x 8 products for two
+20-bit accumulators. S4 resolves each carry-save term into a two's-complement
+product, because the carries of a carry-save sum do not show the overflow of
+accumulator plus product. An accumulator of 2^39-1 plus a zero product held as
+all ones plus one would otherwise saturate falsely.
+
+The accumulate loop in S5 is the critical path of the design. In one cycle it
+adds the accumulator and the product at 40 bits with a parallel prefix adder,
+takes overflow from the carries into and out of the sign bit (bit 39, or bits
+19 and 39 with the carry cut at bit 20 in 8-bit mode), and selects the
+saturated value. Dependent saturating accumulates can therefore issue every
+cycle. Narrowing works with one bit above the accumulator width and narrows
+the largest accumulator to +32767 without wrapping. A register result
+(``res_kind`` = 1) is read in S1 and carried beside the MAC path. All results
+then leave the slot at the same stage and in bundle order. The arithmetic
+structures follow the reference documents of Section 12.
+
+4.3 Accumulate loop budget
+--------------------------
+
+Table 5 derives the time that the accumulate loop has for logic and wire at
+the slow corner.
+
+.. table:: Table 5. Accumulate loop budget
+
+   ==========================================  ==========  ===========================
+   Item                                        Time (ns)   Source
+   ==========================================  ==========  ===========================
+   Period                                       6.666      specification
+   Setup uncertainty                           -0.20       specification
+   Clock-to-output of the accumulator flop     -0.60       slow library, estimate
+   Setup of the accumulator flop               -0.40       slow library, estimate
+   Left before derate                           5.47
+   Left after the 5% late derate (/ 1.05)       5.2
+   ==========================================  ==========  ===========================
+
+The 5.2 ns must cover the 40-bit prefix add (about eight logic levels), the
+overflow detection and the saturation select with its fanout to 40 bits. That
+is about eleven levels, or about 0.47 ns a level (estimate).
+
+4.4 SRAM read budget
+--------------------
+
+The macro's clock-to-output is 5.32 ns at the slow corner, most of the 6.666
+ns period. The SRAM clock pins are therefore left off the tree during clock
+tree synthesis and joined afterwards to a node about 0.8 ns ahead of the leaf
+buffers of the output registers. Table 6 derives what remains.
+
+.. table:: Table 6. SRAM read budget
+
+   ==================================================  ==========  ===========================
+   Item                                                Time (ns)   Source
+   ==================================================  ==========  ===========================
+   Period                                               6.666      specification
+   SRAM clock ahead of the output registers' clock     +0.80       estimate
+   Setup uncertainty                                   -0.20       specification
+   Clock-to-output at the slow corner                  -5.32       macro library
+   Rise with clock slew and load, to the table's end   -0.25       macro library
+   5% late derate on the clock-to-output               -0.28
+   Setup of the output register                        -0.33       slow library, estimate
+   Left for the wire from the macro pins               about 1.1
+   ==================================================  ==========  ===========================
+
+The output register therefore sits at the macro's output pins with no logic
+ahead of it, and the read crossbar has a cycle of its own. The early SRAM
+clock takes its 0.8 ns from the address crossbar stage into the macro. The
+macro's input hold times are several hundred picoseconds, and hold into the
+macro is checked at the fast corner once its clock pins are joined.
+
+5. Clocks and modes
+===================
+
+Table 7 lists the clocks. SDC clock names equal the clock port names
+(``core_clk`` and ``ring_clk`` in the top, ``clk`` in the slot).
+
+.. table:: Table 7. Clocks
+
+   ============  ============  ===========  ==============================
+   Clock         Mode          Period (ns)  Setup / hold uncertainty (ns)
+   ============  ============  ===========  ==============================
+   ``core_clk``  func           6.666       0.20 / 0.05
+   ``core_clk``  shift         40.0         0.20 / 0.05
+   ``ring_clk``  func, shift   40.0         1.00 / 0.05
+   ============  ============  ===========  ==============================
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode ``shift``
+holds both at 1 and runs both clocks at 25 MHz. All timing carries 5% OCV
+derates, early and late, on cells and nets.
+
+The two clocks are asynchronous and are constrained as such. Every crossing
+uses the synchronizer wrapper or a request and acknowledge handshake with held
+data. The handshake carries ring accesses to the registers and banks and their
+read data back, and the synchronizer carries the core's reset state to the
+ring node, which drops and counts accesses while the core is in reset.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain. The core reset then passes through
+distribution registers of equal depth to the top's units and to each slot,
+where the slot captures it in a register, so that every unit leaves reset in
+the same cycle. In ``test_mode`` a multiplexer at each reset root (the
+synchronizer outputs, the distribution registers and the slot's reset capture)
+selects the raw reset pin. A shift then never resets a chain, and the tester
+controls reset.
+
+A reset of one domain alone returns that domain and its half of every crossing
+to idle. The other domain keeps running and sees the crossing as not ready
+until the reset domain has left reset. The address and data registers of the
+ring-to-core handshake have no reset and are not reloaded until the core has
+seen the request fall, and the core therefore cannot perform a write that
+mixes old and new values. No port accepts a transfer while the logic behind it
+is in reset.
+
+The three cascade stages have no reset and keep forwarding through a core
+reset of their cluster to the clusters south of it. Their valid bits are known
+three cycles after ``casc_in_valid`` is. Sample capture is held idle in reset
+and stays idle until a ``CAPTURE`` restarts it at word 0.
+
+The interface gives each reset a minimum length of 320 ns (Section 8). For the
+core reset that is 48 ``core_clk`` and 8 ``ring_clk`` periods. It covers the
+synchronizer, the distribution registers, the cascade flush and twice the four
+ring periods that the ring side of the handshake needs to see the request
+fall.
+
+7. Floorplan
+============
+
+7.1 Arrangement
+---------------
+
+The floorplan follows the data flow. The banks sit in a band across the middle
+of the die, and each slot touches that band. Slots 0 and 1 lie north of the
+band and slots 2 and 3 south of it, side by side, with a channel between the
+two columns. Slot 1 is mirrored about the y axis, slot 2 about the x axis, and
+slot 3 is rotated by 180°, so that every slot's pin edge faces the band and a
+logic column. Banks 0 and 1 are the northern pair and banks 2 and 3 the
+southern pair.
+
+7.2 Outline
+-----------
+
+The outline is sized from the cell-area estimates of Section 11, multiplied by
+1.18 for scan, the clock tree and repair, over the utilization targets of 68%
+in the slots and 62% in the top. Every edge lies on the row (3.78 µm) and site
+(0.48 µm) grid, and each outline, the die's and every slot's, has an even
+number of rows. The rails on the north and south edges then carry the same
+supply (VSS, with the first row unflipped). A copy stacked directly on another
+puts its edge rail on a rail of the same net, and a slot keeps its rail order
+when it is mirrored about the x axis. An odd count such as 1,065 rows would
+put VDD against VSS where two unflipped copies abut.
+
+The outline is derived in these steps:
+
+#. Slot area. 0.552 mm² of placed cells at 68% needs 0.812 mm². 1,356 sites by
+   330 rows (650.88 x 1247.40 µm) give 0.812 mm², 68.0%.
+#. Width. Two slot columns of 1,356 sites, a channel of 82 sites (39.36 µm,
+   within the specification's 40 µm) and one site at each side make 2,796
+   sites, 1342.08 µm.
+#. Height. Three times the width is 4026.24 µm or 1,065.1 rows. The next even
+   count is 1,066 rows, 4029.48 µm, with an aspect of 3.0 and the long axis
+   north-south.
+#. Band. 1,066 rows less two slots (660 rows) and two edge gaps of 4 rows
+   (15.12 µm) leave 398 rows, 1504.44 µm. The band holds the SRAM column of 4
+   x (2 x 136.97 + 60) = 1335.76 µm and two edge strips of 30.24 µm, with
+   about 36 µm between the banks.
+#. Top. The die less the four slot outlines leaves 5.408 - 3.248 = 2.160 mm²
+   for the top. Its placed cells (0.510 mm²) and the eight macros (8 x 702.83
+   x 136.97 µm = 0.770 mm²) fill 59% of it, under the 62% target, which would
+   need 2.06 mm².
+#. Die. 1342.08 x 4029.48 µm = 5.41 mm², within the specification's 7 mm².
+
+The edge gap of 4 rows is an even count, and the slots' rails continue the
+phase of the top's rows. It also leaves 30.24 µm between the facing slot rows
+of two stacked clusters, within the specification's 40 µm. These sizes belong
+to the first floorplan. They are fixed at RTL freeze from the areas of a
+routed trial.
+
+7.3 Regions
+-----------
+
+Table 8 gives the regions of the first floorplan. Coordinates are in µm from
+the die's southwest corner.
+
+.. table:: Table 8. Floorplan regions
+
+   ==================  ======================  =================================================
+   Region              Size (µm)               Position and contents
+   ==================  ======================  =================================================
+   Die                 1342.08 x 4029.48       2,796 sites by 1,066 rows, 5.41 mm²
+   Slots 0 and 1       650.88 x 1247.40 each   1,356 sites by 330 rows, at x = 0.48 and
+                                               690.72, y = 2766.96 to 4014.36
+   Slots 2 and 3       650.88 x 1247.40 each   at x = 0.48 and 690.72, y = 15.12 to 1262.52
+   Center channels     39.36 wide              between the slot columns, north and south of
+                                               the band: cascade and ring wires, the cascade
+                                               input stage and ring input register at the
+                                               north edge, the output stage and ring output
+                                               register at the south edge
+   Bank band           1342.08 x 1504.44       y = 1262.52 to 2766.96
+   Edge strips         1342.08 x 30.24 each    along the band's north and south edges, where
+                                               the cascade and ring wires turn west
+   SRAM column         703.68 wide             x = 319.20 to 1022.88: four banks north to
+                                               south, each two macros whose pin edges face a
+                                               60 µm pin channel
+   West logic column   319.20 wide             dispatch queue, address generators 0 and 2,
+                                               read crossbar outputs for slots 0 and 2,
+                                               cascade middle stage, ring node, reset and
+                                               test
+   East logic column   319.20 wide             result collector, address generators 1 and 3,
+                                               read crossbar outputs for slots 1 and 3
+   ==================  ======================  =================================================
+
+Because the SRAMs block Metal1 to Metal4, signals that cross the band between
+the logic columns run in the pin channels. The operation, clock, reset and
+test pins lie on the west edge and the result pins on the east edge, both
+within the band's height. The cascade and ring pins lie on the north and south
+edges within the center channel, on Metal4, each south pin at the x offset of
+its north counterpart. Each of those edges has 75 pins, which take 75 of the
+channel's 82 Metal4 tracks. The pin sides and layers are listed in "Aplite-DSP
+cluster: integration notes" (Section 4).
+
+7.4 Cascade
+-----------
+
+The three cascade stages are placed at the north edge, in the west logic
+column at the band's mid-height, and at the south edge. The center channel
+ends on the SRAM column, and the wires turn west in the edge strips and pass
+through the west logic column. Each of the two long segments runs half the die
+height (2.01 mm) and about 0.35 mm from the channel to the east side of the
+west logic column, about 2.4 mm of wire (estimate). A segment runs from
+register to register, and its 5.2 ns, the same as the accumulate loop's, are
+spent on buffered wire alone. Three stages are the specification's limit of
+three cycles from north to south, and the bank write for the sample ring is
+taken from the middle stage.
+
+8. Power grid
+=============
+
+Table 9 gives the grid of both levels and the chip layer above it.
+
+.. table:: Table 9. Power grid
+
+   ======  ===========  ============  =========================================
+   Level   Layer        Direction     Use
+   ======  ===========  ============  =========================================
+   Slot    Metal1       east-west     cell rails
+   Slot    Metal4       north-south   narrow straps joining the rails
+   Slot    Metal5       east-west     stripes, which are the slot's supply pins
+   Top     Metal1       east-west     cell rails
+   Top     Metal5       east-west     stripes over the SRAM column, crossing
+                                      the macros' Metal4 supply pins
+   Top     TopMetal1    north-south   stripes over the whole cluster, crossing
+                                      the slots' Metal5 pins, which are the
+                                      cluster's supply pins
+   Chip    TopMetal2    east-west     straps crossing the cluster's TopMetal1
+                                      pins
+   ======  ===========  ============  =========================================
+
+Metal5 is a horizontal layer in the kit, so the slot's stripes run east-west
+and the top's TopMetal1 crosses them. The top's rails in the logic columns and
+channels connect to TopMetal1 directly. Slots route signals on Metal1 to
+Metal4 and the top on Metal1 to Metal5. TopMetal2 is left to the chip. Static
+IR drop is at most 3% of the supply per rail in total, shared as 1.5% inside
+the slot from its Metal5 pins and 1.5% in the top from its TopMetal1 pins,
+because the drops of the two levels add.
+
+9. Clock tree
+=============
+
+The core clock pin sits on the west edge at the middle of the band (y =
+2014.74 µm). One tree serves both levels. Insertion delay from ``core_clk`` to
+any flip-flop is targeted at 3.5 ns, against the specification's limit of 4.6
+ns, and the skew between any two flip-flops of the cluster, slots included, is
+at most 0.7 ns. The farthest flip-flops lie in the outer corners of slots 1
+and 3, about 3.3 mm from the pin (Manhattan).
+
+Each slot builds a tree from its clock pin. The top delivers the clock to each
+slot pin at the target less the latency in the slot's timing view, so that the
+leaves of the slots and the top arrive together. Insertion and skew are
+measured flat across both levels by a script of the project. The SRAM clock
+pins take the 0.8 ns lead of Section 4.4 and are not part of the skew figure.
+``ring_clk`` has a separate tree for the ring node and the ring registers at
+the north and south edges, and it has no target beyond its timing.
+
+10. Test structure
+==================
+
+All flip-flops are scan flip-flops (sg13g2_sdfrbpq_1). Table 10 gives the
+chains and the bits of ``scan_in`` and ``scan_out`` that serve them.
+
+.. table:: Table 10. Scan chains
+
+   ==========  ==========  ============  ==========================
+   Chains      Level       Clock         ``scan_in``, ``scan_out``
+   ==========  ==========  ============  ==========================
+   4           slot ``k``  ``core_clk``  bits 4k to 4k+3
+   4           top         ``core_clk``  bits 16 to 19
+   1           top         ``ring_clk``  bit 20
+   ==========  ==========  ============  ==========================
+
+The cluster exposes all 21 chains. No chain mixes clocks, and none needs a
+lockup latch. Clock gates are the wrapper around sg13g2_slgcp_1, whose test
+enable is driven by ``scan_en`` or ``test_mode``. The SRAMs are not on the
+chains and their BIST inputs are tied off. The banks are tested over the
+configuration ring, which reads and writes any word.
+
+11. Budgets
+===========
+
+11.1 Cells and area
+-------------------
+
+Table 11 summarizes the budgets that the design is built to. Placed area is
+taken as 1.18 times synthesized area.
+
+.. table:: Table 11. Budgets
+
+   ====================  ==================  ==================  ================================
+   Item                  Slot                Top                 Source
+   ====================  ==================  ==================  ================================
+   Cells                 26,000              24,000              estimate
+   Cell ceiling          52,000              48,000              specification
+   Synthesized area      0.47 mm²            0.43 mm²            estimate, about 18 µm² a cell
+   Placed area           0.55 mm²            0.51 mm²            x 1.18
+   Macros                none                0.77 mm²            eight macros of 96,267 µm²
+   Level area            0.812 mm²           2.160 mm²           outline, top less slot outlines
+   Utilization           68% (target 68%)    59% (target 62%)    placed cells and macros over
+                                                                 level area
+   Routing layers        Metal1 to Metal4    Metal1 to Metal5    specification
+   Supply pins           Metal5              TopMetal1           specification
+   Static IR drop        1.5%                1.5%                specification, 3% together
+   ====================  ==================  ==================  ================================
+
+The cluster comes to 128,000 cells, 2.30 mm² of synthesized cells and 0.77 mm²
+of SRAM on a 5.41 mm² die (estimates).
+
+11.2 Port budgets
+-----------------
+
+The port budgets of the interface (Section 9) are counted from the mean clock
+arrival at the port registers, with a minimum delay of 0. Every port group is
+registered next to its pins, and the path inside the cluster is one flip-flop
+and a short wire. Table 12 compares the time that each budget leaves inside
+the cluster (period less budget less setup uncertainty) with an estimate of
+that path. The slot's ports have a budget of 2.0 ns on both sides.
+
+.. table:: Table 12. Port margins
+
+   ==============================  ===========  ===========  ==========================================
+   Ports                           Budget (ns)  Inside (ns)  Inside path (ns, estimate)
+   ==============================  ===========  ===========  ==========================================
+   ``op_valid``, ``op_bundle``     3.0           3.47        0.6 (wire 0.2, setup 0.4)
+   ``op_ready``                    3.0           3.47        0.8 (clock-to-output 0.6, wire 0.2)
+   ``res_valid``, ``res_data``     2.7           3.77        0.8
+   ``res_ready``                   2.7           3.77        1.1 (buffers to 65 load enables, setup)
+   ``casc_*``                      2.4           4.07        0.6 in, 0.8 out
+   ``ring_*``                      20           19.0         1.0
+   slot ports                      2.0           4.47        0.8 top side, 0.6 slot side
+   ==============================  ===========  ===========  ==========================================
+
+Where two clusters abut, the cascade output path of one (0.8 ns) meets the
+input path of the other (0.6 ns) with no wire between them. Each stays within
+the 2.4 ns that the other cluster's budget allows, which leaves at least 1.6
+ns for the difference in clock arrival between the two clusters at setup. The
+hold side of that difference is set by the chip's clock balance and is checked
+on the two-cluster test top.
+
+12. References
+==============
+
+The arithmetic follows these documents:
+
+* "1-bit full adder: truth table, equations, and a five-gate check", for the
+  full adder of the carry-save trees.
+* "Arithmetic Components" (Section 2.1, ParallelPrefixAdder and AddSub), for
+  the prefix adder and the overflow of a signed add.
+* "Datapath Logic Cells" (Section 2.6), for carry-save adders, radix-4 Booth
+  recoding and overflow from the two most significant carries.
