@@ -138,8 +138,8 @@ Table 2 lists the top's units.
    Dispatch queue      input register at the west pins, four-entry queue,
                        registered ``op_ready``, result credit counter, issue
                        register
-   Operation path      per slot an operation register and a transport
-                       register (Section 4.1)
+   Operation path      per slot a transport register next to the slot's
+                       pins (Section 4.1)
    Address generators  four modulo generators, each with a sample pointer set
                        and a coefficient pointer set
    Banks               four 64-bit banks, each two SRAM wrappers with input
@@ -209,31 +209,29 @@ Table 3 gives the path of one bundle through the top and of its loads.
    =======  ==========================================  ==============================================
    I-2      input register at the west pins
    I-1      dispatch queue, issue register
-   I        issue, cluster operation, operation         address generation, pointer update
-            register
-   I+1      transport to the slot's pins                address crossbar, macro clock edge at the end
-   I+2      slot operation register (S0)                macro access into the register at its pins
-   I+3      S0 decode                                   read crossbar, collision forwarding
-   I+4      S1 register read and bypass                 transport to the slot's pins
-   I+5      S2                                          slot load register
-   I+6      S3, register file write at the end          register file write at the end
+   I        issue, cluster operation                    address generation, pointer update
+   I+1      transport register at the slot's pins       address crossbar, macro clock edge at the end
+   I+2      slot operation register (S0), decode        macro access into the register at its pins
+   I+3      S1 register read and bypass                 read crossbar, collision forwarding
+   I+4      S2                                          transport register at the slot's pins
+   I+5      S3, register file write at the end          slot load register, register file write at the end
    =======  ==========================================  ==============================================
 
 The loads of a bundle reach the banks at the end of ``I+1``, which is the
 cycle that the interface relates to cascade writes (Section 6.4). The load
-data reaches the slot load register at the end of ``I+5`` for every slot and
-bank, within the specification's bound of five cycles.
+data sits in the slot load register in ``I+5`` for every slot and bank, and is
+written into the register file at the end of that cycle, within the
+specification's bound of five cycles from issue.
 
-The operation register holds each slot operation for one cycle before its
-transport register. The slot then reads its registers (S1, ``I+4``) in the
-cycle in which the loads of the bundle issued two cycles earlier sit in the
-slot load register, and the bypass from that register gives loads the latency
-of 2 bundles that the interface states (Section 3.2). ALU results are written
-at the end of S3 together with the loads of the same bundle, and the bypass
-from S3 gives ALU operations the same latency. The four operation registers
-cost about 200 flip-flops (estimate).
+At the slot's pins the load data thus arrives three cycles after its
+operation. The slot reads its registers (S1) in ``I+3``, so a bundle issued two
+cycles after a load reads in the cycle in which that load sits in the slot
+load register, and the bypass from that register gives loads the latency of 2
+bundles that the interface states (Section 3.2). ALU results are written at
+the end of S3 together with the loads of the same bundle, and the bypass from
+the S3 result register gives ALU operations the same latency.
 
-Results leave each slot's output register in ``I+11`` and reach the result
+Results leave each slot's output register in ``I+10`` and reach the result
 collector, which merges them in slot order into the FIFO. Issue takes one
 credit for each result word of a bundle, and each word that leaves the FIFO
 returns one.
@@ -248,15 +246,15 @@ Table 4 gives the slot's stages.
    ======  =====  ===================================================  ===============================
    Stage   Cycle  MAC path                                             ALU and result path
    ======  =====  ===================================================  ===============================
-   S0      I+3    operation register, decode                           operation register, decode
-   S1      I+4    register read and bypass                             register read and bypass
-   S2      I+5    Booth recoding, partial products, first compression  execute
-   S3      I+6    compression to carry-save, complex combine           writeback
-   S4      I+7    product carry-propagate add                          register result carried along
-   S5      I+8    accumulate loop, accumulator readout                 register result carried along
-   S6      I+9    narrowing shift and rounding                         register result carried along
-   S7      I+10   narrowing saturation                                 result select
-   Output  I+11   result word and ``sat_flag`` at the slot's pins
+   S0      I+2    operation register, decode                           operation register, decode
+   S1      I+3    register read and bypass                             register read and bypass
+   S2      I+4    Booth recoding, partial products, first compression  execute
+   S3      I+5    compression to carry-save, complex combine           writeback
+   S4      I+6    product carry-propagate add                          register result carried along
+   S5      I+7    accumulate loop, accumulator readout                 register result carried along
+   S6      I+8    narrowing shift and rounding                         register result carried along
+   S7      I+9    narrowing saturation                                 result select
+   Output  I+10   result word and ``sat_flag`` at the slot's pins
    ======  =====  ===================================================  ===============================
 
 In complex mode the four multipliers form the four products of one 16-bit
