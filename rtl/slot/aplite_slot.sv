@@ -30,8 +30,21 @@ module aplite_slot (
 
   logic test_enable;
   logic unused_inputs;
+  logic reset_released;
+  logic slot_rst_n;
 
   assign test_enable = scan_en | test_mode;
+
+  // Reset capture, bypassed to the pin in test mode so that a shift never resets
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_released <= 1'b0;
+    end else begin
+      reset_released <= 1'b1;
+    end
+  end
+
+  assign slot_rst_n = test_mode ? rst_n : reset_released;
 
   // Chains are stitched after placement; the load pointer fields belong to the top
   assign scan_out      = '0;
@@ -54,8 +67,8 @@ module aplite_slot (
   logic [3:0]  s0_rb;
   logic [11:0] s0_fn;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       s0_valid     <= 1'b0;
       s0_load      <= 1'b0;
       s0_load_rd   <= '0;
@@ -236,8 +249,8 @@ module aplite_slot (
   logic        s1_res_half;
   logic [4:0]  s1_res_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       s1_operands       <= 1'b0;
       s1_pair           <= 1'b0;
       s1_read_a_index   <= '0;
@@ -326,7 +339,7 @@ module aplite_slot (
 
   aplite_regfile u_regfile (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (slot_rst_n),
     .test_enable     (test_enable),
     .read_a_index    (s1_read_a_index),
     .read_pair_index (s1_pair_index),
@@ -379,8 +392,8 @@ module aplite_slot (
   logic        s2_res_half;
   logic [4:0]  s2_res_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       s2_alu_write      <= 1'b0;
       s2_rd             <= '0;
       s2_immediate      <= '0;
@@ -470,8 +483,8 @@ module aplite_slot (
     .gated_clk   (pair_clk)
   );
 
-  always_ff @(posedge operand_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge operand_clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       s2_a <= '0;
       s2_b <= '0;
     end else begin
@@ -480,8 +493,8 @@ module aplite_slot (
     end
   end
 
-  always_ff @(posedge pair_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pair_clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       s2_pair_high <= '0;
     end else begin
       s2_pair_high <= read_pair_high;
@@ -524,7 +537,7 @@ module aplite_slot (
 
   aplite_mac_unit u_mac (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slot_rst_n),
     .test_enable    (test_enable),
     .a              (s2_a),
     .b              (s2_b),
@@ -550,8 +563,8 @@ module aplite_slot (
   logic [4:0] s3_res_shift;
   logic       s3_saturated;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       w_write      <= 1'b0;
       w_rd         <= '0;
       l_valid      <= 1'b0;
@@ -595,16 +608,16 @@ module aplite_slot (
     .gated_clk   (l_clk)
   );
 
-  always_ff @(posedge w_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge w_clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       w_data <= '0;
     end else begin
       w_data <= alu_result;
     end
   end
 
-  always_ff @(posedge l_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge l_clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       l_data <= '0;
     end else begin
       l_data <= ld_data;
@@ -636,8 +649,8 @@ module aplite_slot (
       .gated_clk   (delay_clk)
     );
 
-    always_ff @(posedge delay_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge delay_clk or negedge slot_rst_n) begin
+      if (!slot_rst_n) begin
         value <= '0;
       end else begin
         value <= delay_input;
@@ -664,8 +677,8 @@ module aplite_slot (
   logic [4:0] s5_res_shift;
   logic       s5_saturated;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       s4_res_ra    <= 1'b0;
       s4_res_acc   <= 1'b0;
       s4_res_w8    <= 1'b0;
@@ -703,7 +716,7 @@ module aplite_slot (
 
   aplite_narrow u_narrow (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slot_rst_n),
     .test_enable  (test_enable),
     .capture      (s5_res_acc),
     .w8           (s5_res_w8),
@@ -721,8 +734,8 @@ module aplite_slot (
   logic n2_res_acc;
   logic n2_saturated;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       n1_res_ra    <= 1'b0;
       n1_res_acc   <= 1'b0;
       n1_saturated <= 1'b0;
@@ -747,8 +760,8 @@ module aplite_slot (
 
   logic result_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       res_valid <= 1'b0;
       sat_flag  <= 1'b0;
     end else begin
@@ -764,8 +777,8 @@ module aplite_slot (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge result_clk or negedge slot_rst_n) begin
+    if (!slot_rst_n) begin
       res_data <= '0;
     end else begin
       res_data <= n2_res_ra ? ra_delay[4] : narrow_result;
