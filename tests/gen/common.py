@@ -12,6 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from aplite_model import encoding as enc  # noqa: E402
 from aplite_model import ring  # noqa: E402
 from aplite_model.casefiles import Case, run_case, write_case  # noqa: E402
+from aplite_model.cluster import pointer_word  # noqa: E402
+from aplite_model.legality import register_reads, register_writes  # noqa: E402
 from aplite_model.encoding import Bundle, ClusterOp, SlotOp  # noqa: E402
 
 
@@ -81,3 +83,83 @@ def finish(name, case, generator, allow=()):
     print("%-10s %5d bundles %5d results  status %06x mask %06x"
           % (name, len(case.bundles), len(outcome.results), outcome.status, outcome.status_mask))
     return outcome
+
+
+# ------------------------------------------------------------------------------
+# Per-slot scripts
+# ------------------------------------------------------------------------------
+
+def word16(*values):
+    return sum((value & 0xFFFF) << (16 * i) for i, value in enumerate(values))
+
+
+def word8(*values):
+    return sum((value & 0xFF) << (8 * i) for i, value in enumerate(values))
+
+
+class SlotScript:
+    """In-order operations of one slot, each placed at the first legal bundle.
+
+    Constants come from a table in the slot's own bank (words TABLE_BASE + slot
+    + 4i), read through the coefficient pointer set with stride 4, so that the
+    loads of different slots never meet in one bank.
+    """
+
+    TABLE_BASE = 512
+
+    def __init__(self, slot):
+        self.slot = slot
+        self.ops = {}
+        self.cursor = 0
+        self.ready = [0] * 16
+        self.table = []
+
+    def emit(self, op):
+        writes = [register for register, _ in register_writes(op)]
+        start = max([self.cursor] + [self.ready[r] for r in set(register_reads(op)) | set(writes)])
+        self.ops[start] = op
+        self.cursor = start + 1
+        for register in writes:
+            self.ready[register] = start + 2
+        return start
+
+    def idle(self, count=1):
+        self.cursor += count
+
+    def load(self, register, value):
+        self.table.append(value & ((1 << 64) - 1))
+        return self.emit(SlotOp().with_load(register, enc.SET_COEFFICIENT, enc.UPD_STEP))
+
+    def show(self, register):
+        return self.emit(SlotOp(ra=register, res_kind=enc.RES_REGISTER))
+
+    def readout(self, shift, w8=0, half=0):
+        return self.emit(SlotOp().with_result(enc.RES_ACCUMULATORS, shift, w8, half))
+
+    def table_words(self):
+        return max(len(self.table), 2)
+
+    def generator_word(self):
+        return pointer_word(base=self.TABLE_BASE + self.slot, length=4 * self.table_words(),
+                            stride=4, advance=0, pointer=0)
+
+
+def combine(scripts, cluster_ops=None):
+    """Bundles from per-slot scripts, and the ring packets for their tables."""
+    length = max([max(script.ops) + 1 for script in scripts if script.ops] + [0])
+    program = Program()
+    for index in range(length):
+        slots = [script.ops.get(index, SlotOp()) for script in scripts]
+        program.append(slots, (cluster_ops or {}).get(index))
+    rows = max(script.table_words() for script in scripts)
+    words = [0] * (4 * rows)
+    for script in scripts:
+        for row, value in enumerate(script.table):
+            words[4 * row + script.slot] = value
+    packets = bank_writes(SlotScript.TABLE_BASE, words)
+    generators = []
+    for script in scripts:
+        generators.append(pointer_word())
+        generators.append(script.generator_word())
+    packets.append(ring.write_packet(ring.SPACE_REGISTERS, ring.REG_AG_FIRST, generators))
+    return program, packets

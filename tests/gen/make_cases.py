@@ -5,12 +5,18 @@
 
 import sys
 
+import address_generators
+import arithmetic_limits
 import random_bundles
+import ring_access
 import workload
 
 GENERATORS = {
     "workload": workload.generate,
     "random": random_bundles.generate,
+    "arith": arithmetic_limits.generate,
+    "agu": address_generators.generate,
+    "ring": ring_access.generate,
 }
 
 
