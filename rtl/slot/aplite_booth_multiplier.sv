@@ -1,6 +1,6 @@
-// ============================================================================
+// =============================================================================
 // aplite_booth_multiplier.sv : 16x16 radix-4 Booth multiplier, splittable
-// ============================================================================
+// =============================================================================
 
 module aplite_booth_multiplier (
   input  logic [15:0] multiplicand,
@@ -101,28 +101,66 @@ module aplite_booth_multiplier (
   logic [32:0] sum_d, carry_d, sum_e, carry_e, sum_f, carry_f;
 
   aplite_carry_save_adder u_level1_a (
-    .x (rows[0]), .y (rows[1]), .z (rows[2]), .split (split), .sum (sum_a), .carry (carry_a)
+    .x     (rows[0]),
+    .y     (rows[1]),
+    .z     (rows[2]),
+    .split (split),
+    .sum   (sum_a),
+    .carry (carry_a)
   );
+
   aplite_carry_save_adder u_level1_b (
-    .x (rows[3]), .y (rows[4]), .z (rows[5]), .split (split), .sum (sum_b), .carry (carry_b)
+    .x     (rows[3]),
+    .y     (rows[4]),
+    .z     (rows[5]),
+    .split (split),
+    .sum   (sum_b),
+    .carry (carry_b)
   );
+
   aplite_carry_save_adder u_level1_c (
-    .x (rows[6]), .y (rows[7]), .z (rows[8]), .split (split), .sum (sum_c), .carry (carry_c)
+    .x     (rows[6]),
+    .y     (rows[7]),
+    .z     (rows[8]),
+    .split (split),
+    .sum   (sum_c),
+    .carry (carry_c)
   );
 
   aplite_carry_save_adder u_level2_d (
-    .x (sum_a), .y (carry_a), .z (sum_b), .split (split), .sum (sum_d), .carry (carry_d)
+    .x     (sum_a),
+    .y     (carry_a),
+    .z     (sum_b),
+    .split (split),
+    .sum   (sum_d),
+    .carry (carry_d)
   );
+
   aplite_carry_save_adder u_level2_e (
-    .x (carry_b), .y (sum_c), .z (carry_c), .split (split), .sum (sum_e), .carry (carry_e)
+    .x     (carry_b),
+    .y     (sum_c),
+    .z     (carry_c),
+    .split (split),
+    .sum   (sum_e),
+    .carry (carry_e)
   );
 
   aplite_carry_save_adder u_level3 (
-    .x (sum_d), .y (carry_d), .z (sum_e), .split (split), .sum (sum_f), .carry (carry_f)
+    .x     (sum_d),
+    .y     (carry_d),
+    .z     (sum_e),
+    .split (split),
+    .sum   (sum_f),
+    .carry (carry_f)
   );
 
   aplite_carry_save_adder u_level4 (
-    .x (sum_f), .y (carry_f), .z (carry_e), .split (split), .sum (sum), .carry (carry)
+    .x     (sum_f),
+    .y     (carry_f),
+    .z     (carry_e),
+    .split (split),
+    .sum   (sum),
+    .carry (carry)
   );
 
 endmodule

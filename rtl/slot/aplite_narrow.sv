@@ -1,6 +1,6 @@
-// ============================================================================
+// =============================================================================
 // aplite_narrow.sv : accumulator narrowing with round-half-even and clamp
-// ============================================================================
+// =============================================================================
 
 module aplite_narrow (
   input  logic         clk,
@@ -15,9 +15,9 @@ module aplite_narrow (
   output logic         clamped
 );
 
-  // ==========================================================================
+  // =============================================================================
   // S5: lane select from the accumulators before this bundle's accumulate
-  // ==========================================================================
+  // =============================================================================
 
   logic [159:0] lanes;
 
@@ -32,37 +32,37 @@ module aplite_narrow (
     end
   end
 
-  // ==========================================================================
-  // N1: shift, round decision and range check
-  // ==========================================================================
+  // =============================================================================
+  // S6: shift, round decision and range check
+  // =============================================================================
 
-  logic         n1_valid;
-  logic         n1_clk;
-  logic [159:0] n1_lanes;
-  logic [4:0]   n1_shift;
+  logic         s6_valid;
+  logic         s6_clk;
+  logic [159:0] s6_lanes;
+  logic [4:0]   s6_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      n1_valid <= 1'b0;
+      s6_valid <= 1'b0;
     end else begin
-      n1_valid <= capture;
+      s6_valid <= capture;
     end
   end
 
-  aplite_clock_gate u_n1_gate (
+  aplite_clock_gate u_s6_gate (
     .clk         (clk),
     .enable      (capture),
     .test_enable (test_enable),
-    .gated_clk   (n1_clk)
+    .gated_clk   (s6_clk)
   );
 
-  always_ff @(posedge n1_clk or negedge rst_n) begin
+  always_ff @(posedge s6_clk or negedge rst_n) begin
     if (!rst_n) begin
-      n1_lanes <= '0;
-      n1_shift <= '0;
+      s6_lanes <= '0;
+      s6_shift <= '0;
     end else begin
-      n1_lanes <= lanes;
-      n1_shift <= shift;
+      s6_lanes <= lanes;
+      s6_shift <= shift;
     end
   end
 
@@ -71,7 +71,7 @@ module aplite_narrow (
 
   always_comb begin
     for (int k = 0; k < 40; k++) begin
-      sticky_mask[k] = k + 1 < int'(n1_shift);
+      sticky_mask[k] = k + 1 < int'(s6_shift);
     end
   end
 
@@ -86,8 +86,8 @@ module aplite_narrow (
     logic [39:0] quotient;
     logic        round_bit, sticky, fits, at_max, below_min;
 
-    assign value     = n1_lanes[40*i +: 40];
-    assign shifted   = 41'($signed({value, 1'b0}) >>> n1_shift);
+    assign value     = s6_lanes[40*i +: 40];
+    assign shifted   = 41'($signed({value, 1'b0}) >>> s6_shift);
     assign quotient  = shifted[40:1];
     assign round_bit = shifted[0];
     assign sticky    = |(value & sticky_mask);
@@ -106,56 +106,56 @@ module aplite_narrow (
     assign quotient_low[16*i +: 16] = quotient[15:0];
   end
 
-  // ==========================================================================
-  // N2: increment and clamp
-  // ==========================================================================
+  // =============================================================================
+  // S7: increment and clamp
+  // =============================================================================
 
-  logic        n2_valid;
-  logic        n2_clk;
-  logic [63:0] n2_quotient;
-  logic [3:0]  n2_increment;
-  logic [3:0]  n2_in_range;
-  logic [3:0]  n2_sign;
+  logic        s7_valid;
+  logic        s7_clk;
+  logic [63:0] s7_quotient;
+  logic [3:0]  s7_increment;
+  logic [3:0]  s7_in_range;
+  logic [3:0]  s7_sign;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      n2_valid <= 1'b0;
+      s7_valid <= 1'b0;
     end else begin
-      n2_valid <= n1_valid;
+      s7_valid <= s6_valid;
     end
   end
 
-  aplite_clock_gate u_n2_gate (
+  aplite_clock_gate u_s7_gate (
     .clk         (clk),
-    .enable      (n1_valid),
+    .enable      (s6_valid),
     .test_enable (test_enable),
-    .gated_clk   (n2_clk)
+    .gated_clk   (s7_clk)
   );
 
-  always_ff @(posedge n2_clk or negedge rst_n) begin
+  always_ff @(posedge s7_clk or negedge rst_n) begin
     if (!rst_n) begin
-      n2_quotient  <= '0;
-      n2_increment <= '0;
-      n2_in_range  <= '0;
-      n2_sign      <= '0;
+      s7_quotient  <= '0;
+      s7_increment <= '0;
+      s7_in_range  <= '0;
+      s7_sign      <= '0;
     end else begin
-      n2_quotient  <= quotient_low;
-      n2_increment <= increment;
-      n2_in_range  <= in_range;
-      n2_sign      <= sign;
+      s7_quotient  <= quotient_low;
+      s7_increment <= increment;
+      s7_in_range  <= in_range;
+      s7_sign      <= sign;
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_clamp_lane
     always_comb begin
-      if (n2_in_range[i]) begin
-        result[16*i +: 16] = n2_quotient[16*i +: 16] + 16'(n2_increment[i]);
+      if (s7_in_range[i]) begin
+        result[16*i +: 16] = s7_quotient[16*i +: 16] + 16'(s7_increment[i]);
       end else begin
-        result[16*i +: 16] = n2_sign[i] ? 16'h8000 : 16'h7fff;
+        result[16*i +: 16] = s7_sign[i] ? 16'h8000 : 16'h7fff;
       end
     end
   end
 
-  assign clamped = n2_valid & ~(&n2_in_range);
+  assign clamped = s7_valid & ~(&s7_in_range);
 
 endmodule

@@ -1,6 +1,6 @@
-// ============================================================================
+// =============================================================================
 // aplite_slot.sv : execution slot of the Aplite-DSP cluster
-// ============================================================================
+// =============================================================================
 
 // Cycle of each step for an operation at op_valid/op_word in cycle t:
 //   t+1  S0 holds the operation and decodes it
@@ -50,9 +50,9 @@ module aplite_slot (
   assign scan_out      = '0;
   assign unused_inputs = ^{scan_in, op_word[46:44], op_word[30]};
 
-  // ==========================================================================
+  // =============================================================================
   // S0: operation register
-  // ==========================================================================
+  // =============================================================================
 
   logic        s0_valid;
   logic        s0_load;
@@ -209,9 +209,9 @@ module aplite_slot (
                           | select_sat | select_shuffle | select_and | select_or | select_xor | select_movi);
   end
 
-  // ==========================================================================
+  // =============================================================================
   // S1: register read
-  // ==========================================================================
+  // =============================================================================
 
   logic        s1_operands;
   logic        s1_pair;
@@ -355,9 +355,9 @@ module aplite_slot (
     .read_b          (read_b)
   );
 
-  // ==========================================================================
+  // =============================================================================
   // S2: execute
-  // ==========================================================================
+  // =============================================================================
 
   logic        s2_alu_write;
   logic [3:0]  s2_rd;
@@ -552,9 +552,9 @@ module aplite_slot (
     .saturated      (mac_saturated)
   );
 
-  // ==========================================================================
+  // =============================================================================
   // S3: writeback registers
-  // ==========================================================================
+  // =============================================================================
 
   logic       s3_res_ra;
   logic       s3_res_acc;
@@ -624,9 +624,9 @@ module aplite_slot (
     end
   end
 
-  // ==========================================================================
-  // S3 to N2: register value of a kind 1 result
-  // ==========================================================================
+  // =============================================================================
+  // S3 to S7: register value of a kind 1 result
+  // =============================================================================
 
   logic [63:0] ra_delay [5];
   logic [4:0]  ra_delay_enable;
@@ -660,9 +660,9 @@ module aplite_slot (
     assign ra_delay[i] = value;
   end
 
-  // ==========================================================================
+  // =============================================================================
   // S4 and S5: result fields
-  // ==========================================================================
+  // =============================================================================
 
   logic       s4_res_ra;
   logic       s4_res_acc;
@@ -707,9 +707,9 @@ module aplite_slot (
     end
   end
 
-  // ==========================================================================
-  // N1 and N2: narrowing
-  // ==========================================================================
+  // =============================================================================
+  // S6 and S7: narrowing
+  // =============================================================================
 
   logic [63:0] narrow_result;
   logic        narrow_clamped;
@@ -727,36 +727,36 @@ module aplite_slot (
     .clamped      (narrow_clamped)
   );
 
-  logic n1_res_ra;
-  logic n1_res_acc;
-  logic n1_saturated;
-  logic n2_res_ra;
-  logic n2_res_acc;
-  logic n2_saturated;
+  logic s6_res_ra;
+  logic s6_res_acc;
+  logic s6_saturated;
+  logic s7_res_ra;
+  logic s7_res_acc;
+  logic s7_saturated;
 
   always_ff @(posedge clk or negedge slot_rst_n) begin
     if (!slot_rst_n) begin
-      n1_res_ra    <= 1'b0;
-      n1_res_acc   <= 1'b0;
-      n1_saturated <= 1'b0;
-      n2_res_ra    <= 1'b0;
-      n2_res_acc   <= 1'b0;
-      n2_saturated <= 1'b0;
+      s6_res_ra    <= 1'b0;
+      s6_res_acc   <= 1'b0;
+      s6_saturated <= 1'b0;
+      s7_res_ra    <= 1'b0;
+      s7_res_acc   <= 1'b0;
+      s7_saturated <= 1'b0;
     end else begin
-      n1_res_ra    <= s5_res_ra;
-      n1_res_acc   <= s5_res_acc;
-      n1_saturated <= s5_saturated | mac_saturated;
-      n2_res_ra    <= n1_res_ra;
-      n2_res_acc   <= n1_res_acc;
-      n2_saturated <= n1_saturated;
+      s6_res_ra    <= s5_res_ra;
+      s6_res_acc   <= s5_res_acc;
+      s6_saturated <= s5_saturated | mac_saturated;
+      s7_res_ra    <= s6_res_ra;
+      s7_res_acc   <= s6_res_acc;
+      s7_saturated <= s6_saturated;
     end
   end
 
-  assign ra_delay_enable = {n1_res_ra, s5_res_ra, s4_res_ra, s3_res_ra, s2_res_ra};
+  assign ra_delay_enable = {s6_res_ra, s5_res_ra, s4_res_ra, s3_res_ra, s2_res_ra};
 
-  // ==========================================================================
+  // =============================================================================
   // Output registers
-  // ==========================================================================
+  // =============================================================================
 
   logic result_clk;
 
@@ -765,14 +765,14 @@ module aplite_slot (
       res_valid <= 1'b0;
       sat_flag  <= 1'b0;
     end else begin
-      res_valid <= n2_res_ra | n2_res_acc;
-      sat_flag  <= n2_saturated | narrow_clamped;
+      res_valid <= s7_res_ra | s7_res_acc;
+      sat_flag  <= s7_saturated | narrow_clamped;
     end
   end
 
   aplite_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (n2_res_ra | n2_res_acc),
+    .enable      (s7_res_ra | s7_res_acc),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
@@ -781,7 +781,7 @@ module aplite_slot (
     if (!slot_rst_n) begin
       res_data <= '0;
     end else begin
-      res_data <= n2_res_ra ? ra_delay[4] : narrow_result;
+      res_data <= s7_res_ra ? ra_delay[4] : narrow_result;
     end
   end
 
