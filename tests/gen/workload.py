@@ -165,6 +165,9 @@ def generate(seed=496, first_output=496, groups=4, name="workload"):
     case.meta.update({
         "outputs": outputs,
         "first_output": first_output,
+        "groups": groups,
+        "outputs_per_group": outputs_per_group,
+        "outputs_per_word": 2,
         "taps": TAPS,
         "blocks": blocks,
         "bundles_per_group": BUNDLES_PER_GROUP,
