@@ -153,3 +153,39 @@ set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n likewise, bounded to one ring period
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# ------------------------------------------------------------------------------
+# Crossings between core_clk and ring_clk
+# ------------------------------------------------------------------------------
+
+# Every register that an exception names must exist, so that a renamed
+# instance stops the run and never leaves a crossing bounded by nothing
+proc crossing_cells {pattern} {
+    set cells [get_cells $pattern]
+    if {[llength $cells] == 0} {
+        error "aplite_cluster.sdc: no register matches $pattern"
+    }
+    return $cells
+}
+
+# Each crossing is bounded to 6.0 ns from the launching clock edge, less than
+# one core period, and has no hold check. A request or acknowledge and its
+# held word then land within one core cycle of each other, while the far side
+# takes the word at least two of its own cycles after the request.
+set crossing_bound 6.0
+
+# Ring request into the core synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [crossing_cells u_config.u_sync_request.stage1*]
+set_false_path -hold -from [get_clocks ring_clk] -to [crossing_cells u_config.u_sync_request.stage1*]
+
+# Held ring access, copied by the core once it sees the request
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [crossing_cells u_config.access_*]
+set_false_path -hold -from [get_clocks ring_clk] -to [crossing_cells u_config.access_*]
+
+# Acknowledge and core ready into the ring synchronizers
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [crossing_cells u_ring.u_sync_*.stage1*]
+set_false_path -hold -from [get_clocks core_clk] -to [crossing_cells u_ring.u_sync_*.stage1*]
+
+# Held read word, taken by the ring once it sees the acknowledge
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [crossing_cells u_ring.word_data*]
+set_false_path -hold -from [get_clocks core_clk] -to [crossing_cells u_ring.word_data*]

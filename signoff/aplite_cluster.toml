@@ -9,9 +9,9 @@ design  = "designs/aplite_cluster.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/cluster/synth.v"
-def   = "build/cluster/final.def"
-gds   = "build/cluster/final.gds"
+synth = "build/cluster/synth/aplite_cluster.v"
+def   = "build/cluster/results/ihp-sg13g2/cluster/base/6_final.def"
+gds   = "build/cluster/results/ihp-sg13g2/cluster/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -22,9 +22,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "aplite_slot"
-lef  = "build/slot/aplite_slot.lef"
-gds  = "build/slot/final.gds"
-lib  = { slow = "build/slot/aplite_slot_slow.lib", typical = "build/slot/aplite_slot_typ.lib", fast = "build/slot/aplite_slot_fast.lib" }
+lef  = "build/slot/views/aplite_slot.lef"
+gds  = "build/slot/results/ihp-sg13g2/slot/base/6_final.gds"
+lib  = { slow = "build/slot/views/aplite_slot_slow.lib", typical = "build/slot/views/aplite_slot_typ.lib", fast = "build/slot/views/aplite_slot_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -53,6 +53,16 @@ scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode selects the raw reset pin at every reset root, so the tester drives reset directly and holds it while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request*", "u_config.acknowledge*", "u_config.core_ready*"]
+reason = "four-phase handshake between the ring node and the core registers, each control bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_*", "u_config.read_data*"]
+reason = "held address, data and read word, stable from before the request or acknowledge until the far side has answered"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -9,9 +9,9 @@ design  = "designs/aplite_slot.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/slot/synth.v"
-def   = "build/slot/final.def"
-gds   = "build/slot/final.gds"
+synth = "build/slot/synth/aplite_slot.v"
+def   = "build/slot/results/ihp-sg13g2/slot/base/6_final.def"
+gds   = "build/slot/results/ihp-sg13g2/slot/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
