@@ -54,20 +54,18 @@ module aplite_ring_node (
   // Input register at the north pins
   // ---------------------------------------------------------------------------
 
+  // No reset: the node's logic leaves reset two edges after the pin, and
+  // this register must already hold the byte of the first cycle after the
+  // release, so that a packet starting there is accepted. Everything it
+  // feeds is held in reset until then.
   logic       receive_valid;
   logic       receive_first;
   logic [7:0] receive_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      receive_valid <= 1'b0;
-      receive_first <= 1'b0;
-      receive_data  <= 8'd0;
-    end else begin
-      receive_valid <= in_valid;
-      receive_first <= in_first;
-      receive_data  <= in_data;
-    end
+  always_ff @(posedge clk) begin
+    receive_valid <= in_valid;
+    receive_first <= in_first;
+    receive_data  <= in_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -384,7 +382,7 @@ module aplite_ring_node (
     end else if (read_start) begin
       read_space   <= space;
       read_count   <= count;
-      read_address <= address;
+      read_address <= {receive_data, address[7:0]};
     end
   end
 
