@@ -7,7 +7,7 @@ from dataclasses import replace
 
 from common import Case, SlotOp, bank_writes, enc, finish, ring
 from aplite_model.cluster import CLEAR_GUARD, Cluster, NUM_BANKS, pointer_word
-from aplite_model.encoding import Bundle, ClusterOp
+from aplite_model.encoding import Bundle, ClusterOp, movi
 
 EDGE_LANES = (0x0000, 0x0001, 0xFFFF, 0x7FFF, 0x8000, 0x8001, 0x7FFE,
               0x007F, 0x0080, 0xFF80, 0xFF7F, 0x7F80, 0x8080, 0x0100)
@@ -21,6 +21,8 @@ ALU_CHOICES = [enc.ADD, enc.SUB, enc.ADDS, enc.SUBS, enc.CMPEQ, enc.CMPGT, enc.S
                enc.MOVI0, enc.MOVI1, enc.MOVI2, enc.MOVI3]
 MAC_CHOICES = [enc.MAC16, enc.MAC8, enc.CMAC]
 UNDEFINED_CHOICES = [0x0F, 0x14, 0x1F, 0x23, 0x30, 0x3F]
+
+FULL_SCALE_LANES = (0x8080, 0x807F, 0x7F80, 0x7F7F, 0x8000, 0x7FFF, 0x8001, 0xFF80)
 
 QUIET_OPCODES = [enc.ADD, enc.SUB, enc.CMPEQ, enc.CMPGT, enc.SLL, enc.SRL, enc.SRA,
                  enc.SHUF, enc.AND, enc.OR, enc.XOR, enc.MOVI0, enc.MOVI3, enc.NOP]
@@ -57,11 +59,37 @@ def pointer_settings(rng):
                 advance=rng.randrange(length), pointer=rng.randrange(length))
 
 
+def accumulate_chain(rng):
+    """Operations that drive the accumulators of one slot near full scale.
+
+    MAC8 steps of full-scale bytes bring the 20-bit lanes, and so the 40-bit
+    accumulators, to their limits within about 32 bundles, after which MAC16
+    and CMAC steps accumulate at 40 bits around the limits.
+    """
+    ops = []
+    for lane in range(4):
+        ops.append(movi(14, 14, lane, rng.choice(FULL_SCALE_LANES)))
+        ops.append(movi(15, 15, lane, rng.choice(FULL_SCALE_LANES)))
+    ops.append(SlotOp(opcode=enc.MAC8, ra=14, rb=15, fn=enc.MAC_REPLACE))
+    for _ in range(rng.randint(30, 40)):
+        ops.append(SlotOp(opcode=enc.MAC8, ra=14, rb=15))
+    for _ in range(rng.randint(6, 14)):
+        ops.append(SlotOp(opcode=rng.choice([enc.MAC16, enc.CMAC, enc.CMAC]),
+                          ra=rng.choice([14, 15]), rb=rng.choice([14, 15]),
+                          fn=rng.getrandbits(6) & ~enc.MAC_REPLACE,
+                          res_kind=rng.choice([0, 0, 2]),
+                          res_shift=rng.choice([0, 15, 24, 25, 31])))
+    ops.append(SlotOp().with_result(enc.RES_ACCUMULATORS, 31))
+    ops.append(SlotOp().with_result(enc.RES_ACCUMULATORS, 5, w8=1, half=rng.randrange(2)))
+    return ops
+
+
 class RandomProgram:
     def __init__(self, rng):
         self.rng = rng
         self.model = Cluster()
         self.bundles = []
+        self.chains = {}
 
     # --------------------------------------------------------------------------
     # Slot operations
@@ -143,7 +171,20 @@ class RandomProgram:
     def step(self, cluster=ClusterOp(), quiet=False, quiet_slots=()):
         slots = []
         for slot in range(enc.NUM_SLOTS):
-            slots.append(self.legal_op(slot, quiet or slot in quiet_slots))
+            still = quiet or slot in quiet_slots
+            if not still and slot not in self.chains and self.rng.random() < 0.006:
+                self.chains[slot] = accumulate_chain(self.rng)
+            if not still and slot in self.chains:
+                op = self.chains[slot][0]
+                if self.model.checker.issues_for(slot, op):
+                    op = SlotOp()
+                else:
+                    self.chains[slot].pop(0)
+                    if not self.chains[slot]:
+                        del self.chains[slot]
+                slots.append(op)
+                continue
+            slots.append(self.legal_op(slot, still))
 
         # Slots 0 and 1 share one sample window, and slot 1 loads from it only
         # alongside slot 0 so that the two pointers stay in step.
