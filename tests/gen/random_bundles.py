@@ -6,7 +6,7 @@ import random
 from dataclasses import replace
 
 from common import Case, SlotOp, bank_writes, enc, finish, ring
-from aplite_model.cluster import CLEAR_GUARD, Cluster, NUM_BANKS, pointer_word
+from aplite_model.cluster import CLEAR_GUARD, Cluster, pointer_word
 from aplite_model.encoding import Bundle, ClusterOp, movi
 
 EDGE_LANES = (0x0000, 0x0001, 0xFFFF, 0x7FFF, 0x8000, 0x8001, 0x7FFE,
@@ -229,7 +229,8 @@ def generate(seed=4000, bundles=400, name="random"):
         preload.update({first + i: word for i, word in enumerate(words)})
         packets.extend(bank_writes(first, words))
     settings = [pointer_settings(rng) for _ in range(2 * enc.NUM_SLOTS)]
-    # two generators share one window so that broadcasts and conflicts occur
+    # Generators 0 and 1 share one sample window and generator 2 walks it
+    # with another stride, so that broadcasts and conflicts occur.
     settings[2] = dict(settings[0])
     settings[4] = dict(settings[0], stride=(settings[0]["stride"] + 1) % settings[0]["length"])
     packets.append(ring.write_packet(ring.SPACE_REGISTERS, ring.REG_AG_FIRST,
@@ -238,9 +239,6 @@ def generate(seed=4000, bundles=400, name="random"):
     program = RandomProgram(rng)
     program.model.ring_input(ring.stream(packets))
 
-    # fill registers before the random part
-    for _ in range(4):
-        program.step(quiet=True)
     clears = {bundles // 4, bundles // 2, 3 * bundles // 4}
     while len(program.bundles) < bundles - 60:
         if len(program.bundles) in clears:
