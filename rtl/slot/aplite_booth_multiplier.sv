@@ -8,7 +8,7 @@ module aplite_booth_multiplier (
   input  logic        split,
   input  logic        negate,
   output logic [32:0] sum,
-  output logic [32:0] carry
+  output logic [32:1] carry
 );
 
   // Radix-4 recoding
@@ -97,8 +97,8 @@ module aplite_booth_multiplier (
   end
 
   // Carry-save tree, nine rows to two
-  logic [32:0] sum_a, carry_a, sum_b, carry_b, sum_c, carry_c;
-  logic [32:0] sum_d, carry_d, sum_e, carry_e, sum_f, carry_f;
+  logic [32:0] sum_a, sum_b, sum_c, sum_d, sum_e, sum_f;
+  logic [32:1] carry_a, carry_b, carry_c, carry_d, carry_e, carry_f;
 
   aplite_carry_save_adder u_level1_a (
     .x     (rows[0]),
@@ -129,7 +129,7 @@ module aplite_booth_multiplier (
 
   aplite_carry_save_adder u_level2_d (
     .x     (sum_a),
-    .y     (carry_a),
+    .y     ({carry_a, 1'b0}),
     .z     (sum_b),
     .split (split),
     .sum   (sum_d),
@@ -137,9 +137,9 @@ module aplite_booth_multiplier (
   );
 
   aplite_carry_save_adder u_level2_e (
-    .x     (carry_b),
+    .x     ({carry_b, 1'b0}),
     .y     (sum_c),
-    .z     (carry_c),
+    .z     ({carry_c, 1'b0}),
     .split (split),
     .sum   (sum_e),
     .carry (carry_e)
@@ -147,7 +147,7 @@ module aplite_booth_multiplier (
 
   aplite_carry_save_adder u_level3 (
     .x     (sum_d),
-    .y     (carry_d),
+    .y     ({carry_d, 1'b0}),
     .z     (sum_e),
     .split (split),
     .sum   (sum_f),
@@ -156,8 +156,8 @@ module aplite_booth_multiplier (
 
   aplite_carry_save_adder u_level4 (
     .x     (sum_f),
-    .y     (carry_f),
-    .z     (carry_e),
+    .y     ({carry_f, 1'b0}),
+    .z     ({carry_e, 1'b0}),
     .split (split),
     .sum   (sum),
     .carry (carry)

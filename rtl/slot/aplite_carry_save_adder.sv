@@ -8,7 +8,7 @@ module aplite_carry_save_adder (
   input  logic [32:0] z,
   input  logic        split,
   output logic [32:0] sum,
-  output logic [32:0] carry
+  output logic [32:1] carry
 );
 
   logic [31:0] majority;
@@ -26,7 +26,7 @@ module aplite_carry_save_adder (
   // The carry out of the top bit leaves the word
   assign sum[32] = x[32] ^ y[32] ^ z[32];
 
-  // Two 16-bit fields in split mode: the carry out of bit 15 is dropped
-  assign carry = {majority[31:16], majority[15] & ~split, majority[14:0], 1'b0};
+  // Carries land one place up, and in split mode none crosses from bit 15 to 16
+  assign carry = {majority[31:16], majority[15] & ~split, majority[14:0]};
 
 endmodule

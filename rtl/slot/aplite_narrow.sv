@@ -12,6 +12,7 @@ module aplite_narrow (
   input  logic [4:0]   shift,
   input  logic [159:0] accumulators,
   output logic [63:0]  result,
+  output logic         valid,
   output logic         clamped
 );
 
@@ -156,6 +157,7 @@ module aplite_narrow (
     end
   end
 
+  assign valid   = s7_valid;
   assign clamped = s7_valid & ~(&s7_in_range);
 
 endmodule

@@ -4,18 +4,19 @@
 
 module aplite_product_combine (
   input  logic [131:0] product_sum,
-  input  logic [131:0] product_carry,
+  input  logic [127:0] product_carry,
   input  logic         complex,
   output logic [131:0] lane_sum,
-  output logic [131:0] lane_carry
+  output logic [127:0] lane_carry
 );
 
   // Real part, multipliers 0 and 1
-  logic [32:0] real_sum_1, real_carry_1, real_sum, real_carry;
+  logic [32:0] real_sum_1, real_sum;
+  logic [32:1] real_carry_1, real_carry;
 
   aplite_carry_save_adder u_real_1 (
     .x     (product_sum[32:0]),
-    .y     (product_carry[32:0]),
+    .y     ({product_carry[31:0], 1'b0}),
     .z     (product_sum[65:33]),
     .split (1'b0),
     .sum   (real_sum_1),
@@ -24,19 +25,20 @@ module aplite_product_combine (
 
   aplite_carry_save_adder u_real_2 (
     .x     (real_sum_1),
-    .y     (real_carry_1),
-    .z     (product_carry[65:33]),
+    .y     ({real_carry_1, 1'b0}),
+    .z     ({product_carry[63:32], 1'b0}),
     .split (1'b0),
     .sum   (real_sum),
     .carry (real_carry)
   );
 
   // Imaginary part, multipliers 2 and 3
-  logic [32:0] imag_sum_1, imag_carry_1, imag_sum, imag_carry;
+  logic [32:0] imag_sum_1, imag_sum;
+  logic [32:1] imag_carry_1, imag_carry;
 
   aplite_carry_save_adder u_imag_1 (
     .x     (product_sum[98:66]),
-    .y     (product_carry[98:66]),
+    .y     ({product_carry[95:64], 1'b0}),
     .z     (product_sum[131:99]),
     .split (1'b0),
     .sum   (imag_sum_1),
@@ -45,8 +47,8 @@ module aplite_product_combine (
 
   aplite_carry_save_adder u_imag_2 (
     .x     (imag_sum_1),
-    .y     (imag_carry_1),
-    .z     (product_carry[131:99]),
+    .y     ({imag_carry_1, 1'b0}),
+    .z     ({product_carry[127:96], 1'b0}),
     .split (1'b0),
     .sum   (imag_sum),
     .carry (imag_carry)

@@ -113,10 +113,9 @@ module aplite_slot (
   logic       select_or;
   logic       select_xor;
   logic       select_movi;
-  logic [3:0] lane_write;
+  logic [1:0] pair_write;
   logic       split;
   logic       complex;
-  logic [3:0] product_negate;
 
   always_comb begin
     subtract       = 1'b0;
@@ -133,10 +132,9 @@ module aplite_slot (
     select_or      = 1'b0;
     select_xor     = 1'b0;
     select_movi    = 1'b0;
-    lane_write     = 4'b0000;
+    pair_write     = 2'b00;
     split          = 1'b0;
     complex        = 1'b0;
-    product_negate = {4{s0_fn[1]}};
     case (s0_opcode)
       6'h01: begin
         select_sum = 1'b1;
@@ -190,17 +188,15 @@ module aplite_slot (
         select_movi = 1'b1;
       end
       6'h20: begin
-        lane_write = 4'b1111;
+        pair_write = 2'b11;
       end
       6'h21: begin
-        lane_write = 4'b1111;
+        pair_write = 2'b11;
         split      = 1'b1;
       end
-      // Complex products: ar*cr, ai*ci, ar*ci, ai*cr, signed for the real and imaginary sums
       6'h22: begin
-        lane_write     = s0_fn[2] ? 4'b1100 : 4'b0011;
-        complex        = 1'b1;
-        product_negate = {s0_fn[1], s0_fn[1] ^ s0_fn[5], s0_fn[1] ^ ~s0_fn[5], s0_fn[1]};
+        pair_write = s0_fn[2] ? 2'b10 : 2'b01;
+        complex    = 1'b1;
       end
       default: begin
       end
@@ -216,8 +212,6 @@ module aplite_slot (
   logic        s1_operands;
   logic        s1_pair;
   logic [3:0]  s1_read_a_index;
-  logic [2:0]  s1_pair_index;
-  logic [3:0]  s1_read_b_index;
   logic        s1_alu_write;
   logic [3:0]  s1_rd;
   logic [15:0] s1_immediate;
@@ -236,11 +230,9 @@ module aplite_slot (
   logic        s1_select_or;
   logic        s1_select_xor;
   logic        s1_select_movi;
-  logic [3:0]  s1_lane_write;
+  logic [1:0]  s1_pair_write;
   logic        s1_split;
   logic        s1_complex;
-  logic [3:0]  s1_product_negate;
-  logic        s1_replace;
   logic        s1_load;
   logic [3:0]  s1_load_rd;
   logic        s1_res_ra;
@@ -254,8 +246,6 @@ module aplite_slot (
       s1_operands       <= 1'b0;
       s1_pair           <= 1'b0;
       s1_read_a_index   <= '0;
-      s1_pair_index     <= '0;
-      s1_read_b_index   <= '0;
       s1_alu_write      <= 1'b0;
       s1_rd             <= '0;
       s1_immediate      <= '0;
@@ -274,11 +264,9 @@ module aplite_slot (
       s1_select_or      <= 1'b0;
       s1_select_xor     <= 1'b0;
       s1_select_movi    <= 1'b0;
-      s1_lane_write     <= '0;
+      s1_pair_write     <= '0;
       s1_split          <= 1'b0;
       s1_complex        <= 1'b0;
-      s1_product_negate <= '0;
-      s1_replace        <= 1'b0;
       s1_load           <= 1'b0;
       s1_load_rd        <= '0;
       s1_res_ra         <= 1'b0;
@@ -287,11 +275,9 @@ module aplite_slot (
       s1_res_half       <= 1'b0;
       s1_res_shift      <= '0;
     end else begin
-      s1_operands       <= s0_valid & (alu_write | (|lane_write) | (s0_res_kind == 2'd1));
+      s1_operands       <= s0_valid & (alu_write | (|pair_write) | (s0_res_kind == 2'd1));
       s1_pair           <= s0_valid & select_shuffle;
       s1_read_a_index   <= select_shuffle ? {s0_ra[3:1], 1'b0} : s0_ra;
-      s1_pair_index     <= s0_ra[3:1];
-      s1_read_b_index   <= s0_rb;
       s1_alu_write      <= alu_write;
       s1_rd             <= s0_rd;
       s1_immediate      <= {s0_rb, s0_fn};
@@ -310,11 +296,9 @@ module aplite_slot (
       s1_select_or      <= select_or;
       s1_select_xor     <= select_xor;
       s1_select_movi    <= select_movi;
-      s1_lane_write     <= s0_valid ? lane_write : 4'b0000;
+      s1_pair_write     <= s0_valid ? pair_write : 2'b00;
       s1_split          <= split;
       s1_complex        <= complex;
-      s1_product_negate <= product_negate;
-      s1_replace        <= s0_fn[0];
       s1_load           <= s0_valid & s0_load;
       s1_load_rd        <= s0_load_rd;
       s1_res_ra         <= s0_valid & (s0_res_kind == 2'd1);
@@ -342,8 +326,8 @@ module aplite_slot (
     .rst_n           (slot_rst_n),
     .test_enable     (test_enable),
     .read_a_index    (s1_read_a_index),
-    .read_pair_index (s1_pair_index),
-    .read_b_index    (s1_read_b_index),
+    .read_pair_index (s1_read_a_index[3:1]),
+    .read_b_index    (s1_immediate[15:12]),
     .exec_write      (w_write),
     .exec_index      (w_rd),
     .exec_data       (w_data),
@@ -377,13 +361,9 @@ module aplite_slot (
   logic        s2_select_or;
   logic        s2_select_xor;
   logic        s2_select_movi;
-  logic [3:0]  s2_lane_write;
+  logic [1:0]  s2_pair_write;
   logic        s2_split;
   logic        s2_complex;
-  logic        s2_a_high;
-  logic        s2_b_high;
-  logic [3:0]  s2_product_negate;
-  logic        s2_replace;
   logic        s2_load;
   logic [3:0]  s2_load_rd;
   logic        s2_res_ra;
@@ -412,13 +392,9 @@ module aplite_slot (
       s2_select_or      <= 1'b0;
       s2_select_xor     <= 1'b0;
       s2_select_movi    <= 1'b0;
-      s2_lane_write     <= '0;
+      s2_pair_write     <= '0;
       s2_split          <= 1'b0;
       s2_complex        <= 1'b0;
-      s2_a_high         <= 1'b0;
-      s2_b_high         <= 1'b0;
-      s2_product_negate <= '0;
-      s2_replace        <= 1'b0;
       s2_load           <= 1'b0;
       s2_load_rd        <= '0;
       s2_res_ra         <= 1'b0;
@@ -445,13 +421,9 @@ module aplite_slot (
       s2_select_or      <= s1_select_or;
       s2_select_xor     <= s1_select_xor;
       s2_select_movi    <= s1_select_movi;
-      s2_lane_write     <= s1_lane_write;
+      s2_pair_write     <= s1_pair_write;
       s2_split          <= s1_split;
       s2_complex        <= s1_complex;
-      s2_a_high         <= s1_immediate[3];
-      s2_b_high         <= s1_immediate[4];
-      s2_product_negate <= s1_product_negate;
-      s2_replace        <= s1_replace;
       s2_load           <= s1_load;
       s2_load_rd        <= s1_load_rd;
       s2_res_ra         <= s1_res_ra;
@@ -541,13 +513,14 @@ module aplite_slot (
     .test_enable    (test_enable),
     .a              (s2_a),
     .b              (s2_b),
-    .lane_write     (s2_lane_write),
+    .pair_write     (s2_pair_write),
     .split          (s2_split),
     .complex        (s2_complex),
-    .a_high         (s2_a_high),
-    .b_high         (s2_b_high),
-    .product_negate (s2_product_negate),
-    .replace        (s2_replace),
+    .replace        (s2_immediate[0]),
+    .negate         (s2_immediate[1]),
+    .a_high         (s2_immediate[3]),
+    .b_high         (s2_immediate[4]),
+    .conjugate      (s2_immediate[5]),
     .accumulators   (accumulators),
     .saturated      (mac_saturated)
   );
@@ -712,6 +685,7 @@ module aplite_slot (
   // =============================================================================
 
   logic [63:0] narrow_result;
+  logic        narrow_valid;
   logic        narrow_clamped;
 
   aplite_narrow u_narrow (
@@ -724,30 +698,25 @@ module aplite_slot (
     .shift        (s5_res_shift),
     .accumulators (accumulators),
     .result       (narrow_result),
+    .valid        (narrow_valid),
     .clamped      (narrow_clamped)
   );
 
   logic s6_res_ra;
-  logic s6_res_acc;
   logic s6_saturated;
   logic s7_res_ra;
-  logic s7_res_acc;
   logic s7_saturated;
 
   always_ff @(posedge clk or negedge slot_rst_n) begin
     if (!slot_rst_n) begin
       s6_res_ra    <= 1'b0;
-      s6_res_acc   <= 1'b0;
       s6_saturated <= 1'b0;
       s7_res_ra    <= 1'b0;
-      s7_res_acc   <= 1'b0;
       s7_saturated <= 1'b0;
     end else begin
       s6_res_ra    <= s5_res_ra;
-      s6_res_acc   <= s5_res_acc;
       s6_saturated <= s5_saturated | mac_saturated;
       s7_res_ra    <= s6_res_ra;
-      s7_res_acc   <= s6_res_acc;
       s7_saturated <= s6_saturated;
     end
   end
@@ -765,14 +734,14 @@ module aplite_slot (
       res_valid <= 1'b0;
       sat_flag  <= 1'b0;
     end else begin
-      res_valid <= s7_res_ra | s7_res_acc;
+      res_valid <= s7_res_ra | narrow_valid;
       sat_flag  <= s7_saturated | narrow_clamped;
     end
   end
 
   aplite_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (s7_res_ra | s7_res_acc),
+    .enable      (s7_res_ra | narrow_valid),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
   );
