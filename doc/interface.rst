@@ -244,7 +244,8 @@ holds one arithmetic operation, an optional load and an optional result.
    =========  ============  ==================================================
 
 Fields that an opcode does not use are ignored. Table 6 lists the opcodes.
-Opcodes not listed behave as ``NOP``.
+An opcode that is not listed does no arithmetic and writes nothing, like
+``NOP``, while the load and result fields of its operation still act.
 
 .. table:: Table 6. Opcodes
 
@@ -450,7 +451,9 @@ bundle (a word at ``casc_in`` in cycle ``I+1`` or later) is written to word
 wrapping from 895 to 0. A word at ``casc_in`` in cycle ``c`` is written to
 its bank at the end of cycle ``c+3``, which is when a load issued in cycle
 ``c+2`` reaches the bank (Section 6.2). Each 128th word completes a block and
-increments the 8-bit counter ``blocks``. ``CAPTURE`` also clears ``blocks``
+increments the 8-bit counter ``blocks`` once it has been written, so a
+``WAIT`` that the new count satisfies issues after the block's last word is
+in the bank and its own loads see it. ``CAPTURE`` also clears ``blocks``
 and the wait mark. ``HALT`` stops capture after the words already accepted.
 
 The wait mark is the operand of the last ``WAIT`` that issued. When a block
@@ -481,10 +484,16 @@ cycle.
                              bundle's loads (it wins over the update of this
                              bundle's own load)
    5            ``CLEAR``    clears the sticky flags ``overrun``, ``conflict``
-                             and the slots' saturation bits
+                             and the slots' saturation bits (see below)
    ===========  ===========  ===================================================
 
 Other values behave as ``NOP``.
+
+A saturation or conflict is raised several cycles after its bundle issues.
+``CLEAR`` therefore clears every flag raised by bundles issued 12 or more
+bundles before it, keeps every flag raised by its own bundle and later ones,
+and may or may not clear a flag raised in the 11 bundles before it. A ring
+write to ``CLEAR`` acts between two issue cycles in the same way.
 
 7. Configuration ring
 =====================
@@ -574,7 +583,10 @@ ignore writes.
                                      ``pointer`` and ``origin`` to bits [50:41]
    =============  ===========  ====  ===============================================
 
-The counters ``dropped`` and ``discarded`` stop at 65535.
+The counters ``dropped`` and ``discarded`` stop at 65535. A read of an
+address that Table 12 does not list, or of ``CLEAR``, returns 0, and a write
+to it is ignored. A bank packet whose words run past word 1023 wraps to word
+0.
 
 8. Resets
 =========
