@@ -14,6 +14,15 @@ def   = "build/slot/results/ihp-sg13g2/slot/base/6_final.def"
 gds   = "build/slot/results/ihp-sg13g2/slot/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The bank SRAMs are not in the slot, but the cluster RTL around it in the
+# testbench instantiates them
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
