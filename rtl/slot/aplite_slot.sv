@@ -5,12 +5,13 @@
 // Cycle of each step for an operation at op_valid/op_word in cycle t:
 //   t+1  S0 holds the operation and decodes it
 //   t+2  S1 reads the register file, with bypass from the two write-port registers
-//   t+3  S2 executes; the load data arrives at ld_valid/ld_data
-//   t+4  S3 holds the ALU result and the load data; both are written at the end of t+4
-//   t+6  S5 accumulates; a readout takes the accumulators as they stand before this update
-//   t+9  the result word at res_valid/res_data and the saturation at sat_flag
+//   t+3  S2 executes, and the operation's load data arrives at ld_valid/ld_data
+//   t+4  S3 holds the ALU result and the load data, both written at the end of t+4
+//   t+6  S5 accumulates, and a readout takes the accumulators from before this update
+//   t+9  the result word leaves at res_valid/res_data, with the saturation at sat_flag
 // An operation issued two cycles after a producer therefore sees its result only
 // through the bypass, and one issued a single cycle after it reads the old value.
+// The slot's logic leaves reset one cycle after rst_n rises, behind the reset capture.
 
 module aplite_slot (
   input  logic        clk,
@@ -46,7 +47,7 @@ module aplite_slot (
 
   assign slot_rst_n = test_mode ? rst_n : reset_released;
 
-  // Chains are stitched after placement; the load pointer fields belong to the top
+  // Chains are stitched after placement, and the load pointer fields are the top's
   assign scan_out      = '0;
   assign unused_inputs = ^{scan_in, op_word[46:44], op_word[30]};
 
