@@ -116,17 +116,25 @@ set_output_delay {*}$ring_outside -min 0.0          $ring_out
 # Test interface
 # ------------------------------------------------------------------------------
 
-# Chains 0 to 19 shift on core_clk (16 in the slots, 4 in the top) and chain
-# 20 on ring_clk
-set test_core_in  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set test_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+# The last chain shifts on ring_clk and every other one on core_clk, four in
+# each slot and four in the top
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_chain_in  {}
+set core_chain_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+    lappend core_chain_in  "scan_in\[$chain\]"
+    lappend core_chain_out "scan_out\[$chain\]"
+}
+
+set test_core_in  [get_ports [concat scan_en test_mode $core_chain_in]]
+set test_core_out [get_ports $core_chain_out]
 set_input_delay  {*}$core_outside -max $core_floor $test_core_in
 set_input_delay  {*}$core_outside -min 0.0         $test_core_in
 set_output_delay {*}$core_outside -max $core_floor $test_core_out
 set_output_delay {*}$core_outside -min 0.0         $test_core_out
 
-set test_ring_in  [get_ports {scan_in[20]}]
-set test_ring_out [get_ports {scan_out[20]}]
+set test_ring_in  [get_ports "scan_in\[$ring_chain\]"]
+set test_ring_out [get_ports "scan_out\[$ring_chain\]"]
 set_input_delay  {*}$ring_outside -max $ring_floor $test_ring_in
 set_input_delay  {*}$ring_outside -min 0.0         $test_ring_in
 set_output_delay {*}$ring_outside -max $ring_floor $test_ring_out
