@@ -34,8 +34,6 @@ module aplite_slot (
   logic reset_released;
   logic slot_rst_n;
 
-  assign test_enable = scan_en | test_mode;
-
   // Reset capture, bypassed to the pin in test mode so that a shift never resets
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,6 +44,11 @@ module aplite_slot (
   end
 
   assign slot_rst_n = test_mode ? rst_n : reset_released;
+
+  // The clock gates also open during reset. A register behind a gate then sees clock
+  // edges under reset, so it is cleared in simulation even where the reset had no
+  // falling edge, as from a random start.
+  assign test_enable = scan_en | test_mode | ~slot_rst_n;
 
   // Chains are stitched after placement, and the load pointer fields are the top's
   assign scan_out      = '0;
