@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# Makefile : build targets of the Aplite-DSP cluster
+# ------------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD        := $(PROJECT_ROOT)/build
+PLATFORM     := ihp-sg13g2
+LEVELS       := slot cluster
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+PICTURE_EXE   ?= openroad
+PICTURE_WIDTH ?= 500
+
+.PHONY: all test signoff
+all: final-slot final-cluster
+
+# The flow at full size, as far as it goes at present: both levels placed,
+# the slot first, with the slack and utilization reports.
+test:
+	$(MAKE) synth-slot
+	$(MAKE) place-slot
+	$(MAKE) report-slot
+	$(MAKE) views-slot
+	$(MAKE) synth-cluster
+	$(MAKE) place-cluster
+	$(MAKE) report-cluster
+
+signoff:
+	signoff run signoff/aplite_slot.toml
+	signoff run signoff/aplite_cluster.toml
+
+# ------------------------------------------------------------------------------
+# Level rules
+# ------------------------------------------------------------------------------
+# $(1) is the level. The flow's results for a level lie in build/LEVEL/results.
+define level_rules
+
+$(1)_CONFIG  := $(PROJECT_ROOT)/flow/$(1)/config.mk
+$(1)_RESULTS := $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
+$(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$$($(1)_CONFIG) $$(FLOW_TOOL_ARGS) $$(FLOW_OVERRIDES) \
+                -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) report-$(1) picture-$(1)
+
+synth-$(1):
+	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile -f $$(PROJECT_ROOT)/tools/tools.mk \
+	  DESIGN_CONFIG=$$($(1)_CONFIG) $$(FLOW_OVERRIDES) netlist
+
+floorplan-$(1):
+	$$($(1)_FLOW) floorplan
+
+place-$(1):
+	$$($(1)_FLOW) place
+
+cts-$(1):
+	$$($(1)_FLOW) cts
+
+route-$(1):
+	$$($(1)_FLOW) route
+
+final-$(1):
+	$$($(1)_FLOW) finish
+
+# The saved SDC names the slow library in set_driving_cell; a copy without
+# the library name serves every corner.
+report-$(1):
+	sed -E 's/ -library [^ ]+//' $$($(1)_RESULTS)/$$(or $$(REPORT_STAGE),3_place).sdc \
+	  > $$($(1)_RESULTS)/$$(or $$(REPORT_STAGE),3_place)_corner.sdc
+	$$(foreach corner,slow fast,$$($(1)_FLOW) run CORNERS=$$(corner) \
+	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$$(corner) \
+	  REPORT_STAGE=$$(or $$(REPORT_STAGE),3_place) > /dev/null;)
+	head -12 $$(BUILD)/$(1)/reports/$$(PLATFORM)/$(1)/base/$$(or $$(REPORT_STAGE),3_place)_*.txt
+
+
+# A picture of the placed level, for the run records.
+picture-$(1):
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/export_def.tcl \
+	  RUN_LOG_NAME_STEM=export_def EXPORT_STAGE=$$(or $$(PICTURE_STAGE),3_place) > /dev/null
+	mkdir -p $$(PROJECT_ROOT)/runs/pictures
+	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) run OPENROAD_EXE=$$(PICTURE_EXE) \
+	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  EXPORT_STAGE=$$(or $$(PICTURE_STAGE),3_place) PICTURE_WIDTH=$$(PICTURE_WIDTH) \
+	  PICTURE_FILE=$$(PROJECT_ROOT)/runs/pictures/$(1)_$$(or $$(PICTURE_STAGE),3_place).png > /dev/null
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Slot views for the cluster
+# ------------------------------------------------------------------------------
+# LEF and Liberty at three corners, one session each, from the latest saved
+# slot layout.
+SLOT_VIEWS      := $(BUILD)/slot/views
+SLOT_VIEW_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(slot_RESULTS)/$(stage).odb)))))
+
+.PHONY: views-slot
+views-slot:
+	test -n "$(SLOT_VIEW_STAGE)" || (echo "views-slot: no saved slot layout"; exit 1)
+	grep -v '^set_driving_cell' $(slot_RESULTS)/$(SLOT_VIEW_STAGE).sdc > $(slot_RESULTS)/$(SLOT_VIEW_STAGE)_views.sdc
+	$(foreach corner,slow typ fast,$(slot_FLOW) run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  VIEW_STAGE=$(SLOT_VIEW_STAGE) VIEW_DIR=$(SLOT_VIEWS) > /dev/null;)
+	ls -l $(SLOT_VIEWS)

@@ -1,0 +1,5 @@
+# ------------------------------------------------------------------------------
+# route_layers.tcl : routing layers and global route capacity
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05

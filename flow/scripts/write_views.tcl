@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------------------
+# write_views.tcl : LEF abstract and one corner's timing view
+# ------------------------------------------------------------------------------
+# Run by the flow's 'run' target with one corner in CORNERS: with several
+# corners loaded the fast view would get the slow clock-to-output. The SDC is
+# the stage's own less its set_driving_cell lines, since the port's driving
+# cell would otherwise be counted into every arc of the view.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VIEW_STAGE).odb $::env(VIEW_STAGE)_views.sdc
+set corner [lindex $::env(CORNERS) 0]
+
+if {[string index $::env(VIEW_STAGE) 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEW_DIR)
+write_timing_model -cell_name $::env(DESIGN_NAME) -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# flow/slot/config.mk : layout settings of the slot partition
+# ------------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = aplite_slot
+export DESIGN_NICKNAME = slot
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/slot
+export FLOW_SCRIPTS    = $(PROJECT_ROOT)/flow/scripts
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export RTL_FILELIST       ?= $(PROJECT_ROOT)/rtl/files_slot.f
+export RTL_BLACKBOXES      =
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/aplite_slot.sdc
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/aplite_slot.v
+export CORNERS             = slow fast
+export SIGNOFF_MODE        = merged
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 1,356 sites by 332 rows (650.88 x 1254.96 um). The row count is even, so
+# both the north and the south edge rail are VSS and the slot can be mirrored
+# about x in the cluster without a rail of the other net meeting the band.
+export SLOT_SITES     = 1356
+export SLOT_ROWS      = 332
+export SITE_WIDTH     = 0.48
+export ROW_HEIGHT     = 3.78
+export DIE_AREA       = 0 0 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLOT_SITES) * $(SITE_WIDTH), $(SLOT_ROWS) * $(ROW_HEIGHT) }')
+export CORE_AREA      = $(DIE_AREA)
+export MACRO_PLACE_HALO = 0 0
+export MAKE_TRACKS    = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL  = $(FLOW_SCRIPTS)/route_layers.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_slot.tcl
+export TAPCELL_TCL    = $(FLOW_SCRIPTS)/cut_rows.tcl
+export PDN_TCL        = $(FLOW_SCRIPTS)/pdn_slot.tcl
+
+# Ports lie on the south edge over the first 320 um from the west corner,
+# which is the part of the slot that faces a logic column of the bank band.
+export PIN_EDGE_START = 8.0
+export PIN_EDGE_END   = 312.0
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+export SCAN_FLOP            = sg13g2_sdfrbpq_1
+export SCAN_ENABLE_PORT     = scan_en
+export SCAN_CHAINS          = clk:0,1,2,3
+export SCAN_OUT_BUFFER      = sg13g2_buf_1
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.72
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN   = 0.1
+export SETUP_SLACK_MARGIN  = 0.0
