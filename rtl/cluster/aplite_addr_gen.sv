@@ -39,25 +39,30 @@ module aplite_addr_gen (
   logic [9:0]  origin  [2];
 
   // ---------------------------------------------------------------------------
-  // Modulo step of the selected set
+  // Modulo steps of each set
   // ---------------------------------------------------------------------------
 
-  logic        advancing;
-  logic [9:0]  step_from;
-  logic [9:0]  step_amount;
-  logic [10:0] step_sum;
-  logic        step_below;
-  logic [9:0]  step_reduced;
-  logic [9:0]  step_result;
+  // Both updates of both sets are formed from the registers alone, so the
+  // issued fields only pick a finished result. For each, the sum and the sum
+  // less length are formed side by side; both operands lie below length, so
+  // one of the two is the residue.
+  logic [9:0] stepped  [2];
+  logic [9:0] advanced [2];
 
-  // Both operands lie below length, so one subtraction brings the sum back
-  assign advancing    = load_update == UPDATE_ADVANCE;
-  assign step_from    = advancing ? origin[load_set] : pointer[load_set];
-  assign step_amount  = advancing ? advance[load_set] : stride[load_set];
-  assign step_sum     = {1'b0, step_from} + {1'b0, step_amount};
-  assign step_below   = step_sum < length[load_set];
-  assign step_reduced = step_sum[9:0] - length[load_set][9:0];
-  assign step_result  = step_below ? step_sum[9:0] : step_reduced;
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      logic [9:0]         step_sum;
+      logic signed [11:0] step_difference;
+      logic [9:0]         advance_sum;
+      logic signed [11:0] advance_difference;
+      step_sum           = pointer[set] + stride[set];
+      step_difference    = signed'({2'b00, pointer[set]}) + signed'({2'b00, stride[set]}) - signed'({1'b0, length[set]});
+      stepped[set]       = (step_difference < 12'sd0) ? step_sum : step_difference[9:0];
+      advance_sum        = origin[set] + advance[set];
+      advance_difference = signed'({2'b00, origin[set]}) + signed'({2'b00, advance[set]}) - signed'({1'b0, length[set]});
+      advanced[set]      = (advance_difference < 12'sd0) ? advance_sum : advance_difference[9:0];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Set registers
@@ -90,10 +95,10 @@ module aplite_addr_gen (
           origin[set]  <= setptr_value;
         end else if (load_fire && (load_set == set[0])) begin
           if (load_update == UPDATE_STEP) begin
-            pointer[set] <= step_result;
+            pointer[set] <= stepped[set];
           end else if (load_update == UPDATE_ADVANCE) begin
-            pointer[set] <= step_result;
-            origin[set]  <= step_result;
+            pointer[set] <= advanced[set];
+            origin[set]  <= advanced[set];
           end
         end
       end

@@ -128,6 +128,9 @@ module aplite_cluster #(
   // Dispatch
   // ===========================================================================
 
+  // Clock gates open in scan shift and in test mode
+  assign test_enable = scan_en || test_mode;
+
   logic                     issue_fire;
   logic [48*NUM_SLOTS+31:0] issue_bundle;
   logic [31:0]              cluster_op;
@@ -136,7 +139,8 @@ module aplite_cluster #(
   logic                     halt_fire;
   logic                     setptr_fire;
   logic                     clear_fire;
-  logic                     credit_return;
+  logic                     row_free;
+  logic                     test_enable;
   logic                     capture_pending;
   logic [7:0]               blocks;
   logic [7:0]               mark;
@@ -148,10 +152,11 @@ module aplite_cluster #(
   ) u_dispatch (
     .clk             (core_clk),
     .rst_n           (dispatch_rst_n),
+    .test_enable     (test_enable),
     .op_valid        (op_valid),
     .op_bundle       (op_bundle),
     .op_ready        (op_ready),
-    .credit_return   (credit_return),
+    .row_free        (row_free),
     .blocks          (blocks),
     .capture_pending (capture_pending),
     .issue_fire      (issue_fire),
@@ -432,12 +437,13 @@ module aplite_cluster #(
   ) u_collector (
     .clk           (core_clk),
     .rst_n         (collector_rst_n),
+    .test_enable   (test_enable),
     .slot_valid    (slot_res_valid),
     .slot_data     (slot_res_data),
     .res_valid     (res_valid),
     .res_data      (res_data),
     .res_ready     (res_ready),
-    .credit_return (credit_return)
+    .row_free      (row_free)
   );
 
   // ===========================================================================

@@ -188,14 +188,26 @@ module aplite_config #(
   logic [NUM_SLOTS-1:0]       clear_write_saturation;
   logic [NUM_SLOTS-1:0]       clear_saturation;
 
-  assign clear_write_conflict = register_write && (access_address == CLEAR_REGISTER) && access_data[1];
-  assign clear_overrun        = clear_fire || (register_write && (access_address == CLEAR_REGISTER) && access_data[0]);
+  logic clear_write_overrun;
+  logic clear_register_write;
 
-  // Slots 0 to 3 use STATUS bits 4 to 7, a fifth slot bit 3
-  always_comb begin
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      clear_write_saturation[slot] = register_write && (access_address == CLEAR_REGISTER)
-                                     && access_data[(slot < 4) ? 4 + slot : 3];
+  assign clear_register_write = register_write && (access_address == CLEAR_REGISTER);
+  assign clear_overrun        = clear_fire || clear_write_overrun;
+
+  // Register writes act one cycle after the decode, from registered strobes,
+  // because the held word fans out to every generator register. Slots 0 to 3
+  // use STATUS bits 4 to 7, a fifth slot bit 3.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_write_overrun    <= 1'b0;
+      clear_write_conflict   <= 1'b0;
+      clear_write_saturation <= '0;
+    end else begin
+      clear_write_overrun  <= clear_register_write && access_data[0];
+      clear_write_conflict <= clear_register_write && access_data[1];
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        clear_write_saturation[slot] <= clear_register_write && access_data[(slot < 4) ? 4 + slot : 3];
+      end
     end
   end
 
@@ -242,9 +254,13 @@ module aplite_config #(
   assign generator_index  = access_address[3:1];
   assign generator_set    = access_address[0];
 
-  always_comb begin
-    for (int index = 0; index < NUM_SLOTS; index++) begin
-      generator_write[index] = register_write && generator_region && (generator_index == 3'(index));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generator_write <= '0;
+    end else begin
+      for (int index = 0; index < NUM_SLOTS; index++) begin
+        generator_write[index] <= register_write && generator_region && (generator_index == 3'(index));
+      end
     end
   end
 

@@ -7,12 +7,13 @@ module aplite_dispatch #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic                      op_valid,
   input  logic [48*NUM_SLOTS+31:0]  op_bundle,
   output logic                      op_ready,
 
-  input  logic                      credit_return,
+  input  logic                      row_free,
   input  logic [7:0]                blocks,
   input  logic                      capture_pending,
 
@@ -28,7 +29,7 @@ module aplite_dispatch #(
   localparam int BUNDLE_BITS   = 48 * NUM_SLOTS + 32;
   localparam int CLUSTER_LSB   = 48 * NUM_SLOTS;
   localparam int QUEUE_DEPTH   = 4;
-  localparam int RESULT_PLACES = 16;
+  localparam int RESULT_ROWS   = 4;
 
   localparam logic [3:0] OP_WAIT    = 4'd1;
   localparam logic [3:0] OP_CAPTURE = 4'd2;
@@ -78,18 +79,37 @@ module aplite_dispatch #(
   assign queue_push       = input_valid && !(issue_free && queue_empty);
   assign queue_count_next = queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
 
+  // Each entry loads through its own clock gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic                   entry_clk;
+    logic [BUNDLE_BITS-1:0] stored;
+
+    aplite_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && (queue_write_index == entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= input_bundle;
+      end
+    end
+
+    assign queue_entry[entry] = stored;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue_entry[entry] <= '0;
-      end
       queue_write_index <= 2'd0;
       queue_read_index  <= 2'd0;
       queue_count       <= 3'd0;
     end else begin
       if (queue_push) begin
-        queue_entry[queue_write_index] <= input_bundle;
-        queue_write_index              <= queue_write_index + 2'd1;
+        queue_write_index <= queue_write_index + 2'd1;
       end
       if (queue_pop) begin
         queue_read_index <= queue_read_index + 2'd1;
@@ -115,17 +135,31 @@ module aplite_dispatch #(
 
   // Bundles bypass the empty queue, so a transfer at the end of cycle t
   // issues in cycle t+2
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = issue_free && (input_valid || !queue_empty);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid  <= 1'b0;
-      issue_bundle <= '0;
+      issue_valid <= 1'b0;
     end else if (issue_free) begin
       issue_valid <= input_valid || !queue_empty;
-      if (!queue_empty) begin
-        issue_bundle <= queue_entry[queue_read_index];
-      end else if (input_valid) begin
-        issue_bundle <= input_bundle;
-      end
+    end
+  end
+
+  aplite_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_bundle <= '0;
+    end else begin
+      issue_bundle <= queue_empty ? input_bundle : queue_entry[queue_read_index];
     end
   end
 
@@ -135,20 +169,20 @@ module aplite_dispatch #(
 
   logic [3:0]         cluster_code;
   logic [7:0]         wait_operand;
-  logic [2:0]         result_count;
+  logic               has_results;
   logic signed [7:0]  wait_distance;
-  logic        wait_blocked;
-  logic        results_blocked;
-  logic [4:0]  credits;
+  logic               wait_blocked;
+  logic               results_blocked;
+  logic [2:0]         credits;
 
   assign cluster_code = issue_bundle[CLUSTER_LSB+28 +: 4];
   assign wait_operand = issue_bundle[CLUSTER_LSB +: 8];
 
-  // Result words of the bundle: res_kind 1 or 2
+  // A bundle sends words when any slot operation has res_kind 1 or 2
   always_comb begin
-    result_count = 3'd0;
+    has_results = 1'b0;
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      result_count = result_count + {2'b00, issue_bundle[48*slot+39] ^ issue_bundle[48*slot+38]};
+      has_results = has_results || (issue_bundle[48*slot+39] ^ issue_bundle[48*slot+38]);
     end
   end
 
@@ -156,7 +190,7 @@ module aplite_dispatch #(
   // because blocks is cleared only when the restart takes effect
   assign wait_distance   = blocks - wait_operand;
   assign wait_blocked    = (cluster_code == OP_WAIT) && (capture_pending || (wait_distance < 8'sd0));
-  assign results_blocked = (result_count != 3'd0) && (credits < 5'(NUM_SLOTS));
+  assign results_blocked = has_results && (credits == 3'd0);
   assign stall           = wait_blocked || results_blocked;
   assign issue_fire      = issue_valid && !stall;
 
@@ -164,13 +198,14 @@ module aplite_dispatch #(
   // Result credits
   // ---------------------------------------------------------------------------
 
-  // One credit per free place of the result FIFO. Issue takes one per result
-  // word of the bundle, and each word that leaves the FIFO returns one.
+  // One credit per free row of the result FIFO, that is NUM_SLOTS free places.
+  // A bundle with results takes a row at issue, and the row returns when its
+  // last word has left for the output register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= 5'(RESULT_PLACES);
+      credits <= 3'(RESULT_ROWS);
     end else begin
-      credits <= credits - (issue_fire ? {2'b00, result_count} : 5'd0) + {4'd0, credit_return};
+      credits <= credits - {2'b00, issue_fire && has_results} + {2'b00, row_free};
     end
   end
 

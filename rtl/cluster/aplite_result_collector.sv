@@ -7,6 +7,7 @@ module aplite_result_collector #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   input  logic [NUM_SLOTS-1:0]     slot_valid,
   input  logic [64*NUM_SLOTS-1:0]  slot_data,
@@ -15,10 +16,12 @@ module aplite_result_collector #(
   output logic [63:0]              res_data,
   input  logic                     res_ready,
 
-  output logic                     credit_return
+  output logic                     row_free
 );
 
-  localparam int DEPTH = 16;
+  // Four rows of one word per slot, 16 words with four slots. A row holds the
+  // words of one bundle, and the dispatch unit keeps one credit per row.
+  localparam int ROWS = 4;
 
   // ---------------------------------------------------------------------------
   // Capture register
@@ -26,68 +29,107 @@ module aplite_result_collector #(
 
   // All words of one bundle leave the slots in the same cycle
   logic [NUM_SLOTS-1:0]    capture_valid;
-  logic [63:0]             capture_data [NUM_SLOTS];
+  logic [64*NUM_SLOTS-1:0] capture_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= '0;
-      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-        capture_data[slot] <= 64'd0;
-      end
+      capture_data  <= '0;
     end else begin
       capture_valid <= slot_valid;
-      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-        capture_data[slot] <= slot_data[64*slot +: 64];
+      capture_data  <= slot_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rows
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]              write_row;
+  logic [1:0]              read_row;
+  logic [2:0]              rows_used;
+  logic                    row_write;
+  logic [ROWS-1:0]         row_clk;
+  logic [64*NUM_SLOTS-1:0] row_data    [ROWS];
+  logic [NUM_SLOTS-1:0]    row_pending [ROWS];
+
+  assign row_write = |capture_valid;
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic [64*NUM_SLOTS-1:0] stored;
+
+    aplite_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_write && (write_row == row)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk[row])
+    );
+
+    always_ff @(posedge row_clk[row] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= capture_data;
       end
     end
+
+    assign row_data[row] = stored;
   end
 
   // ---------------------------------------------------------------------------
   // Merge in slot order
   // ---------------------------------------------------------------------------
 
-  logic [3:0] write_index;
-  logic [3:0] read_index;
-  logic [4:0] fill;
-  logic [3:0] place [NUM_SLOTS];
-  logic [2:0] merged;
-  logic       pop;
+  // The head word is the lowest slot of the oldest row whose word has not
+  // left yet
+  logic [NUM_SLOTS-1:0] head_pending;
+  logic [NUM_SLOTS-1:0] head_select;
+  logic [63:0]          head_word;
+  logic                 head_last;
+  logic                 pop;
 
-  // Each word goes to the next place after the words of lower slots
+  assign head_pending = row_pending[read_row];
+
   always_comb begin
-    merged = 3'd0;
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      place[slot] = write_index + {1'b0, merged};
-      merged      = merged + {2'b00, capture_valid[slot]};
+    head_select = '0;
+    for (int slot = NUM_SLOTS - 1; slot >= 0; slot--) begin
+      if (head_pending[slot]) begin
+        head_select       = '0;
+        head_select[slot] = 1'b1;
+      end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // FIFO
-  // ---------------------------------------------------------------------------
+  always_comb begin
+    head_word = 64'd0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      head_word = head_word | (row_data[read_row][64*slot +: 64] & {64{head_select[slot]}});
+    end
+  end
 
-  // The credits in the dispatch unit keep the FIFO from overflowing
-  logic [63:0] entry [DEPTH];
+  assign head_last = (head_pending & ~head_select) == '0;
+  assign row_free  = pop && head_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        entry[index] <= 64'd0;
+      for (int row = 0; row < ROWS; row++) begin
+        row_pending[row] <= '0;
       end
-      write_index <= 4'd0;
-      read_index  <= 4'd0;
-      fill        <= 5'd0;
+      write_row <= 2'd0;
+      read_row  <= 2'd0;
+      rows_used <= 3'd0;
     end else begin
-      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-        if (capture_valid[slot]) begin
-          entry[place[slot]] <= capture_data[slot];
-        end
-      end
-      write_index <= write_index + {1'b0, merged};
       if (pop) begin
-        read_index <= read_index + 4'd1;
+        row_pending[read_row] <= head_pending & ~head_select;
       end
-      fill <= fill + {2'b00, merged} - {4'd0, pop};
+      if (row_write) begin
+        row_pending[write_row] <= capture_valid;
+        write_row              <= write_row + 2'd1;
+      end
+      if (row_free) begin
+        read_row <= read_row + 2'd1;
+      end
+      rows_used <= rows_used + {2'b00, row_write} - {2'b00, row_free};
     end
   end
 
@@ -96,23 +138,22 @@ module aplite_result_collector #(
   // ---------------------------------------------------------------------------
 
   // res_ready is used in the cycle it is sampled: it enables this register
-  // directly, and the FIFO refills it from registers. Delaying res_ready by a
+  // directly, and the rows refill it from registers. Delaying res_ready by a
   // register would lose the word shown when it falls and repeat one when it
   // rises.
   logic load;
 
-  assign load          = !res_valid || res_ready;
-  assign pop           = load && (fill != 5'd0);
-  assign credit_return = pop;
+  assign load = !res_valid || res_ready;
+  assign pop  = load && (rows_used != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_data  <= 64'd0;
     end else if (load) begin
-      res_valid <= fill != 5'd0;
+      res_valid <= rows_used != 3'd0;
       if (pop) begin
-        res_data <= entry[read_index];
+        res_data <= head_word;
       end
     end
   end
