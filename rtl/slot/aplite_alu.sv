@@ -172,9 +172,11 @@ module aplite_alu (
 
   logic [63:0] movi_result;
 
-  always_comb begin
-    movi_result                    = a;
-    movi_result[16*movi_lane +: 16] = immediate;
+  // Each lane has its own mux. A write through a part-select with a variable
+  // base became a negative-offset select in the sign-off netlist, which the
+  // simulator reads as zero for lanes 1 to 3.
+  for (genvar i = 0; i < 4; i++) begin : g_movi_lane
+    assign movi_result[16*i +: 16] = (movi_lane == 2'(i)) ? immediate : a[16*i +: 16];
   end
 
   // =============================================================================
