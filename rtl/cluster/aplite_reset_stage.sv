@@ -21,6 +21,11 @@ module aplite_reset_stage (
   end
 
   // Reset root, bypassed to the pin in test mode like the synchronizer
-  assign rst_n = test_mode ? rst_n_pin : released;
+  sg13g2_mux2_1 u_root (
+    .A0 (released),
+    .A1 (rst_n_pin),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

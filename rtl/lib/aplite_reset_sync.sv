@@ -24,7 +24,13 @@ module aplite_reset_sync (
   end
 
   // Reset root. In test mode the pin drives the logic behind this point, so a
-  // scan shift through the two flops never resets it.
-  assign rst_n = test_mode ? rst_n_pin : stage2;
+  // scan shift through the two flops never resets it. A kit multiplexer keeps
+  // the root free of the glitch that a gate-built choice can give.
+  sg13g2_mux2_1 u_root (
+    .A0 (stage2),
+    .A1 (rst_n_pin),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
