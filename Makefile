@@ -12,12 +12,34 @@ include $(PROJECT_ROOT)/tools/tools.mk
 PICTURE_EXE   ?= openroad
 PICTURE_WIDTH ?= 500
 
-.PHONY: all test signoff
+.PHONY: all test signoff model cases bench-checks flow-checks early-checks
 all: final-slot final-cluster
 
+# ------------------------------------------------------------------------------
+# Continuous integration: the README's test command
+# ------------------------------------------------------------------------------
+test: model cases bench-checks flow-checks early-checks
+
+# Reference model and its own tests
+model:
+	cd model && python3 -m unittest discover -s tests
+
+# The committed cases equal what their generators write, and the model
+# agrees with every case
+cases:
+	python3 tests/gen/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	PYTHONPATH=model python3 -m aplite_model tests/cases/*/
+
+# Sign-off's function checks on the RTL and the testbench, each in its own
+# folder (a run empties its folder)
+bench-checks:
+	signoff run signoff/aplite_slot.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slot-bench
+	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/ci/cluster-bench
+
 # The flow at full size, as far as it goes at present: both levels placed,
-# the slot first, with the slack and utilization reports.
-test:
+# the slot first, with the slack and utilization reports
+flow-checks:
 	$(MAKE) synth-slot
 	$(MAKE) place-slot
 	$(MAKE) report-slot
@@ -25,6 +47,13 @@ test:
 	$(MAKE) synth-cluster
 	$(MAKE) place-cluster
 	$(MAKE) report-cluster
+
+# Constraints and taps of each placed level
+early-checks:
+	$(MAKE) export-def-slot EXPORT_STAGE=3_place
+	$(MAKE) export-def-cluster EXPORT_STAGE=3_place
+	signoff run signoff/aplite_slot.toml --early $(slot_RESULTS)/3_place.def --out $(BUILD)/ci/slot-early
+	signoff run signoff/aplite_cluster.toml --early $(cluster_RESULTS)/3_place.def --out $(BUILD)/ci/cluster-early
 
 signoff:
 	signoff run signoff/aplite_slot.toml
@@ -73,6 +102,10 @@ report-$(1):
 	  REPORT_STAGE=$$(or $$(REPORT_STAGE),3_place) > /dev/null;)
 	head -12 $$(BUILD)/$(1)/reports/$$(PLATFORM)/$(1)/base/$$(or $$(REPORT_STAGE),3_place)_*.txt
 
+
+export-def-$(1):
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/export_def.tcl \
+	  RUN_LOG_NAME_STEM=export_def EXPORT_STAGE=$$(or $$(EXPORT_STAGE),3_place) > /dev/null
 
 # A picture of the placed level, for the run records.
 picture-$(1):
