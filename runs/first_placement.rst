@@ -1,0 +1,72 @@
+..
+   ===========================================================================
+   first_placement.rst : first synthesis and placement of both levels
+   ===========================================================================
+
+==========================================
+Run record: first synthesis and placement
+==========================================
+
+1. Cell counts
+==============
+
+The first synthesis of both levels (commit ``6256ea1``, medium effort,
+registers kept, slow corner) gave 22,719 cells for the slot, 3,017 of them
+registers, and 24,219 for the top with the slots as black boxes (the SRAMs
+and slot boxes counted). After the top's RTL replaced its result FIFO by
+row registers and gated its queue (commit ``54dcda2``), the CI trial at
+``7447c87`` gave 22,528 and 16,809.
+
+Table 1 gives the totals for each slot count at these figures.
+
+.. table:: Table 1. Cells by slot count
+
+   ==========  ======================  ======================
+   Slots       ``6256ea1`` counts      ``7447c87`` counts
+   ==========  ======================  ======================
+   4           115,095                 106,921
+   5           about 138,000           about 130,000
+   ==========  ======================  ======================
+
+The plan's rule takes the count nearest 128,000, which is 5 slots at both
+sets of figures. A timing-driven synthesis of the slot alone gave 25,804
+cells, which makes the 4-slot total about 120,000 and nearest. The slot
+count therefore stays at 4 until the synthesis setting that closes timing at
+both levels is fixed. A change to 5 slots would move the floorplan, the
+bundle width and the bank schedule of the FIR, and would need its own review.
+
+The counts were not padded or cut. The slot's area per cell is 14.8 um2
+against the plan's 18 um2, with 3,017 registers. The top fell from 24,219 to
+16,809 cells when its result FIFO became row registers behind clock gates.
+Why the slot lies 13% under its estimate has not been analysed further.
+
+2. Placement
+============
+
+Both levels were placed in the CI trial of ``7447c87``. The slot met timing
+with +0.379 ns at the slow corner. The cluster missed by 2.527 ns. These are
+the worst endpoints of the cluster's slow-corner report:
+
+::
+
+   slack stages  start                                   end
+  -2.527     19  u_config.access_state[2]$_DFFE_PN0P_/Q  u_config.read_data[22]$_DFFE_PP_/D
+  -1.644     15  test_mode                               g_slot3.u_slot3/rst_n
+  -1.333     14  test_mode                               u_slot1/rst_n
+  -1.011     30  test_mode                               u_collector.capture_data[138]$_DFF_PN0_/RESET_B
+  -0.877      9  u_bank0.b_data[14]$_DFF_PN0_/Q          u_config.read_data[14]$_DFFE_PP_/D
+
+The register read multiplexer of the configuration block gathers every
+readable register of the top in one cycle, from the generators in both logic
+columns and from the banks' port B, so its paths cross the band. The
+``test_mode`` paths are timed because the flow runs the merged mode, in which
+``test_mode`` is free, and the reset-root multiplexers then carry it across
+the die to the slots.
+
+3. Next
+=======
+
+The read multiplexer gets a pipeline stage (the handshake holds its data, so
+a cycle of latency changes nothing at the ring). The ``test_mode`` paths are
+not functional paths: they need either a placement of the reset roots next to
+the slots or a constraint with a written reason. Neither has been run yet.

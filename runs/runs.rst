@@ -1,0 +1,69 @@
+..
+   ===========================================================================
+   runs.rst : table of flow runs
+   ===========================================================================
+
+============
+Flow runs
+============
+
+Table 1 lists the runs that decided something. Slack is at the slow corner
+(hold at the fast corner) in nanoseconds, and area is the placed standard-cell
+area. Overflow and DRC count are those of global and detailed routing, which
+no run has reached yet.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first-synthesis
+     - ``6256ea1``
+     - slot
+     - synthesis
+     - -0.524
+     - -11.80
+     - 
+     - 
+     - 
+     - 335,414
+   * - first-synthesis
+     - ``6256ea1``
+     - cluster
+     - synthesis
+     - -0.671
+     - -35.80
+     - 
+     - 
+     - 
+     - 425,467 (logic, SRAMs aside)
+   * - ci-trial-1
+     - ``7447c87``
+     - slot
+     - placement
+     - 0.000
+     - 0.000
+     - +0.028
+     - 
+     - 
+     - 389,641
+   * - ci-trial-1
+     - ``7447c87``
+     - cluster
+     - placement
+     - -2.527
+     - -123.80
+     - -0.210
+     - 
+     - 
+     - 489,512
+
+Records: ``first_placement.rst``.
