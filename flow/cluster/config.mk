@@ -10,6 +10,10 @@ export PLATFORM        = ihp-sg13g2
 export WORK_HOME      ?= $(PROJECT_ROOT)/build/cluster
 export FLOW_SCRIPTS    = $(PROJECT_ROOT)/flow/scripts
 
+# Every flop stays the scan flop of the plan (sg13g2_sdfrbpq_1): repair may
+# not upsize it. The platform appends its own list to this one.
+export DONT_USE_CELLS  = sg13g2_sdfrbpq_2
+
 # ------------------------------------------------------------------------------
 # Macros and the slot partition
 # ------------------------------------------------------------------------------

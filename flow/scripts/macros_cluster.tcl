@@ -48,7 +48,19 @@ proc place_fixed {name x y orient} {
 # ------------------------------------------------------------------------------
 # Slots
 # ------------------------------------------------------------------------------
-set slots [instances_of $::env(SLOT_MASTER) 4]
+# Slot instances sort by their number, since slots 2 and up sit in generate
+# blocks whose names sort ahead of u_slot0.
+proc slot_number {name} {
+  if {![regexp {u_slot([0-9]+)$} $name -> number]} {
+    utl::error FLW 934 "slot instance $name has no number"
+  }
+  return $number
+}
+set slots {}
+foreach name [instances_of $::env(SLOT_MASTER) 4] {
+  lappend slots [list [slot_number $name] $name]
+}
+set slots [lmap entry [lsort -integer -index 0 $slots] {lindex $entry 1}]
 lassign [master_size $::env(SLOT_MASTER)] slot_width slot_height
 set gap $::env(SLOT_EDGE_GAP)
 set east_x [snap [expr {$slot_width + $::env(SLOT_CHANNEL)}] $site]
