@@ -12,13 +12,13 @@ include $(PROJECT_ROOT)/tools/tools.mk
 PICTURE_EXE   ?= openroad
 PICTURE_WIDTH ?= 500
 
-.PHONY: all test signoff model cases bench-checks flow-checks early-checks
+.PHONY: all test signoff model cases bench-checks flow-checks early-checks own-checks
 all: final-slot final-cluster
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------------------
-test: model cases bench-checks flow-checks early-checks
+test: model cases bench-checks flow-checks early-checks own-checks
 
 # Reference model and its own tests
 model:
@@ -54,6 +54,17 @@ early-checks:
 	$(MAKE) export-def-cluster EXPORT_STAGE=3_place
 	signoff run signoff/aplite_slot.toml --early $(slot_RESULTS)/3_place.def --out $(BUILD)/ci/slot-early
 	signoff run signoff/aplite_cluster.toml --early $(cluster_RESULTS)/3_place.def --out $(BUILD)/ci/cluster-early
+
+# The project's own checks on the placed levels: floorplan and scan targets,
+# scan shift through every chain, the four-state reset check, and each check
+# against its bad inputs
+own-checks:
+	$(MAKE) check-negative
+	$(MAKE) check-floorplan-slot
+	$(MAKE) check-floorplan-cluster
+	$(MAKE) check-scan-slot
+	$(MAKE) check-scan-cluster
+	$(MAKE) check-fourstate
 
 signoff:
 	signoff run signoff/aplite_slot.toml
@@ -136,3 +147,5 @@ views-slot:
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 	  VIEW_STAGE=$(SLOT_VIEW_STAGE) VIEW_DIR=$(SLOT_VIEWS) > /dev/null;)
 	ls -l $(SLOT_VIEWS)
+
+include $(PROJECT_ROOT)/scripts/checks.mk
