@@ -203,12 +203,12 @@ Table 4 gives the fields of ``op_bundle``.
 
 .. table:: Table 4. Bundle fields
 
-   ==============================  ==========================================
-   Bits                            Field
-   ==============================  ==========================================
-   ``48*k+47 : 48*k``              slot operation of slot ``k`` (Section 5)
+   ==================================  ==========================================
+   Bits                                Field
+   ==================================  ==========================================
+   ``48*k+47 : 48*k``                  slot operation of slot ``k`` (Section 5)
    ``48*NUM_SLOTS+31 : 48*NUM_SLOTS``  cluster operation (Section 6.5)
-   ==============================  ==========================================
+   ==================================  ==========================================
 
 An all-zero slot operation does nothing. An all-zero cluster operation is
 ``NOP``.
