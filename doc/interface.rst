@@ -224,24 +224,24 @@ holds one arithmetic operation, an optional load and an optional result.
 
 .. table:: Table 5. Slot operation fields
 
-   =========  ============  ==================================================
-   Bits       Field         Meaning
-   =========  ============  ==================================================
-   47         ``ld_en``     1: the operation carries a load
-   46         ``ld_set``    pointer set: 0 sample, 1 coefficient
-   45:44      ``ld_upd``    pointer update after the load (Section 6.3)
-   43:40      ``ld_rd``     destination register of the load
-   39:38      ``res_kind``  0 none, 1 register ``ra``, 2 accumulators, 3 none
-   37         ``res_w8``    accumulators read as eight 20-bit lanes
-   36         ``res_half``  with ``res_w8``: 0 lanes 0 to 3, 1 lanes 4 to 7
-   35:31      ``res_shift`` narrowing shift, 0 to 31
-   30         reserved      0
-   29:24      ``opcode``    Table 6
-   23:20      ``rd``        destination register
-   19:16      ``ra``        first source register (or pair, Section 5.3)
-   15:12      ``rb``        second source register
-   11:0       ``fn``        modifiers, or with ``rb`` a 16-bit immediate
-   =========  ============  ==================================================
+   =========  =============  ==================================================
+   Bits       Field          Meaning
+   =========  =============  ==================================================
+   47         ``ld_en``      1: the operation carries a load
+   46         ``ld_set``     pointer set: 0 sample, 1 coefficient
+   45:44      ``ld_upd``     pointer update after the load (Section 6.3)
+   43:40      ``ld_rd``      destination register of the load
+   39:38      ``res_kind``   0 none, 1 register ``ra``, 2 accumulators, 3 none
+   37         ``res_w8``     accumulators read as eight 20-bit lanes
+   36         ``res_half``   with ``res_w8``: 0 lanes 0 to 3, 1 lanes 4 to 7
+   35:31      ``res_shift``  narrowing shift, 0 to 31
+   30         reserved       0
+   29:24      ``opcode``     Table 6
+   23:20      ``rd``         destination register
+   19:16      ``ra``         first source register (or pair, Section 5.3)
+   15:12      ``rb``         second source register
+   11:0       ``fn``         modifiers, or with ``rb`` a 16-bit immediate
+   =========  =============  ==================================================
 
 Fields that an opcode does not use are ignored. Table 6 lists the opcodes.
 An opcode that is not listed does no arithmetic and writes nothing, like
