@@ -11,12 +11,13 @@ Aplite-DSP cluster: integration notes
 ========
 
 The Aplite-DSP cluster (``aplite_cluster``) is a hard macro of 1342.08 x
-4029.48 µm (5.41 mm²) on IHP SG13G2 that runs at 150 MHz at the slow corner.
+4021.92 µm (5.40 mm²) on IHP SG13G2 that runs at 150 MHz at the slow corner.
 It is placed in a column between the digital front end on the west and the
 LDPC decoder on the east, and copies abut on their north and south edges. Its
 ports and registers are specified in "Aplite-DSP cluster: interface", and its
 architecture, floorplan and clocking in "Aplite-DSP cluster: plan". The
-outline is that of the first floorplan and is fixed at RTL freeze.
+outline is that of the first floorplan. It is fixed at RTL freeze from the
+areas of a routed trial.
 
 2. Deliverables
 ===============
@@ -51,15 +52,16 @@ the outline make that possible:
 
 * The outline lies on the row (3.78 µm) and site (0.48 µm) grid, so a copy
   stays on the track grid of the one below it.
-* The die has 1,066 rows, an even number. Its north and south edges carry the
+* The die has 1,064 rows, an even number. Its north and south edges carry the
   same rail (VSS), so the Metal1 rails of two copies meet on the same net at
   the shared edge.
 * Every north pin has its south counterpart at the same x offset and on the
   same layer (Metal4). The cascade and ring outputs of one copy meet the
   inputs of the copy south of it by abutment, and no routing crosses the
   shared edge.
-* The slots lie 15.12 µm inside the north and south edges, and the facing slot
-  rows of two copies are 30.24 µm apart, within the specification's 40 µm.
+* The slots lie against the north and south edges and have an even number of
+  rows (332). Their outer rails are the die's VSS edge rails, and the slots of
+  two copies abut with no channel between them.
 
 A flipped copy is not supported, because it would exchange the north and south
 pins. The chip drives ``casc_in_*`` and ``ring_in_*`` of the northmost cluster
@@ -74,23 +76,31 @@ Table 2 gives the pin sides. The exact offsets are in the LEF.
 
 .. table:: Table 2. Pin sides
 
-   ======  ==============================================  ================  =========
-   Edge    Pins                                            Span              Layer
-   ======  ==============================================  ================  =========
-   West    ``core_clk``, ``core_rst_n``, ``ring_clk``,     band's height,    Metal3
-           ``ring_rst_n``, ``op_valid``, ``op_bundle``,    y = 1262.52 to
-           ``op_ready``, ``scan_en``, ``test_mode``,       2766.96 µm
+   ======  ==============================================  ===================  ====================
+   Edge    Pins                                            Span                 Layer
+   ======  ==============================================  ===================  ====================
+   West    ``core_clk``, ``core_rst_n``, ``ring_clk``,     y = 1285.20 to       Metal3 and Metal5,
+           ``ring_rst_n``, ``op_valid``, ``op_bundle``,    2736.72 µm           alternating
+           ``op_ready``, ``scan_en``, ``test_mode``,
            ``scan_in``, ``scan_out``
-   East    ``res_valid``, ``res_data``, ``res_ready``      band's height     Metal3
-   North   ``casc_in_valid``, ``casc_in_data``,            x = 651.36 to     Metal4
-           ``ring_in_valid``, ``ring_in_first``,           690.72 µm
+   East    ``res_valid``, ``res_data``, ``res_ready``      y = 1810.96 to       Metal3 and Metal5,
+                                                           2210.96 µm           alternating
+   North   ``casc_in_valid``, ``casc_in_data``,            x = 652.32 to        Metal4
+           ``ring_in_valid``, ``ring_in_first``,           687.84 µm
            ``ring_in_data``
-   South   ``casc_out_valid``, ``casc_out_data``,          as north, same    Metal4
+   South   ``casc_out_valid``, ``casc_out_data``,          as north, same       Metal4
            ``ring_out_valid``, ``ring_out_first``,         offsets
            ``ring_out_data``
-   ======  ==============================================  ================  =========
+   ======  ==============================================  ===================  ====================
 
-``core_clk`` lies at the middle of the west edge (y = 2014.74 µm).
+``core_clk`` lies on Metal3 at the middle of the west edge (y = 2010.96 µm),
+which is the middle of the band between the slots. The other west pins are
+spaced evenly in two rows, y = 1285.20 to 2000.96 µm and 2020.96 to 2736.72
+µm, which keep clear of the band's 30.24 µm edge strips and 10 µm clear of
+``core_clk``. The east pins are spaced evenly in one row centered on the same
+height. In each row the layer alternates between Metal3 and Metal5 from the
+south end, beginning with Metal3. The north and south pins lie in the center
+channel between the slot columns at the Metal4 track pitch of 0.48 µm.
 
 5. Supply
 =========
@@ -201,6 +211,6 @@ These items wait for layout and test runs that have not been made:
 11. Status
 ==========
 
-None of the views has been produced yet, and no layout or two-cluster test top
-has been run. Every figure in these notes is a target or an estimate from the
-plan, and the sizes may change at RTL freeze.
+None of the views has been produced yet, and no routed layout or two-cluster
+test top has been run. Every figure in these notes is a target or an estimate
+from the plan, and the sizes may change at RTL freeze.

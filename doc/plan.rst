@@ -29,8 +29,8 @@ below assume 4.
 The behaviour at the ports and registers (formats, latencies, the bank map,
 the register map and the resets) is specified in "Aplite-DSP cluster:
 interface". Sizes, delays and areas in this document are estimates from the
-kit's libraries and the first floorplan unless a line gives another source. No
-layout has been run yet, and measured figures will be kept in the run records.
+kit's libraries and the first floorplan unless a line gives another source.
+Measured figures are kept in the run records.
 
 2. Operation
 ============
@@ -415,29 +415,32 @@ put VDD against VSS where two unflipped copies abut.
 
 The outline is derived in these steps:
 
-#. Slot area. 0.552 mm² of placed cells at 68% needs 0.812 mm². 1,356 sites by
-   330 rows (650.88 x 1247.40 µm) give 0.812 mm², 68.0%.
-#. Width. Two slot columns of 1,356 sites, a channel of 82 sites (39.36 µm,
-   within the specification's 40 µm) and one site at each side make 2,796
-   sites, 1342.08 µm.
-#. Height. Three times the width is 4026.24 µm or 1,065.1 rows. The next even
-   count is 1,066 rows, 4029.48 µm, with an aspect of 3.0 and the long axis
-   north-south.
-#. Band. 1,066 rows less two slots (660 rows) and two edge gaps of 4 rows
-   (15.12 µm) leave 398 rows, 1504.44 µm. The band holds the SRAM column of 4
-   x (2 x 136.97 + 60) = 1335.76 µm and two edge strips of 30.24 µm, with
-   about 36 µm between the banks.
-#. Top. The die less the four slot outlines leaves 5.408 - 3.248 = 2.160 mm²
+#. Slot area. 0.552 mm² of placed cells at 68% needs 0.812 mm². The slot is
+   1,356 sites by 332 rows (650.88 x 1254.96 µm), which give 0.817 mm² and a
+   utilization of 67.6%.
+#. Width. Two slot columns of 1,356 sites, a channel of 83 sites (39.84 µm,
+   within the specification's 40 µm) and one spare site at the east edge make
+   2,796 sites, 1342.08 µm.
+#. Height. Three times the width is 4026.24 µm or 1,065.1 rows. The even count
+   below it is 1,064 rows, 4021.92 µm, which keeps the aspect just under 3.0
+   (2.997) with the long axis north-south.
+#. Band. The slots lie against the north and south edges. 1,064 rows less two
+   slots (664 rows) leave 400 rows, 1512.00 µm. The band holds two edge strips
+   of 30.24 µm and the SRAM column of 4 x (2 x 136.97 + 60) = 1335.76 µm. The
+   banks are placed at a pitch of 362.88 µm, which leaves about 29 µm between
+   two banks.
+#. Top. The die less the four slot outlines leaves 5.398 - 3.267 = 2.130 mm²
    for the top. Its placed cells (0.510 mm²) and the eight macros (8 x 702.83
-   x 136.97 µm = 0.770 mm²) fill 59% of it, under the 62% target, which would
+   x 136.97 µm = 0.770 mm²) fill 60% of it, under the 62% target, which would
    need 2.06 mm².
-#. Die. 1342.08 x 4029.48 µm = 5.41 mm², within the specification's 7 mm².
+#. Die. 1342.08 x 4021.92 µm = 5.40 mm², within the specification's 7 mm².
 
-The edge gap of 4 rows is an even count, and the slots' rails continue the
-phase of the top's rows. It also leaves 30.24 µm between the facing slot rows
-of two stacked clusters, within the specification's 40 µm. These sizes belong
-to the first floorplan. They are fixed at RTL freeze from the areas of a
-routed trial.
+The north slots start on row 732 and the south slots on row 0. Both are even,
+so the slots' rails continue the phase of the top's rows and their outer rails
+lie on the die's VSS edge rails. The slots of two stacked clusters therefore
+abut on a shared VSS rail with no channel between them. These sizes belong to
+the first floorplan. They are fixed at RTL freeze from the areas of a routed
+trial.
 
 7.3 Regions
 -----------
@@ -450,26 +453,27 @@ the die's southwest corner.
    ==================  ======================  =================================================
    Region              Size (µm)               Position and contents
    ==================  ======================  =================================================
-   Die                 1342.08 x 4029.48       2,796 sites by 1,066 rows, 5.41 mm²
-   Slots 0 and 1       650.88 x 1247.40 each   1,356 sites by 330 rows, at x = 0.48 and
-                                               690.72, y = 2766.96 to 4014.36
-   Slots 2 and 3       650.88 x 1247.40 each   at x = 0.48 and 690.72, y = 15.12 to 1262.52
-   Center channels     39.36 wide              between the slot columns, north and south of
-                                               the band: cascade and ring wires, the cascade
-                                               input stage and ring input register at the
-                                               north edge, the output stage and ring output
-                                               register at the south edge
-   Bank band           1342.08 x 1504.44       y = 1262.52 to 2766.96
+   Die                 1342.08 x 4021.92       2,796 sites by 1,064 rows, 5.40 mm²
+   Slots 0 and 1       650.88 x 1254.96 each   1,356 sites by 332 rows, at x = 0 and 690.72,
+                                               y = 2766.96 to 4021.92
+   Slots 2 and 3       650.88 x 1254.96 each   at x = 0 and 690.72, y = 0 to 1254.96
+   Center channels     39.84 wide              x = 650.88 to 690.72, between the slot
+                                               columns north and south of the band: cascade
+                                               and ring wires, the cascade input stage and
+                                               ring input register at the north edge, the
+                                               output stage and ring output register at the
+                                               south edge
+   Bank band           1342.08 x 1512.00       y = 1254.96 to 2766.96
    Edge strips         1342.08 x 30.24 each    along the band's north and south edges, where
                                                the cascade and ring wires turn west
-   SRAM column         703.68 wide             x = 319.20 to 1022.88: four banks north to
+   SRAM column         702.83 wide             x = 319.68 to 1022.51: four banks north to
                                                south, each two macros whose pin edges face a
                                                60 µm pin channel
-   West logic column   319.20 wide             dispatch queue, address generators 0 and 2,
+   West logic column   319.68 wide             dispatch queue, address generators 0 and 2,
                                                read crossbar outputs for slots 0 and 2,
                                                cascade middle stage, ring node, reset and
                                                test
-   East logic column   319.20 wide             result collector, address generators 1 and 3,
+   East logic column   319.57 wide             result collector, address generators 1 and 3,
                                                read crossbar outputs for slots 1 and 3
    ==================  ======================  =================================================
 
@@ -479,7 +483,7 @@ test pins lie on the west edge and the result pins on the east edge, both
 within the band's height. The cascade and ring pins lie on the north and south
 edges within the center channel, on Metal4, each south pin at the x offset of
 its north counterpart. Each of those edges has 75 pins, which take 75 of the
-channel's 82 Metal4 tracks. The pin sides and layers are listed in "Aplite-DSP
+channel's 83 Metal4 tracks. The pin sides and layers are listed in "Aplite-DSP
 cluster: integration notes" (Section 4).
 
 7.4 Cascade
@@ -531,11 +535,11 @@ because the drops of the two levels add.
 =============
 
 The core clock pin sits on the west edge at the middle of the band (y =
-2014.74 µm). One tree serves both levels. Insertion delay from ``core_clk`` to
+2010.96 µm). One tree serves both levels. Insertion delay from ``core_clk`` to
 any flip-flop is targeted at 3.5 ns, against the specification's limit of 4.6
 ns, and the skew between any two flip-flops of the cluster, slots included, is
 at most 0.7 ns. The farthest flip-flops lie in the outer corners of slots 1
-and 3, about 3.3 mm from the pin (Manhattan).
+and 3, about 3.35 mm from the pin (Manhattan).
 
 Each slot builds a tree from its clock pin. The top delivers the clock to each
 slot pin at the target less the latency in the slot's timing view, so that the
@@ -586,8 +590,8 @@ taken as 1.18 times synthesized area.
    Synthesized area      0.47 mm²            0.43 mm²            estimate, about 18 µm² a cell
    Placed area           0.55 mm²            0.51 mm²            x 1.18
    Macros                none                0.77 mm²            eight macros of 96,267 µm²
-   Level area            0.812 mm²           2.160 mm²           outline, top less slot outlines
-   Utilization           68% (target 68%)    59% (target 62%)    placed cells and macros over
+   Level area            0.817 mm²           2.130 mm²           outline, top less slot outlines
+   Utilization           67.6% (target 68%)  60% (target 62%)    placed cells and macros over
                                                                  level area
    Routing layers        Metal1 to Metal4    Metal1 to Metal5    specification
    Supply pins           Metal5              TopMetal1           specification
@@ -595,7 +599,7 @@ taken as 1.18 times synthesized area.
    ====================  ==================  ==================  ================================
 
 The cluster comes to 128,000 cells, 2.30 mm² of synthesized cells and 0.77 mm²
-of SRAM on a 5.41 mm² die (estimates).
+of SRAM on a 5.40 mm² die (estimates).
 
 11.2 Port budgets
 -----------------

@@ -38,7 +38,7 @@ below come from the CI trial run of `make test` on a clean clone of commit
 | Cluster placed hold slack, slow / fast | 0 | **-0.526 / -0.210 ns** (before tree and repair) | `make report-cluster` |
 | Slot utilization | 68% | 47.7% placed | `make report-slot` |
 | Top utilization | 62% | 59.1% placed | `make report-cluster` |
-| Outline | 3:1, at most 7 mm2 | 1342.08 x 4029.48 um, 5.41 mm2, 1,066 rows | flow settings |
+| Outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2, 1,064 rows | flow settings |
 | Constraints, early checks (sdc, constrained, exceptions) | pass | pass at both levels | sign-off `--early` on the placed DEF |
 | Insertion delay, skew | 4.6 ns, 0.7 ns | not measured | no clock tree yet |
 | IR drop | 1.5% per level | not measured | no routed layout yet |
