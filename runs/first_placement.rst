@@ -63,10 +63,40 @@ columns and from the banks' port B, so its paths cross the band. The
 ``test_mode`` is free, and the reset-root multiplexers then carry it across
 the die to the slots.
 
-3. Next
+3. Slot order and flop size
+===========================
+
+The floorplan check (``make check-floorplan-cluster``) failed on the trial of
+``7447c87`` on two counts. The macro script sorted the slot instances by name,
+so ``g_slot2.u_slot2`` and ``g_slot3.u_slot3`` came ahead of ``u_slot0`` and
+the two pairs of slots were placed in each other's quadrants. Placement
+repair had also upsized 43 slot flops and 151 top flops to
+``sg13g2_sdfrbpq_2``, against the plan's single scan flop. Commit ``614e230``
+sorts the slots by number and bars the larger flop.
+
+The trial of ``efa4de0`` then passed the floorplan check at both levels, but
+the cluster's placed slack fell from -2.527 to -3.306 ns. With slots 0 and 1
+now north of the band, as the plan has them, the worst paths are:
+
+::
+
+   slack stages  start                                          end
+  -3.306     26  test_mode                                      u_slot1/rst_n
+  -2.744     36  core_rst_n                                     u_slot1/rst_n
+  -2.112     20  test_mode                                      u_slot1/test_mode
+  -1.690     10  u_load_path.cascade_hit_output[1]$_DFF_PN0_/Q  g_port[0].u_port.slot_ld_data[16]$_DFF_PN0_/D
+
+The first three exist only in the flow's merged mode, in which ``test_mode``
+is free and the reset-root multiplexers pass the raw reset pin to the slots.
+The fourth is a functional path, from the read crossbar's register to the
+transport register next to slot 0, across about 1.5 mm. Both figures are
+before timing repair, which the flow runs after the clock tree.
+
+4. Next
 =======
 
-The read multiplexer gets a pipeline stage (the handshake holds its data, so
-a cycle of latency changes nothing at the ring). The ``test_mode`` paths are
-not functional paths: they need either a placement of the reset roots next to
-the slots or a constraint with a written reason. Neither has been run yet.
+The read multiplexer and the load path to the far slots get a pipeline or
+transport stage where the interface's latencies allow it, or repeaters. The
+``test_mode`` paths are not functional paths in either sign-off mode: they
+need either a placement of the reset roots next to the slots or a
+constraint with a written reason. Neither has been run yet.

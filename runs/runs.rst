@@ -66,4 +66,25 @@ no run has reached yet.
      - 
      - 489,512
 
+   * - ci-trial-2
+     - ``efa4de0``
+     - slot
+     - placement
+     - 0.000
+     - 0.000
+     - +0.033
+     - 
+     - 
+     - 389,617
+   * - ci-trial-2
+     - ``efa4de0``
+     - cluster
+     - placement
+     - -3.306
+     - -328.36
+     - -0.190
+     - 
+     - 
+     - (report's figure: 23,697 cells)
+
 Records: ``first_placement.rst``.

@@ -13,7 +13,7 @@ stack north to south and abut.
 
 ![Placed cluster: four slots in the corners, the SRAM column in the middle band](doc/pictures/cluster_placed.png)
 
-The picture is the placed cluster of commit `7447c87` (CI trial run,
+The picture is the placed cluster of commit `efa4de0` (CI trial run of
 `make test`); the slots are the hardened partition's outline.
 
 ## Status
@@ -21,25 +21,26 @@ The picture is the placed cluster of commit `7447c87` (CI trial run,
 The design is **not signed off**. RTL, testbench, model, constraints and the
 flow through placement exist at full size for both levels. Clock tree,
 routing, GDS, views and the whole sign-off runs are not done yet. Figures
-below come from the CI trial run of `make test` on a clean clone of commit
-`7447c87`, except where a row names another run.
+below come from a CI trial run of `make test` on a clean clone of commit
+`efa4de0`, except where a row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | bench `test=workload`, sign-off `bench` |
-| Testbench runs on the RTL | all pass | 9 of 9 pass, 73 s in sign-off's `bench` | sign-off `--only bench` |
-| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 96.7% and 80% / 86.7% and 85% | sign-off `--only mutants` |
+| Testbench runs on the RTL | all pass | 9 of 9 pass, 78 s in sign-off's `bench` | sign-off `--only bench` |
+| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 96.7% and 80% / 86.7% and 90% | sign-off `--only mutants` |
 | Coverage (lines / branches) | 90% / 90% | 99.6% / 97.5% (not in CI until RTL freeze) | sign-off `coverage` at commit `09cb15e` |
 | Slot cells at first synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
 | Top cells at first synthesis (own) | about 24,000 (ceiling 48,000) | 16,809 | `make synth-cluster` |
-| Slot placed setup slack, slow corner | 0 (issue target -0.33 ns at placement) | +0.379 ns worst, WNS 0 | `make report-slot` |
-| Slot placed hold slack, slow / fast | 0 | +0.144 / +0.028 ns | `make report-slot` |
-| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | **-2.527 ns**, TNS -123.8 ns | `make report-cluster` |
-| Cluster placed hold slack, slow / fast | 0 | **-0.526 / -0.210 ns** (before tree and repair) | `make report-cluster` |
+| Slot placed setup slack, slow corner | 0 (-0.33 ns at placement) | +0.598 ns worst, WNS 0 | `make report-slot` |
+| Slot placed hold slack, slow / fast | 0 | +0.159 / +0.033 ns | `make report-slot` |
+| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | **-3.306 ns**, TNS -328.4 ns (before timing repair) | `make report-cluster` |
+| Cluster placed hold slack, slow / fast | 0 | **-0.458 / -0.190 ns** (before tree and repair) | `make report-cluster` |
 | Slot utilization | 68% | 47.7% placed | `make report-slot` |
-| Top utilization | 62% | 59.1% placed | `make report-cluster` |
+| Top utilization | 62% | 59.2% placed | `make report-cluster` |
 | Outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2, 1,064 rows | flow settings |
 | Constraints, early checks (sdc, constrained, exceptions) | pass | pass at both levels | sign-off `--early` on the placed DEF |
+| Floorplan and scan targets, scan shift of all 21 chains, four-state reset | pass | pass | `make own-checks` |
 | Insertion delay, skew | 4.6 ns, 0.7 ns | not measured | no clock tree yet |
 | IR drop | 1.5% per level | not measured | no routed layout yet |
 | DRC, LVS, antennas | clean | not run | no GDS yet |
@@ -47,10 +48,16 @@ below come from the CI trial run of `make test` on a clean clone of commit
 
 ## Open items
 
-* The cluster misses timing at placement by 2.5 ns. The worst paths are the
-  ring-side register read multiplexer (`u_config.read_data`) and `test_mode`
-  into the slots' reset and test pins in the flow's merged mode. Both need RTL
-  or constraint work before the clock tree.
+* The cluster misses timing at placement by 3.3 ns. The worst paths run from
+  `test_mode` and `core_rst_n` into the slots' `rst_n` and `test_mode` pins
+  (timed because the flow's merged mode leaves `test_mode` free) and from
+  the read crossbar (`u_load_path`) to the transport registers next to the
+  far slots, about 1.5 mm away. The figures are before timing repair, which
+  the flow runs after the clock tree. Both kinds of path need work before the
+  clock tree: the first by placing the reset roots or by a constraint with a
+  written reason, the second by a transport stage or repeaters.
+* Clock tree, routing, GDS, the slot's views from a routed layout, the whole
+  sign-off runs and the two-cluster test top are not done.
 * `NUM_SLOTS` is 4. With the counts above the total is 4 x 22,528 + 16,809 =
   106,921 cells, and 5 slots would give about 130,000, nearer to 128,000. The
   counts still move with the synthesis setting that closes timing (a
@@ -63,9 +70,8 @@ below come from the CI trial run of `make test` on a clean clone of commit
   1, `u_config.u_sync_request.stage1` never reset and `u_ring.shake_state[1]`
   inverted). The cluster's score of 26 of 30 sits one mutant above its bar.
   Each survivor still needs a better test.
-* Scan shift simulation, four-state reset check, floorplan check in CI, flat
-  insertion and skew, and the eqcheck proof of the flow's netlist are not yet
-  in `make test`.
+* Flat insertion and skew, and the equivalence proof of the flow's netlist,
+  are not yet in `make test`.
 * The throughput figure equals its limit of 64 exactly, with no margin.
 
 ## Build and test
@@ -77,8 +83,10 @@ The test command, which CI runs (`.ci/run`), is
 It runs the reference model's tests, holds the committed cases in
 `tests/cases/` to their generators, runs the sign-off command's `lock`,
 `design`, `bench` and `mutants` checks at both levels, the flow at full size
-through placement at both levels, and the sign-off command's early checks on
-each placed DEF. It takes about 26 minutes on 15 cores.
+through placement at both levels, the sign-off command's early checks on
+each placed DEF, and the project's own checks (floorplan and scan targets,
+scan shift through every chain, four-state reset, each against its bad
+inputs). It took 19 minutes on 15 cores in the trial run.
 
 The project needs the installed sign-off command `signoff`, the
 OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
