@@ -48,6 +48,12 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow's merged mode holds test_mode at 0. Left free, it timed the raw
+    # reset pin through the reset-root multiplexers into every slot at the
+    # functional period, a path that exists only in shift mode at 25 MHz and
+    # that sign-off's shift mode times there.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ------------------------------------------------------------------------------
@@ -140,11 +146,11 @@ set_input_delay  {*}$ring_outside -min 0.0         $test_ring_in
 set_output_delay {*}$ring_outside -max $ring_floor $test_ring_out
 set_output_delay {*}$ring_outside -min 0.0         $test_ring_out
 
-# In merged mode scan_en and test_mode also reach ring registers. Bound those
-# paths like a crossing, since the pins are timed against core_clk.
+# In merged mode scan_en also reaches ring registers. Bound those paths like
+# a crossing, since the pin is timed against core_clk.
 if {$sdc_mode eq "merged"} {
-    set_max_delay -ignore_clock_latency 20.0 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
-    set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ------------------------------------------------------------------------------
