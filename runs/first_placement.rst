@@ -92,11 +92,28 @@ The fourth is a functional path, from the read crossbar's register to the
 transport register next to slot 0, across about 1.5 mm. Both figures are
 before timing repair, which the flow runs after the clock tree.
 
-4. Next
+4. test_mode in the flow's mode
+===============================
+
+Commit ``f812c59`` holds ``test_mode`` at 0 in the flow's merged mode, since
+its paths belong to shift mode at 25 MHz, which sign-off times. The trial of
+``f812c59`` placed the cluster at -1.943 ns (TNS -64.46 ns, from -328.36):
+
+::
+
+   slack stages  start                                          end
+  -1.943     13  u_load_path.cascade_hit_output[3]$_DFF_PN0_/Q  g_port[3].u_port.slot_ld_data[42]$_DFF_PN0_/D
+  -1.749     18  u_cascade.write_bank[0]$_DFF_PN0_/Q            u_bank3.u_sram_hi.u_macro/B_DIN[31]
+  -1.675     11  u_load_path.cascade_hit_output[2]$_DFF_PN0_/Q  g_port[3].u_port.slot_ld_data[13]$_DFF_PN0_/D
+
+The forwarding select of the read crossbar is registered, and the data
+multiplexer behind it sits in the transport cycle, so that cycle carries
+logic and 1.5 mm of wire. The cascade capture drives the port-B data of all
+four banks from one register.
+
+5. Next
 =======
 
-The read multiplexer and the load path to the far slots get a pipeline or
-transport stage where the interface's latencies allow it, or repeaters. The
-``test_mode`` paths are not functional paths in either sign-off mode: they
-need either a placement of the reset roots next to the slots or a
-constraint with a written reason. Neither has been run yet.
+The read crossbar's data multiplexer moves into the crossbar stage, so that
+the transport cycle carries wire only, and the cascade capture gets a port-B
+register per bank pair. Neither has been run yet.

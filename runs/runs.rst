@@ -87,4 +87,15 @@ no run has reached yet.
      - 
      - (report's figure: 23,697 cells)
 
+   * - ci-trial-3
+     - ``f812c59``
+     - cluster
+     - placement
+     - -1.943
+     - -64.46
+     - -0.152
+     - 
+     - 
+     - 488,830
+
 Records: ``first_placement.rst``.

@@ -22,7 +22,7 @@ The design is **not signed off**. RTL, testbench, model, constraints and the
 flow through placement exist at full size for both levels. Clock tree,
 routing, GDS, views and the whole sign-off runs are not done yet. Figures
 below come from a CI trial run of `make test` on a clean clone of commit
-`efa4de0`, except where a row names another run.
+`f812c59`, except where a row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,10 +34,10 @@ below come from a CI trial run of `make test` on a clean clone of commit
 | Top cells at first synthesis (own) | about 24,000 (ceiling 48,000) | 16,809 | `make synth-cluster` |
 | Slot placed setup slack, slow corner | 0 (-0.33 ns at placement) | +0.598 ns worst, WNS 0 | `make report-slot` |
 | Slot placed hold slack, slow / fast | 0 | +0.159 / +0.033 ns | `make report-slot` |
-| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | **-3.306 ns**, TNS -328.4 ns (before timing repair) | `make report-cluster` |
-| Cluster placed hold slack, slow / fast | 0 | **-0.458 / -0.190 ns** (before tree and repair) | `make report-cluster` |
+| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | **-1.943 ns**, TNS -64.5 ns (before timing repair) | `make report-cluster` |
+| Cluster placed hold slack, slow / fast | 0 | **-0.372 / -0.152 ns** (before tree and repair) | `make report-cluster` |
 | Slot utilization | 68% | 47.7% placed | `make report-slot` |
-| Top utilization | 62% | 59.2% placed | `make report-cluster` |
+| Top utilization | 62% | 59.1% placed | `make report-cluster` |
 | Outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2, 1,064 rows | flow settings |
 | Constraints, early checks (sdc, constrained, exceptions) | pass | pass at both levels | sign-off `--early` on the placed DEF |
 | Floorplan and scan targets, scan shift of all 21 chains, four-state reset | pass | pass | `make own-checks` |
@@ -48,14 +48,12 @@ below come from a CI trial run of `make test` on a clean clone of commit
 
 ## Open items
 
-* The cluster misses timing at placement by 3.3 ns. The worst paths run from
-  `test_mode` and `core_rst_n` into the slots' `rst_n` and `test_mode` pins
-  (timed because the flow's merged mode leaves `test_mode` free) and from
-  the read crossbar (`u_load_path`) to the transport registers next to the
-  far slots, about 1.5 mm away. The figures are before timing repair, which
-  the flow runs after the clock tree. Both kinds of path need work before the
-  clock tree: the first by placing the reset roots or by a constraint with a
-  written reason, the second by a transport stage or repeaters.
+* The cluster misses timing at placement by 1.9 ns (before timing repair,
+  which the flow runs after the clock tree). The worst paths run from the read
+  crossbar's forwarding select (`u_load_path.cascade_hit_output`) to the
+  transport registers next to the far slots, about 1.5 mm away, and from the
+  cascade capture (`u_cascade.write_bank`) into bank 3's port B. The select
+  belongs in the crossbar stage so that the transport cycle carries wire only.
 * Clock tree, routing, GDS, the slot's views from a routed layout, the whole
   sign-off runs and the two-cluster test top are not done.
 * `NUM_SLOTS` is 4. With the counts above the total is 4 x 22,528 + 16,809 =
