@@ -24,7 +24,9 @@ run_layout = $(PNR_EXE) -exit $(1) > $(2) 2>&1
 # Synthesis
 # ------------------------------------------------------------------------------
 # Run with the flow Makefile and the level's config.mk loaded, so that the
-# platform's libraries, LEFs and barred cells are those of the layout:
+# platform's libraries, LEFs and barred cells are those of the layout. The
+# flow takes the netlist as an old file, so a new one removes the layout
+# stages built from the last.
 #   make -f $(FLOW_HOME)/Makefile -f tools/tools.mk DESIGN_CONFIG=... netlist
 ifneq ($(PLATFORM_DIR),)
 
@@ -55,6 +57,7 @@ netlist:
 	  || (tail -20 $(SYNTH_DIR)synth.log; exit 1)
 	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)synth.log || true
 	mkdir -p $(RESULTS_DIR)
+	rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/[2-6]_*
 	cp $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
 
