@@ -11,6 +11,8 @@ include $(PROJECT_ROOT)/tools/tools.mk
 
 PICTURE_EXE   ?= openroad
 PICTURE_WIDTH ?= 500
+REPORT_MODE   ?= func
+REPORT_STAGE  ?= 3_6_place_repair_timing
 
 .PHONY: all test signoff model cases bench-checks flow-checks early-checks own-checks
 all: final-slot final-cluster
@@ -91,8 +93,10 @@ synth-$(1):
 floorplan-$(1):
 	$$($(1)_FLOW) floorplan
 
+# Placement ends with a timing repair on the placed design (the flow's
+# 3_6_place_repair_timing stage), which the reports and the slot views read.
 place-$(1):
-	$$($(1)_FLOW) place
+	$$($(1)_FLOW) place place_repair_timing
 
 cts-$(1):
 	$$($(1)_FLOW) cts
@@ -103,30 +107,22 @@ route-$(1):
 final-$(1):
 	$$($(1)_FLOW) finish
 
-# The saved SDC names the slow library in set_driving_cell; a copy without
-# the library name serves every corner.
+# Slack in the mode REPORT_MODE (func unless given) at both corners.
 report-$(1):
-	sed -E 's/ -library [^ ]+//' $$($(1)_RESULTS)/$$(or $$(REPORT_STAGE),3_place).sdc \
-	  > $$($(1)_RESULTS)/$$(or $$(REPORT_STAGE),3_place)_corner.sdc
-	$$(foreach corner,slow fast,$$($(1)_FLOW) run CORNERS=$$(corner) \
+	$$(foreach corner,slow fast,$$($(1)_FLOW) run CORNERS=$$(corner) SIGNOFF_MODE=$$(REPORT_MODE) \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$$(corner) \
-	  REPORT_STAGE=$$(or $$(REPORT_STAGE),3_place) > /dev/null;)
-	head -12 $$(BUILD)/$(1)/reports/$$(PLATFORM)/$(1)/base/$$(or $$(REPORT_STAGE),3_place)_*.txt
-
-
-export-def-$(1):
-	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/export_def.tcl \
-	  RUN_LOG_NAME_STEM=export_def EXPORT_STAGE=$$(or $$(EXPORT_STAGE),3_place) > /dev/null
+	  REPORT_STAGE=$$(REPORT_STAGE) > /dev/null;)
+	head -13 $$(BUILD)/$(1)/reports/$$(PLATFORM)/$(1)/base/$$(REPORT_STAGE)_$$(REPORT_MODE)_*.txt
 
 # A picture of the placed level, for the run records.
 picture-$(1):
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/export_def.tcl \
-	  RUN_LOG_NAME_STEM=export_def EXPORT_STAGE=$$(or $$(PICTURE_STAGE),3_place) > /dev/null
+	  RUN_LOG_NAME_STEM=export_def EXPORT_STAGE=$$(or $$(PICTURE_STAGE),$$(REPORT_STAGE)) > /dev/null
 	mkdir -p $$(PROJECT_ROOT)/runs/pictures
 	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) run OPENROAD_EXE=$$(PICTURE_EXE) \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  EXPORT_STAGE=$$(or $$(PICTURE_STAGE),3_place) PICTURE_WIDTH=$$(PICTURE_WIDTH) \
-	  PICTURE_FILE=$$(PROJECT_ROOT)/runs/pictures/$(1)_$$(or $$(PICTURE_STAGE),3_place).png > /dev/null
+	  EXPORT_STAGE=$$(or $$(PICTURE_STAGE),$$(REPORT_STAGE)) PICTURE_WIDTH=$$(PICTURE_WIDTH) \
+	  PICTURE_FILE=$$(PROJECT_ROOT)/runs/pictures/$(1)_placed.png > /dev/null
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -137,12 +133,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # LEF and Liberty at three corners, one session each, from the latest saved
 # slot layout.
 SLOT_VIEWS      := $(BUILD)/slot/views
-SLOT_VIEW_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(slot_RESULTS)/$(stage).odb)))))
+SLOT_VIEW_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_6_place_repair_timing 4_cts 6_final,$(slot_RESULTS)/$(stage).odb)))))
 
 .PHONY: views-slot
 views-slot:
 	test -n "$(SLOT_VIEW_STAGE)" || (echo "views-slot: no saved slot layout"; exit 1)
-	grep -v '^set_driving_cell' $(slot_RESULTS)/$(SLOT_VIEW_STAGE).sdc > $(slot_RESULTS)/$(SLOT_VIEW_STAGE)_views.sdc
+	grep -v '^set_driving_cell' $(slot_RESULTS)/$(patsubst 3_6_place_repair_timing,3_place,$(SLOT_VIEW_STAGE)).sdc > $(slot_RESULTS)/$(SLOT_VIEW_STAGE)_views.sdc
 	$(foreach corner,slow typ fast,$(slot_FLOW) run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 	  VIEW_STAGE=$(SLOT_VIEW_STAGE) VIEW_DIR=$(SLOT_VIEWS) > /dev/null;)

@@ -2,17 +2,26 @@
 # report_placed.tcl : slack, worst paths and utilization of a saved layout
 # ------------------------------------------------------------------------------
 # Run by the flow's 'run' target with one corner in CORNERS, on the stage
-# named by REPORT_STAGE, with placement parasitics.
+# named by REPORT_STAGE, with placement parasitics. The level's own SDC is
+# read in the mode SIGNOFF_MODE (func unless given), not the flow's merged
+# copy, so that the slack is that of the mode.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE)_corner.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[string index $::env(REPORT_STAGE) 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set corner [lindex $::env(CORNERS) 0]
-set report_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_$corner.txt
+set report_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_$::env(SIGNOFF_MODE)_$corner.txt
 
 set out [open $report_file w]
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+puts $out [format "%-24s %s" mode $::env(SIGNOFF_MODE)]
 puts $out [format "%-24s %s" corner $corner]
 puts $out [format "%-24s %.3f" setup_wns_ns [expr {min(0.0, $wns * 1e9)}]]
 puts $out [format "%-24s %.3f" setup_worst_slack_ns [expr {$wns * 1e9}]]
@@ -71,4 +80,4 @@ foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_p
 }
 close $out
 
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_${corner}.paths
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_$::env(SIGNOFF_MODE)_${corner}.paths
