@@ -1,18 +1,122 @@
-=========
-Run table
-=========
+..
+   ===========================================================================
+   runs.rst : table of flow runs
+   ===========================================================================
 
-One line for each run that decided something. Slack is setup (worst and
-total negative) and hold at the slow corner in mode ``func``, with placement
-parasitics and ideal clocks; utilization is cells and SRAMs over the level's
-own core (for the cluster, the core less the four slot outlines). Routing
-figures (overflow, DRC) are empty until a level is routed.
+============
+Flow runs
+============
 
-=====  =======  ==================  =========  ========  =======  ========  ========  ====  ===========  ==========================
-Run    Level    Stage reached       WNS (ns)   TNS (ns)  Hold     Overflow  DRC       Util  RTL commit   Record
-=====  =======  ==================  =========  ========  =======  ========  ========  ====  ===========  ==========================
-P1     slot     3_place             0.000      0.000     0.159    --        --        47.7  1350dc5      ``placement_first.rst``
-P2     cluster  3_place             -1.943     -63.176   -0.372   --        --        59.1  1350dc5      ``placement_first.rst``
-P3     slot     3_6 repaired place  0.000      0.000     0.154    --        --        47.6  1350dc5      ``placement_first.rst``
-P4     cluster  3_6 repaired place  0.000      0.000     0.117    --        --        59.0  1350dc5      ``placement_first.rst``
-=====  =======  ==================  =========  ========  =======  ========  ========  ====  ===========  ==========================
+Table 1 lists the runs that decided something. Slack is at the slow corner
+(hold at the fast corner) in nanoseconds, and area is the placed standard-cell
+area. Overflow and DRC count are those of global and detailed routing, which
+no run has reached yet.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first-synthesis
+     - ``6256ea1``
+     - slot
+     - synthesis
+     - -0.524
+     - -11.80
+     - 
+     - 
+     - 
+     - 335,414
+   * - first-synthesis
+     - ``6256ea1``
+     - cluster
+     - synthesis
+     - -0.671
+     - -35.80
+     - 
+     - 
+     - 
+     - 425,467 (logic, SRAMs aside)
+   * - ci-trial-1
+     - ``7447c87``
+     - slot
+     - placement
+     - 0.000
+     - 0.000
+     - +0.028
+     - 
+     - 
+     - 389,641
+   * - ci-trial-1
+     - ``7447c87``
+     - cluster
+     - placement
+     - -2.527
+     - -123.80
+     - -0.210
+     - 
+     - 
+     - 489,512
+
+   * - ci-trial-2
+     - ``efa4de0``
+     - slot
+     - placement
+     - 0.000
+     - 0.000
+     - +0.033
+     - 
+     - 
+     - 389,617
+   * - ci-trial-2
+     - ``efa4de0``
+     - cluster
+     - placement
+     - -3.306
+     - -328.36
+     - -0.190
+     - 
+     - 
+     - (report's figure: 23,697 cells)
+
+   * - ci-trial-3
+     - ``f812c59``
+     - cluster
+     - placement
+     - -1.943
+     - -64.46
+     - -0.152
+     - 
+     - 
+     - 488,830
+
+   * - place-repair
+     - ``1350dc5``
+     - slot
+     - placement, repaired
+     - +1.128
+     - 0.000
+     - +0.031
+     - 
+     - 
+     - 389,196
+   * - place-repair
+     - ``1350dc5``
+     - cluster
+     - placement, repaired
+     - +0.272
+     - 0.000
+     - +0.078
+     - 
+     - 
+     - 485,836
+
+Records: ``first_placement.rst``, ``placement_repair.rst``.
