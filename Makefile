@@ -114,6 +114,11 @@ report-$(1):
 	  REPORT_STAGE=$$(REPORT_STAGE) > /dev/null;)
 	head -13 $$(BUILD)/$(1)/reports/$$(PLATFORM)/$(1)/base/$$(REPORT_STAGE)_$$(REPORT_MODE)_*.txt
 
+# A saved stage written as DEF, which other tools read.
+export-def-$(1):
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/export_def.tcl \
+	  RUN_LOG_NAME_STEM=export_def EXPORT_STAGE=$$(or $$(EXPORT_STAGE),3_place) > /dev/null
+
 # A picture of the placed level, for the run records.
 picture-$(1):
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/export_def.tcl \
