@@ -44,7 +44,7 @@ fresh_def = test -f $($(1)_RESULTS)/$(2).odb -o -f $($(1)_RESULTS)/$(2).def \
               then $(MAKE) --no-print-directory export-def-$(1) EXPORT_STAGE=$(2); fi
 
 # The latest saved stage of a level, for utilization on routed layouts
-latest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$($(1)_RESULTS)/$(stage).odb $($(1)_RESULTS)/$(stage).def)))))
+latest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 3_6_place_repair_timing 4_cts 5_route 6_final,$($(1)_RESULTS)/$(stage).odb $($(1)_RESULTS)/$(stage).def)))))
 
 .PHONY: checks check-fourstate check-negative check-negative-floorplan check-negative-scan \
         check-negative-fourstate
@@ -100,7 +100,7 @@ scan-data-$(1)-$(2): check-settings-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,3_place 4_cts 5_route 6_final, \
+$(foreach level,$(LEVELS),$(foreach stage,3_place 3_6_place_repair_timing 4_cts 5_route 6_final, \
   $(eval $(call scan_data_rules,$(level),$(stage)))))
 
 # ------------------------------------------------------------------------------
