@@ -22,22 +22,23 @@ The design is **not signed off**. RTL, testbench, model, constraints and the
 flow through placement exist at full size for both levels. Clock tree,
 routing, GDS, views and the whole sign-off runs are not done yet. Figures
 below come from a CI trial run of `make test` on a clean clone of commit
-`f812c59`, except where a row names another run.
+`222f08b`, with `make own-checks` repeated after the last commit of
+`scripts/checks.mk`, except where a row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | bench `test=workload`, sign-off `bench` |
 | Testbench runs on the RTL | all pass | 9 of 9 pass, 78 s in sign-off's `bench` | sign-off `--only bench` |
-| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 96.7% and 80% / 86.7% and 90% | sign-off `--only mutants` |
+| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 96.7% and 80% / 86.7% and 85% | sign-off `--only mutants` |
 | Coverage (lines / branches) | 90% / 90% | 99.6% / 97.5% (not in CI until RTL freeze) | sign-off `coverage` at commit `09cb15e` |
 | Slot cells at first synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
 | Top cells at first synthesis (own) | about 24,000 (ceiling 48,000) | 16,809 | `make synth-cluster` |
-| Slot placed setup slack, slow corner | 0 (-0.33 ns at placement) | +0.598 ns worst, WNS 0 | `make report-slot` |
-| Slot placed hold slack, slow / fast | 0 | +0.159 / +0.033 ns | `make report-slot` |
-| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | **-1.943 ns**, TNS -64.5 ns (before timing repair) | `make report-cluster` |
-| Cluster placed hold slack, slow / fast | 0 | **-0.372 / -0.152 ns** (before tree and repair) | `make report-cluster` |
-| Slot utilization | 68% | 47.7% placed | `make report-slot` |
-| Top utilization | 62% | 59.1% placed | `make report-cluster` |
+| Slot placed setup slack, slow corner | 0 (-0.33 ns at placement) | +1.128 ns worst, WNS 0 (after placement repair) | `make report-slot` |
+| Slot placed hold slack, slow / fast | 0 | +0.154 / +0.031 ns | `make report-slot` |
+| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | +0.272 ns worst, WNS 0 after placement repair (-1.943 ns before it) | `make report-cluster` |
+| Cluster placed hold slack, slow / fast | 0 | +0.117 / +0.078 ns (ideal clocks, no tree) | `make report-cluster` |
+| Slot utilization | 68% | 47.6% placed | `make report-slot` |
+| Top utilization | 62% | 59.0% placed | `make report-cluster` |
 | Outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2, 1,064 rows | flow settings |
 | Constraints, early checks (sdc, constrained, exceptions) | pass | pass at both levels | sign-off `--early` on the placed DEF |
 | Floorplan and scan targets, scan shift of all 21 chains, four-state reset | pass | pass | `make own-checks` |
@@ -48,12 +49,13 @@ below come from a CI trial run of `make test` on a clean clone of commit
 
 ## Open items
 
-* The cluster misses timing at placement by 1.9 ns (before timing repair,
-  which the flow runs after the clock tree). The worst paths run from the read
+* Placement meets timing at both levels only with the flow's timing repair
+  after placement. Before it the cluster is at -1.943 ns, from the read
   crossbar's forwarding select (`u_load_path.cascade_hit_output`) to the
   transport registers next to the far slots, about 1.5 mm away, and from the
   cascade capture (`u_cascade.write_bank`) into bank 3's port B. The select
-  belongs in the crossbar stage so that the transport cycle carries wire only.
+  belongs in the crossbar stage so that the transport cycle carries wire
+  only. All placement figures use ideal clocks.
 * Clock tree, routing, GDS, the slot's views from a routed layout, the whole
   sign-off runs and the two-cluster test top are not done.
 * `NUM_SLOTS` is 4. With the counts above the total is 4 x 22,528 + 16,809 =
