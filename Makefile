@@ -12,7 +12,7 @@ include $(PROJECT_ROOT)/tools/tools.mk
 PICTURE_EXE   ?= openroad
 PICTURE_WIDTH ?= 500
 REPORT_MODE   ?= func
-REPORT_STAGE  ?= 3_6_place_repair_timing
+REPORT_STAGE  ?= 6_final
 
 .PHONY: all test signoff model cases bench-checks flow-checks early-checks own-checks
 all: final-slot final-cluster

@@ -10,10 +10,25 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string index $::env(REPORT_STAGE) 0] >= 4} {
+
+# Parasitics by stage
+set stage_step [string index $::env(REPORT_STAGE) 0]
+if {$::env(REPORT_STAGE) eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} elseif {$stage_step >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# Port budgets follow the clock tree once it is built, so the SDC is read
+# again with the tree's arrivals at the registers.
+if {$stage_step >= 4} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 set corner [lindex $::env(CORNERS) 0]
 set report_file $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_$::env(SIGNOFF_MODE)_$corner.txt
 

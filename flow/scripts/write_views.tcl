@@ -12,7 +12,12 @@ set corner [lindex $::env(CORNERS) 0]
 if {[string index $::env(VIEW_STAGE) 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[string index $::env(VIEW_STAGE) 0] >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)

@@ -69,3 +69,24 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN   = 0.1
 export SETUP_SLACK_MARGIN  = 0.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The library's fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold at most 8 sinks. The SDC is read again after the tree (post_cts.tcl),
+# which then repairs timing in place of the flow's own repair.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC              = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+# No Metal5 signal routing in the slot, so Metal3 keeps the low adjustment.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+export ROUTE_ADJUSTMENT     = Metal2 0.65 Metal3 0.15 Metal4 0.15
+# Filler only: decap cells placed after routing break rule M1.b.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
