@@ -47,7 +47,7 @@ fresh_def = test -f $($(1)_RESULTS)/$(2).odb -o -f $($(1)_RESULTS)/$(2).def \
 latest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 3_6_place_repair_timing 4_cts 5_route 6_final,$($(1)_RESULTS)/$(stage).odb $($(1)_RESULTS)/$(stage).def)))))
 
 .PHONY: checks check-fourstate check-negative check-negative-floorplan check-negative-scan \
-        check-negative-fourstate
+        check-negative-fourstate check-negative-flat-clock
 
 checks: check-negative check-fourstate check-floorplan-slot check-floorplan-cluster \
         check-scan-slot check-scan-cluster
@@ -57,7 +57,7 @@ checks: check-negative check-fourstate check-floorplan-slot check-floorplan-clus
 # ------------------------------------------------------------------------------
 define check_rules
 
-.PHONY: check-floorplan-$(1) utilization-$(1) check-scan-$(1) check-settings-$(1) scan-data-$(1)
+.PHONY: check-floorplan-$(1) check-scan-$(1) check-settings-$(1) scan-data-$(1)
 
 check-settings-$(1):
 	mkdir -p $(CHECKS)/$(1)
@@ -69,12 +69,6 @@ check-floorplan-$(1): check-settings-$(1)
 	  --settings $(CHECKS)/$(1)/settings.txt --pending $(PENDING) \
 	  --chains-out $(CHECKS)/$(1)/$(CHECK_STAGE)_chains.tsv > $(CHECKS)/$(1)/$(CHECK_STAGE)_floorplan.txt; \
 	  status=$$$$?; cat $(CHECKS)/$(1)/$(CHECK_STAGE)_floorplan.txt; exit $$$$status
-
-utilization-$(1): check-settings-$(1)
-	test -n "$$(call latest_stage,$(1))" || (echo "no saved $(1) layout"; exit 1)
-	$$(call fresh_def,$(1),$$(call latest_stage,$(1)))
-	python3 scripts/utilization.py --level $(1) --def $($(1)_RESULTS)/$$(call latest_stage,$(1)).def \
-	  --settings $(CHECKS)/$(1)/settings.txt --out $(CHECKS)/$(1)/$$(call latest_stage,$(1))_utilization.txt
 
 scan-data-$(1): scan-data-$(1)-$(CHECK_STAGE)
 
@@ -149,12 +143,135 @@ check-fourstate:
 	$(if $(FOURSTATE_NETLISTS),$(call fourstate_run,netlist,$(FOURSTATE_NETLISTS)))
 
 # ------------------------------------------------------------------------------
+# Utilization of placed and routed layouts
+# ------------------------------------------------------------------------------
+# STAGE names the saved stage, for example 3_place or 6_final, and is the
+# latest one of each level when not given. The flow's DEF of the stage is read
+# where it is newer than the database, else one written here.
+UTILIZATION               := $(BUILD)/checks2/utilization
+UTILIZATION_SETTING_NAMES := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS CORE_AREA PARTITION_MASTERS
+
+utilization_stage = $(or $(STAGE),$(call latest_stage,$(1)))
+
+# $(call utilization_measure,LEVEL): figures in UTILIZATION/LEVEL/STAGE_utilization.txt,
+# exit 1 above the target and 2 on an input that cannot be read
+define utilization_measure
+	test -n "$(call utilization_stage,$(1))" || (echo "no saved $(1) layout"; exit 2)
+	mkdir -p $(UTILIZATION)/$(1)
+	rm -f $(UTILIZATION)/$(1)/$(call utilization_stage,$(1))_utilization.txt
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$($(1)_CONFIG) \
+	  WORK_HOME=$(UTILIZATION)/$(1) $(addprefix print-,$(UTILIZATION_SETTING_NAMES)) > $(UTILIZATION)/$(1)/settings.txt
+	stage=$(call utilization_stage,$(1)); \
+	  layout=$($(1)_RESULTS)/$$$$stage.odb; \
+	  def=$($(1)_RESULTS)/$$$$stage.def; \
+	  if [ -f $$$$layout ] && [ ! $$$$def -nt $$$$layout ]; then \
+	    def=$(UTILIZATION)/$(1)/$$$$stage.def; \
+	    if [ ! $$$$def -nt $$$$layout ]; then \
+	      UTILIZATION_LAYOUT=$$$$layout UTILIZATION_DEF=$$$$def \
+	      $(call run_layout,scripts/utilization_def.tcl,$(UTILIZATION)/$(1)/$$$$stage.def.log) \
+	      || (tail -5 $(UTILIZATION)/$(1)/$$$$stage.def.log; exit 2); \
+	    fi; \
+	  fi; \
+	  python3 scripts/utilization.py --level $(1) --def $$$$def --settings $(UTILIZATION)/$(1)/settings.txt \
+	    --out $(UTILIZATION)/$(1)/$$$${stage}_utilization.txt
+endef
+
+define utilization_rules
+
+.PHONY: utilization-$(1)
+utilization-$(1):
+$(call utilization_measure,$(1))
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call utilization_rules,$(level))))
+
+# Outline at the targets from the measured areas of both levels. A level over
+# its target still gives its figures here.
+.PHONY: utilization-outline
+utilization-outline:
+	-$(MAKE) --no-print-directory utilization-slot
+	-$(MAKE) --no-print-directory utilization-cluster
+	python3 scripts/utilization_outline.py \
+	  --slot $(UTILIZATION)/slot/$(call utilization_stage,slot)_utilization.txt \
+	  --cluster $(UTILIZATION)/cluster/$(call utilization_stage,cluster)_utilization.txt
+
+# ------------------------------------------------------------------------------
+# Flat core clock across both levels
+# ------------------------------------------------------------------------------
+# The cluster netlist with the slot netlist under each slot instance, each
+# level with its own parasitics, at one corner a session. By default each level
+# is read at its latest saved stage with a clock tree, for example
+#   make flat-clock-slow cluster_CLOCK_STAGE=4_cts
+FLAT_CLOCK                 := $(BUILD)/checks2/flat_clock
+FLAT_CLOCK_NAME            ?= core_clk
+FLAT_CLOCK_INSERTION_LIMIT ?= 4.6
+FLAT_CLOCK_SKEW_LIMIT      ?= 0.7
+FLAT_CLOCK_SETTING_NAMES   := DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES PARTITION_MASTERS \
+                              SRAM_MASTER RCX_RULES PLATFORM_DIR SDC_FILE
+
+clock_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final,$($(1)_RESULTS)/$(stage).odb)))))
+slot_CLOCK_STAGE    ?= $(call clock_stage,slot)
+cluster_CLOCK_STAGE ?= $(call clock_stage,cluster)
+
+# $(call flat_clock_env,SETTINGS,NETLISTS,TOP_SPEF,PARTITION_SPEF,STAGES,CORNER,REPORT)
+flat_clock_env = FLAT_CLOCK_STEP=measure FLAT_CLOCK_SETTINGS=$(1) FLAT_CLOCK_NETLISTS="$(2)" \
+                 FLAT_CLOCK_TOP_SPEF=$(3) FLAT_CLOCK_PARTITION_SPEF=$(4) FLAT_CLOCK_STAGES="$(5)" \
+                 FLAT_CLOCK_CORNER=$(6) FLAT_CLOCK_REPORT=$(7) FLAT_CLOCK_NAME=$(FLAT_CLOCK_NAME) \
+                 FLAT_CLOCK_INSERTION_LIMIT=$(FLAT_CLOCK_INSERTION_LIMIT) \
+                 FLAT_CLOCK_SKEW_LIMIT=$(FLAT_CLOCK_SKEW_LIMIT)
+
+# The netlist of a level's stage, and its parasitics: the flow's own SPEF
+# where it is newer than the layout, else one written here. spef.txt names
+# the file that the measurement reads.
+define flat_clock_level_rules
+
+.PHONY: flat-clock-level-$(1)
+flat-clock-level-$(1):
+	test -n "$$($(1)_CLOCK_STAGE)" || (echo "no $(1) layout with a clock tree"; exit 1)
+	mkdir -p $(FLAT_CLOCK)/$(1)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$($(1)_CONFIG) \
+	  WORK_HOME=$(FLAT_CLOCK)/$(1) $(addprefix print-,$(FLAT_CLOCK_SETTING_NAMES)) > $(FLAT_CLOCK)/$(1)/settings.txt
+	layout=$($(1)_RESULTS)/$$($(1)_CLOCK_STAGE).odb; \
+	  netlist=$(FLAT_CLOCK)/$(1)/$$($(1)_CLOCK_STAGE).v; \
+	  spef=$($(1)_RESULTS)/$$($(1)_CLOCK_STAGE).spef; \
+	  written=; \
+	  if [ ! -f $$$$spef ] || [ $$$$layout -nt $$$$spef ]; then spef=$(FLAT_CLOCK)/$(1)/$$($(1)_CLOCK_STAGE).spef; written=$$$$spef; fi; \
+	  if [ $$$$layout -nt $$$$netlist ] || [ -n "$$$$written" -a $$$$layout -nt "$$$$written" ]; then \
+	    FLAT_CLOCK_STEP=level FLAT_CLOCK_SETTINGS=$(FLAT_CLOCK)/$(1)/settings.txt FLAT_CLOCK_LAYOUT=$$$$layout \
+	    FLAT_CLOCK_NETLIST=$$$$netlist FLAT_CLOCK_SPEF=$$$$written \
+	    $(call run_layout,scripts/flat_clock.tcl,$(FLAT_CLOCK)/$(1)/$$($(1)_CLOCK_STAGE)_level.log) \
+	    || (tail -5 $(FLAT_CLOCK)/$(1)/$$($(1)_CLOCK_STAGE)_level.log; exit 1); \
+	  fi; \
+	  echo $$$$spef > $(FLAT_CLOCK)/$(1)/spef.txt
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flat_clock_level_rules,$(level))))
+
+FLAT_CLOCK_NETLISTS = $(FLAT_CLOCK)/slot/$(slot_CLOCK_STAGE).v $(FLAT_CLOCK)/cluster/$(cluster_CLOCK_STAGE).v
+FLAT_CLOCK_STAGES   = cluster $(cluster_CLOCK_STAGE) slot $(slot_CLOCK_STAGE)
+
+# $(call flat_clock_report,LOG,REPORT): the errors, and the report when there is one
+flat_clock_report = status=$$?; grep -E '^(ERROR|Error)' $(1); test -f $(2) && cat $(2); exit $$status
+
+.PHONY: flat-clock flat-clock-slow flat-clock-fast
+flat-clock: flat-clock-slow flat-clock-fast
+
+flat-clock-slow flat-clock-fast: flat-clock-%: flat-clock-level-slot flat-clock-level-cluster
+	rm -f $(FLAT_CLOCK)/$*.txt
+	$(call flat_clock_env,$(FLAT_CLOCK)/cluster/settings.txt,$(FLAT_CLOCK_NETLISTS),$$(cat $(FLAT_CLOCK)/cluster/spef.txt),$$(cat $(FLAT_CLOCK)/slot/spef.txt),$(FLAT_CLOCK_STAGES),$*,$(FLAT_CLOCK)/$*.txt) \
+	  $(call run_layout,scripts/flat_clock.tcl,$(FLAT_CLOCK)/$*.log); \
+	  $(call flat_clock_report,$(FLAT_CLOCK)/$*.log,$(FLAT_CLOCK)/$*.txt)
+
+# ------------------------------------------------------------------------------
 # Negative tests: each check must fail on a bad input
 # ------------------------------------------------------------------------------
 NEGATIVE      := $(CHECKS)/negative
 SMALL_LENGTHS := +length0=4 +length1=3 +length2=2 +length3=2 +invert3=1
 
-check-negative: check-negative-floorplan check-negative-scan check-negative-fourstate
+check-negative: check-negative-floorplan check-negative-scan check-negative-fourstate \
+                check-negative-flat-clock
 
 check-negative-floorplan:
 	python3 scripts/negative_checks.py --cases tests/checks/floorplan_cases.txt --work $(NEGATIVE)
@@ -182,3 +299,37 @@ check-negative-fourstate:
 	! $(call check_simulate,$(NEGATIVE)/fourstate.f,fourstate_tb,,$(NEGATIVE)/fourstate.log)
 	grep -m 1 '^FAIL op_ready is x' $(NEGATIVE)/fourstate.log
 	@echo "negative four-state cases: 1 passed, 0 failed"
+
+# The small cluster passes. Limits under its figures must fail, and so must a
+# missing slot SPEF, a cluster SPEF without the clock net, the slot left as a
+# box and SRAM clock pins left open.
+SMALL_CLOCK    := tests/checks/flat_clock
+NEGATIVE_CLOCK := $(BUILD)/checks2/negative
+
+# $(call small_clock,CASE,NETLISTS,TOP_SPEF,PARTITION_SPEF,LIMITS)
+small_clock = $(call flat_clock_env,$(SMALL_CLOCK)_small.settings,$(2),$(3),$(4),small,slow,$(NEGATIVE_CLOCK)/$(1).txt) \
+              $(5) $(call run_layout,scripts/flat_clock.tcl,$(NEGATIVE_CLOCK)/$(1).log)
+SMALL_NETLISTS := $(SMALL_CLOCK)_slot.v $(SMALL_CLOCK)_cluster.v
+
+check-negative-flat-clock:
+	mkdir -p $(NEGATIVE_CLOCK)
+	$(call small_clock,good,$(SMALL_NETLISTS),$(SMALL_CLOCK)_cluster.spef,$(SMALL_CLOCK)_slot.spef,)
+	grep -q '^PASS skew' $(NEGATIVE_CLOCK)/good.txt
+	! $(call small_clock,skew,$(SMALL_NETLISTS),$(SMALL_CLOCK)_cluster.spef,$(SMALL_CLOCK)_slot.spef,FLAT_CLOCK_SKEW_LIMIT=0.2)
+	grep '^FAIL skew' $(NEGATIVE_CLOCK)/skew.txt
+	! $(call small_clock,insertion,$(SMALL_NETLISTS),$(SMALL_CLOCK)_cluster.spef,$(SMALL_CLOCK)_slot.spef,FLAT_CLOCK_INSERTION_LIMIT=0.4)
+	grep '^FAIL insertion' $(NEGATIVE_CLOCK)/insertion.txt
+	! $(call small_clock,no_spef,$(SMALL_NETLISTS),$(SMALL_CLOCK)_cluster.spef,$(NEGATIVE_CLOCK)/missing.spef,)
+	grep '^ERROR flat clock: cannot read' $(NEGATIVE_CLOCK)/no_spef.log
+	awk '/^\*D_NET clock_root/ { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(SMALL_CLOCK)_cluster.spef > $(NEGATIVE_CLOCK)/clockless.spef
+	! grep -q 'D_NET clock_root' $(NEGATIVE_CLOCK)/clockless.spef
+	! $(call small_clock,clockless,$(SMALL_NETLISTS),$(NEGATIVE_CLOCK)/clockless.spef,$(SMALL_CLOCK)_slot.spef,)
+	grep '^ERROR flat clock: .* lack parasitics' $(NEGATIVE_CLOCK)/clockless.log
+	! $(call small_clock,slot_box,$(SMALL_CLOCK)_cluster.v,$(SMALL_CLOCK)_cluster.spef,$(SMALL_CLOCK)_slot.spef,)
+	grep '^ERROR flat clock: .* linked as a leaf cell' $(NEGATIVE_CLOCK)/slot_box.log
+	sed 's/\.A_CLK(clock_sram), \.B_CLK(clock_sram), //' $(SMALL_CLOCK)_cluster.v > $(NEGATIVE_CLOCK)/sram_open.v
+	! grep -q A_CLK $(NEGATIVE_CLOCK)/sram_open.v
+	! $(call small_clock,sram_open,$(SMALL_CLOCK)_slot.v $(NEGATIVE_CLOCK)/sram_open.v,$(SMALL_CLOCK)_cluster.spef,$(SMALL_CLOCK)_slot.spef,)
+	grep '^ERROR flat clock: .* has no clock pin' $(NEGATIVE_CLOCK)/sram_open.log
+	@echo "negative flat clock cases: 7 passed, 0 failed"

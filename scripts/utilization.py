@@ -34,14 +34,20 @@ def core_box(settings, layout):
     return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
 
 
+# Fill and decap cells (the kit's spacer class) are left out, and taps count
+# as placed cells.
+def is_fill(master):
+    return master.kind == 'CORE SPACER'
+
+
 def is_counted_cell(master):
-    return master.kind.startswith('CORE') and master.kind != 'CORE SPACER' \
-        and master.kind != 'CORE WELLTAP'
+    return (master.kind.startswith('CORE') or master.kind.startswith('ENDCAP')) \
+        and not is_fill(master)
 
 
 def measure(layout, library, core, partitions):
-    figures = {'cells': 0, 'cell_area_um2': 0.0, 'macros': 0, 'macro_area_um2': 0.0,
-               'partitions': 0, 'partition_area_um2': 0.0}
+    figures = {'cells': 0, 'cell_area_um2': 0.0, 'fill_cells': 0, 'fill_area_um2': 0.0,
+               'macros': 0, 'macro_area_um2': 0.0, 'partitions': 0, 'partition_area_um2': 0.0}
     for component in layout.components.values():
         master = library.masters.get(component.master)
         if master is None:
@@ -64,6 +70,9 @@ def measure(layout, library, core, partitions):
         elif is_counted_cell(master):
             figures['cells'] += 1
             figures['cell_area_um2'] += area
+        elif is_fill(master):
+            figures['fill_cells'] += 1
+            figures['fill_area_um2'] += area
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / layout.dbu ** 2
     figures['core_area_um2'] = core_area
     figures['own_core_area_um2'] = core_area - figures['partition_area_um2']
@@ -79,8 +88,9 @@ def partitions_of(settings):
 
 
 def print_figures(figures, output=sys.stdout):
-    for name in ('cells', 'cell_area_um2', 'macros', 'macro_area_um2', 'partitions',
-                 'partition_area_um2', 'core_area_um2', 'own_core_area_um2', 'utilization_pct'):
+    for name in ('cells', 'cell_area_um2', 'fill_cells', 'fill_area_um2', 'macros', 'macro_area_um2',
+                 'partitions', 'partition_area_um2', 'core_area_um2', 'own_core_area_um2',
+                 'utilization_pct'):
         value = figures[name]
         text = f"{value:.2f}" if isinstance(value, float) else str(value)
         print(f"{name:<22} {text}", file=output)
