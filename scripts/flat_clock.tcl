@@ -297,8 +297,9 @@ foreach cell [get_cells -quiet -filter "ref_name == $sram_master" *] {
 set insertion_limit $::env(FLAT_CLOCK_INSERTION_LIMIT)
 set skew_limit      $::env(FLAT_CLOCK_SKEW_LIMIT)
 set flops [dict values $flop_arrivals]
-set latest   [lindex [lsort -real -index 1 -decreasing $flops] 0]
-set earliest [lindex [lsort -real -index 1 $flops] 0]
+set by_arrival [lsort -real -index 1 $flops]
+set latest     [lindex $by_arrival end]
+set earliest   [lindex $by_arrival 0]
 set insertion [lindex $latest 1]
 set skew [expr {$insertion - [lindex $earliest 1]}]
 
@@ -334,6 +335,15 @@ foreach channel [list stdout $out] {
     puts $channel [format "%-24s %7d %9.3f %9.3f %9.3f" $group [llength $times] \
       [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
       [tcl::mathfunc::max {*}$times]]
+  }
+
+  puts $channel ""
+  puts $channel [format "%-9s %-60s %10s" end flop_clock_pin arrival_ns]
+  foreach flop [lrange $by_arrival 0 4] {
+    puts $channel [format "%-9s %-60s %10.3f" earliest {*}$flop]
+  }
+  foreach flop [lreverse [lrange $by_arrival end-4 end]] {
+    puts $channel [format "%-9s %-60s %10.3f" latest {*}$flop]
   }
 
   # The SRAM clocks lead their output registers on purpose and are not
