@@ -84,6 +84,17 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Bit 30 of the slot operation is reserved, and the load's pointer set and
+# update (bits 46 to 44) act in the cluster's address generators only
+[[allow]]
+what   = "unread_input"
+names  = ["op_word[30]", "op_word[44]", "op_word[45]", "op_word[46]"]
+reason = "reserved bit 30, and the load pointer set and update fields that the cluster's address generators decode"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
