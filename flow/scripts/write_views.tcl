@@ -23,4 +23,4 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model -cell_name $::env(DESIGN_NAME) -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -edge_detail $::env(VIEW_EDGE_DETAIL) $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

@@ -90,3 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
 export ROUTE_ADJUSTMENT     = Metal2 0.65 Metal3 0.15 Metal4 0.15
 # Filler only: decap cells placed after routing break rule M1.b.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# The abstract keeps the real shapes within this distance of the outline, so
+# that the cluster's router can reach the edge pins, and closes the rest.
+export VIEW_EDGE_DETAIL = 10
