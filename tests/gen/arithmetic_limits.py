@@ -362,6 +362,53 @@ def alu_saturating(script):
 
 
 # ------------------------------------------------------------------------------
+# Round decision at every shift
+# ------------------------------------------------------------------------------
+
+def square_factors(value):
+    """Factors f, each times -32768, and a 16-bit rest that sum to value."""
+    factors = []
+    while not -32768 <= value <= 32767:
+        factor = max(-32768, min(32767, -(value // 32768)))
+        factors.append(factor)
+        value -= factor * -32768
+    return factors, value
+
+
+def build_accumulators(script, values):
+    """acc0 to acc3 set to values; r6 holds -32768 and r7 holds 1 in every lane."""
+    split = [square_factors(value) for value in values]
+    steps = max(len(factors) for factors, _ in split)
+    for step in range(steps):
+        lanes = [factors[step] if step < len(factors) else 0 for factors, _ in split]
+        script.load(4 + step % 2, word16(*lanes))
+        mac16(script, 4 + step % 2, 6, enc.MAC_REPLACE if step == 0 else 0)
+    rest = [value for _, value in split]
+    if any(rest) or not steps:
+        script.load(4 + steps % 2, word16(*rest))
+        mac16(script, 4 + steps % 2, 7, 0 if steps else enc.MAC_REPLACE)
+
+
+def round_decisions(script, shifts):
+    """Readouts that show every bit of the sticky mask at every shift.
+
+    -3 * 2^(s-1) is an exact tie with an even quotient and every bit above
+    bit s set, so an upper bit taken into the sticky sum rounds it away from
+    even. 3 * 2^(s-2) has bit s-2 alone below the round bit and rounds up.
+    """
+    script.load(6, word16(-32768, -32768, -32768, -32768))
+    script.load(7, word16(1, 1, 1, 1))
+    for shift in shifts:
+        half = 1 << (shift - 1)
+        values = [-3 * half,
+                  3 * half // 2 if shift >= 2 else 0,
+                  5 * half,
+                  half + 1 if shift >= 2 else half]
+        build_accumulators(script, values)
+        script.readout(shift)
+
+
+# ------------------------------------------------------------------------------
 # Case
 # ------------------------------------------------------------------------------
 
@@ -375,6 +422,8 @@ def generate(name="arith"):
     alu_clean(scripts[2])
     slot_lanes_saturating(scripts[3])
     alu_saturating(scripts[3])
+    for script in scripts:
+        round_decisions(script, range(1, 32))
 
     program, packets = combine(scripts)
     case = Case(name, program.bundles, ring.stream(packets))
