@@ -43,9 +43,6 @@ fresh_def = test -f $($(1)_RESULTS)/$(2).odb -o -f $($(1)_RESULTS)/$(2).def \
             if [ -f $($(1)_RESULTS)/$(2).odb ] && [ ! $($(1)_RESULTS)/$(2).def -nt $($(1)_RESULTS)/$(2).odb ]; \
               then $(MAKE) --no-print-directory export-def-$(1) EXPORT_STAGE=$(2); fi
 
-# The latest saved stage of a level, for utilization on routed layouts
-latest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_place 3_6_place_repair_timing 4_cts 5_route 6_final,$($(1)_RESULTS)/$(stage).odb $($(1)_RESULTS)/$(stage).def)))))
-
 .PHONY: checks check-fourstate check-negative check-negative-floorplan check-negative-scan \
         check-negative-fourstate check-negative-flat-clock
 
@@ -151,7 +148,13 @@ check-fourstate:
 UTILIZATION               := $(BUILD)/checks2/utilization
 UTILIZATION_SETTING_NAMES := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS CORE_AREA PARTITION_MASTERS
 
-utilization_stage = $(or $(STAGE),$(call latest_stage,$(1)))
+# The saved stage of a level written last, so that a stage left over from an
+# earlier run is never taken: $(call newest_stage,LEVEL,STAGES)
+stage_layouts = $(wildcard $(foreach stage,$(2),$($(1)_RESULTS)/$(stage).odb))
+newest_stage  = $(basename $(notdir $(firstword $(if $(call stage_layouts,$(1),$(2)),$(shell ls -t $(call stage_layouts,$(1),$(2)))))))
+SAVED_STAGES := 3_place 3_6_place_repair_timing 4_cts 5_route 6_final
+
+utilization_stage = $(or $(STAGE),$(call newest_stage,$(1),$(SAVED_STAGES)))
 
 # $(call utilization_measure,LEVEL): figures in UTILIZATION/LEVEL/STAGE_utilization.txt,
 # exit 1 above the target and 2 on an input that cannot be read
@@ -201,7 +204,7 @@ utilization-outline:
 # ------------------------------------------------------------------------------
 # The cluster netlist with the slot netlist under each slot instance, each
 # level with its own parasitics, at one corner a session. By default each level
-# is read at its latest saved stage with a clock tree, for example
+# is read at its latest saved stage, which must have a clock tree, for example
 #   make flat-clock-slow cluster_CLOCK_STAGE=4_cts
 FLAT_CLOCK                 := $(BUILD)/checks2/flat_clock
 FLAT_CLOCK_NAME            ?= core_clk
@@ -210,9 +213,8 @@ FLAT_CLOCK_SKEW_LIMIT      ?= 0.7
 FLAT_CLOCK_SETTING_NAMES   := DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES PARTITION_MASTERS \
                               SRAM_MASTER RCX_RULES PLATFORM_DIR SDC_FILE
 
-clock_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,4_cts 5_route 6_final,$($(1)_RESULTS)/$(stage).odb)))))
-slot_CLOCK_STAGE    ?= $(call clock_stage,slot)
-cluster_CLOCK_STAGE ?= $(call clock_stage,cluster)
+slot_CLOCK_STAGE    ?= $(call newest_stage,slot,$(SAVED_STAGES))
+cluster_CLOCK_STAGE ?= $(call newest_stage,cluster,$(SAVED_STAGES))
 
 # $(call flat_clock_env,SETTINGS,NETLISTS,TOP_SPEF,PARTITION_SPEF,STAGES,CORNER,REPORT)
 flat_clock_env = FLAT_CLOCK_STEP=measure FLAT_CLOCK_SETTINGS=$(1) FLAT_CLOCK_NETLISTS="$(2)" \
@@ -228,7 +230,8 @@ define flat_clock_level_rules
 
 .PHONY: flat-clock-level-$(1)
 flat-clock-level-$(1):
-	test -n "$$($(1)_CLOCK_STAGE)" || (echo "no $(1) layout with a clock tree"; exit 1)
+	case "$$($(1)_CLOCK_STAGE)" in 4_cts|5_route|6_final) ;; \
+	  *) echo "no $(1) layout with a clock tree, the latest is '$$($(1)_CLOCK_STAGE)'"; exit 1 ;; esac
 	mkdir -p $(FLAT_CLOCK)/$(1)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$($(1)_CONFIG) \
 	  WORK_HOME=$(FLAT_CLOCK)/$(1) $(addprefix print-,$(FLAT_CLOCK_SETTING_NAMES)) > $(FLAT_CLOCK)/$(1)/settings.txt
