@@ -204,6 +204,20 @@ foreach group $groups {
   }
 }
 
+# Clock pins of each partition, where the top hands over the clock
+set partition_pins {}
+foreach cell $partition_cells {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![llength [get_property $pin clocks]]} {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      lappend partition_pins [list [get_full_name $pin] $arrival [get_full_name $cell]]
+    }
+  }
+}
+
 # ==============================================================================
 # Parasitics of the clock network
 # ==============================================================================
@@ -335,6 +349,15 @@ foreach channel [list stdout $out] {
     puts $channel [format "%-24s %7d %9.3f %9.3f %9.3f" $group [llength $times] \
       [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
       [tcl::mathfunc::max {*}$times]]
+  }
+
+  puts $channel ""
+  puts $channel [format "%-24s %10s %12s" partition_clock_pin arrival_ns inside_ns]
+  foreach row $partition_pins {
+    lassign $row pin arrival group
+    set times $group_arrivals($group)
+    set inside [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $arrival}]
+    puts $channel [format "%-24s %10.3f %12.3f" $pin $arrival $inside]
   }
 
   puts $channel ""
