@@ -13,14 +13,15 @@ PICTURE_EXE   ?= openroad
 PICTURE_WIDTH ?= 500
 REPORT_MODE   ?= func
 REPORT_STAGE  ?= 6_final
+ROUTED_CHECKS ?= sdc,constrained,macros,grid,routing,slack,electrical
 
-.PHONY: all test signoff model cases bench-checks flow-checks early-checks own-checks
-all: final-slot final-cluster
+.PHONY: all test signoff model cases bench-checks flow-checks early-checks routed-checks own-checks
+all: flow-checks
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------------------
-test: model cases bench-checks flow-checks early-checks own-checks
+test: model cases bench-checks flow-checks equivalence early-checks routed-checks own-checks
 
 # Reference model and its own tests
 model:
@@ -39,16 +40,28 @@ bench-checks:
 	signoff run signoff/aplite_slot.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slot-bench
 	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/ci/cluster-bench
 
-# The flow at full size, as far as it goes at present: both levels placed,
-# the slot first, with the slack and utilization reports
+# The flow at full size to GDS: the slot first, its views, then the cluster,
+# with the slack and utilization reports of both modes
 flow-checks:
 	$(MAKE) synth-slot
-	$(MAKE) place-slot
-	$(MAKE) report-slot
+	$(MAKE) layout-slot
+	$(MAKE) report-slot REPORT_MODE=func
+	$(MAKE) report-slot REPORT_MODE=shift
 	$(MAKE) views-slot
 	$(MAKE) synth-cluster
-	$(MAKE) place-cluster
-	$(MAKE) report-cluster
+	$(MAKE) layout-cluster
+	$(MAKE) report-cluster REPORT_MODE=func
+	$(MAKE) report-cluster REPORT_MODE=shift
+
+# The last netlist of each level is proved equal to its RTL by the make
+# include in tools/ (targets equivalence-slot and equivalence-cluster).
+
+# Sign-off's checks of the routed levels that CI can afford: constraints,
+# macros, supplies, routing and slack. A miss fails unless signoff/pending
+# lists it.
+routed-checks:
+	signoff run signoff/aplite_slot.toml --only $(ROUTED_CHECKS) --out $(BUILD)/ci/slot-routed
+	signoff run signoff/aplite_cluster.toml --only $(ROUTED_CHECKS) --out $(BUILD)/ci/cluster-routed
 
 # Constraints and taps of each placed level
 early-checks:
@@ -68,9 +81,13 @@ own-checks:
 	$(MAKE) check-scan-cluster
 	$(MAKE) check-fourstate
 
+# Both levels from the sources to GDS, then a whole sign-off run of each,
+# the slot first, and the project's own checks
 signoff:
+	$(MAKE) flow-checks
 	signoff run signoff/aplite_slot.toml
 	signoff run signoff/aplite_cluster.toml
+	$(MAKE) own-checks
 
 # ------------------------------------------------------------------------------
 # Level rules
@@ -84,7 +101,7 @@ $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$($(1)_CONFIG) $$(FLOW_TOOL_ARGS) $$(FLOW_OVERRIDES) \
                 -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) report-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) layout-$(1) cts-$(1) route-$(1) final-$(1) report-$(1) picture-$(1)
 
 synth-$(1):
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile -f $$(PROJECT_ROOT)/tools/tools.mk \
@@ -100,6 +117,10 @@ place-$(1):
 
 cts-$(1):
 	$$($(1)_FLOW) cts
+
+# The whole layout to GDS, placement first
+layout-$(1): place-$(1)
+	$$($(1)_FLOW) finish
 
 route-$(1):
 	$$($(1)_FLOW) route
@@ -131,6 +152,8 @@ picture-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include $(PROJECT_ROOT)/tools/equivalence.mk
 
 # ------------------------------------------------------------------------------
 # Slot views for the cluster

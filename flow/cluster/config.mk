@@ -22,6 +22,7 @@ export SLOT_MASTER = aplite_slot
 export PARTITION_MASTERS = $(SLOT_MASTER)
 SRAM_DIR           = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOT_VIEWS        ?= $(PROJECT_ROOT)/build/slot/views
+SLOT_GDS          ?= $(PROJECT_ROOT)/build/slot/results/ihp-sg13g2/slot/base/6_final.gds
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
                               $(SLOT_VIEWS)/$(SLOT_MASTER).lef
@@ -31,7 +32,8 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
                               $(SLOT_VIEWS)/$(SLOT_MASTER)_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib \
                               $(SLOT_VIEWS)/$(SLOT_MASTER)_typ.lib
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds \
+                              $(SLOT_GDS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -64,9 +66,12 @@ export CORE_AREA      = $(DIE_AREA)
 export SLOT_EDGE_GAP    = 0.0
 export SLOT_CHANNEL     = 39.84
 export BAND_STRIP       = 30.24
-export SRAM_PIN_CHANNEL = 60.0
+export SRAM_PIN_CHANNEL = 86.0
+export SRAM_CHANNEL_DENSITY = 40
 export RESULT_PIN_SPAN  = 400.0
 export MACRO_PLACE_HALO = 2.0 2.0
+# Transport registers keep clear of the slot halo (slot_ports.tcl)
+export SLOT_PORT_CLEARANCE = 2.0
 
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/route_layers.tcl
@@ -88,13 +93,45 @@ export SCAN_ENABLE_PORT     = scan_en
 export SCAN_CHAINS          = core_clk:16,17,18,19 ring_clk:20
 export SCAN_OUT_BUFFER      = sg13g2_buf_1
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/post_gp_cluster.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.65
+# Tie cells of the SRAM inputs go beside their pins before legalization.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_cells.tcl
+export TIE_CELLS            = sg13g2_tielo sg13g2_tiehi
+export TIE_FANOUT           = 8
+# Routability-driven placement sees the capacity that global routing has.
+export PLACE_ROUTE_ADJUSTMENT = $(ROUTE_ADJUSTMENT)
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The slots are sinks with the latency of their timing view. The SRAM clock
+# pins join the tree afterwards, SRAM_CLOCK_LEAD ahead of the bank's output
+# registers, through one buffer a bank.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts_cluster.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts_cluster.tcl
+export LEVEL_SDC              = $(SDC_FILE)
+export SRAM_CLOCK_LEAD        = 0.8
+export SRAM_CLOCK_STAGE       = 0.15
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_4
+export SRAM_CLOCK_TRIES       = 12
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl
+export ROUTE_ADJUSTMENT     = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
+export SLOT_DIODE_CELL      = sg13g2_antennanp
+# Filler only: decap cells placed after routing break rule M1.b.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -100,3 +100,28 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_fixed $second $column_x $lower_y MX
   utl::info FLW 933 "bank $bank: $first R0 at y $upper_y, $second MX at y $lower_y"
 }
+
+# ------------------------------------------------------------------------------
+# Density in the pin channels
+# ------------------------------------------------------------------------------
+# Only Metal4 between the macros' straps runs north-south over the column.
+# Logic that serves several banks, such as the read crossbar, would settle in
+# the middle channels and cross the macros there, so the channels are capped
+# at a density that holds the banks' own registers and ties and little more.
+set column_blockage [odb::dbBlockage_create $block \
+  [expr {round($column_x * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+  [expr {round(($column_x + $sram_width) * $dbu)}] [expr {round($band_top * $dbu)}]]
+$column_blockage setMaxDensity $::env(SRAM_CHANNEL_DENSITY)
+
+# ------------------------------------------------------------------------------
+# Centre channels
+# ------------------------------------------------------------------------------
+# The channels between the slot columns carry the cascade and ring wires to
+# the north and south pins on Metal2 and Metal4. Cells placed there would
+# take those tracks, so the channels hold no cells; the ports' buffers stand
+# at the band edge.
+foreach {y_low y_high} [list 0.0 $band_bottom $band_top $die_height] {
+  odb::dbBlockage_create $block \
+    [expr {round($slot_width * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($east_x * $dbu)}] [expr {round($y_high * $dbu)}]
+}
