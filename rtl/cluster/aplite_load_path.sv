@@ -67,7 +67,16 @@ module aplite_load_path #(
     end
   end
 
-  assign conflict = |bank_conflict;
+  // The flag is registered here, a cycle behind the crossbar, because the
+  // row compare sits at the end of the address cycle and the configuration
+  // unit lies across the band.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conflict <= 1'b0;
+    end else begin
+      conflict <= |bank_conflict;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Port B collisions (cycle I+1)
