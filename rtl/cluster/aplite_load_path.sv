@@ -111,6 +111,8 @@ module aplite_load_path #(
   logic [3:0]           ring_hit_output;
   logic [63:0]          cascade_data_macro;
   logic [63:0]          cascade_data_output;
+  logic [63:0]          ring_data_macro;
+  logic [63:0]          ring_data_output;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,6 +128,8 @@ module aplite_load_path #(
       ring_hit_output     <= 4'd0;
       cascade_data_macro  <= 64'd0;
       cascade_data_output <= 64'd0;
+      ring_data_macro     <= 64'd0;
+      ring_data_output    <= 64'd0;
     end else begin
       read_valid_macro    <= load_read;
       read_valid_output   <= read_valid_macro;
@@ -139,6 +143,8 @@ module aplite_load_path #(
       ring_hit_output     <= ring_hit_macro;
       cascade_data_macro  <= cascade_data;
       cascade_data_output <= cascade_data_macro;
+      ring_data_macro     <= ring_data;
+      ring_data_output    <= ring_data_macro;
     end
   end
 
@@ -146,9 +152,8 @@ module aplite_load_path #(
   // Read crossbar (cycle I+3)
   // ---------------------------------------------------------------------------
 
-  // ring_data is the configuration unit's copy of the ring word. It is held
-  // until the handshake has finished, which takes far longer than the two
-  // cycles between the write and this stage, so it needs no pipeline here.
+  // The ring word follows its write down the pipeline like the cascade word,
+  // so that the wire from the configuration unit has a cycle of its own.
   logic [63:0] bank_word [4];
 
   always_comb begin
@@ -156,7 +161,7 @@ module aplite_load_path #(
       if (cascade_hit_output[bank]) begin
         bank_word[bank] = cascade_data_output;
       end else if (ring_hit_output[bank]) begin
-        bank_word[bank] = ring_data;
+        bank_word[bank] = ring_data_output;
       end else begin
         bank_word[bank] = bank_data[64*bank +: 64];
       end
