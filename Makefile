@@ -6,6 +6,8 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
 PLATFORM     := ihp-sg13g2
 LEVELS       := slot cluster
+# The levels that are signed off
+SIGNOFF_LEVELS := slot cluster
 
 include $(PROJECT_ROOT)/tools/tools.mk
 
@@ -156,20 +158,57 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include $(PROJECT_ROOT)/tools/equivalence.mk
 
 # ------------------------------------------------------------------------------
-# Slot views for the cluster
+# Views of the hardened levels
 # ------------------------------------------------------------------------------
-# LEF and Liberty at three corners, one session each, from the latest saved
-# slot layout.
-SLOT_VIEWS      := $(BUILD)/slot/views
-SLOT_VIEW_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(foreach stage,3_6_place_repair_timing 4_cts 6_final,$(slot_RESULTS)/$(stage).odb)))))
+# LEF and Liberty at three corners, one session each. The slot's come from its
+# latest saved layout, the cluster's from its final layout only, since they
+# are handed off.
+SLOT_VIEWS          := $(BUILD)/slot/views
+SLOT_VIEW_STAGES    := 3_6_place_repair_timing 4_cts 6_final
+CLUSTER_VIEWS       := $(BUILD)/cluster/views
+CLUSTER_VIEW_STAGES := 6_final
 
-.PHONY: views-slot
-views-slot:
-	test -n "$(SLOT_VIEW_STAGE)" || (echo "views-slot: no saved slot layout"; exit 1)
-	grep -v '^set_driving_cell' $(slot_RESULTS)/$(patsubst 3_6_place_repair_timing,3_place,$(SLOT_VIEW_STAGE)).sdc > $(slot_RESULTS)/$(SLOT_VIEW_STAGE)_views.sdc
-	$(foreach corner,slow typ fast,$(slot_FLOW) run CORNERS=$(corner) \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-	  VIEW_STAGE=$(SLOT_VIEW_STAGE) VIEW_DIR=$(SLOT_VIEWS) > /dev/null;)
-	ls -l $(SLOT_VIEWS)
+# $(call view_stage,LEVEL,STAGES): the last of the stages that was saved
+view_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,$(2),$($(1)_RESULTS)/$(stage).odb)))))
+
+SLOT_VIEW_STAGE     ?= $(call view_stage,slot,$(SLOT_VIEW_STAGES))
+CLUSTER_VIEW_STAGE  ?= $(call view_stage,cluster,$(CLUSTER_VIEW_STAGES))
+
+# The cluster's abstract keeps the real shapes within 10 um of its outline,
+# as the slot's does (its config.mk), so that a top's router reaches the
+# edge pins.
+CLUSTER_VIEW_ARGS := VIEW_EDGE_DETAIL=10
+
+# Sessions at each corner, as script and log name. The cluster also gets the
+# mean clock arrival at its own registers, to which its port budgets count
+# and which a top adds to the clock at its pin.
+SLOT_VIEW_RUNS    := $(TOOLS_DIR)/write_views.tcl:views
+CLUSTER_VIEW_RUNS := $(TOOLS_DIR)/write_views.tcl:views $(PROJECT_ROOT)/flow/scripts/view_insertion.tcl:insertion
+SLOT_VIEW_FILES    = aplite_slot.lef $(foreach corner,slow typ fast,aplite_slot_$(corner).lib)
+CLUSTER_VIEW_FILES = aplite_cluster.lef $(foreach corner,slow typ fast,aplite_cluster_$(corner).lib aplite_cluster_insertion_$(corner).txt)
+
+# The flow's run target reports the status of its log copy, not that of the
+# script, so each view must be found newer than the layout it comes from.
+# $(call view_rules,LEVEL,NAME)
+define view_rules
+
+.PHONY: views-$(1)
+views-$(1):
+	test -n "$$($(2)_VIEW_STAGE)" || (echo "views-$(1): no saved $(1) layout"; exit 1)
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/$$(patsubst 3_6_place_repair_timing,3_place,$$($(2)_VIEW_STAGE)).sdc \
+	  > $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views.sdc
+	$$(foreach corner,slow typ fast,$$(foreach run,$$($(2)_VIEW_RUNS),$$($(1)_FLOW) run CORNERS=$$(corner) $$($(2)_VIEW_ARGS) \
+	  RUN_SCRIPT=$$(firstword $$(subst :, ,$$(run))) RUN_LOG_NAME_STEM=$$(lastword $$(subst :, ,$$(run)))_$$(corner) \
+	  VIEW_STAGE=$$($(2)_VIEW_STAGE) VIEW_DIR=$$($(2)_VIEWS) > /dev/null;))
+	for view in $$($(2)_VIEW_FILES); do \
+	  test $$($(2)_VIEWS)/$$$$view -nt $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE).odb \
+	    || { echo "views-$(1): $$$$view was not written from $$($(2)_VIEW_STAGE)"; exit 1; }; \
+	done
+	ls -l $$($(2)_VIEWS)
+
+endef
+
+$(eval $(call view_rules,slot,SLOT))
+$(eval $(call view_rules,cluster,CLUSTER))
 
 include $(PROJECT_ROOT)/scripts/checks.mk
