@@ -65,7 +65,7 @@ eq_run = cd $(EQ_DIR)/$(1) && $(EQ_EXE) --config $(2) > out/$(3).txt 2>&1; \
 
 .PHONY: equivalence
 
-equivalence: $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(SIGNOFF_LEVELS))
 
 # ------------------------------------------------------------------------------
 # Proof and its bad input
@@ -111,4 +111,4 @@ equivalence-$(1):
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call eq_rules,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call eq_rules,$(level))))
