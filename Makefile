@@ -5,8 +5,9 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD        := $(PROJECT_ROOT)/build
 PLATFORM     := ihp-sg13g2
-LEVELS       := slot cluster
-# The levels that are signed off
+LEVELS       := slot cluster pair
+# The levels that are signed off. The pair is the test top of two abutted
+# clusters, built from the cluster's views.
 SIGNOFF_LEVELS := slot cluster
 
 include $(PROJECT_ROOT)/tools/tools.mk
