@@ -213,3 +213,4 @@ $(eval $(call view_rules,slot,SLOT))
 $(eval $(call view_rules,cluster,CLUSTER))
 
 include $(PROJECT_ROOT)/scripts/checks.mk
+include $(PROJECT_ROOT)/scripts/pair.mk

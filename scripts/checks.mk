@@ -274,7 +274,7 @@ NEGATIVE      := $(CHECKS)/negative
 SMALL_LENGTHS := +length0=4 +length1=3 +length2=2 +length3=2 +invert3=1
 
 check-negative: check-negative-floorplan check-negative-scan check-negative-fourstate \
-                check-negative-flat-clock
+                check-negative-flat-clock check-negative-pair
 
 check-negative-floorplan:
 	python3 scripts/negative_checks.py --cases tests/checks/floorplan_cases.txt --work $(NEGATIVE)

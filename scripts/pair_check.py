@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# pair_check.py : test top routing, slack and model agreement
+# ==============================================================================
+"""Judges the two-cluster test top.
+
+drc      the detailed router's report and log: no violation anywhere
+slack    model runs: setup and hold slack not negative
+compare  model and flat runs, in pairs: every path within the limit
+
+Exit 0 passes, 1 fails, 2 on an input that cannot be read.
+"""
+
+import argparse
+import re
+import sys
+
+
+class ReadError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Router report
+# ------------------------------------------------------------------------------
+VIOLATION = re.compile(r"^violation type: (.+)$")
+SOURCES = re.compile(r"^\s+srcs: .*$")
+BOX = re.compile(r"^\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
+COUNT = re.compile(r"Number of violations = (\d+)\.")
+
+# A violation is counted at the shared edge when its box lies this close to it
+EDGE_REACH = 10.0
+
+
+def read_lines(path):
+    try:
+        with open(path) as handle:
+            return handle.read().splitlines()
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+
+
+def check_drc(args):
+    violations = []
+    for number, line in enumerate(read_lines(args.report), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = VIOLATION.match(line)
+        if match:
+            violations.append([match.group(1), None])
+            continue
+        if SOURCES.match(line) and violations:
+            continue
+        match = BOX.match(line)
+        if match and violations:
+            violations[-1][1] = (float(match.group(2)), float(match.group(4)))
+            continue
+        raise ReadError(f"{args.report}:{number}: unparsed line '{line.strip()}'")
+    if any(box is None for _, box in violations):
+        raise ReadError(f"{args.report}: a violation without its box")
+
+    counts = [int(match.group(1)) for line in read_lines(args.log) for match in [COUNT.search(line)] if match]
+    if not counts:
+        raise ReadError(f"{args.log}: no count of violations from the detailed router")
+
+    at_edge = sum(1 for _, (low, high) in violations
+                  if low - EDGE_REACH <= args.edge_y <= high + EDGE_REACH)
+    print(f"router violations in the report    {len(violations)}")
+    print(f"router violations at the edge      {at_edge} (y = {args.edge_y:.2f} um +- {EDGE_REACH:.0f} um)")
+    print(f"router's last count in the log     {counts[-1]}")
+    failed = len(violations) or at_edge or counts[-1]
+    print("FAIL pair drc" if failed else "PASS pair drc")
+    return 1 if failed else 0
+
+
+# ------------------------------------------------------------------------------
+# Timing reports
+# ------------------------------------------------------------------------------
+HEADER = ("run", "corner", "mode", "unannotated", "setup_worst", "hold_worst", "paths")
+PATH = re.compile(r"^path (edge|port)\s+(\S+)\s+(\S+)\s+(\S+)$")
+
+
+def slack_value(text, path, number):
+    if text == "none":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise ReadError(f"{path}:{number}: slack '{text}' is not a number")
+
+
+def read_timing(path):
+    lines = read_lines(path)
+    report = {}
+    paths = {}
+    ended = False
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        if ended:
+            raise ReadError(f"{path}:{number}: text after the end")
+        if line == "end":
+            ended = True
+            continue
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in HEADER and fields[0] not in report:
+            report[fields[0]] = fields[1]
+            continue
+        match = PATH.match(line)
+        if match:
+            kind, name, setup, hold = match.groups()
+            if (kind, name) in paths:
+                raise ReadError(f"{path}:{number}: path {kind} {name} given twice")
+            paths[(kind, name)] = (slack_value(setup, path, number), slack_value(hold, path, number))
+            continue
+        raise ReadError(f"{path}:{number}: unparsed line '{line}'")
+    if not ended:
+        raise ReadError(f"{path}: no end line, the run did not finish")
+    missing = [name for name in HEADER if name not in report]
+    if missing:
+        raise ReadError(f"{path}: no {', '.join(missing)}")
+    if int(report["paths"]) != len(paths):
+        raise ReadError(f"{path}: {len(paths)} paths listed, {report['paths']} announced")
+    if report["mode"] != "func":
+        raise ReadError(f"{path}: mode {report['mode']}, not func")
+    report["setup_worst"] = float(report["setup_worst"])
+    report["hold_worst"] = float(report["hold_worst"])
+    report["unannotated"] = int(report["unannotated"])
+    report["table"] = paths
+    report["file"] = path
+    return report
+
+
+def check_slack(args):
+    status = 0
+    for path in args.reports:
+        report = read_timing(path)
+        if report["run"] != "model":
+            raise ReadError(f"{path}: run {report['run']}, not model")
+        table = report["table"]
+        timed = {kind: sum(1 for (k, _), (setup, hold) in table.items()
+                           if k == kind and setup is not None and hold is not None)
+                 for kind in ("edge", "port")}
+        if not timed["edge"] or not timed["port"]:
+            raise ReadError(f"{path}: no timed edge or port path")
+        setups = [setup for setup, _ in table.values() if setup is not None]
+        holds = [hold for _, hold in table.values() if hold is not None]
+        worst_setup = min([report["setup_worst"]] + setups)
+        worst_hold = min([report["hold_worst"]] + holds)
+        verdict = "PASS" if worst_setup >= 0 and worst_hold >= 0 and not report["unannotated"] else "FAIL"
+        if verdict == "FAIL":
+            status = 1
+        print(f"{verdict} {report['corner']:5s} setup {worst_setup:8.3f} ns  hold {worst_hold:8.3f} ns  "
+              f"edge paths {timed['edge']}  port paths {timed['port']}  "
+              f"untimed {len(table) - timed['edge'] - timed['port']}  unannotated {report['unannotated']}")
+    return status
+
+
+def check_compare(args):
+    if len(args.reports) % 2:
+        raise ReadError("compare takes model and flat reports in pairs")
+    status = 0
+    for model_path, flat_path in zip(args.reports[0::2], args.reports[1::2]):
+        model = read_timing(model_path)
+        flat = read_timing(flat_path)
+        if model["run"] != "model" or flat["run"] != "flat":
+            raise ReadError(f"{model_path} and {flat_path} are not a model and a flat run")
+        if model["corner"] != flat["corner"]:
+            raise ReadError(f"{model_path} and {flat_path} are of different corners")
+        if set(model["table"]) != set(flat["table"]):
+            only = sorted(set(model["table"]) ^ set(flat["table"]))
+            print(f"FAIL {model['corner']}: {len(only)} paths in one run only, first {only[0][0]} {only[0][1]}")
+            status = 1
+            continue
+
+        worst = {}
+        mismatched = []
+        for key in sorted(model["table"]):
+            for side, model_slack, flat_slack in zip(("setup", "hold"), model["table"][key], flat["table"][key]):
+                if (model_slack is None) != (flat_slack is None):
+                    mismatched.append(f"{key[0]} {key[1]} {side}")
+                    continue
+                if model_slack is None:
+                    continue
+                difference = model_slack - flat_slack
+                group = (key[0], side)
+                if group not in worst or abs(difference) > abs(worst[group][0]):
+                    worst[group] = (difference, key[1])
+        if mismatched:
+            print(f"FAIL {model['corner']}: timed in one run only: {mismatched[0]} and {len(mismatched) - 1} more")
+            status = 1
+            continue
+        if not worst:
+            raise ReadError(f"{model_path}: no path timed in both runs")
+        for (kind, side), (difference, name) in sorted(worst.items()):
+            verdict = "PASS" if abs(difference) <= args.limit else "FAIL"
+            if verdict == "FAIL":
+                status = 1
+            print(f"{verdict} {model['corner']:5s} {kind} {side:5s} worst model - flat {difference * 1000:+8.1f} ps "
+                  f"at {name} (limit {args.limit * 1000:.0f} ps)")
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    drc = commands.add_parser("drc")
+    drc.add_argument("--report", required=True)
+    drc.add_argument("--log", required=True)
+    drc.add_argument("--edge-y", type=float, required=True)
+    slack = commands.add_parser("slack")
+    slack.add_argument("reports", nargs="+")
+    compare = commands.add_parser("compare")
+    compare.add_argument("--limit", type=float, required=True)
+    compare.add_argument("reports", nargs="+")
+    args = parser.parse_args()
+    try:
+        return {"drc": check_drc, "slack": check_slack, "compare": check_compare}[args.command](args)
+    except ReadError as error:
+        print(f"ERROR pair check: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

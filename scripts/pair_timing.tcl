@@ -1,0 +1,157 @@
+# ==============================================================================
+# pair_timing.tcl : test top port and edge slack, models or flat
+# ==============================================================================
+# PAIR_RUN is model (the routed pair with the cluster views) or flat (the
+# pair netlist with both clusters' and all slots' netlists and parasitics).
+# Both runs read the same SDC in mode func at one corner, and write the same
+# table of slacks, which pair_check.py judges.
+
+proc read_fail {message} {
+  puts "ERROR pair timing: $message"
+  exit 2
+}
+
+proc require_file {path} {
+  if {$path eq "" || ![file readable $path]} {
+    read_fail "cannot read '$path'"
+  }
+  return $path
+}
+
+proc require_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    read_fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+set run    [require_env PAIR_RUN]
+set corner [require_env PAIR_CORNER]
+set top    [require_env PAIR_TOP]
+set ::env(CORNERS) $corner
+require_file [require_env CLUSTER_VIEWS]/aplite_cluster_$corner.lib
+
+# ==============================================================================
+# Design
+# ==============================================================================
+foreach path [require_env PAIR_LIBERTY] {
+  read_liberty [require_file $path]
+}
+
+if {$run eq "model"} {
+  read_db [require_file [require_env PAIR_LAYOUT]]
+  read_spef [require_file [require_env PAIR_SPEF]]
+} elseif {$run eq "flat"} {
+  foreach path [require_env PAIR_NETLISTS] {
+    read_verilog [require_file $path]
+  }
+  link_design -hier $top
+
+  # Each hardened instance, found by its master, gets its level's SPEF
+  read_spef [require_file [require_env PAIR_SPEF]]
+  foreach {master spef} [require_env PAIR_PARTITION_SPEFS] {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name == $master" *]
+    if {![llength $cells]} {
+      read_fail "no instance of $master in the flat netlist"
+    }
+    foreach cell $cells {
+      if {![get_property $cell is_hierarchical]} {
+        read_fail "[get_full_name $cell] is linked as a leaf cell, not as the $master netlist"
+      }
+      read_spef -path [get_full_name $cell] [require_file $spef]
+    }
+    puts "pair timing: $master parasitics on [llength $cells] instances"
+  }
+} else {
+  read_fail "PAIR_RUN is '$run', not model or flat"
+}
+
+# Functional mode behind the tree
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc [require_file [require_env PAIR_SDC]]
+set_propagated_clock [all_clocks]
+
+# Every driver of a pair net must be annotated
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  read_fail "cannot read the parasitic annotation report"
+}
+
+# ==============================================================================
+# Paths
+# ==============================================================================
+# Worst slack of the paths that match the options, empty where none does
+proc worst_slack {delay args} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slack_text {slack} {
+  expr {$slack eq "" ? "none" : [format %.4f $slack]}
+}
+
+# Nets across the shared edge: from an output of the north cluster to an
+# input of the south one, named after the south pin
+set rows {}
+foreach pin [get_pins -quiet u_north/* -filter "direction == output"] {
+  set net [get_nets -of_objects $pin]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {[string match u_south/* $name]} {
+      lappend rows [list edge [string range $name 8 end] -through $net]
+    }
+  }
+}
+
+# Ports of the functional interfaces; clocks, resets and test ports have
+# budgets of their own or none in func
+set skipped {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode scan_in_* scan_out_*}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] ni {input output}} {
+    continue
+  }
+  set skip 0
+  foreach pattern $skipped {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend rows [list port $name -from $port]
+  } else {
+    lappend rows [list port $name -to $port]
+  }
+}
+
+# ==============================================================================
+# Report
+# ==============================================================================
+set out [open [require_env PAIR_REPORT] w]
+puts $out [format "%-16s %s" run $run]
+puts $out [format "%-16s %s" corner $corner]
+puts $out [format "%-16s %s" mode func]
+puts $out [format "%-16s %s" unannotated $unannotated]
+puts $out [format "%-16s %.4f" setup_worst [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $out [format "%-16s %.4f" hold_worst [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts $out [format "%-16s %d" paths [llength $rows]]
+foreach row $rows {
+  lassign $row kind name option object
+  set setup [worst_slack max $option $object]
+  set hold [worst_slack min $option $object]
+  puts $out [format "path %-5s %-28s %10s %10s" $kind $name [slack_text $setup] [slack_text $hold]]
+}
+puts $out "end"
+close $out
+puts "pair timing: $run run at $corner, [llength $rows] paths"
+exit 0
