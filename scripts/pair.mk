@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# pair.mk : exit criterion checks of the test top
+# pair.mk : test top checks and the hand-off target
 # ------------------------------------------------------------------------------
 # Included by the top Makefile after scripts/checks.mk, whose flat clock
 # script writes each level's netlist here too.
@@ -143,3 +143,33 @@ check-negative-pair:
 	grep '^FAIL slow: 1 paths in one run only' $(NEGATIVE_PAIR)/flat_missing.log
 	@echo "negative pair cases: 6 passed, 0 failed"
 
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# The cluster's final layout and views, with the slot's in a folder of its
+# own, though the cluster GDS already holds the slot. The netlists are those
+# written from the final layouts with the antenna diodes that the SPEF
+# connects. Views older than their layout stop the copy.
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff_level,LEVEL,VIEWS,FOLDER,VIEW FILES)
+define handoff_level
+	mkdir -p $(3)
+	for view in $(4); do \
+	  test $(2)/$$view -nt $($(1)_RESULTS)/6_final.odb \
+	    || { echo "handoff: $(2)/$$view is older than the final $(1) layout"; exit 1; }; \
+	  cp $(2)/$$view $(3)/; \
+	done
+	cp $($(1)_RESULTS)/6_final.gds $(3)/aplite_$(1).gds
+	cp $(PAIR_CHECKS)/$(1)/6_final.v $(3)/aplite_$(1).v
+	cp $$(cat $(PAIR_CHECKS)/$(1)/spef.txt) $(3)/aplite_$(1).spef
+	cp $($(1)_RESULTS)/6_final.sdc $(3)/aplite_$(1).sdc
+endef
+
+.PHONY: handoff
+handoff: pair-level-cluster pair-level-slot
+	rm -rf $(HANDOFF)
+	$(call handoff_level,cluster,$(CLUSTER_VIEWS),$(HANDOFF),$(CLUSTER_VIEW_FILES))
+	$(call handoff_level,slot,$(SLOT_VIEWS),$(HANDOFF)/slot,$(SLOT_VIEW_FILES))
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
