@@ -38,6 +38,8 @@ the Makefile from a checkout of the repository.
    Netlist    routed gate-level Verilog of the cluster and its slots
    SPEF       parasitics of the routed cluster
    SDC        the cluster's constraints in the ``func`` and ``shift`` modes
+   Insertion  the mean ``core_clk`` and ``ring_clk`` arrival at the cluster's
+              own registers at each corner, which the port budgets count from
    =========  ==================================================================
 
 The kit models the SRAM macro at the fast corner only at -55 °C, so the fast
@@ -195,22 +197,153 @@ not on the chains and their BIST inputs are tied off. The chip tests the banks
 by writing and reading them over the configuration ring (interface, Section
 7).
 
-10. Open items
+10. Two-cluster test top
+========================
+
+The test top ``aplite_pair`` stacks two clusters as the modem does. The
+cluster ``u_north`` lies directly on ``u_south``, both in orientation R0, on a
+die of 1422.72 x 8043.84 µm that is exactly two outlines tall. The cascade
+and ring outputs of ``u_north`` meet the inputs of ``u_south`` by abutment at
+y = 4021.92 µm, and the 75 nets there carry no cell and no wire of the test
+top. Each cluster has operation ports of its own on the west edge and result
+ports on the east edge, each at the height and on the layer of the cluster
+pin that it serves. The clocks, the resets, ``scan_en`` and ``test_mode`` are
+shared and enter the west edge at the height of the shared edge, halfway
+between the two ``core_clk`` pins. The 21 scan chains of each cluster are
+brought out on ports of their own (``scan_in_north``, ``scan_out_south`` and
+so on), so that a tester can reach either cluster alone.
+
+Strips of 84 sites (40.32 µm) west and east of the clusters hold the port
+buffers and the clock trees. The test top's straps are on TopMetal2, east-west
+at a 100.8 µm pitch, and join the clusters' TopMetal1 supply pins where they
+cross, as the chip's straps will. The test top is synthesized with the cluster
+as a black box and laid out from the LEF abstract, the Liberty models and the
+GDS of the hand-off (Table 7), with the clusters as fixed macros.
+
+The port budgets are those of Section 7, counted from the mean clock arrival
+at the cluster's own registers. The Liberty models cannot carry that arrival,
+so the views include it for each corner (2.492 ns slow, 1.597 ns typical and
+1.094 ns fast for ``core_clk`` in the run below). Once the tree is built, the
+test top's constraints add it to the clock at the cluster's ``core_clk`` or
+``ring_clk`` pin. The two clock trees of the test top reach both clusters'
+pins with 787 ps (``core_clk``) and 1347 ps (``ring_clk``) of insertion and
+under 1 ps of skew, as the tree builder reports them. The flow repairs no timing after the
+tree, because one set of constraints for both corners can hold only one of
+these arrivals. Each corner is judged in a session of its own instead.
+
+The checks of the exit criterion are ``make pair-drc``, ``make pair-slack``
+and ``make pair-compare`` (together ``make pair-checks``). The model run
+times the routed test top on the cluster views with its own extracted
+parasitics. The flat run times the same netlist and parasitics with the final
+netlist and SPEF of the cluster on both instances and those of the slot on all
+eight slot instances. Both runs use the same constraints in mode ``func``.
+The ``shift`` mode is not timed on the test top, because the views are written
+with ``test_mode`` held at 0.
+
+The figures below come from one run on 2026-12-23. It used the final cluster
+layout built at commit ``33e7f42`` with cluster flow changes that were not yet
+committed (layout checksum ``8f4829658a99c107``), the slot layout of the same
+day, the test top of commit ``6c61ff5`` and its checks of commit ``12b8eca`` (``make
+views-cluster``, ``make synth-pair``, ``make layout-pair``, ``make
+pair-checks``). The detailed router ends with no violation over the whole die
+and none within 10 µm of the shared edge. Table 5 gives the slack of the test
+top.
+
+.. table:: Table 5. Test top slack in mode func
+
+   ====================================  ======================  ======================  =======
+   Item                                  Slow                    Fast                    Limit
+   ====================================  ======================  ======================  =======
+   Worst setup slack                     +0.071 ns               +2.253 ns               0
+                                         (``res_ready_north``)
+   Worst hold slack                      +0.434 ns               +0.139 ns               0
+   Setup slack across the shared edge    +0.453 ns               +3.912 ns               0
+   Hold slack across the shared edge     +1.661 ns               +0.783 ns               0
+   ====================================  ======================  ======================  =======
+
+The test top routes with no violation and meets 150 MHz at both corners. The
+hold slack across the shared edge at the fast corner is the difference in
+``core_clk`` arrival that two abutted clusters allow, 0.78 ns with the south
+cluster late, beyond the 50 ps of uncertainty.
+
+Table 6 compares the slack of the model run with that of the flat run. Each
+row gives the worst difference (model less flat) over the paths of its group.
+
+.. table:: Table 6. Model against flat timing, worst difference in ps
+
+   ======================================  =====  ===========  ==========  ===========  ==========
+   Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
+   ======================================  =====  ===========  ==========  ===========  ==========
+   Across the shared edge                  75     -43.7        +25.9       +11.3        -11.3
+   West operation and east result ports    558    -16.6        +16.5       -15.1        +14.8
+   South cascade and ring outputs          75     -6.2         -4.8        -1.5         -1.2
+   North cascade and ring inputs           75     -71.0        +66.5       -54.9        +45.3
+   ======================================  =====  ===========  ==========  ===========  ==========
+
+Every group but one agrees within the limit of 50 ps. The north inputs
+(``casc_in_*`` and ``ring_in_*``) do not, at 56 of 75 paths at the slow
+corner and 8 at the fast corner. Each of these pins leads into about 1.2 mm
+of wire inside the cluster, through the centre channel to the band edge, and
+the model gives that wire as a lumped pin capacitance of 0.27 pF. The
+driver outside sees the wire's resistance in the flat run and the whole
+capacitance in the model run, which makes it about 75 ps slower in the
+model (0.329 against 0.254 ns at ``casc_in_data[56]``, slow corner). The
+model is pessimistic at setup and optimistic at hold by that much. Inside a
+column the same pins are driven across the shared edge by the cluster above,
+and there the two runs agree within 44 ps. The 26 operation bits that the
+cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
+path in either run.
+
+Table 7 lists the files that ``make handoff`` copies into ``build/handoff``,
+with a SHA-256 manifest of all of them (``MANIFEST.sha256``). The slot's files
+are in ``build/handoff/slot``, although the cluster GDS already holds the
+slot.
+
+.. table:: Table 7. Hand-off files
+
+   ===========================================  ===================================================
+   File                                         Contents
+   ===========================================  ===================================================
+   ``aplite_cluster.gds``                       final layout with the slots and SRAM macros merged
+   ``aplite_cluster.lef``                       abstract with real shapes within 10 µm of the
+                                                outline
+   ``aplite_cluster_slow.lib``, ``_typ.lib``,   timing models, one corner each
+   ``_fast.lib``
+   ``aplite_cluster_insertion_slow.txt``,       mean clock arrival at the cluster's own registers
+   ``_typ.txt``, ``_fast.txt``
+   ``aplite_cluster.v``                         final netlist with the antenna diodes, without
+                                                fill
+   ``aplite_cluster.spef``                      parasitics of the final layout
+   ``aplite_cluster.sdc``                       the flow's constraints of the final layout
+   ``slot/aplite_slot.*``                       the same files of the slot, without the insertion
+                                                figures
+   ===========================================  ===================================================
+
+The SDC of the hand-off is the one that the flow wrote with the final layout.
+It keeps the functional clocks with ``test_mode`` held at 0 and ``scan_en``
+free. The constraints of each mode are those of the interface.
+
+11. Open items
 ==============
 
 These items wait for layout and test runs that have not been made:
 
 * The pin offsets, the insertion delay and the scan chain lengths come from
   the first routed layout.
-* The difference in ``core_clk`` arrival allowed between two abutted clusters
-  at hold comes from the two-cluster test top at the fast corner.
+* The model of the north cascade and ring inputs differs from flat timing by
+  up to 71 ps (Section 10), against the limit of 50 ps. A buffer at each of
+  these pins would give the model a gate load in place of the channel wire.
+* The test top carries no antenna diodes at the cluster pins. Its router
+  reports no antenna violation, but the abstract gives no antenna figures
+  for the wire inside the cluster.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
 * Scan capture (``scan_en`` = 0, ``test_mode`` = 1) is timed by neither mode.
 
-11. Status
+12. Status
 ==========
 
-None of the views has been produced yet, and no routed layout or two-cluster
-test top has been run. Every figure in these notes is a target or an estimate
+The views and the two-cluster test top of Section 10 come from a routed
+cluster layout that is not signed off, and its figures will change with the
+next layout. Every other figure in these notes is a target or an estimate
 from the plan, and the sizes may change at RTL freeze.
