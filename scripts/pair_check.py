@@ -2,11 +2,7 @@
 # ==============================================================================
 # pair_check.py : test top routing, slack and model agreement
 # ==============================================================================
-"""Judges the two-cluster test top.
-
-drc      the detailed router's report and log: no violation anywhere
-slack    model runs: setup and hold slack not negative
-compare  model and flat runs, in pairs: every path within the limit
+"""Judges the router, slack and model reports of the two-cluster test top.
 
 Exit 0 passes, 1 fails, 2 on an input that cannot be read.
 """
