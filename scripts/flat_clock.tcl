@@ -151,7 +151,7 @@ if {[llength $clock] != 1} {
 # Late arrival of the rising source edge at a pin, with the derates of the
 # SDC; empty where that edge does not reach the pin
 proc late_arrival {pin} {
-  with_output_to_variable text { report_arrival -digits 6 $pin }
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
   set pattern "\\($::clock_name \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
   if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
     return ""

@@ -70,8 +70,13 @@ export SRAM_PIN_CHANNEL = 86.0
 export SRAM_CHANNEL_DENSITY = 40
 export RESULT_PIN_SPAN  = 400.0
 export MACRO_PLACE_HALO = 2.0 2.0
-# Transport registers keep clear of the slot halo (slot_ports.tcl)
-export SLOT_PORT_CLEARANCE = 2.0
+# Registers at block pins keep clear of the halo (pin_registers.tcl)
+export PIN_REGISTER_CLEARANCE = 2.0
+# SRAM output registers stay free: fixed at the output pins, they crowded
+# the pin channels that carry the band's east-west wires (global route 441
+# overflowed tracks against 83), and the detours cost more than the pin's
+# short wire saved. The output pins' load is held by CAP_MARGIN instead.
+export SRAM_REGISTER_PINS     =
 
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/route_layers.tcl
@@ -108,7 +113,12 @@ export PLACE_ROUTE_ADJUSTMENT = $(ROUTE_ADJUSTMENT)
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Extraction at sign-off reads 12% more wire capacitance than the flow's
+# nominal rules, and routed wires detour round the crowded channel mouths,
+# so repairs keep margin on setup and on the load and slew limits.
+export SETUP_SLACK_MARGIN = 0.15
+export CAP_MARGIN         = 40
+export SLEW_MARGIN        = 20
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -133,5 +143,11 @@ export SRAM_CLOCK_TRIES       = 12
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl
 export ROUTE_ADJUSTMENT     = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export SLOT_DIODE_CELL      = sg13g2_antennanp
+export SRAM_OUTPUT_REACH    = 60
+export SRAM_OUTPUT_BUFFER   = sg13g2_buf_4
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_route.tcl
+export ROUTED_SETUP_MARGIN  = 0.25
+export ROUTED_HOLD_MARGIN   = 0.05
+export ROUTED_LIMIT_MARGIN  = 15
 # Filler only: decap cells placed after routing break rule M1.b.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# post_gp_cluster.tcl : transport registers, then scan stitching
+# post_gp_cluster.tcl : registers at the block pins, then scan stitching
 # ------------------------------------------------------------------------------
-source $::env(FLOW_SCRIPTS)/slot_ports.tcl
+source $::env(FLOW_SCRIPTS)/pin_registers.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

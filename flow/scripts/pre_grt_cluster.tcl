@@ -42,6 +42,54 @@ foreach slot [$block getInsts] {
 }
 utl::info FLW 950 "$::slot_diodes antenna diodes at the slot edges"
 
+# ------------------------------------------------------------------------------
+# SRAM output buffers
+# ------------------------------------------------------------------------------
+# An SRAM output may drive 64 fF. Its register stands wherever the read
+# crossbar pulls it, and a buffer that repair adds for the load is legalized
+# out of the crowded pin channel, up to 430 um away. Every output whose
+# loads lie farther than SRAM_OUTPUT_REACH gets a buffer in the channel right
+# at its pin, before the wires are routed.
+set reach [expr {round($::env(SRAM_OUTPUT_REACH) * [$block getDbUnitsPerMicron])}]
+set offset [expr {round($::env(ROW_HEIGHT) * [$block getDbUnitsPerMicron])}]
+set output_buffers 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  set outline [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+      set far [expr {max($far, $distance)}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    if {[$pin yCenter] < [$outline yCenter]} {
+      set y [expr {[$outline yMin] - 2 * $offset}]
+    } else {
+      set y [expr {[$outline yMax] + $offset}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_output
+    incr output_buffers
+  }
+}
+utl::info FLW 951 "$output_buffers SRAM outputs buffered at their pins"
+
 global_connect
 detailed_placement
 check_placement

@@ -16,8 +16,13 @@ set stage_step [string index $::env(REPORT_STAGE) 0]
 if {$::env(REPORT_STAGE) eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } elseif {$stage_step >= 5} {
+  # The extraction is handed to the timer through a SPEF, since an
+  # extraction alone need not annotate the timer.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_file $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_report_[lindex $::env(CORNERS) 0].spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
 }

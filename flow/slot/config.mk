@@ -94,6 +94,6 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
-# The abstract keeps the real shapes within this distance of the outline, so
-# that the cluster's router can reach the edge pins, and closes the rest.
+# Obstruction shapes in the abstract are detailed only near the outline (um),
+# where the cluster's wires reach the slot pins.
 export VIEW_EDGE_DETAIL = 10
