@@ -7,4 +7,5 @@
 repair_routed_timing \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -design_args [list -cap_margin $::env(ROUTED_LIMIT_MARGIN) -slew_margin $::env(ROUTED_LIMIT_MARGIN)] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
