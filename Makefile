@@ -73,8 +73,9 @@ early-checks:
 	signoff run signoff/aplite_slot.toml --early $(slot_RESULTS)/3_place.def --out $(BUILD)/ci/slot-early
 	signoff run signoff/aplite_cluster.toml --early $(cluster_RESULTS)/3_place.def --out $(BUILD)/ci/cluster-early
 
-# The project's own checks on the placed levels: floorplan and scan targets,
-# scan shift through every chain, the four-state reset check, and each check
+# The project's own checks: floorplan and scan targets, scan shift through
+# every chain, the four-state reset check, flat clock insertion and skew
+# across both levels, utilization and the outline it gives, and each check
 # against its bad inputs
 own-checks:
 	$(MAKE) check-negative
@@ -83,6 +84,10 @@ own-checks:
 	$(MAKE) check-scan-slot
 	$(MAKE) check-scan-cluster
 	$(MAKE) check-fourstate
+	$(MAKE) flat-clock
+	$(MAKE) utilization-slot
+	$(MAKE) utilization-cluster
+	$(MAKE) utilization-outline
 
 # Both levels from the sources to GDS, then a whole sign-off run of each,
 # the slot first, and the project's own checks
