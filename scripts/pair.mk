@@ -107,7 +107,8 @@ pair-compare: $(addprefix pair-timing-model-,$(PAIR_CORNERS)) $(addprefix pair-t
 # ------------------------------------------------------------------------------
 # The small reports pass. A router violation at the shared edge, a router log
 # without its count, a negative hold slack, an unparsed line, a flat slack
-# 60 ps off and a path missing from the flat run must each fail.
+# 60 ps off, a path missing from the flat run and a flat run with drivers
+# that lack parasitics must each fail.
 PAIR_CASES    := tests/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
 
@@ -141,7 +142,11 @@ check-negative-pair:
 	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_missing.txt \
 	  > $(NEGATIVE_PAIR)/flat_missing.log
 	grep '^FAIL slow: 1 paths in one run only' $(NEGATIVE_PAIR)/flat_missing.log
-	@echo "negative pair cases: 6 passed, 0 failed"
+	sed 's/^unannotated      0/unannotated      5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_unannotated.txt
+	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_unannotated.txt \
+	  > $(NEGATIVE_PAIR)/flat_unannotated.log
+	grep '^FAIL slow: drivers without parasitics, 0 in the model run and 5 in the flat run' $(NEGATIVE_PAIR)/flat_unannotated.log
+	@echo "negative pair cases: 7 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Hand-off

@@ -163,6 +163,10 @@ def check_compare(args):
             raise ReadError(f"{model_path} and {flat_path} are not a model and a flat run")
         if model["corner"] != flat["corner"]:
             raise ReadError(f"{model_path} and {flat_path} are of different corners")
+        if model["unannotated"] or flat["unannotated"]:
+            print(f"FAIL {model['corner']}: drivers without parasitics, {model['unannotated']} in the model run "
+                  f"and {flat['unannotated']} in the flat run")
+            status = 1
         if set(model["table"]) != set(flat["table"]):
             only = sorted(set(model["table"]) ^ set(flat["table"]))
             print(f"FAIL {model['corner']}: {len(only)} paths in one run only, first {only[0][0]} {only[0][1]}")

@@ -72,11 +72,14 @@ set ::clock_tree_built 1
 read_sdc [require_file [require_env PAIR_SDC]]
 set_propagated_clock [all_clocks]
 
-# Every driver of a pair net must be annotated
+# Drivers without parasitics, fully or in part, are counted; the judge
+# accepts none
 with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   read_fail "cannot read the parasitic annotation report"
 }
+incr unannotated $partial
 
 # ==============================================================================
 # Paths
