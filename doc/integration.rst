@@ -222,11 +222,11 @@ GDS of the hand-off (Table 7), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
-so the views include it for each corner (2.492 ns slow, 1.597 ns typical and
-1.094 ns fast for ``core_clk`` in the run below). Once the tree is built, the
+so the views include it for each corner (2.490 ns slow, 1.596 ns typical and
+1.093 ns fast for ``core_clk`` in the run below). Once the tree is built, the
 test top's constraints add it to the clock at the cluster's ``core_clk`` or
 ``ring_clk`` pin. The two clock trees of the test top reach both clusters'
-pins with 787 ps (``core_clk``) and 1347 ps (``ring_clk``) of insertion and
+pins with 787 ps (``core_clk``) and 1348 ps (``ring_clk``) of insertion and
 under 1 ps of skew, as the tree builder reports them. The flow repairs no timing after the
 tree, because one set of constraints for both corners can hold only one of
 these arrivals. Each corner is judged in a session of its own instead.
@@ -241,9 +241,10 @@ The ``shift`` mode is not timed on the test top, because the views are written
 with ``test_mode`` held at 0.
 
 The figures below come from one run on 2026-12-23. It used the final cluster
-layout built at commit ``33e7f42`` with cluster flow changes that were not yet
-committed (layout checksum ``8f4829658a99c107``), the slot layout of the same
-day, the test top of commit ``6c61ff5`` and its checks of commit ``12b8eca`` (``make
+layout built on commit ``2ae3ae5`` with cluster flow changes that were not yet
+committed (layout checksum ``02f49e0a32468804``), the slot layout of the same
+day, the test top of commit ``6c61ff5`` and its checks as committed with these
+notes (``make
 views-cluster``, ``make synth-pair``, ``make layout-pair``, ``make
 pair-checks``). The detailed router ends with no violation over the whole die
 and none within 10 µm of the shared edge. Table 5 gives the slack of the test
@@ -254,16 +255,16 @@ top.
    ====================================  ======================  ======================  =======
    Item                                  Slow                    Fast                    Limit
    ====================================  ======================  ======================  =======
-   Worst setup slack                     +0.071 ns               +2.253 ns               0
-                                         (``res_ready_north``)
-   Worst hold slack                      +0.434 ns               +0.139 ns               0
-   Setup slack across the shared edge    +0.453 ns               +3.912 ns               0
-   Hold slack across the shared edge     +1.661 ns               +0.783 ns               0
+   Worst setup slack                     +0.490 ns               +2.418 ns               0
+                                         (``res_ready_north``)   (``res_ready_north``)
+   Worst hold slack                      +0.439 ns               +0.141 ns               0
+   Setup slack across the shared edge    +0.491 ns               +3.940 ns               0
+   Hold slack across the shared edge     +1.651 ns               +0.802 ns               0
    ====================================  ======================  ======================  =======
 
 The test top routes with no violation and meets 150 MHz at both corners. The
 hold slack across the shared edge at the fast corner is the difference in
-``core_clk`` arrival that two abutted clusters allow, 0.78 ns with the south
+``core_clk`` arrival that two abutted clusters allow, 0.80 ns with the south
 cluster late, beyond the 50 ps of uncertainty.
 
 Table 6 compares the slack of the model run with that of the flat run. Each
@@ -274,23 +275,28 @@ row gives the worst difference (model less flat) over the paths of its group.
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -43.7        +25.9       +11.3        -11.3
-   West operation and east result ports    558    -16.6        +16.5       -15.1        +14.8
-   South cascade and ring outputs          75     -6.2         -4.8        -1.5         -1.2
-   North cascade and ring inputs           75     -71.0        +66.5       -54.9        +45.3
+   Across the shared edge                  75     -39.9        +23.7       +9.8         -10.2
+   West operation and east result ports    558    -15.5        +15.3       -14.0        +13.7
+   South cascade and ring outputs          75     -6.5         -4.1        +1.3         -1.1
+   North cascade and ring inputs           75     -69.6        +65.7       -53.9        +44.4
    ======================================  =====  ===========  ==========  ===========  ==========
 
 Every group but one agrees within the limit of 50 ps. The north inputs
-(``casc_in_*`` and ``ring_in_*``) do not, at 56 of 75 paths at the slow
-corner and 8 at the fast corner. Each of these pins leads into about 1.2 mm
+(``casc_in_*`` and ``ring_in_*``) do not, at 49 of 75 paths at the slow
+corner and 4 at the fast corner. Each of these pins leads into about 1.2 mm
 of wire inside the cluster, through the centre channel to the band edge, and
-the model gives that wire as a lumped pin capacitance of 0.27 pF. The
-driver outside sees the wire's resistance in the flat run and the whole
-capacitance in the model run, which makes it about 75 ps slower in the
-model (0.329 against 0.254 ns at ``casc_in_data[56]``, slow corner). The
-model is pessimistic at setup and optimistic at hold by that much. Inside a
-column the same pins are driven across the shared edge by the cluster above,
-and there the two runs agree within 44 ps. The 26 operation bits that the
+the model gives that wire as a lumped pin capacitance (0.38 pF at
+``casc_in_data[1]``). The driver outside sees the wire's resistance in the
+flat run and the whole capacitance in the model run, which makes it about
+80 ps slower in the model (0.449 against 0.368 ns at ``casc_in_data[1]``,
+slow corner). The model is pessimistic at setup and optimistic at hold by
+that much. Inside a column the same pins are driven across the shared edge by
+the cluster above, and there the two runs agree within 40 ps.
+
+The check also fails because the flat run has 78 drivers without
+parasitics. They are the tie cells of both clusters and of their slots, and
+four register outputs in each slot whose net names differ between the
+netlist and the flow's SPEF. None of them lies on a compared path. The 26 operation bits that the
 cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
 path in either run.
 
@@ -331,8 +337,11 @@ These items wait for layout and test runs that have not been made:
 * The pin offsets, the insertion delay and the scan chain lengths come from
   the first routed layout.
 * The model of the north cascade and ring inputs differs from flat timing by
-  up to 71 ps (Section 10), against the limit of 50 ps. A buffer at each of
+  up to 70 ps (Section 10), against the limit of 50 ps. A buffer at each of
   these pins would give the model a gate load in place of the channel wire.
+* The flow's SPEF of the slot names four register output nets differently
+  from the netlist written from the same layout, so a flat run leaves them
+  without parasitics.
 * The test top carries no antenna diodes at the cluster pins. Its router
   reports no antenna violation, but the abstract gives no antenna figures
   for the wire inside the cluster.
