@@ -40,8 +40,8 @@ cases:
 # Sign-off's function checks on the RTL and the testbench, each in its own
 # folder (a run empties its folder)
 bench-checks:
-	signoff run signoff/aplite_slot.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slot-bench
-	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/ci/cluster-bench
+	signoff run signoff/aplite_slot.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/slot-bench
+	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster-bench
 
 # The flow at full size to GDS: the slot first, its views, then the cluster,
 # with the slack and utilization reports of both modes
@@ -156,7 +156,7 @@ picture-$(1):
 	QT_QPA_PLATFORM=offscreen $$($(1)_FLOW) run OPENROAD_EXE=$$(PICTURE_EXE) \
 	  RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  EXPORT_STAGE=$$(or $$(PICTURE_STAGE),$$(REPORT_STAGE)) PICTURE_WIDTH=$$(PICTURE_WIDTH) \
-	  PICTURE_FILE=$$(PROJECT_ROOT)/runs/pictures/$(1)_placed.png > /dev/null
+	  PICTURE_FILE=$$(PROJECT_ROOT)/runs/pictures/$(1)_$$(or $$(PICTURE_NAME),placed).png > /dev/null
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

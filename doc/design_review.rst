@@ -16,7 +16,8 @@ budgets across the level boundary and the corners, the clock and power
 plans, and the design's own hazards. Each finding below was shown with a
 failing case. The plan was then changed, and every row names the test or run
 that covers the change. Rows F1 to F4 come from a second reading of the plan
-after the first review.
+after the first review, and rows F5 to F8 from the first routed sign-off
+runs of the cluster.
 
 2. Findings
 ===========
@@ -195,3 +196,40 @@ rule would be missed.
        accumulate.
      - Bench run ``test=workload`` (readout and replace in the same bundle,
        no gap), the model's tests of both.
+   * - F5
+     - The address crossbar's row compare fed the sticky ``conflict`` flag in
+       the configuration unit, across the band, in the address cycle. The
+       routed cluster missed setup by 4.28 ns on it at sign-off.
+     - serious
+     - The flag is registered in the load path and reaches the
+       configuration unit a cycle later, which the ``CLEAR`` window of the
+       interface allows.
+     - Bench runs ``test=collide`` (conflict flag, ``CLEAR``), sign-off
+       ``slack`` of the routed cluster.
+   * - F6
+     - The read crossbar forwarded the ring word straight from the
+       configuration unit to the slot transport registers, a wire across
+       the band in one cycle (-0.121 ns at sign-off).
+     - moderate
+     - The ring word is piped beside the cascade word, so the crossbar
+       forwards the word of the very write that it replaces.
+     - Bench runs ``test=collide`` and ``test=ring``, sign-off ``slack``.
+   * - F7
+     - The SRAM outputs' 64 fF limit was exceeded by up to 99 fF where
+       global placement left the output registers far from the pins.
+     - moderate
+     - Buffers at the pins of outputs with far loads and a 40% load margin
+       in repair. Six pins remain over, up to 73.8 fF. Not closed.
+     - Sign-off ``electrical``; row in ``signoff/pending``.
+   * - F8
+     - The routed reports and the slot's timing views were written from an
+       extraction that the timer never received, so they held no wire
+       parasitics. The slot views gave 1.16 to 1.19 ns of clock latency
+       against 1.38 ns in the slot's own sign-off.
+     - serious
+     - The extraction is written as SPEF and read back before any report or
+       view is written. The slot's slow view now gives 1.27 ns (early) and
+       1.44 ns (late) at the smallest input slew, and flat timing of the
+       cluster 1.44 to 1.46 ns inside the slots.
+     - ``make report-LEVEL`` against sign-off ``slack``; the views' latency
+       against the slot's sign-off.

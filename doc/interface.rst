@@ -487,7 +487,7 @@ cycle.
                              and the slots' saturation bits (see below)
    ===========  ===========  ===================================================
 
-Other values behave as ``NOP``.
+Other values behave as ``NOP``. Bits 27 to 15 are reserved and ignored.
 
 A saturation or conflict is raised several cycles after its bundle issues.
 ``CLEAR`` therefore clears every flag raised by bundles issued 12 or more

@@ -426,9 +426,11 @@ The outline is derived in these steps:
    (2.997) with the long axis north-south.
 #. Band. The slots lie against the north and south edges. 1,064 rows less two
    slots (664 rows) leave 400 rows, 1512.00 µm. The band holds two edge strips
-   of 30.24 µm and the SRAM column of 4 x (2 x 136.97 + 60) = 1335.76 µm. The
-   banks are placed at a pitch of 362.88 µm, which leaves about 29 µm between
-   two banks.
+   of 30.24 µm and the SRAM column of 4 x (2 x 136.97 + 86) = 1439.76 µm. The
+   banks are placed at a pitch of 362.88 µm, which leaves about 3 µm between
+   two banks. The pin channel inside a bank is 86 µm, widened from the first
+   60 µm because the read crossbar's wires overflowed it (see the run record
+   of the first routing).
 #. Top. The die less the four slot outlines leaves 5.398 - 3.267 = 2.130 mm²
    for the top. Its placed cells (0.510 mm²) and the eight macros (8 x 702.83
    x 136.97 µm = 0.770 mm²) fill 60% of it, under the 62% target, which would
@@ -439,8 +441,30 @@ The north slots start on row 732 and the south slots on row 0. Both are even,
 so the slots' rails continue the phase of the top's rows and their outer rails
 lie on the die's VSS edge rails. The slots of two stacked clusters therefore
 abut on a shared VSS rail with no channel between them. These sizes belong to
-the first floorplan. They are fixed at RTL freeze from the areas of a routed
-trial.
+the first floorplan, on which both levels are routed so far.
+
+7.2.1 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``33e7f42``. The outline that the utilization
+targets give was derived from the routed layouts of that RTL (layout of commit
+``900ae88``, ``make utilization-outline``). The slot's 407,393 µm² of cells
+and the top's 1,298,399 µm² of cells and macros give the sizes in Table 7a.
+
+.. table:: Table 7a. Outline at the targets
+
+   ========  ======  =====  =============  ===========  ===========
+   Region    Sites   Rows   Width (µm)     Height (µm)  Utilization
+   ========  ======  =====  =============  ===========  ===========
+   Slot      1,234   268    592.32         1013.04      67.9%
+   Die       2,552   972    1224.96        3674.16      (4.50 mm²)
+   Top                                                  61.8%
+   ========  ======  =====  =============  ===========  ===========
+
+The aspect is 2.999, the channel between the slot columns stays at 83 sites
+(39.84 µm), and the band is 1648.08 µm tall against the 1396.24 µm that the
+column and its edge strips need. Both row counts are even. The north slots
+start on row 704. Neither level has been laid out on this outline yet.
 
 7.3 Regions
 -----------
@@ -459,16 +483,15 @@ the die's southwest corner.
    Slots 2 and 3       650.88 x 1254.96 each   at x = 0 and 690.72, y = 0 to 1254.96
    Center channels     39.84 wide              x = 650.88 to 690.72, between the slot
                                                columns north and south of the band: cascade
-                                               and ring wires, the cascade input stage and
-                                               ring input register at the north edge, the
-                                               output stage and ring output register at the
-                                               south edge
+                                               and ring wires only, with no cells; the
+                                               cascade and ring registers of the north and
+                                               south pins stand in the edge strips
    Bank band           1342.08 x 1512.00       y = 1254.96 to 2766.96
    Edge strips         1342.08 x 30.24 each    along the band's north and south edges, where
                                                the cascade and ring wires turn west
    SRAM column         702.83 wide             x = 319.68 to 1022.51: four banks north to
                                                south, each two macros whose pin edges face a
-                                               60 µm pin channel
+                                               86 µm pin channel
    West logic column   319.68 wide             dispatch queue, address generators 0 and 2,
                                                read crossbar outputs for slots 0 and 2,
                                                cascade middle stage, ring node, reset and

@@ -9,8 +9,9 @@ Flow runs
 
 Table 1 lists the runs that decided something. Slack is at the slow corner
 (hold at the fast corner) in nanoseconds, and area is the placed standard-cell
-area. Overflow and DRC count are those of global and detailed routing, which
-no run has reached yet.
+area. Overflow and DRC count are those of global and detailed routing. Routed
+slack is sign-off's, from ``signoff run --only slack,electrical`` or the whole
+run.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -119,4 +120,71 @@ no run has reached yet.
      - 
      - 485,836
 
-Records: ``first_placement.rst``, ``placement_repair.rst``.
+   * - slot-signoff
+     - ``f99c884``
+     - slot
+     - routed, whole sign-off
+     - +0.569
+     - 0.000
+     - +0.070
+     - 
+     - 0
+     - 407,393
+
+   * - cluster-route-8
+     - ``f99c884``
+     - cluster
+     - routed
+     - -0.749
+     - 
+     - +0.073
+     - 83
+     - 0
+     - 
+
+   * - cluster-pins
+     - ``bbf3fbc`` parent
+     - cluster
+     - routed, SRAM output registers at pins
+     - -4.280
+     - 
+     - +0.069
+     - 441
+     - 0
+     - 
+
+   * - cluster-conflict
+     - ``bbf3fbc``
+     - cluster
+     - routed
+     - -0.121
+     - 
+     - +0.073
+     - 18
+     - 0
+     - 
+
+   * - cluster-ring
+     - ``33e7f42``
+     - cluster
+     - routed
+     - -0.082
+     - 
+     - +0.070
+     - 14
+     - 0
+     - 
+
+   * - cluster-signoff
+     - ``900ae88``
+     - cluster
+     - routed, whole sign-off
+     - -0.124
+     - -0.478
+     - +0.071
+     - 14
+     - 0
+     - 528,266
+
+Records: ``first_placement.rst``, ``placement_repair.rst``,
+``routing_first_pass.rst``.

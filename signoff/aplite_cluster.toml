@@ -75,6 +75,15 @@ stage  = "layout"
 reason = "the layout flow swaps in scan flip-flops and stitches the chains after the floorplan"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["op_bundle[207]", "op_bundle[208]", "op_bundle[209]", "op_bundle[210]", "op_bundle[211]", "op_bundle[212]", "op_bundle[213]", "op_bundle[214]", "op_bundle[215]", "op_bundle[216]", "op_bundle[217]", "op_bundle[218]", "op_bundle[219]"]
+reason = "bits 27 to 15 of the cluster operation, which no cluster operation uses"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

@@ -11,68 +11,75 @@ four 64-bit banks of eight 256 x 32 two-port SRAMs with their crossbar, the
 sample cascade, the configuration ring and the result collector. Clusters
 stack north to south and abut.
 
-![Placed cluster: four slots in the corners, the SRAM column in the middle band](doc/pictures/cluster_placed.png)
+![Routed cluster: four slots in the corners, the SRAM column in the middle band](runs/pictures/cluster_routed.png)
 
-The picture is the placed cluster of commit `efa4de0` (CI trial run of
-`make test`); the slots are the hardened partition's outline.
+The picture is the routed cluster of commit `900ae88` (`make picture-cluster`).
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the
-flow through placement exist at full size for both levels. Clock tree,
-routing, GDS, views and the whole sign-off runs are not done yet. Figures
-below come from a CI trial run of `make test` on a clean clone of commit
-`222f08b`, with `make own-checks` repeated after the last commit of
-`scripts/checks.mk`, except where a row names another run.
+The design is **not signed off**. The slot passes its whole sign-off run
+(SIGNOFF PASS). The cluster is routed to GDS with no router violation, and
+its whole sign-off run fails on the items in `signoff/pending`. The RTL is
+frozen at commit `33e7f42`. The figures below name their run. The slot's
+come from its whole sign-off run on the layout of commit `f99c884` (the slot's
+files are unchanged since `7a2feda`), the cluster's from the layout of commit
+`900ae88`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | bench `test=workload`, sign-off `bench` |
-| Testbench runs on the RTL | all pass | 9 of 9 pass, 78 s in sign-off's `bench` | sign-off `--only bench` |
-| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 96.7% and 80% / 86.7% and 85% | sign-off `--only mutants` |
-| Coverage (lines / branches) | 90% / 90% | 99.6% / 97.5% (not in CI until RTL freeze) | sign-off `coverage` at commit `09cb15e` |
+| Testbench runs on the RTL | all pass | 13 of 13 | cluster sign-off `bench` |
+| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.3% | sign-off `coverage` |
 | Slot cells at first synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
-| Top cells at first synthesis (own) | about 24,000 (ceiling 48,000) | 16,809 | `make synth-cluster` |
-| Slot placed setup slack, slow corner | 0 (-0.33 ns at placement) | +1.128 ns worst, WNS 0 (after placement repair) | `make report-slot` |
-| Slot placed hold slack, slow / fast | 0 | +0.154 / +0.031 ns | `make report-slot` |
-| Cluster placed setup slack, slow corner | 0 (-0.33 ns at placement) | +0.272 ns worst, WNS 0 after placement repair (-1.943 ns before it) | `make report-cluster` |
-| Cluster placed hold slack, slow / fast | 0 | +0.117 / +0.078 ns (ideal clocks, no tree) | `make report-cluster` |
-| Slot utilization | 68% | 47.6% placed | `make report-slot` |
-| Top utilization | 62% | 59.0% placed | `make report-cluster` |
-| Outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2, 1,064 rows | flow settings |
-| Constraints, early checks (sdc, constrained, exceptions) | pass | pass at both levels | sign-off `--early` on the placed DEF |
-| Floorplan and scan targets, scan shift of all 21 chains, four-state reset | pass | pass | `make own-checks` |
-| Insertion delay, skew | 4.6 ns, 0.7 ns | not measured | no clock tree yet |
-| IR drop | 1.5% per level | not measured | no routed layout yet |
-| DRC, LVS, antennas | clean | not run | no GDS yet |
-| Two-cluster test top | routes, meets 150 MHz | not built | |
+| Top's own cells | about 24,000 (ceiling 48,000) | 16,842 | `make synth-cluster` |
+| Slot setup / hold, worst mode and corner | 0 / 0 | +0.569 / +0.070 ns | slot whole sign-off, PASS |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | **-0.124** / +0.071 ns (8 endpoints, pending) | `signoff --only slack,electrical` |
+| Cluster load limits | none over | **6 SRAM outputs** up to 73.8 fF against 64 fF (pending) | `signoff --only slack,electrical` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.831 / 1.254 ns | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.352 / 0.142 ns | `make flat-clock` |
+| Slot utilization, routed | 68% at freeze | 49.9% (trial outline) | `make utilization-slot` |
+| Top utilization, routed | 62% at freeze | 61.0% (trial outline) | `make utilization-cluster` |
+| Outline at the targets | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um, 4.50 mm2, slot 592.32 x 1013.04 um (not yet laid out) | `make utilization-outline` |
+| Trial outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2 | flow settings |
+| Slot power, workload | none set | 20.0 mW | slot whole sign-off |
+| Slot DRC, LVS, antennas, IR drop | clean, 1.5% | pass | slot whole sign-off |
+| Cluster DRC, LVS, antennas, IR drop | clean, 1.5% | see `runs/signoff/aplite_cluster.txt` | cluster whole sign-off |
+| Two-cluster test top, router violations | none, also at the shared edge | 0 | `make pair-drc` |
+| Two-cluster test top, func setup / hold, slow | 0 / 0 | +0.490 / +0.439 ns | `make pair-slack` |
+| Two-cluster test top, func setup / hold, fast | 0 / 0 | +2.418 / +0.141 ns | `make pair-slack` |
+| Model port timing against flat timing of the test top | within 50 ps | **69.6 ps** at the north cascade and ring inputs, within 40 ps elsewhere | `make pair-compare` |
 
 ## Open items
 
-* Placement meets timing at both levels only with the flow's timing repair
-  after placement. Before it the cluster is at -1.943 ns, from the read
-  crossbar's forwarding select (`u_load_path.cascade_hit_output`) to the
-  transport registers next to the far slots, about 1.5 mm away, and from the
-  cascade capture (`u_cascade.write_bank`) into bank 3's port B. The select
-  belongs in the crossbar stage so that the transport cycle carries wire
-  only. All placement figures use ideal clocks.
-* Clock tree, routing, GDS, the slot's views from a routed layout, the whole
-  sign-off runs and the two-cluster test top are not done.
-* `NUM_SLOTS` is 4. With the counts above the total is 4 x 22,528 + 16,809 =
-  106,921 cells, and 5 slots would give about 130,000, nearer to 128,000. The
-  counts still move with the synthesis setting that closes timing (a
-  timing-driven slot synthesis gave 25,804 cells, which makes 4 slots nearer).
-  The slot count is settled once the synthesis setting is fixed, and a change
-  to 5 slots would need a reviewed floorplan and bank schedule.
-* Mutant survivors: 5 in the slot's draw (`s0_rd` and `s1_pair` never reset,
-  `u_mac.u_s3_gate.enable` and `l_valid` stuck at 1, `s3_saturated` never
-  reset) and 7 in the cluster's (among them `u_ring_reset_sync.stage1` stuck at
-  1, `u_config.u_sync_request.stage1` never reset and `u_ring.shake_state[1]`
-  inverted). The cluster's score of 26 of 30 sits one mutant above its bar.
-  Each survivor still needs a better test.
-* Flat insertion and skew, and the equivalence proof of the flow's netlist,
-  are not yet in `make test`.
-* The throughput figure equals its limit of 64 exactly, with no margin.
+* Cluster setup misses by 0.124 ns on the configuration read mux
+  (`u_config.access_address` to `u_config.read_data`), which decodes and
+  selects in one cycle. The flow's extraction reads these long wires up to
+  0.4 ns faster than sign-off's, so the flow's own repair sees them as met.
+* Six SRAM outputs exceed their 64 fF limit. Output registers fixed at the
+  pins, buffers at the pins and a 40% load margin were tried
+  (`runs/routing_first_pass.rst`); each missed, and the registers at the pins
+  made the channels too crowded to route well.
+* The outline at the utilization targets is derived and recorded in the plan,
+  but both levels are still laid out on the trial outline.
+* The SRAM clock lead is 0.64 to 0.75 ns at the slow corner against the
+  0.8 ns planned (`make flat-clock`).
+* The cluster's timing model differs from flat timing of the test top by up
+  to 69.6 ps at the north cascade and ring inputs, against 50 ps. Each of
+  those pins leads into about 1.2 mm of wire inside the cluster, which the
+  model gives as one lumped load (0.38 pF at `casc_in_data[1]`). A buffer at
+  each such pin would give the model a gate load instead. The flat run also
+  has 78 drivers without parasitics (tie cells, and slot register outputs
+  whose names differ between the written netlist and the flow's SPEF), none
+  on a compared path. Shift mode is not timed on the test top.
+* The cluster's whole sign-off fails its antenna check on one net (ratio
+  210.8 against 200 at an SRAM address input).
+* `NUM_SLOTS` stays 4. The total is 4 x 22,528 + 16,842 = 106,954 cells,
+  and five slots would come nearer to 128,000 (129,482). Five slots would
+  need a new floorplan and bank schedule, which were not reviewed, so the
+  planned four are kept.
+* Mutant survivors: 1 and 4 in the slot's draws, 2 and 3 in the cluster's
+  (`tb/` README lists each with its reason).
 
 ## Build and test
 
@@ -82,30 +89,36 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the reference model's tests, holds the committed cases in
 `tests/cases/` to their generators, runs the sign-off command's `lock`,
-`design`, `bench` and `mutants` checks at both levels, the flow at full size
-through placement at both levels, the sign-off command's early checks on
-each placed DEF, and the project's own checks (floorplan and scan targets,
-scan shift through every chain, four-state reset, each against its bad
-inputs). It took 19 minutes on 15 cores in the trial run.
+`design`, `bench`, `mutants` and `coverage` checks at both levels, the flow
+at full size to GDS at both levels, the equivalence proof of each level's
+last netlist, the sign-off command's early checks on each placed DEF and its
+routed checks (`sdc`, `constrained`, `macros`, `grid`, `routing`, `slack`,
+`electrical`, failing on any miss that `signoff/pending` does not list), and
+the project's own checks: floorplan and scan targets, scan shift through
+every chain, the four-state reset check, flat clock insertion and skew,
+utilization and the outline, each against its bad inputs.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
+whole sign-off of each and the project's own checks. `make handoff` collects
+the GDS, LEF, Liberty views, netlist, SPEF and SDC for chip integration.
 
 The project needs the installed sign-off command `signoff`, the
 OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
-`tools/README.rst` lists with their versions and steps. `make
-synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `route-LEVEL` and `final-LEVEL`
-build one stage of the slot or the cluster into `build/`.
+`tools/README.rst` lists with their versions and steps.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `doc/` | plan (specification, floorplan, clocking), interface, design review, integration notes |
-| `rtl/` | slot, cluster and wrapper RTL, file lists |
+| `rtl/` | slot, cluster, test top and wrapper RTL, file lists |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | case generators, generated cases, a slot unit bench |
+| `tests/` | case generators, generated cases, a slot unit bench, bad inputs of the checks |
 | `tb/` | the cluster testbench |
-| `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | layout settings and scripts of both levels |
+| `constraints/` | SDC of every level, modes `func` and `shift` |
+| `flow/` | layout settings and scripts of every level |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
-| `tools/` | synthesis script, make include and notes on the design tools |
-| `runs/` | run table and run records |
+| `tools/` | synthesis script, make include, hooks and notes on the design tools |
+| `runs/` | run table, run records, pictures and sign-off excerpts |
