@@ -36,6 +36,7 @@ EQ_BOXES_slot     :=
 EQ_LIBS_slot      := $(EQ_CELL_LIB)
 EQ_CLOCKS_slot    := clk
 EQ_REGISTERS_slot := --registers paired
+EQ_SWAP_slot      := res_valid sat_flag
 
 # The slot is compared at its pins, and so is every SRAM. Registers are not
 # paired here: synthesis removes the dispatch bits of op_bundle that no logic
@@ -46,6 +47,7 @@ EQ_BOXES_cluster     := aplite_slot
 EQ_LIBS_cluster      := $(EQ_CELL_LIB) $(EQ_SRAM_LIB)
 EQ_CLOCKS_cluster    := core_clk ring_clk
 EQ_REGISTERS_cluster := --registers free --mode strict
+EQ_SWAP_cluster      := op_ready res_valid
 
 # $(call eq_stage,LEVEL)
 eq_stage = $(or $(EQ_STAGE),$(basename $(notdir $(firstword $(wildcard \
@@ -71,8 +73,9 @@ equivalence: $(addprefix equivalence-,$(SIGNOFF_LEVELS))
 # Proof and its bad input
 # ------------------------------------------------------------------------------
 # Only exit 0 passes, and 2 (no answer) fails like 1. The bad copy exchanges
-# the data and scan data pins of the first scan flop, so with scan_en at 0
-# that flop loads its chain neighbor, and its proof must end in 1.
+# the port buffers of two outputs (EQ_SWAP_LEVEL), and its proof must end in
+# 1, a counterexample. With free registers, a wrong scan flop alone ended in
+# 2 on the cluster, since no relation of its registers was found.
 define eq_rules
 
 .PHONY: equivalence-$(1)
@@ -102,7 +105,9 @@ equivalence-$(1):
 	$(call eq_job,$(1),net/$(EQ_TOP_$(1)).v,job.yaml,proof)
 	$(call eq_run,$(1),job.yaml,proof); test $$$$status -eq 0
 
-	sed -z 's/\.SCD(\([^()]*\)),\(\s*\)\.D(\([^()]*\))/.SCD(\3),\2.D(\1)/' \
+	sed -e 's/\.X($$(word 1,$$(EQ_SWAP_$(1))))/.X(swapped_output)/' \
+	  -e 's/\.X($$(word 2,$$(EQ_SWAP_$(1))))/.X($$(word 1,$$(EQ_SWAP_$(1))))/' \
+	  -e 's/\.X(swapped_output)/.X($$(word 2,$$(EQ_SWAP_$(1))))/' \
 	  $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v > $(EQ_DIR)/$(1)/bad/$(EQ_TOP_$(1)).v
 	! cmp -s $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v $(EQ_DIR)/$(1)/bad/$(EQ_TOP_$(1)).v
 	$(call eq_job,$(1),bad/$(EQ_TOP_$(1)).v,job_bad.yaml,bad)
