@@ -172,12 +172,15 @@ ring word piped (RTL ``33e7f42``), buffers at the pins   -0.082      +0.070  7 S
 buffers kept from repair, routed repair for any gain     -0.416      +0.066  10 SRAM outputs
 no buffers at the pins, routed repair for any gain       -0.245      +0.083  20 SRAM outputs
 buffers at the pins, 15% routed limit margin             -0.124      +0.071  6 SRAM outputs
+the same, routed repair counting 12% more wire load      -0.108      +0.071  12 SRAM outputs, 2 slews
 =======================================================  ==========  ======  ===============
 
 The variant with output registers at the pins and the new RTL reached -0.5 ns
-in the flow's own routed repair and was not taken further. The last row is
-the committed flow (commit ``900ae88``), on which the whole sign-off run was
-made.
+in the flow's own routed repair and was not taken further. The row before
+the last is the committed flow (commit ``900ae88``), on which the whole
+sign-off run was made. The last row asked the routed repair to count 12%
+more wire load, as sign-off's maximum RC does; it gained 16 ps of setup and
+broke more load and slew limits, and was not kept.
 
 3. Cluster whole sign-off
 =========================

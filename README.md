@@ -28,9 +28,10 @@ files are unchanged since `7a2feda`), the cluster's from the layout of commit
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | bench `test=workload`, sign-off `bench` |
-| Testbench runs on the RTL | all pass | 13 of 13 | cluster sign-off `bench` |
-| Mutants caught (slot / cluster) | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 / 28 of 30, 17 of 20 | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.3% | sign-off `coverage` |
+| Testbench runs on the RTL | all pass | 13 of 13 | cluster whole sign-off `bench` |
+| Mutants caught, cluster | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | cluster whole sign-off `mutants` |
+| Mutants caught, slot | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | slot whole sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.3% | whole sign-off `coverage` of each level |
 | Slot cells at first synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
 | Top's own cells | about 24,000 (ceiling 48,000) | 16,842 | `make synth-cluster` |
 | Slot setup / hold, worst mode and corner | 0 / 0 | +0.569 / +0.070 ns | slot whole sign-off, PASS |
@@ -44,7 +45,9 @@ files are unchanged since `7a2feda`), the cluster's from the layout of commit
 | Trial outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2 | flow settings |
 | Slot power, workload | none set | 20.0 mW | slot whole sign-off |
 | Slot DRC, LVS, antennas, IR drop | clean, 1.5% | pass | slot whole sign-off |
-| Cluster DRC, LVS, antennas, IR drop | clean, 1.5% | see `runs/signoff/aplite_cluster.txt` | cluster whole sign-off |
+| Cluster DRC, LVS, IR drop | clean, 1.5% | pass, pass, 0.098% | cluster whole sign-off |
+| Cluster antennas | clean | **1 net** at a ratio of 210.8 against 200 (pending) | cluster whole sign-off |
+| Cluster power, workload | none set | 128.3 mW (slots included) | cluster whole sign-off |
 | Two-cluster test top, router violations | none, also at the shared edge | 0 | `make pair-drc` |
 | Two-cluster test top, func setup / hold, slow | 0 / 0 | +0.490 / +0.439 ns | `make pair-slack` |
 | Two-cluster test top, func setup / hold, fast | 0 / 0 | +2.418 / +0.141 ns | `make pair-slack` |
@@ -78,8 +81,17 @@ files are unchanged since `7a2feda`), the cluster's from the layout of commit
   and five slots would come nearer to 128,000 (129,482). Five slots would
   need a new floorplan and bank schedule, which were not reviewed, so the
   planned four are kept.
-* Mutant survivors: 1 and 4 in the slot's draws, 2 and 3 in the cluster's
-  (`tb/` README lists each with its reason).
+* Mutant survivors: in the cluster's draws `u_mac.s5_replace` and
+  `u_config.u_sync_request.stage1` never reset, `u_ring.shake_state[1]`
+  inverted and `s1_load` stuck at 1; in the slot's draws `s0_rd`,
+  `s1_pair` and `s3_saturated` never reset, `u_mac.u_s3_gate` enable and
+  `l_valid` stuck at 1. Each still needs a better test.
+* Static IR drop is computed with ideal supplies over every top pin shape,
+  not from the chip's bumps, so the figures are low bounds.
+* The cluster's whole run also failed `structure` (the reserved bits 27 to
+  15 of the cluster operation, since listed under `[[allow]]`) and `levels`
+  (the slot's run predates the last load path change, and is being run
+  again).
 
 ## Build and test
 
