@@ -186,8 +186,8 @@ broke more load and slew limits, and was not kept.
 =========================
 
 The whole run (``signoff run signoff/aplite_cluster.toml --record``) on the
-layout of commit ``900ae88`` passed every check but four. Its short report is
-``signoff/aplite_cluster.txt`` in this folder.
+layout of commit ``900ae88`` passed every check but five. The short report of
+the second run is ``signoff/aplite_cluster.txt`` in this folder.
 
 * ``structure``: the 13 bits 27 to 15 of the cluster operation are unread.
   They are reserved, and are now listed under ``[[allow]]`` with that reason.
@@ -198,7 +198,12 @@ layout of commit ``900ae88`` passed every check but four. Its short report is
 * ``antenna``: one net into an SRAM address input at a ratio of 210.8
   against 200.
 
-The last three stand in ``signoff/pending``.
+The last three stand in ``signoff/pending``. The first run also failed
+``levels``, because the slot is tested through the cluster's bench and its
+whole run predated the load path changes. The slot's whole run was made
+again (SIGNOFF PASS, the same figures), and a second whole run of the cluster
+on the same layout ended SIGNOFF OPEN: 27 checks pass, and antenna, slack and
+electrical fail only on their pending rows.
 
 4. Open
 =======

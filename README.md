@@ -19,11 +19,13 @@ The picture is the routed cluster of commit `900ae88` (`make picture-cluster`).
 
 The design is **not signed off**. The slot passes its whole sign-off run
 (SIGNOFF PASS). The cluster is routed to GDS with no router violation, and
-its whole sign-off run fails on the items in `signoff/pending`. The RTL is
-frozen at commit `33e7f42`. The figures below name their run. The slot's
-come from its whole sign-off run on the layout of commit `f99c884` (the slot's
-files are unchanged since `7a2feda`), the cluster's from the layout of commit
-`900ae88`.
+its whole sign-off run ends SIGNOFF OPEN: 27 checks pass, and slack,
+electrical and antenna fail only on the items listed in `signoff/pending`.
+The RTL is frozen at commit `33e7f42`. Both whole runs were made on the
+layouts of commit `900ae88` with the configuration of commit `ce1c9d4` (the
+slot's files are unchanged since `7a2feda`); their reports are in
+`runs/signoff/`. The other figures below name their run, on the same
+layouts.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,8 +37,8 @@ files are unchanged since `7a2feda`), the cluster's from the layout of commit
 | Slot cells at first synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
 | Top's own cells | about 24,000 (ceiling 48,000) | 16,842 | `make synth-cluster` |
 | Slot setup / hold, worst mode and corner | 0 / 0 | +0.569 / +0.070 ns | slot whole sign-off, PASS |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | **-0.124** / +0.071 ns (8 endpoints, pending) | `signoff --only slack,electrical` |
-| Cluster load limits | none over | **6 SRAM outputs** up to 73.8 fF against 64 fF (pending) | `signoff --only slack,electrical` |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | **-0.124** / +0.071 ns (8 endpoints, pending) | cluster whole sign-off |
+| Cluster load limits | none over | **6 SRAM outputs** up to 73.8 fF against 64 fF (pending) | cluster whole sign-off |
 | Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.831 / 1.254 ns | `make flat-clock` |
 | Core clock skew, flat, slow / fast | at most 0.7 ns | 0.352 / 0.142 ns | `make flat-clock` |
 | Slot utilization, routed | 68% at freeze | 49.9% (trial outline) | `make utilization-slot` |
@@ -88,10 +90,10 @@ files are unchanged since `7a2feda`), the cluster's from the layout of commit
   `l_valid` stuck at 1. Each still needs a better test.
 * Static IR drop is computed with ideal supplies over every top pin shape,
   not from the chip's bumps, so the figures are low bounds.
-* The cluster's whole run also failed `structure` (the reserved bits 27 to
-  15 of the cluster operation, since listed under `[[allow]]`) and `levels`
-  (the slot's run predates the last load path change, and is being run
-  again).
+* The cluster's first whole run also failed `structure` (the reserved bits
+  27 to 15 of the cluster operation, since listed under `[[allow]]`) and
+  `levels` (the slot's run predated the last load path change). Both pass in
+  the second run.
 
 ## Build and test
 
@@ -108,7 +110,9 @@ routed checks (`sdc`, `constrained`, `macros`, `grid`, `routing`, `slack`,
 `electrical`, failing on any miss that `signoff/pending` does not list), and
 the project's own checks: floorplan and scan targets, scan shift through
 every chain, the four-state reset check, flat clock insertion and skew,
-utilization and the outline, each against its bad inputs.
+utilization and the outline, each against its bad inputs. A trial of CI
+(`.ci/run` on a clean clone of commit `ce1c9d4`, empty home) passed in 23
+minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each and the project's own checks. `make handoff` collects
