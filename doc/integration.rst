@@ -240,13 +240,12 @@ eight slot instances. Both runs use the same constraints in mode ``func``.
 The ``shift`` mode is not timed on the test top, because the views are written
 with ``test_mode`` held at 0.
 
-The figures below come from one run on 2026-12-23. It used the final cluster
-layout built on commit ``2ae3ae5`` with cluster flow changes that were not yet
-committed (layout checksum ``02f49e0a32468804``), the slot layout of the same
-day, the test top of commit ``6c61ff5`` and its checks as committed with these
-notes (``make
-views-cluster``, ``make synth-pair``, ``make layout-pair``, ``make
-pair-checks``). The detailed router ends with no violation over the whole die
+The figures below come from a run on the cluster layout of commit ``900ae88``
+(layout checksum ``02f49e0a32468804``), the one of the cluster's whole
+sign-off, with the slot layout of the same commit and the test top and its
+checks of commit ``1c90846`` (``make views-cluster``, ``make synth-pair``,
+``make layout-pair``, ``make pair-checks``). A first run on the same layout
+gave the same figures. The detailed router ends with no violation over the whole die
 and none within 10 µm of the shared edge. Table 5 gives the slack of the test
 top.
 
@@ -352,7 +351,10 @@ These items wait for layout and test runs that have not been made:
 12. Status
 ==========
 
-The views and the two-cluster test top of Section 10 come from a routed
-cluster layout that is not signed off, and its figures will change with the
-next layout. Every other figure in these notes is a target or an estimate
-from the plan, and the sizes may change at RTL freeze.
+The views and the two-cluster test top of Section 10 come from the routed
+cluster layout whose whole sign-off ends SIGNOFF OPEN (see the README), and
+their figures will change with the next layout. The RTL is frozen. The
+outline that the utilization targets give is smaller than the trial outline
+of these notes (plan, Section 7.2.1), and the pin offsets change with it
+once both levels are laid out again. Every other figure in these notes is a
+target or an estimate from the plan.
