@@ -213,3 +213,11 @@ Both levels are still on the trial outline. The SRAM clock lead measures
 the plan. The flow's routed repair ends short of its 0.25 ns setup target,
 and the flow and sign-off extractions still differ by up to 0.4 ns on the
 long configuration wires.
+
+A register read through a pipelined configuration read mux (generator words
+registered in the configuration unit, the read waiting in ``ACCESS_READ``
+like a bank read) passed the cluster bench, 13 of 13, but its routed layout
+missed setup by 4.24 ns at sign-off on new paths from the address generators
+into the SRAM enables, and 23 SRAM outputs were over their load limit. The
+change was not kept, and the RTL stays as frozen; the cause of the new paths
+was not looked into.
