@@ -50,12 +50,13 @@ export SIGNOFF_MODE        = merged
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 2,796 sites by 1,064 rows (1342.08 x 4021.92 um, 3:1). The row count must be
-# even so that the north and south edge rails are both VSS: a copy stacked
-# on either side then meets a rail of the same net. 1,065 rows would put VDD
-# against VSS, and 1,064 is the nearer even count under the 3:1 outline.
-export CLUSTER_SITES  = 2796
-export CLUSTER_ROWS   = 1064
+# 2,552 sites by 972 rows (1224.96 x 3674.16 um, aspect 2.999), the outline at
+# RTL freeze that 62% utilization in the top and 68% in the slots give (plan,
+# Section 7.2.1). The row count must be even so that the north and south edge
+# rails are both VSS: a copy stacked on either side then meets a rail of the
+# same net. The north slots start on row 704.
+export CLUSTER_SITES  = 2552
+export CLUSTER_ROWS   = 972
 export SITE_WIDTH     = 0.48
 export ROW_HEIGHT     = 3.78
 export DIE_AREA       = 0 0 $(shell awk 'BEGIN { printf "%.2f %.2f", $(CLUSTER_SITES) * $(SITE_WIDTH), $(CLUSTER_ROWS) * $(ROW_HEIGHT) }')

@@ -27,11 +27,12 @@ export SIGNOFF_MODE        = merged
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 1,356 sites by 332 rows (650.88 x 1254.96 um). The row count is even, so
+# 1,234 sites by 268 rows (592.32 x 1013.04 um), the outline at RTL freeze
+# that 68% utilization gives (plan, Section 7.2.1). The row count is even, so
 # both the north and the south edge rail are VSS and the slot can be mirrored
 # about x in the cluster without a rail of the other net meeting the band.
-export SLOT_SITES     = 1356
-export SLOT_ROWS      = 332
+export SLOT_SITES     = 1234
+export SLOT_ROWS      = 268
 export SITE_WIDTH     = 0.48
 export ROW_HEIGHT     = 3.78
 export DIE_AREA       = 0 0 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLOT_SITES) * $(SITE_WIDTH), $(SLOT_ROWS) * $(ROW_HEIGHT) }')
@@ -43,10 +44,11 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_slot.tcl
 export TAPCELL_TCL    = $(FLOW_SCRIPTS)/cut_rows.tcl
 export PDN_TCL        = $(FLOW_SCRIPTS)/pdn_slot.tcl
 
-# Ports lie on the south edge over the first 320 um from the west corner,
-# which is the part of the slot that faces a logic column of the bank band.
+# Ports lie on the south edge over the first 252 um from the west corner,
+# which is the part of the slot that faces a logic column of the bank band
+# (about 261 um wide on the frozen outline).
 export PIN_EDGE_START = 8.0
-export PIN_EDGE_END   = 312.0
+export PIN_EDGE_END   = 252.0
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
