@@ -105,8 +105,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/post_gp_cluster.tcl
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.65
-# Tie cells of the SRAM inputs go beside their pins before legalization.
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_cells.tcl
+# Tie cells of the SRAM inputs go beside their pins before legalization, and
+# the cascade and ring port buffers into the channel strips at the die edge.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_dp_cluster.tcl
+export PORT_BUFFER_ROWS     = 6
 export TIE_CELLS            = sg13g2_tielo sg13g2_tiehi
 export TIE_FANOUT           = 8
 # Routability-driven placement sees the capacity that global routing has.
@@ -133,6 +135,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts_cluster.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts_cluster.tcl
 export LEVEL_SDC              = $(SDC_FILE)
+export SRAM_CLOCK_PORT        = core_clk
 export SRAM_CLOCK_LEAD        = 0.8
 export SRAM_CLOCK_STAGE       = 0.15
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_4

@@ -20,12 +20,34 @@ proc pin_arrival {name} {
   return $arrival
 }
 
-# Tree nets that may take one more load
-set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+# Nets of the free core clock tree: from the clock port through buffers and
+# inverters only. The ring clock's tree and every branch behind a clock gate
+# must never feed an SRAM, which would then run on the wrong clock or stop
+# with the gate's enable.
+set tree_nets [dict create]
+set queue [list [[$block findBTerm $::env(SRAM_CLOCK_PORT)] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $tree_nets $net]} {
     continue
   }
+  dict set tree_nets $net 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# Tree nets that may take one more load
+set candidates {}
+foreach net [dict keys $tree_nets] {
   set driver ""
   set loads 0
   foreach iterm [$net getITerms] {
