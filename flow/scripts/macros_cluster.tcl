@@ -118,9 +118,10 @@ $column_blockage setMaxDensity $::env(SRAM_CHANNEL_DENSITY)
 # ------------------------------------------------------------------------------
 # The channels between the slot columns carry the cascade and ring wires to
 # the north and south pins on Metal2 and Metal4. Cells placed there would
-# take those tracks, so the channels hold no cells; the ports' buffers stand
-# at the band edge.
-foreach {y_low y_high} [list 0.0 $band_bottom $band_top $die_height] {
+# take those tracks, so the channels hold no cells, but for a strip of
+# PORT_BUFFER_ROWS rows at the die edge that holds the pins' port buffers.
+set port_strip [expr {$::env(PORT_BUFFER_ROWS) * $row}]
+foreach {y_low y_high} [list $port_strip $band_bottom $band_top [expr {$die_height - $port_strip}]] {
   odb::dbBlockage_create $block \
     [expr {round($slot_width * $dbu)}] [expr {round($y_low * $dbu)}] \
     [expr {round($east_x * $dbu)}] [expr {round($y_high * $dbu)}]
