@@ -277,16 +277,16 @@ check-negative: check-negative-floorplan check-negative-scan check-negative-four
                 check-negative-flat-clock check-negative-pair
 
 check-negative-floorplan:
-	python3 scripts/negative_checks.py --cases tests/checks/floorplan_cases.txt --work $(NEGATIVE)
+	python3 scripts/negative_checks.py --cases tests/cases/checks/floorplan_cases.txt --work $(NEGATIVE)
 
 # The small slot passes. Without the test-mode choice at its reset root, and
 # with a chain length one too long, it must fail.
 check-negative-scan:
 	mkdir -p $(NEGATIVE)
-	$(call write_filelist,$(NEGATIVE)/scan_good.f,tests/checks/scan_slot_small.v scripts/scan_shift_tb.sv)
+	$(call write_filelist,$(NEGATIVE)/scan_good.f,tests/cases/checks/scan_slot_small.v scripts/scan_shift_tb.sv)
 	$(call check_simulate,$(NEGATIVE)/scan_good.f,scan_shift_tb,$(SMALL_LENGTHS),$(NEGATIVE)/scan_good.log)
 	grep -q '^scan shift: 4 chains passed' $(NEGATIVE)/scan_good.log
-	sed 's/\.S(test_mode)/.S(zero)/' tests/checks/scan_slot_small.v > $(NEGATIVE)/scan_no_bypass.v
+	sed 's/\.S(test_mode)/.S(zero)/' tests/cases/checks/scan_slot_small.v > $(NEGATIVE)/scan_no_bypass.v
 	grep -q '\.S(zero)' $(NEGATIVE)/scan_no_bypass.v
 	$(call write_filelist,$(NEGATIVE)/scan_no_bypass.f,$(NEGATIVE)/scan_no_bypass.v scripts/scan_shift_tb.sv)
 	! $(call check_simulate,$(NEGATIVE)/scan_no_bypass.f,scan_shift_tb,$(SMALL_LENGTHS),$(NEGATIVE)/scan_no_bypass.log)
@@ -298,7 +298,7 @@ check-negative-scan:
 # A stand-in cluster whose op_ready register has no reset must fail
 check-negative-fourstate:
 	mkdir -p $(NEGATIVE)
-	$(call write_filelist,$(NEGATIVE)/fourstate.f,tests/checks/fourstate_unreset.sv scripts/fourstate_tb.sv)
+	$(call write_filelist,$(NEGATIVE)/fourstate.f,tests/cases/checks/fourstate_unreset.sv scripts/fourstate_tb.sv)
 	! $(call check_simulate,$(NEGATIVE)/fourstate.f,fourstate_tb,,$(NEGATIVE)/fourstate.log)
 	grep -m 1 '^FAIL op_ready is x' $(NEGATIVE)/fourstate.log
 	@echo "negative four-state cases: 1 passed, 0 failed"
@@ -306,7 +306,7 @@ check-negative-fourstate:
 # The small cluster passes. Limits under its figures must fail, and so must a
 # missing slot SPEF, a cluster SPEF without the clock net, the slot left as a
 # box and SRAM clock pins left open.
-SMALL_CLOCK    := tests/checks/flat_clock
+SMALL_CLOCK    := tests/cases/checks/flat_clock
 NEGATIVE_CLOCK := $(BUILD)/checks2/negative
 
 # $(call small_clock,CASE,NETLISTS,TOP_SPEF,PARTITION_SPEF,LIMITS)

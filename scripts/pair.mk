@@ -109,7 +109,7 @@ pair-compare: $(addprefix pair-timing-model-,$(PAIR_CORNERS)) $(addprefix pair-t
 # without its count, a negative hold slack, an unparsed line, a flat slack
 # 60 ps off, a path missing from the flat run and a flat run with drivers
 # that lack parasitics must each fail.
-PAIR_CASES    := tests/checks/pair
+PAIR_CASES    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
 
 check-negative-pair:

@@ -101,7 +101,7 @@ The test command, which CI runs (`.ci/run`), is
 
     make test
 
-It runs the reference model's tests, holds the committed cases in
+It runs the reference model's tests, holds the generated cases in
 `tests/cases/` to their generators, runs the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks at both levels, the flow
 at full size to GDS at both levels, the equivalence proof of each level's
@@ -129,7 +129,7 @@ OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
 | `doc/` | plan (specification, floorplan, clocking), interface, design review, integration notes |
 | `rtl/` | slot, cluster, test top and wrapper RTL, file lists |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | case generators, generated cases, a slot unit bench, bad inputs of the checks |
+| `tests/` | case generators, a slot unit bench, generated cases and the bad inputs of the checks (`tests/cases/checks/`) |
 | `tb/` | the cluster testbench |
 | `constraints/` | SDC of every level, modes `func` and `shift` |
 | `flow/` | layout settings and scripts of every level |
