@@ -19,10 +19,9 @@ SITE_UM           = 0.48
 ROW_UM            = 3.78
 ASPECT            = 3.0
 ASPECT_TOLERANCE  = 0.01
-SLOT_EDGE_MAX_UM  = 20.0
+CHANNEL_SITES     = 83
 CHANNEL_MAX_UM    = 40.0
-LOGIC_COLUMN_UM   = 319.20
-SRAM_COLUMN_UM    = 703.68
+NORTH_SLOT_ROW    = 704
 SCAN_FLOP         = 'sg13g2_sdfrbpq_1'
 PIN_LAYER_NS      = 'Metal4'
 SRAM_ORIENTS      = ('N', 'FS')
@@ -30,15 +29,24 @@ FORBIDDEN_LAYER   = 'TopMetal2'
 SLOTS_PER_CLUSTER = 4
 CHAINS_PER_SLOT   = 4
 
+# The narrower logic column of the cluster (east, 261.01 um) on the site grid.
+# The slot's pins must lie over it, so the slot check holds them to it.
+LOGIC_COLUMN_UM   = 260.64
+
+# Levels, with the outline at RTL freeze in sites and rows
 LEVELS = {
     'slot': {
         'design':       'aplite_slot',
+        'sites':        1234,
+        'rows':         268,
         'signal_layer': 'Metal4',
         'supply_layer': 'Metal5',
         'chains':       {0: 'clk', 1: 'clk', 2: 'clk', 3: 'clk'},
     },
     'cluster': {
         'design':       'aplite_cluster',
+        'sites':        2552,
+        'rows':         972,
         'signal_layer': 'Metal5',
         'supply_layer': 'TopMetal1',
         'chains':       {16: 'core_clk', 17: 'core_clk', 18: 'core_clk', 19: 'core_clk',
@@ -135,6 +143,11 @@ def check_outline(layout, level, results):
                 f"{width / site:g} sites by {height / row:g} rows")
     rows = height // row
     results.add('row count', on_grid and rows % 2 == 0, f"{height / row:g} rows, must be even")
+    target = LEVELS[level]
+    results.add('outline size', on_grid and (width // site, rows) == (target['sites'], target['rows']),
+                f"{width / site:g} sites by {height / row:g} rows, the frozen outline is "
+                f"{target['sites']} by {target['rows']} "
+                f"({target['sites'] * SITE_UM:.2f} x {target['rows'] * ROW_UM:.2f} um)")
 
     off_grid = [entry['name'] for entry in layout.rows
                 if (entry['x'] - x0) % site or (entry['y'] - y0) % row
@@ -358,13 +371,26 @@ def pin_span(layout, component, master):
             max(r[2] for r in rects), max(r[3] for r in rects))
 
 
-def check_slots(layout, library, partitions, results):
+def sram_column(layout, library, partitions):
+    srams = [item for item in blocks(layout, library) if item[1].name not in partitions]
+    masters = {master.name: master for component, master, box in srams}
+    if len(masters) != 1:
+        raise ReadError(f"the SRAM column needs one SRAM master, found {sorted(masters) or 'none'}")
+    width = round(next(iter(masters.values())).width * layout.dbu)
+    site = round(SITE_UM * layout.dbu)
+    die = layout.die
+    west = die[0] + (die[2] - die[0] - width + site) // (2 * site) * site
+    return srams, (west, west + width)
+
+
+def check_slots(layout, library, partitions, column, results):
     die = layout.die
     row = round(ROW_UM * layout.dbu)
+    site = round(SITE_UM * layout.dbu)
     centre_x = (die[0] + die[2]) / 2
     centre_y = (die[1] + die[3]) / 2
-    edge_max = round(SLOT_EDGE_MAX_UM * layout.dbu)
-    column = round(LOGIC_COLUMN_UM * layout.dbu)
+    slot_sites = LEVELS['slot']['sites']
+    slot_rows = LEVELS['slot']['rows']
 
     slots = {}
     for component, master, box in blocks(layout, library):
@@ -383,20 +409,21 @@ def check_slots(layout, library, partitions, results):
         side, column_side, orient = SLOT_PLACES[index]
         is_north = box[1] > centre_y
         is_west = box[2] < centre_x
-        gap = die[3] - box[3] if is_north else box[1] - die[1]
         placed = ('north' if is_north else 'south', 'west' if is_west else 'east', component.orient)
+        size = ((box[2] - box[0]) / site, (box[3] - box[1]) / row)
+        start = ((box[0] - die[0]) / site, (box[1] - die[1]) / row)
+        plan_start = (0 if column_side == 'west' else slot_sites + CHANNEL_SITES,
+                      NORTH_SLOT_ROW if side == 'north' else 0)
         span = pin_span(layout, component, master)
         facing = span[1] <= box[1] if is_north else span[3] >= box[3]
-        over_column = span[2] <= die[0] + column if is_west else span[0] >= die[2] - column
-        rows_even = (box[3] - box[1]) % (2 * row) == 0 and (box[1] - die[1]) % (2 * row) == 0
-        results.add(f"slot {index}", placed == (side, column_side, orient) and gap <= edge_max
-                    and facing and over_column and rows_even,
-                    f"{component.name} {placed[0]} {placed[1]} {placed[2]} (plan {side} {column_side} "
-                    f"{orient}), {um(layout, gap):.2f} um from its edge (at most {SLOT_EDGE_MAX_UM}), "
-                    f"pins {'face' if facing else 'do not face'} the band "
-                    f"{'over' if over_column else 'outside'} the logic column, "
-                    f"{(box[3] - box[1]) / row:g} rows at row {(box[1] - die[1]) / row:g}"
-                    f"{'' if rows_even else ' (both must be even)'}")
+        over_column = span[2] <= column[0] if is_west else span[0] >= column[1]
+        results.add(f"slot {index}", placed == (side, column_side, orient)
+                    and size == (slot_sites, slot_rows) and start == plan_start and facing and over_column,
+                    f"{component.name} {' '.join(placed)} at site {start[0]:g}, row {start[1]:g}, "
+                    f"{size[0]:g} sites by {size[1]:g} rows (plan {side} {column_side} {orient} at site "
+                    f"{plan_start[0]}, row {plan_start[1]}, {slot_sites} by {slot_rows}), pins "
+                    f"{'face' if facing else 'do not face'} the band "
+                    f"{'over' if over_column else 'outside'} the logic column")
 
     quadrants = {}
     for index, (component, master, box) in slots.items():
@@ -405,9 +432,11 @@ def check_slots(layout, library, partitions, results):
     if len(quadrants) != SLOTS_PER_CLUSTER:
         raise ReadError(f"the slots take the quadrants {sorted(quadrants)} only")
     channels = [quadrants[(side, 'east')][0] - quadrants[(side, 'west')][2] for side in ('north', 'south')]
-    results.add('slot channel', all(0 < width <= round(CHANNEL_MAX_UM * layout.dbu) for width in channels),
+    results.add('slot channel', all(width == CHANNEL_SITES * site and width <= round(CHANNEL_MAX_UM * layout.dbu)
+                                    for width in channels),
                 f"channels {', '.join(f'{um(layout, width):.2f}' for width in channels)} um "
-                f"between the slot columns, at most {CHANNEL_MAX_UM}")
+                f"between the slot columns, plan {CHANNEL_SITES} sites "
+                f"({CHANNEL_SITES * SITE_UM:.2f} um, at most {CHANNEL_MAX_UM})")
 
     band = (max(quadrants[('south', side)][3] for side in ('west', 'east')),
             min(quadrants[('north', side)][1] for side in ('west', 'east')))
@@ -416,19 +445,22 @@ def check_slots(layout, library, partitions, results):
     return band, channel
 
 
-def check_srams(layout, library, partitions, band, results):
+# The SRAM column is one macro wide and centred on the die, on the site grid,
+# so the logic columns are what it leaves on either side.
+def check_srams(layout, srams, band, column, results):
     die = layout.die
-    centre_x = (die[0] + die[2]) / 2
-    half = SRAM_COLUMN_UM * layout.dbu / 2
-    column = (centre_x - half, centre_x + half)
-    srams = [item for item in blocks(layout, library) if item[1].name not in partitions]
     outside = [component.name for component, master, box in srams
-               if box[0] < column[0] or box[2] > column[1] or box[1] < band[0] or box[3] > band[1]]
+               if box[0] != column[0] or box[2] != column[1] or box[1] < band[0] or box[3] > band[1]]
     results.add('sram column', len(srams) == 2 * SLOTS_PER_CLUSTER and not outside,
                 f"{len(srams)} SRAMs, column x = {um(layout, column[0]):.2f} to "
-                f"{um(layout, column[1]):.2f} um within the band; outside: {outside[:4] or 'none'}")
+                f"{um(layout, column[1]):.2f} um within the band; off the column: {outside[:4] or 'none'}")
 
-    srams.sort(key=lambda item: -item[2][1])
+    widths = (column[0] - die[0], die[2] - column[1])
+    results.add('logic columns', min(widths) >= round(LOGIC_COLUMN_UM * layout.dbu),
+                f"west {um(layout, widths[0]):.2f} um, east {um(layout, widths[1]):.2f} um, "
+                f"at least {LOGIC_COLUMN_UM}")
+
+    srams = sorted(srams, key=lambda item: -item[2][1])
     for bank in range(len(srams) // 2):
         upper, lower = srams[2 * bank], srams[2 * bank + 1]
         upper_sides = pin_sides(layout, *upper)
@@ -792,8 +824,9 @@ def main():
                     f"target {utilization.TARGETS[args.level]:.0f}% + {utilization.TOLERANCE}")
 
         if args.level == 'cluster':
-            band, channel = check_slots(layout, library, partitions, results)
-            check_srams(layout, library, partitions, band, results)
+            srams, column = sram_column(layout, library, partitions)
+            band, channel = check_slots(layout, library, partitions, column, results)
+            check_srams(layout, srams, band, column, results)
             check_cluster_pins(layout, band, channel, results)
         else:
             check_slot_pins(layout, results)

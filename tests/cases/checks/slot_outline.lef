@@ -9,7 +9,7 @@ MACRO aplite_slot
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   FOREIGN aplite_slot 0 0 ;
-  SIZE 650.88 BY 1254.96 ;
+  SIZE 592.32 BY 1013.04 ;
   SYMMETRY X Y ;
   PIN clk
     DIRECTION INPUT ;
@@ -72,7 +72,7 @@ MACRO aplite_slot
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT 300.02 0 300.22 0.72 ;
+        RECT 246.02 0 246.22 0.72 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -80,7 +80,7 @@ MACRO aplite_slot
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT 301.46 0 301.66 0.72 ;
+        RECT 247.46 0 247.66 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -88,7 +88,7 @@ MACRO aplite_slot
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT 302.90 0 303.10 0.72 ;
+        RECT 248.90 0 249.10 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -96,12 +96,12 @@ MACRO aplite_slot
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT 304.34 0 304.54 0.72 ;
+        RECT 250.34 0 250.54 0.72 ;
     END
   END scan_out[3]
   OBS
     LAYER Metal1 ;
-      RECT 0 0 650.88 1254.96 ;
+      RECT 0 0 592.32 1013.04 ;
   END
 END aplite_slot
 

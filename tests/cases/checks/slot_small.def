@@ -6,7 +6,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN aplite_slot ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 48000 22680 ) ;
+DIEAREA ( 0 0 ) ( 592320 1013040 ) ;
 ROW ROW_0 CoreSite 0 0 N DO 100 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 0 3780 FS DO 100 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 0 7560 N DO 100 BY 1 STEP 480 0 ;
