@@ -43,32 +43,7 @@ module fourstate_tb;
   always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
   always #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
 
-  aplite_cluster u_cluster (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .op_valid       (op_valid),
-    .op_bundle      (op_bundle),
-    .op_ready       (op_ready),
-    .res_valid      (res_valid),
-    .res_data       (res_data),
-    .res_ready      (res_ready),
-    .casc_in_valid  (casc_in_valid),
-    .casc_in_data   (casc_in_data),
-    .casc_out_valid (casc_out_valid),
-    .casc_out_data  (casc_out_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_first  (ring_in_first),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_first (ring_out_first),
-    .ring_out_data  (ring_out_data),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  aplite_cluster u_cluster (.*);
 
   // ===========================================================================
   // Checks
