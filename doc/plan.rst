@@ -22,15 +22,14 @@ that is placed four times, as ``u_slot0`` to ``u_slot3``. The top
 (``aplite_cluster``) contains its own logic, eight SRAM macros and the four
 slots. Each level is signed off under its module name against the
 specification's limits for that level. The slot count is the parameter
-``NUM_SLOTS``, planned at 4 and accepted from 2 to 5. It is set after the
-first synthesis to bring the cluster nearest 128,000 cells, and the figures
-below assume 4.
+``NUM_SLOTS``. The requirements plan it at 4 and accept 2 to 5, and it is 4,
+for the reason given in Section 11.1.
 
 The behaviour at the ports and registers (formats, latencies, the bank map,
 the register map and the resets) is specified in "Aplite-DSP cluster:
 interface". Sizes, delays and areas in this document are estimates from the
-kit's libraries and the first floorplan unless a line gives another source.
-Measured figures are kept in the run records.
+kit's libraries and the floorplan of Section 7 unless a line gives another
+source. Measured figures are kept in the run records.
 
 2. Operation
 ============
@@ -122,8 +121,9 @@ The slot executes one 48-bit operation per cycle. Table 1 lists its units.
 
 Every slot input is captured by a register in the slot, and every output
 leaves a register. The top drives each slot input from a transport register
-placed next to the slot's pins. The pins lie on the slot's inner edge, which
-faces the bank band, over the adjacent logic column (Section 7).
+placed next to the slot's pins. The 192 pins lie on the slot's inner edge,
+which faces the bank band, from 8 to 252 µm from the slot's outer corner, so
+that all of them lie over the adjacent logic column (Section 7.3).
 
 3.2 Top
 -------
@@ -403,55 +403,53 @@ southern pair.
 7.2 Outline
 -----------
 
-The outline is sized from the cell-area estimates of Section 11, multiplied by
-1.18 for scan, the clock tree and repair, over the utilization targets of 68%
-in the slots and 62% in the top. Every edge lies on the row (3.78 µm) and site
-(0.48 µm) grid, and each outline, the die's and every slot's, has an even
-number of rows. The rails on the north and south edges then carry the same
-supply (VSS, with the first row unflipped). A copy stacked directly on another
-puts its edge rail on a rail of the same net, and a slot keeps its rail order
-when it is mirrored about the x axis. An odd count such as 1,065 rows would
-put VDD against VSS where two unflipped copies abut.
-
-The outline is derived in these steps:
-
-#. Slot area. 0.552 mm² of placed cells at 68% needs 0.812 mm². The slot is
-   1,356 sites by 332 rows (650.88 x 1254.96 µm), which give 0.817 mm² and a
-   utilization of 67.6%.
-#. Width. Two slot columns of 1,356 sites, a channel of 83 sites (39.84 µm,
-   within the specification's 40 µm) and one spare site at the east edge make
-   2,796 sites, 1342.08 µm.
-#. Height. Three times the width is 4026.24 µm or 1,065.1 rows. The even count
-   below it is 1,064 rows, 4021.92 µm, which keeps the aspect just under 3.0
-   (2.997) with the long axis north-south.
-#. Band. The slots lie against the north and south edges. 1,064 rows less two
-   slots (664 rows) leave 400 rows, 1512.00 µm. The band holds two edge strips
-   of 30.24 µm and the SRAM column of 4 x (2 x 136.97 + 86) = 1439.76 µm. The
-   banks are placed at a pitch of 362.88 µm, which leaves about 3 µm between
-   two banks. The pin channel inside a bank is 86 µm, widened from the first
-   60 µm because the read crossbar's wires overflowed it (see the run record
-   of the first routing).
-#. Top. The die less the four slot outlines leaves 5.398 - 3.267 = 2.130 mm²
-   for the top. Its placed cells (0.510 mm²) and the eight macros (8 x 702.83
-   x 136.97 µm = 0.770 mm²) fill 60% of it, under the 62% target, which would
-   need 2.06 mm².
-#. Die. 1342.08 x 4021.92 µm = 5.40 mm², within the specification's 7 mm².
-
-The north slots start on row 732 and the south slots on row 0. Both are even,
-so the slots' rails continue the phase of the top's rows and their outer rails
-lie on the die's VSS edge rails. The slots of two stacked clusters therefore
-abut on a shared VSS rail with no channel between them. These sizes belong to
-the first floorplan, on which both levels are routed so far.
+The outline is sized from the routed cell areas of both levels over the
+utilization targets of 68% in the slots and 62% in the top. Every edge lies
+on the row (3.78 µm) and site (0.48 µm) grid, and each outline, the die's and
+every slot's, has an even number of rows. The rails on the north and south
+edges then carry the same supply (VSS, with the first row unflipped). A copy
+stacked directly on another puts its edge rail on a rail of the same net, and
+a slot keeps its rail order when it is mirrored about the x axis. An odd count
+such as 973 rows would put VDD against VSS where two unflipped copies abut.
 
 7.2.1 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit ``33e7f42``. The outline that the utilization
-targets give was derived from the routed layouts of that RTL (layout of commit
-``900ae88``, ``make utilization-outline``). The slot's 407,393 µm² of cells
-and the top's 1,298,399 µm² of cells and macros give the sizes in Table 7a.
+The RTL is frozen at commit ``33e7f42``, and the outline was fixed then from
+the routed areas of that RTL (layouts of commit ``900ae88``, ``make
+utilization-outline``). Those first layouts were made on a larger trial
+outline, and the run records keep their figures. The outline is derived in
+these steps:
 
-.. table:: Table 7a. Outline at the targets
+#. Slot area. The slot's 407,393 µm² of routed cells need 599,107 µm² at
+   68%. The slot is 1,234 sites by 268 rows (592.32 x 1013.04 µm), which give
+   600,044 µm² and a utilization of 67.9%. No smaller even row count keeps
+   the slot at or under 68% at this width.
+#. Width. Two slot columns of 1,234 sites, a channel of 83 sites (39.84 µm,
+   within the specification's 40 µm) and one spare site at the east edge make
+   2,552 sites, 1224.96 µm.
+#. Height. Three times the width is 3674.88 µm or 972.2 rows. The even count
+   below it is 972 rows, 3674.16 µm, which keeps the aspect just under 3.0
+   (2.999) with the long axis north-south.
+#. Band. The slots lie against the north and south edges. 972 rows less two
+   slots (536 rows) leave 436 rows, 1648.08 µm. The band holds two edge
+   strips of 30.24 µm and four banks of 2 x 136.97 + 86 = 359.94 µm, 1500.24
+   µm in all. The banks are placed at a pitch of (1648.08 - 2 x 30.24) / 4 =
+   396.90 µm (105 rows), which leaves 36.96 µm between two banks and about 18
+   µm between an outer bank and its edge strip. The pin channel inside a bank
+   is 86 µm, widened from the first 60 µm because the read crossbar's wires
+   overflowed it (see the run record of the first routing).
+#. Top. The die less the four slot outlines leaves 4.501 - 2.400 = 2.101 mm²
+   for the top. Its 528,266 µm² of routed cells and the eight macros (8 x
+   702.83 x 136.97 µm = 0.770 mm²), 1,298,399 µm² together, fill 61.8% of it,
+   under the 62% target, which would need 2.094 mm².
+#. Die. 1224.96 x 3674.16 µm = 4.50 mm², within the specification's 7 mm².
+
+The slot width is the smallest that keeps the top at or under its target. One
+site less (1,233) gives a die of 970 rows and 62.1% in the top. Table 7a
+gives the result.
+
+.. table:: Table 7a. Outline at RTL freeze
 
    ========  ======  =====  =============  ===========  ===========
    Region    Sites   Rows   Width (µm)     Height (µm)  Utilization
@@ -461,67 +459,134 @@ and the top's 1,298,399 µm² of cells and macros give the sizes in Table 7a.
    Top                                                  61.8%
    ========  ======  =====  =============  ===========  ===========
 
-The aspect is 2.999, the channel between the slot columns stays at 83 sites
-(39.84 µm), and the band is 1648.08 µm tall against the 1396.24 µm that the
-column and its edge strips need. Both row counts are even. The north slots
-start on row 704. Neither level has been laid out on this outline yet.
+The north slots start on row 704 (y = 2661.12 µm) and the south slots on row
+0. Both are even, so the slots' rails continue the phase of the top's rows and
+their outer rails lie on the die's VSS edge rails. The slots of two stacked
+clusters therefore abut on a shared VSS rail with no channel between them.
 
 7.3 Regions
 -----------
 
-Table 8 gives the regions of the first floorplan. Coordinates are in µm from
-the die's southwest corner.
+Table 8 gives the regions. Coordinates are in µm from the die's southwest
+corner.
 
 .. table:: Table 8. Floorplan regions
 
    ==================  ======================  =================================================
    Region              Size (µm)               Position and contents
    ==================  ======================  =================================================
-   Die                 1342.08 x 4021.92       2,796 sites by 1,064 rows, 5.40 mm²
-   Slots 0 and 1       650.88 x 1254.96 each   1,356 sites by 332 rows, at x = 0 and 690.72,
-                                               y = 2766.96 to 4021.92
-   Slots 2 and 3       650.88 x 1254.96 each   at x = 0 and 690.72, y = 0 to 1254.96
-   Center channels     39.84 wide              x = 650.88 to 690.72, between the slot
+   Die                 1224.96 x 3674.16       2,552 sites by 972 rows, 4.50 mm²
+   Slots 0 and 1       592.32 x 1013.04 each   1,234 sites by 268 rows, at x = 0 and 632.16,
+                                               y = 2661.12 to 3674.16
+   Slots 2 and 3       592.32 x 1013.04 each   at x = 0 and 632.16, y = 0 to 1013.04
+   Center channels     39.84 wide              x = 592.32 to 632.16, between the slot
                                                columns north and south of the band: cascade
-                                               and ring wires only, with no cells; the
+                                               and ring wires, and a short strip at the die
+                                               edge with the port buffers of the north or
+                                               south pins
+   Bank band           1224.96 x 1648.08       y = 1013.04 to 2661.12
+   Edge strips         1224.96 x 30.24 each    along the band's north and south edges, where
+                                               the cascade and ring wires turn west and the
                                                cascade and ring registers of the north and
-                                               south pins stand in the edge strips
-   Bank band           1342.08 x 1512.00       y = 1254.96 to 2766.96
-   Edge strips         1342.08 x 30.24 each    along the band's north and south edges, where
-                                               the cascade and ring wires turn west
-   SRAM column         702.83 wide             x = 319.68 to 1022.51: four banks north to
-                                               south, each two macros whose pin edges face a
-                                               86 µm pin channel
-   West logic column   319.68 wide             dispatch queue, address generators 0 and 2,
+                                               south pins stand
+   SRAM column         702.83 wide             x = 261.12 to 963.95: four banks north to
+                                               south at a pitch of 396.90, each two macros
+                                               whose pin edges face an 86 µm pin channel
+   West logic column   261.12 wide             dispatch queue, address generators 0 and 2,
                                                read crossbar outputs for slots 0 and 2,
                                                cascade middle stage, ring node, reset and
                                                test
-   East logic column   319.57 wide             result collector, address generators 1 and 3,
+   East logic column   261.01 wide             result collector, address generators 1 and 3,
                                                read crossbar outputs for slots 1 and 3
    ==================  ======================  =================================================
+
+The spare site lies between the east slots and the die's east edge. The
+lower macro of bank 0 (MX) lies at y = 2252.88 µm and its upper macro (R0) at
+y = 2475.85 µm, and each bank to the south lies 396.90 µm lower. The SRAM
+column is centered on the die and snapped to the site grid.
+
+The slot pins lie from 8 to 252 µm from the slot's corner at the die's west
+or east edge, which is x = 8 to 252 µm for slots 0 and 2 and x = 972.48 to
+1216.48 µm for slots 1 and 3. The 192 pins end 9.12 µm (west) and 8.53 µm
+(east) short of the SRAM column, so each transport register stands next to
+its pin in a logic column.
+
+Each center channel carries the cascade and ring wires between the die edge
+and the band on Metal2 and Metal4. A short strip at the die edge holds the
+port buffers of that edge's 75 pins, the input buffers at the north edge and
+the output buffers at the south edge. Each of those pins then drives or loads
+one gate, and the cluster's timing model sees a gate at the pin in place of
+about 1 mm of channel wire. The rest of each channel holds no cells, because
+cells there would take the tracks of those wires. The strip's depth is set in
+the flow's settings.
 
 Because the SRAMs block Metal1 to Metal4, signals that cross the band between
 the logic columns run in the pin channels. The operation, clock, reset and
 test pins lie on the west edge and the result pins on the east edge, both
 within the band's height. The cascade and ring pins lie on the north and south
-edges within the center channel, on Metal4, each south pin at the x offset of
-its north counterpart. Each of those edges has 75 pins, which take 75 of the
-channel's 83 Metal4 tracks. The pin sides and layers are listed in "Aplite-DSP
-cluster: integration notes" (Section 4).
+edges within the center channel, on Metal4 at x = 593.76 to 629.28 µm, each
+south pin at the x offset of its north counterpart. Each of those edges has 75
+pins, which take 75 of the channel's 83 Metal4 tracks. The pin sides and
+layers are listed in "Aplite-DSP cluster: integration notes" (Section 4).
 
-7.4 Cascade
------------
+7.4 Long wires
+--------------
 
-The three cascade stages are placed at the north edge, in the west logic
-column at the band's mid-height, and at the south edge. The center channel
-ends on the SRAM column, and the wires turn west in the edge strips and pass
-through the west logic column. Each of the two long segments runs half the die
-height (2.01 mm) and about 0.35 mm from the channel to the east side of the
-west logic column, about 2.4 mm of wire (estimate). A segment runs from
-register to register, and its 5.2 ns, the same as the accumulate loop's, are
-spent on buffered wire alone. Three stages are the specification's limit of
-three cycles from north to south, and the bank write for the sample ring is
-taken from the middle stage.
+The cascade and the load path cross the die on wires that take a large part
+of a cycle. A buffered wire is taken at 0.7 ns a millimetre at the slow
+corner: a sg13g2_buf_4 every 0.5 mm drives about 0.09 pF of Metal2 to Metal4
+wire in about 0.30 ns, and the wire adds about 0.05 ns (estimates from the
+kit's slow library and the flow's wire resistance and capacitance). Lengths
+are Manhattan distances on the floorplan of Table 8 (estimates).
+
+The time that a register-to-register path has for logic and wire is the 5.2
+ns of Table 5. A cascade input has the 4.07 ns that the port budget leaves
+inside the cluster (Section 11.2), less 0.40 ns of setup, and an output the
+same 4.07 ns less 0.60 ns of clock-to-output, each divided by 1.05 for the
+late derate. The ring pins use the same wires with 19.0 ns inside the
+cluster. The address path into a macro loses the 0.8 ns by which the SRAM
+clock runs early (Section 4.4) and up to 0.5 ns of setup at the macro's
+enable pins. Table 8a compares these times with the wire delays.
+
+.. table:: Table 8a. Long wires
+
+   ==========================  ======  ==========================================  ===========  =========  ==========
+   Path                        Cycle   From and to                                 Length (mm)  Time (ns)  Wire (ns)
+   ==========================  ======  ==========================================  ===========  =========  ==========
+   Cascade inputs              c       north pin, port buffer, north edge strip     1.03         3.5        1.0
+                                       register
+   Cascade north to middle     c+1     north edge strip to the west logic column    1.2          5.2        0.8
+                                       at the band's mid-height
+   Cascade middle to south     c+2     west logic column to the south edge strip    1.2          5.2        0.8
+   Cascade outputs             c+3     south edge strip register, port buffer,      1.03         3.3        1.0
+                                       south pin
+   Load address                I+1     generator at the band's mid-height to the    1.0          4.3        0.7
+                                       address pins of bank 0 or 3
+   Load data                   I+3,    bank 3 output register to the transport      2.2          10.4       1.5
+                               I+4     register at slot 0's pins, through the
+                                       read crossbar register
+   ==========================  ======  ==========================================  ===========  =========  ==========
+
+The input and output rows include the port buffer (0.3 ns). The three
+cascade stages stand in the north edge strip, in the west logic column at the
+band's mid-height (y = 1837.08 µm), and in the south edge strip. The center
+channel ends on the SRAM column, so the wires turn west in the edge strips
+and pass through the west logic column. A word at the north pins in cycle
+``c`` is in the north stage at the end of ``c``, in the middle stage at the
+end of ``c+1`` and in the south stage at the end of ``c+2``, and leaves the
+south pins in ``c+3``. That is the specification's limit of three cycles from
+north to south, and the two segments between the stages spend about 0.8 of
+their 5.2 ns on wire. The bank write for the sample ring is taken from the
+middle stage.
+
+The load path keeps the five cycles of Table 3. The slots farthest from a
+bank have their pins 1.38 to 1.46 mm from that bank's pin channel (slot 0
+from bank 3 and slot 2 from bank 0). The longest load data path, from the
+east end of bank 3's output pins (x = 944.8 µm) to slot 0's pins, is about
+0.1 mm longer than on the first layouts because the band is 36 rows taller.
+It spans the read crossbar cycle and the transport cycle, and its wire takes
+about 1.5 of their 10.4 ns wherever the read crossbar register stands between
+them (estimate).
 
 8. Power grid
 =============
@@ -558,11 +623,11 @@ because the drops of the two levels add.
 =============
 
 The core clock pin sits on the west edge at the middle of the band (y =
-2010.96 µm). One tree serves both levels. Insertion delay from ``core_clk`` to
+1837.08 µm). One tree serves both levels. Insertion delay from ``core_clk`` to
 any flip-flop is targeted at 3.5 ns, against the specification's limit of 4.6
 ns, and the skew between any two flip-flops of the cluster, slots included, is
 at most 0.7 ns. The farthest flip-flops lie in the outer corners of slots 1
-and 3, about 3.35 mm from the pin (Manhattan).
+and 3, about 3.06 mm from the pin (Manhattan).
 
 Each slot builds a tree from its clock pin. The top delivers the clock to each
 slot pin at the target less the latency in the slot's timing view, so that the
@@ -600,37 +665,56 @@ configuration ring, which reads and writes any word.
 11.1 Cells and area
 -------------------
 
-Table 11 summarizes the budgets that the design is built to. Placed area is
-taken as 1.18 times synthesized area.
+Table 11 summarizes the budgets that the design is built to. Cell counts are
+those of synthesis, and areas those of the routed layouts from which the
+outline was fixed (Section 7.2.1).
 
 .. table:: Table 11. Budgets
 
-   ====================  ==================  ==================  ================================
-   Item                  Slot                Top                 Source
-   ====================  ==================  ==================  ================================
-   Cells                 26,000              24,000              estimate
-   Cell ceiling          52,000              48,000              specification
-   Synthesized area      0.47 mm²            0.43 mm²            estimate, about 18 µm² a cell
-   Placed area           0.55 mm²            0.51 mm²            x 1.18
-   Macros                none                0.77 mm²            eight macros of 96,267 µm²
-   Level area            0.817 mm²           2.130 mm²           outline, top less slot outlines
-   Utilization           67.6% (target 68%)  60% (target 62%)    placed cells and macros over
-                                                                 level area
-   Routing layers        Metal1 to Metal4    Metal1 to Metal5    specification
-   Supply pins           Metal5              TopMetal1           specification
-   Static IR drop        1.5%                1.5%                specification, 3% together
-   ====================  ==================  ==================  ================================
+   =====================  ==================  ==================  ==================================
+   Item                   Slot                Top                 Source
+   =====================  ==================  ==================  ==================================
+   Cells                  22,528              16,842              synthesis (``make synth-slot``,
+                                                                  ``make synth-cluster``)
+   Cells, estimate        about 26,000        about 24,000        requirements
+   Cell ceiling           52,000              48,000              specification
+   Routed cell area       0.407 mm²           0.528 mm²           routed layouts of commit
+                                                                  ``900ae88``
+   Macros                 none                0.770 mm²           eight macros of 96,267 µm²
+   Level area             0.600 mm²           2.101 mm²           outline, top less slot outlines
+   Utilization            67.9% (target 68%)  61.8% (target 62%)  routed cells and macros over
+                                                                  level area
+   Routing layers         Metal1 to Metal4    Metal1 to Metal5    specification
+   Supply pins            Metal5              TopMetal1           specification
+   Static IR drop         1.5%                1.5%                specification, 3% together
+   =====================  ==================  ==================  ==================================
 
-The cluster comes to 128,000 cells, 2.30 mm² of synthesized cells and 0.77 mm²
-of SRAM on a 5.40 mm² die (estimates).
+The cluster comes to 4 x 22,528 + 16,842 = 106,954 cells at synthesis,
+against about 128,000 (4 x 26,000 + 24,000) in the requirements' estimates.
+It holds 2.16 mm² of routed cells and 0.77 mm² of SRAM on a 4.50 mm² die. The
+design is neither padded nor cut toward the estimate.
+
+``NUM_SLOTS`` stays at 4. The specification gives the load of slot ``k`` its
+own address generator ``k`` ("Aplite-DSP cluster: interface", Sections 5.4
+and 6.3), and the requirements give the top four generators. The banks are
+interleaved by word, so word ``w`` lies in bank ``w mod 4``. In the FIR of
+Section 2.2 the sample loads of slots 0 to 3 fall on four consecutive words,
+one in each bank. A fifth slot's sample load would fall four words after
+slot 0's, in the same bank one row further on, on every sample load of the
+FIR, and the address crossbar would give it slot 0's row and set the
+``conflict`` flag (Section 3.3). Five slots would come nearer to 128,000
+cells (5 x 22,528 + 16,842 = 129,482) but could not run the workload that
+sizes the design, and three slots (84,426 cells) would fall further from it.
 
 11.2 Port budgets
 -----------------
 
 The port budgets of the interface (Section 9) are counted from the mean clock
-arrival at the port registers, with a minimum delay of 0. Every port group is
-registered next to its pins, and the path inside the cluster is one flip-flop
-and a short wire. Table 12 compares the time that each budget leaves inside
+arrival at the port registers, with a minimum delay of 0. The operation,
+result and slot port groups are registered next to their pins, and the path
+inside the cluster is one flip-flop and a short wire. Each cascade and ring pin
+has a port buffer at the pin, and its register stands in the band's edge
+strip about 1 mm away (Section 7.4). Table 12 compares the time that each budget leaves inside
 the cluster (period less budget less setup uncertainty) with an estimate of
 that path. The slot's ports have a budget of 2.0 ns on both sides.
 
@@ -643,15 +727,18 @@ that path. The slot's ports have a budget of 2.0 ns on both sides.
    ``op_ready``                    3.0           3.47        0.8 (clock-to-output 0.6, wire 0.2)
    ``res_valid``, ``res_data``     2.7           3.77        0.8
    ``res_ready``                   2.7           3.77        1.1 (buffers to 65 load enables, setup)
-   ``casc_*``                      2.4           4.07        0.6 in, 0.8 out
-   ``ring_*``                      20           19.0         1.0
+   ``casc_*``                      2.4           4.07        1.4 in (port buffer 0.3, 1.03 mm of wire
+                                                             0.7, setup 0.4), 1.6 out (clock-to-output
+                                                             0.6, wire 0.7, port buffer 0.3)
+   ``ring_*``                      20           19.0         1.4 in, 1.6 out, as ``casc_*``
    slot ports                      2.0           4.47        0.8 top side, 0.6 slot side
    ==============================  ===========  ===========  ==========================================
 
-Where two clusters abut, the cascade output path of one (0.8 ns) meets the
-input path of the other (0.6 ns) with no wire between them. Each stays within
-the 2.4 ns that the other cluster's budget allows, which leaves at least 1.6
-ns for the difference in clock arrival between the two clusters at setup. The
+Where two clusters abut, the cascade output path of one (1.6 ns) meets the
+input path of the other (1.4 ns), and only the two port buffers' short wires
+lie between them. Each stays within the 2.4 ns that the other cluster's budget
+allows, which leaves at least 0.8 ns for the difference in clock arrival
+between the two clusters at setup (estimate). The
 hold side of that difference is set by the chip's clock balance and is checked
 on the two-cluster test top.
 
