@@ -16,8 +16,9 @@ budgets across the level boundary and the corners, the clock and power
 plans, and the design's own hazards. Each finding below was shown with a
 failing case. The plan was then changed, and every row names the test or run
 that covers the change. Rows F1 to F4 come from a second reading of the plan
-after the first review, and rows F5 to F8 from the first routed sign-off
-runs of the cluster.
+after the first review, rows F5 to F8 from the first routed sign-off runs
+of the cluster, and rows F9 to F12 from the plan's changes at RTL freeze,
+worked through the same cases.
 
 2. Findings
 ===========
@@ -159,7 +160,7 @@ rule would be missed.
        matching pin offsets put VSS on VDD. DRC, LVS and IR drop of one
        cluster all pass.
      - serious
-     - The die has an even number of rows (1,066), so both edge rails carry
+     - The die has an even number of rows (972), so both edge rails carry
        the same supply. Slot outlines also have an even row count.
      - Floorplan check in CI (even row count, same supply on both edge
        rails); LVS of the two-cluster GDS (not built yet).
@@ -233,3 +234,71 @@ rule would be missed.
        cluster 1.44 to 1.46 ns inside the slots.
      - ``make report-LEVEL`` against sign-off ``slack``; the views' latency
        against the slot's sign-off.
+   * - F9
+     - The first layouts, on a trial outline of 1342.08 x 4021.92 µm, left
+       the routed slot at 49.9% and the top at 61.0%, against the 68% and
+       62% that the specification fixes at RTL freeze. At the targets the
+       die shrinks to 1224.96 x 3674.16 µm, the logic columns narrow from
+       319.68 µm to 261.12 µm (west) and 261.01 µm (east), and the band
+       grows from 400 to 436 rows.
+     - moderate
+     - Both levels move to the outline at RTL freeze (slot 1,234 sites by
+       268 rows, die 2,552 by 972, north slots from row 704). The regions,
+       pin offsets and long-wire budgets of the plan are derived again for
+       it, and each long wire of the cascade and the load path keeps at
+       least 2.3 ns of its time in hand (estimate).
+     - ``make utilization-outline``; ``make utilization-slot`` and ``make
+       utilization-cluster`` on the first routed layouts of this outline;
+       ``make check-floorplan-slot`` and ``make check-floorplan-cluster``;
+       signoff whole run at both levels (die area of the locked limits).
+   * - F10
+     - With the slot's ports over 8 to 312 µm from its outer corner, as on
+       the trial outline, 32 of its 192 pins (x = 261.12 to 312 µm in slots
+       0 and 2) face the SRAM column instead of a logic column. Their
+       transport registers and wires crowd the edge strip that carries the
+       cascade and ring wires west. The floorplan check passes them, because
+       its logic column width is still the trial's 319.20 µm.
+     - moderate
+     - The slot's ports lie over 8 to 252 µm, which ends 9.12 µm (west) and
+       8.53 µm (east) short of the SRAM column.
+     - ``make check-floorplan-slot`` (pin sides) and ``make
+       check-floorplan-cluster`` (each slot's pins over its logic column),
+       once the check's logic column width is that of this outline (260.64
+       µm).
+   * - F11
+     - On the two-cluster test top (cluster layout of commit ``900ae88``)
+       the cluster's timing model differed from flat timing by 69.6 ps at
+       the north cascade and ring inputs, against 50 ps. Because the center
+       channels held no cells, the first gate behind each of those pins
+       stood at the band edge, about 1.2 mm away (about 1 mm on the frozen
+       outline). The model gives that wire as a lumped pin load (0.38 pF at
+       ``casc_in_data[1]``), which its driver sees without the wire's
+       resistance.
+     - serious
+     - A short strip at the die edge of each center channel holds the
+       cascade and ring port buffers, so that each of those pins drives or
+       loads one gate. This replaces the rule that the channels hold no
+       cells. The rest of each channel still holds none, and the registers
+       stay in the band's edge strips.
+     - ``make pair-compare`` (north inputs within 50 ps at both corners)
+       and ``make pair-slack``; signoff whole run at the cluster (port
+       paths); the row in ``signoff/pending`` until the comparison passes.
+   * - F12
+     - The plan set ``NUM_SLOTS`` after the first synthesis to bring the
+       cluster nearest 128,000 cells. At 22,528 cells a slot and 16,842 in
+       the top that rule picks five slots (129,482 cells against 106,954).
+       A fifth slot's load needs a fifth address generator, which the
+       requirements do not give, and in the FIR its sample load falls four
+       words after slot 0's, in the same bank one row further on, on every
+       sample load. The crossbar then gives it slot 0's row and sets the
+       ``conflict`` flag.
+     - serious
+     - ``NUM_SLOTS`` stays at 4, and the plan states why. The size table
+       gives the synthesized counts (106,954 cells in all) beside the
+       requirements' estimates (about 26,000 a slot and 24,000 in the top).
+       The design is neither padded nor cut.
+     - Bench runs ``test=workload`` (four slots, bit-exact, at most 64
+       cycles an output) and ``test=collide`` (a bank conflict gives every
+       slot on that bank the lowest-numbered slot's row); ``make
+       check-floorplan-cluster`` (slot count); ``make synth-slot`` and
+       ``make synth-cluster`` (cell counts).
