@@ -10,14 +10,14 @@ Aplite-DSP cluster: integration notes
 1. Block
 ========
 
-The Aplite-DSP cluster (``aplite_cluster``) is a hard macro of 1342.08 x
-4021.92 µm (5.40 mm²) on IHP SG13G2 that runs at 150 MHz at the slow corner.
-It is placed in a column between the digital front end on the west and the
-LDPC decoder on the east, and copies abut on their north and south edges. Its
-ports and registers are specified in "Aplite-DSP cluster: interface", and its
-architecture, floorplan and clocking in "Aplite-DSP cluster: plan". The
-outline is that of the first floorplan. It is fixed at RTL freeze from the
-areas of a routed trial.
+The Aplite-DSP cluster (``aplite_cluster``) is a hard macro of 1224.96 x
+3674.16 µm (4.50 mm², 2,552 sites by 972 rows) on IHP SG13G2 that runs at 150
+MHz at the slow corner. It is placed in a column between the digital front end
+on the west and the LDPC decoder on the east, and copies abut on their north
+and south edges. Its ports and registers are specified in "Aplite-DSP cluster:
+interface", and its architecture, floorplan and clocking in "Aplite-DSP
+cluster: plan". The outline was fixed at RTL freeze from the routed areas of
+both levels (plan, Section 7.2.1).
 
 2. Deliverables
 ===============
@@ -54,16 +54,21 @@ the outline make that possible:
 
 * The outline lies on the row (3.78 µm) and site (0.48 µm) grid, so a copy
   stays on the track grid of the one below it.
-* The die has 1,064 rows, an even number. Its north and south edges carry the
+* The die has 972 rows, an even number. Its north and south edges carry the
   same rail (VSS), so the Metal1 rails of two copies meet on the same net at
-  the shared edge.
+  the shared edge. A column of ``n`` copies is ``n`` x 3674.16 µm tall, and
+  its shared edges lie at whole multiples of 3674.16 µm from its south edge.
 * Every north pin has its south counterpart at the same x offset and on the
   same layer (Metal4). The cascade and ring outputs of one copy meet the
   inputs of the copy south of it by abutment, and no routing crosses the
   shared edge.
 * The slots lie against the north and south edges and have an even number of
-  rows (332). Their outer rails are the die's VSS edge rails, and the slots of
-  two copies abut with no channel between them.
+  rows (268), from row 0 and from row 704. Their outer rails are the die's
+  VSS edge rails, and the slots of two copies abut with no channel between
+  them.
+* Inside the cluster each north and south pin meets one port buffer at the
+  die edge, so the net across a shared edge joins two buffers with a short
+  wire.
 
 A flipped copy is not supported, because it would exchange the north and south
 pins. The chip drives ``casc_in_*`` and ``ring_in_*`` of the northmost cluster
@@ -74,35 +79,40 @@ there.
 4. Pins
 =======
 
-Table 2 gives the pin sides. The exact offsets are in the LEF.
+Table 2 gives the pin rows by edge. Within a row the pins are spaced evenly
+in the order listed, bits in ascending order, from the south end of a west or
+east row and from the west end of a north or south row. West and east rows
+alternate between Metal3 and Metal5, beginning with Metal3. Offsets are in µm
+from the die's southwest corner and are nominal. The LEF of the hand-off gives
+each pin's exact shape.
 
-.. table:: Table 2. Pin sides
+.. table:: Table 2. Pin rows
 
-   ======  ==============================================  ===================  ====================
-   Edge    Pins                                            Span                 Layer
-   ======  ==============================================  ===================  ====================
-   West    ``core_clk``, ``core_rst_n``, ``ring_clk``,     y = 1285.20 to       Metal3 and Metal5,
-           ``ring_rst_n``, ``op_valid``, ``op_bundle``,    2736.72 µm           alternating
-           ``op_ready``, ``scan_en``, ``test_mode``,
-           ``scan_in``, ``scan_out``
-   East    ``res_valid``, ``res_data``, ``res_ready``      y = 1810.96 to       Metal3 and Metal5,
-                                                           2210.96 µm           alternating
-   North   ``casc_in_valid``, ``casc_in_data``,            x = 652.32 to        Metal4
-           ``ring_in_valid``, ``ring_in_first``,           687.84 µm
-           ``ring_in_data``
-   South   ``casc_out_valid``, ``casc_out_data``,          as north, same       Metal4
-           ``ring_out_valid``, ``ring_out_first``,         offsets
-           ``ring_out_data``
-   ======  ==============================================  ===================  ====================
+   ===========  ====================================================  =====  ====================  ==========  ==================
+   Row          Pins, in order                                        Count  Span (µm)             Pitch (µm)  Layer
+   ===========  ====================================================  =====  ====================  ==========  ==================
+   West, lower  ``scan_in[20:0]``, ``scan_en``, ``test_mode``,        140    y = 1043.28 to        5.639       Metal3 and Metal5
+                ``ring_clk``, ``ring_rst_n``, ``core_rst_n``,                1827.08
+                ``op_valid``, ``op_ready``, ``op_bundle[111:0]``
+   West, clock  ``core_clk``                                          1      y = 1837.08                       Metal3
+   West, upper  ``op_bundle[223:112]``, ``scan_out[20:0]``            133    y = 1847.08 to        5.938       Metal3 and Metal5
+                                                                             2630.88
+   East         ``res_ready``, ``res_valid``, ``res_data[63:0]``      66     y = 1637.08 to        6.154       Metal3 and Metal5
+                                                                             2037.08
+   North        ``casc_in_valid``, ``casc_in_data[63:0]``,            75     x = 593.76 to         0.48        Metal4
+                ``ring_in_valid``, ``ring_in_first``,                        629.28
+                ``ring_in_data[7:0]``
+   South        ``casc_out_valid``, ``casc_out_data[63:0]``,          75     as north, same        0.48        Metal4
+                ``ring_out_valid``, ``ring_out_first``,                      offsets
+                ``ring_out_data[7:0]``
+   ===========  ====================================================  =====  ====================  ==========  ==================
 
-``core_clk`` lies on Metal3 at the middle of the west edge (y = 2010.96 µm),
-which is the middle of the band between the slots. The other west pins are
-spaced evenly in two rows, y = 1285.20 to 2000.96 µm and 2020.96 to 2736.72
-µm, which keep clear of the band's 30.24 µm edge strips and 10 µm clear of
-``core_clk``. The east pins are spaced evenly in one row centered on the same
-height. In each row the layer alternates between Metal3 and Metal5 from the
-south end, beginning with Metal3. The north and south pins lie in the center
-channel between the slot columns at the Metal4 track pitch of 0.48 µm.
+``core_clk`` lies at the middle of the west edge, which is the middle of the
+band between the slots. The other west pins keep clear of the band's 30.24 µm
+edge strips and 10 µm clear of ``core_clk``, and the east pins are centered
+on the same height over 400 µm. The north and south pins lie in the center
+channel between the slot columns (x = 592.32 to 632.16 µm) at the Metal4
+track pitch, so pin ``i`` of either row lies at x = 593.76 + 0.48 ``i`` µm.
 
 5. Supply
 =========
@@ -120,12 +130,12 @@ pins is not part of that budget.
 
 ``core_clk`` runs at 150 MHz in functional mode. Its insertion delay inside
 the cluster is targeted at 3.5 ns against the specification's limit of 4.6 ns,
-and the Liberty models carry the measured value. The chip
-balances its tree against that delay, both with its other sinks on
-``core_clk`` and between the clusters of a column. A difference in clock
-arrival between two abutted clusters is taken from the cascade's margins, of
-which at least 1.6 ns remain at setup. The difference allowed at hold is found
-on the two-cluster test top (Section 10).
+and the Liberty models carry the measured value. The chip balances its tree
+against that delay, both with its other sinks on ``core_clk`` and between the
+clusters of a column. A difference in clock arrival between two abutted
+clusters is taken from the cascade's margins, of which at least 0.8 ns remain
+at setup (estimate, plan Section 11.2). The difference allowed at hold is
+found on the two-cluster test top (Section 10).
 
 ``ring_clk`` runs at 25 MHz and is asynchronous to ``core_clk``. The cluster
 generates and divides no clock.
@@ -136,9 +146,11 @@ generates and divides no clock.
 The port budgets are given in the interface (Section 9). They are counted from
 the mean clock arrival at the cluster's port registers, not from the clock
 pin, so the chip's timing adds the insertion delay of the Liberty model. Every
-budget has a minimum of 0 ns. Every port group is registered next to its pins
-inside the cluster, and ``res_ready`` acts in the cycle in which it is
-sampled. Ports without a named budget, the test ports among them, are timed at
+budget has a minimum of 0 ns. The operation and result port groups are
+registered next to their pins inside the cluster, and ``res_ready`` acts in
+the cycle in which it is sampled. Each cascade and ring pin meets one port
+buffer at the die edge, and its register stands about 1 mm inside, at the
+edge of the bank band (plan, Section 7.4). Ports without a named budget, the test ports among them, are timed at
 the specification's floor of 30% of the period on each side (2.0 ns in
 ``func`` mode and 12 ns in ``shift`` mode).
 
@@ -202,9 +214,9 @@ by writing and reading them over the configuration ring (interface, Section
 
 The test top ``aplite_pair`` stacks two clusters as the modem does. The
 cluster ``u_north`` lies directly on ``u_south``, both in orientation R0, on a
-die of 1422.72 x 8043.84 µm that is exactly two outlines tall. The cascade
+die of 1305.60 x 7348.32 µm that is exactly two outlines tall. The cascade
 and ring outputs of ``u_north`` meet the inputs of ``u_south`` by abutment at
-y = 4021.92 µm, and the 75 nets there carry no cell and no wire of the test
+y = 3674.16 µm, and the 75 nets there carry no cell and no wire of the test
 top. Each cluster has operation ports of its own on the west edge and result
 ports on the east edge, each at the height and on the layer of the cluster
 pin that it serves. The clocks, the resets, ``scan_en`` and ``test_mode`` are
@@ -223,13 +235,14 @@ GDS of the hand-off (Table 7), with the clusters as fixed macros.
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
 so the views include it for each corner (2.490 ns slow, 1.596 ns typical and
-1.093 ns fast for ``core_clk`` in the run below). Once the tree is built, the
-test top's constraints add it to the clock at the cluster's ``core_clk`` or
-``ring_clk`` pin. The two clock trees of the test top reach both clusters'
-pins with 787 ps (``core_clk``) and 1348 ps (``ring_clk``) of insertion and
-under 1 ps of skew, as the tree builder reports them. The flow repairs no timing after the
-tree, because one set of constraints for both corners can hold only one of
-these arrivals. Each corner is judged in a session of its own instead.
+1.093 ns fast for ``core_clk`` in the run below, on the trial-outline layout).
+Once the tree is built, the test top's constraints add it to the clock at the
+cluster's ``core_clk`` or ``ring_clk`` pin. In that run the two clock trees of
+the test top reach both clusters' pins with 787 ps (``core_clk``) and 1348 ps
+(``ring_clk``) of insertion and under 1 ps of skew, as the tree builder
+reports them. The flow repairs no timing after the tree, because one set of
+constraints for both corners can hold only one of these arrivals. Each corner
+is judged in a session of its own instead.
 
 The checks of the exit criterion are ``make pair-drc``, ``make pair-slack``
 and ``make pair-compare`` (together ``make pair-checks``). The model run
@@ -240,14 +253,17 @@ eight slot instances. Both runs use the same constraints in mode ``func``.
 The ``shift`` mode is not timed on the test top, because the views are written
 with ``test_mode`` held at 0.
 
-The figures below come from a run on the cluster layout of commit ``900ae88``
-(layout checksum ``02f49e0a32468804``), the one of the cluster's whole
-sign-off, with the slot layout of the same commit and the test top and its
-checks of commit ``1c90846`` (``make views-cluster``, ``make synth-pair``,
-``make layout-pair``, ``make pair-checks``). A first run on the same layout
-gave the same figures. The detailed router ends with no violation over the whole die
-and none within 10 µm of the shared edge. Table 5 gives the slack of the test
-top.
+The figures below come from the trial-outline layout of commit ``900ae88``, on
+which the cluster measured 1342.08 x 4021.92 µm, the test top 1422.72 x
+8043.84 µm and the shared edge lay at y = 4021.92 µm. They stand until the
+test top is run on the outline of Section 1. The run used the cluster layout
+of commit ``900ae88`` (layout checksum ``02f49e0a32468804``), the one of the
+cluster's whole sign-off, with the slot layout of the same commit and the test
+top and its checks of commit ``1c90846`` (``make views-cluster``, ``make
+synth-pair``, ``make layout-pair``, ``make pair-checks``). A first run on the
+same layout gave the same figures. The detailed router ends with no violation
+over the whole die and none within 10 µm of the shared edge. Table 5 gives the
+slack of the test top.
 
 .. table:: Table 5. Test top slack in mode func
 
@@ -282,20 +298,23 @@ row gives the worst difference (model less flat) over the paths of its group.
 
 Every group but one agrees within the limit of 50 ps. The north inputs
 (``casc_in_*`` and ``ring_in_*``) do not, at 49 of 75 paths at the slow
-corner and 4 at the fast corner. Each of these pins leads into about 1.2 mm
-of wire inside the cluster, through the centre channel to the band edge, and
-the model gives that wire as a lumped pin capacitance (0.38 pF at
+corner and 4 at the fast corner. On that layout each of these pins led into
+about 1.2 mm of wire inside the cluster, through the center channel to the
+band edge, and the model gives that wire as a lumped pin capacitance (0.38 pF at
 ``casc_in_data[1]``). The driver outside sees the wire's resistance in the
 flat run and the whole capacitance in the model run, which makes it about
 80 ps slower in the model (0.449 against 0.368 ns at ``casc_in_data[1]``,
 slow corner). The model is pessimistic at setup and optimistic at hold by
 that much. Inside a column the same pins are driven across the shared edge by
-the cluster above, and there the two runs agree within 40 ps.
+the cluster above, and there the two runs agree within 40 ps. On the outline
+of Section 1 each of these pins meets a port buffer at the die edge (plan,
+Section 7.3), which gives the model a gate load in place of the channel wire.
+The comparison has not been run on that outline yet.
 
-The check also fails because the flat run has 78 drivers without
-parasitics. They are the tie cells of both clusters and of their slots, and
-four register outputs in each slot whose net names differ between the
-netlist and the flow's SPEF. None of them lies on a compared path. The 26 operation bits that the
+The check also fails because the flat run has 78 drivers without parasitics.
+They are the tie cells of both clusters and of their slots, and four register
+outputs in each slot whose net names differ between the netlist and the flow's
+SPEF. None of them lies on a compared path. The 26 operation bits that the
 cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
 path in either run.
 
@@ -333,11 +352,15 @@ free. The constraints of each mode are those of the interface.
 
 These items wait for layout and test runs that have not been made:
 
-* The pin offsets, the insertion delay and the scan chain lengths come from
-  the first routed layout.
-* The model of the north cascade and ring inputs differs from flat timing by
-  up to 70 ps (Section 10), against the limit of 50 ps. A buffer at each of
-  these pins would give the model a gate load in place of the channel wire.
+* The pin offsets of Section 4 follow from the flow's pin placement on the
+  outline of Section 1 and have not yet been read from a routed layout of it.
+* The insertion arrivals of the views, the test top's clock trees, slack and
+  model against flat timing (Section 10) and the scan chain lengths come from
+  the trial-outline layout of commit ``900ae88``.
+* On that layout the model of the north cascade and ring inputs differed
+  from flat timing by up to 69.6 ps (Section 10), against the limit of 50 ps.
+  The port buffers at the die edge give these pins a gate load, and the
+  comparison is to be run again on the outline of Section 1.
 * The flow's SPEF of the slot names four register output nets differently
   from the netlist written from the same layout, so a flat run leaves them
   without parasitics.
@@ -351,10 +374,11 @@ These items wait for layout and test runs that have not been made:
 12. Status
 ==========
 
-The views and the two-cluster test top of Section 10 come from the routed
-cluster layout whose whole sign-off ends SIGNOFF OPEN (see the README), and
-their figures will change with the next layout. The RTL is frozen. The
-outline that the utilization targets give is smaller than the trial outline
-of these notes (plan, Section 7.2.1), and the pin offsets change with it
-once both levels are laid out again. Every other figure in these notes is a
-target or an estimate from the plan.
+The RTL is frozen, and the outline of Section 1 was fixed with it. The
+outline, the pin offsets and the stacking rules of these notes are those of
+that outline, on which neither level has been laid out yet. The measured
+figures (the insertion arrivals of the views and the test top's clock trees,
+slack and model against flat timing in Section 10) come from the
+trial-outline layout of commit ``900ae88``, whose whole cluster sign-off ends
+SIGNOFF OPEN (see the README), and will change with the next layout. Every
+other figure in these notes is a target or an estimate from the plan.
