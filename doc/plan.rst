@@ -490,8 +490,9 @@ corner.
                                                cascade and ring registers of the north and
                                                south pins stand
    SRAM column         702.83 wide             x = 261.12 to 963.95: four banks north to
-                                               south at a pitch of 396.90, each two macros
-                                               whose pin edges face an 86 µm pin channel
+                                               south at a pitch of 396.90 µm, each two
+                                               macros whose pin edges face an 86 µm pin
+                                               channel
    West logic column   261.12 wide             dispatch queue, address generators 0 and 2,
                                                read crossbar outputs for slots 0 and 2,
                                                cascade middle stage, ring node, reset and
@@ -514,9 +515,9 @@ its pin in a logic column.
 Each center channel carries the cascade and ring wires between the die edge
 and the band on Metal2 and Metal4. A short strip at the die edge holds the
 port buffers of that edge's 75 pins, the input buffers at the north edge and
-the output buffers at the south edge. Each of those pins then drives or loads
-one gate, and the cluster's timing model sees a gate at the pin in place of
-about 1 mm of channel wire. The rest of each channel holds no cells, because
+the output buffers at the south edge. Each north pin then loads one gate and
+each south pin is driven by one, and the cluster's timing model sees a gate
+at the pin in place of about 1 mm of channel wire. The rest of each channel holds no cells, because
 cells there would take the tracks of those wires. The strip's depth is set in
 the flow's settings.
 
