@@ -31,11 +31,11 @@ model:
 	cd model && python3 -m unittest discover -s tests
 
 # The committed cases equal what their generators write, and the model
-# agrees with every case
+# agrees with every case (the checks' bad inputs are not cases)
 cases:
 	python3 tests/gen/make_cases.py
 	git diff --exit-code --stat -- tests/cases
-	PYTHONPATH=model python3 -m aplite_model tests/cases/*/
+	PYTHONPATH=model python3 -m aplite_model $(filter-out tests/cases/checks/,$(wildcard tests/cases/*/))
 
 # Sign-off's function checks on the RTL and the testbench, each in its own
 # folder (a run empties its folder)
