@@ -133,10 +133,10 @@ module aplite_config #(
           end
         end
         ACCESS_EXECUTE: begin
-          if (register_access || (bank_grant && access_write)) begin
+          if (register_write || (bank_grant && access_write)) begin
             access_state <= ACCESS_ACKNOWLEDGE;
             acknowledge  <= 1'b1;
-          end else if (bank_grant) begin
+          end else if (register_access || bank_grant) begin
             access_state <= ACCESS_READ;
             read_wait    <= 2'd0;
           end
@@ -254,6 +254,27 @@ module aplite_config #(
   assign generator_index  = access_address[3:1];
   assign generator_set    = access_address[0];
 
+  // A register read waits in ACCESS_READ like a bank read. The word select
+  // is registered from the held address, so the decode and the wide select
+  // across the band take a cycle each.
+  logic                 select_status;
+  logic [NUM_SLOTS-1:0] select_generator;
+  logic                 select_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_status    <= 1'b0;
+      select_generator <= '0;
+      select_set       <= 1'b0;
+    end else begin
+      select_status <= access_address == STATUS_REGISTER;
+      for (int index = 0; index < NUM_SLOTS; index++) begin
+        select_generator[index] <= generator_region && (generator_index == 3'(index));
+      end
+      select_set <= generator_set;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       generator_write <= '0;
@@ -266,12 +287,12 @@ module aplite_config #(
 
   always_comb begin
     register_word = 64'd0;
-    if (access_address == STATUS_REGISTER) begin
+    if (select_status) begin
       register_word = status_word;
     end
     for (int index = 0; index < NUM_SLOTS; index++) begin
-      if (generator_region && (generator_index == 3'(index))) begin
-        register_word = generator_view[128*index + 64*generator_set +: 64];
+      if (select_generator[index]) begin
+        register_word = generator_view[128*index + 64*select_set +: 64];
       end
     end
   end
@@ -283,10 +304,8 @@ module aplite_config #(
   // Crossing data register, so it has no reset. The ring node takes it only
   // after it has seen the acknowledge, and it is loaded before that rises.
   always_ff @(posedge clk) begin
-    if (register_access && !access_write) begin
-      read_data <= register_word;
-    end else if ((access_state == ACCESS_READ) && (read_wait == 2'd2)) begin
-      read_data <= port_read_data[64*access_address[1:0] +: 64];
+    if ((access_state == ACCESS_READ) && (read_wait == 2'd2)) begin
+      read_data <= access_space ? port_read_data[64*access_address[1:0] +: 64] : register_word;
     end
   end
 
