@@ -79,6 +79,8 @@ export PIN_REGISTER_CLEARANCE = 2.0
 # short wire saved. The output pins' load is held by CAP_MARGIN instead.
 export SRAM_REGISTER_PINS     =
 
+# Extraction and estimates take the technology LEF's via resistance
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/route_layers.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins_cluster.tcl
@@ -137,7 +139,8 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts_cluster.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 export SRAM_CLOCK_PORT        = core_clk
 export SRAM_CLOCK_LEAD        = 0.8
-export SRAM_CLOCK_STAGE       = 0.15
+# The buffer and its wire to four SRAM clock pins took 0.45 to 0.6 ns.
+export SRAM_CLOCK_STAGE       = 0.5
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_4
 export SRAM_CLOCK_TRIES       = 12
 
@@ -147,7 +150,7 @@ export SRAM_CLOCK_TRIES       = 12
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl
 export ROUTE_ADJUSTMENT     = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export SLOT_DIODE_CELL      = sg13g2_antennanp
-export SRAM_OUTPUT_REACH    = 60
+export SRAM_OUTPUT_REACH    = 40
 export SRAM_OUTPUT_BUFFER   = sg13g2_buf_4
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_route.tcl
 export ROUTED_SETUP_MARGIN  = 0.25
@@ -155,3 +158,12 @@ export ROUTED_HOLD_MARGIN   = 0.05
 export ROUTED_LIMIT_MARGIN  = 15
 # Filler only: decap cells placed after routing break rule M1.b.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Routed ECO
+# ------------------------------------------------------------------------------
+# Repairs on the sign-off parasitics aim just past zero; limits keep a little
+# margin for the changed nets, which are routed again.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.03
+export ECO_LIMIT_MARGIN = 5

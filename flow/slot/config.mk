@@ -38,6 +38,8 @@ export ROW_HEIGHT     = 3.78
 export DIE_AREA       = 0 0 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLOT_SITES) * $(SITE_WIDTH), $(SLOT_ROWS) * $(ROW_HEIGHT) }')
 export CORE_AREA      = $(DIE_AREA)
 export MACRO_PLACE_HALO = 0 0
+# Extraction and estimates take the technology LEF's via resistance
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export MAKE_TRACKS    = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL  = $(FLOW_SCRIPTS)/route_layers.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_slot.tcl
@@ -99,3 +101,12 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Obstruction shapes in the abstract are detailed only near the outline (um),
 # where the cluster's wires reach the slot pins.
 export VIEW_EDGE_DETAIL = 10
+
+# ------------------------------------------------------------------------------
+# Routed ECO
+# ------------------------------------------------------------------------------
+# Repairs on the sign-off parasitics aim just past zero; limits keep a little
+# margin for the changed nets, which are routed again.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.03
+export ECO_LIMIT_MARGIN = 5
