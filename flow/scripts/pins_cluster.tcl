@@ -22,11 +22,11 @@ set channel_start [expr {ceil(($slot_width + 1.0) / $track) * $track}]
 set north [ordered_ports {casc_in_valid casc_in_data* ring_in_valid ring_in_first ring_in_data*}]
 set south [ordered_ports {casc_out_valid casc_out_data* ring_out_valid ring_out_first ring_out_data*}]
 if {[llength $north] != [llength $south]} {
-  utl::error FLW 940 "north and south edges have [llength $north] and [llength $south] ports"
+  utl::error FLW 938 "north and south edges have [llength $north] and [llength $south] ports"
 }
 set channel_end [expr {$channel_start + ([llength $north] - 1) * $track}]
 if {$channel_end > $slot_width + $::env(SLOT_CHANNEL) - 1.0} {
-  utl::error FLW 941 "cascade and ring ports do not fit in the centre channel"
+  utl::error FLW 939 "cascade and ring ports do not fit in the centre channel"
 }
 place_port_row $north north $channel_start $channel_end Metal4
 place_port_row $south south $channel_start $channel_end Metal4

@@ -5,7 +5,8 @@
 # strip of PORT_BUFFER_ROWS rows at the die edge, so that the pin sees one
 # gate and not the millimetre of channel wire behind it. The cells are
 # staggered over the strip's rows under their pins, in pin order, and left
-# for detailed placement to legalize.
+# for detailed placement to legalize. They are kept from later repairs,
+# which removed one whose load lay a millimetre away.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set site [expr {round($::env(SITE_WIDTH) * [$block getDbUnitsPerMicron])}]
@@ -59,11 +60,12 @@ dict for {edge pins} $edges {
     $cell setLocation $cell_x $cell_y
     $cell setOrient $orient
     $cell setPlacementStatus PLACED
+    set_dont_touch [get_cells [$cell getName]]
     incr moved
     incr index
   }
 }
 if {[llength $missing]} {
-  utl::error FLW 960 "pins without a single port cell: [lrange $missing 0 9]"
+  utl::error FLW 964 "pins without a single port cell: [lrange $missing 0 9]"
 }
-utl::info FLW 961 "port cells at the north and south pins: $moved"
+utl::info FLW 965 "port cells at the north and south pins: $moved"

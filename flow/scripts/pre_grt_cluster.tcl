@@ -42,6 +42,22 @@ foreach slot [$block getInsts] {
 }
 utl::info FLW 950 "$::slot_diodes antenna diodes at the slot edges"
 
+# The SRAM address inputs are reached over the longest wires of the band,
+# and the sign-off antenna check sums their Metal2 and Metal3 ratios, which
+# the router's own check does not. Each gets a diode beside its pin.
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [string match {?_ADDR*} [[$iterm getMTerm] getName]]} {
+      add_diode $net [$iterm getBBox]
+    }
+  }
+}
+utl::info FLW 952 "$::slot_diodes antenna diodes at the slot edges and SRAM address pins"
+
 # ------------------------------------------------------------------------------
 # SRAM output buffers
 # ------------------------------------------------------------------------------
