@@ -12,6 +12,11 @@ SIGNOFF_LEVELS := slot cluster
 
 include $(PROJECT_ROOT)/tools/tools.mk
 
+# Corners of the parasitics that the routed ECO reads, by the sign-off
+# command's names
+ECO_CORNER_SLOW := slow_1p08V_125C
+ECO_CORNER_FAST := fast_1p32V_m40C
+
 PICTURE_EXE   ?= openroad
 PICTURE_WIDTH ?= 500
 REPORT_MODE   ?= func
@@ -43,8 +48,8 @@ bench-checks:
 	signoff run signoff/aplite_slot.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/slot-bench
 	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster-bench
 
-# The flow at full size to GDS: the slot first, its views, then the cluster,
-# with the slack and utilization reports of both modes
+# The flow at full size to GDS: the slot first, its views, then the cluster
+# and its routed ECO, with the slack and utilization reports of both modes
 flow-checks:
 	$(MAKE) synth-slot
 	$(MAKE) layout-slot
@@ -53,6 +58,7 @@ flow-checks:
 	$(MAKE) views-slot
 	$(MAKE) synth-cluster
 	$(MAKE) layout-cluster
+	$(MAKE) eco-cluster
 	$(MAKE) report-cluster REPORT_MODE=func
 	$(MAKE) report-cluster REPORT_MODE=shift
 
@@ -109,7 +115,7 @@ $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$($(1)_CONFIG) $$(FLOW_TOOL_ARGS) $$(FLOW_OVERRIDES) \
                 -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) layout-$(1) cts-$(1) route-$(1) final-$(1) report-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) layout-$(1) cts-$(1) route-$(1) final-$(1) eco-$(1) report-$(1) picture-$(1)
 
 synth-$(1):
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile -f $$(PROJECT_ROOT)/tools/tools.mk \
@@ -134,6 +140,23 @@ route-$(1):
 	$$($(1)_FLOW) route
 
 final-$(1):
+	$$($(1)_FLOW) finish
+
+# Routed ECO: the sign-off command extracts the final layout, the last
+# misses are repaired on its parasitics, and the final stage is written
+# again. The layout before the ECO is kept as 6_1_fill_routed.odb.
+eco-$(1):
+	mkdir -p $$(BUILD)/$(1)/eco
+	-signoff run signoff/aplite_$(1).toml --only slack,electrical --out $$(BUILD)/$(1)/eco/signoff \
+	  > $$(BUILD)/$(1)/eco/signoff.log 2>&1
+	test -f $$(BUILD)/$(1)/eco/signoff/parasitics/$$(ECO_CORNER_SLOW).spef && test -f $$(BUILD)/$(1)/eco/signoff/parasitics/$$(ECO_CORNER_FAST).spef \
+	  || (tail -20 $$(BUILD)/$(1)/eco/signoff.log; echo "eco-$(1): no sign-off parasitics"; exit 1)
+	cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill_routed.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(PROJECT_ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SPEF_SLOW=$$(BUILD)/$(1)/eco/signoff/parasitics/$$(ECO_CORNER_SLOW).spef ECO_SPEF_FAST=$$(BUILD)/$(1)/eco/signoff/parasitics/$$(ECO_CORNER_FAST).spef > /dev/null
+	test $$($(1)_RESULTS)/6_1_fill.odb -nt $$($(1)_RESULTS)/6_1_fill_routed.odb \
+	  || (tail -20 $$(BUILD)/$(1)/logs/$$(PLATFORM)/$(1)/base/eco.log; echo "eco-$(1): no layout written"; exit 1)
+	grep -A4 '^ECO ' $$(BUILD)/$(1)/logs/$$(PLATFORM)/$(1)/base/eco.log
 	$$($(1)_FLOW) finish
 
 # Slack in the mode REPORT_MODE (func unless given) at both corners.

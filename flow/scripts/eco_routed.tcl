@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# eco_routed.tcl : last repairs on the routed layout
+# ------------------------------------------------------------------------------
+# Run by the flow's 'run' target on the finished layout. The timer reads the
+# parasitics that the sign-off run extracted from this same layout, one SPEF
+# for each corner, so that the repairs see its larger wire resistance and
+# capacitance. Only changed nets are routed again, and the result replaces
+# the filled layout from which the final stage is written.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+
+proc eco_report {title} {
+  puts "ECO $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_capacitance -max_slew -violators
+}
+eco_report "before"
+
+# Each signal net's pins and their places, to find what the repairs touch
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [[$iterm getMTerm] getName]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes]
+
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_LIMIT_MARGIN) -slew_margin $::env(ECO_LIMIT_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# Touched nets lose their wires and are routed again
+set block [ord::get_db_block]
+set touched 0
+dict for {name pins} [net_shapes] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+utl::info FLW 985 "ECO: $touched nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_report "after, on the sign-off parasitics of unchanged nets"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
