@@ -110,7 +110,8 @@ export PLACE_DENSITY      = 0.65
 # Tie cells of the SRAM inputs go beside their pins before legalization, and
 # the cascade and ring port buffers into the channel strips at the die edge.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_dp_cluster.tcl
-export PORT_BUFFER_ROWS     = 6
+export PORT_BUFFER_ROWS     = 10
+export PORT_BUFFER_CELL     = sg13g2_buf_2
 export TIE_CELLS            = sg13g2_tielo sg13g2_tiehi
 export TIE_FANOUT           = 8
 # Routability-driven placement sees the capacity that global routing has.
@@ -153,7 +154,10 @@ export SLOT_DIODE_CELL      = sg13g2_antennanp
 export SRAM_OUTPUT_REACH    = 40
 export SRAM_OUTPUT_BUFFER   = sg13g2_buf_4
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_route.tcl
-export ROUTED_SETUP_MARGIN  = 0.25
+# Sign-off reads 12% more wire capacitance at the slow corner than the
+# flow's extraction, which put long-wire paths up to 0.48 ns behind the
+# flow's own slack.
+export ROUTED_SETUP_MARGIN  = 0.45
 export ROUTED_HOLD_MARGIN   = 0.05
 export ROUTED_LIMIT_MARGIN  = 15
 # Filler only: decap cells placed after routing break rule M1.b.
