@@ -186,5 +186,97 @@ run.
      - 0
      - 528,266
 
+   * - frozen-slot
+     - ``789881d``
+     - slot
+     - routed
+     - +0.649 (flow)
+     - 0.000
+     - +0.076
+     - 4
+     - 0
+     - 410,156
+
+   * - frozen-c1
+     - ``e745ce5``
+     - cluster
+     - routed
+     - -3.747 (flow)
+     - -349.10
+     - +0.008
+     - 654
+     - 0
+     - 530,140
+
+   * - frozen-c2
+     - ``a6fcbdf``
+     - cluster
+     - routed
+     - -0.164
+     - -0.973
+     - +0.093
+     - 352
+     - 0
+     - 526,610
+
+   * - frozen-c3
+     - ``789881d``
+     - cluster
+     - routed
+     - -0.147
+     - -0.665
+     - +0.051
+     - 843
+     - 0
+     - 
+
+   * - frozen-c5
+     - ``ce4aaf2``
+     - cluster
+     - routed, before ECO
+     - -0.087
+     - -0.168
+     - +0.094
+     - 52
+     - 0
+     - 
+
+   * - frozen-c6
+     - ``ffa0855``
+     - cluster
+     - routed, before ECO
+     - -0.212
+     - -0.642
+     - +0.094
+     - 508
+     - 0
+     - 
+
+   * - frozen-c8
+     - ``05b646a``
+     - cluster
+     - routed, before ECO
+     - +0.027
+     - 0.000
+     - +0.103
+     - 138
+     - 0
+     - 536,280
+
+   * - frozen-c8-eco
+     - ``05b646a``
+     - cluster
+     - routed ECO
+     - +0.085
+     - 0.000
+     - +0.103
+     - 138
+     - 0
+     - 
+
+On the frozen outline the slot's row gives the flow's own slack, and the
+cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
+where marked; overflow there is counted against the adjusted capacity.
+
 Records: ``first_placement.rst``, ``placement_repair.rst``,
-``routing_first_pass.rst``.
+``routing_first_pass.rst``, ``closure_frozen_outline.rst``.
