@@ -17,8 +17,9 @@ plans, and the design's own hazards. Each finding below was shown with a
 failing case. The plan was then changed, and every row names the test or run
 that covers the change. Rows F1 to F4 come from a second reading of the plan
 after the first review, rows F5 to F8 from the first routed sign-off runs
-of the cluster, and rows F9 to F12 from the plan's changes at RTL freeze,
-worked through the same cases.
+of the cluster, rows F9 to F12 from the plan's changes at RTL freeze,
+worked through the same cases, and rows F13 and F14 from the routed runs on
+the frozen outline.
 
 2. Findings
 ===========
@@ -302,3 +303,32 @@ rule would be missed.
        slot on that bank the lowest-numbered slot's row); ``make
        check-floorplan-cluster`` (slot count); ``make synth-slot`` and
        ``make synth-cluster`` (cell counts).
+   * - F13
+     - A register read decoded the held address and selected one of nine
+       64-bit words (STATUS and the eight generator words) across the band
+       in the same core cycle. On routed layouts of the frozen outline the
+       path missed setup at the slow corner by 0.15 to 1.9 ns, through
+       17 to 25 stages and long wires from both logic columns.
+     - moderate
+     - A register read waits in ``ACCESS_READ`` as a bank read does, and
+       the word select is registered from the held address. The response
+       time that the specification leaves free (within 64 ``ring_clk``
+       cycles of the read's last byte) holds, since two core cycles are a
+       third of a ring cycle.
+     - Bench runs ``test=ring`` and ``test=resets`` (register reads and
+       reads at the core reset release); signoff ``slack`` at the cluster;
+       ``runs/closure_frozen_outline.rst``.
+   * - F14
+     - The clock plan joins each bank's SRAM clock pins to the core clock
+       tree ahead of the bank registers, but names no rule for which net
+       feeds them. On the frozen outline the join took a net of the ring
+       clock's tree for bank 3 and the output of a result collector clock
+       gate for bank 1. Bank 1 would then stop whenever that gate was off,
+       and core paths into bank 3 were timed against the ring clock (-3.75
+       ns).
+     - serious
+     - The feed of each bank is one of the nets that the core clock port
+       reaches through buffers and inverters alone, never a gated branch
+       or another clock's tree.
+     - ``make flat-clock`` (SRAM clock arrivals); signoff ``clocks`` and
+       ``slack`` at the cluster; the clock tree step's log (``FLW-0945``).

@@ -306,7 +306,10 @@ is about eleven levels, or about 0.47 ns a level (estimate).
 The macro's clock-to-output is 5.32 ns at the slow corner, most of the 6.666
 ns period. The SRAM clock pins are therefore left off the tree during clock
 tree synthesis and joined afterwards to a node about 0.8 ns ahead of the leaf
-buffers of the output registers. Table 6 derives what remains.
+buffers of the output registers. That node is a net of the free core clock
+tree, which the clock port reaches through buffers and inverters alone,
+never a branch behind a clock gate or a net of the ring clock's tree.
+Table 6 derives what remains.
 
 .. table:: Table 6. SRAM read budget
 
