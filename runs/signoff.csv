@@ -16,19 +16,19 @@ aplite_cluster,setup_slack_ns,-0.124006
 aplite_cluster,synth_cells,16879
 aplite_cluster,timed_endpoints,33349
 aplite_cluster,wire_length_um,3.66346e+06
-aplite_slot,bench_cycles,9705
+aplite_slot,bench_cycles,9711
 aplite_slot,bench_fir_cycles_per_output,64
 aplite_slot,bench_fir_end_ns,63343.7
 aplite_slot,bench_fir_start_ns,47707.3
-aplite_slot,cell_area_um2,407393
-aplite_slot,core_area_um2,816828
-aplite_slot,die_area_um2,816828
+aplite_slot,cell_area_um2,410156
+aplite_slot,core_area_um2,600044
+aplite_slot,die_area_um2,600044
 aplite_slot,excepted_endpoints,0
 aplite_slot,exceptions,4
-aplite_slot,hold_slack_ns,0.070081
+aplite_slot,hold_slack_ns,0.07956
 aplite_slot,period_ns,6.666
-aplite_slot,power_mw,20.0356
-aplite_slot,setup_slack_ns,0.569309
+aplite_slot,power_mw,19.5732
+aplite_slot,setup_slack_ns,0.49029
 aplite_slot,synth_cells,22528
 aplite_slot,timed_endpoints,18305
-aplite_slot,wire_length_um,1.51139e+06
+aplite_slot,wire_length_um,1.3879e+06
