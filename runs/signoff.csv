@@ -1,21 +1,21 @@
 name,figure,value
-aplite_cluster,bench_cycles,9705
+aplite_cluster,bench_cycles,9711
 aplite_cluster,bench_fir_cycles_per_output,64
 aplite_cluster,bench_fir_end_ns,63343.7
 aplite_cluster,bench_fir_start_ns,47707.3
-aplite_cluster,cell_area_um2,528266
-aplite_cluster,core_area_um2,5.38759e+06
-aplite_cluster,die_area_um2,5.39774e+06
-aplite_cluster,excepted_endpoints,10594
+aplite_cluster,cell_area_um2,536300
+aplite_cluster,core_area_um2,4.49144e+06
+aplite_cluster,die_area_um2,4.5007e+06
+aplite_cluster,excepted_endpoints,10606
 aplite_cluster,exceptions,16
-aplite_cluster,hold_slack_ns,0.070597
+aplite_cluster,hold_slack_ns,0.103183
 aplite_cluster,max_delays_ns,52.666
 aplite_cluster,period_ns,6.666
-aplite_cluster,power_mw,128.341
-aplite_cluster,setup_slack_ns,-0.124006
-aplite_cluster,synth_cells,16879
-aplite_cluster,timed_endpoints,33349
-aplite_cluster,wire_length_um,3.66346e+06
+aplite_cluster,power_mw,130.63
+aplite_cluster,setup_slack_ns,0.084698
+aplite_cluster,synth_cells,16880
+aplite_cluster,timed_endpoints,33385
+aplite_cluster,wire_length_um,3.62484e+06
 aplite_slot,bench_cycles,9711
 aplite_slot,bench_fir_cycles_per_output,64
 aplite_slot,bench_fir_end_ns,63343.7
