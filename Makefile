@@ -96,12 +96,27 @@ own-checks:
 	$(MAKE) utilization-outline
 
 # Both levels from the sources to GDS, then a whole sign-off run of each,
-# the slot first, and the project's own checks
+# the slot first, the project's own checks and the test top's checks. Every
+# part runs to its end; the run fails if any part failed. Each level's
+# verdict is copied to runs/signoff with the commit.
 signoff:
 	$(MAKE) flow-checks
-	signoff run signoff/aplite_slot.toml
-	signoff run signoff/aplite_cluster.toml
-	$(MAKE) own-checks
+	$(MAKE) -k signoff-slot signoff-cluster own-checks pair-signoff
+
+define signoff_rules
+
+.PHONY: signoff-$(1)
+signoff-$(1):
+	mkdir -p $$(BUILD)/signoff $$(PROJECT_ROOT)/runs/signoff
+	signoff run signoff/aplite_$(1).toml > $$(BUILD)/signoff/aplite_$(1).log 2>&1; status=$$$$?; \
+	  { echo "# Whole sign-off run of aplite_$(1) (make signoff) at commit $$$$(git rev-parse --short HEAD)."; \
+	    echo "# Copied from the run log."; \
+	    sed -e 's|$$(realpath $$(BUILD))|build|g' -e 's|$$(BUILD)|build|g' $$(BUILD)/signoff/aplite_$(1).log; } > $$(PROJECT_ROOT)/runs/signoff/aplite_$(1).txt; \
+	  grep -E '^(FAIL|ERROR|OPEN|SIGNOFF)' $$(PROJECT_ROOT)/runs/signoff/aplite_$(1).txt; exit $$$$status
+
+endef
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # ------------------------------------------------------------------------------
 # Level rules
