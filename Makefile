@@ -96,12 +96,21 @@ own-checks:
 	$(MAKE) utilization-outline
 
 # Both levels from the sources to GDS, then a whole sign-off run of each,
-# the slot first, the project's own checks and the test top's checks. Every
-# part runs to its end; the run fails if any part failed. Each level's
-# verdict is copied to runs/signoff with the commit.
+# the slot first since the cluster's reads its verdict, and beside them the
+# project's own checks and the test top's checks. Every part runs to its
+# end; the run fails if any part failed. Each level's verdict is copied to
+# runs/signoff with the commit.
+.PHONY: signoff-levels signoff-extras
 signoff:
 	$(MAKE) flow-checks
-	$(MAKE) -k signoff-slot signoff-cluster own-checks pair-signoff
+	$(MAKE) -k -j2 signoff-levels signoff-extras
+
+signoff-levels:
+	$(MAKE) signoff-slot; slot=$$?; $(MAKE) signoff-cluster; cluster=$$?; \
+	  test $$slot -eq 0 && test $$cluster -eq 0
+
+signoff-extras:
+	$(MAKE) -k own-checks pair-signoff
 
 define signoff_rules
 
