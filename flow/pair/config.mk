@@ -41,12 +41,12 @@ export SIGNOFF_MODE        = merged
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Exactly two cluster outlines tall (2 x 1,064 rows), with a strip of 84 sites
+# Exactly two cluster outlines tall (2 x 972 rows), with a strip of 84 sites
 # (40.32 um) on the west and on the east for the port buffers, the clock
 # trees and the shared nets. The clusters lie between the strips, abutted at
-# y = 4021.92 um, so their own grid stays on the pair's site and row grid.
-export CLUSTER_SITES  = 2796
-export CLUSTER_ROWS   = 1064
+# y = 3674.16 um, so their own grid stays on the pair's site and row grid.
+export CLUSTER_SITES  = 2552
+export CLUSTER_ROWS   = 972
 export STRIP_SITES    = 84
 export SITE_WIDTH     = 0.48
 export ROW_HEIGHT     = 3.78
