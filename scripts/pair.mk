@@ -6,25 +6,38 @@
 
 PAIR_CHECKS        := $(BUILD)/pair/checks
 PAIR_CORNERS       := slow fast
+PAIR_MODES         := func shift
 PAIR_COMPARE_LIMIT ?= 0.050
 PAIR_SETTING_NAMES := DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES PARTITION_MASTERS \
                       RCX_RULES PLATFORM_DIR SDC_FILE
 PAIR_REPORTS       := $(BUILD)/pair/reports/$(PLATFORM)/pair/base
 PAIR_LOGS          := $(BUILD)/pair/logs/$(PLATFORM)/pair/base
+PAIR_GDS            = $(pair_RESULTS)/6_final.gds
+PAIR_THREADS       ?= 4
 
-.PHONY: pair-checks pair-drc pair-slack pair-compare check-negative-pair
+# The kit's layout decks and cell netlists
+KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+KIT_CDL      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+KIT_SRAM_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_2P_256x32_c2_bm_bist.cdl
 
-pair-checks: pair-drc pair-slack pair-compare
+.PHONY: pair-checks pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare \
+        pair-settings pair-windows check-negative-pair
+
+pair-checks: pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare
 
 # ------------------------------------------------------------------------------
 # Final netlists and parasitics of the three levels
 # ------------------------------------------------------------------------------
 # Each level's final layout, its netlist written with the diodes that its
 # SPEF connects, and the flow's SPEF where it is newer than the layout, else
-# one extracted here. spef.txt names the file that the timing runs read.
+# one extracted here. The SPEF writer leaves bare the brackets of net names
+# made with them (scan_out[0]_scan), which the netlist escapes, so the timer
+# would find no parasitics for them: spef.txt names a copy with those names
+# escaped, which the timing runs read and the hand-off takes.
 define pair_level_rules
 
-.PHONY: pair-level-$(1)
+.PHONY: pair-level-$(1) pair-cdl-$(1)
 pair-level-$(1):
 	test -f $($(1)_RESULTS)/6_final.odb || (echo "pair checks: no final $(1) layout"; exit 1)
 	mkdir -p $(PAIR_CHECKS)/$(1)
@@ -33,6 +46,7 @@ pair-level-$(1):
 	layout=$($(1)_RESULTS)/6_final.odb; \
 	  netlist=$(PAIR_CHECKS)/$(1)/6_final.v; \
 	  spef=$($(1)_RESULTS)/6_final.spef; \
+	  named=$(PAIR_CHECKS)/$(1)/6_final_names.spef; \
 	  written=; \
 	  if [ ! -f $$$$spef ] || [ $$$$layout -nt $$$$spef ]; then spef=$(PAIR_CHECKS)/$(1)/6_final.spef; written=$$$$spef; fi; \
 	  if [ $$$$layout -nt $$$$netlist ] || [ -n "$$$$written" -a $$$$layout -nt "$$$$written" ]; then \
@@ -41,11 +55,28 @@ pair-level-$(1):
 	    $(call run_layout,scripts/flat_clock.tcl,$(PAIR_CHECKS)/$(1)/level.log) \
 	    || (tail -5 $(PAIR_CHECKS)/$(1)/level.log; exit 1); \
 	  fi; \
-	  echo $$$$spef > $(PAIR_CHECKS)/$(1)/spef.txt
+	  if [ ! $$$$named -nt $$$$spef ]; then \
+	    python3 scripts/pair_spef_names.py --spef $$$$spef --out $$$$named > $(PAIR_CHECKS)/$(1)/names.log \
+	    || (cat $(PAIR_CHECKS)/$(1)/names.log; exit 1); \
+	  fi; \
+	  echo $$$$named > $(PAIR_CHECKS)/$(1)/spef.txt
+
+# CDL netlist of the final layout, fill and decap cells included, with the
+# cells of the levels below it as subcircuits
+pair-cdl-$(1): pair-level-$(1)
+	test $(PAIR_CHECKS)/$(1)/6_final.cdl -nt $($(1)_RESULTS)/6_final.odb \
+	  || PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb PAIR_CDL=$(PAIR_CHECKS)/$(1)/6_final.cdl \
+	     PAIR_CDL_MASTERS="$(KIT_CDL) $(2)" \
+	     $(call run_layout,scripts/pair_cdl.tcl,$(PAIR_CHECKS)/$(1)/cdl.log) \
+	  || (tail -5 $(PAIR_CHECKS)/$(1)/cdl.log; exit 1)
 
 endef
 
-$(foreach level,slot cluster pair,$(eval $(call pair_level_rules,$(level))))
+$(eval $(call pair_level_rules,slot,))
+$(eval $(call pair_level_rules,cluster,$(KIT_SRAM_CDL) $(PAIR_CHECKS)/slot/6_final.cdl))
+$(eval $(call pair_level_rules,pair,$(PAIR_CHECKS)/cluster/6_final.cdl))
+pair-cdl-cluster: pair-cdl-slot
+pair-cdl-pair: pair-cdl-cluster
 
 # $(call pair_libraries,LEVEL,CORNER): the level's Liberty files at the corner
 pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FILES: //p' $(PAIR_CHECKS)/$(1)/settings.txt)
@@ -53,66 +84,180 @@ pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FI
 # ------------------------------------------------------------------------------
 # Timing runs
 # ------------------------------------------------------------------------------
-# The model run times the routed pair with the cluster views. The flat run
-# times the same pair netlist and SPEF with the cluster netlist and SPEF on
-# both instances and the slot's on all eight; its Liberty is the cluster's
-# less the slot views.
+# The model run times the routed pair with the cluster views, in each mode.
+# The flat run times the same pair netlist and SPEF with the cluster netlist
+# and SPEF on both instances and the slot's on all eight, in func; its
+# Liberty is the cluster's less the slot views.
 PAIR_TIMING_ENV = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
                   PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_pair.sdc \
                   PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef.txt)
 
-.PHONY: $(foreach corner,$(PAIR_CORNERS),pair-timing-model-$(corner) pair-timing-flat-$(corner))
+PAIR_MODEL_RUNS := $(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),$(mode)_$(corner)))
 
-$(foreach corner,$(PAIR_CORNERS),pair-timing-model-$(corner)): pair-timing-model-%: pair-level-pair
-	rm -f $(PAIR_CHECKS)/model_$*.txt
-	$(PAIR_TIMING_ENV) PAIR_RUN=model PAIR_CORNER=$* \
-	  PAIR_LIBERTY="$(call pair_libraries,pair,$*)" \
-	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_CHECKS)/model_$*.txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/model_$*.log) \
-	  || (grep '^ERROR' $(PAIR_CHECKS)/model_$*.log; tail -3 $(PAIR_CHECKS)/model_$*.log; exit 1)
+.PHONY: $(addprefix pair-timing-model-,$(PAIR_MODEL_RUNS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
 
-$(foreach corner,$(PAIR_CORNERS),pair-timing-flat-$(corner)): pair-timing-flat-%: pair-level-pair pair-level-cluster pair-level-slot
-	rm -f $(PAIR_CHECKS)/flat_$*.txt
-	$(PAIR_TIMING_ENV) PAIR_RUN=flat PAIR_CORNER=$* \
+# $(call pair_model_rule,MODE,CORNER)
+define pair_model_rule
+
+pair-timing-model-$(1)_$(2): pair-level-pair
+	rm -f $(PAIR_CHECKS)/model_$(1)_$(2).txt
+	$$(PAIR_TIMING_ENV) PAIR_RUN=model PAIR_MODE=$(1) PAIR_CORNER=$(2) \
+	  PAIR_LIBERTY="$$(call pair_libraries,pair,$(2))" \
+	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_CHECKS)/model_$(1)_$(2).txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/model_$(1)_$(2).log) \
+	  || (grep '^ERROR' $(PAIR_CHECKS)/model_$(1)_$(2).log; tail -3 $(PAIR_CHECKS)/model_$(1)_$(2).log; exit 1)
+
+endef
+
+$(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),$(eval $(call pair_model_rule,$(mode),$(corner)))))
+
+$(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pair-level-pair pair-level-cluster pair-level-slot
+	rm -f $(PAIR_CHECKS)/flat_func_$*.txt
+	$(PAIR_TIMING_ENV) PAIR_RUN=flat PAIR_MODE=func PAIR_CORNER=$* \
 	  PAIR_LIBERTY="$$(for path in $(call pair_libraries,cluster,$*); do case $$path in */aplite_slot_*) ;; *) echo $$path ;; esac; done)" \
 	  PAIR_NETLISTS="$(PAIR_CHECKS)/slot/6_final.v $(PAIR_CHECKS)/cluster/6_final.v $(PAIR_CHECKS)/pair/6_final.v" \
 	  PAIR_PARTITION_SPEFS="aplite_cluster $$(cat $(PAIR_CHECKS)/cluster/spef.txt) aplite_slot $$(cat $(PAIR_CHECKS)/slot/spef.txt)" \
-	  PAIR_REPORT=$(PAIR_CHECKS)/flat_$*.txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/flat_$*.log) \
-	  || (grep '^ERROR' $(PAIR_CHECKS)/flat_$*.log; tail -3 $(PAIR_CHECKS)/flat_$*.log; exit 1)
+	  PAIR_REPORT=$(PAIR_CHECKS)/flat_func_$*.txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/flat_func_$*.log) \
+	  || (grep '^ERROR' $(PAIR_CHECKS)/flat_func_$*.log; tail -3 $(PAIR_CHECKS)/flat_func_$*.log; exit 1)
 
 # ------------------------------------------------------------------------------
-# Exit criterion
+# Exit criterion: routing and layout
 # ------------------------------------------------------------------------------
-# Router violations, over the whole die and near the shared edge, which lies
-# halfway up the die
-pair-drc:
+# The die and the layout windows of the deck: the shared edge, which lies
+# halfway up the die, with PAIR_EDGE_REACH um on each side, each strip with
+# 10 um of the clusters beside it, and the whole die for the top metals.
+PAIR_EDGE_REACH ?= 30
+
+pair-settings:
 	mkdir -p $(PAIR_CHECKS)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(pair_CONFIG) \
-	  WORK_HOME=$(PAIR_CHECKS) print-DIE_AREA > $(PAIR_CHECKS)/die.txt
+	  WORK_HOME=$(PAIR_CHECKS) print-DIE_AREA print-STRIP_SITES print-SITE_WIDTH > $(PAIR_CHECKS)/die.txt
+	awk -v reach=$(PAIR_EDGE_REACH) '/^DIE_AREA:/ { x0 = $$2; y0 = $$3; x1 = $$4; y1 = $$5 } \
+	  /^STRIP_SITES:/ { sites = $$2 } /^SITE_WIDTH:/ { site = $$2 } \
+	  END { edge = (y0 + y1) / 2; strip = sites * site + 10; \
+	        printf "edge,%.2f,%.2f,%.2f,%.2f\n", x0, edge - reach, x1, edge + reach; \
+	        printf "west,%.2f,%.2f,%.2f,%.2f\n", x0, y0, x0 + strip, y1; \
+	        printf "east,%.2f,%.2f,%.2f,%.2f\n", x1 - strip, y0, x1, y1; \
+	        printf "die,%.2f,%.2f,%.2f,%.2f\n", x0, y0, x1, y1 }' $(PAIR_CHECKS)/die.txt > $(PAIR_CHECKS)/windows.txt
+	cat $(PAIR_CHECKS)/windows.txt
+
+pair_window = $$(grep '^$(1),' $(PAIR_CHECKS)/windows.txt)
+pair_die    = $$(sed -n 's/^DIE_AREA: //p' $(PAIR_CHECKS)/die.txt)
+pair_edge_y = $$(awk '/^DIE_AREA:/ { printf "%.2f", ($$3 + $$5) / 2 }' $(PAIR_CHECKS)/die.txt)
+
+# Router violations, over the whole die and near the shared edge
+pair-drc: pair-settings
 	python3 scripts/pair_check.py drc --report $(PAIR_REPORTS)/5_route_drc.rpt --log $(PAIR_LOGS)/5_2_route.log \
-	  --edge-y $$(awk '/^DIE_AREA:/ { printf "%.2f", ($$3 + $$5) / 2 }' $(PAIR_CHECKS)/die.txt)
+	  --edge-y $(pair_edge_y)
 
-# Setup and hold of the routed pair on the cluster views, func mode
-pair-slack: $(addprefix pair-timing-model-,$(PAIR_CORNERS))
-	python3 scripts/pair_check.py slack $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_$(corner).txt)
+# The kit's DRC deck on the merged GDS, with the clusters, slots and SRAMs
+# inside. The whole deck runs on the edge window and on both strips, which
+# hold every cell and wire of the test top but its straps; the top metal
+# tables run over the whole die, where the straps cross the clusters. The
+# density rules, which judge a whole chip, are left out. Markers within
+# PAIR_DRC_GUARD um of a window's cut lines come from the cut and are not
+# judged.
+PAIR_DRC        := $(PAIR_CHECKS)/drc
+PAIR_DRC_GUARD  ?= 5
+PAIR_DRC_ARGS   := --mp=$(PAIR_THREADS) --disable_extra_rules --no_density
+PAIR_TOP_TABLES := topvia1 topmetal1 topvia2 topmetal2
 
-# Port and edge slack of the models against the flat netlists, per corner
-pair-compare: $(addprefix pair-timing-model-,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-,$(PAIR_CORNERS))
+pair-windows: pair-settings
+	test -f $(PAIR_GDS) || (echo "pair layout: no merged GDS $(PAIR_GDS)"; exit 1)
+	rm -rf $(PAIR_DRC)
+	mkdir -p $(PAIR_DRC)
+	$(KIT_PYTHON) scripts/pair_gds.py clip --gds $(PAIR_GDS) --top aplite_pair \
+	  $(foreach window,edge west east,--window $(call pair_window,$(window))) --out-dir $(PAIR_DRC)
+
+# $(call pair_deck,WINDOW,GDS,TOP,EXTRA): the deck on one window, then its markers judged
+pair_deck = $(KIT_PYTHON) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(2) --topcell=$(3) --run_dir=$(PAIR_DRC)/$(1) \
+              $(PAIR_DRC_ARGS) $(4) > $(PAIR_DRC)/$(1).log 2>&1; \
+            grep -q 'Total DRC Run time' $(PAIR_DRC)/$(1).log \
+              || { echo "ERROR pair layout drc: the deck did not finish on window $(1)"; tail -3 $(PAIR_DRC)/$(1).log; exit 2; }; \
+            python3 scripts/pair_gds.py judge $$(for rdb in $(PAIR_DRC)/$(1)/*.lyrdb; do echo --rdb $$rdb; done) \
+              --top $(3) --window $(call pair_window,$(1)) --die $(pair_die) --guard $(PAIR_DRC_GUARD)
+
+pair-layout-drc: pair-windows
+	status=0; \
+	  for window in edge west east; do \
+	    ( $(call pair_deck,$$window,$(PAIR_DRC)/$$window.gds,aplite_pair_$$window,) \
+	      $$(test $$window = edge && echo --edge-y $(pair_edge_y)) ) || status=1; \
+	  done; \
+	  ( $(call pair_deck,die,$(PAIR_GDS),aplite_pair,$(addprefix --table=,$(PAIR_TOP_TABLES))) ) || status=1; \
+	  exit $$status
+
+# Connectivity across the shared edge, extracted from the drawn metal of the
+# edge window: each cascade and ring output of the north cluster on one net
+# with the input of the south one, and the edge rails of both on VSS
+pair-connect: pair-windows
+	$(KIT_PYTHON) scripts/pair_gds.py connect --gds $(PAIR_DRC)/edge.gds --top aplite_pair_edge \
+	  --pair-gds $(PAIR_GDS) --pair-top aplite_pair --cluster aplite_cluster --lef $(CLUSTER_VIEWS)/aplite_cluster.lef
+
+# The kit's LVS deck, hierarchical, on the merged GDS against the CDL of the
+# three levels' final netlists with the kit's cell and SRAM netlists
+PAIR_LVS := $(PAIR_CHECKS)/lvs
+
+# $(call pair_lvs_run,LAYOUT,NETLIST,TOP,FOLDER): the deck, judged by its
+# comparison, since it ends with status 0 on a mismatch too
+pair_lvs_run = $(KIT_PYTHON) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(1) --netlist=$(2) --topcell=$(3) \
+                 --run_mode=deep --run_dir=$(4) > $(4).log 2>&1; \
+               status=$$?; grep -E "Netlists|Outcome" $(4).log | head -5; \
+               grep -q 'Congratulations! Netlists match' $(4).log \
+                 && echo "PASS pair lvs $(3)" || { echo "FAIL pair lvs $(3) (exit $$status), see $(4).log"; exit 1; }
+
+pair-lvs: pair-cdl-pair
+	test -f $(PAIR_GDS) || (echo "pair lvs: no merged GDS $(PAIR_GDS)"; exit 1)
+	rm -rf $(PAIR_LVS) $(PAIR_LVS).log
+	mkdir -p $(PAIR_LVS)
+	cat $(KIT_CDL) $(KIT_SRAM_CDL) $(foreach level,slot cluster pair,$(PAIR_CHECKS)/$(level)/6_final.cdl) \
+	  > $(PAIR_CHECKS)/aplite_pair.cdl
+	$(call pair_lvs_run,$(PAIR_GDS),$(PAIR_CHECKS)/aplite_pair.cdl,aplite_pair,$(PAIR_LVS))
+
+# ------------------------------------------------------------------------------
+# Exit criterion: timing
+# ------------------------------------------------------------------------------
+# Setup and hold of the routed pair on the cluster views, func at 150 MHz and
+# shift at 25 MHz, at both corners
+pair-slack: $(addprefix pair-timing-model-,$(PAIR_MODEL_RUNS))
+	python3 scripts/pair_check.py slack $(foreach run,$(PAIR_MODEL_RUNS),$(PAIR_CHECKS)/model_$(run).txt)
+
+# Port and edge slack of the models against the flat netlists, func, per
+# corner and path group
+pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
 	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) \
-	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_$(corner).txt $(PAIR_CHECKS)/flat_$(corner).txt)
+	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_func_$(corner).txt $(PAIR_CHECKS)/flat_func_$(corner).txt)
 
 # ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
-# The small reports pass. A router violation at the shared edge, a router log
-# without its count, a negative hold slack, an unparsed line, a flat slack
-# 60 ps off, a path missing from the flat run and a flat run with drivers
-# that lack parasitics must each fail.
+# The small reports and layouts pass. A router violation at the shared edge,
+# a router log without its count, a negative hold slack, an unparsed line, a
+# mode the check does not know, a flat slack 60 ps off, a path missing from
+# the flat run, a flat run with a driver that lacks parasitics or that
+# counts one it does not name, a DRC marker at the edge (in a cell placed
+# there), an open, a short and a broken rail at the small edge, and an
+# inverter netlist with input and output exchanged must each fail.
 PAIR_CASES    := tests/checks/pair
+PAIR_SMALL    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
+KIT_CELL_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# $(call small_edge,FAULT): the small pair with one fault, its edge window and the check
+small_edge = python3 $(PAIR_SMALL)_edge_small.py --gds $(NEGATIVE_PAIR)/edge_$(1).gds --lef $(NEGATIVE_PAIR)/edge_$(1).lef \
+               --fault $(1) && \
+             python3 scripts/pair_gds.py clip --gds $(NEGATIVE_PAIR)/edge_$(1).gds --top small_pair \
+               --window window_$(1),2,5,22,15 --out-dir $(NEGATIVE_PAIR) > /dev/null && \
+             python3 scripts/pair_gds.py connect --gds $(NEGATIVE_PAIR)/window_$(1).gds --top small_pair_window_$(1) \
+               --pair-gds $(NEGATIVE_PAIR)/edge_$(1).gds --pair-top small_pair --cluster small_cluster \
+               --lef $(NEGATIVE_PAIR)/edge_$(1).lef --rail-step 2 --min-rail-points 5 > $(NEGATIVE_PAIR)/edge_$(1).txt
+
+# $(call small_window,RDB): the DRC judge on the small report
+small_window = python3 scripts/pair_gds.py judge --rdb $(1) --top pair_edge_small --window edge,0,40,100,60 \
+                 --die 0 0 100 100 --guard 5 --edge-y 50
 
 check-negative-pair:
+	rm -rf $(NEGATIVE_PAIR)
 	mkdir -p $(NEGATIVE_PAIR)
 	python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_route.log --edge-y 4021.92
 	! python3 scripts/pair_check.py drc --report $(PAIR_CASES)_drc_edge.rpt --log $(PAIR_CASES)_route.log \
@@ -123,30 +268,64 @@ check-negative-pair:
 	grep '^ERROR pair check: .* no count of violations' $(NEGATIVE_PAIR)/drc_log.txt
 
 	python3 scripts/pair_check.py slack $(PAIR_CASES)_model.txt
+	sed 's/^mode             func/mode             shift/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_shift.txt
+	python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_shift.txt | grep '^PASS shift slow '
 	sed 's/1.5120     0.0412/1.5120    -0.0100/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_hold.txt
 	! cmp -s $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/model_hold.txt
 	! python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_hold.txt > $(NEGATIVE_PAIR)/model_hold.log
-	grep '^FAIL slow .* hold   -0.010 ns' $(NEGATIVE_PAIR)/model_hold.log
+	grep '^FAIL func  slow .* hold   -0.010 ns' $(NEGATIVE_PAIR)/model_hold.log
 	sed 's/^end$$/path port  res_data_south[8]   0.1000\nend/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_unparsed.txt
 	! python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_unparsed.txt > $(NEGATIVE_PAIR)/model_unparsed.log
 	grep '^ERROR pair check: .* unparsed line' $(NEGATIVE_PAIR)/model_unparsed.log
+	sed 's/^mode             func/mode             scan/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_mode.txt
+	! python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_mode.txt > $(NEGATIVE_PAIR)/model_mode.log
+	grep '^ERROR pair check: .* mode scan, not func or shift' $(NEGATIVE_PAIR)/model_mode.log
 
 	python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(PAIR_CASES)_flat.txt
 	sed 's/1.5302     0.0287/1.4520     0.0287/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_shift.txt
 	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_shift.txt
 	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_shift.txt \
 	  > $(NEGATIVE_PAIR)/flat_shift.log
-	grep '^FAIL slow  port setup worst model - flat    +60.0 ps' $(NEGATIVE_PAIR)/flat_shift.log
+	grep '^FAIL slow  west_east setup worst model - flat    +60.0 ps' $(NEGATIVE_PAIR)/flat_shift.log
 	sed -e '/res_data_south\[7\]/d' -e 's/^paths            5/paths            4/' $(PAIR_CASES)_flat.txt \
 	  > $(NEGATIVE_PAIR)/flat_missing.txt
 	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_missing.txt \
 	  > $(NEGATIVE_PAIR)/flat_missing.log
 	grep '^FAIL slow: 1 paths in one run only' $(NEGATIVE_PAIR)/flat_missing.log
-	sed 's/^unannotated      0/unannotated      5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_unannotated.txt
+	sed -e 's/^unannotated      0/unannotated      1/' -e '/^unannotated/a driver           u_north/u_slot0/_38980__1/L_LO' \
+	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_unannotated.txt
 	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_unannotated.txt \
 	  > $(NEGATIVE_PAIR)/flat_unannotated.log
-	grep '^FAIL slow: drivers without parasitics, 0 in the model run and 5 in the flat run' $(NEGATIVE_PAIR)/flat_unannotated.log
-	@echo "negative pair cases: 7 passed, 0 failed"
+	grep '^FAIL slow: drivers without parasitics, 0 in the model run and 1 in the flat run, first u_north/u_slot0/_38980__1/L_LO' \
+	  $(NEGATIVE_PAIR)/flat_unannotated.log
+	sed 's/^unannotated      0/unannotated      5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_uncounted.txt
+	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_uncounted.txt \
+	  > $(NEGATIVE_PAIR)/flat_uncounted.log
+	grep '^ERROR pair check: .* 5 drivers without parasitics counted, 0 listed' $(NEGATIVE_PAIR)/flat_uncounted.log
+
+	$(call small_window,$(PAIR_SMALL)_drc_window.lyrdb) > $(NEGATIVE_PAIR)/window_good.txt
+	grep '^markers within 5 um of a cut      2 ' $(NEGATIVE_PAIR)/window_good.txt
+	sed 's/r0 \*1 30,41/r0 *1 30,49/' $(PAIR_SMALL)_drc_window.lyrdb > $(NEGATIVE_PAIR)/window_edge.lyrdb
+	! cmp -s $(PAIR_SMALL)_drc_window.lyrdb $(NEGATIVE_PAIR)/window_edge.lyrdb
+	! $(call small_window,$(NEGATIVE_PAIR)/window_edge.lyrdb) > $(NEGATIVE_PAIR)/window_edge.txt
+	grep '^markers at the edge  *1 ' $(NEGATIVE_PAIR)/window_edge.txt
+	grep '^FAIL pair layout drc edge, first M2.a at (31.00, 50.00)' $(NEGATIVE_PAIR)/window_edge.txt
+
+	$(call small_edge,none)
+	grep '^PASS pair edge connectivity' $(NEGATIVE_PAIR)/edge_none.txt
+	! ( $(call small_edge,open) )
+	grep '^FAIL north casc_out_valid or south casc_in_valid: no Metal4 shape' $(NEGATIVE_PAIR)/edge_open.txt
+	! ( $(call small_edge,short) )
+	grep '^FAIL casc_out_valid and casc_out_data\[0\] are on one net' $(NEGATIVE_PAIR)/edge_short.txt
+	! ( $(call small_edge,rail) )
+	grep '^FAIL the edge rails of the two clusters do not meet on one net' $(NEGATIVE_PAIR)/edge_rail.txt
+
+	sed -e 's/^MX1 A Y/MX1 Y A/' -e 's/^MX0 A Y/MX0 Y A/' $(PAIR_SMALL)_lvs_inverter.cdl > $(NEGATIVE_PAIR)/inverter_good.cdl
+	! cmp -s $(PAIR_SMALL)_lvs_inverter.cdl $(NEGATIVE_PAIR)/inverter_good.cdl
+	$(call pair_lvs_run,$(KIT_CELL_GDS),$(NEGATIVE_PAIR)/inverter_good.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_good)
+	! ( $(call pair_lvs_run,$(KIT_CELL_GDS),$(PAIR_SMALL)_lvs_inverter.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_exchanged) )
+	grep "ERROR : Netlists don't match" $(NEGATIVE_PAIR)/lvs_exchanged.log
+	@echo "negative pair cases: 14 bad inputs failed and 7 good ones passed, as expected"
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -154,27 +333,37 @@ check-negative-pair:
 # The cluster's final layout and views, with the slot's in a folder of its
 # own, though the cluster GDS already holds the slot. The netlists are those
 # written from the final layouts with the antenna diodes that the SPEF
-# connects. Views older than their layout stop the copy.
+# connects, and the SPEF is the copy with names as the netlist reads them.
+# The constraints of each mode are written out resolved from the final
+# layout at the slow corner. A view, GDS, netlist or SPEF older than its
+# layout stops the copy.
 HANDOFF := $(BUILD)/handoff
 
 # $(call handoff_level,LEVEL,VIEWS,FOLDER,VIEW FILES)
 define handoff_level
 	mkdir -p $(3)
-	for view in $(4); do \
-	  test $(2)/$$view -nt $($(1)_RESULTS)/6_final.odb \
-	    || { echo "handoff: $(2)/$$view is older than the final $(1) layout"; exit 1; }; \
-	  cp $(2)/$$view $(3)/; \
+	for file in $(addprefix $(2)/,$(4)) $($(1)_RESULTS)/6_final.gds $(PAIR_CHECKS)/$(1)/6_final.v \
+	  $$(cat $(PAIR_CHECKS)/$(1)/spef.txt); do \
+	  test $$file -nt $($(1)_RESULTS)/6_final.odb \
+	    || { echo "handoff: $$file is older than the final $(1) layout"; exit 1; }; \
 	done
+	cp $(addprefix $(2)/,$(4)) $(3)/
 	cp $($(1)_RESULTS)/6_final.gds $(3)/aplite_$(1).gds
 	cp $(PAIR_CHECKS)/$(1)/6_final.v $(3)/aplite_$(1).v
 	cp $$(cat $(PAIR_CHECKS)/$(1)/spef.txt) $(3)/aplite_$(1).spef
-	cp $($(1)_RESULTS)/6_final.sdc $(3)/aplite_$(1).sdc
+	$(foreach mode,func shift,PAIR_LIBERTY="$(call pair_libraries,$(1),slow)" PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb \
+	  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/$(1)/spef.txt) PAIR_MODE=$(mode) \
+	  PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_$(1).sdc PAIR_OUT=$(3)/aplite_$(1)_$(mode).sdc \
+	  $(call run_layout,scripts/pair_handoff_sdc.tcl,$(PAIR_CHECKS)/$(1)/$(mode)_sdc.log) \
+	  || (grep -E '^(ERROR|Error)' $(PAIR_CHECKS)/$(1)/$(mode)_sdc.log; exit 1);)
 endef
 
 .PHONY: handoff
 handoff: pair-level-cluster pair-level-slot
 	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	$(call handoff_level,cluster,$(CLUSTER_VIEWS),$(HANDOFF),$(CLUSTER_VIEW_FILES))
 	$(call handoff_level,slot,$(SLOT_VIEWS),$(HANDOFF)/slot,$(SLOT_VIEW_FILES))
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
+	cat $(HANDOFF)/MANIFEST.sha256

@@ -89,6 +89,7 @@ def read_timing(path):
     lines = read_lines(path)
     report = {}
     paths = {}
+    drivers = []
     ended = False
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
@@ -101,6 +102,9 @@ def read_timing(path):
         fields = line.split()
         if len(fields) == 2 and fields[0] in HEADER and fields[0] not in report:
             report[fields[0]] = fields[1]
+            continue
+        if len(fields) == 2 and fields[0] == "driver":
+            drivers.append(fields[1])
             continue
         match = PATH.match(line)
         if match:
@@ -117,11 +121,14 @@ def read_timing(path):
         raise ReadError(f"{path}: no {', '.join(missing)}")
     if int(report["paths"]) != len(paths):
         raise ReadError(f"{path}: {len(paths)} paths listed, {report['paths']} announced")
-    if report["mode"] != "func":
-        raise ReadError(f"{path}: mode {report['mode']}, not func")
+    if report["mode"] not in ("func", "shift"):
+        raise ReadError(f"{path}: mode {report['mode']}, not func or shift")
     report["setup_worst"] = float(report["setup_worst"])
     report["hold_worst"] = float(report["hold_worst"])
     report["unannotated"] = int(report["unannotated"])
+    if report["unannotated"] != len(drivers):
+        raise ReadError(f"{path}: {report['unannotated']} drivers without parasitics counted, {len(drivers)} listed")
+    report["drivers"] = drivers
     report["table"] = paths
     report["file"] = path
     return report
@@ -146,10 +153,25 @@ def check_slack(args):
         verdict = "PASS" if worst_setup >= 0 and worst_hold >= 0 and not report["unannotated"] else "FAIL"
         if verdict == "FAIL":
             status = 1
-        print(f"{verdict} {report['corner']:5s} setup {worst_setup:8.3f} ns  hold {worst_hold:8.3f} ns  "
+        print(f"{verdict} {report['mode']:5s} {report['corner']:5s} setup {worst_setup:8.3f} ns  hold {worst_hold:8.3f} ns  "
               f"edge paths {timed['edge']}  port paths {timed['port']}  "
               f"untimed {len(table) - timed['edge'] - timed['port']}  unannotated {report['unannotated']}")
     return status
+
+
+# Path groups of the comparison, by the port's interface
+GROUPS = (("edge", "edge", None),
+          ("west_east", "port", ("op_", "res_")),
+          ("north_in", "port", ("casc_in_", "ring_in_")),
+          ("south_out", "port", ("casc_out_", "ring_out_")),
+          ("scan", "port", ("scan_",)))
+
+
+def path_group(kind, name):
+    for group, group_kind, prefixes in GROUPS:
+        if kind == group_kind and (prefixes is None or name.startswith(prefixes)):
+            return group
+    raise ReadError(f"path {kind} {name} belongs to no group")
 
 
 def check_compare(args):
@@ -161,21 +183,25 @@ def check_compare(args):
         flat = read_timing(flat_path)
         if model["run"] != "model" or flat["run"] != "flat":
             raise ReadError(f"{model_path} and {flat_path} are not a model and a flat run")
-        if model["corner"] != flat["corner"]:
-            raise ReadError(f"{model_path} and {flat_path} are of different corners")
+        if model["corner"] != flat["corner"] or model["mode"] != flat["mode"]:
+            raise ReadError(f"{model_path} and {flat_path} are of different corners or modes")
+        corner = model["corner"]
         if model["unannotated"] or flat["unannotated"]:
-            print(f"FAIL {model['corner']}: drivers without parasitics, {model['unannotated']} in the model run "
-                  f"and {flat['unannotated']} in the flat run")
+            first = (model["drivers"] + flat["drivers"])[0]
+            print(f"FAIL {corner}: drivers without parasitics, {model['unannotated']} in the model run "
+                  f"and {flat['unannotated']} in the flat run, first {first}")
             status = 1
         if set(model["table"]) != set(flat["table"]):
             only = sorted(set(model["table"]) ^ set(flat["table"]))
-            print(f"FAIL {model['corner']}: {len(only)} paths in one run only, first {only[0][0]} {only[0][1]}")
+            print(f"FAIL {corner}: {len(only)} paths in one run only, first {only[0][0]} {only[0][1]}")
             status = 1
             continue
 
         worst = {}
+        counts = {}
         mismatched = []
         for key in sorted(model["table"]):
+            group = path_group(*key)
             for side, model_slack, flat_slack in zip(("setup", "hold"), model["table"][key], flat["table"][key]):
                 if (model_slack is None) != (flat_slack is None):
                     mismatched.append(f"{key[0]} {key[1]} {side}")
@@ -183,21 +209,24 @@ def check_compare(args):
                 if model_slack is None:
                     continue
                 difference = model_slack - flat_slack
-                group = (key[0], side)
-                if group not in worst or abs(difference) > abs(worst[group][0]):
-                    worst[group] = (difference, key[1])
+                counts[(group, side)] = counts.get((group, side), 0) + 1
+                if (group, side) not in worst or abs(difference) > abs(worst[(group, side)][0]):
+                    worst[(group, side)] = (difference, key[1])
         if mismatched:
-            print(f"FAIL {model['corner']}: timed in one run only: {mismatched[0]} and {len(mismatched) - 1} more")
+            print(f"FAIL {corner}: timed in one run only: {mismatched[0]} and {len(mismatched) - 1} more")
             status = 1
             continue
         if not worst:
             raise ReadError(f"{model_path}: no path timed in both runs")
-        for (kind, side), (difference, name) in sorted(worst.items()):
+        order = [group for group, _, _ in GROUPS]
+        sides = ["setup", "hold"]
+        for (group, side), (difference, name) in sorted(
+                worst.items(), key=lambda item: (order.index(item[0][0]), sides.index(item[0][1]))):
             verdict = "PASS" if abs(difference) <= args.limit else "FAIL"
             if verdict == "FAIL":
                 status = 1
-            print(f"{verdict} {model['corner']:5s} {kind} {side:5s} worst model - flat {difference * 1000:+8.1f} ps "
-                  f"at {name} (limit {args.limit * 1000:.0f} ps)")
+            print(f"{verdict} {corner:5s} {group:9s} {side:5s} worst model - flat {difference * 1000:+8.1f} ps "
+                  f"at {name} ({counts[(group, side)]} paths, limit {args.limit * 1000:.0f} ps)")
     return status
 
 

@@ -3,8 +3,8 @@
 # ==============================================================================
 # PAIR_RUN is model (the routed pair with the cluster views) or flat (the
 # pair netlist with both clusters' and all slots' netlists and parasitics).
-# Both runs read the same SDC in mode func at one corner, and write the same
-# table of slacks, which pair_check.py judges.
+# Both runs read the same SDC in one mode (PAIR_MODE, func or shift) at one
+# corner, and write the same table of slacks, which pair_check.py judges.
 
 proc read_fail {message} {
   puts "ERROR pair timing: $message"
@@ -27,7 +27,11 @@ proc require_env {name} {
 
 set run    [require_env PAIR_RUN]
 set corner [require_env PAIR_CORNER]
+set mode   [require_env PAIR_MODE]
 set top    [require_env PAIR_TOP]
+if {$mode ni {func shift}} {
+  read_fail "PAIR_MODE is '$mode', not func or shift"
+}
 set ::env(CORNERS) $corner
 require_file [require_env CLUSTER_VIEWS]/aplite_cluster_$corner.lib
 
@@ -66,20 +70,35 @@ if {$run eq "model"} {
   read_fail "PAIR_RUN is '$run', not model or flat"
 }
 
-# Functional mode behind the tree
-set ::SIGNOFF_MODE func
+# The mode behind the tree
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc [require_file [require_env PAIR_SDC]]
 set_propagated_clock [all_clocks]
 
-# Drivers without parasitics, fully or in part, are counted; the judge
+# Drivers without parasitics, fully or in part, are listed; the judge
 # accepts none
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set drivers {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set unannotated_count $count
+    set listing 1
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set partial_count $count
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend drivers $name
+  }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]} {
   read_fail "cannot read the parasitic annotation report"
 }
-incr unannotated $partial
+set unannotated [expr {$unannotated_count + $partial_count}]
+if {[llength $drivers] != $unannotated} {
+  read_fail "$unannotated drivers without parasitics counted, [llength $drivers] listed"
+}
 
 # ==============================================================================
 # Paths
@@ -113,9 +132,12 @@ foreach pin [get_pins -quiet u_north/* -filter "direction == output"] {
   }
 }
 
-# Ports of the functional interfaces; clocks, resets and test ports have
-# budgets of their own or none in func
-set skipped {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode scan_in_* scan_out_*}
+# Ports of the interfaces of the mode; clocks, resets and the mode pins have
+# budgets of their own or none, and the scan ports carry no path in func
+set skipped {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode}
+if {$mode eq "func"} {
+  lappend skipped scan_in_* scan_out_*
+}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[get_property $port direction] ni {input output}} {
@@ -143,8 +165,11 @@ foreach port [get_ports *] {
 set out [open [require_env PAIR_REPORT] w]
 puts $out [format "%-16s %s" run $run]
 puts $out [format "%-16s %s" corner $corner]
-puts $out [format "%-16s %s" mode func]
+puts $out [format "%-16s %s" mode $mode]
 puts $out [format "%-16s %s" unannotated $unannotated]
+foreach name $drivers {
+  puts $out [format "%-16s %s" driver $name]
+}
 puts $out [format "%-16s %.4f" setup_worst [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $out [format "%-16s %.4f" hold_worst [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts $out [format "%-16s %d" paths [llength $rows]]
@@ -156,5 +181,5 @@ foreach row $rows {
 }
 puts $out "end"
 close $out
-puts "pair timing: $run run at $corner, [llength $rows] paths"
+puts "pair timing: $run run in $mode at $corner, [llength $rows] paths, $unannotated drivers without parasitics"
 exit 0
