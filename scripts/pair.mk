@@ -229,6 +229,40 @@ pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix p
 	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_func_$(corner).txt $(PAIR_CHECKS)/flat_func_$(corner).txt)
 
 # ------------------------------------------------------------------------------
+# Sign-off of the test top
+# ------------------------------------------------------------------------------
+# From the cluster's final layout: its views, the test top synthesized and
+# laid out on them, every check of the exit criterion and the hand-off. Each
+# step runs to its end and gives its own status; the summary, with the
+# commit and the layouts' checksums, goes to runs/ and fails on a failed
+# step that signoff/pending does not list.
+PAIR_SIGNOFF       := $(BUILD)/pair/signoff
+PAIR_SIGNOFF_STEPS := pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare handoff
+PAIR_SUMMARY       ?= $(PROJECT_ROOT)/runs/pair_signoff.txt
+
+.PHONY: pair-signoff pair-build pair-verdicts
+
+pair-signoff:
+	$(MAKE) --no-print-directory views-cluster
+	$(MAKE) --no-print-directory pair-build
+	$(MAKE) --no-print-directory pair-verdicts
+
+pair-build:
+	$(MAKE) --no-print-directory synth-pair
+	$(MAKE) --no-print-directory layout-pair
+
+pair-verdicts:
+	rm -rf $(PAIR_SIGNOFF)
+	mkdir -p $(PAIR_SIGNOFF)
+	for step in $(PAIR_SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step > $(PAIR_SIGNOFF)/$$step.log 2>&1; \
+	  echo $$? > $(PAIR_SIGNOFF)/$$step.status; \
+	done
+	python3 scripts/pair_summary.py --folder $(PAIR_SIGNOFF) --steps $(PAIR_SIGNOFF_STEPS) --pending $(PENDING) \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')" \
+	  $(foreach level,slot cluster pair,--layout $(level) $($(level)_RESULTS)/6_final.odb) --out $(PAIR_SUMMARY)
+
+# ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
 # The small reports and layouts pass. A router violation at the shared edge,
@@ -236,8 +270,9 @@ pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix p
 # mode the check does not know, a flat slack 60 ps off, a path missing from
 # the flat run, a flat run with a driver that lacks parasitics or that
 # counts one it does not name, a DRC marker at the edge (in a cell placed
-# there), an open, a short and a broken rail at the small edge, and an
-# inverter netlist with input and output exchanged must each fail.
+# there), an open, a short and a broken rail at the small edge, an inverter
+# netlist with input and output exchanged, and a failed step that the
+# pending list does not name must each fail.
 PAIR_CASES    := tests/checks/pair
 PAIR_SMALL    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
@@ -325,7 +360,20 @@ check-negative-pair:
 	$(call pair_lvs_run,$(KIT_CELL_GDS),$(NEGATIVE_PAIR)/inverter_good.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_good)
 	! ( $(call pair_lvs_run,$(KIT_CELL_GDS),$(PAIR_SMALL)_lvs_inverter.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_exchanged) )
 	grep "ERROR : Netlists don't match" $(NEGATIVE_PAIR)/lvs_exchanged.log
-	@echo "negative pair cases: 14 bad inputs failed and 7 good ones passed, as expected"
+
+	mkdir -p $(NEGATIVE_PAIR)/summary
+	echo 'PASS pair drc' > $(NEGATIVE_PAIR)/summary/pair-drc.log
+	echo 0 > $(NEGATIVE_PAIR)/summary/pair-drc.status
+	echo 'FAIL slow  north_in  setup worst model - flat    -69.6 ps' > $(NEGATIVE_PAIR)/summary/pair-compare.log
+	echo 1 > $(NEGATIVE_PAIR)/summary/pair-compare.status
+	echo 'pair_model_timing  69.6 ps' > $(NEGATIVE_PAIR)/summary/listed
+	echo '# no rows' > $(NEGATIVE_PAIR)/summary/empty
+	python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-drc pair-compare \
+	  --pending $(NEGATIVE_PAIR)/summary/listed --commit small --out $(NEGATIVE_PAIR)/summary/listed.txt
+	! python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-drc pair-compare \
+	  --pending $(NEGATIVE_PAIR)/summary/empty --commit small --out $(NEGATIVE_PAIR)/summary/empty.txt
+	grep '^FAIL pair sign-off: pair-compare failed and not listed' $(NEGATIVE_PAIR)/summary/empty.txt
+	@echo "negative pair cases: 15 bad inputs failed and 8 good ones passed, as expected"
 
 # ------------------------------------------------------------------------------
 # Hand-off
