@@ -127,6 +127,8 @@ $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pa
 # The die and the layout windows of the deck: the shared edge, which lies
 # halfway up the die, with PAIR_EDGE_REACH um on each side, each strip with
 # 10 um of the clusters beside it, and the whole die for the top metals.
+# Windows reach 10 um past the die, because edge rails and their vias stand
+# out of it, and a cut through them would read as a fault.
 PAIR_EDGE_REACH ?= 30
 
 pair-settings:
@@ -135,14 +137,14 @@ pair-settings:
 	  WORK_HOME=$(PAIR_CHECKS) print-DIE_AREA print-STRIP_SITES print-SITE_WIDTH > $(PAIR_CHECKS)/die.txt
 	awk -v reach=$(PAIR_EDGE_REACH) '/^DIE_AREA:/ { x0 = $$2; y0 = $$3; x1 = $$4; y1 = $$5 } \
 	  /^STRIP_SITES:/ { sites = $$2 } /^SITE_WIDTH:/ { site = $$2 } \
-	  END { edge = (y0 + y1) / 2; strip = sites * site + 10; \
-	        printf "edge,%.2f,%.2f,%.2f,%.2f\n", x0, edge - reach, x1, edge + reach; \
-	        printf "west,%.2f,%.2f,%.2f,%.2f\n", x0, y0, x0 + strip, y1; \
-	        printf "east,%.2f,%.2f,%.2f,%.2f\n", x1 - strip, y0, x1, y1; \
+	  END { edge = (y0 + y1) / 2; strip = sites * site + 10; out = 10; \
+	        printf "edge,%.2f,%.2f,%.2f,%.2f\n", x0 - out, edge - reach, x1 + out, edge + reach; \
+	        printf "west,%.2f,%.2f,%.2f,%.2f\n", x0 - out, y0 - out, x0 + strip, y1 + out; \
+	        printf "east,%.2f,%.2f,%.2f,%.2f\n", x1 - strip, y0 - out, x1 + out, y1 + out; \
 	        printf "die,%.2f,%.2f,%.2f,%.2f\n", x0, y0, x1, y1 }' $(PAIR_CHECKS)/die.txt > $(PAIR_CHECKS)/windows.txt
 	cat $(PAIR_CHECKS)/windows.txt
 
-pair_window = $$(grep '^$(1),' $(PAIR_CHECKS)/windows.txt)
+pair_window = $$(grep "^$(1)," $(PAIR_CHECKS)/windows.txt)
 pair_die    = $$(sed -n 's/^DIE_AREA: //p' $(PAIR_CHECKS)/die.txt)
 pair_edge_y = $$(awk '/^DIE_AREA:/ { printf "%.2f", ($$3 + $$5) / 2 }' $(PAIR_CHECKS)/die.txt)
 
@@ -155,23 +157,28 @@ pair-drc: pair-settings
 # inside. The whole deck runs on the edge window and on both strips, which
 # hold every cell and wire of the test top but its straps; the top metal
 # tables run over the whole die, where the straps cross the clusters. The
-# density rules, which judge a whole chip, are left out. Markers within
+# density rules, which judge a whole chip, are left out. Each of the deck's
+# processes gets one thread. Markers within
 # PAIR_DRC_GUARD um of a window's cut lines come from the cut and are not
 # judged.
 PAIR_DRC        := $(PAIR_CHECKS)/drc
 PAIR_DRC_GUARD  ?= 5
-PAIR_DRC_ARGS   := --mp=$(PAIR_THREADS) --disable_extra_rules --no_density
+PAIR_DRC_ARGS   := --mp=$(PAIR_THREADS) --density_thr=1 --disable_extra_rules --no_density
 PAIR_TOP_TABLES := topvia1 topmetal1 topvia2 topmetal2
 
+PAIR_WINDOWS    := $(PAIR_CHECKS)/windows
+
+# Windows are cut again only from a newer merged GDS
 pair-windows: pair-settings
 	test -f $(PAIR_GDS) || (echo "pair layout: no merged GDS $(PAIR_GDS)"; exit 1)
-	rm -rf $(PAIR_DRC)
-	mkdir -p $(PAIR_DRC)
-	$(KIT_PYTHON) scripts/pair_gds.py clip --gds $(PAIR_GDS) --top aplite_pair \
-	  $(foreach window,edge west east,--window $(call pair_window,$(window))) --out-dir $(PAIR_DRC)
+	mkdir -p $(PAIR_WINDOWS)
+	test $(PAIR_WINDOWS)/east.gds -nt $(PAIR_GDS) || \
+	  $(KIT_PYTHON) scripts/pair_gds.py clip --gds $(PAIR_GDS) --top aplite_pair \
+	  $(foreach window,edge west east,--window $(call pair_window,$(window))) --out-dir $(PAIR_WINDOWS)
 
 # $(call pair_deck,WINDOW,GDS,TOP,EXTRA): the deck on one window, then its markers judged
-pair_deck = $(KIT_PYTHON) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(2) --topcell=$(3) --run_dir=$(PAIR_DRC)/$(1) \
+pair_deck = rm -rf $(PAIR_DRC)/$(1); mkdir -p $(PAIR_DRC); \
+            $(KIT_PYTHON) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(2) --topcell=$(3) --run_dir=$(PAIR_DRC)/$(1) \
               $(PAIR_DRC_ARGS) $(4) > $(PAIR_DRC)/$(1).log 2>&1; \
             grep -q 'Total DRC Run time' $(PAIR_DRC)/$(1).log \
               || { echo "ERROR pair layout drc: the deck did not finish on window $(1)"; tail -3 $(PAIR_DRC)/$(1).log; exit 2; }; \
@@ -181,7 +188,7 @@ pair_deck = $(KIT_PYTHON) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(2) --topcell=$(
 pair-layout-drc: pair-windows
 	status=0; \
 	  for window in edge west east; do \
-	    ( $(call pair_deck,$$window,$(PAIR_DRC)/$$window.gds,aplite_pair_$$window,) \
+	    ( $(call pair_deck,$$window,$(PAIR_WINDOWS)/$$window.gds,aplite_pair_$$window,) \
 	      $$(test $$window = edge && echo --edge-y $(pair_edge_y)) ) || status=1; \
 	  done; \
 	  ( $(call pair_deck,die,$(PAIR_GDS),aplite_pair,$(addprefix --table=,$(PAIR_TOP_TABLES))) ) || status=1; \
@@ -191,7 +198,7 @@ pair-layout-drc: pair-windows
 # edge window: each cascade and ring output of the north cluster on one net
 # with the input of the south one, and the edge rails of both on VSS
 pair-connect: pair-windows
-	$(KIT_PYTHON) scripts/pair_gds.py connect --gds $(PAIR_DRC)/edge.gds --top aplite_pair_edge \
+	$(KIT_PYTHON) scripts/pair_gds.py connect --gds $(PAIR_WINDOWS)/edge.gds --top aplite_pair_edge \
 	  --pair-gds $(PAIR_GDS) --pair-top aplite_pair --cluster aplite_cluster --lef $(CLUSTER_VIEWS)/aplite_cluster.lef
 
 # The kit's LVS deck, hierarchical, on the merged GDS against the CDL of the

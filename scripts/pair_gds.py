@@ -56,11 +56,12 @@ def window_box(text):
 def clip(args):
     layout = read_layout(args.gds)
     top = top_cell(layout, args.top, args.gds)
-    die = top.dbbox()
+    extent = top.dbbox()
     for text in args.window:
         name, box = window_box(text)
-        if not die.contains(box.p1) or not die.contains(box.p2):
-            raise ReadError(f"window {name} {box} leaves the layout {die}")
+        box = box & extent
+        if box.empty() or box.area() == 0:
+            raise ReadError(f"window {name} misses the layout {extent}")
         index = layout.clip(top.cell_index(), box)
         layout.cell(index).name = f"{args.top}_{name}"
         options = db.SaveLayoutOptions()
@@ -127,12 +128,12 @@ def judge(args):
     for path in args.rdb:
         markers += read_markers(path, args.top)
 
-    # Cut lines are window sides that do not lie on the die's outline
+    # Cut lines are window sides inside the die
     die = db.DBox(*args.die)
     cuts = []
-    for side, on_die in (("left", box.left <= die.left), ("right", box.right >= die.right),
-                         ("bottom", box.bottom <= die.bottom), ("top", box.top >= die.top)):
-        if not on_die:
+    for side, outside in (("left", box.left <= die.left), ("right", box.right >= die.right),
+                          ("bottom", box.bottom <= die.bottom), ("top", box.top >= die.top)):
+        if not outside:
             cuts.append(side)
     inner = db.DBox(box.left + (args.guard if "left" in cuts else 0),
                     box.bottom + (args.guard if "bottom" in cuts else 0),
