@@ -280,13 +280,12 @@ pair-verdicts:
 # there), an open, a short and a broken rail at the small edge, an inverter
 # netlist with input and output exchanged, and a failed step that the
 # pending list does not name must each fail.
-PAIR_CASES    := tests/checks/pair
-PAIR_SMALL    := tests/cases/checks/pair
+PAIR_CASES    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
 KIT_CELL_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # $(call small_edge,FAULT): the small pair with one fault, its edge window and the check
-small_edge = python3 $(PAIR_SMALL)_edge_small.py --gds $(NEGATIVE_PAIR)/edge_$(1).gds --lef $(NEGATIVE_PAIR)/edge_$(1).lef \
+small_edge = python3 $(PAIR_CASES)_edge_small.py --gds $(NEGATIVE_PAIR)/edge_$(1).gds --lef $(NEGATIVE_PAIR)/edge_$(1).lef \
                --fault $(1) && \
              python3 scripts/pair_gds.py clip --gds $(NEGATIVE_PAIR)/edge_$(1).gds --top small_pair \
                --window window_$(1),2,5,22,15 --out-dir $(NEGATIVE_PAIR) > /dev/null && \
@@ -301,11 +300,11 @@ small_window = python3 scripts/pair_gds.py judge --rdb $(1) --top pair_edge_smal
 check-negative-pair:
 	rm -rf $(NEGATIVE_PAIR)
 	mkdir -p $(NEGATIVE_PAIR)
-	python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_route.log --edge-y 4021.92
+	python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_route.log --edge-y 3674.16
 	! python3 scripts/pair_check.py drc --report $(PAIR_CASES)_drc_edge.rpt --log $(PAIR_CASES)_route.log \
-	  --edge-y 4021.92 > $(NEGATIVE_PAIR)/drc_edge.txt
+	  --edge-y 3674.16 > $(NEGATIVE_PAIR)/drc_edge.txt
 	grep '^router violations at the edge *1 ' $(NEGATIVE_PAIR)/drc_edge.txt
-	! python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_model.txt --edge-y 4021.92 \
+	! python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_model.txt --edge-y 3674.16 \
 	  > $(NEGATIVE_PAIR)/drc_log.txt
 	grep '^ERROR pair check: .* no count of violations' $(NEGATIVE_PAIR)/drc_log.txt
 
@@ -345,10 +344,10 @@ check-negative-pair:
 	  > $(NEGATIVE_PAIR)/flat_uncounted.log
 	grep '^ERROR pair check: .* 5 drivers without parasitics counted, 0 listed' $(NEGATIVE_PAIR)/flat_uncounted.log
 
-	$(call small_window,$(PAIR_SMALL)_drc_window.lyrdb) > $(NEGATIVE_PAIR)/window_good.txt
+	$(call small_window,$(PAIR_CASES)_drc_window.lyrdb) > $(NEGATIVE_PAIR)/window_good.txt
 	grep '^markers within 5 um of a cut      2 ' $(NEGATIVE_PAIR)/window_good.txt
-	sed 's/r0 \*1 30,41/r0 *1 30,49/' $(PAIR_SMALL)_drc_window.lyrdb > $(NEGATIVE_PAIR)/window_edge.lyrdb
-	! cmp -s $(PAIR_SMALL)_drc_window.lyrdb $(NEGATIVE_PAIR)/window_edge.lyrdb
+	sed 's/r0 \*1 30,41/r0 *1 30,49/' $(PAIR_CASES)_drc_window.lyrdb > $(NEGATIVE_PAIR)/window_edge.lyrdb
+	! cmp -s $(PAIR_CASES)_drc_window.lyrdb $(NEGATIVE_PAIR)/window_edge.lyrdb
 	! $(call small_window,$(NEGATIVE_PAIR)/window_edge.lyrdb) > $(NEGATIVE_PAIR)/window_edge.txt
 	grep '^markers at the edge  *1 ' $(NEGATIVE_PAIR)/window_edge.txt
 	grep '^FAIL pair layout drc edge, first M2.a at (31.00, 50.00)' $(NEGATIVE_PAIR)/window_edge.txt
@@ -362,10 +361,10 @@ check-negative-pair:
 	! ( $(call small_edge,rail) )
 	grep '^FAIL the edge rails of the two clusters do not meet on one net' $(NEGATIVE_PAIR)/edge_rail.txt
 
-	sed -e 's/^MX1 A Y/MX1 Y A/' -e 's/^MX0 A Y/MX0 Y A/' $(PAIR_SMALL)_lvs_inverter.cdl > $(NEGATIVE_PAIR)/inverter_good.cdl
-	! cmp -s $(PAIR_SMALL)_lvs_inverter.cdl $(NEGATIVE_PAIR)/inverter_good.cdl
+	sed -e 's/^MX1 A Y/MX1 Y A/' -e 's/^MX0 A Y/MX0 Y A/' $(PAIR_CASES)_lvs_inverter.cdl > $(NEGATIVE_PAIR)/inverter_good.cdl
+	! cmp -s $(PAIR_CASES)_lvs_inverter.cdl $(NEGATIVE_PAIR)/inverter_good.cdl
 	$(call pair_lvs_run,$(KIT_CELL_GDS),$(NEGATIVE_PAIR)/inverter_good.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_good)
-	! ( $(call pair_lvs_run,$(KIT_CELL_GDS),$(PAIR_SMALL)_lvs_inverter.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_exchanged) )
+	! ( $(call pair_lvs_run,$(KIT_CELL_GDS),$(PAIR_CASES)_lvs_inverter.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_exchanged) )
 	grep "ERROR : Netlists don't match" $(NEGATIVE_PAIR)/lvs_exchanged.log
 
 	mkdir -p $(NEGATIVE_PAIR)/summary
