@@ -29,12 +29,18 @@ pair-checks: pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-comp
 # ------------------------------------------------------------------------------
 # Final netlists and parasitics of the three levels
 # ------------------------------------------------------------------------------
-# Each level's final layout, its netlist written with the diodes that its
-# SPEF connects, and the flow's SPEF where it is newer than the layout, else
-# one extracted here. The SPEF writer leaves bare the brackets of net names
-# made with them (scan_out[0]_scan), which the netlist escapes, so the timer
-# would find no parasitics for them: spef.txt names a copy with those names
-# escaped, which the timing runs read and the hand-off takes.
+# Each level's netlist, written from its final layout with the diodes that
+# its parasitics connect. A hardened level's parasitics are those of its
+# views at each corner, which its timing model was written from, so that a
+# flat run differs from the model by the model alone; the test top's are the
+# flow's, or extracted here where the flow's are older than the layout. The
+# SPEF writer leaves bare the brackets of net names made with them
+# (scan_out[0]_scan), which the netlist escapes, so the timer would find no
+# parasitics for them: spef_CORNER.txt names a copy with those names
+# escaped. Everything is written again when a source file's name, size or
+# time differs from the last run's (source.txt), whichever is newer, since
+# layouts are also copied in with their old times.
+# $(call pair_level_rules,LEVEL,CDL MASTERS,VIEWS)
 define pair_level_rules
 
 .PHONY: pair-level-$(1) pair-cdl-$(1)
@@ -45,26 +51,38 @@ pair-level-$(1):
 	  WORK_HOME=$(PAIR_CHECKS)/$(1) $(addprefix print-,$(PAIR_SETTING_NAMES)) > $(PAIR_CHECKS)/$(1)/settings.txt
 	layout=$($(1)_RESULTS)/6_final.odb; \
 	  netlist=$(PAIR_CHECKS)/$(1)/6_final.v; \
-	  spef=$($(1)_RESULTS)/6_final.spef; \
-	  named=$(PAIR_CHECKS)/$(1)/6_final_names.spef; \
 	  written=; \
-	  if [ ! -f $$$$spef ] || [ $$$$layout -nt $$$$spef ]; then spef=$(PAIR_CHECKS)/$(1)/6_final.spef; written=$$$$spef; fi; \
-	  if [ $$$$layout -nt $$$$netlist ] || [ -n "$$$$written" -a $$$$layout -nt "$$$$written" ]; then \
+	  $(if $(3),spefs="$(foreach corner,slow typ fast,$(3)/aplite_$(1)_$(corner).spef)"; \
+	    for spef in $$$$spefs; do test $$$$spef -nt $$$$layout \
+	      || { echo "pair checks: $$$$spef is older than the final $(1) layout"; exit 1; }; done;, \
+	    spefs=$($(1)_RESULTS)/6_final.spef; \
+	    if [ ! -f $$$$spefs ] || [ $$$$layout -nt $$$$spefs ]; then spefs=$(PAIR_CHECKS)/$(1)/6_final.spef; written=$$$$spefs; fi;) \
+	  source="$$$$(stat -c '%n %s %Y' $$$$layout $$$$(test -z "$$$$written" && echo $$$$spefs))"; \
+	  if [ "$$$$source" != "$$$$(cat $(PAIR_CHECKS)/$(1)/source.txt 2>/dev/null)" ]; then \
+	    rm -f $(PAIR_CHECKS)/$(1)/source.txt $(PAIR_CHECKS)/$(1)/6_final.cdl $(PAIR_CHECKS)/$(1)/spef_*.txt \
+	      $(PAIR_CHECKS)/$(1)/*_names.spef; \
 	    FLAT_CLOCK_STEP=level FLAT_CLOCK_SETTINGS=$(PAIR_CHECKS)/$(1)/settings.txt FLAT_CLOCK_LAYOUT=$$$$layout \
 	    FLAT_CLOCK_NETLIST=$$$$netlist FLAT_CLOCK_SPEF=$$$$written \
 	    $(call run_layout,scripts/flat_clock.tcl,$(PAIR_CHECKS)/$(1)/level.log) \
-	    || (tail -5 $(PAIR_CHECKS)/$(1)/level.log; exit 1); \
-	  fi; \
-	  if [ ! $$$$named -nt $$$$spef ]; then \
-	    python3 scripts/pair_spef_names.py --spef $$$$spef --out $$$$named > $(PAIR_CHECKS)/$(1)/names.log \
-	    || (cat $(PAIR_CHECKS)/$(1)/names.log; exit 1); \
-	  fi; \
-	  echo $$$$named > $(PAIR_CHECKS)/$(1)/spef.txt
+	    || { tail -5 $(PAIR_CHECKS)/$(1)/level.log; exit 1; }; \
+	    : > $(PAIR_CHECKS)/$(1)/names.log; \
+	    for spef in $$$$spefs; do \
+	      python3 scripts/pair_spef_names.py --spef $$$$spef \
+	        --out $(PAIR_CHECKS)/$(1)/$$$$(basename $$$$spef .spef)_names.spef >> $(PAIR_CHECKS)/$(1)/names.log \
+	      || { cat $(PAIR_CHECKS)/$(1)/names.log; exit 1; }; \
+	    done; \
+	    for corner in slow typ fast; do \
+	      named=$(PAIR_CHECKS)/$(1)/$(if $(3),aplite_$(1)_$$$${corner},$$$$(basename $$$$spefs .spef))_names.spef; \
+	      test -f $$$$named || { echo "pair checks: no $(1) parasitics at $$$$corner"; exit 1; }; \
+	      echo $$$$named > $(PAIR_CHECKS)/$(1)/spef_$$$$corner.txt; \
+	    done; \
+	    echo "$$$$source" > $(PAIR_CHECKS)/$(1)/source.txt; \
+	  fi
 
 # CDL netlist of the final layout, fill and decap cells included, with the
 # cells of the levels below it as subcircuits
 pair-cdl-$(1): pair-level-$(1)
-	test $(PAIR_CHECKS)/$(1)/6_final.cdl -nt $($(1)_RESULTS)/6_final.odb \
+	test -f $(PAIR_CHECKS)/$(1)/6_final.cdl \
 	  || PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb PAIR_CDL=$(PAIR_CHECKS)/$(1)/6_final.cdl \
 	     PAIR_CDL_MASTERS="$(KIT_CDL) $(2)" \
 	     $(call run_layout,scripts/pair_cdl.tcl,$(PAIR_CHECKS)/$(1)/cdl.log) \
@@ -72,9 +90,9 @@ pair-cdl-$(1): pair-level-$(1)
 
 endef
 
-$(eval $(call pair_level_rules,slot,))
-$(eval $(call pair_level_rules,cluster,$(KIT_SRAM_CDL) $(PAIR_CHECKS)/slot/6_final.cdl))
-$(eval $(call pair_level_rules,pair,$(PAIR_CHECKS)/cluster/6_final.cdl))
+$(eval $(call pair_level_rules,slot,,$(SLOT_VIEWS)))
+$(eval $(call pair_level_rules,cluster,$(KIT_SRAM_CDL) $(PAIR_CHECKS)/slot/6_final.cdl,$(CLUSTER_VIEWS)))
+$(eval $(call pair_level_rules,pair,$(PAIR_CHECKS)/cluster/6_final.cdl,))
 pair-cdl-cluster: pair-cdl-slot
 pair-cdl-pair: pair-cdl-cluster
 
@@ -88,9 +106,10 @@ pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FI
 # The flat run times the same pair netlist and SPEF with the cluster netlist
 # and SPEF on both instances and the slot's on all eight, in func; its
 # Liberty is the cluster's less the slot views.
-PAIR_TIMING_ENV = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+# $(call pair_timing_env,CORNER)
+pair_timing_env = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
                   PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_pair.sdc \
-                  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef.txt)
+                  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef_$(1).txt)
 
 PAIR_MODEL_RUNS := $(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),$(mode)_$(corner)))
 
@@ -101,7 +120,7 @@ define pair_model_rule
 
 pair-timing-model-$(1)_$(2): pair-level-pair
 	rm -f $(PAIR_CHECKS)/model_$(1)_$(2).txt
-	$$(PAIR_TIMING_ENV) PAIR_RUN=model PAIR_MODE=$(1) PAIR_CORNER=$(2) \
+	$$(call pair_timing_env,$(2)) PAIR_RUN=model PAIR_MODE=$(1) PAIR_CORNER=$(2) \
 	  PAIR_LIBERTY="$$(call pair_libraries,pair,$(2))" \
 	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_CHECKS)/model_$(1)_$(2).txt \
 	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/model_$(1)_$(2).log) \
@@ -113,10 +132,10 @@ $(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),$(eval $(call pair
 
 $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pair-level-pair pair-level-cluster pair-level-slot
 	rm -f $(PAIR_CHECKS)/flat_func_$*.txt
-	$(PAIR_TIMING_ENV) PAIR_RUN=flat PAIR_MODE=func PAIR_CORNER=$* \
+	$(call pair_timing_env,$*) PAIR_RUN=flat PAIR_MODE=func PAIR_CORNER=$* \
 	  PAIR_LIBERTY="$$(for path in $(call pair_libraries,cluster,$*); do case $$path in */aplite_slot_*) ;; *) echo $$path ;; esac; done)" \
 	  PAIR_NETLISTS="$(PAIR_CHECKS)/slot/6_final.v $(PAIR_CHECKS)/cluster/6_final.v $(PAIR_CHECKS)/pair/6_final.v" \
-	  PAIR_PARTITION_SPEFS="aplite_cluster $$(cat $(PAIR_CHECKS)/cluster/spef.txt) aplite_slot $$(cat $(PAIR_CHECKS)/slot/spef.txt)" \
+	  PAIR_PARTITION_SPEFS="aplite_cluster $$(cat $(PAIR_CHECKS)/cluster/spef_$*.txt) aplite_slot $$(cat $(PAIR_CHECKS)/slot/spef_$*.txt)" \
 	  PAIR_REPORT=$(PAIR_CHECKS)/flat_func_$*.txt \
 	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/flat_func_$*.log) \
 	  || (grep '^ERROR' $(PAIR_CHECKS)/flat_func_$*.log; tail -3 $(PAIR_CHECKS)/flat_func_$*.log; exit 1)
@@ -387,7 +406,8 @@ check-negative-pair:
 # The cluster's final layout and views, with the slot's in a folder of its
 # own, though the cluster GDS already holds the slot. The netlists are those
 # written from the final layouts with the antenna diodes that the SPEF
-# connects, and the SPEF is the copy with names as the netlist reads them.
+# connects, and the SPEF of each corner is the one its Liberty view was
+# written from, with names as the netlist reads them.
 # The constraints of each mode are written out resolved from the final
 # layout at the slow corner. A view, GDS, netlist or SPEF older than its
 # layout stops the copy.
@@ -396,17 +416,16 @@ HANDOFF := $(BUILD)/handoff
 # $(call handoff_level,LEVEL,VIEWS,FOLDER,VIEW FILES)
 define handoff_level
 	mkdir -p $(3)
-	for file in $(addprefix $(2)/,$(4)) $($(1)_RESULTS)/6_final.gds $(PAIR_CHECKS)/$(1)/6_final.v \
-	  $$(cat $(PAIR_CHECKS)/$(1)/spef.txt); do \
+	for file in $(addprefix $(2)/,$(4)) $($(1)_RESULTS)/6_final.gds $(PAIR_CHECKS)/$(1)/6_final.v; do \
 	  test $$file -nt $($(1)_RESULTS)/6_final.odb \
 	    || { echo "handoff: $$file is older than the final $(1) layout"; exit 1; }; \
 	done
 	cp $(addprefix $(2)/,$(4)) $(3)/
 	cp $($(1)_RESULTS)/6_final.gds $(3)/aplite_$(1).gds
 	cp $(PAIR_CHECKS)/$(1)/6_final.v $(3)/aplite_$(1).v
-	cp $$(cat $(PAIR_CHECKS)/$(1)/spef.txt) $(3)/aplite_$(1).spef
+	$(foreach corner,slow typ fast,cp $$(cat $(PAIR_CHECKS)/$(1)/spef_$(corner).txt) $(3)/aplite_$(1)_$(corner).spef;)
 	$(foreach mode,func shift,PAIR_LIBERTY="$(call pair_libraries,$(1),slow)" PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb \
-	  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/$(1)/spef.txt) PAIR_MODE=$(mode) \
+	  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/$(1)/spef_slow.txt) PAIR_MODE=$(mode) \
 	  PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_$(1).sdc PAIR_OUT=$(3)/aplite_$(1)_$(mode).sdc \
 	  $(call run_layout,scripts/pair_handoff_sdc.tcl,$(PAIR_CHECKS)/$(1)/$(mode)_sdc.log) \
 	  || (grep -E '^(ERROR|Error)' $(PAIR_CHECKS)/$(1)/$(mode)_sdc.log; exit 1);)
