@@ -105,12 +105,13 @@ signoff:
 	$(MAKE) flow-checks
 	$(MAKE) -k -j2 signoff-levels signoff-extras
 
+# The layout flow's own Makefile must run serially.
 signoff-levels:
-	$(MAKE) signoff-slot; slot=$$?; $(MAKE) signoff-cluster; cluster=$$?; \
+	$(MAKE) -j1 signoff-slot; slot=$$?; $(MAKE) -j1 signoff-cluster; cluster=$$?; \
 	  test $$slot -eq 0 && test $$cluster -eq 0
 
 signoff-extras:
-	$(MAKE) -k own-checks pair-signoff
+	$(MAKE) -j1 -k own-checks pair-signoff
 
 define signoff_rules
 
