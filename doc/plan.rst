@@ -696,7 +696,9 @@ outline was fixed (Section 7.2.1).
 The cluster comes to 4 x 22,528 + 16,842 = 106,954 cells at synthesis,
 against about 128,000 (4 x 26,000 + 24,000) in the requirements' estimates.
 It holds 2.16 mm² of routed cells and 0.77 mm² of SRAM on a 4.50 mm² die. The
-design is neither padded nor cut toward the estimate.
+design is neither padded nor cut toward the estimate. The registered word
+select of the configuration read, added after RTL freeze, brings the top to
+16,880 cells at synthesis.
 
 ``NUM_SLOTS`` stays at 4. The specification gives the load of slot ``k`` its
 own address generator ``k`` ("Aplite-DSP cluster: interface", Sections 5.4
