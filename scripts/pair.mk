@@ -225,8 +225,10 @@ pair-connect: pair-windows
 PAIR_LVS := $(PAIR_CHECKS)/lvs
 
 # $(call pair_lvs_run,LAYOUT,NETLIST,TOP,FOLDER): the deck, judged by its
-# comparison, since it ends with status 0 on a mismatch too
-pair_lvs_run = $(KIT_PYTHON) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(1) --netlist=$(2) --topcell=$(3) \
+# comparison, since it ends with status 0 on a mismatch too. A run past
+# PAIR_LVS_LIMIT seconds is stopped and fails.
+PAIR_LVS_LIMIT ?= 14400
+pair_lvs_run = timeout $(PAIR_LVS_LIMIT) $(KIT_PYTHON) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(1) --netlist=$(2) --topcell=$(3) \
                  --run_mode=deep --run_dir=$(4) > $(4).log 2>&1; \
                status=$$?; grep -E "Netlists|Outcome" $(4).log | head -5; \
                grep -q 'Congratulations! Netlists match' $(4).log \

@@ -13,6 +13,7 @@ Exit 0 when every failed step is listed, 1 otherwise, 2 on a missing input.
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 
@@ -57,7 +58,7 @@ def main():
             with open(f"{args.folder}/{step}.status") as handle:
                 status = int(handle.read().strip())
             with open(f"{args.folder}/{step}.log") as handle:
-                verdicts = [line.rstrip() for line in handle if VERDICT.match(line)]
+                verdicts = [line.rstrip().replace(os.getcwd() + "/", "") for line in handle if VERDICT.match(line)]
             steps.append((step, status, verdicts))
         layouts = [(level, checksum(path)) for level, path in args.layout]
     except (OSError, ValueError) as error:
