@@ -195,13 +195,13 @@ mode both are 1 and both clocks run at 25 MHz. The 21 chains are served by
 
 .. table:: Table 4. Scan chains
 
-   ===============  ============  ==============================
-   Bits             Clock         Chains
-   ===============  ============  ==============================
-   4k to 4k+3       ``core_clk``  slot ``k`` (``k`` = 0 to 3)
-   16 to 19         ``core_clk``  top core logic
-   20               ``ring_clk``  ring node
-   ===============  ============  ==============================
+   ===============  ============  ==============================  ==================
+   Bits             Clock         Chains                          Flops a chain
+   ===============  ============  ==============================  ==================
+   4k to 4k+3       ``core_clk``  slot ``k`` (``k`` = 0 to 3)     754 or 755
+   16 to 19         ``core_clk``  top core logic                  1,240
+   20               ``ring_clk``  ring node                       371
+   ===============  ============  ==============================  ==================
 
 With ``test_mode`` = 1 every reset root takes the raw reset pin and every
 clock gate is enabled, so the tester controls reset directly. The SRAMs are
@@ -234,53 +234,58 @@ GDS of the hand-off (Table 7), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
-so the views include it for each corner (2.490 ns slow, 1.596 ns typical and
-1.093 ns fast for ``core_clk`` in the run below, on the trial-outline layout).
+so the views include it for each corner (2.550 ns slow, 1.640 ns typical and
+1.127 ns fast for ``core_clk``, and 2.218, 1.400 and 0.955 ns for
+``ring_clk``, on the layout of the release run).
 Once the tree is built, the test top's constraints add it to the clock at the
-cluster's ``core_clk`` or ``ring_clk`` pin. In that run the two clock trees of
-the test top reach both clusters' pins with 787 ps (``core_clk``) and 1348 ps
-(``ring_clk``) of insertion and under 1 ps of skew, as the tree builder
-reports them. The flow repairs no timing after the tree, because one set of
+cluster's ``core_clk`` or ``ring_clk`` pin. The two clock trees of the test
+top reach both clusters' pins with 799 ps (``core_clk``) and 1388 to 1403 ps
+(``ring_clk``) of insertion, as the tree builder reports them. The flow repairs no timing after the tree, because one set of
 constraints for both corners can hold only one of these arrivals. Each corner
 is judged in a session of its own instead.
 
-The checks of the exit criterion are ``make pair-drc``, ``make pair-slack``
-and ``make pair-compare`` (together ``make pair-checks``). The model run
-times the routed test top on the cluster views with its own extracted
-parasitics. The flat run times the same netlist and parasitics with the final
-netlist and SPEF of the cluster on both instances and those of the slot on all
-eight slot instances. Both runs use the same constraints in mode ``func``.
-The ``shift`` mode is not timed on the test top, because the views are written
-with ``test_mode`` held at 0.
+The checks of the exit criterion are run by ``make pair-signoff``, which
+``make signoff`` calls, and summarized in ``runs/pair_signoff.txt``:
 
-The figures below come from the trial-outline layout of commit ``900ae88``, on
-which the cluster measured 1342.08 x 4021.92 µm, the test top 1422.72 x
-8043.84 µm and the shared edge lay at y = 4021.92 µm. They stand until the
-test top is run on the outline of Section 1. The run used the cluster layout
-of commit ``900ae88`` (layout checksum ``02f49e0a32468804``), the one of the
-cluster's whole sign-off, with the slot layout of the same commit and the test
-top and its checks of commit ``1c90846`` (``make views-cluster``, ``make
-synth-pair``, ``make layout-pair``, ``make pair-checks``). A first run on the
-same layout gave the same figures. The detailed router ends with no violation
-over the whole die and none within 10 µm of the shared edge. Table 5 gives the
-slack of the test top.
+* ``make pair-drc``: the detailed router's violations over the whole die and
+  within 10 µm of the shared edge;
+* ``make pair-layout-drc``: the kit's DRC deck on the merged GDS, with the
+  clusters, slots and SRAMs inside, on a window of ±30 µm about the shared
+  edge and on both strips, and its top metal rules over the whole die
+  (density rules and the deck's extra rules left out);
+* ``make pair-connect``: the cascade and ring nets joined across the edge and
+  the edge rails of both copies on one net, read from the merged GDS;
+* ``make pair-lvs``: the kit's LVS deck on the merged GDS;
+* ``make pair-slack``: setup and hold of the routed test top on the cluster
+  views, in ``func`` at 150 MHz and in ``shift`` at 25 MHz, at both corners;
+* ``make pair-compare``: the model run against a flat run of the same netlist
+  with the final netlist of the cluster on both instances and of the slot on
+  all eight, each with the parasitics from which its views were written at
+  that corner.
 
-.. table:: Table 5. Test top slack in mode func
+The figures below come from the layouts of the release run (README), whose
+cluster and slot layouts are bit for bit those of the test top's own run
+recorded in ``runs/pair_signoff.txt``. The detailed router ends with no
+violation over the whole die and none within 10 µm of the shared edge, and
+the kit's deck finds no marker in its windows. All 75 cascade and ring nets
+are joined across the edge, and the edge rails are one VSS net at all 60
+probe points. Table 5 gives the slack of the test top.
+
+.. table:: Table 5. Test top slack
 
    ====================================  ======================  ======================  =======
    Item                                  Slow                    Fast                    Limit
    ====================================  ======================  ======================  =======
-   Worst setup slack                     +0.490 ns               +2.418 ns               0
-                                         (``res_ready_north``)   (``res_ready_north``)
-   Worst hold slack                      +0.439 ns               +0.141 ns               0
-   Setup slack across the shared edge    +0.491 ns               +3.940 ns               0
-   Hold slack across the shared edge     +1.651 ns               +0.802 ns               0
+   Worst setup slack, func               +0.462 ns               +2.363 ns               0
+   Worst hold slack, func                +0.452 ns               +0.165 ns               0
+   Setup slack across the shared edge    +0.879 ns               +4.067 ns               0
+   Hold slack across the shared edge     +1.396 ns               +0.556 ns               0
+   Worst setup slack, shift              +14.937 ns              +17.294 ns              0
+   Worst hold slack, shift               +0.452 ns               +0.165 ns               0
    ====================================  ======================  ======================  =======
 
-The test top routes with no violation and meets 150 MHz at both corners. The
-hold slack across the shared edge at the fast corner is the difference in
-``core_clk`` arrival that two abutted clusters allow, 0.80 ns with the south
-cluster late, beyond the 50 ps of uncertainty.
+The test top routes with no violation and meets 150 MHz at both corners, and
+25 MHz in shift.
 
 Table 6 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
@@ -290,33 +295,20 @@ row gives the worst difference (model less flat) over the paths of its group.
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -39.9        +23.7       +9.8         -10.2
-   West operation and east result ports    558    -15.5        +15.3       -14.0        +13.7
-   South cascade and ring outputs          75     -6.5         -4.1        +1.3         -1.1
-   North cascade and ring inputs           75     -69.6        +65.7       -53.9        +44.4
+   Across the shared edge                  75     -5.8         -3.0        -3.6         -0.7
+   West operation and east result ports    558    -26.0        +25.6       -24.4        +24.3
+   South cascade and ring outputs          75     -5.1         -3.1        -3.8         -1.1
+   North cascade and ring inputs           75     -0.5         -0.3        -0.4         +0.3
    ======================================  =====  ===========  ==========  ===========  ==========
 
-Every group but one agrees within the limit of 50 ps. The north inputs
-(``casc_in_*`` and ``ring_in_*``) do not, at 49 of 75 paths at the slow
-corner and 4 at the fast corner. On that layout each of these pins led into
-about 1.2 mm of wire inside the cluster, through the center channel to the
-band edge, and the model gives that wire as a lumped pin capacitance (0.38 pF at
-``casc_in_data[1]``). The driver outside sees the wire's resistance in the
-flat run and the whole capacitance in the model run, which makes it about
-80 ps slower in the model (0.449 against 0.368 ns at ``casc_in_data[1]``,
-slow corner). The model is pessimistic at setup and optimistic at hold by
-that much. Inside a column the same pins are driven across the shared edge by
-the cluster above, and there the two runs agree within 40 ps. On the outline
-of Section 1 each of these pins meets a port buffer at the die edge (plan,
-Section 7.3), which gives the model a gate load in place of the channel wire.
-The comparison has not been run on that outline yet.
-
-The check also fails because the flat run has 78 drivers without parasitics.
-They are the tie cells of both clusters and of their slots, and four register
-outputs in each slot whose net names differ between the netlist and the flow's
-SPEF. None of them lies on a compared path. The 26 operation bits that the
-cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
-path in either run.
+Every group agrees within the limit of 50 ps. The port buffers at the die
+edge of the center channels give the north inputs a gate load, where the
+trial outline's 1.2 mm of channel wire had put them 69.6 ps apart. The check
+still fails, because the flat run has 42 drivers without parasitics: tie cells
+that drive nothing, left where the scan stitching replaced the constant
+buffer of each scan output (5 in each cluster and 4 in each slot). The 26
+operation bits that the cluster does not read (bits 207 to 219 of each
+``op_bundle``) have no timed path in either run.
 
 Table 7 lists the files that ``make handoff`` copies into ``build/handoff``,
 with a SHA-256 manifest of all of them (``MANIFEST.sha256``). The slot's files
@@ -337,33 +329,28 @@ slot.
    ``_typ.txt``, ``_fast.txt``
    ``aplite_cluster.v``                         final netlist with the antenna diodes, without
                                                 fill
-   ``aplite_cluster.spef``                      parasitics of the final layout
-   ``aplite_cluster.sdc``                       the flow's constraints of the final layout
+   ``aplite_cluster_slow.spef``,                parasitics of the final layout, one corner each
+   ``_typ.spef``, ``_fast.spef``
+   ``aplite_cluster_func.sdc``,                 constraints of each mode, resolved on the final
+   ``aplite_cluster_shift.sdc``                 layout
    ``slot/aplite_slot.*``                       the same files of the slot, without the insertion
                                                 figures
    ===========================================  ===================================================
 
-The SDC of the hand-off is the one that the flow wrote with the final layout.
-It keeps the functional clocks with ``test_mode`` held at 0 and ``scan_en``
-free. The constraints of each mode are those of the interface.
+The SDC files of the hand-off hold the constraints of each mode as the final
+layout resolves them, from the level's constraints of the interface.
 
 11. Open items
 ==============
 
-These items wait for layout and test runs that have not been made:
+These items are open on the layouts of the release run:
 
-* The pin offsets of Section 4 follow from the flow's pin placement on the
-  outline of Section 1 and have not yet been read from a routed layout of it.
-* The insertion arrivals of the views, the test top's clock trees, slack and
-  model against flat timing (Section 10) and the scan chain lengths come from
-  the trial-outline layout of commit ``900ae88``.
-* On that layout the model of the north cascade and ring inputs differed
-  from flat timing by up to 69.6 ps (Section 10), against the limit of 50 ps.
-  The port buffers at the die edge give these pins a gate load, and the
-  comparison is to be run again on the outline of Section 1.
-* The flow's SPEF of the slot names four register output nets differently
-  from the netlist written from the same layout, so a flat run leaves them
-  without parasitics.
+* The test top's LVS (``make pair-lvs``) had not finished on the merged
+  two-cluster GDS after 113 minutes, nor within the release run. The edge
+  connectivity check stands in for it.
+* The flat run of the test top has 42 tie cells without parasitics, which
+  drive nothing (Section 10). They are to go from the scan stitching, which
+  needs new layouts of both levels.
 * The test top carries no antenna diodes at the cluster pins. Its router
   reports no antenna violation, but the abstract gives no antenna figures
   for the wire inside the cluster.
@@ -374,11 +361,8 @@ These items wait for layout and test runs that have not been made:
 12. Status
 ==========
 
-The RTL is frozen, and the outline of Section 1 was fixed with it. The
-outline, the pin offsets and the stacking rules of these notes are those of
-that outline, on which neither level has been laid out yet. The measured
-figures (the insertion arrivals of the views and the test top's clock trees,
-slack and model against flat timing in Section 10) come from the
-trial-outline layout of commit ``900ae88``, whose whole cluster sign-off ends
-SIGNOFF OPEN (see the README), and will change with the next layout. Every
-other figure in these notes is a target or an estimate from the plan.
+Both levels are laid out on the outline of Section 1, and the release run
+(README) gives SIGNOFF PASS at slot and cluster level. The pin offsets of
+Section 4 are those that the floorplan check reads from the placed cluster.
+The measured figures of these notes come from the layouts of that run.
+Every other figure is a target or an estimate from the plan.

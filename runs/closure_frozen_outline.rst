@@ -156,7 +156,33 @@ router's own check, counting layer by layer, did not report. Each SRAM
 address input now gets a diode beside its pin before global routing (128
 diodes). No antenna violation was found from c5 on.
 
-5. Not checked here
+5. Final figures by mode and corner
+===================================
+
+The table gives the worst setup and hold slack of each level in nanoseconds,
+from the whole sign-off runs of the release run (``make signoff``), where
+both levels ended SIGNOFF PASS. Shift runs at 25 MHz, so its setup slack is
+large; its hold paths are those of the scan chains.
+
+=======  =====  =======  ===============  ===============
+Level    Mode   Corner   Setup            Hold
+=======  =====  =======  ===============  ===============
+slot     func   slow     +0.490           +0.279
+slot     func   fast     +3.898           +0.080
+slot     shift  slow     +24.365          +0.279
+slot     shift  fast     +26.401          +0.080
+cluster  func   slow     +0.085           +0.304
+cluster  func   fast     +2.545           +0.103
+cluster  shift  slow     +4.565           +0.304
+cluster  shift  fast     +5.466           +0.103
+=======  =====  =======  ===============  ===============
+
+The flat clock check (``make flat-clock``) gave 3.108 ns of insertion and
+0.520 ns of skew at the slow corner, and 1.343 and 0.184 ns at the fast one,
+against 4.6 and 0.7 ns. The SRAM clock pins lead their bank registers by
+0.82 to 1.04 ns at the slow corner.
+
+6. Not checked here
 ===================
 
 The whole sign-off runs of both levels on c8 and the test top on its views

@@ -13,19 +13,26 @@ stack north to south and abut.
 
 ![Routed cluster: four slots in the corners, the SRAM column in the middle band](runs/pictures/cluster_routed.png)
 
-The picture is the routed cluster of commit `900ae88` (`make picture-cluster`).
+The picture is the routed cluster on the outline fixed at RTL freeze, the
+layout of the release run of commit `93d2efe` (`make picture-cluster`).
 
 ## Status
 
-The design is **not signed off**. The slot passes its whole sign-off run
-(SIGNOFF PASS). The cluster is routed to GDS with no router violation, and
-its whole sign-off run ends SIGNOFF OPEN: 27 checks pass, and slack,
-electrical and antenna fail only on the items listed in `signoff/pending`.
-The RTL is frozen at commit `33e7f42`. Both whole runs were made on the
-layouts of commit `900ae88` with the configuration of commit `ce1c9d4` (the
-slot's files are unchanged since `7a2feda`); their reports are in
-`runs/signoff/`. The other figures below name their run, on the same
-layouts.
+Release 1.0 is commit `93d2efe`. Its release run (`make signoff` from a
+clean checkout) gives **SIGNOFF PASS at slot and cluster level**: the slot
+passes 29 checks and the cluster 31, each with its whole run in
+`runs/signoff/`. The project's own checks pass in the same run. Of the
+two-cluster test top's checks, the router and layout DRC, the edge
+connectivity, setup and hold in both modes at both corners and the model's
+agreement with flat timing within 50 ps pass, but the model check fails on 42
+unloaded tie cells without parasitics, and the test top's LVS did not finish
+(both in `signoff/pending`, see Open items). The test top's figures are those
+of `runs/pair_signoff.txt`, made on the same layouts bit for bit. The RTL was
+frozen at `33e7f42`; the configuration register read was pipelined after
+freeze (`ce4aaf2`, plan review row F13). Both levels lie on the outline fixed
+at RTL freeze. A trial of CI (`.ci/run` on a clean clone of `93d2efe`, empty
+home) passed in 26 minutes on 15 cores. Every figure below comes from the
+release run unless its row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,66 +41,74 @@ layouts.
 | Mutants caught, cluster | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | cluster whole sign-off `mutants` |
 | Mutants caught, slot | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | slot whole sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.3% | whole sign-off `coverage` of each level |
-| Slot cells at first synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
-| Top's own cells | about 24,000 (ceiling 48,000) | 16,842 | `make synth-cluster` |
-| Slot setup / hold, worst mode and corner | 0 / 0 | +0.569 / +0.070 ns | slot whole sign-off, PASS |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | **-0.124** / +0.071 ns (8 endpoints, pending) | cluster whole sign-off |
-| Cluster load limits | none over | **6 SRAM outputs** up to 73.8 fF against 64 fF (pending) | cluster whole sign-off |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.831 / 1.254 ns | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.352 / 0.142 ns | `make flat-clock` |
-| Slot utilization, routed | 68% at freeze | 49.9% (trial outline) | `make utilization-slot` |
-| Top utilization, routed | 62% at freeze | 61.0% (trial outline) | `make utilization-cluster` |
-| Outline at the targets | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um, 4.50 mm2, slot 592.32 x 1013.04 um (not yet laid out) | `make utilization-outline` |
-| Trial outline | 3:1, at most 7 mm2 | 1342.08 x 4021.92 um, 5.40 mm2 | flow settings |
-| Slot power, workload | none set | 20.0 mW | slot whole sign-off |
-| Slot DRC, LVS, antennas, IR drop | clean, 1.5% | pass | slot whole sign-off |
-| Cluster DRC, LVS, IR drop | clean, 1.5% | pass, pass, 0.098% | cluster whole sign-off |
-| Cluster antennas | clean | **1 net** at a ratio of 210.8 against 200 (pending) | cluster whole sign-off |
-| Cluster power, workload | none set | 128.3 mW (slots included) | cluster whole sign-off |
-| Two-cluster test top, router violations | none, also at the shared edge | 0 | `make pair-drc` |
-| Two-cluster test top, func setup / hold, slow | 0 / 0 | +0.490 / +0.439 ns | `make pair-slack` |
-| Two-cluster test top, func setup / hold, fast | 0 / 0 | +2.418 / +0.141 ns | `make pair-slack` |
-| Model port timing against flat timing of the test top | within 50 ps | **69.6 ps** at the north cascade and ring inputs, within 40 ps elsewhere | `make pair-compare` |
+| Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
+| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 16,880 | `make synth-cluster` |
+| Slot setup / hold, worst mode and corner | 0 / 0 | +0.490 / +0.080 ns | slot whole sign-off |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.085 / +0.103 ns | cluster whole sign-off |
+| Load, slew and fanout limits, both levels | none over | none over | whole sign-off `electrical` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 3.108 / 1.343 ns | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.520 / 0.184 ns | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.82 to 1.04 ns | `make flat-clock` |
+| Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | `make check-floorplan-cluster`, sign-off `goals` |
+| Channels between the slot columns | at most 40 um | 39.84 um | `make check-floorplan-cluster` |
+| Slot utilization, routed | 68% at freeze | 68.35% | `make utilization-slot` |
+| Top utilization, routed | 62% at freeze | 62.20% | `make utilization-cluster` |
+| DRC, LVS, antennas, both levels | clean | clean | whole sign-off of each level |
+| Static IR drop, slot / cluster | 1.5% a level (3% in all) | 0.087% / 0.306% (ideal supplies) | whole sign-off `ir` |
+| Power, workload | none set | slot 19.6 mW, cluster 130.6 mW (slots included) | whole sign-off `power` |
+| Two-cluster test top, DRC across the shared edge | clean | router 0 violations, kit deck 0 markers in its windows | `make pair-drc`, `make pair-layout-drc` |
+| Two-cluster test top, LVS | clean | **not finished** (pending); edge connectivity 75 of 75 nets, rails one net | `make pair-lvs` |
+| Two-cluster test top, setup / hold, func and shift | 0 / 0 | func +0.462 / +0.165 ns, shift +14.937 / +0.165 ns (worst corner) | `make pair-slack` |
+| Model port timing against flat timing of the test top | within 50 ps | within 26.0 ps in every group; **42 drivers without parasitics** (pending) | `make pair-compare` |
 
 ## Open items
 
-* Cluster setup misses by 0.124 ns on the configuration read mux
-  (`u_config.access_address` to `u_config.read_data`), which decodes and
-  selects in one cycle. The flow's extraction reads these long wires up to
-  0.4 ns faster than sign-off's, so the flow's own repair sees them as met.
-* Six SRAM outputs exceed their 64 fF limit. Output registers fixed at the
-  pins, buffers at the pins and a 40% load margin were tried
-  (`runs/routing_first_pass.rst`); each missed, and the registers at the pins
-  made the channels too crowded to route well.
-* The outline at the utilization targets is derived and recorded in the plan,
-  but both levels are still laid out on the trial outline.
-* The SRAM clock lead is 0.64 to 0.75 ns at the slow corner against the
-  0.8 ns planned (`make flat-clock`).
-* The cluster's timing model differs from flat timing of the test top by up
-  to 69.6 ps at the north cascade and ring inputs, against 50 ps. Each of
-  those pins leads into about 1.2 mm of wire inside the cluster, which the
-  model gives as one lumped load (0.38 pF at `casc_in_data[1]`). A buffer at
-  each such pin would give the model a gate load instead. The flat run also
-  has 78 drivers without parasitics (tie cells, and slot register outputs
-  whose names differ between the written netlist and the flow's SPEF), none
-  on a compared path. Shift mode is not timed on the test top.
-* The cluster's whole sign-off fails its antenna check on one net (ratio
-  210.8 against 200 at an SRAM address input).
-* `NUM_SLOTS` stays 4. The total is 4 x 22,528 + 16,842 = 106,954 cells,
-  and five slots would come nearer to 128,000 (129,482). Five slots would
-  need a new floorplan and bank schedule, which were not reviewed, so the
-  planned four are kept.
-* Mutant survivors: in the cluster's draws `u_mac.s5_replace` and
+* Nine mutants survive in the whole runs' draws, within the bars at both
+  levels. In the cluster's draws `u_mac.s5_replace` and
   `u_config.u_sync_request.stage1` never reset, `u_ring.shake_state[1]`
-  inverted and `s1_load` stuck at 1; in the slot's draws `s0_rd`,
-  `s1_pair` and `s3_saturated` never reset, `u_mac.u_s3_gate` enable and
-  `l_valid` stuck at 1. Each still needs a better test.
+  inverted and `s1_load` stuck at 1; in the slot's draws `s0_rd`, `s1_pair`
+  and `s3_saturated` never reset, the `u_mac.u_s3_gate` enable and
+  `l_valid` stuck at 1. Two reset tests were added (a core reset with every
+  slot stage busy, and ring accesses from 2 ring cycles before to 6 after
+  the core reset release), and every bench run was repeated on each
+  survivor from zero, all-ones and four random start states (486 runs)
+  without a catch. Each leaves the ports unchanged in use as specified: the
+  never-reset registers take their cleared value at the first clock edge
+  after reset from registers that are held in reset, `s0_rd` acts only with
+  `s0_valid`, the ring node withdraws its request within three ring cycles
+  of a core reset, the inverted handshake bit only moves the ring cycle in
+  which a word is fetched, the product gate only saves power, and the top
+  marks load data valid exactly three cycles after each load operation. A
+  bench of the slot alone could catch `l_valid` and `s1_load` only once the
+  specification says what a lone `ld_valid` does.
+* Global route ends over the adjusted capacity on 138 tracks at the cluster
+  (4 at the slot), each with free tracks left; detailed routing ends with no
+  violation at both levels.
 * Static IR drop is computed with ideal supplies over every top pin shape,
-  not from the chip's bumps, so the figures are low bounds.
-* The cluster's first whole run also failed `structure` (the reserved bits
-  27 to 15 of the cluster operation, since listed under `[[allow]]`) and
-  `levels` (the slot's run predated the last load path change). Both pass in
-  the second run.
+  not from the chip's bumps, so the figures are low bounds. The slots' power
+  in the cluster's figure is taken from the slot's own sign-off run.
+* `NUM_SLOTS` stays 4 (plan, Section 11.1): the cluster has 4 x 22,528 +
+  16,880 = 106,992 cells at synthesis against the estimate of about
+  128,000. A fifth slot would need a fifth address generator, and its
+  sample load would fall in slot 0's bank on every sample load of the FIR.
+  The design is neither padded nor cut.
+* The flat clock check (`scripts/flat_clock.tcl`) runs in the layout tool
+  only as written, and counts 37 clock-network drivers without parasitics
+  in its flat run.
+* `rtl/files_pair.f` repeats `rtl/files_cluster.f` and one line, since the
+  synthesis script reads plain file lists only.
+* The test top's model check (`make pair-compare`) agrees within 26.0 ps,
+  but its flat run has 42 drivers without parasitics: tie cells that drive
+  nothing, left where the scan stitching (`flow/scripts/scan_stitch.tcl`)
+  replaced the constant buffer of each scan output (5 in each cluster and 4
+  in each slot). Removing them needs new layouts of both levels.
+* The test top's LVS (`make pair-lvs`, the kit's deck on the merged
+  two-cluster GDS) had not finished after 113 minutes, nor within the
+  release run; `make pair-connect` stands in for the shared edge. The
+  release run's `make signoff` was still in that step when these figures
+  were written, so the test top's slack and model checks were run in the
+  release build by hand (`make pair-slack`, `make pair-compare`) while it
+  ran; they gave the figures of `runs/pair_signoff.txt`.
 
 ## Build and test
 
@@ -110,13 +125,15 @@ routed checks (`sdc`, `constrained`, `macros`, `grid`, `routing`, `slack`,
 `electrical`, failing on any miss that `signoff/pending` does not list), and
 the project's own checks: floorplan and scan targets, scan shift through
 every chain, the four-state reset check, flat clock insertion and skew,
-utilization and the outline, each against its bad inputs. A trial of CI
-(`.ci/run` on a clean clone of commit `ce1c9d4`, empty home) passed in 23
-minutes on 15 cores.
+utilization and the outline, each against its bad inputs. The cluster's
+flow includes its routed ECO (`make eco-cluster`), which reads the sign-off
+command's parasitics of the final layout.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-whole sign-off of each and the project's own checks. `make handoff` collects
-the GDS, LEF, Liberty views, netlist, SPEF and SDC for chip integration.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole sign-off of each (the slot first), and beside them the project's own
+checks and the test top's (`make pair-signoff`, summary in
+`runs/pair_signoff.txt`). `make handoff` collects the GDS, LEF, Liberty views,
+netlist, SPEF and SDC by mode for chip integration, with a manifest.
 
 The project needs the installed sign-off command `signoff`, the
 OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
