@@ -133,7 +133,8 @@ command's parasitics of the final layout.
 whole sign-off of each (the slot first), and beside them the project's own
 checks and the test top's (`make pair-signoff`, summary in
 `runs/pair_signoff.txt`). `make handoff` collects the GDS, LEF, Liberty views,
-netlist, SPEF and SDC by mode for chip integration, with a manifest.
+netlist, SPEF and SDC by mode for chip integration, with a manifest; it was
+run in the release build and wrote 25 files.
 
 The project needs the installed sign-off command `signoff`, the
 OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
