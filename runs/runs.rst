@@ -274,6 +274,28 @@ run.
      - 0
      - 
 
+   * - release-1.0
+     - ``93d2efe``
+     - slot
+     - whole sign-off, PASS
+     - +0.490
+     - 0.000
+     - +0.080
+     - 4
+     - 0
+     - 410,156
+
+   * - release-1.0
+     - ``93d2efe``
+     - cluster
+     - whole sign-off, PASS
+     - +0.085
+     - 0.000
+     - +0.103
+     - 138
+     - 0
+     - 536,300
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
