@@ -30,8 +30,9 @@ unloaded tie cells without parasitics, and the test top's LVS did not finish
 of `runs/pair_signoff.txt`, made on the same layouts bit for bit. The RTL was
 frozen at `33e7f42`; the configuration register read was pipelined after
 freeze (`ce4aaf2`, plan review row F13). Both levels lie on the outline fixed
-at RTL freeze. A trial of CI (`.ci/run` on a clean clone of `93d2efe`, empty
-home) passed in 26 minutes on 15 cores. Every figure below comes from the
+at RTL freeze. Trials of CI (`.ci/run` on clean clones, empty home) passed in
+26 minutes on `93d2efe` and in 20 minutes on `39dc9e3`, on 15 cores; later
+commits change documents and the run table only. Every figure below comes from the
 release run unless its row names another run.
 
 | Target (specification) | Limit | Measured | Run |
