@@ -195,7 +195,49 @@ proc output_net {inst} {
 }
 
 # The scan output port gets a net of its own, driven by a buffer from the
-# last flop. A tie cell that drove the port alone is removed.
+# last flop. A cell that drove only the old scan output (the constant of the RTL's
+# placeholder, or a buffer of it) goes, and so does each cell behind it that
+# is left driving nothing: a tie cell without a load would stay in the layout
+# with a net that extraction does not annotate.
+proc remove_dead_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          return
+        }
+      }
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        remove_dead_driver $driver
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 proc drive_scan_out {name inst} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -211,11 +253,7 @@ proc drive_scan_out {name inst} {
     }
     if {$loads == 0} {
       foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match *tie* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
+        remove_dead_driver [$iterm getInst]
       }
       odb::dbNet_destroy $old_net
     }
