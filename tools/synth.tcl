@@ -42,28 +42,46 @@ set_dont_use [setting SYNTH_DONT_USE]
 # Sources
 # ------------------------------------------------------------------------------
 # The file list holds one source a line, relative to the repository root;
-# +incdir+ lines and comments are accepted.
+# +incdir+ lines, comments and '-f LIST' lines (another list read in place)
+# are accepted.
 set sources {}
 set includes {}
-set handle [open $filelist]
-foreach line [split [read $handle] "\n"] {
-  set line [string trim [regsub {//.*$|#.*$} $line ""]]
-  if {$line eq ""} {
-    continue
-  }
-  if {[regexp {^\+incdir\+(.+)$} $line -> dirs]} {
-    foreach dir [split [string trimright $dirs +] +] {
-      lappend includes [file join $root $dir]
-    }
-    continue
-  }
-  if {[string match -* $line]} {
-    puts stderr "synth.tcl: option '$line' in $filelist is not understood"
+proc read_filelist {filelist depth} {
+  global sources includes root
+  if {$depth > 8} {
+    puts stderr "synth.tcl: file lists nested deeper than 8 at $filelist"
     exit 2
   }
-  lappend sources [file join $root $line]
+  if {![file readable $filelist]} {
+    puts stderr "synth.tcl: cannot read the file list $filelist"
+    exit 2
+  }
+  set handle [open $filelist]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    set line [string trim [regsub {//.*$|#.*$} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^\+incdir\+(.+)$} $line -> dirs]} {
+      foreach dir [split [string trimright $dirs +] +] {
+        lappend includes [file join $root $dir]
+      }
+      continue
+    }
+    if {[regexp {^-f\s+(\S+)$} $line -> inner]} {
+      read_filelist [file join $root $inner] [expr {$depth + 1}]
+      continue
+    }
+    if {[string match -* $line]} {
+      puts stderr "synth.tcl: option '$line' in $filelist is not understood"
+      exit 2
+    }
+    lappend sources [file join $root $line]
+  }
 }
-close $handle
+read_filelist $filelist 0
 
 set read_options [list -top $top]
 foreach dir $includes {
