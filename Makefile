@@ -97,13 +97,16 @@ own-checks:
 
 # Both levels from the sources to GDS, then a whole sign-off run of each,
 # the slot first since the cluster's reads its verdict, and beside them the
-# project's own checks and the test top's checks. Every part runs to its
-# end; the run fails if any part failed. Each level's verdict is copied to
+# project's own checks and the test top's checks; the test top's LVS last,
+# since it reads the cluster's whole run. Every part runs to its end; the
+# run fails if any part failed. Each level's verdict is copied to
 # runs/signoff with the commit.
 .PHONY: signoff-levels signoff-extras
 signoff:
 	$(MAKE) flow-checks
-	$(MAKE) -k -j2 signoff-levels signoff-extras
+	$(MAKE) -k -j2 signoff-levels signoff-extras; parts=$$?; \
+	  $(MAKE) --no-print-directory pair-verdicts-late; late=$$?; \
+	  test $$parts -eq 0 && test $$late -eq 0
 
 # The layout flow's own Makefile must run serially.
 signoff-levels:
@@ -111,7 +114,7 @@ signoff-levels:
 	  test $$slot -eq 0 && test $$cluster -eq 0
 
 signoff-extras:
-	$(MAKE) -j1 -k own-checks pair-signoff
+	$(MAKE) -j1 -k own-checks pair-signoff-early
 
 define signoff_rules
 

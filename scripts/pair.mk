@@ -15,11 +15,9 @@ PAIR_LOGS          := $(BUILD)/pair/logs/$(PLATFORM)/pair/base
 PAIR_GDS            = $(pair_RESULTS)/6_final.gds
 PAIR_THREADS       ?= 4
 
-# The kit's layout decks and cell netlists
+# The kit's layout decks
 KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-KIT_CDL      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
-KIT_SRAM_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_2P_256x32_c2_bm_bist.cdl
 
 .PHONY: pair-checks pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare \
         pair-settings pair-windows check-negative-pair
@@ -40,10 +38,10 @@ pair-checks: pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-comp
 # escaped. Everything is written again when a source file's name, size or
 # time differs from the last run's (source.txt), whichever is newer, since
 # layouts are also copied in with their old times.
-# $(call pair_level_rules,LEVEL,CDL MASTERS,VIEWS)
+# $(call pair_level_rules,LEVEL,VIEWS)
 define pair_level_rules
 
-.PHONY: pair-level-$(1) pair-cdl-$(1)
+.PHONY: pair-level-$(1)
 pair-level-$(1):
 	test -f $($(1)_RESULTS)/6_final.odb || (echo "pair checks: no final $(1) layout"; exit 1)
 	mkdir -p $(PAIR_CHECKS)/$(1)
@@ -52,14 +50,14 @@ pair-level-$(1):
 	layout=$($(1)_RESULTS)/6_final.odb; \
 	  netlist=$(PAIR_CHECKS)/$(1)/6_final.v; \
 	  written=; \
-	  $(if $(3),spefs="$(foreach corner,slow typ fast,$(3)/aplite_$(1)_$(corner).spef)"; \
+	  $(if $(2),spefs="$(foreach corner,slow typ fast,$(2)/aplite_$(1)_$(corner).spef)"; \
 	    for spef in $$$$spefs; do test $$$$spef -nt $$$$layout \
 	      || { echo "pair checks: $$$$spef is older than the final $(1) layout"; exit 1; }; done;, \
 	    spefs=$($(1)_RESULTS)/6_final.spef; \
 	    if [ ! -f $$$$spefs ] || [ $$$$layout -nt $$$$spefs ]; then spefs=$(PAIR_CHECKS)/$(1)/6_final.spef; written=$$$$spefs; fi;) \
 	  source="$$$$(stat -c '%n %s %Y' $$$$layout $$$$(test -z "$$$$written" && echo $$$$spefs))"; \
 	  if [ "$$$$source" != "$$$$(cat $(PAIR_CHECKS)/$(1)/source.txt 2>/dev/null)" ]; then \
-	    rm -f $(PAIR_CHECKS)/$(1)/source.txt $(PAIR_CHECKS)/$(1)/6_final.cdl $(PAIR_CHECKS)/$(1)/spef_*.txt \
+	    rm -f $(PAIR_CHECKS)/$(1)/source.txt $(PAIR_CHECKS)/$(1)/spef_*.txt \
 	      $(PAIR_CHECKS)/$(1)/*_names.spef; \
 	    FLAT_CLOCK_STEP=level FLAT_CLOCK_SETTINGS=$(PAIR_CHECKS)/$(1)/settings.txt FLAT_CLOCK_LAYOUT=$$$$layout \
 	    FLAT_CLOCK_NETLIST=$$$$netlist FLAT_CLOCK_SPEF=$$$$written \
@@ -72,29 +70,18 @@ pair-level-$(1):
 	      || { cat $(PAIR_CHECKS)/$(1)/names.log; exit 1; }; \
 	    done; \
 	    for corner in slow typ fast; do \
-	      named=$(PAIR_CHECKS)/$(1)/$(if $(3),aplite_$(1)_$$$${corner},$$$$(basename $$$$spefs .spef))_names.spef; \
+	      named=$(PAIR_CHECKS)/$(1)/$(if $(2),aplite_$(1)_$$$${corner},$$$$(basename $$$$spefs .spef))_names.spef; \
 	      test -f $$$$named || { echo "pair checks: no $(1) parasitics at $$$$corner"; exit 1; }; \
 	      echo $$$$named > $(PAIR_CHECKS)/$(1)/spef_$$$$corner.txt; \
 	    done; \
 	    echo "$$$$source" > $(PAIR_CHECKS)/$(1)/source.txt; \
 	  fi
 
-# CDL netlist of the final layout, fill and decap cells included, with the
-# cells of the levels below it as subcircuits
-pair-cdl-$(1): pair-level-$(1)
-	test -f $(PAIR_CHECKS)/$(1)/6_final.cdl \
-	  || PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb PAIR_CDL=$(PAIR_CHECKS)/$(1)/6_final.cdl \
-	     PAIR_CDL_MASTERS="$(KIT_CDL) $(2)" \
-	     $(call run_layout,scripts/pair_cdl.tcl,$(PAIR_CHECKS)/$(1)/cdl.log) \
-	  || (tail -5 $(PAIR_CHECKS)/$(1)/cdl.log; exit 1)
-
 endef
 
-$(eval $(call pair_level_rules,slot,,$(SLOT_VIEWS)))
-$(eval $(call pair_level_rules,cluster,$(KIT_SRAM_CDL) $(PAIR_CHECKS)/slot/6_final.cdl,$(CLUSTER_VIEWS)))
-$(eval $(call pair_level_rules,pair,$(PAIR_CHECKS)/cluster/6_final.cdl,))
-pair-cdl-cluster: pair-cdl-slot
-pair-cdl-pair: pair-cdl-cluster
+$(eval $(call pair_level_rules,slot,$(SLOT_VIEWS)))
+$(eval $(call pair_level_rules,cluster,$(CLUSTER_VIEWS)))
+$(eval $(call pair_level_rules,pair,))
 
 # $(call pair_libraries,LEVEL,CORNER): the level's Liberty files at the corner
 pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FILES: //p' $(PAIR_CHECKS)/$(1)/settings.txt)
@@ -220,27 +207,23 @@ pair-connect: pair-windows
 	$(KIT_PYTHON) scripts/pair_gds.py connect --gds $(PAIR_WINDOWS)/edge.gds --top aplite_pair_edge \
 	  --pair-gds $(PAIR_GDS) --pair-top aplite_pair --cluster aplite_cluster --lef $(CLUSTER_VIEWS)/aplite_cluster.lef
 
-# The kit's LVS deck, hierarchical, on the merged GDS against the CDL of the
-# three levels' final netlists with the kit's cell and SRAM netlists
+# LVS of the merged two-cluster GDS by the sign-off command (its lvs check
+# alone, signoff/aplite_pair.toml): the GDS is held to the test top's
+# database, and every pin of every instance, the clusters' supply, cascade
+# and ring pins included, is compared with the database's net. The cluster
+# is taken as right where the cluster's own whole run passed drc and lvs on
+# the same GDS (build/signoff/aplite_cluster), so that run comes first. The
+# verdict line is PARTIAL, since the other checks are left out: the check's
+# own line decides.
 PAIR_LVS := $(PAIR_CHECKS)/lvs
 
-# $(call pair_lvs_run,LAYOUT,NETLIST,TOP,FOLDER): the deck, judged by its
-# comparison, since it ends with status 0 on a mismatch too. A run past
-# PAIR_LVS_LIMIT seconds is stopped and fails.
-PAIR_LVS_LIMIT ?= 14400
-pair_lvs_run = timeout $(PAIR_LVS_LIMIT) $(KIT_PYTHON) $(KIT_KLAYOUT)/lvs/run_lvs.py --layout=$(1) --netlist=$(2) --topcell=$(3) \
-                 --run_mode=deep --run_dir=$(4) > $(4).log 2>&1; \
-               status=$$?; grep -E "Netlists|Outcome" $(4).log | head -5; \
-               grep -q 'Congratulations! Netlists match' $(4).log \
-                 && echo "PASS pair lvs $(3)" || { echo "FAIL pair lvs $(3) (exit $$status), see $(4).log"; exit 1; }
-
-pair-lvs: pair-cdl-pair
+pair-lvs:
 	test -f $(PAIR_GDS) || (echo "pair lvs: no merged GDS $(PAIR_GDS)"; exit 1)
-	rm -rf $(PAIR_LVS) $(PAIR_LVS).log
-	mkdir -p $(PAIR_LVS)
-	cat $(KIT_CDL) $(KIT_SRAM_CDL) $(foreach level,slot cluster pair,$(PAIR_CHECKS)/$(level)/6_final.cdl) \
-	  > $(PAIR_CHECKS)/aplite_pair.cdl
-	$(call pair_lvs_run,$(PAIR_GDS),$(PAIR_CHECKS)/aplite_pair.cdl,aplite_pair,$(PAIR_LVS))
+	mkdir -p $(PAIR_CHECKS)
+	signoff run signoff/aplite_pair.toml --only lvs --out $(PAIR_LVS) > $(PAIR_LVS).log 2>&1; status=$$?; \
+	  cat $(PAIR_LVS).log; \
+	  test $$status -eq 0 && grep -q '^PASS  lvs ' $(PAIR_LVS).log \
+	    && echo "PASS pair lvs aplite_pair" || { echo "FAIL pair lvs aplite_pair (exit $$status)"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Exit criterion: timing
@@ -263,29 +246,46 @@ pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix p
 # laid out on them, every check of the exit criterion and the hand-off. Each
 # step runs to its end and gives its own status; the summary, with the
 # commit and the layouts' checksums, goes to runs/ and fails on a failed
-# step that signoff/pending does not list.
+# step that signoff/pending does not list. The late steps need the
+# cluster's whole sign-off run: make signoff runs the early ones beside the
+# levels' runs and the late ones after them.
 PAIR_SIGNOFF       := $(BUILD)/pair/signoff
-PAIR_SIGNOFF_STEPS := pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare handoff
+PAIR_SIGNOFF_STEPS := pair-drc pair-layout-drc pair-connect pair-slack pair-compare handoff pair-lvs
+PAIR_LATE_STEPS    := pair-lvs
+PAIR_EARLY_STEPS   := $(filter-out $(PAIR_LATE_STEPS),$(PAIR_SIGNOFF_STEPS))
 PAIR_SUMMARY       ?= $(PROJECT_ROOT)/runs/pair_signoff.txt
 
-.PHONY: pair-signoff pair-build pair-verdicts
+.PHONY: pair-signoff pair-signoff-early pair-build pair-verdicts pair-verdicts-early pair-verdicts-late
 
-pair-signoff:
+# $(call pair_steps,STEPS): each step with its log and status
+pair_steps = for step in $(1); do \
+	       $(MAKE) --no-print-directory $$step > $(PAIR_SIGNOFF)/$$step.log 2>&1; \
+	       echo $$? > $(PAIR_SIGNOFF)/$$step.status; \
+	     done
+
+pair-signoff: pair-signoff-early
+	$(MAKE) --no-print-directory pair-verdicts-late
+
+pair-signoff-early:
 	$(MAKE) --no-print-directory views-cluster
 	$(MAKE) --no-print-directory pair-build
-	$(MAKE) --no-print-directory pair-verdicts
+	$(MAKE) --no-print-directory pair-verdicts-early
 
 pair-build:
 	$(MAKE) --no-print-directory synth-pair
 	$(MAKE) --no-print-directory layout-pair
 
-pair-verdicts:
+pair-verdicts: pair-verdicts-early
+	$(MAKE) --no-print-directory pair-verdicts-late
+
+pair-verdicts-early:
 	rm -rf $(PAIR_SIGNOFF)
 	mkdir -p $(PAIR_SIGNOFF)
-	for step in $(PAIR_SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step > $(PAIR_SIGNOFF)/$$step.log 2>&1; \
-	  echo $$? > $(PAIR_SIGNOFF)/$$step.status; \
-	done
+	$(call pair_steps,$(PAIR_EARLY_STEPS))
+
+pair-verdicts-late:
+	mkdir -p $(PAIR_SIGNOFF)
+	$(call pair_steps,$(PAIR_LATE_STEPS))
 	python3 scripts/pair_summary.py --folder $(PAIR_SIGNOFF) --steps $(PAIR_SIGNOFF_STEPS) --pending $(PENDING) \
 	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')" \
 	  $(foreach level,slot cluster pair,--layout $(level) $($(level)_RESULTS)/6_final.odb) --out $(PAIR_SUMMARY)
@@ -298,12 +298,11 @@ pair-verdicts:
 # mode the check does not know, a flat slack 60 ps off, a path missing from
 # the flat run, a flat run with a driver that lacks parasitics or that
 # counts one it does not name, a DRC marker at the edge (in a cell placed
-# there), an open, a short and a broken rail at the small edge, an inverter
-# netlist with input and output exchanged, and a failed step that the
-# pending list does not name must each fail.
+# there), an open, a short and a broken rail at the small edge, and a
+# failed step that the pending list does not name must each fail. The test
+# top's LVS is the sign-off command's own check and is not tested here.
 PAIR_CASES    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
-KIT_CELL_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # $(call small_edge,FAULT): the small pair with one fault, its edge window and the check
 small_edge = python3 $(PAIR_CASES)_edge_small.py --gds $(NEGATIVE_PAIR)/edge_$(1).gds --lef $(NEGATIVE_PAIR)/edge_$(1).lef \
@@ -381,12 +380,6 @@ check-negative-pair:
 	grep '^FAIL casc_out_valid and casc_out_data\[0\] are on one net' $(NEGATIVE_PAIR)/edge_short.txt
 	! ( $(call small_edge,rail) )
 	grep '^FAIL the edge rails of the two clusters do not meet on one net' $(NEGATIVE_PAIR)/edge_rail.txt
-
-	sed -e 's/^MX1 A Y/MX1 Y A/' -e 's/^MX0 A Y/MX0 Y A/' $(PAIR_CASES)_lvs_inverter.cdl > $(NEGATIVE_PAIR)/inverter_good.cdl
-	! cmp -s $(PAIR_CASES)_lvs_inverter.cdl $(NEGATIVE_PAIR)/inverter_good.cdl
-	$(call pair_lvs_run,$(KIT_CELL_GDS),$(NEGATIVE_PAIR)/inverter_good.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_good)
-	! ( $(call pair_lvs_run,$(KIT_CELL_GDS),$(PAIR_CASES)_lvs_inverter.cdl,sg13g2_inv_1,$(NEGATIVE_PAIR)/lvs_exchanged) )
-	grep "ERROR : Netlists don't match" $(NEGATIVE_PAIR)/lvs_exchanged.log
 
 	mkdir -p $(NEGATIVE_PAIR)/summary
 	echo 'PASS pair drc' > $(NEGATIVE_PAIR)/summary/pair-drc.log
