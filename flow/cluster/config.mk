@@ -107,10 +107,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/post_gp_cluster.tcl
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.65
-# Tie cells of the SRAM inputs go beside their pins before legalization, and
-# the cascade and ring port buffers into the channel strips at the die edge.
+# Tie cells of the SRAM inputs go beside their pins before legalization, the
+# cascade and ring port buffers into the channel strips at the die edge, and
+# the west and east port buffers into the rows beside their pins, within
+# PORT_BUFFER_DEPTH um of the edge.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_dp_cluster.tcl
 export PORT_BUFFER_ROWS     = 10
+export PORT_BUFFER_DEPTH    = 20
 export PORT_BUFFER_CELL     = sg13g2_buf_2
 export TIE_CELLS            = sg13g2_tielo sg13g2_tiehi
 export TIE_FANOUT           = 8

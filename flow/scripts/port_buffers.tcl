@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# port_buffers.tcl : cascade and ring port cells beside their pins
+# port_buffers.tcl : port cells beside their pins
 # ------------------------------------------------------------------------------
 # Each north and south pin of the centre channel gets its port buffer in the
 # strip of PORT_BUFFER_ROWS rows at the die edge, so that the pin sees one
@@ -8,6 +8,12 @@
 # sites, and fixed: legalization had thrown some across the die. They are
 # also kept from later repairs, which removed one whose load lay a
 # millimetre away.
+#
+# Each west and east pin whose net has a single buffer gets that buffer at
+# the die edge too, in the row nearest the pin: placement had pulled some
+# towards their loads, and hold repair made one of them a delay cell 650 um
+# from its pin, so that the pin drove 837 um of wire and the cluster's
+# timing model missed the flat path delay by 53 ps.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set site [expr {round($::env(SITE_WIDTH) * [$block getDbUnitsPerMicron])}]
@@ -114,3 +120,117 @@ if {[llength $missing]} {
   utl::error FLW 964 "pins without a single port cell: [lrange $missing 0 9]"
 }
 utl::info FLW 965 "port cells at the north and south pins: $moved"
+
+# ------------------------------------------------------------------------------
+# West and east pins
+# ------------------------------------------------------------------------------
+# A pin's buffer goes to the row nearest the pin, packed from the die edge
+# inwards after any fixed cell there; a row takes cells up to
+# PORT_BUFFER_DEPTH um from the edge, beyond which the next nearest row is
+# tried. A pin whose net has another kind of cell, or more than one, keeps
+# its placement and is counted.
+set units [$block getDbUnitsPerMicron]
+set depth [expr {round($::env(PORT_BUFFER_DEPTH) * $units)}]
+set side_rows {west {} east {}}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    dict lappend side_rows west $row
+  }
+  if {[$box xMax] == [$die xMax]} {
+    dict lappend side_rows east $row
+  }
+}
+
+# Room left in each edge row: the first free site from the edge, after the
+# fixed cells within the depth
+proc edge_start {side row depth} {
+  set block [ord::get_db_block]
+  set box [$row getBBox]
+  set start [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+  set low [expr {$side eq "west" ? [$box xMin] : [$box xMax] - $depth}]
+  set high [expr {$side eq "west" ? [$box xMin] + $depth : [$box xMax]}]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax] || [$cell xMax] <= $low || [$cell xMin] >= $high} {
+      continue
+    }
+    set start [expr {$side eq "west" ? max($start, [$cell xMax]) : min($start, [$cell xMin])}]
+  }
+  return $start
+}
+
+set side_moved 0
+set side_kept {}
+dict for {side rows} $side_rows {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+      continue
+    }
+    if {($side eq "west" && [$box xMin] == [$die xMin]) || ($side eq "east" && [$box xMax] == [$die xMax])} {
+      lappend pins [list [$box yCenter] $bterm]
+    }
+  }
+  if {[llength $pins] && [llength $rows] == 0} {
+    utl::error FLW 975 "no row reaches the $side edge beside its [llength $pins] pins"
+  }
+  set free [dict create]
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry y bterm
+    set cell [port_cell $bterm]
+    if {$cell eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+      lappend side_kept [$bterm getName]
+      continue
+    }
+    if {[string match {sg13g2_buf_*} [[$cell getMaster] getName]]} {
+      $cell swapMaster $port_master
+    }
+    set width [[$cell getMaster] getWidth]
+    set by_distance {}
+    foreach row $rows {
+      set box [$row getBBox]
+      lappend by_distance [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
+    }
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $by_distance] {
+      lassign $candidate distance row
+      if {$distance > $depth} {
+        break
+      }
+      set box [$row getBBox]
+      if {![dict exists $free $row]} {
+        dict set free $row [edge_start $side $row $depth]
+      }
+      set start [dict get $free $row]
+      if {$side eq "west"} {
+        set x [expr {[$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site}]
+        if {$x + $width > [$box xMin] + $depth} {
+          continue
+        }
+        dict set free $row [expr {$x + $width}]
+      } else {
+        set x [expr {[$box xMax] - (([$box xMax] - $start + $width + $site - 1) / $site) * $site}]
+        if {$x < [$box xMax] - $depth} {
+          continue
+        }
+        dict set free $row $x
+      }
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x [$box yMin]
+      $cell setPlacementStatus FIRM
+      set_dont_touch [get_cells [$cell getName]]
+      incr side_moved
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      utl::error FLW 976 "no room within $::env(PORT_BUFFER_DEPTH) um of the $side pin [$bterm getName] for its port cell"
+    }
+  }
+}
+utl::info FLW 977 "port cells at the west and east pins: $side_moved; pins without a single buffer, left as placed: [llength $side_kept] [lrange $side_kept 0 5]"
