@@ -137,6 +137,12 @@ export SLEW_MARGIN        = 20
 # registers, through one buffer a bank.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# The tree's cells are named, buffers and inverters. Left to pick them, the
+# tree builder kept to the buffers alone in some runs (CTS-0934): the slot's
+# tree then came 0.4 ns later and the cluster's core tree took 2,079 cells
+# where 1,542 had served.
+export CTS_BUF_LIST           = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                                sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts_cluster.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts_cluster.tcl
