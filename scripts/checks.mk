@@ -224,8 +224,10 @@ flat_clock_env = FLAT_CLOCK_STEP=measure FLAT_CLOCK_SETTINGS=$(1) FLAT_CLOCK_NET
                  FLAT_CLOCK_SKEW_LIMIT=$(FLAT_CLOCK_SKEW_LIMIT)
 
 # The netlist of a level's stage, and its parasitics: the flow's own SPEF
-# where it is newer than the layout, else one written here. spef.txt names
-# the file that the measurement reads.
+# where it is newer than the layout, else one written here, in a copy whose
+# bracketed net names are escaped as the netlist reads them (without it the
+# slots' four scan output nets had no parasitics). spef.txt names the file
+# that the measurement reads.
 define flat_clock_level_rules
 
 .PHONY: flat-clock-level-$(1)
@@ -246,7 +248,9 @@ flat-clock-level-$(1):
 	    $(call run_layout,scripts/flat_clock.tcl,$(FLAT_CLOCK)/$(1)/$$($(1)_CLOCK_STAGE)_level.log) \
 	    || (tail -5 $(FLAT_CLOCK)/$(1)/$$($(1)_CLOCK_STAGE)_level.log; exit 1); \
 	  fi; \
-	  echo $$$$spef > $(FLAT_CLOCK)/$(1)/spef.txt
+	  python3 scripts/pair_spef_names.py --spef $$$$spef --out $(FLAT_CLOCK)/$(1)/names.spef \
+	    > $(FLAT_CLOCK)/$(1)/names.log || { cat $(FLAT_CLOCK)/$(1)/names.log; exit 1; }; \
+	  echo $(FLAT_CLOCK)/$(1)/names.spef > $(FLAT_CLOCK)/$(1)/spef.txt
 
 endef
 
