@@ -105,8 +105,11 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Views
 # ------------------------------------------------------------------------------
 # Obstruction shapes in the abstract are detailed only near the outline (um),
-# where the cluster's wires reach the slot pins.
-export VIEW_EDGE_DETAIL = 10
+# where the cluster's wires reach the slot pins (Metal2, 0.72 um deep). At
+# 10 um the cluster's router ran a wire 0.215 um beside a 1 um Metal4 stripe
+# inside the slot, where the kit's rule M4.e wants 0.24 um: it read the
+# obstruction without its wide-line spacing.
+export VIEW_EDGE_DETAIL = 2
 
 # ------------------------------------------------------------------------------
 # Routed ECO
