@@ -3,32 +3,32 @@ aplite_cluster,bench_cycles,9711
 aplite_cluster,bench_fir_cycles_per_output,64
 aplite_cluster,bench_fir_end_ns,63343.7
 aplite_cluster,bench_fir_start_ns,47707.3
-aplite_cluster,cell_area_um2,536300
+aplite_cluster,cell_area_um2,528885
 aplite_cluster,core_area_um2,4.49144e+06
 aplite_cluster,die_area_um2,4.5007e+06
 aplite_cluster,excepted_endpoints,10606
 aplite_cluster,exceptions,16
-aplite_cluster,hold_slack_ns,0.103183
+aplite_cluster,hold_slack_ns,0.101042
 aplite_cluster,max_delays_ns,52.666
 aplite_cluster,period_ns,6.666
-aplite_cluster,power_mw,130.63
-aplite_cluster,setup_slack_ns,0.084698
+aplite_cluster,power_mw,130.147
+aplite_cluster,setup_slack_ns,0.059515
 aplite_cluster,synth_cells,16880
 aplite_cluster,timed_endpoints,33385
-aplite_cluster,wire_length_um,3.62484e+06
+aplite_cluster,wire_length_um,3.68181e+06
 aplite_slot,bench_cycles,9711
 aplite_slot,bench_fir_cycles_per_output,64
 aplite_slot,bench_fir_end_ns,63343.7
 aplite_slot,bench_fir_start_ns,47707.3
-aplite_slot,cell_area_um2,410156
+aplite_slot,cell_area_um2,406424
 aplite_slot,core_area_um2,600044
 aplite_slot,die_area_um2,600044
 aplite_slot,excepted_endpoints,0
 aplite_slot,exceptions,4
-aplite_slot,hold_slack_ns,0.07956
+aplite_slot,hold_slack_ns,0.067116
 aplite_slot,period_ns,6.666
-aplite_slot,power_mw,19.5732
-aplite_slot,setup_slack_ns,0.49029
+aplite_slot,power_mw,19.5616
+aplite_slot,setup_slack_ns,0.657253
 aplite_slot,synth_cells,22528
 aplite_slot,timed_endpoints,18305
-aplite_slot,wire_length_um,1.3879e+06
+aplite_slot,wire_length_um,1.38592e+06
