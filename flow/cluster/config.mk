@@ -153,6 +153,9 @@ export SRAM_CLOCK_LEAD        = 0.8
 export SRAM_CLOCK_STAGE       = 0.5
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_4
 export SRAM_CLOCK_TRIES       = 12
+# A feed's push on the tree net's other loads counts four times its miss of
+# the SRAM target: the push moves every register behind those loads.
+export SRAM_CLOCK_PUSH_WEIGHT = 4
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
@@ -160,6 +163,16 @@ export SRAM_CLOCK_TRIES       = 12
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl
 export ROUTE_ADJUSTMENT     = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export SLOT_DIODE_CELL      = sg13g2_antennanp
+# Wide metal in the slot's edge band (wide_obstructions.tcl): the slot's
+# abstract is detailed 2 um deep (its config.mk), and its shapes reach
+# 0.22 um past the outline. The kit's LEF asks 0.24 um beside lines from
+# 0.39 um wide on Metal2 to Metal5, 0.03 um over the 0.21 um that the router
+# keeps from an obstruction.
+export PARTITION_EDGE_BAND     = 2.3
+export WIDE_OBS_LAYERS         = Metal2 Metal3 Metal4 Metal5
+export WIDE_OBS_WIDTH          = 0.39
+export WIDE_OBS_BLOAT          = 0.03
+export WIDE_OBS_PIN_CLEARANCE  = 0.24
 export SRAM_OUTPUT_REACH    = 40
 export SRAM_OUTPUT_BUFFER   = sg13g2_buf_4
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_route.tcl

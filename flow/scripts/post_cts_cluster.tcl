@@ -20,6 +20,34 @@ proc pin_arrival {name} {
   return $arrival
 }
 
+# The later of a pin's rise and fall arrivals: a tree net behind an odd
+# number of inverters carries the registers' edge as a fall.
+proc pin_arrival_edges {name} {
+  set pin [get_pins $name]
+  set arrival -1e9
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+      set arrival [expr {max($arrival, $value)}]
+    }
+  }
+  if {$arrival == -1e9} {
+    utl::error FLW 948 "no clock arrival at $name"
+  }
+  return $arrival
+}
+
+# Input pins on a net, as instance/pin names
+proc load_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $names
+}
+
 # Nets of the free core clock tree: from the clock port through buffers and
 # inverters only. The ring clock's tree and every branch behind a clock gate
 # must never feed an SRAM, which would then run on the wrong clock or stop
@@ -117,18 +145,42 @@ foreach bank [lsort [array names bank_pins]] {
     lassign $pin inst_name term
     [[$block findInst $inst_name] findITerm $term] connect $sram_net
   }
+  # A feed net's other loads arrive later once the buffer and its wire hang
+  # on it, and so does every register behind them: each trial measures that
+  # push on the net's loads against their arrival without the buffer, and
+  # the push counts SRAM_CLOCK_PUSH_WEIGHT times against a candidate. Left
+  # out, feeds on one branch of the tree put 50 port registers 0.5 ns after
+  # the mean arrival.
   lassign [lindex $bank_pins($bank) 0] probe_inst probe_term
+  set tries [lrange $ranked 0 [expr {$::env(SRAM_CLOCK_TRIES) - 1}]]
+  [$buffer findITerm A] disconnect
+  estimate_parasitics -placement
+  array unset base
+  foreach entry $tries {
+    foreach load [load_pins [lindex $entry 1 0]] {
+      set base($load) [pin_arrival_edges $load]
+    }
+  }
   set best ""
-  set best_error 1e9
-  foreach entry [lrange $ranked 0 [expr {$::env(SRAM_CLOCK_TRIES) - 1}]] {
+  set best_score 1e9
+  foreach entry $tries {
     set candidate [lindex $entry 1]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $candidate 0]
     estimate_parasitics -placement
     set error [expr {abs([pin_arrival "$probe_inst/$probe_term"] - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
+    set push 0.0
+    foreach load [load_pins [lindex $candidate 0]] {
+      if {[info exists base($load)]} {
+        set push [expr {max($push, [pin_arrival_edges $load] - $base($load))}]
+      }
+    }
+    set score [expr {$error + $::env(SRAM_CLOCK_PUSH_WEIGHT) * $push}]
+    if {$score < $best_score} {
+      set best_score $score
       set best $candidate
+      set best_error $error
+      set best_push $push
     }
   }
   lassign $best feed feed_arrival
@@ -136,8 +188,8 @@ foreach bank [lsort [array names bank_pins]] {
   [$buffer findITerm A] connect $feed
   set index [lsearch -exact -index 0 $candidates $feed]
   set candidates [lreplace $candidates $index $index]
-  utl::info FLW 945 [format "%s: registers at %.3f ns, SRAM feed %s at %.3f ns" \
-    $bank $register_mean [$feed getName] $feed_arrival]
+  utl::info FLW 945 [format "%s: registers at %.3f ns, SRAM feed %s at %.3f ns, %.3f ns off the target, its loads %.3f ns later" \
+    $bank $register_mean [$feed getName] $feed_arrival $best_error $best_push]
 }
 global_connect
 detailed_placement

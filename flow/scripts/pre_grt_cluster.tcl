@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# pre_grt_cluster.tcl : route capacity and antenna diodes at the slot edges
+# pre_grt_cluster.tcl : route capacity, diodes and obstructions at the slot edges
 # ------------------------------------------------------------------------------
 source $::env(FLOW_SCRIPTS)/route_adjust.tcl
 
@@ -109,3 +109,8 @@ utl::info FLW 951 "$output_buffers SRAM outputs buffered at their pins"
 global_connect
 detailed_placement
 check_placement
+
+# ------------------------------------------------------------------------------
+# Wide metal at the slot edges
+# ------------------------------------------------------------------------------
+source $::env(FLOW_SCRIPTS)/wide_obstructions.tcl
