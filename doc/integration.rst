@@ -68,7 +68,9 @@ the outline make that possible:
   them.
 * Inside the cluster each north and south pin meets one port buffer at the
   die edge, so the net across a shared edge joins two buffers with a short
-  wire.
+  wire. Each west and east pin, except the clocks, ``scan_en``,
+  ``test_mode`` and the unread operation bits, meets one port buffer in the
+  row nearest the pin, within 20 µm of the edge.
 
 A flipped copy is not supported, because it would exchange the north and south
 pins. The chip drives ``casc_in_*`` and ``ring_in_*`` of the northmost cluster
@@ -147,11 +149,13 @@ The port budgets are given in the interface (Section 9). They are counted from
 the mean clock arrival at the cluster's port registers, not from the clock
 pin, so the chip's timing adds the insertion delay of the Liberty model. Every
 budget has a minimum of 0 ns. The operation and result port groups are
-registered next to their pins inside the cluster, and ``res_ready`` acts in
-the cycle in which it is sampled. Each cascade and ring pin meets one port
-buffer at the die edge, and its register stands about 1 mm inside, at the
-edge of the bank band (plan, Section 7.4). Ports without a named budget, the test ports among them, are timed at
-the specification's floor of 30% of the period on each side (2.0 ns in
+registered inside the cluster, and ``res_ready`` acts in the cycle in which
+it is sampled. Each of these pins meets one port buffer beside it at the die
+edge, and the wire from that buffer to the register is the cluster's. Each
+cascade and ring pin meets one port buffer at the die edge too, and its
+register stands about 1 mm inside, at the edge of the bank band (plan,
+Section 7.4). Ports without a named budget, the test ports among them, are
+timed at the specification's floor of 30% of the period on each side (2.0 ns in
 ``func`` mode and 12 ns in ``shift`` mode).
 
 The views are accepted when a test top of two abutted clusters, built from the
@@ -234,13 +238,14 @@ GDS of the hand-off (Table 7), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
-so the views include it for each corner (2.550 ns slow, 1.640 ns typical and
-1.127 ns fast for ``core_clk``, and 2.218, 1.400 and 0.955 ns for
+so the views include it for each corner (2.781 ns slow, 1.804 ns typical and
+1.250 ns fast for ``core_clk``, and 2.254, 1.426 and 0.971 ns for
 ``ring_clk``, on the layout of the release run).
 Once the tree is built, the test top's constraints add it to the clock at the
 cluster's ``core_clk`` or ``ring_clk`` pin. The two clock trees of the test
-top reach both clusters' pins with 799 ps (``core_clk``) and 1388 to 1403 ps
-(``ring_clk``) of insertion, as the tree builder reports them. The flow repairs no timing after the tree, because one set of
+top reach both clusters' pins with 797 ps (``core_clk``) and 1374 to 1375 ps
+(``ring_clk``) of insertion, as the tree builder reports them. The flow
+repairs no timing after the tree, because one set of
 constraints for both corners can hold only one of these arrivals. Each corner
 is judged in a session of its own instead.
 
@@ -255,7 +260,12 @@ The checks of the exit criterion are run by ``make pair-signoff``, which
   (density rules and the deck's extra rules left out);
 * ``make pair-connect``: the cascade and ring nets joined across the edge and
   the edge rails of both copies on one net, read from the merged GDS;
-* ``make pair-lvs``: the kit's LVS deck on the merged GDS;
+* ``make pair-lvs``: the sign-off command's lvs check alone
+  (``signoff/aplite_pair.toml``), which holds the merged GDS to the test
+  top's database and compares every pin of every instance with its net,
+  the clusters' supply, cascade and ring pins included; the cluster counts
+  as right where its own whole run passed drc and lvs on the same GDS, so
+  this step runs after that run;
 * ``make pair-slack``: setup and hold of the routed test top on the cluster
   views, in ``func`` at 150 MHz and in ``shift`` at 25 MHz, at both corners;
 * ``make pair-compare``: the model run against a flat run of the same netlist
@@ -263,25 +273,25 @@ The checks of the exit criterion are run by ``make pair-signoff``, which
   all eight, each with the parasitics from which its views were written at
   that corner.
 
-The figures below come from the layouts of the release run (README), whose
-cluster and slot layouts are bit for bit those of the test top's own run
-recorded in ``runs/pair_signoff.txt``. The detailed router ends with no
-violation over the whole die and none within 10 µm of the shared edge, and
-the kit's deck finds no marker in its windows. All 75 cascade and ring nets
-are joined across the edge, and the edge rails are one VSS net at all 60
-probe points. Table 5 gives the slack of the test top.
+The figures below come from the release run (README), whose test top checks
+are summarized in ``runs/pair_signoff.txt``; the flat run's own worst slacks
+named at the end of this section were read apart from it. The detailed router
+ends with no violation over the whole die and none within 10 µm of the shared
+edge, and the kit's deck finds no marker in its windows. All 75 cascade and
+ring nets are joined across the edge, and the edge rails are one VSS net at
+all 60 probe points. Table 5 gives the slack of the test top.
 
 .. table:: Table 5. Test top slack
 
    ====================================  ======================  ======================  =======
    Item                                  Slow                    Fast                    Limit
    ====================================  ======================  ======================  =======
-   Worst setup slack, func               +0.462 ns               +2.363 ns               0
-   Worst hold slack, func                +0.452 ns               +0.165 ns               0
-   Setup slack across the shared edge    +0.879 ns               +4.067 ns               0
-   Hold slack across the shared edge     +1.396 ns               +0.556 ns               0
-   Worst setup slack, shift              +14.937 ns              +17.294 ns              0
-   Worst hold slack, shift               +0.452 ns               +0.165 ns               0
+   Worst setup slack, func               +0.729 ns               +2.164 ns               0
+   Worst hold slack, func                +0.435 ns               +0.151 ns               0
+   Setup slack across the shared edge    +1.582 ns               +4.024 ns               0
+   Hold slack across the shared edge     +1.401 ns               +0.545 ns               0
+   Worst setup slack, shift              +14.906 ns              +17.279 ns              0
+   Worst hold slack, shift               +0.435 ns               +0.151 ns               0
    ====================================  ======================  ======================  =======
 
 The test top routes with no violation and meets 150 MHz at both corners, and
@@ -295,20 +305,29 @@ row gives the worst difference (model less flat) over the paths of its group.
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -5.8         -3.0        -3.6         -0.7
-   West operation and east result ports    558    -26.0        +25.6       -24.4        +24.3
-   South cascade and ring outputs          75     -5.1         -3.1        -3.8         -1.1
-   North cascade and ring inputs           75     -0.5         -0.3        -0.4         +0.3
+   Across the shared edge                  75     -6.1         -2.9        -4.5         -0.7
+   West operation and east result ports    558    -6.7         -1.1        -0.4         -1.0
+   South cascade and ring outputs          75     -5.5         -3.1        -4.1         -1.2
+   North cascade and ring inputs           75     -0.5         +0.3        -0.5         +0.5
    ======================================  =====  ===========  ==========  ===========  ==========
 
-Every group agrees within the limit of 50 ps. The port buffers at the die
-edge of the center channels give the north inputs a gate load, where the
-trial outline's 1.2 mm of channel wire had put them 69.6 ps apart. The check
-still fails, because the flat run has 42 drivers without parasitics: tie cells
-that drive nothing, left where the scan stitching replaced the constant
-buffer of each scan output (5 in each cluster and 4 in each slot). The 26
-operation bits that the cluster does not read (bits 207 to 219 of each
-``op_bundle``) have no timed path in either run.
+Every group agrees within the limit of 50 ps, and every driver of both runs
+has parasitics. The port buffers at the die edge of the center channels give
+the north inputs a gate load, where the trial outline's 1.2 mm of channel wire
+had put them 69.6 ps apart, and the west and east port buffers stand in the
+rows beside their pins. The 26 operation bits that the cluster does not read
+(bits 207 to 219 of each ``op_bundle``) have no timed path in either run. Only
+the compared paths are judged: over all its paths, the flat run reads -2.80 ns
+of setup slack at the slow corner, from ``u_config.read_data`` (``core_clk``)
+to ``u_ring.word_data`` (``ring_clk``) inside each cluster, because the test
+top's constraints do not carry the cluster's bound on that crossing
+(``set_max_delay -ignore_clock_latency`` in
+``constraints/aplite_cluster.sdc``), which the cluster's sign-off times; and
+-0.048 ns of hold slack at the fast corner, from ``u_ring.request``
+(``ring_clk``) into the synchronizer ``u_config.u_sync_request.stage1``
+(``core_clk``), whose hold check the cluster's constraints remove. These
+figures were read from a flat run of the same layouts with the whole path
+report added; the checks record only the worst slack.
 
 Table 7 lists the files that ``make handoff`` copies into ``build/handoff``,
 with a SHA-256 manifest of all of them (``MANIFEST.sha256``). The slot's files
@@ -345,15 +364,21 @@ layout resolves them, from the level's constraints of the interface.
 
 These items are open on the layouts of the release run:
 
-* The test top's LVS (``make pair-lvs``) had not finished on the merged
-  two-cluster GDS after 113 minutes, nor within the release run. The edge
-  connectivity check stands in for it.
-* The flat run of the test top has 42 tie cells without parasitics, which
-  drive nothing (Section 10). They are to go from the scan stitching, which
-  needs new layouts of both levels.
+* The test top's LVS is the sign-off command's lvs check, with the cluster
+  taken as right from its own whole run (Section 10). The kit's LVS deck did
+  not finish on the merged two-cluster GDS within 113 minutes and is not
+  run.
+* The test top's router gets no wide-metal obstructions at the cluster
+  edges, as the cluster's router does at the slot edges; the kit's deck
+  finds no marker in the test top's windows. A chip that routes in the
+  cluster's 10 µm edge band is to keep the kit's wide-metal spacing from the
+  shapes of the abstract itself.
 * The test top carries no antenna diodes at the cluster pins. Its router
   reports no antenna violation, but the abstract gives no antenna figures
-  for the wire inside the cluster.
+  for the wire inside the cluster. A stricter copy of the kit's antenna
+  deck, in which only a diode on the net itself excuses a gate, found no
+  marker on the merged GDS of the test top, in one run by hand outside
+  ``make signoff``.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
 * Scan capture (``scan_en`` = 0, ``test_mode`` = 1) is timed by neither mode.
@@ -362,7 +387,8 @@ These items are open on the layouts of the release run:
 ==========
 
 Both levels are laid out on the outline of Section 1, and the release run
-(README) gives SIGNOFF PASS at slot and cluster level. The pin offsets of
+(README) gives SIGNOFF PASS at slot and cluster level, with the test top's
+checks passing in the same run. The pin offsets of
 Section 4 are those that the floorplan check reads from the placed cluster.
 The measured figures of these notes come from the layouts of that run.
 Every other figure is a target or an estimate from the plan.

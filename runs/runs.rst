@@ -296,9 +296,54 @@ run.
      - 0
      - 536,300
 
+   * - release-try
+     - ``47dba86``
+     - cluster
+     - whole sign-off, FAIL (drc, clocks)
+     - +0.060
+     - 0.000
+     - +0.101
+     - 94
+     - 0
+     - 528,880
+
+   * - release-1.1
+     - ``ed3444d``
+     - slot
+     - whole sign-off, PASS
+     - +0.657
+     - 0.000
+     - +0.067
+     - 14
+     - 0
+     - 406,420
+
+   * - release-try
+     - ``680a57f``
+     - cluster
+     - whole sign-off, FAIL (record)
+     - +0.367
+     - 0.000
+     - +0.102
+     - 84
+     - 0
+     - 539,210
+
+   * - release-1.1
+     - ``ed3444d``
+     - cluster
+     - whole sign-off, PASS
+     - +0.367
+     - 0.000
+     - +0.102
+     - 84
+     - 0
+     - 539,210
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
 
 Records: ``first_placement.rst``, ``placement_repair.rst``,
-``routing_first_pass.rst``, ``closure_frozen_outline.rst``.
+``routing_first_pass.rst``, ``closure_frozen_outline.rst``,
+``test_top_closure.rst``.

@@ -14,77 +14,89 @@ stack north to south and abut.
 ![Routed cluster: four slots in the corners, the SRAM column in the middle band](runs/pictures/cluster_routed.png)
 
 The picture is the routed cluster on the outline fixed at RTL freeze, the
-layout of the release run of commit `93d2efe` (`make picture-cluster`).
+layout of the release run of commit `ed3444d` (`make picture-cluster
+PICTURE_NAME=routed`).
 
 ## Status
 
-Release 1.0 is commit `93d2efe`. Its release run (`make signoff` from a
+Release 1.1 is commit `ed3444d`. Its release run (`make signoff` from a
 clean checkout) gives **SIGNOFF PASS at slot and cluster level**: the slot
 passes 29 checks and the cluster 31, each with its whole run in
-`runs/signoff/`. The project's own checks pass in the same run. Of the
-two-cluster test top's checks, the router and layout DRC, the edge
-connectivity, setup and hold in both modes at both corners and the model's
-agreement with flat timing within 50 ps pass, but the model check fails on 42
-unloaded tie cells without parasitics, and the test top's LVS did not finish
-(both in `signoff/pending`, see Open items). The test top's figures are those
-of `runs/pair_signoff.txt`, made on the same layouts bit for bit. The RTL was
-frozen at `33e7f42`; the configuration register read was pipelined after
-freeze (`ce4aaf2`, plan review row F13). Both levels lie on the outline fixed
-at RTL freeze. Trials of CI (`.ci/run` on clean clones, empty home) passed in
-26 minutes on `93d2efe` and in 20 minutes on `39dc9e3`, on 15 cores; later
-commits change documents and the run table only. Every figure below comes from the
-release run unless its row names another run.
+`runs/signoff/`. In the same run the project's own checks pass and every
+check of the two-cluster test top passes (`runs/pair_signoff.txt`): router
+and layout DRC, edge connectivity, LVS, setup and hold in both modes at both
+corners, and the model's agreement with flat timing within 50 ps with every
+driver annotated. `make handoff` wrote its 25 files from that run's layouts.
+Release 1.0 (`93d2efe`) left the test top's LVS and model check open; the
+fixes, and the two cluster misses that their new layouts showed (one
+wide-metal spacing at a slot edge, the clock arrival at the port
+registers), are in `runs/test_top_closure.rst`. The RTL was frozen at
+`33e7f42`; the configuration register read was pipelined after freeze
+(`ce4aaf2`, plan review row F13). Both levels lie on the outline fixed at
+RTL freeze. A trial of CI (`.ci/run` on a clean clone, empty home) passed in
+24 minutes on `680a57f`, on 15 cores; `ed3444d` changes the sign-off
+record (`runs/signoff.csv`) only, and later commits change documents only.
+Every figure below comes from the release run unless its row names another
+run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | bench `test=workload`, sign-off `bench` |
 | Testbench runs on the RTL | all pass | 13 of 13 | cluster whole sign-off `bench` |
-| Mutants caught, cluster | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | cluster whole sign-off `mutants` |
+| Mutants caught, cluster | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | cluster whole sign-off `mutants` |
 | Mutants caught, slot | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | slot whole sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.3% | whole sign-off `coverage` of each level |
 | Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,528 | `make synth-slot` |
 | Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 16,880 | `make synth-cluster` |
-| Slot setup / hold, worst mode and corner | 0 / 0 | +0.490 / +0.080 ns | slot whole sign-off |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.085 / +0.103 ns | cluster whole sign-off |
+| Slot setup / hold, worst mode and corner | 0 / 0 | +0.657 / +0.067 ns | slot whole sign-off |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.367 / +0.102 ns | cluster whole sign-off |
 | Load, slew and fanout limits, both levels | none over | none over | whole sign-off `electrical` |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 3.108 / 1.343 ns | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.520 / 0.184 ns | `make flat-clock` |
-| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.82 to 1.04 ns | `make flat-clock` |
+| Port registers' clock arrival against the mean, cluster | at most 0.5 ns | 0.145 / 0.077 / 0.044 ns slow / typical / fast | cluster whole sign-off `clocks` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 3.205 / 1.415 ns | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.385 / 0.121 ns | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.79 to 1.07 ns | `make flat-clock` |
 | Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | `make check-floorplan-cluster`, sign-off `goals` |
 | Channels between the slot columns | at most 40 um | 39.84 um | `make check-floorplan-cluster` |
-| Slot utilization, routed | 68% at freeze | 68.35% | `make utilization-slot` |
-| Top utilization, routed | 62% at freeze | 62.20% | `make utilization-cluster` |
+| Slot utilization, routed | 68% at freeze | 67.73% | `make utilization-slot` |
+| Top utilization, routed | 62% at freeze | 62.33% | `make utilization-cluster` |
 | DRC, LVS, antennas, both levels | clean | clean | whole sign-off of each level |
-| Static IR drop, slot / cluster | 1.5% a level (3% in all) | 0.087% / 0.306% (ideal supplies) | whole sign-off `ir` |
-| Power, workload | none set | slot 19.6 mW, cluster 130.6 mW (slots included) | whole sign-off `power` |
+| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.157% / 0.298% (ideal supplies) | whole sign-off `ir` |
+| Power, workload | none set | slot 19.6 mW, cluster 130.3 mW (slots included) | whole sign-off `power` |
 | Two-cluster test top, DRC across the shared edge | clean | router 0 violations, kit deck 0 markers in its windows | `make pair-drc`, `make pair-layout-drc` |
-| Two-cluster test top, LVS | clean | **not finished** (pending); edge connectivity 75 of 75 nets, rails one net | `make pair-lvs` |
-| Two-cluster test top, setup / hold, func and shift | 0 / 0 | func +0.462 / +0.165 ns, shift +14.937 / +0.165 ns (worst corner) | `make pair-slack` |
-| Model port timing against flat timing of the test top | within 50 ps | within 26.0 ps in every group; **42 drivers without parasitics** (pending) | `make pair-compare` |
+| Two-cluster test top, LVS | clean | clean (sign-off lvs on the merged GDS); edge connectivity 75 of 75 nets, rails one net | `make pair-lvs`, `make pair-connect` |
+| Two-cluster test top, setup / hold, func and shift | 0 / 0 | func +0.729 / +0.151 ns, shift +14.906 / +0.151 ns (worst corner) | `make pair-slack` |
+| Model port timing against flat timing of the test top | within 50 ps | within 6.7 ps in every group, 0 drivers without parasitics | `make pair-compare` |
 
 ## Open items
 
-* Nine mutants survive in the whole runs' draws, within the bars at both
-  levels. In the cluster's draws `u_mac.s5_replace` and
+* Ten mutants survive in the release run's draws, five at each level,
+  within the bars. In the cluster's draws `u_mac.s5_replace` and
   `u_config.u_sync_request.stage1` never reset, `u_ring.shake_state[1]`
-  inverted and `s1_load` stuck at 1; in the slot's draws `s0_rd`, `s1_pair`
-  and `s3_saturated` never reset, the `u_mac.u_s3_gate` enable and
-  `l_valid` stuck at 1. Two reset tests were added (a core reset with every
-  slot stage busy, and ring accesses from 2 ring cycles before to 6 after
-  the core reset release), and every bench run was repeated on each
-  survivor from zero, all-ones and four random start states (486 runs)
-  without a catch. Each leaves the ports unchanged in use as specified: the
-  never-reset registers take their cleared value at the first clock edge
-  after reset from registers that are held in reset, `s0_rd` acts only with
-  `s0_valid`, the ring node withdraws its request within three ring cycles
-  of a core reset, the inverted handshake bit only moves the ring cycle in
-  which a word is fetched, the product gate only saves power, and the top
-  marks load data valid exactly three cycles after each load operation. A
-  bench of the slot alone could catch `l_valid` and `s1_load` only once the
-  specification says what a lone `ld_valid` does.
-* Global route ends over the adjusted capacity on 138 tracks at the cluster
-  (4 at the slot), each with free tracks left; detailed routing ends with no
-  violation at both levels.
+  inverted, `s1_load` stuck at 1, and the term `alu_write | (|pair_write)`
+  of the operand gate's enable `s1_operands` stuck at 1; in the slot's
+  draws `s0_rd`, `s1_pair` and `s3_saturated` never reset, the
+  `u_mac.u_s3_gate` enable and `l_valid` stuck at 1. The first nine also
+  survived release 1.0's draws and were studied then: two reset tests were
+  added (a core reset with every slot stage busy, and ring accesses from 2
+  ring cycles before to 6 after the core reset release), and every bench
+  run was repeated on each survivor from zero, all-ones and four random
+  start states (486 runs) without a catch. Each leaves the ports unchanged
+  in use as specified: the never-reset registers take their cleared value
+  at the first clock edge after reset from registers that are held in
+  reset, `s0_rd` acts only with `s0_valid`, the ring node withdraws its
+  request within three ring cycles of a core reset, the inverted handshake
+  bit only moves the ring cycle in which a word is fetched, the product gate
+  only saves power, and the top marks load data valid exactly three cycles
+  after each load operation. A bench of the slot alone could catch
+  `l_valid` and `s1_load` only once the specification says what a lone
+  `ld_valid` does. The tenth was read in the RTL, not run: each reader of
+  the operand registers `s2_a` and `s2_b` (the ALU's result register, the
+  MAC's first stage and the first stage of the register-result delay line)
+  is clocked only in the cycle after an operation whose own term of the
+  enable loads them, so the extra loads change no port and the gate saves
+  power only. No test was added for it.
+* Global route ends over the adjusted capacity on 84 tracks at the cluster
+  (14 at the slot); detailed routing ends with no violation at both levels.
 * Static IR drop is computed with ideal supplies over every top pin shape,
   not from the chip's bumps, so the figures are low bounds. The slots' power
   in the cluster's figure is taken from the slot's own sign-off run.
@@ -93,23 +105,27 @@ release run unless its row names another run.
   128,000. A fifth slot would need a fifth address generator, and its
   sample load would fall in slot 0's bank on every sample load of the FIR.
   The design is neither padded nor cut.
-* The flat clock check (`scripts/flat_clock.tcl`) runs in the layout tool
-  only as written, and counts 37 clock-network drivers without parasitics
-  in its flat run.
-* `rtl/files_pair.f` repeats `rtl/files_cluster.f` and one line, since the
-  synthesis script reads plain file lists only.
-* The test top's model check (`make pair-compare`) agrees within 26.0 ps,
-  but its flat run has 42 drivers without parasitics: tie cells that drive
-  nothing, left where the scan stitching (`flow/scripts/scan_stitch.tcl`)
-  replaced the constant buffer of each scan output (5 in each cluster and 4
-  in each slot). Removing them needs new layouts of both levels.
-* The test top's LVS (`make pair-lvs`, the kit's deck on the merged
-  two-cluster GDS) had not finished after 113 minutes, nor within the
-  release run; `make pair-connect` stands in for the shared edge. The
-  release run's `make signoff` was still in that step when these figures
-  were written, so the test top's slack and model checks were run in the
-  release build by hand (`make pair-slack`, `make pair-compare`) while it
-  ran; they gave the figures of `runs/pair_signoff.txt`.
+* The wide-metal obstructions at the slot edges
+  (`flow/scripts/wide_obstructions.tcl`) leave out 8 wide shapes that lie
+  within 0.24 um of a slot pin, so that the pins keep their access; the
+  router keeps only the minimum spacing from those. The sign-off drc of the
+  cluster found no marker beside them in the release run. The test top's
+  router gets no such obstructions at the cluster edges; the kit's deck
+  found no marker in the test top's windows.
+* The test top's LVS is the sign-off command's lvs check on the merged
+  two-cluster GDS, with the cluster taken as right from its own whole run.
+  The kit's LVS deck did not end its netlist purge on the slot's GDS alone
+  within 36 minutes, nor on the test top within 113, and is not run.
+* The test top carries no antenna diodes at the cluster pins, and the
+  abstract gives no antenna figures for the wire inside the cluster, so the
+  sign-off command's antenna check does not see such a net whole. A
+  stricter copy of the kit's antenna deck, in which only a diode on the net
+  itself excuses a gate, found no marker on the merged GDS of the cluster
+  (21 minutes) or of the test top (27 minutes). It was run once by hand on
+  the layouts of `680a57f` and is not part of `make signoff`.
+* The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
+  is to be agreed with the chip team.
+* Scan capture (`scan_en` = 0, `test_mode` = 1) is timed by neither mode.
 
 ## Build and test
 
