@@ -34,8 +34,9 @@ registers), are in `runs/test_top_closure.rst`. The RTL was frozen at
 `33e7f42`; the configuration register read was pipelined after freeze
 (`ce4aaf2`, plan review row F13). Both levels lie on the outline fixed at
 RTL freeze. A trial of CI (`.ci/run` on a clean clone, empty home) passed in
-24 minutes on `680a57f`, on 15 cores; `ed3444d` changes the sign-off
-record (`runs/signoff.csv`) only, and later commits change documents only.
+24 minutes on `680a57f` and in 22 minutes on `7a7814e`, on 15 cores;
+`ed3444d` changes the sign-off record (`runs/signoff.csv`) only, and later
+commits change documents only.
 Every figure below comes from the release run unless its row names another
 run.
 
