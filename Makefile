@@ -49,18 +49,20 @@ bench-checks:
 	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster-bench
 
 # The flow at full size to GDS: the slot first, its views, then the cluster
-# and its routed ECO, with the slack and utilization reports of both modes
+# and its routed ECO, with the slack reports of the three modes
 flow-checks:
 	$(MAKE) synth-slot
 	$(MAKE) layout-slot
 	$(MAKE) report-slot REPORT_MODE=func
 	$(MAKE) report-slot REPORT_MODE=shift
+	$(MAKE) report-slot REPORT_MODE=capture
 	$(MAKE) views-slot
 	$(MAKE) synth-cluster
 	$(MAKE) layout-cluster
 	$(MAKE) eco-cluster
 	$(MAKE) report-cluster REPORT_MODE=func
 	$(MAKE) report-cluster REPORT_MODE=shift
+	$(MAKE) report-cluster REPORT_MODE=capture
 
 # The last netlist of each level is proved equal to its RTL by the make
 # include in tools/ (targets equivalence-slot and equivalence-cluster).
@@ -236,6 +238,12 @@ CLUSTER_VIEW_STAGE  ?= $(call view_stage,cluster,$(CLUSTER_VIEW_STAGES))
 # edge pins.
 CLUSTER_VIEW_ARGS := VIEW_EDGE_DETAIL=10
 
+# The views SDC is the stage's own less its set_driving_cell lines (see the
+# views script) and less any case analysis on test_mode, which the flow's
+# merged mode holds at 0 at the cluster: the views then keep the arcs of
+# every mode, and a top's capture mode sees the reset pins reach every
+# register through the reset roots.
+
 # Sessions at each corner, as script and log name. The cluster also gets the
 # mean clock arrival at its own registers, to which its port budgets count
 # and which a top adds to the clock at its pin.
@@ -252,7 +260,8 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1):
 	test -n "$$($(2)_VIEW_STAGE)" || (echo "views-$(1): no saved $(1) layout"; exit 1)
-	grep -v '^set_driving_cell' $$($(1)_RESULTS)/$$(patsubst 3_6_place_repair_timing,3_place,$$($(2)_VIEW_STAGE)).sdc \
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*test_mode' \
+	  $$($(1)_RESULTS)/$$(patsubst 3_6_place_repair_timing,3_place,$$($(2)_VIEW_STAGE)).sdc \
 	  > $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views.sdc
 	$$(foreach corner,slow typ fast,$$(foreach run,$$($(2)_VIEW_RUNS),$$($(1)_FLOW) run CORNERS=$$(corner) $$($(2)_VIEW_ARGS) \
 	  RUN_SCRIPT=$$(firstword $$(subst :, ,$$(run))) RUN_LOG_NAME_STEM=$$(lastword $$(subst :, ,$$(run)))_$$(corner) \

@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # The mode comes from SIGNOFF_MODE, as a Tcl global or an environment variable,
-# and is func when neither is set. Sign-off times func and shift. The flow may
-# also use merged, which keeps the func clocks and leaves scan_en and test_mode
-# free so that shift paths get hold repair too.
+# and is func when neither is set. Sign-off times func, shift and capture. The
+# flow may also use merged, which keeps the func clocks and leaves scan_en free
+# so that shift paths get hold repair too; the flow's routed ECO repairs hold
+# in capture as well.
 if {[info exists ::SIGNOFF_MODE]} {
     set sdc_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -13,17 +14,18 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set sdc_mode func
 }
-if {$sdc_mode ni {func shift merged}} {
-    error "aplite_cluster.sdc: unknown mode '$sdc_mode' (func, shift or merged)"
+if {$sdc_mode ni {func shift capture merged}} {
+    error "aplite_cluster.sdc: unknown mode '$sdc_mode' (func, shift, capture or merged)"
 }
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-#                   func    shift   merged
-set core_period [dict get {func 6.666 shift 40.0 merged 6.666} $sdc_mode]
-set ring_period [dict get {func 40.0  shift 40.0 merged 40.0 } $sdc_mode]
+# Scan shift and capture run at the tester's 25 MHz
+#                   func    shift   capture  merged
+set core_period [dict get {func 6.666 shift 40.0 capture 40.0 merged 6.666} $sdc_mode]
+set ring_period [dict get {func 40.0  shift 40.0 capture 40.0 merged 40.0 } $sdc_mode]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.20 [get_clocks core_clk]
@@ -41,18 +43,31 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # Mode pins
 # ------------------------------------------------------------------------------
 
-# Scan shift and the test bypass of reset roots and clock gates
+# Scan shift and the test bypass of reset roots and clock gates. What the
+# tester drives at each test pin:
+#   shift    scan_en 1, test_mode 1; scan_in shifted in and scan_out strobed
+#            each cycle, the last chain on ring_clk; core_rst_n and ring_rst_n
+#            held inactive (1), reaching every register through the reset
+#            roots
+#   capture  scan_en 0, test_mode 1; every clock gate open and every reset
+#            root on its raw pin, so core_rst_n and ring_rst_n are data that
+#            the tester may change in any capture cycle, timed as recovery and
+#            removal at the registers; scan_in and scan_out are not used
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} elseif {$sdc_mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
 } else {
     # The flow's merged mode holds test_mode at 0. Left free, it timed the raw
     # reset pin through the reset-root multiplexers into every slot at the
-    # functional period, a path that exists only in shift mode at 25 MHz and
-    # that sign-off's shift mode times there.
+    # functional period, a path that exists only in test mode at 25 MHz,
+    # which sign-off's shift and capture modes time there and on which the
+    # routed ECO repairs hold in capture.
     set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -66,7 +81,7 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Each budget is the group's own, or 30% of its clock's period where that is
-# longer (shift), rounded up to 10 ps
+# longer (shift and capture), rounded up to 10 ps
 set core_floor [expr {ceil(30.0 * $core_period) / 100.0}]
 set ring_floor [expr {ceil(30.0 * $ring_period) / 100.0}]
 
@@ -157,16 +172,27 @@ if {$sdc_mode eq "merged"} {
 # Resets
 # ------------------------------------------------------------------------------
 
-# core_rst_n is asserted asynchronously. In func it reaches only the core
-# reset synchronizer, in test_mode every core register through the root muxes.
-# It is bounded to one core period, so that a release reaches every register in
-# the same cycle, and has no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+if {$sdc_mode eq "capture"} {
+    # In capture the tester drives each reset pin like any other input, on
+    # its domain's clock, and every reset root passes it straight on: the
+    # registers time its release (recovery) and its assertion's end (removal)
+    # through the root multiplexers
+    set_input_delay  {*}$core_outside -max $core_floor [get_ports core_rst_n]
+    set_input_delay  {*}$core_outside -min 0.0         [get_ports core_rst_n]
+    set_input_delay  {*}$ring_outside -max $ring_floor [get_ports ring_rst_n]
+    set_input_delay  {*}$ring_outside -min 0.0         [get_ports ring_rst_n]
+} else {
+    # core_rst_n is asserted asynchronously. In func it reaches only the core
+    # reset synchronizer, in shift every core register through the root muxes,
+    # held inactive by the tester. It is bounded to one core period, so that a
+    # release reaches every register in the same cycle, and has no hold check.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    set_false_path -hold -from [get_ports core_rst_n]
 
-# ring_rst_n likewise, bounded to one ring period
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+    # ring_rst_n likewise, bounded to one ring period
+    set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+    set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # ------------------------------------------------------------------------------
 # Crossings between core_clk and ring_clk

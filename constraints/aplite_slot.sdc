@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # The mode comes from SIGNOFF_MODE, as a Tcl global or an environment variable,
-# and is func when neither is set. Sign-off times func and shift. The flow may
-# also use merged, which keeps the func clock and leaves scan_en and test_mode
-# free so that shift paths get hold repair too.
+# and is func when neither is set. Sign-off times func, shift and capture. The
+# flow may also use merged, which keeps the func clock and leaves scan_en and
+# test_mode free so that shift and capture paths get hold repair too.
 if {[info exists ::SIGNOFF_MODE]} {
     set sdc_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -13,16 +13,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set sdc_mode func
 }
-if {$sdc_mode ni {func shift merged}} {
-    error "aplite_slot.sdc: unknown mode '$sdc_mode' (func, shift or merged)"
+if {$sdc_mode ni {func shift capture merged}} {
+    error "aplite_slot.sdc: unknown mode '$sdc_mode' (func, shift, capture or merged)"
 }
 
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
 
-#                   func    shift   merged
-set core_period [dict get {func 6.666 shift 40.0 merged 6.666} $sdc_mode]
+# Scan shift and capture run at the tester's 25 MHz
+#                   func    shift   capture  merged
+set core_period [dict get {func 6.666 shift 40.0 capture 40.0 merged 6.666} $sdc_mode]
 
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.20 [get_clocks clk]
@@ -36,12 +37,24 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # Mode pins
 # ------------------------------------------------------------------------------
 
-# Scan shift and the test bypass of the reset capture and clock gates
+# Scan shift and the test bypass of the reset capture and clock gates. What the
+# tester drives at each test pin:
+#   shift    scan_en 1, test_mode 1; scan_in shifted in and scan_out strobed
+#            each cycle. In test mode the top's reset roots pass its reset pin
+#            to rst_n, which the tester holds inactive (1) while shifting.
+#   capture  scan_en 0, test_mode 1; every clock gate open, and the slot's
+#            reset taken from rst_n without the reset capture register, so
+#            rst_n (the top's reset pin through its reset roots) is data that
+#            the tester may change in any capture cycle; scan_in and scan_out
+#            are not used.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} elseif {$sdc_mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -55,7 +68,7 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Each budget is the slot's own, or 30% of the period where that is longer
-# (shift), rounded up to 10 ps
+# (shift and capture), rounded up to 10 ps
 set core_floor [expr {ceil(30.0 * $core_period) / 100.0}]
 set slot_budget [expr {max(2.0, $core_floor)}]
 
@@ -66,7 +79,8 @@ set core_outside [at_mean_arrival clk]
 # ------------------------------------------------------------------------------
 
 # rst_n leaves a distribution register in the top like every other input, so
-# it is timed as data and needs no exception
+# it is timed as data and needs no exception. With test_mode high it reaches
+# every register's asynchronous reset, which is timed as recovery and removal.
 set transport_in  [get_ports {rst_n op_valid op_word* ld_valid ld_data*}]
 set transport_out [get_ports {res_valid res_data* sat_flag}]
 set_input_delay  {*}$core_outside -max $slot_budget $transport_in

@@ -38,6 +38,10 @@ sdc  = ["constraints/aplite_cluster.sdc"]
 name = "shift"
 sdc  = ["constraints/aplite_cluster.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/aplite_cluster.sdc"]
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------

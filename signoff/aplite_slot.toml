@@ -34,14 +34,18 @@ sdc  = ["constraints/aplite_slot.sdc"]
 name = "shift"
 sdc  = ["constraints/aplite_slot.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/aplite_slot.sdc"]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Floor for every port in both modes
+# Floor for every port in every mode
 [[timing.port]]
 name       = "*"
-modes      = ["func", "shift"]
+modes      = ["func", "shift", "capture"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver     = "sg13g2_buf_4"

@@ -193,3 +193,8 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.03
 export ECO_LIMIT_MARGIN = 5
+# Hold is repaired in the flow's merged mode, then in capture (scan_en 0,
+# test_mode 1), where every reset root passes its raw pin on: merged holds
+# test_mode at 0, so only capture times the removal of the resets at the
+# reset synchronizers and registers. After the tree and in the routed ECO.
+export LEVEL_HOLD_MODES = merged capture

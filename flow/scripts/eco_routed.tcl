@@ -45,25 +45,19 @@ set before [net_shapes]
 # tree is built, as after the clock tree stage. The flow's merged mode times
 # scan_en against the core period, which no sign-off mode does: setup is
 # repaired in func, where scan_en is held at 0, and hold in merged, which
-# covers the shift paths too.
-proc eco_mode {mode} {
-  set ::SIGNOFF_MODE $mode
-  set ::clock_tree_built 1
-  if {$mode ne "func"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  source $::env(LEVEL_SDC)
-  set_propagated_clock [all_clocks]
-}
+# covers the shift paths too, then in the level's other hold modes
+# (capture at the cluster).
+source $::env(FLOW_SCRIPTS)/level_mode.tcl
 
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_LIMIT_MARGIN) -slew_margin $::env(ECO_LIMIT_MARGIN)
-eco_mode func
+read_level_mode func
 eco_report "in func, before setup repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-eco_mode merged
+read_level_mode merged
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold_other_modes $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement
 
@@ -88,6 +82,10 @@ global_connect
 check_placement
 
 eco_report "after, on the sign-off parasitics of unchanged nets, merged"
-eco_mode func
+foreach mode [lrange $::env(LEVEL_HOLD_MODES) 1 end] {
+  read_level_mode $mode
+  eco_report "after, on the sign-off parasitics of unchanged nets, $mode"
+}
+read_level_mode func
 eco_report "after, on the sign-off parasitics of unchanged nets, func"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

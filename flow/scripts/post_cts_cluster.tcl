@@ -205,3 +205,9 @@ foreach slot [get_cells -quiet -filter "ref_name == $::env(SLOT_MASTER)" *] {
 }
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
+
+# Hold in the other modes that the level names (capture), then legal again
+source $::env(FLOW_SCRIPTS)/level_mode.tcl
+repair_hold_other_modes $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose

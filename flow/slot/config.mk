@@ -119,3 +119,6 @@ export VIEW_EDGE_DETAIL = 2
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.03
 export ECO_LIMIT_MARGIN = 5
+# Hold is repaired in the flow's merged mode alone: it leaves scan_en and
+# test_mode free, so it holds the shift and capture paths too.
+export LEVEL_HOLD_MODES = merged
