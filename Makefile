@@ -82,7 +82,8 @@ early-checks:
 	signoff run signoff/aplite_cluster.toml --early $(cluster_RESULTS)/3_place.def --out $(BUILD)/ci/cluster-early
 
 # The project's own checks: floorplan and scan targets, scan shift through
-# every chain, the four-state reset check, flat clock insertion and skew
+# every chain, the four-state reset check, the north core reset in a
+# two-cluster column, flat clock insertion and skew
 # across both levels, utilization and the outline it gives, and each check
 # against its bad inputs
 own-checks:
@@ -92,6 +93,8 @@ own-checks:
 	$(MAKE) check-scan-slot
 	$(MAKE) check-scan-cluster
 	$(MAKE) check-fourstate
+	$(MAKE) check-pair-reset
+	$(MAKE) check-negative-pair-reset
 	$(MAKE) flat-clock
 	$(MAKE) utilization-slot
 	$(MAKE) utilization-cluster
@@ -278,4 +281,5 @@ $(eval $(call view_rules,slot,SLOT))
 $(eval $(call view_rules,cluster,CLUSTER))
 
 include $(PROJECT_ROOT)/scripts/checks.mk
+include $(PROJECT_ROOT)/scripts/pair_reset.mk
 include $(PROJECT_ROOT)/scripts/pair.mk

@@ -7,6 +7,7 @@ import sys
 
 import address_generators
 import arithmetic_limits
+import pair_reset
 import random_bundles
 import ring_access
 import workload
@@ -17,6 +18,7 @@ GENERATORS = {
     "arith": arithmetic_limits.generate,
     "agu": address_generators.generate,
     "ring": ring_access.generate,
+    "pair_reset": pair_reset.generate,
 }
 
 
