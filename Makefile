@@ -217,6 +217,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# ------------------------------------------------------------------------------
+# Pictures of the routed levels
+# ------------------------------------------------------------------------------
+# Drawn from each level's final GDS with KLayout's Python module: macros,
+# standard-cell density, supply stripes and pins in colours of their own.
+PICTURE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+PICTURE_DIR     ?= $(PROJECT_ROOT)/runs/pictures
+ROUTED_PICTURES := $(addprefix routed-picture-,$(LEVELS))
+
+.PHONY: pictures $(ROUTED_PICTURES)
+pictures: $(ROUTED_PICTURES)
+
+$(ROUTED_PICTURES): routed-picture-%:
+	mkdir -p $(PICTURE_DIR)
+	$(PICTURE_PYTHON) $(PROJECT_ROOT)/scripts/layout_picture.py \
+	  --gds $($*_RESULTS)/6_final.gds --out $(PICTURE_DIR)/$*_routed.png
+
 include $(PROJECT_ROOT)/tools/equivalence.mk
 
 # ------------------------------------------------------------------------------

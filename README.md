@@ -12,10 +12,16 @@ sample cascade, the configuration ring and the result collector. Clusters
 stack north to south and abut.
 
 ![Routed cluster: four slots in the corners, the SRAM column in the middle band](runs/pictures/cluster_routed.png)
+![Routed slot](runs/pictures/slot_routed.png)
+![Routed two-cluster test top](runs/pictures/pair_routed.png)
 
-The picture is the routed cluster on the outline fixed at RTL freeze, the
-layout of the release run of commit `ed3444d` (`make picture-cluster
-PICTURE_NAME=routed`).
+The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
+the final GDS of each level of the release run of commit `ed3444d`. Blue
+marks the slot partitions and orange the 256 x 32 two-port SRAMs; green over
+beige is the density of logic cells among the filler cells; red, yellow and
+violet lines are the supply stripes on Metal5, Metal4 and TopMetal1, grey
+lines the test top's TopMetal2 straps; black ticks are the signal pins. In
+the test top, magenta frames are the two abutted clusters.
 
 ## Status
 
