@@ -7,7 +7,8 @@ BUILD        := $(PROJECT_ROOT)/build
 PLATFORM     := ihp-sg13g2
 LEVELS       := slot cluster pair
 # The levels that are signed off. The pair is the test top of two abutted
-# clusters, built from the cluster's views.
+# clusters, built from the cluster's views, and gets a sign-off run of the
+# checks that apply to it (scripts/pair.mk).
 SIGNOFF_LEVELS := slot cluster
 
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -102,8 +103,9 @@ own-checks:
 
 # Both levels from the sources to GDS, then a whole sign-off run of each,
 # the slot first since the cluster's reads its verdict, and beside them the
-# project's own checks and the test top's checks; the test top's LVS last,
-# since it reads the cluster's whole run. Every part runs to its end; the
+# project's own checks and the test top's own checks; the test top's
+# sign-off run last, since its drc, lvs and levels read the cluster's whole
+# run. Every part runs to its end; the
 # run fails if any part failed. Each level's verdict is copied to
 # runs/signoff with the commit.
 .PHONY: signoff-levels signoff-extras

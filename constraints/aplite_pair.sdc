@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # The mode comes from SIGNOFF_MODE, as a Tcl global or an environment variable,
-# and is func when neither is set. The flow uses merged, which keeps the func
-# clocks and leaves scan_en free, as the cluster's own constraints do.
+# and is func when neither is set. Sign-off times func, shift and capture. The
+# flow uses merged, which keeps the func clocks and leaves scan_en free, as the
+# cluster's own constraints do.
 if {[info exists ::SIGNOFF_MODE]} {
     set sdc_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -12,17 +13,18 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set sdc_mode func
 }
-if {$sdc_mode ni {func shift merged}} {
-    error "aplite_pair.sdc: unknown mode '$sdc_mode' (func, shift or merged)"
+if {$sdc_mode ni {func shift capture merged}} {
+    error "aplite_pair.sdc: unknown mode '$sdc_mode' (func, shift, capture or merged)"
 }
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-#                   func    shift   merged
-set core_period [dict get {func 6.666 shift 40.0 merged 6.666} $sdc_mode]
-set ring_period [dict get {func 40.0  shift 40.0 merged 40.0 } $sdc_mode]
+# Scan shift and capture run at the tester's 25 MHz
+#                   func    shift   capture  merged
+set core_period [dict get {func 6.666 shift 40.0 capture 40.0 merged 6.666} $sdc_mode]
+set ring_period [dict get {func 40.0  shift 40.0 capture 40.0 merged 40.0 } $sdc_mode]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.20 [get_clocks core_clk]
@@ -40,11 +42,23 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # Mode pins
 # ------------------------------------------------------------------------------
 
+# What the tester drives at each test pin of the test top:
+#   shift    scan_en 1, test_mode 1; scan_in_north and scan_in_south shifted
+#            in and scan_out_north and scan_out_south strobed each cycle, the
+#            last chain of each cluster on ring_clk; core_rst_n and ring_rst_n
+#            held inactive (1)
+#   capture  scan_en 0, test_mode 1; every clock gate of both clusters open
+#            and every reset root on its raw pin, so core_rst_n and ring_rst_n
+#            are data that the tester may change in any capture cycle, timed
+#            on their own clocks; the scan ports are not used
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} elseif {$sdc_mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     set_case_analysis 0 [get_ports test_mode]
@@ -88,12 +102,19 @@ proc view_insertion {clock corner} {
 }
 
 # Late and early figures over the corners of the session: the latest serves
-# setup, the earliest hold. Both are 0 before the tree.
+# setup, the earliest hold. Both are 0 before the tree. A sign-off session
+# has one corner, which SIGNOFF_ROLE names.
 proc insertion_range {clock} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return {0.0 0.0}
     }
-    set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+    if {[info exists ::env(SIGNOFF_ROLE)]} {
+        set corners [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
+    } elseif {[info exists ::env(CORNERS)]} {
+        set corners $::env(CORNERS)
+    } else {
+        set corners {slow fast}
+    }
     set times [lmap corner $corners { view_insertion $clock $corner }]
     list [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times]
 }
@@ -139,7 +160,7 @@ set core_insertion [insertion_range core_clk]
 set ring_insertion [insertion_range ring_clk]
 
 # Each budget is the group's own, or 30% of its clock's period where that is
-# longer (shift), rounded up to 10 ps
+# longer (shift and capture), rounded up to 10 ps
 set core_floor [expr {ceil(30.0 * $core_period) / 100.0}]
 set ring_floor [expr {ceil(30.0 * $ring_period) / 100.0}]
 set west_budget    [expr {max(3.0, $core_floor)}]
@@ -154,7 +175,9 @@ set ring_budget    [expr {max(20.0, $ring_floor)}]
 foreach side {north south} {
     set core [cluster_clock core_clk u_$side/core_clk]
 
-    # Operations, west
+    # Operations, west. Bits 207 to 219 of op_bundle end at cluster pins
+    # without a timing arc, since no cluster operation reads them, so they
+    # carry the budget and no path.
     cluster_inputs  $core $core_insertion $west_budget [get_ports [list op_valid_$side op_bundle_$side*]]
     cluster_outputs $core $core_insertion $west_budget [get_ports op_ready_$side]
 
@@ -215,11 +238,21 @@ if {$sdc_mode eq "merged"} {
 # Resets
 # ------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through synchronizers
-# inside each cluster, as the cluster's own constraints state. Each is bounded
-# to one period of its clock, so that a release reaches both clusters' roots
-# in the same cycle, and has no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+if {$sdc_mode eq "capture"} {
+    # In capture each reset pin is data on its own clock, as at the cluster,
+    # and feeds both clusters. It is timed against the north one, like the
+    # mode pins.
+    cluster_inputs [cluster_clock core_clk u_north/core_clk] $core_insertion $core_floor \
+        [get_ports core_rst_n]
+    cluster_inputs [cluster_clock ring_clk u_north/ring_clk] $ring_insertion $ring_floor \
+        [get_ports ring_rst_n]
+} else {
+    # Both resets are asserted asynchronously and released through
+    # synchronizers inside each cluster, as the cluster's own constraints
+    # state. Each is bounded to one period of its clock, so that a release
+    # reaches both clusters' roots in the same cycle, and has no hold check.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    set_false_path -hold -from [get_ports core_rst_n]
+    set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+    set_false_path -hold -from [get_ports ring_rst_n]
+}

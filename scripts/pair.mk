@@ -6,12 +6,9 @@
 
 PAIR_CHECKS        := $(BUILD)/pair/checks
 PAIR_CORNERS       := slow fast
-PAIR_MODES         := func shift
 PAIR_COMPARE_LIMIT ?= 0.050
 PAIR_SETTING_NAMES := DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES PARTITION_MASTERS \
                       RCX_RULES PLATFORM_DIR SDC_FILE
-PAIR_REPORTS       := $(BUILD)/pair/reports/$(PLATFORM)/pair/base
-PAIR_LOGS          := $(BUILD)/pair/logs/$(PLATFORM)/pair/base
 PAIR_GDS            = $(pair_RESULTS)/6_final.gds
 PAIR_THREADS       ?= 4
 
@@ -19,10 +16,10 @@ PAIR_THREADS       ?= 4
 KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
-.PHONY: pair-checks pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare \
+.PHONY: pair-checks pair-layout-drc pair-signoff-run pair-abutment pair-compare \
         pair-settings pair-windows check-negative-pair
 
-pair-checks: pair-drc pair-layout-drc pair-connect pair-lvs pair-slack pair-compare
+pair-checks: pair-layout-drc pair-compare pair-signoff-run pair-abutment
 
 # ------------------------------------------------------------------------------
 # Final netlists and parasitics of the three levels
@@ -89,33 +86,25 @@ pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FI
 # ------------------------------------------------------------------------------
 # Timing runs
 # ------------------------------------------------------------------------------
-# The model run times the routed pair with the cluster views, in each mode.
-# The flat run times the same pair netlist and SPEF with the cluster netlist
-# and SPEF on both instances and the slot's on all eight, in func; its
-# Liberty is the cluster's less the slot views.
+# Both runs time the routed pair in func at one corner. The model run reads
+# the pair's layout and parasitics with the cluster views. The flat run reads
+# the same pair netlist and SPEF with the cluster netlist and SPEF on both
+# instances and the slot's on all eight; its Liberty is the cluster's less
+# the slot views. The sign-off command times every mode on the views.
 # $(call pair_timing_env,CORNER)
 pair_timing_env = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
                   PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_pair.sdc \
                   PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef_$(1).txt)
 
-PAIR_MODEL_RUNS := $(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),$(mode)_$(corner)))
+.PHONY: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
 
-.PHONY: $(addprefix pair-timing-model-,$(PAIR_MODEL_RUNS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
-
-# $(call pair_model_rule,MODE,CORNER)
-define pair_model_rule
-
-pair-timing-model-$(1)_$(2): pair-level-pair
-	rm -f $(PAIR_CHECKS)/model_$(1)_$(2).txt
-	$$(call pair_timing_env,$(2)) PAIR_RUN=model PAIR_MODE=$(1) PAIR_CORNER=$(2) \
-	  PAIR_LIBERTY="$$(call pair_libraries,pair,$(2))" \
-	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_CHECKS)/model_$(1)_$(2).txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/model_$(1)_$(2).log) \
-	  || (grep '^ERROR' $(PAIR_CHECKS)/model_$(1)_$(2).log; tail -3 $(PAIR_CHECKS)/model_$(1)_$(2).log; exit 1)
-
-endef
-
-$(foreach mode,$(PAIR_MODES),$(foreach corner,$(PAIR_CORNERS),$(eval $(call pair_model_rule,$(mode),$(corner)))))
+$(addprefix pair-timing-model-func_,$(PAIR_CORNERS)): pair-timing-model-func_%: pair-level-pair
+	rm -f $(PAIR_CHECKS)/model_func_$*.txt
+	$(call pair_timing_env,$*) PAIR_RUN=model PAIR_MODE=func PAIR_CORNER=$* \
+	  PAIR_LIBERTY="$(call pair_libraries,pair,$*)" \
+	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_CHECKS)/model_func_$*.txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/model_func_$*.log) \
+	  || (grep '^ERROR' $(PAIR_CHECKS)/model_func_$*.log; tail -3 $(PAIR_CHECKS)/model_func_$*.log; exit 1)
 
 $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pair-level-pair pair-level-cluster pair-level-slot
 	rm -f $(PAIR_CHECKS)/flat_func_$*.txt
@@ -127,117 +116,102 @@ $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pa
 	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/flat_func_$*.log) \
 	  || (grep '^ERROR' $(PAIR_CHECKS)/flat_func_$*.log; tail -3 $(PAIR_CHECKS)/flat_func_$*.log; exit 1)
 
+# Port and edge slack of the models against the flat netlists, per corner
+# and path group, with the clock arrival at each cluster's registers that
+# the port budgets count from. The ports without a timed path must end at
+# cluster inputs that the cluster's configuration lists as unread.
+pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
+	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) --unread signoff/aplite_cluster.toml \
+	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_func_$(corner).txt $(PAIR_CHECKS)/flat_func_$(corner).txt)
+
 # ------------------------------------------------------------------------------
-# Exit criterion: routing and layout
+# Kit deck across the shared edge
 # ------------------------------------------------------------------------------
-# The die and the layout windows of the deck: the shared edge, which lies
-# halfway up the die, with PAIR_EDGE_REACH um on each side, each strip with
-# 10 um of the clusters beside it, and the whole die for the top metals.
-# Windows reach 10 um past the die, because edge rails and their vias stand
-# out of it, and a cut through them would read as a fault.
+# The sign-off command's drc reads each cluster as a black box: its deck
+# gets only the clusters' metal and well shapes near the rest of the layout,
+# so the vias and devices on both sides of the shared edge are not judged
+# there. This window runs the kit's whole deck on the merged GDS across the
+# shared edge, which lies halfway up the die, with PAIR_EDGE_REACH um on each
+# side and the clusters, slots and SRAMs inside.
+# It reaches 10 um past the die, because edge rails and their vias stand out
+# of it, and a cut through them would read as a fault. The density rules,
+# which judge a whole chip, are left out. Markers within PAIR_DRC_GUARD um of
+# the window's cut lines come from the cut and are not judged.
 PAIR_EDGE_REACH ?= 30
+PAIR_DRC        := $(PAIR_CHECKS)/drc
+PAIR_DRC_GUARD  ?= 5
+PAIR_DRC_ARGS   := --mp=$(PAIR_THREADS) --density_thr=1 --disable_extra_rules --no_density
+PAIR_WINDOWS    := $(PAIR_CHECKS)/windows
 
 pair-settings:
 	mkdir -p $(PAIR_CHECKS)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(pair_CONFIG) \
-	  WORK_HOME=$(PAIR_CHECKS) print-DIE_AREA print-STRIP_SITES print-SITE_WIDTH > $(PAIR_CHECKS)/die.txt
+	  WORK_HOME=$(PAIR_CHECKS) print-DIE_AREA > $(PAIR_CHECKS)/die.txt
 	awk -v reach=$(PAIR_EDGE_REACH) '/^DIE_AREA:/ { x0 = $$2; y0 = $$3; x1 = $$4; y1 = $$5 } \
-	  /^STRIP_SITES:/ { sites = $$2 } /^SITE_WIDTH:/ { site = $$2 } \
-	  END { edge = (y0 + y1) / 2; strip = sites * site + 10; out = 10; \
-	        printf "edge,%.2f,%.2f,%.2f,%.2f\n", x0 - out, edge - reach, x1 + out, edge + reach; \
-	        printf "west,%.2f,%.2f,%.2f,%.2f\n", x0 - out, y0 - out, x0 + strip, y1 + out; \
-	        printf "east,%.2f,%.2f,%.2f,%.2f\n", x1 - strip, y0 - out, x1 + out, y1 + out; \
-	        printf "die,%.2f,%.2f,%.2f,%.2f\n", x0, y0, x1, y1 }' $(PAIR_CHECKS)/die.txt > $(PAIR_CHECKS)/windows.txt
+	  END { edge = (y0 + y1) / 2; out = 10; \
+	        printf "edge,%.2f,%.2f,%.2f,%.2f\n", x0 - out, edge - reach, x1 + out, edge + reach }' \
+	  $(PAIR_CHECKS)/die.txt > $(PAIR_CHECKS)/windows.txt
 	cat $(PAIR_CHECKS)/windows.txt
 
 pair_window = $$(grep "^$(1)," $(PAIR_CHECKS)/windows.txt)
 pair_die    = $$(sed -n 's/^DIE_AREA: //p' $(PAIR_CHECKS)/die.txt)
 pair_edge_y = $$(awk '/^DIE_AREA:/ { printf "%.2f", ($$3 + $$5) / 2 }' $(PAIR_CHECKS)/die.txt)
 
-# Router violations, over the whole die and near the shared edge
-pair-drc: pair-settings
-	python3 scripts/pair_check.py drc --report $(PAIR_REPORTS)/5_route_drc.rpt --log $(PAIR_LOGS)/5_2_route.log \
-	  --edge-y $(pair_edge_y)
-
-# The kit's DRC deck on the merged GDS, with the clusters, slots and SRAMs
-# inside. The whole deck runs on the edge window and on both strips, which
-# hold every cell and wire of the test top but its straps; the top metal
-# tables run over the whole die, where the straps cross the clusters. The
-# density rules, which judge a whole chip, are left out. Each of the deck's
-# processes gets one thread. Markers within
-# PAIR_DRC_GUARD um of a window's cut lines come from the cut and are not
-# judged.
-PAIR_DRC        := $(PAIR_CHECKS)/drc
-PAIR_DRC_GUARD  ?= 5
-PAIR_DRC_ARGS   := --mp=$(PAIR_THREADS) --density_thr=1 --disable_extra_rules --no_density
-PAIR_TOP_TABLES := topvia1 topmetal1 topvia2 topmetal2
-
-PAIR_WINDOWS    := $(PAIR_CHECKS)/windows
-
-# Windows are cut again only from a newer merged GDS
+# The window is cut again only from a newer merged GDS
 pair-windows: pair-settings
 	test -f $(PAIR_GDS) || (echo "pair layout: no merged GDS $(PAIR_GDS)"; exit 1)
 	mkdir -p $(PAIR_WINDOWS)
-	test $(PAIR_WINDOWS)/east.gds -nt $(PAIR_GDS) || \
+	test $(PAIR_WINDOWS)/edge.gds -nt $(PAIR_GDS) || \
 	  $(KIT_PYTHON) scripts/pair_gds.py clip --gds $(PAIR_GDS) --top aplite_pair \
-	  $(foreach window,edge west east,--window $(call pair_window,$(window))) --out-dir $(PAIR_WINDOWS)
-
-# $(call pair_deck,WINDOW,GDS,TOP,EXTRA): the deck on one window, then its markers judged
-pair_deck = rm -rf $(PAIR_DRC)/$(1); mkdir -p $(PAIR_DRC); \
-            $(KIT_PYTHON) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(2) --topcell=$(3) --run_dir=$(PAIR_DRC)/$(1) \
-              $(PAIR_DRC_ARGS) $(4) > $(PAIR_DRC)/$(1).log 2>&1; \
-            grep -q 'Total DRC Run time' $(PAIR_DRC)/$(1).log \
-              || { echo "ERROR pair layout drc: the deck did not finish on window $(1)"; tail -3 $(PAIR_DRC)/$(1).log; exit 2; }; \
-            python3 scripts/pair_gds.py judge $$(for rdb in $(PAIR_DRC)/$(1)/*.lyrdb; do echo --rdb $$rdb; done) \
-              --top $(3) --window $(call pair_window,$(1)) --die $(pair_die) --guard $(PAIR_DRC_GUARD)
+	  --window $(call pair_window,edge) --out-dir $(PAIR_WINDOWS)
 
 pair-layout-drc: pair-windows
-	status=0; \
-	  for window in edge west east; do \
-	    ( $(call pair_deck,$$window,$(PAIR_WINDOWS)/$$window.gds,aplite_pair_$$window,) \
-	      $$(test $$window = edge && echo --edge-y $(pair_edge_y)) ) || status=1; \
-	  done; \
-	  ( $(call pair_deck,die,$(PAIR_GDS),aplite_pair,$(addprefix --table=,$(PAIR_TOP_TABLES))) ) || status=1; \
-	  exit $$status
-
-# Connectivity across the shared edge, extracted from the drawn metal of the
-# edge window: each cascade and ring output of the north cluster on one net
-# with the input of the south one, and the edge rails of both on VSS
-pair-connect: pair-windows
-	$(KIT_PYTHON) scripts/pair_gds.py connect --gds $(PAIR_WINDOWS)/edge.gds --top aplite_pair_edge \
-	  --pair-gds $(PAIR_GDS) --pair-top aplite_pair --cluster aplite_cluster --lef $(CLUSTER_VIEWS)/aplite_cluster.lef
-
-# LVS of the merged two-cluster GDS by the sign-off command (its lvs check
-# alone, signoff/aplite_pair.toml): the GDS is held to the test top's
-# database, and every pin of every instance, the clusters' supply, cascade
-# and ring pins included, is compared with the database's net. The cluster
-# is taken as right where the cluster's own whole run passed drc and lvs on
-# the same GDS (build/signoff/aplite_cluster), so that run comes first. The
-# verdict line is PARTIAL, since the other checks are left out: the check's
-# own line decides.
-PAIR_LVS := $(PAIR_CHECKS)/lvs
-
-pair-lvs:
-	test -f $(PAIR_GDS) || (echo "pair lvs: no merged GDS $(PAIR_GDS)"; exit 1)
-	mkdir -p $(PAIR_CHECKS)
-	signoff run signoff/aplite_pair.toml --only lvs --out $(PAIR_LVS) > $(PAIR_LVS).log 2>&1; status=$$?; \
-	  cat $(PAIR_LVS).log; \
-	  test $$status -eq 0 && grep -q '^PASS  lvs ' $(PAIR_LVS).log \
-	    && echo "PASS pair lvs aplite_pair" || { echo "FAIL pair lvs aplite_pair (exit $$status)"; exit 1; }
+	rm -rf $(PAIR_DRC)/edge
+	mkdir -p $(PAIR_DRC)
+	$(KIT_PYTHON) $(KIT_KLAYOUT)/drc/run_drc.py --path=$(PAIR_WINDOWS)/edge.gds --topcell=aplite_pair_edge \
+	  --run_dir=$(PAIR_DRC)/edge $(PAIR_DRC_ARGS) > $(PAIR_DRC)/edge.log 2>&1; \
+	  grep -q 'Total DRC Run time' $(PAIR_DRC)/edge.log \
+	    || { echo "ERROR pair layout drc: the deck did not finish on window edge"; tail -3 $(PAIR_DRC)/edge.log; exit 2; }
+	python3 scripts/pair_gds.py judge $$(for rdb in $(PAIR_DRC)/edge/*.lyrdb; do echo --rdb $$rdb; done) \
+	  --top aplite_pair_edge --window $(call pair_window,edge) --die $(pair_die) --guard $(PAIR_DRC_GUARD) \
+	  --edge-y $(pair_edge_y)
 
 # ------------------------------------------------------------------------------
-# Exit criterion: timing
+# Sign-off run of the test top
 # ------------------------------------------------------------------------------
-# Setup and hold of the routed pair on the cluster views, func at 150 MHz and
-# shift at 25 MHz, at both corners
-pair-slack: $(addprefix pair-timing-model-,$(PAIR_MODEL_RUNS))
-	python3 scripts/pair_check.py slack $(foreach run,$(PAIR_MODEL_RUNS),$(PAIR_CHECKS)/model_$(run).txt)
+# The sign-off command's checks that apply to the test top: placement,
+# macros, supplies, routing, antennas, DRC and LVS of the merged GDS, timing
+# in every mode at every corner on the cluster's Liberty views, crossings at
+# its ports, its netlist against the synthesized one and the RTL, and the
+# level check. The test top has no bench, workload or locked limits, so the
+# function, power and project checks are left out, and the verdict line is
+# PARTIAL: the exit status decides, and a failed item passes only where
+# signoff/pending lists it. The cluster counts as right inside where its
+# own whole run passed drc and lvs on the same GDS, and levels reads that
+# run, so it comes after the cluster's.
+PAIR_SIGNOFF_CHECKS := placement macros grid routing antenna drc lvs corners parasitics slack clocks electrical \
+                       sdc constrained exceptions crossings structure equiv rtl levels
+PAIR_SIGNOFF_OUT    ?= $(BUILD)/signoff/aplite_pair
+PAIR_SIGNOFF_ARGS   ?=
+pair_empty          :=
+pair_comma          := ,
 
-# Port and edge slack of the models against the flat netlists, func, per
-# corner and path group
-pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
-	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) \
-	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_func_$(corner).txt $(PAIR_CHECKS)/flat_func_$(corner).txt)
+pair-signoff-run:
+	mkdir -p $(dir $(PAIR_SIGNOFF_OUT))
+	signoff run signoff/aplite_pair.toml --only $(subst $(pair_empty) $(pair_empty),$(pair_comma),$(strip $(PAIR_SIGNOFF_CHECKS))) \
+	  --out $(PAIR_SIGNOFF_OUT) $(PAIR_SIGNOFF_ARGS) > $(PAIR_SIGNOFF_OUT).log 2>&1; status=$$?; \
+	  cat $(PAIR_SIGNOFF_OUT).log; exit $$status
+
+# Nets that the test top joins by abutment: the cascade and ring pins at the
+# shared edge, and the cascade and ring ports at the north and south die
+# edges, which lie on the clusters' pins. They carry no wire, so the sign-off
+# extraction writes no parasitics for them, and a port on a cluster pin
+# meets no buffer of the test top, though the cluster's own port buffer
+# stands behind the pin. The check holds the sign-off run's counts of both
+# to these nets (signoff/pending).
+pair-abutment:
+	python3 scripts/pair_check.py abutment --def $(pair_RESULTS)/6_final.def \
+	  --report $(PAIR_SIGNOFF_OUT)/report.json --macro aplite_cluster
 
 # ------------------------------------------------------------------------------
 # Sign-off of the test top
@@ -250,8 +224,8 @@ pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix p
 # cluster's whole sign-off run: make signoff runs the early ones beside the
 # levels' runs and the late ones after them.
 PAIR_SIGNOFF       := $(BUILD)/pair/signoff
-PAIR_SIGNOFF_STEPS := pair-drc pair-layout-drc pair-connect pair-slack pair-compare handoff pair-lvs
-PAIR_LATE_STEPS    := pair-lvs
+PAIR_SIGNOFF_STEPS := pair-layout-drc pair-compare handoff pair-signoff-run pair-abutment
+PAIR_LATE_STEPS    := pair-signoff-run pair-abutment
 PAIR_EARLY_STEPS   := $(filter-out $(PAIR_LATE_STEPS),$(PAIR_SIGNOFF_STEPS))
 PAIR_SUMMARY       ?= $(PROJECT_ROOT)/runs/pair_signoff.txt
 
@@ -293,76 +267,73 @@ pair-verdicts-late:
 # ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
-# The small reports and layouts pass. A router violation at the shared edge,
-# a router log without its count, a negative hold slack, an unparsed line, a
-# mode the check does not know, a flat slack 60 ps off, a path missing from
-# the flat run, a flat run with a driver that lacks parasitics or that
-# counts one it does not name, a DRC marker at the edge (in a cell placed
-# there), an open, a short and a broken rail at the small edge, and a
-# failed step that the pending list does not name must each fail. The test
-# top's LVS is the sign-off command's own check and is not tested here.
+# The small reports, layouts and window pass. A flat slack 60 ps off, a path
+# missing from the flat run, a flat run with a driver that lacks parasitics
+# or that counts one it does not name, a clock arrival 60 ps off, a flat run
+# without arrivals, a port without a path at a cluster input that is read,
+# or without its cluster pin, an unparsed line, a mode the check does not
+# know, a DRC marker at the edge (in a cell placed there), a net without
+# wire that meets a cell, a sign-off count of nets without parasitics or of
+# ports without a buffer that differs from the layout's, and a failed step
+# that the pending list does not name must each fail. The checks of the
+# sign-off run are the command's own and are not tested here.
 PAIR_CASES    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
 
-# $(call small_edge,FAULT): the small pair with one fault, its edge window and the check
-small_edge = python3 $(PAIR_CASES)_edge_small.py --gds $(NEGATIVE_PAIR)/edge_$(1).gds --lef $(NEGATIVE_PAIR)/edge_$(1).lef \
-               --fault $(1) && \
-             python3 scripts/pair_gds.py clip --gds $(NEGATIVE_PAIR)/edge_$(1).gds --top small_pair \
-               --window window_$(1),2,5,22,15 --out-dir $(NEGATIVE_PAIR) > /dev/null && \
-             python3 scripts/pair_gds.py connect --gds $(NEGATIVE_PAIR)/window_$(1).gds --top small_pair_window_$(1) \
-               --pair-gds $(NEGATIVE_PAIR)/edge_$(1).gds --pair-top small_pair --cluster small_cluster \
-               --lef $(NEGATIVE_PAIR)/edge_$(1).lef --rail-step 2 --min-rail-points 5 > $(NEGATIVE_PAIR)/edge_$(1).txt
+# $(call small_compare,FLAT,MODEL): the comparison of the small runs
+small_compare = python3 scripts/pair_check.py compare --limit 0.050 --unread signoff/aplite_cluster.toml \
+                  $(or $(2),$(PAIR_CASES)_model.txt) $(1)
 
 # $(call small_window,RDB): the DRC judge on the small report
 small_window = python3 scripts/pair_gds.py judge --rdb $(1) --top pair_edge_small --window edge,0,40,100,60 \
                  --die 0 0 100 100 --guard 5 --edge-y 50
 
+# $(call small_abutment,DEF,REPORT): the abutment check on the small layout
+small_abutment = python3 scripts/pair_check.py abutment --def $(1) --report $(or $(2),$(PAIR_CASES)_abutment.json) \
+                   --macro small_cluster
+
 check-negative-pair:
 	rm -rf $(NEGATIVE_PAIR)
 	mkdir -p $(NEGATIVE_PAIR)
-	python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_route.log --edge-y 3674.16
-	! python3 scripts/pair_check.py drc --report $(PAIR_CASES)_drc_edge.rpt --log $(PAIR_CASES)_route.log \
-	  --edge-y 3674.16 > $(NEGATIVE_PAIR)/drc_edge.txt
-	grep '^router violations at the edge *1 ' $(NEGATIVE_PAIR)/drc_edge.txt
-	! python3 scripts/pair_check.py drc --report /dev/null --log $(PAIR_CASES)_model.txt --edge-y 3674.16 \
-	  > $(NEGATIVE_PAIR)/drc_log.txt
-	grep '^ERROR pair check: .* no count of violations' $(NEGATIVE_PAIR)/drc_log.txt
-
-	python3 scripts/pair_check.py slack $(PAIR_CASES)_model.txt
-	sed 's/^mode             func/mode             shift/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_shift.txt
-	python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_shift.txt | grep '^PASS shift slow '
-	sed 's/1.5120     0.0412/1.5120    -0.0100/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_hold.txt
-	! cmp -s $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/model_hold.txt
-	! python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_hold.txt > $(NEGATIVE_PAIR)/model_hold.log
-	grep '^FAIL func  slow .* hold   -0.010 ns' $(NEGATIVE_PAIR)/model_hold.log
-	sed 's/^end$$/path port  res_data_south[8]   0.1000\nend/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_unparsed.txt
-	! python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_unparsed.txt > $(NEGATIVE_PAIR)/model_unparsed.log
-	grep '^ERROR pair check: .* unparsed line' $(NEGATIVE_PAIR)/model_unparsed.log
-	sed 's/^mode             func/mode             scan/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_mode.txt
-	! python3 scripts/pair_check.py slack $(NEGATIVE_PAIR)/model_mode.txt > $(NEGATIVE_PAIR)/model_mode.log
-	grep '^ERROR pair check: .* mode scan, not func or shift' $(NEGATIVE_PAIR)/model_mode.log
-
-	python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(PAIR_CASES)_flat.txt
+	$(call small_compare,$(PAIR_CASES)_flat.txt) > $(NEGATIVE_PAIR)/compare.txt
+	grep '^PASS slow  untimed   1 ports without a path' $(NEGATIVE_PAIR)/compare.txt
 	sed 's/1.5302     0.0287/1.4520     0.0287/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_shift.txt
 	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_shift.txt
-	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_shift.txt \
-	  > $(NEGATIVE_PAIR)/flat_shift.log
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_shift.txt) > $(NEGATIVE_PAIR)/flat_shift.log
 	grep '^FAIL slow  west_east setup worst model - flat    +60.0 ps' $(NEGATIVE_PAIR)/flat_shift.log
 	sed -e '/res_data_south\[7\]/d' -e 's/^paths            5/paths            4/' $(PAIR_CASES)_flat.txt \
 	  > $(NEGATIVE_PAIR)/flat_missing.txt
-	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_missing.txt \
-	  > $(NEGATIVE_PAIR)/flat_missing.log
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_missing.txt) > $(NEGATIVE_PAIR)/flat_missing.log
 	grep '^FAIL slow: 1 paths in one run only' $(NEGATIVE_PAIR)/flat_missing.log
 	sed -e 's/^unannotated      0/unannotated      1/' -e '/^unannotated/a driver           u_north/u_slot0/_38980__1/L_LO' \
 	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_unannotated.txt
-	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_unannotated.txt \
-	  > $(NEGATIVE_PAIR)/flat_unannotated.log
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_unannotated.txt) > $(NEGATIVE_PAIR)/flat_unannotated.log
 	grep '^FAIL slow: drivers without parasitics, 0 in the model run and 1 in the flat run, first u_north/u_slot0/_38980__1/L_LO' \
 	  $(NEGATIVE_PAIR)/flat_unannotated.log
 	sed 's/^unannotated      0/unannotated      5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_uncounted.txt
-	! python3 scripts/pair_check.py compare --limit 0.050 $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/flat_uncounted.txt \
-	  > $(NEGATIVE_PAIR)/flat_uncounted.log
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_uncounted.txt) > $(NEGATIVE_PAIR)/flat_uncounted.log
 	grep '^ERROR pair check: .* 5 drivers without parasitics counted, 0 listed' $(NEGATIVE_PAIR)/flat_uncounted.log
+	sed 's/3.3659     3.4009/3.3659     3.4259/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_arrival.txt
+	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_arrival.txt
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_arrival.txt) > $(NEGATIVE_PAIR)/flat_arrival.log
+	grep '^FAIL slow  arrival   u_north core_clk .* +60.0 ps' $(NEGATIVE_PAIR)/flat_arrival.log
+	sed '/^arrival/d' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_no_arrival.txt
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_no_arrival.txt) > $(NEGATIVE_PAIR)/flat_no_arrival.log
+	grep '^ERROR pair check: .* no clock arrival at the cluster registers' $(NEGATIVE_PAIR)/flat_no_arrival.log
+	sed 's|u_north/op_bundle\[207\]|u_north/op_bundle[3]|' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_read.txt
+	! cmp -s $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/model_read.txt
+	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_read.txt) > $(NEGATIVE_PAIR)/model_read.log
+	grep '^FAIL slow  untimed   1 ports without a path end at a cluster input that is not listed as unread' \
+	  $(NEGATIVE_PAIR)/model_read.log
+	sed '/^untimed/d' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_unnamed.txt
+	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_unnamed.txt) > $(NEGATIVE_PAIR)/model_unnamed.log
+	grep '^FAIL slow  untimed   1 ports without a path and without their cluster pin' $(NEGATIVE_PAIR)/model_unnamed.log
+	sed 's/^end$$/path port  res_data_south[8]   0.1000\nend/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_unparsed.txt
+	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_unparsed.txt) > $(NEGATIVE_PAIR)/model_unparsed.log
+	grep '^ERROR pair check: .* unparsed line' $(NEGATIVE_PAIR)/model_unparsed.log
+	sed 's/^mode             func/mode             scan/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_mode.txt
+	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_mode.txt) > $(NEGATIVE_PAIR)/model_mode.log
+	grep '^ERROR pair check: .* mode scan, not func, shift, capture' $(NEGATIVE_PAIR)/model_mode.log
 
 	$(call small_window,$(PAIR_CASES)_drc_window.lyrdb) > $(NEGATIVE_PAIR)/window_good.txt
 	grep '^markers within 5 um of a cut      2 ' $(NEGATIVE_PAIR)/window_good.txt
@@ -372,28 +343,35 @@ check-negative-pair:
 	grep '^markers at the edge  *1 ' $(NEGATIVE_PAIR)/window_edge.txt
 	grep '^FAIL pair layout drc edge, first M2.a at (31.00, 50.00)' $(NEGATIVE_PAIR)/window_edge.txt
 
-	$(call small_edge,none)
-	grep '^PASS pair edge connectivity' $(NEGATIVE_PAIR)/edge_none.txt
-	! ( $(call small_edge,open) )
-	grep '^FAIL north casc_out_valid or south casc_in_valid: no Metal4 shape' $(NEGATIVE_PAIR)/edge_open.txt
-	! ( $(call small_edge,short) )
-	grep '^FAIL casc_out_valid and casc_out_data\[0\] are on one net' $(NEGATIVE_PAIR)/edge_short.txt
-	! ( $(call small_edge,rail) )
-	grep '^FAIL the edge rails of the two clusters do not meet on one net' $(NEGATIVE_PAIR)/edge_rail.txt
+	$(call small_abutment,$(PAIR_CASES)_abutment.def) > $(NEGATIVE_PAIR)/abutment.txt
+	grep '^PASS pair abutment' $(NEGATIVE_PAIR)/abutment.txt
+	sed '/- wired/,/;/s/ + ROUTED.*/ ;/' $(PAIR_CASES)_abutment.def > $(NEGATIVE_PAIR)/abutment_cell.def
+	! cmp -s $(PAIR_CASES)_abutment.def $(NEGATIVE_PAIR)/abutment_cell.def
+	! $(call small_abutment,$(NEGATIVE_PAIR)/abutment_cell.def) > $(NEGATIVE_PAIR)/abutment_cell.txt
+	grep '^FAIL pair abutment: 1 nets without wire join more than two pins or a cell: wired' $(NEGATIVE_PAIR)/abutment_cell.txt
+	sed 's/"2 of 4 loaded nets/"3 of 4 loaded nets/' $(PAIR_CASES)_abutment.json > $(NEGATIVE_PAIR)/abutment_count.json
+	! cmp -s $(PAIR_CASES)_abutment.json $(NEGATIVE_PAIR)/abutment_count.json
+	! $(call small_abutment,$(PAIR_CASES)_abutment.def,$(NEGATIVE_PAIR)/abutment_count.json) > $(NEGATIVE_PAIR)/abutment_count.txt
+	grep '^FAIL pair abutment: sign-off finds 3 nets without parasitics at slow_1p08V_125C, the layout has 2' \
+	  $(NEGATIVE_PAIR)/abutment_count.txt
+	sed 's/"1 ports meet logic/"2 ports meet logic/' $(PAIR_CASES)_abutment.json > $(NEGATIVE_PAIR)/abutment_ports.json
+	! cmp -s $(PAIR_CASES)_abutment.json $(NEGATIVE_PAIR)/abutment_ports.json
+	! $(call small_abutment,$(PAIR_CASES)_abutment.def,$(NEGATIVE_PAIR)/abutment_ports.json) > $(NEGATIVE_PAIR)/abutment_ports.txt
+	grep '^FAIL pair abutment: sign-off finds 2 ports with no buffer, 1 ports lie on a cluster pin' $(NEGATIVE_PAIR)/abutment_ports.txt
 
 	mkdir -p $(NEGATIVE_PAIR)/summary
-	echo 'PASS pair drc' > $(NEGATIVE_PAIR)/summary/pair-drc.log
-	echo 0 > $(NEGATIVE_PAIR)/summary/pair-drc.status
+	echo 'PASS pair layout drc edge' > $(NEGATIVE_PAIR)/summary/pair-layout-drc.log
+	echo 0 > $(NEGATIVE_PAIR)/summary/pair-layout-drc.status
 	echo 'FAIL slow  north_in  setup worst model - flat    -69.6 ps' > $(NEGATIVE_PAIR)/summary/pair-compare.log
 	echo 1 > $(NEGATIVE_PAIR)/summary/pair-compare.status
 	echo 'pair_model_timing  69.6 ps' > $(NEGATIVE_PAIR)/summary/listed
 	echo '# no rows' > $(NEGATIVE_PAIR)/summary/empty
-	python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-drc pair-compare \
+	python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-layout-drc pair-compare \
 	  --pending $(NEGATIVE_PAIR)/summary/listed --commit small --out $(NEGATIVE_PAIR)/summary/listed.txt
-	! python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-drc pair-compare \
+	! python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-layout-drc pair-compare \
 	  --pending $(NEGATIVE_PAIR)/summary/empty --commit small --out $(NEGATIVE_PAIR)/summary/empty.txt
 	grep '^FAIL pair sign-off: pair-compare failed and not listed' $(NEGATIVE_PAIR)/summary/empty.txt
-	@echo "negative pair cases: 15 bad inputs failed and 8 good ones passed, as expected"
+	@echo "negative pair cases: 15 bad inputs failed and 4 good ones passed, as expected"
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -403,10 +381,11 @@ check-negative-pair:
 # written from the final layouts with the antenna diodes that the SPEF
 # connects, and the SPEF of each corner is the one its Liberty view was
 # written from, with names as the netlist reads them.
-# The constraints of each mode are written out resolved from the final
-# layout at the slow corner. A view, GDS, netlist or SPEF older than its
+# The constraints of each mode (func, scan shift and scan capture) are
+# written out resolved from the final layout at the slow corner. A view, GDS, netlist or SPEF older than its
 # layout stops the copy.
-HANDOFF := $(BUILD)/handoff
+HANDOFF            := $(BUILD)/handoff
+PAIR_HANDOFF_MODES := func shift capture
 
 # $(call handoff_level,LEVEL,VIEWS,FOLDER,VIEW FILES)
 define handoff_level
@@ -419,7 +398,7 @@ define handoff_level
 	cp $($(1)_RESULTS)/6_final.gds $(3)/aplite_$(1).gds
 	cp $(PAIR_CHECKS)/$(1)/6_final.v $(3)/aplite_$(1).v
 	$(foreach corner,slow typ fast,cp $$(cat $(PAIR_CHECKS)/$(1)/spef_$(corner).txt) $(3)/aplite_$(1)_$(corner).spef;)
-	$(foreach mode,func shift,PAIR_LIBERTY="$(call pair_libraries,$(1),slow)" PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb \
+	$(foreach mode,$(PAIR_HANDOFF_MODES),PAIR_LIBERTY="$(call pair_libraries,$(1),slow)" PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb \
 	  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/$(1)/spef_slow.txt) PAIR_MODE=$(mode) \
 	  PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_$(1).sdc PAIR_OUT=$(3)/aplite_$(1)_$(mode).sdc \
 	  $(call run_layout,scripts/pair_handoff_sdc.tcl,$(PAIR_CHECKS)/$(1)/$(mode)_sdc.log) \

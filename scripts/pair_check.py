@@ -1,31 +1,26 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# pair_check.py : test top routing, slack and model agreement
+# pair_check.py : test top model agreement and abutted nets
 # ==============================================================================
-"""Judges the router, slack and model reports of the two-cluster test top.
+"""Judges the test top's timing reports and the nets that it joins by abutment.
+
+compare   model run against flat run: slack of each port and edge path, the
+          clock arrival at each cluster's registers, and ports without a path
+abutment  nets without wire in the final layout, against the sign-off run's
+          counts of nets without parasitics and ports without a buffer
 
 Exit 0 passes, 1 fails, 2 on an input that cannot be read.
 """
 
 import argparse
+import json
 import re
 import sys
+import tomllib
 
 
 class ReadError(Exception):
     pass
-
-
-# ------------------------------------------------------------------------------
-# Router report
-# ------------------------------------------------------------------------------
-VIOLATION = re.compile(r"^violation type: (.+)$")
-SOURCES = re.compile(r"^\s+srcs: .*$")
-BOX = re.compile(r"^\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
-COUNT = re.compile(r"Number of violations = (\d+)\.")
-
-# A violation is counted at the shared edge when its box lies this close to it
-EDGE_REACH = 10.0
 
 
 def read_lines(path):
@@ -36,44 +31,14 @@ def read_lines(path):
         raise ReadError(f"cannot read {path}: {error.strerror}")
 
 
-def check_drc(args):
-    violations = []
-    for number, line in enumerate(read_lines(args.report), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        match = VIOLATION.match(line)
-        if match:
-            violations.append([match.group(1), None])
-            continue
-        if SOURCES.match(line) and violations:
-            continue
-        match = BOX.match(line)
-        if match and violations:
-            violations[-1][1] = (float(match.group(2)), float(match.group(4)))
-            continue
-        raise ReadError(f"{args.report}:{number}: unparsed line '{line.strip()}'")
-    if any(box is None for _, box in violations):
-        raise ReadError(f"{args.report}: a violation without its box")
-
-    counts = [int(match.group(1)) for line in read_lines(args.log) for match in [COUNT.search(line)] if match]
-    if not counts:
-        raise ReadError(f"{args.log}: no count of violations from the detailed router")
-
-    at_edge = sum(1 for _, (low, high) in violations
-                  if low - EDGE_REACH <= args.edge_y <= high + EDGE_REACH)
-    print(f"router violations in the report    {len(violations)}")
-    print(f"router violations at the edge      {at_edge} (y = {args.edge_y:.2f} um +- {EDGE_REACH:.0f} um)")
-    print(f"router's last count in the log     {counts[-1]}")
-    failed = len(violations) or at_edge or counts[-1]
-    print("FAIL pair drc" if failed else "PASS pair drc")
-    return 1 if failed else 0
-
-
 # ------------------------------------------------------------------------------
 # Timing reports
 # ------------------------------------------------------------------------------
 HEADER = ("run", "corner", "mode", "unannotated", "setup_worst", "hold_worst", "paths")
+MODES = ("func", "shift", "capture")
 PATH = re.compile(r"^path (edge|port)\s+(\S+)\s+(\S+)\s+(\S+)$")
+UNTIMED = re.compile(r"^untimed (\S+)\s+(\S+)$")
+ARRIVAL = re.compile(r"^arrival (\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)$")
 
 
 def slack_value(text, path, number):
@@ -90,6 +55,8 @@ def read_timing(path):
     report = {}
     paths = {}
     drivers = []
+    untimed = {}
+    arrivals = []
     ended = False
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
@@ -113,6 +80,15 @@ def read_timing(path):
                 raise ReadError(f"{path}:{number}: path {kind} {name} given twice")
             paths[(kind, name)] = (slack_value(setup, path, number), slack_value(hold, path, number))
             continue
+        match = UNTIMED.match(line)
+        if match:
+            untimed[match.group(1)] = match.group(2)
+            continue
+        match = ARRIVAL.match(line)
+        if match:
+            cluster, clock, expected, measured, count = match.groups()
+            arrivals.append((cluster, clock, float(expected), float(measured), int(count)))
+            continue
         raise ReadError(f"{path}:{number}: unparsed line '{line}'")
     if not ended:
         raise ReadError(f"{path}: no end line, the run did not finish")
@@ -121,8 +97,8 @@ def read_timing(path):
         raise ReadError(f"{path}: no {', '.join(missing)}")
     if int(report["paths"]) != len(paths):
         raise ReadError(f"{path}: {len(paths)} paths listed, {report['paths']} announced")
-    if report["mode"] not in ("func", "shift"):
-        raise ReadError(f"{path}: mode {report['mode']}, not func or shift")
+    if report["mode"] not in MODES:
+        raise ReadError(f"{path}: mode {report['mode']}, not {', '.join(MODES)}")
     report["setup_worst"] = float(report["setup_worst"])
     report["hold_worst"] = float(report["hold_worst"])
     report["unannotated"] = int(report["unannotated"])
@@ -130,33 +106,29 @@ def read_timing(path):
         raise ReadError(f"{path}: {report['unannotated']} drivers without parasitics counted, {len(drivers)} listed")
     report["drivers"] = drivers
     report["table"] = paths
+    report["untimed"] = untimed
+    report["arrivals"] = arrivals
     report["file"] = path
     return report
 
 
-def check_slack(args):
-    status = 0
-    for path in args.reports:
-        report = read_timing(path)
-        if report["run"] != "model":
-            raise ReadError(f"{path}: run {report['run']}, not model")
-        table = report["table"]
-        timed = {kind: sum(1 for (k, _), (setup, hold) in table.items()
-                           if k == kind and setup is not None and hold is not None)
-                 for kind in ("edge", "port")}
-        if not timed["edge"] or not timed["port"]:
-            raise ReadError(f"{path}: no timed edge or port path")
-        setups = [setup for setup, _ in table.values() if setup is not None]
-        holds = [hold for _, hold in table.values() if hold is not None]
-        worst_setup = min([report["setup_worst"]] + setups)
-        worst_hold = min([report["hold_worst"]] + holds)
-        verdict = "PASS" if worst_setup >= 0 and worst_hold >= 0 and not report["unannotated"] else "FAIL"
-        if verdict == "FAIL":
-            status = 1
-        print(f"{verdict} {report['mode']:5s} {report['corner']:5s} setup {worst_setup:8.3f} ns  hold {worst_hold:8.3f} ns  "
-              f"edge paths {timed['edge']}  port paths {timed['port']}  "
-              f"untimed {len(table) - timed['edge'] - timed['port']}  unannotated {report['unannotated']}")
-    return status
+def matches(pattern, name):
+    """Only * is special, as in the sign-off configuration, since pin names hold brackets."""
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
+def read_unread(path):
+    """Input pins that the cluster's sign-off configuration lists as unread."""
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReadError(f"cannot read {path}: {error}")
+    names = [name for entry in config.get("allow", []) if entry.get("what") == "unread_input"
+             for name in entry.get("names", [])]
+    if not names:
+        raise ReadError(f"{path}: no unread input is listed")
+    return names
 
 
 # Path groups of the comparison, by the port's interface
@@ -174,9 +146,50 @@ def path_group(kind, name):
     raise ReadError(f"path {kind} {name} belongs to no group")
 
 
+def some(names, count=3):
+    shown = ", ".join(names[:count])
+    return shown + (f" and {len(names) - count} more" if len(names) > count else "")
+
+
+def check_arrivals(flat, limit):
+    """The clock at each cluster's registers, as the SDC takes it and as the flat run measures it."""
+    if not flat["arrivals"]:
+        raise ReadError(f"{flat['file']}: no clock arrival at the cluster registers")
+    status = 0
+    for cluster, clock, expected, measured, count in flat["arrivals"]:
+        difference = measured - expected
+        verdict = "PASS" if abs(difference) <= limit else "FAIL"
+        if verdict == "FAIL":
+            status = 1
+        print(f"{verdict} {flat['corner']:5s} arrival   {cluster} {clock:8s} SDC {expected:.4f} ns, registers {measured:.4f} ns "
+              f"{difference * 1000:+6.1f} ps ({count} registers, limit {limit * 1000:.0f} ps)")
+    return status
+
+
+def check_untimed(model, untimed, unread):
+    """Each port without a timed path ends at a cluster input that the cluster reads nowhere."""
+    unnamed = sorted(set(untimed) - set(model["untimed"]))
+    if unnamed:
+        print(f"FAIL {model['corner']:5s} untimed   {len(unnamed)} ports without a path and without their cluster pin: "
+              f"{some(unnamed)}")
+        return 1
+    read = sorted(port for port in untimed
+                  if not any(matches(name, model["untimed"][port].split("/", 1)[-1]) for name in unread))
+    if read:
+        places = [f"{port} at {model['untimed'][port]}" for port in read]
+        print(f"FAIL {model['corner']:5s} untimed   {len(read)} ports without a path end at a cluster input that is "
+              f"not listed as unread: {some(places)}")
+        return 1
+    if untimed:
+        print(f"PASS {model['corner']:5s} untimed   {len(untimed)} ports without a path, each at an unread cluster "
+              f"input: {some(sorted(untimed), 2)}")
+    return 0
+
+
 def check_compare(args):
     if len(args.reports) % 2:
         raise ReadError("compare takes model and flat reports in pairs")
+    unread = read_unread(args.unread)
     status = 0
     for model_path, flat_path in zip(args.reports[0::2], args.reports[1::2]):
         model = read_timing(model_path)
@@ -200,8 +213,11 @@ def check_compare(args):
         worst = {}
         counts = {}
         mismatched = []
+        untimed = []
         for key in sorted(model["table"]):
             group = path_group(*key)
+            if key[0] == "port" and model["table"][key] == (None, None) and flat["table"][key] == (None, None):
+                untimed.append(key[1])
             for side, model_slack, flat_slack in zip(("setup", "hold"), model["table"][key], flat["table"][key]):
                 if (model_slack is None) != (flat_slack is None):
                     mismatched.append(f"{key[0]} {key[1]} {side}")
@@ -227,24 +243,134 @@ def check_compare(args):
                 status = 1
             print(f"{verdict} {corner:5s} {group:9s} {side:5s} worst model - flat {difference * 1000:+8.1f} ps "
                   f"at {name} ({counts[(group, side)]} paths, limit {args.limit * 1000:.0f} ps)")
+        status |= check_arrivals(flat, args.limit)
+        status |= check_untimed(model, untimed, unread)
+    return status
+
+
+# ------------------------------------------------------------------------------
+# Nets joined by abutment
+# ------------------------------------------------------------------------------
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+WIRING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+PARASITICS = re.compile(r"^(\d+) of \d+ loaded nets have no or partial parasitics")
+BUFFERS = re.compile(r"^(\d+) ports meet logic with no buffer or pad")
+
+
+def read_def(path, macro):
+    """The instances of the macro, and each net's connections and whether it has wire."""
+    instances = set()
+    nets = {}
+    section = None
+    statement = []
+    for line in read_lines(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "NETS") and section is None:
+            section = words[0]
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section == "COMPONENTS":
+            match = COMPONENT.match(line)
+            if match and match.group(2) == macro:
+                instances.add(match.group(1))
+        elif section == "NETS":
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                text = " ".join(statement)
+                statement = []
+                name = text.split()[1]
+                head = text.split(" + ", 1)[0]
+                nets[name] = (CONNECTION.findall(head[head.index(name) + len(name):]), bool(WIRING.search(text)))
+    if not nets:
+        raise ReadError(f"{path}: no nets")
+    if not instances:
+        raise ReadError(f"{path}: no instance of {macro}")
+    return instances, nets
+
+
+def sign_off_count(report, check, pattern, item=None):
+    """The counts of one check's items in the sign-off run's report."""
+    if check not in report.get("checks", {}):
+        raise ReadError(f"the sign-off run has no check {check}")
+    counts = {}
+    for entry in report["checks"][check].get("items", []):
+        if item is not None and entry["name"] != item:
+            continue
+        match = pattern.match(entry.get("text", ""))
+        if not match:
+            raise ReadError(f"sign-off item {check}:{entry['name']} gives no count: '{entry.get('text', '')}'")
+        counts[entry["name"]] = int(match.group(1))
+    if not counts:
+        raise ReadError(f"the sign-off check {check} has no item{' ' + item if item else ''}")
+    return counts
+
+
+def check_abutment(args):
+    instances, nets = read_def(args.def_file, args.macro)
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise ReadError(f"cannot read {args.report}: {error}")
+
+    on_port, on_macro, other = [], [], []
+    for name, (connections, wired) in sorted(nets.items()):
+        if wired or len(connections) < 2:
+            continue
+        owners = sorted(owner for owner, _ in connections)
+        if len(connections) == 2 and owners[0] == "PIN" and owners[1] in instances:
+            on_port.append(name)
+        elif len(connections) == 2 and owners[0] != owners[1] and set(owners) <= instances:
+            on_macro.append(name)
+        else:
+            other.append(name)
+    bare = len(on_port) + len(on_macro) + len(other)
+    print(f"nets without wire                  {bare}")
+    print(f"  a port on a cluster pin          {len(on_port)}")
+    print(f"  a cluster pin on a cluster pin   {len(on_macro)}")
+    print(f"  other                            {len(other)}")
+
+    status = 0
+    if other:
+        print(f"FAIL pair abutment: {len(other)} nets without wire join more than two pins or a cell: {some(other)}")
+        status = 1
+    unannotated = sign_off_count(report, "parasitics", PARASITICS)
+    for corner, count in sorted(unannotated.items()):
+        print(f"sign-off nets without parasitics   {count} at {corner}")
+        if count != bare:
+            print(f"FAIL pair abutment: sign-off finds {count} nets without parasitics at {corner}, "
+                  f"the layout has {bare} nets without wire")
+            status = 1
+    unbuffered = sign_off_count(report, "electrical", BUFFERS, "port_buffers")["port_buffers"]
+    print(f"sign-off ports with no buffer      {unbuffered}")
+    if unbuffered != len(on_port):
+        print(f"FAIL pair abutment: sign-off finds {unbuffered} ports with no buffer, "
+              f"{len(on_port)} ports lie on a cluster pin")
+        status = 1
+    if not status:
+        print("PASS pair abutment")
     return status
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
-    drc = commands.add_parser("drc")
-    drc.add_argument("--report", required=True)
-    drc.add_argument("--log", required=True)
-    drc.add_argument("--edge-y", type=float, required=True)
-    slack = commands.add_parser("slack")
-    slack.add_argument("reports", nargs="+")
     compare = commands.add_parser("compare")
     compare.add_argument("--limit", type=float, required=True)
+    compare.add_argument("--unread", required=True, help="the cluster's sign-off configuration")
     compare.add_argument("reports", nargs="+")
+    abutment = commands.add_parser("abutment")
+    abutment.add_argument("--def", dest="def_file", required=True)
+    abutment.add_argument("--report", required=True, help="report.json of the test top's sign-off run")
+    abutment.add_argument("--macro", required=True)
     args = parser.parse_args()
     try:
-        return {"drc": check_drc, "slack": check_slack, "compare": check_compare}[args.command](args)
+        return {"compare": check_compare, "abutment": check_abutment}[args.command](args)
     except ReadError as error:
         print(f"ERROR pair check: {error}")
         return 2

@@ -17,17 +17,17 @@ import os
 import re
 import sys
 
-# Row of the pending list for each step
+# Row of the pending list for each step. The sign-off run has none: its
+# misses are listed under the command's own keys (aplite_pair:CHECK:ITEM),
+# which its exit status already takes into account.
 ROWS = {
-    "pair-drc": "pair_router_drc",
     "pair-layout-drc": "pair_layout_drc",
-    "pair-connect": "pair_edge_connectivity",
-    "pair-lvs": "pair_lvs",
-    "pair-slack": "pair_slack",
     "pair-compare": "pair_model_timing",
     "handoff": "pair_handoff",
+    "pair-signoff-run": None,
+    "pair-abutment": "pair_abutment",
 }
-VERDICT = re.compile(r"^(PASS|FAIL|ERROR)\b|^handoff: ")
+VERDICT = re.compile(r"^(PASS|FAIL|ERROR|OPEN|N/A)\b|^SIGNOFF |^handoff: ")
 
 
 def checksum(path):
@@ -76,7 +76,7 @@ def main():
             state = "pass"
             if row in listed:
                 state = f"pass, pending row {row} can go"
-        elif row in listed:
+        elif row is not None and row in listed:
             state = f"fail, listed as {row}"
         else:
             state = "FAIL, not listed"

@@ -3,8 +3,10 @@
 # ==============================================================================
 # PAIR_RUN is model (the routed pair with the cluster views) or flat (the
 # pair netlist with both clusters' and all slots' netlists and parasitics).
-# Both runs read the same SDC in one mode (PAIR_MODE, func or shift) at one
-# corner, and write the same table of slacks, which pair_check.py judges.
+# Both runs read the same SDC in one mode (PAIR_MODE) at one corner, and
+# write the same table of slacks, which pair_check.py judges. The model run
+# also names the cluster pin behind each port without a timed path, and the
+# flat run the clock arrival at each cluster's own registers.
 
 proc read_fail {message} {
   puts "ERROR pair timing: $message"
@@ -29,8 +31,8 @@ set run    [require_env PAIR_RUN]
 set corner [require_env PAIR_CORNER]
 set mode   [require_env PAIR_MODE]
 set top    [require_env PAIR_TOP]
-if {$mode ni {func shift}} {
-  read_fail "PAIR_MODE is '$mode', not func or shift"
+if {$mode ni {func shift capture}} {
+  read_fail "PAIR_MODE is '$mode', not func, shift or capture"
 }
 set ::env(CORNERS) $corner
 require_file [require_env CLUSTER_VIEWS]/aplite_cluster_$corner.lib
@@ -53,6 +55,7 @@ if {$run eq "model"} {
 
   # Each hardened instance, found by its master, gets its level's SPEF
   read_spef [require_file [require_env PAIR_SPEF]]
+  set partitions {}
   foreach {master spef} [require_env PAIR_PARTITION_SPEFS] {
     set cells [get_cells -quiet -hierarchical -filter "ref_name == $master" *]
     if {![llength $cells]} {
@@ -63,6 +66,7 @@ if {$run eq "model"} {
         read_fail "[get_full_name $cell] is linked as a leaf cell, not as the $master netlist"
       }
       read_spef -path [get_full_name $cell] [require_file $spef]
+      dict lappend partitions $master [get_full_name $cell]
     }
     puts "pair timing: $master parasitics on [llength $cells] instances"
   }
@@ -173,11 +177,102 @@ foreach name $drivers {
 puts $out [format "%-16s %.4f" setup_worst [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $out [format "%-16s %.4f" hold_worst [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts $out [format "%-16s %d" paths [llength $rows]]
+set untimed {}
 foreach row $rows {
   lassign $row kind name option object
   set setup [worst_slack max $option $object]
   set hold [worst_slack min $option $object]
   puts $out [format "path %-5s %-28s %10s %10s" $kind $name [slack_text $setup] [slack_text $hold]]
+  if {$kind eq "port" && $setup eq "" && $hold eq ""} {
+    lappend untimed $object
+  }
+}
+
+# A port without a timed path ends at a cluster pin that has no timing arc.
+# The model run names that pin, which pair_check.py looks up among the
+# cluster's unread inputs. The walk goes through buffers and passes over
+# antenna diodes, which have no output.
+proc end_pins {port} {
+  set ends {}
+  set nets [get_nets -of_objects $port]
+  while {[llength $nets]} {
+    set next {}
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {![llength $outputs]} {
+        continue
+      }
+      if {[get_property $cell is_buffer]} {
+        lappend next [get_nets -of_objects $outputs]
+      } else {
+        lappend ends [get_full_name $pin]
+      }
+    }
+    set nets $next
+  }
+  return $ends
+}
+
+if {$run eq "model"} {
+  foreach port $untimed {
+    set ends [end_pins $port]
+    if {[llength $ends] != 1} {
+      read_fail "[get_full_name $port] ends at [llength $ends] pins, not one cluster pin"
+    }
+    puts $out [format "untimed %-28s %s" [get_full_name $port] [lindex $ends 0]]
+  }
+}
+
+# The port budgets count from the clock at the cluster's own registers,
+# which the SDC takes as the arrival at its -reference_pin plus the views'
+# mean arrival inside the cluster. The flat run measures the mean arrival at
+# the registers of each cluster (its slots and macros, and clock gates, left
+# out), midway between early and late, as the views step does.
+if {$run eq "flat"} {
+  set slots {}
+  if {[dict exists $partitions aplite_slot]} {
+    set slots [dict get $partitions aplite_slot]
+  }
+  foreach cluster [dict get $partitions aplite_cluster] {
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+      set reference [dict get [cluster_clock $clock $cluster/$clock] -reference_pin]
+      set expected [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2.0 \
+                          + [view_insertion $clock $corner]}]
+      set times {}
+      foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+        set name [get_full_name $pin]
+        if {![string match $cluster/* $name]} {
+          continue
+        }
+        set inside 0
+        foreach slot $slots {
+          if {[string match $slot/* $name]} {
+            set inside 1
+          }
+        }
+        set cell [get_cells -of_objects $pin]
+        if {$inside || [get_property $cell is_macro]} {
+          continue
+        }
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          if {[get_property $output is_clock]} {
+            set gate 1
+          }
+        }
+        if {$gate} {
+          continue
+        }
+        lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      }
+      if {![llength $times]} {
+        read_fail "no register of $cluster on $clock"
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "arrival %-8s %-9s %10.4f %10.4f %8d" $cluster $clock $expected $mean [llength $times]]
+    }
+  }
 }
 puts $out "end"
 close $out
