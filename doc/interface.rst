@@ -136,6 +136,20 @@ register in the slot, and every output leaves a register.
    ``scan_out``       out  4     scan chain outputs
    =================  ===  ====  ==================================================
 
+An operation presented at ``op_valid`` and ``op_word`` in cycle ``t`` takes
+its load data from ``ld_valid`` and ``ld_data`` in cycle ``t+3``. The slot
+writes ``ld_data`` into register ``ld_rd`` only when the operation carries a
+load (``ld_en`` = 1) and ``ld_valid`` is 1 in that cycle, with the latency of
+Table 3. A ``ld_valid`` of 1 in any other cycle, such as three cycles after a
+bubble or after an operation without a load, writes no register and changes
+no result. A load operation that finds ``ld_valid`` at 0 writes no register,
+and ``ld_rd`` keeps its value. While ``op_valid`` is 0 the slot ignores
+``op_word``. In the cluster the top raises ``ld_valid`` in cycle ``t+3`` of
+every load operation that it issues to the slot and in no other cycle.
+
+While ``res_valid`` is 0, ``res_data`` keeps the last result word (0 after
+reset).
+
 3. Execution model
 ==================
 
