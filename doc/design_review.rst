@@ -18,8 +18,9 @@ failing case. The plan was then changed, and every row names the test or run
 that covers the change. Rows F1 to F4 come from a second reading of the plan
 after the first review, rows F5 to F8 from the first routed sign-off runs
 of the cluster, rows F9 to F12 from the plan's changes at RTL freeze,
-worked through the same cases, and rows F13 and F14 from the routed runs on
-the frozen outline.
+worked through the same cases, rows F13 and F14 from the routed runs on
+the frozen outline, and rows F15 to F17 from reading release 1.1 as a
+hand-off.
 
 2. Findings
 ===========
@@ -95,8 +96,11 @@ rule would be missed.
      - Cascade stages have no reset and keep forwarding. Capture stays idle
        after reset until ``CAPTURE`` restarts it at word 0.
      - Bench run ``test=resets`` with the cascade checked at ``casc_out``
-       through a core reset; two-cluster test top with the north cluster
-       reset (not built yet).
+       through a core reset; ``make check-pair-reset`` (in CI): two clusters
+       wired as the test top, the north core reset for the minimum 320 ns in
+       mid-traffic and traffic resumed in the first cycle after release,
+       every cascade word, south result and south ring byte against the
+       reference model.
    * - R7
      - A registered ``res_ready`` lost the word shown when it fell and
        repeated one when it rose.
@@ -110,8 +114,12 @@ rule would be missed.
        chain they feed when a 0 shifts through them.
      - moderate
      - In test mode a multiplexer at each reset root selects the raw pin.
-     - Scan shift simulation through every chain, with 0 and 1 on every reset
-       flop (not built yet).
+     - ``make check-scan-cluster`` and ``make check-scan-slot`` (in CI):
+       scan shift simulation of the final netlists through every chain, with
+       the raw reset pin pulsed once and then held inactive, and random bits
+       after a 0011 prefix, so that every reset synchronizer and
+       distribution flop holds 0 and 1 while every chain is compared at
+       ``scan_out``.
    * - R9
      - The center channel ends on the SRAM column, so the cascade and ring
        wires cannot run straight through the band.
@@ -124,8 +132,9 @@ rule would be missed.
        off the track grid.
      - moderate
      - Every outline edge on the row and site grid.
-     - Floorplan check in CI; two-cluster test top routed with no DRC across
-       the shared edge (not built yet).
+     - Floorplan check in CI; the test top's sign-off ``routing`` and
+       ``drc`` on the two-cluster layout and ``make pair-layout-drc`` (the
+       kit's deck on a window across the shared edge), in ``make signoff``.
    * - R11
      - The outline sized from synthesized area left the placed slot at about
        80% on Metal2 to Metal4.
@@ -164,7 +173,8 @@ rule would be missed.
      - The die has an even number of rows (972), so both edge rails carry
        the same supply. Slot outlines also have an even row count.
      - Floorplan check in CI (even row count, same supply on both edge
-       rails); LVS of the two-cluster GDS (not built yet).
+       rails); the test top's sign-off ``lvs`` on the merged two-cluster
+       GDS, in ``make signoff``.
    * - F2
      - A ring reset in the core cycle that samples a ring write's held
        address and data clears them while the core captures them, and the
@@ -282,8 +292,9 @@ rule would be missed.
        cells. The rest of each channel still holds none, and the registers
        stay in the band's edge strips.
      - ``make pair-compare`` (north inputs within 50 ps at both corners)
-       and ``make pair-slack``; signoff whole run at the cluster (port
-       paths); the row in ``signoff/pending`` until the comparison passes.
+       and the test top's sign-off ``slack``; signoff whole run at the
+       cluster (port paths); the row in ``signoff/pending`` until the
+       comparison passes.
    * - F12
      - The plan set ``NUM_SLOTS`` after the first synthesis to bring the
        cluster nearest 128,000 cells. At 22,528 cells a slot and 16,842 in
@@ -332,3 +343,48 @@ rule would be missed.
        or another clock's tree.
      - ``make flat-clock`` (SRAM clock arrivals); signoff ``clocks`` and
        ``slack`` at the cluster; the clock tree step's log (``FLW-0945``).
+   * - F15
+     - Scan capture (``scan_en`` 0, ``test_mode`` 1) was timed by neither
+       sign-off mode, and the flow's merged mode held ``test_mode`` at 0 at
+       the cluster, so no step repaired hold with every reset root on its raw
+       pin. Timed in capture, the removal of ``ring_rst_n`` at the ring reset
+       synchronizer, which the pin reaches through its input buffer alone,
+       missed by 11 ps at the fast corner on the release 1.1 layout.
+     - serious
+     - A third mode, ``capture``, in each level's constraints and sign-off
+       configuration and in the test top's; the reset pins are timed in it as
+       inputs on their own clocks. The cluster's flow repairs hold in capture
+       after merged, after the clock tree and in the routed ECO; the views
+       keep the test-mode arcs; ``make handoff`` writes the capture
+       constraints.
+     - Signoff ``slack`` in capture at every corner at slot, cluster and test
+       top level; the ECO log's capture report (``make eco-cluster``).
+   * - F16
+     - The test top was timed and checked for DRC by the project's own
+       scripts, beside a sign-off configuration that ran only ``lvs``; its
+       antenna check was a hand run of an edited copy of a kit deck that the
+       repository cannot rebuild; its summary counted 26 untimed ports that
+       no document named.
+     - moderate
+     - The sign-off command runs every check that applies to the test top in
+       every mode and corner; own checks stay only for flat timing against
+       the model, the kit deck across the shared edge inside the clusters,
+       and the abutted nets. The 26 ports are bits 207 to 219 of each
+       ``op_bundle``, which the cluster never reads; the comparison fails on
+       any other port without a path.
+     - ``make pair-signoff`` in ``make signoff``; ``make check-negative-pair``
+       (bad inputs of the own checks).
+   * - F17
+     - The interface did not say what the slot does with ``ld_valid`` and no
+       load operation, or with a load operation and no ``ld_valid``, nor when
+       ``res_data`` may change, so no bench could tell the slot's
+       ``l_valid`` or ``s1_load`` stuck at 1 from the design; both survived
+       the mutant runs, beside two clock gate enables stuck at 1.
+     - moderate
+     - The interface (Section 2.6) gives the slot port's rules; the bench's
+       ``collide`` run ends with a slot of its own driven through them, with
+       an assertion that ``res_data`` holds while ``res_valid`` is 0. The
+       gate enables stay as they are: no port shows them, and the sign-off
+       command fails a bench that reaches inside the design.
+     - Bench run ``test=collide``; sign-off ``mutants`` at the slot (``l_valid``
+       stuck at 1 caught); the survivors in the README.

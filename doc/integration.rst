@@ -193,11 +193,42 @@ unknown after power-up.
 9. Test
 =======
 
-In functional mode the chip holds ``scan_en`` and ``test_mode`` at 0. In shift
-mode both are 1 and both clocks run at 25 MHz. The 21 chains are served by
-``scan_in`` and ``scan_out`` as Table 4 gives.
+The block has three modes, which Table 4 gives. In functional mode the chip
+holds ``scan_en`` and ``test_mode`` at 0. In shift mode both are 1 and both
+clocks run at 25 MHz. In capture mode ``scan_en`` is 0 and ``test_mode`` is 1,
+and both clocks run at 25 MHz. The 21 chains are served by ``scan_in`` and
+``scan_out`` as Table 5 gives.
 
-.. table:: Table 4. Scan chains
+.. table:: Table 4. Modes
+
+   ========  ===========  =============  =============  =============================================
+   Mode      ``scan_en``  ``test_mode``  Clocks         Resets
+   ========  ===========  =============  =============  =============================================
+   func      0            0              150 / 25 MHz   asynchronous, released through a synchronizer
+   shift     1            1              25 / 25 MHz    raw pin at every register, held inactive
+   capture   0            1              25 / 25 MHz    raw pin at every register, driven as data
+   ========  ===========  =============  =============  =============================================
+
+Each level's constraints (``constraints/aplite_slot.sdc`` and
+``constraints/aplite_cluster.sdc``) hold the three modes, chosen by
+``SIGNOFF_MODE``, and say what the tester drives at each test pin. In capture
+every clock gate is open and every reset root passes its raw pin on, so
+``core_rst_n`` and ``ring_rst_n`` are timed like any other input on their own
+domain's clock, 30% of the period before the mean clock arrival: the
+registers time their release (recovery) and the end of their assertion
+(removal) through the reset-root multiplexers. In func and shift the reset
+pins are bounded to one period of their clock with no hold check, since they
+are asserted asynchronously there (Section 8).
+
+The layout flow repairs setup in func and hold in a merged mode that keeps the
+func clocks and leaves ``scan_en`` free, so that the shift paths are repaired
+too; at the cluster the merged mode holds ``test_mode`` at 0, and hold is
+repaired once more in capture after the clock tree and in the routed ECO. The
+sign-off of each level times setup, hold, recovery and removal in all three
+modes at the slow, typical and fast corners. ``make handoff`` writes the
+constraints of each mode as the final layout resolves them (Table 8).
+
+.. table:: Table 5. Scan chains
 
    ===============  ============  ==============================  ==================
    Bits             Clock         Chains                          Flops a chain
@@ -234,7 +265,7 @@ buffers and the clock trees. The test top's straps are on TopMetal2, east-west
 at a 100.8 µm pitch, and join the clusters' TopMetal1 supply pins where they
 cross, as the chip's straps will. The test top is synthesized with the cluster
 as a black box and laid out from the LEF abstract, the Liberty models and the
-GDS of the hand-off (Table 7), with the clusters as fixed macros.
+GDS of the hand-off (Table 8), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
@@ -250,28 +281,54 @@ constraints for both corners can hold only one of these arrivals. Each corner
 is judged in a session of its own instead.
 
 The checks of the exit criterion are run by ``make pair-signoff``, which
-``make signoff`` calls, and summarized in ``runs/pair_signoff.txt``:
+``make signoff`` calls, and summarized in ``runs/pair_signoff.txt``. The
+sign-off command judges the test top (``signoff/aplite_pair.toml``, run by
+``make pair-signoff-run`` after the cluster's whole run): placement, macros,
+supply grid, routing, antennas, DRC and LVS of the merged GDS; setup, hold,
+recovery and removal in func, shift and capture at the slow, typical and fast
+corners on the cluster's Liberty views, with clocks, electrical limits,
+constraints, constrained paths and exceptions; the crossings at its ports;
+its netlist against the synthesized netlist and the RTL; and the level check,
+which needs the cluster's own whole run to have passed on the same GDS. The
+function, power and record checks do not apply: the test top has no bench,
+workload or locked limits of its own.
 
-* ``make pair-drc``: the detailed router's violations over the whole die and
-  within 10 µm of the shared edge;
-* ``make pair-layout-drc``: the kit's DRC deck on the merged GDS, with the
-  clusters, slots and SRAMs inside, on a window of ±30 µm about the shared
-  edge and on both strips, and its top metal rules over the whole die
-  (density rules and the deck's extra rules left out);
-* ``make pair-connect``: the cascade and ring nets joined across the edge and
-  the edge rails of both copies on one net, read from the merged GDS;
-* ``make pair-lvs``: the sign-off command's lvs check alone
-  (``signoff/aplite_pair.toml``), which holds the merged GDS to the test
-  top's database and compares every pin of every instance with its net,
-  the clusters' supply, cascade and ring pins included; the cluster counts
-  as right where its own whole run passed drc and lvs on the same GDS, so
-  this step runs after that run;
-* ``make pair-slack``: setup and hold of the routed test top on the cluster
-  views, in ``func`` at 150 MHz and in ``shift`` at 25 MHz, at both corners;
+Three items of that run stay open under rows of ``signoff/pending`` whose
+reason starts with ``tool:``, because the command cannot see into the cluster
+views: the 225 nets that the test top joins by abutment carry no wire, so its
+extraction writes no parasitics for them; 150 of them are ports that lie on
+cluster pins, whose port buffers are inside the cluster, where the command
+looks for a buffer at the port; and, since the test top has no registers of
+its own, the command counts each port delay from the clock at its reference
+pin and reads the mean arrival inside the cluster, which the constraints add
+from the views, as part of the budget. The project's own checks stand in for
+these and cover what the command does not do:
+
+* ``make pair-abutment``: the nets joined by abutment, read from the test
+  top's layout, against the sign-off run's counts of nets without
+  parasitics and ports without a buffer;
+* ``make pair-layout-drc``: the command's DRC takes each cluster as a black
+  box that its own run passed (it notes ``black boxes, not checked inside:
+  aplite_cluster``), and the layout its deck reads holds only the clusters'
+  metal and well shapes near the rest of the layout. This check runs the
+  kit's DRC deck, less density and the deck's extra rules, on a window of
+  ±30 µm about the shared edge of the merged GDS, with the clusters, slots
+  and SRAMs inside;
 * ``make pair-compare``: the model run against a flat run of the same netlist
   with the final netlist of the cluster on both instances and of the slot on
   all eight, each with the parasitics from which its views were written at
-  that corner.
+  that corner, in func at the slow and fast corners. It also compares the
+  clock arrival at each cluster's own registers, from which the port budgets
+  count, with the figure that the constraints take from the views, and
+  checks that every port without a timed path ends at a cluster input that
+  the cluster's configuration lists as unread. The 26 bits 207 to 219 of
+  each ``op_bundle`` are such ports: no cluster operation reads them, so the
+  cluster's views give their pins a capacitance and no arc.
+
+In capture the test top times its reset pins as inputs on their own clocks.
+The cluster's views carry a setup arc for each reset pin and no removal arc,
+so removal at those pins rests on the cluster's own run, which times it
+inside the cluster.
 
 The figures below come from the release run (README), whose test top checks
 are summarized in ``runs/pair_signoff.txt``; the flat run's own worst slacks
@@ -279,9 +336,9 @@ named at the end of this section were read apart from it. The detailed router
 ends with no violation over the whole die and none within 10 µm of the shared
 edge, and the kit's deck finds no marker in its windows. All 75 cascade and
 ring nets are joined across the edge, and the edge rails are one VSS net at
-all 60 probe points. Table 5 gives the slack of the test top.
+all 60 probe points. Table 6 gives the slack of the test top.
 
-.. table:: Table 5. Test top slack
+.. table:: Table 6. Test top slack
 
    ====================================  ======================  ======================  =======
    Item                                  Slow                    Fast                    Limit
@@ -297,10 +354,10 @@ all 60 probe points. Table 5 gives the slack of the test top.
 The test top routes with no violation and meets 150 MHz at both corners, and
 25 MHz in shift.
 
-Table 6 compares the slack of the model run with that of the flat run. Each
+Table 7 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
 
-.. table:: Table 6. Model against flat timing, worst difference in ps
+.. table:: Table 7. Model against flat timing, worst difference in ps
 
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
@@ -329,12 +386,12 @@ top's constraints do not carry the cluster's bound on that crossing
 figures were read from a flat run of the same layouts with the whole path
 report added; the checks record only the worst slack.
 
-Table 7 lists the files that ``make handoff`` copies into ``build/handoff``,
+Table 8 lists the files that ``make handoff`` copies into ``build/handoff``,
 with a SHA-256 manifest of all of them (``MANIFEST.sha256``). The slot's files
 are in ``build/handoff/slot``, although the cluster GDS already holds the
 slot.
 
-.. table:: Table 7. Hand-off files
+.. table:: Table 8. Hand-off files
 
    ===========================================  ===================================================
    File                                         Contents
@@ -351,7 +408,8 @@ slot.
    ``aplite_cluster_slow.spef``,                parasitics of the final layout, one corner each
    ``_typ.spef``, ``_fast.spef``
    ``aplite_cluster_func.sdc``,                 constraints of each mode, resolved on the final
-   ``aplite_cluster_shift.sdc``                 layout
+   ``aplite_cluster_shift.sdc``,                layout
+   ``aplite_cluster_capture.sdc``
    ``slot/aplite_slot.*``                       the same files of the slot, without the insertion
                                                 figures
    ===========================================  ===================================================
@@ -373,15 +431,12 @@ These items are open on the layouts of the release run:
   finds no marker in the test top's windows. A chip that routes in the
   cluster's 10 µm edge band is to keep the kit's wide-metal spacing from the
   shapes of the abstract itself.
-* The test top carries no antenna diodes at the cluster pins. Its router
-  reports no antenna violation, but the abstract gives no antenna figures
-  for the wire inside the cluster. A stricter copy of the kit's antenna
-  deck, in which only a diode on the net itself excuses a gate, found no
-  marker on the merged GDS of the test top, in one run by hand outside
-  ``make signoff``.
+* The test top carries no antenna diodes at the cluster pins. The abstract
+  gives no antenna figures for the wire inside the cluster, so the sign-off
+  command's antenna check on the test top, which passes, sees each such net
+  only up to the cluster pin.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
-* Scan capture (``scan_en`` = 0, ``test_mode`` = 1) is timed by neither mode.
 
 12. Status
 ==========

@@ -340,10 +340,32 @@ run.
      - 0
      - 539,210
 
+   * - capture-check
+     - ``ed3444d``
+     - cluster
+     - sign-off slack, three modes, FAIL (capture removal)
+     - +0.367
+     - 0.000
+     - -0.011
+     - 84
+     - 0
+     - 539,210
+
+   * - capture-repair
+     - ``dbbda88``
+     - cluster
+     - sign-off slack, three modes
+     - +0.126
+     - 0.000
+     - +0.104
+     - 97
+     - 0
+     - 534,451
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
 
 Records: ``first_placement.rst``, ``placement_repair.rst``,
 ``routing_first_pass.rst``, ``closure_frozen_outline.rst``,
-``test_top_closure.rst``.
+``test_top_closure.rst``, ``release_1_2.rst``.
