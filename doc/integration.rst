@@ -269,12 +269,12 @@ GDS of the hand-off (Table 8), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
-so the views include it for each corner (2.781 ns slow, 1.804 ns typical and
-1.250 ns fast for ``core_clk``, and 2.254, 1.426 and 0.971 ns for
+so the views include it for each corner (2.756 ns slow, 1.780 ns typical and
+1.227 ns fast for ``core_clk``, and 2.252, 1.425 and 0.970 ns for
 ``ring_clk``, on the layout of the release run).
 Once the tree is built, the test top's constraints add it to the clock at the
 cluster's ``core_clk`` or ``ring_clk`` pin. The two clock trees of the test
-top reach both clusters' pins with 797 ps (``core_clk``) and 1374 to 1375 ps
+top reach both clusters' pins with 756 ps (``core_clk``) and 1376 to 1377 ps
 (``ring_clk``) of insertion, as the tree builder reports them. The flow
 repairs no timing after the tree, because one set of
 constraints for both corners can hold only one of these arrivals. Each corner
@@ -330,29 +330,30 @@ The cluster's views carry a setup arc for each reset pin and no removal arc,
 so removal at those pins rests on the cluster's own run, which times it
 inside the cluster.
 
-The figures below come from the release run (README), whose test top checks
-are summarized in ``runs/pair_signoff.txt``; the flat run's own worst slacks
-named at the end of this section were read apart from it. The detailed router
-ends with no violation over the whole die and none within 10 µm of the shared
-edge, and the kit's deck finds no marker in its windows. All 75 cascade and
-ring nets are joined across the edge, and the edge rails are one VSS net at
-all 60 probe points. Table 6 gives the slack of the test top.
+The figures below come from the release run of release 1.2 (README), whose
+test top checks are summarized in ``runs/pair_signoff.txt``. The sign-off
+run passes ``routing``, ``drc``, ``antenna`` and ``lvs`` on the merged GDS,
+and the kit's deck finds no marker in the shared-edge window (it lists 6
+markers within 5 µm of the window's cut edges, which the check does not
+judge). ``make pair-abutment`` finds the 225 abutted nets that the sign-off
+run counts. Table 6 gives the slack of the test top from its sign-off run,
+on the cluster's views.
 
-.. table:: Table 6. Test top slack
+.. table:: Table 6. Test top slack, sign-off run
 
-   ====================================  ======================  ======================  =======
-   Item                                  Slow                    Fast                    Limit
-   ====================================  ======================  ======================  =======
-   Worst setup slack, func               +0.729 ns               +2.164 ns               0
-   Worst hold slack, func                +0.435 ns               +0.151 ns               0
-   Setup slack across the shared edge    +1.582 ns               +4.024 ns               0
-   Hold slack across the shared edge     +1.401 ns               +0.545 ns               0
-   Worst setup slack, shift              +14.906 ns              +17.279 ns              0
-   Worst hold slack, shift               +0.435 ns               +0.151 ns               0
-   ====================================  ======================  ======================  =======
+   ==============================  ==========  ==========  ==========  =======
+   Item                            Slow        Typical     Fast        Limit
+   ==============================  ==========  ==========  ==========  =======
+   Worst setup slack, func         +0.675 ns   +1.768 ns   +2.288 ns   0
+   Worst hold slack, func          +0.420 ns   +0.240 ns   +0.147 ns   0
+   Worst setup slack, shift        +14.858 ns  +16.380 ns  +17.268 ns  0
+   Worst hold slack, shift         +0.420 ns   +0.240 ns   +0.147 ns   0
+   Worst setup slack, capture      +14.858 ns  +16.380 ns  +17.268 ns  0
+   Worst hold slack, capture       +0.420 ns   +0.240 ns   +0.147 ns   0
+   ==============================  ==========  ==========  ==========  =======
 
-The test top routes with no violation and meets 150 MHz at both corners, and
-25 MHz in shift.
+The test top routes with no violation and meets 150 MHz at every corner, and
+25 MHz in shift and capture.
 
 Table 7 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
@@ -362,14 +363,17 @@ row gives the worst difference (model less flat) over the paths of its group.
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -6.1         -2.9        -4.5         -0.7
+   Across the shared edge                  75     -5.9         -2.9        -4.1         -0.7
    West operation and east result ports    558    -6.7         -1.1        -0.4         -1.0
-   South cascade and ring outputs          75     -5.5         -3.1        -4.1         -1.2
-   North cascade and ring inputs           75     -0.5         +0.3        -0.5         +0.5
+   South cascade and ring outputs          75     -5.5         -3.2        -3.8         -1.2
+   North cascade and ring inputs           75     -0.5         -0.3        -0.6         +0.3
    ======================================  =====  ===========  ==========  ===========  ==========
 
 Every group agrees within the limit of 50 ps, and every driver of both runs
-has parasitics. The port buffers at the die edge of the center channels give
+has parasitics. The clock reaches the clusters' own registers 35.2 to 39.1 ps
+later at the slow corner, and 18.5 to 21.2 ps later at the fast corner, than
+the constraints take from the views, since the views' figure is measured
+with an ideal clock at the cluster pin; the limit is 50 ps. The port buffers at the die edge of the center channels give
 the north inputs a gate load, where the trial outline's 1.2 mm of channel wire
 had put them 69.6 ps apart, and the west and east port buffers stand in the
 rows beside their pins. The 26 operation bits that the cluster does not read
@@ -383,8 +387,9 @@ top's constraints do not carry the cluster's bound on that crossing
 -0.048 ns of hold slack at the fast corner, from ``u_ring.request``
 (``ring_clk``) into the synchronizer ``u_config.u_sync_request.stage1``
 (``core_clk``), whose hold check the cluster's constraints remove. These
-figures were read from a flat run of the same layouts with the whole path
-report added; the checks record only the worst slack.
+two figures were read from a flat run of the release 1.1 layouts with the
+whole path report added, and were not read again on release 1.2; the checks
+record only the worst slack.
 
 Table 8 lists the files that ``make handoff`` copies into ``build/handoff``,
 with a SHA-256 manifest of all of them (``MANIFEST.sha256``). The slot's files
@@ -442,8 +447,10 @@ These items are open on the layouts of the release run:
 ==========
 
 Both levels are laid out on the outline of Section 1, and the release run
-(README) gives SIGNOFF PASS at slot and cluster level, with the test top's
-checks passing in the same run. The pin offsets of
+(README) of release 1.2 gives SIGNOFF PASS at slot and cluster level in the
+modes func, shift and capture, with the test top's sign-off run (three items
+open under ``tool:`` rows, Section 10) and own checks passing in the same
+run. The pin offsets of
 Section 4 are those that the floorplan check reads from the placed cluster.
 The measured figures of these notes come from the layouts of that run.
 Every other figure is a target or an estimate from the plan.

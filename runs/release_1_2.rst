@@ -118,3 +118,31 @@ list as unread.
 ``make pictures`` draws each level's final GDS with KLayout's Python module,
 with the macros, the logic-cell density, the supply stripes and the pins in
 colours of their own.
+
+6. Release run
+==============
+
+``make signoff`` on a clean checkout of ``86c9b1d`` (empty home, 15 cores,
+71 minutes; a trial of CI ran beside it) gave:
+
+* slot: SIGNOFF PASS, 29 checks, in func, shift and capture; setup +0.657
+  ns, hold +0.067 ns, capture setup +24.105 ns; mutants 29 of 30 and 17 of
+  20 control;
+* cluster: SIGNOFF PASS, 31 checks, in the three modes; setup +0.126 ns,
+  hold +0.104 ns, capture setup +4.536 ns and hold +0.104 ns; port
+  registers within 0.132 ns of the mean in func and 0.210 ns in capture;
+  mutants 28 of 30 and 18 of 20 control, with survivors 23, 29, 91 and 105
+  (the ``s1_operands`` term was not drawn this time); power 130.32 mW;
+  worse IR drop 0.326%;
+* the own checks (floorplan, scan shift, four-state reset, two-cluster
+  reset, flat clock 3.177 / 1.391 ns insertion and 0.390 / 0.124 ns skew,
+  utilization 67.73% and 62.11%, outline, bad inputs) all pass;
+* test top: the sign-off run passes 17 checks and leaves parasitics,
+  electrical and sdc open on the ``tool:`` rows only; func +0.675 / +0.147
+  ns, shift and capture +14.858 / +0.147 ns (worst setup at slow, worst
+  hold at fast); model against flat within 6.7 ps; the kit deck finds no
+  marker in the shared-edge window; ``make handoff`` wrote 27 files.
+
+The cluster layout of the release run is the one built in the working tree
+(same final netlist), and the figures of ``runs/signoff.csv`` recorded from
+it before the run held within 2% (``record`` passes at both levels).

@@ -362,6 +362,39 @@ run.
      - 0
      - 534,451
 
+   * - release-1.2
+     - ``86c9b1d``
+     - slot
+     - whole sign-off, three modes, PASS
+     - +0.657
+     - 0.000
+     - +0.067
+     - 14
+     - 0
+     - 406,420
+
+   * - release-1.2
+     - ``86c9b1d``
+     - cluster
+     - whole sign-off, three modes, PASS
+     - +0.126
+     - 0.000
+     - +0.104
+     - 97
+     - 0
+     - 534,450
+
+   * - release-1.2
+     - ``86c9b1d``
+     - test top
+     - sign-off run, 17 pass, 3 open (tool rows)
+     - +0.675
+     - 0.000
+     - +0.147
+     - 
+     - 0
+     - 
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
