@@ -18,13 +18,29 @@ if {$sdc_mode ni {func shift capture merged}} {
     error "aplite_cluster.sdc: unknown mode '$sdc_mode' (func, shift, capture or merged)"
 }
 
+# The speed grade comes from APLITE_GRADE, as a Tcl global or an environment
+# variable, and has no default: 150 (core period 6.666 ns) or 166 (6.0 ns).
+# Both grades share the layout, pins and cycle behaviour; the grade sets the
+# core period in func and merged, the budgets derived from it and the
+# cascade's budget (specification of the 166 MHz grade, plan).
+if {[info exists ::APLITE_GRADE]} {
+    set sdc_grade $::APLITE_GRADE
+} elseif {[info exists ::env(APLITE_GRADE)]} {
+    set sdc_grade $::env(APLITE_GRADE)
+} else {
+    error "aplite_cluster.sdc: APLITE_GRADE is not set (150 or 166)"
+}
+if {$sdc_grade ni {150 166}} {
+    error "aplite_cluster.sdc: unknown grade '$sdc_grade' (150 or 166)"
+}
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Scan shift and capture run at the tester's 25 MHz
-#                   func    shift   capture  merged
-set core_period [dict get {func 6.666 shift 40.0 capture 40.0 merged 6.666} $sdc_mode]
+# Scan shift and capture run at the tester's 25 MHz in both grades
+set functional_period [dict get {150 6.666 166 6.0} $sdc_grade]
+set core_period [dict get [list func $functional_period shift 40.0 capture 40.0 merged $functional_period] $sdc_mode]
 set ring_period [dict get {func 40.0  shift 40.0 capture 40.0 merged 40.0 } $sdc_mode]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -110,7 +126,12 @@ set_output_delay {*}$core_outside -max $east_budget $east_out
 set_output_delay {*}$core_outside -min 0.0          $east_out
 
 # Sample cascade, north to south
-set cascade_budget [expr {max(2.4, $core_floor)}]
+# The cascade's neighbour is another cluster. In the 166 MHz grade one
+# cluster's output share, the next one's input share and 0.8 ns of clock
+# difference between the two fit in 6.0 - 0.2 ns: each share is at most
+# 2.5 ns, so the delay outside is 3.3 ns
+set cascade_grade  [dict get {150 2.4 166 3.3} $sdc_grade]
+set cascade_budget [expr {max($cascade_grade, $core_floor)}]
 set cascade_in     [get_ports {casc_in_valid casc_in_data*}]
 set cascade_out    [get_ports {casc_out_valid casc_out_data*}]
 set_input_delay  {*}$core_outside -max $cascade_budget $cascade_in
@@ -208,11 +229,14 @@ proc crossing_cells {pattern} {
     return $cells
 }
 
-# Each crossing is bounded to 6.0 ns from the launching clock edge, less than
-# one core period, and has no hold check. A request or acknowledge and its
-# held word then land within one core cycle of each other, while the far side
-# takes the word at least two of its own cycles after the request.
-set crossing_bound 6.0
+# Each crossing is bounded from the launching clock edge to less than one
+# core period, and has no hold check: 6.0 ns in the 150 MHz grade (period
+# 6.666 ns) and 5.4 ns in the 166 MHz grade (period 6.0 ns), each 10% below
+# the period. A request or acknowledge and its held word then land within one
+# core cycle of each other, while the far side takes the word at least two of
+# its own cycles after the request: the word is settled before the far side's
+# first capture edge after the request can take it.
+set crossing_bound [dict get {150 6.0 166 5.4} $sdc_grade]
 
 # Ring request into the core synchronizer
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [crossing_cells u_config.u_sync_request.stage1*]

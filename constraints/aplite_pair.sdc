@@ -17,13 +17,29 @@ if {$sdc_mode ni {func shift capture merged}} {
     error "aplite_pair.sdc: unknown mode '$sdc_mode' (func, shift, capture or merged)"
 }
 
+# The speed grade comes from APLITE_GRADE, as a Tcl global or an environment
+# variable, and has no default: 150 (core period 6.666 ns) or 166 (6.0 ns).
+# Both grades share the layout, pins and cycle behaviour; the grade sets the
+# core period in func and merged, the budgets derived from it and the
+# cascade's budget (specification of the 166 MHz grade, plan).
+if {[info exists ::APLITE_GRADE]} {
+    set sdc_grade $::APLITE_GRADE
+} elseif {[info exists ::env(APLITE_GRADE)]} {
+    set sdc_grade $::env(APLITE_GRADE)
+} else {
+    error "aplite_pair.sdc: APLITE_GRADE is not set (150 or 166)"
+}
+if {$sdc_grade ni {150 166}} {
+    error "aplite_pair.sdc: unknown grade '$sdc_grade' (150 or 166)"
+}
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Scan shift and capture run at the tester's 25 MHz
-#                   func    shift   capture  merged
-set core_period [dict get {func 6.666 shift 40.0 capture 40.0 merged 6.666} $sdc_mode]
+# Scan shift and capture run at the tester's 25 MHz in both grades
+set functional_period [dict get {150 6.666 166 6.0} $sdc_grade]
+set core_period [dict get [list func $functional_period shift 40.0 capture 40.0 merged $functional_period] $sdc_mode]
 set ring_period [dict get {func 40.0  shift 40.0 capture 40.0 merged 40.0 } $sdc_mode]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -165,7 +181,12 @@ set core_floor [expr {ceil(30.0 * $core_period) / 100.0}]
 set ring_floor [expr {ceil(30.0 * $ring_period) / 100.0}]
 set west_budget    [expr {max(3.0, $core_floor)}]
 set east_budget    [expr {max(2.7, $core_floor)}]
-set cascade_budget [expr {max(2.4, $core_floor)}]
+# The cascade's neighbour is another cluster. In the 166 MHz grade one
+# cluster's output share, the next one's input share and 0.8 ns of clock
+# difference between the two fit in 6.0 - 0.2 ns: each share is at most
+# 2.5 ns, so the delay outside is 3.3 ns
+set cascade_grade  [dict get {150 2.4 166 3.3} $sdc_grade]
+set cascade_budget [expr {max($cascade_grade, $core_floor)}]
 set ring_budget    [expr {max(20.0, $ring_floor)}]
 
 # ------------------------------------------------------------------------------

@@ -17,13 +17,29 @@ if {$sdc_mode ni {func shift capture merged}} {
     error "aplite_slot.sdc: unknown mode '$sdc_mode' (func, shift, capture or merged)"
 }
 
+# The speed grade comes from APLITE_GRADE, as a Tcl global or an environment
+# variable, and has no default: 150 (core period 6.666 ns) or 166 (6.0 ns).
+# Both grades share the layout, pins and cycle behaviour; the grade sets the
+# core period in func and merged, the budgets derived from it and the
+# cascade's budget (specification of the 166 MHz grade, plan).
+if {[info exists ::APLITE_GRADE]} {
+    set sdc_grade $::APLITE_GRADE
+} elseif {[info exists ::env(APLITE_GRADE)]} {
+    set sdc_grade $::env(APLITE_GRADE)
+} else {
+    error "aplite_slot.sdc: APLITE_GRADE is not set (150 or 166)"
+}
+if {$sdc_grade ni {150 166}} {
+    error "aplite_slot.sdc: unknown grade '$sdc_grade' (150 or 166)"
+}
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
 
-# Scan shift and capture run at the tester's 25 MHz
-#                   func    shift   capture  merged
-set core_period [dict get {func 6.666 shift 40.0 capture 40.0 merged 6.666} $sdc_mode]
+# Scan shift and capture run at the tester's 25 MHz in both grades
+set functional_period [dict get {150 6.666 166 6.0} $sdc_grade]
+set core_period [dict get [list func $functional_period shift 40.0 capture 40.0 merged $functional_period] $sdc_mode]
 
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.20 [get_clocks clk]

@@ -1,97 +1,39 @@
 # ==============================================================================
-# aplite_cluster.toml : sign-off configuration of the cluster
+# aplite_cluster.toml : sign-off configuration of the cluster, 150 MHz grade
 # ==============================================================================
-include = "signoff/aplite_cluster.limits.toml"
+include = ["signoff/aplite_cluster.limits.toml", "signoff/aplite_cluster.shared.toml"]
 design  = "designs/aplite_cluster.json"
 
 # ------------------------------------------------------------------------------
-# Layout
+# Slot partition
 # ------------------------------------------------------------------------------
 
-[files]
-synth = "build/cluster/synth/aplite_cluster.v"
-def   = "build/cluster/results/ihp-sg13g2/cluster/base/6_final.def"
-gds   = "build/cluster/results/ihp-sg13g2/cluster/base/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
+# One layout and one set of views serve both grades; the check of the levels
+# reads the slot's whole run in the same grade.
 [[macro]]
 name = "aplite_slot"
 lef  = "build/slot/views/aplite_slot.lef"
 gds  = "build/slot/results/ihp-sg13g2/slot/base/6_final.gds"
 lib  = { slow = "build/slot/views/aplite_slot_slow.lib", typical = "build/slot/views/aplite_slot_typ.lib", fast = "build/slot/views/aplite_slot_fast.lib" }
+report = "build/signoff/aplite_slot/report.json"
 
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
+# The grade selects the core period and the budgets derived from it in the
+# constraints
 [[mode]]
 name = "func"
 sdc  = ["constraints/aplite_cluster.sdc"]
+vars = { APLITE_GRADE = "150" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/aplite_cluster.sdc"]
+vars = { APLITE_GRADE = "150" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/aplite_cluster.sdc"]
-
-# ------------------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously at the pins and released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode selects the raw reset pin at every reset root, so the tester drives reset directly and holds it while shifting"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.request*", "u_config.acknowledge*", "u_config.core_ready*"]
-reason = "four-phase handshake between the ring node and the core registers, each control bit through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.held_*", "u_config.read_data*"]
-reason = "held address, data and read word, stable from before the request or acknowledge until the far side has answered"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the layout flow swaps in scan flip-flops and stitches the chains after the floorplan"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["op_bundle[207]", "op_bundle[208]", "op_bundle[209]", "op_bundle[210]", "op_bundle[211]", "op_bundle[212]", "op_bundle[213]", "op_bundle[214]", "op_bundle[215]", "op_bundle[216]", "op_bundle[217]", "op_bundle[218]", "op_bundle[219]"]
-reason = "bits 27 to 15 of the cluster operation, which no cluster operation uses"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-from_ns  = "fir_start_ns"
-to_ns    = "fir_end_ns"
+vars = { APLITE_GRADE = "150" }

@@ -1,0 +1,26 @@
+# ==============================================================================
+# aplite_slot_166.toml : sign-off configuration of the slot partition, 166 MHz grade
+# ==============================================================================
+include = ["signoff/aplite_slot_166.limits.toml", "signoff/aplite_slot.shared.toml"]
+design  = "designs/aplite_slot_166.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The grade selects the core period and the budgets derived from it in the
+# constraints
+[[mode]]
+name = "func"
+sdc  = ["constraints/aplite_slot.sdc"]
+vars = { APLITE_GRADE = "166" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/aplite_slot.sdc"]
+vars = { APLITE_GRADE = "166" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/aplite_slot.sdc"]
+vars = { APLITE_GRADE = "166" }
