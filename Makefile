@@ -11,6 +11,22 @@ LEVELS       := slot cluster pair
 # checks that apply to it (scripts/pair.mk).
 SIGNOFF_LEVELS := slot cluster
 
+# Speed grades. One layout serves both: the flow closes it at the faster
+# grade's constraints (166 MHz, core period 6.0 ns), and each grade signs it
+# off with its own. The constraints read the grade from APLITE_GRADE.
+GRADES      := 150 166
+FLOW_GRADE  ?= 166
+export APLITE_GRADE := $(FLOW_GRADE)
+# $(call grade_period,GRADE): the grade's core period in func, ns
+grade_period = $(if $(filter 150,$(1)),6.666,$(if $(filter 166,$(1)),6.0,$(error unknown grade $(1))))
+# $(call grade_name,GRADE): the suffix of a grade's configurations
+grade_name = $(if $(filter 150,$(1)),,_$(1))
+# A line break inside a foreach, so that each command is its own recipe line
+define newline
+
+
+endef
+
 include $(PROJECT_ROOT)/tools/tools.mk
 
 # Corners of the parasitics that the routed ECO reads, by the sign-off
@@ -24,13 +40,13 @@ REPORT_MODE   ?= func
 REPORT_STAGE  ?= 6_final
 ROUTED_CHECKS ?= sdc,constrained,macros,grid,routing,slack,electrical
 
-.PHONY: all test signoff model cases bench-checks flow-checks early-checks routed-checks own-checks
+.PHONY: all test signoff model cases designs bench-checks flow-checks early-checks routed-checks own-checks
 all: flow-checks
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------------------
-test: model cases bench-checks flow-checks equivalence early-checks routed-checks own-checks
+test: model cases designs bench-checks flow-checks equivalence early-checks routed-checks own-checks
 
 # Reference model and its own tests
 model:
@@ -43,11 +59,19 @@ cases:
 	git diff --exit-code --stat -- tests/cases
 	PYTHONPATH=model python3 -m aplite_model $(filter-out tests/cases/checks/,$(wildcard tests/cases/*/))
 
+# The 166 MHz grade's design descriptions equal what their generator writes
+# from the 150 MHz ones (core clock at 6.0 ns, all else the same)
+.PHONY: designs
+designs:
+	python3 scripts/grade_designs.py
+	git diff --exit-code --stat -- designs
+
 # Sign-off's function checks on the RTL and the testbench, each in its own
-# folder (a run empties its folder)
+# folder (a run empties its folder), in both grades: the 166 MHz grade runs
+# the same bench with the core clock at 6.0 ns
 bench-checks:
-	signoff run signoff/aplite_slot.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/slot-bench
-	signoff run signoff/aplite_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster-bench
+	$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/aplite_$(level)$(call grade_name,$(grade)).toml \
+	  --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$(level)$(call grade_name,$(grade))-bench$(newline)))
 
 # The flow at full size to GDS: the slot first, its views, then the cluster
 # and its routed ECO, with the slack reports of the three modes
@@ -72,15 +96,15 @@ flow-checks:
 # macros, supplies, routing and slack. A miss fails unless signoff/pending
 # lists it.
 routed-checks:
-	signoff run signoff/aplite_slot.toml --only $(ROUTED_CHECKS) --out $(BUILD)/ci/slot-routed
-	signoff run signoff/aplite_cluster.toml --only $(ROUTED_CHECKS) --out $(BUILD)/ci/cluster-routed
+	$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/aplite_$(level)$(call grade_name,$(grade)).toml \
+	  --only $(ROUTED_CHECKS) --out $(BUILD)/ci/$(level)$(call grade_name,$(grade))-routed$(newline)))
 
 # Constraints and taps of each placed level
 early-checks:
 	$(MAKE) export-def-slot EXPORT_STAGE=3_place
 	$(MAKE) export-def-cluster EXPORT_STAGE=3_place
-	signoff run signoff/aplite_slot.toml --early $(slot_RESULTS)/3_place.def --out $(BUILD)/ci/slot-early
-	signoff run signoff/aplite_cluster.toml --early $(cluster_RESULTS)/3_place.def --out $(BUILD)/ci/cluster-early
+	$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/aplite_$(level)$(call grade_name,$(grade)).toml \
+	  --early $($(level)_RESULTS)/3_place.def --out $(BUILD)/ci/$(level)$(call grade_name,$(grade))-early$(newline)))
 
 # The project's own checks: floorplan and scan targets, scan shift through
 # every chain, the four-state reset check, the north core reset in a
@@ -101,23 +125,28 @@ own-checks:
 	$(MAKE) utilization-cluster
 	$(MAKE) utilization-outline
 
-# Both levels from the sources to GDS, then a whole sign-off run of each,
-# the slot first since the cluster's reads its verdict, and beside them the
-# project's own checks and the test top's own checks; the test top's
-# sign-off run last, since its drc, lvs and levels read the cluster's whole
-# run. Every part runs to its end; the
-# run fails if any part failed. Each level's verdict is copied to
-# runs/signoff with the commit.
-.PHONY: signoff-levels signoff-extras
+# Both levels from the sources to GDS, then a whole sign-off run of each
+# level in each grade, the slot first since the cluster's reads its verdict
+# in the same grade, and beside them the project's own checks and the test
+# top's own checks; the test top's sign-off runs last, one a grade, since
+# their drc, lvs and levels read the cluster's whole run of that grade. Every
+# part runs to its end; the run fails if any part failed. Each verdict is
+# copied to runs/signoff with the commit.
+.PHONY: signoff-levels signoff-extras $(addprefix signoff-grade-,$(GRADES))
 signoff:
 	$(MAKE) flow-checks
 	$(MAKE) -k -j2 signoff-levels signoff-extras; parts=$$?; \
-	  $(MAKE) --no-print-directory pair-verdicts-late; late=$$?; \
+	  $(MAKE) --no-print-directory pair-verdicts-late-grades; late=$$?; \
 	  test $$parts -eq 0 && test $$late -eq 0
 
-# The layout flow's own Makefile must run serially.
+# The grades side by side, each grade's levels in turn. The layout flow's own
+# Makefile must run serially.
 signoff-levels:
-	$(MAKE) -j1 signoff-slot; slot=$$?; $(MAKE) -j1 signoff-cluster; cluster=$$?; \
+	$(MAKE) -k -j2 $(addprefix signoff-grade-,$(GRADES))
+
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
+	$(MAKE) -j1 signoff-slot$(call grade_name,$*); slot=$$?; \
+	  $(MAKE) -j1 signoff-cluster$(call grade_name,$*); cluster=$$?; \
 	  test $$slot -eq 0 && test $$cluster -eq 0
 
 signoff-extras:
@@ -136,7 +165,7 @@ signoff-$(1):
 
 endef
 
-$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
+$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level)$(call grade_name,$(grade))))))
 
 # ------------------------------------------------------------------------------
 # Level rules
@@ -182,7 +211,7 @@ final-$(1):
 # again. The layout before the ECO is kept as 6_1_fill_routed.odb.
 eco-$(1):
 	mkdir -p $$(BUILD)/$(1)/eco
-	-signoff run signoff/aplite_$(1).toml --only slack,electrical --out $$(BUILD)/$(1)/eco/signoff \
+	-signoff run signoff/aplite_$(1)$$(call grade_name,$$(FLOW_GRADE)).toml --only slack,electrical --out $$(BUILD)/$(1)/eco/signoff \
 	  > $$(BUILD)/$(1)/eco/signoff.log 2>&1
 	test -f $$(BUILD)/$(1)/eco/signoff/parasitics/$$(ECO_CORNER_SLOW).spef && test -f $$(BUILD)/$(1)/eco/signoff/parasitics/$$(ECO_CORNER_FAST).spef \
 	  || (tail -20 $$(BUILD)/$(1)/eco/signoff.log; echo "eco-$(1): no sign-off parasitics"; exit 1)

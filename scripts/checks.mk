@@ -278,7 +278,46 @@ NEGATIVE      := $(CHECKS)/negative
 SMALL_LENGTHS := +length0=4 +length1=3 +length2=2 +length3=2 +invert3=1
 
 check-negative: check-negative-floorplan check-negative-scan check-negative-fourstate \
-                check-negative-flat-clock check-negative-pair
+                check-negative-flat-clock check-negative-pair check-negative-grades
+
+# The path family listing and the hand-off manifest on small inputs: the
+# good ones pass; a slack row that does not parse, a missing corner, a
+# constraints file without a grade and a grade without constraints fail.
+GRADE_CASES    := tests/cases/checks/grades
+NEGATIVE_GRADE := $(NEGATIVE)/grades
+families_small  = python3 scripts/path_families.py $(1) --modes func --corners slow_1p08V_125C
+
+.PHONY: check-negative-grades
+check-negative-grades:
+	rm -rf $(NEGATIVE_GRADE)
+	mkdir -p $(NEGATIVE_GRADE)
+	$(call families_small,$(GRADE_CASES)/run) > $(NEGATIVE_GRADE)/families.txt
+	grep -q '^  setup             2     -0.009  s2_immediate\[\*\] -> w_data\[\*\]' $(NEGATIVE_GRADE)/families.txt
+	! grep -q 'u_slot' $(NEGATIVE_GRADE)/families.txt
+	cp -r $(GRADE_CASES)/run $(NEGATIVE_GRADE)/unparsed
+	sed -i 's/\t0.002376\t/\tnone\t/' $(NEGATIVE_GRADE)/unparsed/timing/func/slow_1p08V_125C/sta.tsv
+	! $(call families_small,$(NEGATIVE_GRADE)/unparsed) > $(NEGATIVE_GRADE)/unparsed.log 2>&1
+	grep -q '^ERROR path families: .* slack is not a number: none' $(NEGATIVE_GRADE)/unparsed.log
+	! python3 scripts/path_families.py $(GRADE_CASES)/run --modes func > $(NEGATIVE_GRADE)/corner.log 2>&1
+	grep -q '^ERROR path families: .*fast_1p32V_m40C/sta.tsv: missing' $(NEGATIVE_GRADE)/corner.log
+	mkdir -p $(NEGATIVE_GRADE)/handoff
+	touch $(NEGATIVE_GRADE)/handoff/aplite_cluster.lef $(NEGATIVE_GRADE)/handoff/aplite_cluster_150_func.sdc \
+	  $(NEGATIVE_GRADE)/handoff/aplite_cluster_166_func.sdc
+	python3 scripts/handoff_manifest.py --folder $(NEGATIVE_GRADE)/handoff --grades 150:6.666 166:6.0 \
+	  --out $(NEGATIVE_GRADE)/manifest.txt
+	grep -q ' 166   6.0    aplite_cluster_166_func.sdc$$' $(NEGATIVE_GRADE)/manifest.txt
+	grep -q ' both  -      aplite_cluster.lef$$' $(NEGATIVE_GRADE)/manifest.txt
+	! python3 scripts/handoff_manifest.py --folder $(NEGATIVE_GRADE)/handoff --grades 150:6.666 \
+	  --out $(NEGATIVE_GRADE)/manifest_grade.txt > $(NEGATIVE_GRADE)/manifest_grade.log 2>&1
+	grep -q 'is for grade 166, not one of' $(NEGATIVE_GRADE)/manifest_grade.log
+	! python3 scripts/handoff_manifest.py --folder $(NEGATIVE_GRADE)/handoff --grades 150:6.666 166:6.0 180:5.5 \
+	  --out $(NEGATIVE_GRADE)/manifest_missing.txt > $(NEGATIVE_GRADE)/manifest_missing.log 2>&1
+	grep -q 'no constraints for grade 180' $(NEGATIVE_GRADE)/manifest_missing.log
+	touch $(NEGATIVE_GRADE)/handoff/aplite_cluster_func.sdc
+	! python3 scripts/handoff_manifest.py --folder $(NEGATIVE_GRADE)/handoff --grades 150:6.666 166:6.0 \
+	  --out $(NEGATIVE_GRADE)/manifest_unnamed.txt > $(NEGATIVE_GRADE)/manifest_unnamed.log 2>&1
+	grep -q 'aplite_cluster_func.sdc names no grade' $(NEGATIVE_GRADE)/manifest_unnamed.log
+	@echo "negative grade cases: 5 bad inputs failed and 2 good ones passed, as expected"
 
 check-negative-floorplan:
 	python3 scripts/negative_checks.py --cases tests/cases/checks/floorplan_cases.txt --work $(NEGATIVE)

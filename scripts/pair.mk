@@ -12,6 +12,13 @@ PAIR_SETTING_NAMES := DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES PARTITION_MASTER
 PAIR_GDS            = $(pair_RESULTS)/6_final.gds
 PAIR_THREADS       ?= 4
 
+# The grade whose constraints the test top's timing checks and sign-off run
+# take (150 or 166); the layout is one for both grades. Each grade has its
+# own timing folder, sign-off run and summary.
+PAIR_GRADE  ?= $(FLOW_GRADE)
+pair_tag     = $(call grade_name,$(PAIR_GRADE))
+PAIR_TIMING  = $(PAIR_CHECKS)/grade$(PAIR_GRADE)
+
 # The kit's layout decks
 KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -92,37 +99,39 @@ pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FI
 # instances and the slot's on all eight; its Liberty is the cluster's less
 # the slot views. The sign-off command times every mode on the views.
 # $(call pair_timing_env,CORNER)
-pair_timing_env = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+pair_timing_env = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) APLITE_GRADE=$(PAIR_GRADE) \
                   PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_pair.sdc \
                   PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef_$(1).txt)
 
 .PHONY: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
 
 $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)): pair-timing-model-func_%: pair-level-pair
-	rm -f $(PAIR_CHECKS)/model_func_$*.txt
+	mkdir -p $(PAIR_TIMING)
+	rm -f $(PAIR_TIMING)/model_func_$*.txt
 	$(call pair_timing_env,$*) PAIR_RUN=model PAIR_MODE=func PAIR_CORNER=$* \
 	  PAIR_LIBERTY="$(call pair_libraries,pair,$*)" \
-	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_CHECKS)/model_func_$*.txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/model_func_$*.log) \
-	  || (grep '^ERROR' $(PAIR_CHECKS)/model_func_$*.log; tail -3 $(PAIR_CHECKS)/model_func_$*.log; exit 1)
+	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_TIMING)/model_func_$*.txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/model_func_$*.log) \
+	  || (grep '^ERROR' $(PAIR_TIMING)/model_func_$*.log; tail -3 $(PAIR_TIMING)/model_func_$*.log; exit 1)
 
 $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pair-level-pair pair-level-cluster pair-level-slot
-	rm -f $(PAIR_CHECKS)/flat_func_$*.txt
+	mkdir -p $(PAIR_TIMING)
+	rm -f $(PAIR_TIMING)/flat_func_$*.txt
 	$(call pair_timing_env,$*) PAIR_RUN=flat PAIR_MODE=func PAIR_CORNER=$* \
 	  PAIR_LIBERTY="$$(for path in $(call pair_libraries,cluster,$*); do case $$path in */aplite_slot_*) ;; *) echo $$path ;; esac; done)" \
 	  PAIR_NETLISTS="$(PAIR_CHECKS)/slot/6_final.v $(PAIR_CHECKS)/cluster/6_final.v $(PAIR_CHECKS)/pair/6_final.v" \
 	  PAIR_PARTITION_SPEFS="aplite_cluster $$(cat $(PAIR_CHECKS)/cluster/spef_$*.txt) aplite_slot $$(cat $(PAIR_CHECKS)/slot/spef_$*.txt)" \
-	  PAIR_REPORT=$(PAIR_CHECKS)/flat_func_$*.txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_CHECKS)/flat_func_$*.log) \
-	  || (grep '^ERROR' $(PAIR_CHECKS)/flat_func_$*.log; tail -3 $(PAIR_CHECKS)/flat_func_$*.log; exit 1)
+	  PAIR_REPORT=$(PAIR_TIMING)/flat_func_$*.txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/flat_func_$*.log) \
+	  || (grep '^ERROR' $(PAIR_TIMING)/flat_func_$*.log; tail -3 $(PAIR_TIMING)/flat_func_$*.log; exit 1)
 
 # Port and edge slack of the models against the flat netlists, per corner
 # and path group, with the clock arrival at each cluster's registers that
 # the port budgets count from. The ports without a timed path must end at
 # cluster inputs that the cluster's configuration lists as unread.
 pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
-	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) --unread signoff/aplite_cluster.toml \
-	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_CHECKS)/model_func_$(corner).txt $(PAIR_CHECKS)/flat_func_$(corner).txt)
+	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) --unread signoff/aplite_cluster.shared.toml \
+	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_TIMING)/model_func_$(corner).txt $(PAIR_TIMING)/flat_func_$(corner).txt)
 
 # ------------------------------------------------------------------------------
 # Kit deck across the shared edge
@@ -191,14 +200,14 @@ pair-layout-drc: pair-windows
 # run, so it comes after the cluster's.
 PAIR_SIGNOFF_CHECKS := placement macros grid routing antenna drc lvs corners parasitics slack clocks electrical \
                        sdc constrained exceptions crossings structure equiv rtl levels
-PAIR_SIGNOFF_OUT    ?= $(BUILD)/signoff/aplite_pair
+PAIR_SIGNOFF_OUT    ?= $(BUILD)/signoff/aplite_pair$(pair_tag)
 PAIR_SIGNOFF_ARGS   ?=
 pair_empty          :=
 pair_comma          := ,
 
 pair-signoff-run:
 	mkdir -p $(dir $(PAIR_SIGNOFF_OUT))
-	signoff run signoff/aplite_pair.toml --only $(subst $(pair_empty) $(pair_empty),$(pair_comma),$(strip $(PAIR_SIGNOFF_CHECKS))) \
+	signoff run signoff/aplite_pair$(pair_tag).toml --only $(subst $(pair_empty) $(pair_empty),$(pair_comma),$(strip $(PAIR_SIGNOFF_CHECKS))) \
 	  --out $(PAIR_SIGNOFF_OUT) $(PAIR_SIGNOFF_ARGS) > $(PAIR_SIGNOFF_OUT).log 2>&1; status=$$?; \
 	  cat $(PAIR_SIGNOFF_OUT).log; exit $$status
 
@@ -223,46 +232,66 @@ pair-abutment:
 # step that signoff/pending does not list. The late steps need the
 # cluster's whole sign-off run: make signoff runs the early ones beside the
 # levels' runs and the late ones after them.
-PAIR_SIGNOFF       := $(BUILD)/pair/signoff
-PAIR_SIGNOFF_STEPS := pair-layout-drc pair-compare handoff pair-signoff-run pair-abutment
+PAIR_SIGNOFF        = $(BUILD)/pair/signoff$(pair_tag)
+PAIR_SHARED        := $(BUILD)/pair/signoff-shared
+# The drc window and the hand-off serve both grades and run once; the timing
+# comparison and the sign-off run are the grade's own
+PAIR_SHARED_STEPS  := pair-layout-drc handoff
+PAIR_GRADE_STEPS   := pair-compare pair-signoff-run pair-abutment
+PAIR_SIGNOFF_STEPS := $(PAIR_SHARED_STEPS) $(PAIR_GRADE_STEPS)
 PAIR_LATE_STEPS    := pair-signoff-run pair-abutment
-PAIR_EARLY_STEPS   := $(filter-out $(PAIR_LATE_STEPS),$(PAIR_SIGNOFF_STEPS))
-PAIR_SUMMARY       ?= $(PROJECT_ROOT)/runs/pair_signoff.txt
+PAIR_EARLY_STEPS   := $(filter-out $(PAIR_LATE_STEPS) $(PAIR_SHARED_STEPS),$(PAIR_SIGNOFF_STEPS))
+PAIR_SUMMARY       ?= $(PROJECT_ROOT)/runs/pair_signoff$(pair_tag).txt
 
-.PHONY: pair-signoff pair-signoff-early pair-build pair-verdicts pair-verdicts-early pair-verdicts-late
+.PHONY: pair-signoff pair-signoff-early pair-build pair-verdicts pair-verdicts-shared pair-verdicts-early \
+        pair-verdicts-late pair-verdicts-late-grades
 
-# $(call pair_steps,STEPS): each step with its log and status
+# $(call pair_steps,STEPS,FOLDER): each step with its log and status
 pair_steps = for step in $(1); do \
-	       $(MAKE) --no-print-directory $$step > $(PAIR_SIGNOFF)/$$step.log 2>&1; \
-	       echo $$? > $(PAIR_SIGNOFF)/$$step.status; \
+	       $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; \
+	       echo $$? > $(2)/$$step.status; \
 	     done
 
 pair-signoff: pair-signoff-early
-	$(MAKE) --no-print-directory pair-verdicts-late
+	$(MAKE) --no-print-directory pair-verdicts-late-grades
 
 pair-signoff-early:
 	$(MAKE) --no-print-directory views-cluster
 	$(MAKE) --no-print-directory pair-build
-	$(MAKE) --no-print-directory pair-verdicts-early
+	$(MAKE) --no-print-directory pair-verdicts-shared
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-early PAIR_GRADE=$(grade)$(newline))
 
 pair-build:
 	$(MAKE) --no-print-directory synth-pair
 	$(MAKE) --no-print-directory layout-pair
 
-pair-verdicts: pair-verdicts-early
-	$(MAKE) --no-print-directory pair-verdicts-late
+pair-verdicts: pair-verdicts-shared
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-early PAIR_GRADE=$(grade)$(newline))
+	$(MAKE) --no-print-directory pair-verdicts-late-grades
 
+pair-verdicts-shared:
+	rm -rf $(PAIR_SHARED)
+	mkdir -p $(PAIR_SHARED)
+	$(call pair_steps,$(PAIR_SHARED_STEPS),$(PAIR_SHARED))
+
+# A grade's folder starts with the shared steps' logs and statuses
 pair-verdicts-early:
 	rm -rf $(PAIR_SIGNOFF)
 	mkdir -p $(PAIR_SIGNOFF)
-	$(call pair_steps,$(PAIR_EARLY_STEPS))
+	cp $(PAIR_SHARED)/* $(PAIR_SIGNOFF)/
+	$(call pair_steps,$(PAIR_EARLY_STEPS),$(PAIR_SIGNOFF))
 
 pair-verdicts-late:
 	mkdir -p $(PAIR_SIGNOFF)
-	$(call pair_steps,$(PAIR_LATE_STEPS))
+	$(call pair_steps,$(PAIR_LATE_STEPS),$(PAIR_SIGNOFF))
 	python3 scripts/pair_summary.py --folder $(PAIR_SIGNOFF) --steps $(PAIR_SIGNOFF_STEPS) --pending $(PENDING) \
 	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')" \
 	  $(foreach level,slot cluster pair,--layout $(level) $($(level)_RESULTS)/6_final.odb) --out $(PAIR_SUMMARY)
+
+# Each grade's late steps and summary; fails if either grade's did
+pair-verdicts-late-grades:
+	status=0; $(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-late PAIR_GRADE=$(grade) || status=1;) \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Negative tests
@@ -281,7 +310,7 @@ PAIR_CASES    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
 
 # $(call small_compare,FLAT,MODEL): the comparison of the small runs
-small_compare = python3 scripts/pair_check.py compare --limit 0.050 --unread signoff/aplite_cluster.toml \
+small_compare = python3 scripts/pair_check.py compare --limit 0.050 --unread signoff/aplite_cluster.shared.toml \
                   $(or $(2),$(PAIR_CASES)_model.txt) $(1)
 
 # $(call small_window,RDB): the DRC judge on the small report
@@ -381,8 +410,10 @@ check-negative-pair:
 # written from the final layouts with the antenna diodes that the SPEF
 # connects, and the SPEF of each corner is the one its Liberty view was
 # written from, with names as the netlist reads them.
-# The constraints of each mode (func, scan shift and scan capture) are
-# written out resolved from the final layout at the slow corner. A view, GDS, netlist or SPEF older than its
+# The constraints of each grade (150 and 166 MHz) and mode (func, scan
+# shift and scan capture) are written out resolved from the final layout at
+# the slow corner, as aplite_LEVEL_GRADE_MODE.sdc; MANIFEST.txt gives each
+# file's grade and checksum, and MANIFEST.sha256 the checksums alone. A view, GDS, netlist or SPEF older than its
 # layout stops the copy.
 HANDOFF            := $(BUILD)/handoff
 PAIR_HANDOFF_MODES := func shift capture
@@ -398,11 +429,11 @@ define handoff_level
 	cp $($(1)_RESULTS)/6_final.gds $(3)/aplite_$(1).gds
 	cp $(PAIR_CHECKS)/$(1)/6_final.v $(3)/aplite_$(1).v
 	$(foreach corner,slow typ fast,cp $$(cat $(PAIR_CHECKS)/$(1)/spef_$(corner).txt) $(3)/aplite_$(1)_$(corner).spef;)
-	$(foreach mode,$(PAIR_HANDOFF_MODES),PAIR_LIBERTY="$(call pair_libraries,$(1),slow)" PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb \
-	  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/$(1)/spef_slow.txt) PAIR_MODE=$(mode) \
-	  PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_$(1).sdc PAIR_OUT=$(3)/aplite_$(1)_$(mode).sdc \
-	  $(call run_layout,scripts/pair_handoff_sdc.tcl,$(PAIR_CHECKS)/$(1)/$(mode)_sdc.log) \
-	  || (grep -E '^(ERROR|Error)' $(PAIR_CHECKS)/$(1)/$(mode)_sdc.log; exit 1);)
+	$(foreach grade,$(GRADES),$(foreach mode,$(PAIR_HANDOFF_MODES),PAIR_LIBERTY="$(call pair_libraries,$(1),slow)" PAIR_LAYOUT=$($(1)_RESULTS)/6_final.odb \
+	  PAIR_SPEF=$$(cat $(PAIR_CHECKS)/$(1)/spef_slow.txt) PAIR_MODE=$(mode) APLITE_GRADE=$(grade) \
+	  PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_$(1).sdc PAIR_OUT=$(3)/aplite_$(1)_$(grade)_$(mode).sdc \
+	  $(call run_layout,scripts/pair_handoff_sdc.tcl,$(PAIR_CHECKS)/$(1)/$(grade)_$(mode)_sdc.log) \
+	  || (grep -E '^(ERROR|Error)' $(PAIR_CHECKS)/$(1)/$(grade)_$(mode)_sdc.log; exit 1);))
 endef
 
 .PHONY: handoff
@@ -411,6 +442,8 @@ handoff: pair-level-cluster pair-level-slot
 	mkdir -p $(HANDOFF)
 	$(call handoff_level,cluster,$(CLUSTER_VIEWS),$(HANDOFF),$(CLUSTER_VIEW_FILES))
 	$(call handoff_level,slot,$(SLOT_VIEWS),$(HANDOFF)/slot,$(SLOT_VIEW_FILES))
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.*' | sort | xargs sha256sum > MANIFEST.sha256
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --grades $(foreach grade,$(GRADES),$(grade):$(call grade_period,$(grade))) \
+	  --out $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
 	cat $(HANDOFF)/MANIFEST.sha256

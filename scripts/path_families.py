@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""List the timing path families within a margin of failing, from the
+endpoint slacks that a sign-off run writes (timing/MODE/CORNER/sta.tsv).
+
+Each endpoint row gives the check, the slack, the endpoint pin and the
+startpoint. A family joins the endpoints whose start and end names agree
+once bus indices and instance numbers are taken out (u_slot3 -> u_slot*,
+value[48] -> value[*]). For each mode, corner and check the listing gives
+every family with an endpoint under the margin: its count of such
+endpoints, its worst slack and that path's start and end.
+
+A folder without timing results, a mode or corner without its sta.tsv, or a
+slack row that does not parse stops the listing with an error.
+"""
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+INDEX = re.compile(r"\[\d+\]")
+NUMBERED = re.compile(r"(u_[A-Za-z_]*?[A-Za-z_])\d+")
+CELL_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_")
+CHECKS = {("max", "setup"): "setup", ("max", "recovery"): "recovery", ("max", "output setup"): "output setup",
+          ("min", "hold"): "hold", ("min", "removal"): "removal", ("min", "output hold"): "output hold"}
+
+
+class ListingError(Exception):
+    pass
+
+
+def family_name(name):
+    """A pin or port name without indices, numbers and pin."""
+    name = CELL_SUFFIX.sub("", name)
+    if "/" in name:
+        name = name.rsplit("/", 1)[0]
+    name = CELL_SUFFIX.sub("", name)
+    name = INDEX.sub("[*]", name)
+    return NUMBERED.sub(r"\1*", name)
+
+
+def read_endpoints(tsv):
+    """Rows of (check, slack, end, start) from one sta.tsv."""
+    rows = []
+    with open(tsv) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) != 7 or (fields[1], fields[2]) not in CHECKS:
+                raise ListingError(f"{tsv}:{number}: unparsed slack row: {line.strip()}")
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                raise ListingError(f"{tsv}:{number}: slack is not a number: {fields[4]}")
+            rows.append((CHECKS[(fields[1], fields[2])], slack, fields[5], fields[6]))
+    if not rows:
+        raise ListingError(f"{tsv}: no slack rows")
+    return rows
+
+
+def families(rows, margin):
+    """Families with an endpoint under the margin, worst first."""
+    found = defaultdict(lambda: [0, None])
+    for check, slack, end, start in rows:
+        if slack >= margin:
+            continue
+        key = (check, family_name(start), family_name(end))
+        entry = found[key]
+        entry[0] += 1
+        if entry[1] is None or slack < entry[1][0]:
+            entry[1] = (slack, start, end)
+    return sorted(found.items(), key=lambda item: item[1][1][0])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("run", help="output folder of a sign-off run with the slack check")
+    parser.add_argument("--margin", type=float, default=0.1, help="list endpoints with slack below this (ns)")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
+    parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
+    args = parser.parse_args()
+    try:
+        timing = Path(args.run) / "timing"
+        if not timing.is_dir():
+            raise ListingError(f"{timing}: no timing results")
+        print(f"# Path families with an endpoint under {args.margin:+.3f} ns, from {args.run}")
+        print("# check         count  worst (ns)  family (start -> end); worst path")
+        for mode in args.modes:
+            for corner in args.corners:
+                tsv = timing / mode / corner / "sta.tsv"
+                if not tsv.is_file():
+                    raise ListingError(f"{tsv}: missing")
+                rows = read_endpoints(tsv)
+                listed = families(rows, args.margin)
+                worst = {}
+                for check, slack, _, _ in rows:
+                    worst[check] = min(worst.get(check, slack), slack)
+                print(f"\n{mode} {corner}: {len(rows)} endpoint checks, worst "
+                      + ", ".join(f"{check} {value:+.3f}" for check, value in sorted(worst.items())))
+                if not listed:
+                    print("  (no family under the margin)")
+                for (check, start, end), (count, (slack, wstart, wend)) in listed:
+                    print(f"  {check:13s} {count:5d}  {slack:+9.3f}  {start} -> {end}; {wstart} -> {wend}")
+    except (OSError, ListingError) as error:
+        print(f"ERROR path families: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
