@@ -21,11 +21,6 @@ export APLITE_GRADE := $(FLOW_GRADE)
 grade_period = $(if $(filter 150,$(1)),6.666,$(if $(filter 166,$(1)),6.0,$(error unknown grade $(1))))
 # $(call grade_name,GRADE): the suffix of a grade's configurations
 grade_name = $(if $(filter 150,$(1)),,_$(1))
-# A line break inside a foreach, so that each command is its own recipe line
-define newline
-
-
-endef
 
 include $(PROJECT_ROOT)/tools/tools.mk
 
@@ -68,10 +63,22 @@ designs:
 
 # Sign-off's function checks on the RTL and the testbench, each in its own
 # folder (a run empties its folder), in both grades: the 166 MHz grade runs
-# the same bench with the core clock at 6.0 ns
+# the same bench with the core clock at 6.0 ns. The four runs go side by
+# side (CHECK_JOBS).
+CHECK_JOBS    ?= 4
+SIGNOFF_NAMES := $(foreach grade,$(GRADES),$(addsuffix $(call grade_name,$(grade)),$(SIGNOFF_LEVELS)))
+BENCH_CHECKS  := $(addprefix bench-check-,$(SIGNOFF_NAMES))
+ROUTED_CHECK_RUNS := $(addprefix routed-check-,$(SIGNOFF_NAMES))
+EARLY_CHECK_RUNS  := $(addprefix early-check-,$(SIGNOFF_NAMES))
+
+.PHONY: $(BENCH_CHECKS) $(ROUTED_CHECK_RUNS) $(EARLY_CHECK_RUNS)
 bench-checks:
-	$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/aplite_$(level)$(call grade_name,$(grade)).toml \
-	  --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$(level)$(call grade_name,$(grade))-bench$(newline)))
+	$(MAKE) -k -j$(CHECK_JOBS) $(BENCH_CHECKS)
+
+$(BENCH_CHECKS): bench-check-%:
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/aplite_$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/$*-bench \
+	  > $(BUILD)/ci/$*-bench.log 2>&1; status=$$?; cat $(BUILD)/ci/$*-bench.log; exit $$status
 
 # The flow at full size to GDS: the slot first, its views, then the cluster
 # and its routed ECO, with the slack reports of the three modes
@@ -96,15 +103,24 @@ flow-checks:
 # macros, supplies, routing and slack. A miss fails unless signoff/pending
 # lists it.
 routed-checks:
-	$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/aplite_$(level)$(call grade_name,$(grade)).toml \
-	  --only $(ROUTED_CHECKS) --out $(BUILD)/ci/$(level)$(call grade_name,$(grade))-routed$(newline)))
+	$(MAKE) -k -j$(CHECK_JOBS) $(ROUTED_CHECK_RUNS)
+
+$(ROUTED_CHECK_RUNS): routed-check-%:
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/aplite_$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/ci/$*-routed \
+	  > $(BUILD)/ci/$*-routed.log 2>&1; status=$$?; cat $(BUILD)/ci/$*-routed.log; exit $$status
 
 # Constraints and taps of each placed level
 early-checks:
 	$(MAKE) export-def-slot EXPORT_STAGE=3_place
 	$(MAKE) export-def-cluster EXPORT_STAGE=3_place
-	$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/aplite_$(level)$(call grade_name,$(grade)).toml \
-	  --early $($(level)_RESULTS)/3_place.def --out $(BUILD)/ci/$(level)$(call grade_name,$(grade))-early$(newline)))
+	$(MAKE) -k -j$(CHECK_JOBS) $(EARLY_CHECK_RUNS)
+
+# The level is the name less its grade
+$(EARLY_CHECK_RUNS): early-check-%:
+	mkdir -p $(BUILD)/ci
+	signoff run signoff/aplite_$*.toml --early $($(firstword $(subst _, ,$*))_RESULTS)/3_place.def --out $(BUILD)/ci/$*-early \
+	  > $(BUILD)/ci/$*-early.log 2>&1; status=$$?; cat $(BUILD)/ci/$*-early.log; exit $$status
 
 # The project's own checks: floorplan and scan targets, scan shift through
 # every chain, the four-state reset check, the north core reset in a

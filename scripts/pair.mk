@@ -259,14 +259,14 @@ pair-signoff-early:
 	$(MAKE) --no-print-directory views-cluster
 	$(MAKE) --no-print-directory pair-build
 	$(MAKE) --no-print-directory pair-verdicts-shared
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-early PAIR_GRADE=$(grade)$(newline))
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-early PAIR_GRADE=$(grade) &&) true
 
 pair-build:
 	$(MAKE) --no-print-directory synth-pair
 	$(MAKE) --no-print-directory layout-pair
 
 pair-verdicts: pair-verdicts-shared
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-early PAIR_GRADE=$(grade)$(newline))
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory pair-verdicts-early PAIR_GRADE=$(grade) &&) true
 	$(MAKE) --no-print-directory pair-verdicts-late-grades
 
 pair-verdicts-shared:

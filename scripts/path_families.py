@@ -73,17 +73,59 @@ def families(rows, margin):
     return sorted(found.items(), key=lambda item: item[1][1][0])
 
 
+def worst_by_family(rows):
+    """The worst slack of every family, margin or not."""
+    worst = {}
+    for check, slack, end, start in rows:
+        key = (check, family_name(start), family_name(end))
+        worst[key] = min(worst.get(key, slack), slack)
+    return worst
+
+
+def compare(before, after, args):
+    """Each family under the margin in the earlier run, with its worst slack
+    in both runs and its endpoints under the margin in each."""
+    print(f"# Families under {args.margin:+.3f} ns in {before}, and the same families in {after}")
+    print("# check         before  count   after  count  family (start -> end)")
+    for mode in args.modes:
+        for corner in args.corners:
+            tsvs = [run / "timing" / mode / corner / "sta.tsv" for run in (before, after)]
+            for tsv in tsvs:
+                if not tsv.is_file():
+                    raise ListingError(f"{tsv}: missing")
+            old_rows, new_rows = (read_endpoints(tsv) for tsv in tsvs)
+            listed = families(old_rows, args.margin)
+            new_listed = dict(families(new_rows, args.margin))
+            new_worst = worst_by_family(new_rows)
+            print(f"\n{mode} {corner}")
+            if not listed:
+                print("  (no family under the margin)")
+            for key, (count, (slack, _, _)) in listed:
+                check, start, end = key
+                if key not in new_worst:
+                    after_text = "   (none)     -"
+                else:
+                    after_count = new_listed[key][0] if key in new_listed else 0
+                    after_text = f"{new_worst[key]:+8.3f} {after_count:5d}"
+                print(f"  {check:13s} {slack:+8.3f} {count:5d} {after_text}  {start} -> {end}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("run", help="output folder of a sign-off run with the slack check")
     parser.add_argument("--margin", type=float, default=0.1, help="list endpoints with slack below this (ns)")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
+    parser.add_argument("--before", help="an earlier run: list its families under the margin with their "
+                        "worst slack there and in this run")
     args = parser.parse_args()
     try:
         timing = Path(args.run) / "timing"
         if not timing.is_dir():
             raise ListingError(f"{timing}: no timing results")
+        if args.before:
+            return compare(Path(args.before), Path(args.run), args)
         print(f"# Path families with an endpoint under {args.margin:+.3f} ns, from {args.run}")
         print("# check         count  worst (ns)  family (start -> end); worst path")
         for mode in args.modes:
