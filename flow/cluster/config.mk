@@ -163,6 +163,10 @@ export SRAM_CLOCK_PUSH_WEIGHT = 4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl
 export ROUTE_ADJUSTMENT     = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export SLOT_DIODE_CELL      = sg13g2_antennanp
+# Slot inputs driven from farther away get a buffer at the pin
+# (pre_grt_cluster.tcl)
+export SLOT_INPUT_REACH     = 150
+export SLOT_INPUT_BUFFER    = sg13g2_buf_2
 # Wide metal in the slot's edge band (wide_obstructions.tcl): the slot's
 # abstract is detailed 2 um deep (its config.mk), and its shapes reach
 # 0.22 um past the outline. The kit's LEF asks 0.24 um beside lines from
@@ -188,11 +192,14 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # ------------------------------------------------------------------------------
 # Routed ECO
 # ------------------------------------------------------------------------------
-# Repairs on the sign-off parasitics aim just past zero; limits keep a little
-# margin for the changed nets, which are routed again.
-export ECO_SETUP_MARGIN = 0.05
+# Repairs on the sign-off parasitics aim past zero; limits keep a little
+# margin for the changed nets, which are routed again. At the 166 MHz grade
+# the configuration read mux came out 0.07 ns worse after the ECO's routing
+# than the ECO had estimated, so setup aims 0.10 ns past zero.
+export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN  = 0.03
 export ECO_LIMIT_MARGIN = 5
+export ECO_DIODE_REACH  = 100
 # Hold is repaired in the flow's merged mode, then in capture (scan_en 0,
 # test_mode 1), where every reset root passes its raw pin on: merged holds
 # test_mode at 0, so only capture times the removal of the resets at the

@@ -58,6 +58,16 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 read_level_mode merged
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_hold_other_modes $::env(ECO_HOLD_MARGIN)
+
+# A repair can put a new net between a slot pin and its diode (at the
+# cluster, slot_diodes.tcl): each place without a diode within
+# ECO_DIODE_REACH um on its own net gets one. Legalization leaves the first
+# diodes up to 70 um from their pins in the crowded pin rows, so the reach
+# finds the nets that lost theirs, not those whose diode moved.
+if {[info exists ::env(SLOT_DIODE_CELL)]} {
+  source $::env(FLOW_SCRIPTS)/slot_diodes.tcl
+  utl::info FLW 994 "ECO: [mend_slot_diodes eco_diode $::env(ECO_DIODE_REACH)] antenna diodes added at the slot edges"
+}
 detailed_placement
 check_placement
 

@@ -3,43 +3,63 @@
 # ------------------------------------------------------------------------------
 source $::env(FLOW_SCRIPTS)/route_adjust.tcl
 
-# The slot's abstract carries no antenna figures, so a long top wire into a
-# slot input, or from a slot output into a gate, can break the rule unseen.
-# A diode goes beside each slot input pin and beside each gate that a slot
-# output drives. Clock and supply nets are left alone.
 set block [ord::get_db_block]
-set ::slot_diodes 0
 
-# The hook runs inside a procedure, so the count is a global.
-proc add_diode {net box} {
-  set master [[ord::get_db] findMaster $::env(SLOT_DIODE_CELL)]
-  set inst [odb::dbInst_create [ord::get_db_block] $master "slot_diode_$::slot_diodes"]
-  $inst setLocation [$box xCenter] [$box yCenter]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr ::slot_diodes
-}
-
+# ------------------------------------------------------------------------------
+# Slot input buffers
+# ------------------------------------------------------------------------------
+# The scan inputs, scan_en and test_mode reach the slots from the west pins
+# over up to 1.6 mm, and the wire ended at the slot pin. The abstract gives
+# the pin a gate area that the sign-off antenna check counts, and on one such
+# net a Metal2 stretch at the pin broke the rule (ratio 238 against 200)
+# before the diode beside it joined on Metal3. Every slot input whose driver
+# lies farther than SLOT_INPUT_REACH um gets a buffer just outside the slot
+# at its pin, so that the long wire ends at a cell that the flow's antenna
+# repair knows and the pin's own wire is short.
+set reach [expr {round($::env(SLOT_INPUT_REACH) * [$block getDbUnitsPerMicron])}]
+set offset [expr {round($::env(ROW_HEIGHT) * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set input_buffers 0
 foreach slot [$block getInsts] {
   if {[[$slot getMaster] getName] ne $::env(SLOT_MASTER)} {
     continue
   }
+  set outline [$slot getBBox]
   foreach iterm [$slot getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      add_diode $net [$iterm getBBox]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
-          add_diode $net [[$load getInst] getBBox]
-        }
+    set pin [$iterm getBBox]
+    set far 0
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
       }
+      set box [[$other getInst] getBBox]
+      set far [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
     }
+    if {$far <= $reach} {
+      continue
+    }
+    if {[$pin yCenter] < [$outline yCenter]} {
+      set y [expr {[$outline yMin] - 2 * $offset}]
+    } else {
+      set y [expr {[$outline yMax] + $offset}]
+    }
+    set name [string map {\[ \\[ \] \\]} "[$slot getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell $::env(SLOT_INPUT_BUFFER) -load_pins [get_pins $name] \
+      -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slot_input
+    incr input_buffers
   }
 }
+utl::info FLW 953 "$input_buffers slot inputs buffered at their pins"
+
+# Diodes beside the slot pins and the gates that slot outputs drive
+# (slot_diodes.tcl)
+source $::env(FLOW_SCRIPTS)/slot_diodes.tcl
+add_slot_diodes slot_diode
 utl::info FLW 950 "$::slot_diodes antenna diodes at the slot edges"
 
 # The SRAM address inputs are reached over the longest wires of the band,
@@ -52,7 +72,7 @@ foreach sram [$block getInsts] {
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal] && [string match {?_ADDR*} [[$iterm getMTerm] getName]]} {
-      add_diode $net [$iterm getBBox]
+      add_diode $net [$iterm getBBox] slot_diode
     }
   }
 }
@@ -67,7 +87,6 @@ utl::info FLW 952 "$::slot_diodes antenna diodes at the slot edges and SRAM addr
 # loads lie farther than SRAM_OUTPUT_REACH gets a buffer in the channel right
 # at its pin, before the wires are routed.
 set reach [expr {round($::env(SRAM_OUTPUT_REACH) * [$block getDbUnitsPerMicron])}]
-set offset [expr {round($::env(ROW_HEIGHT) * [$block getDbUnitsPerMicron])}]
 set output_buffers 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} {
