@@ -9,6 +9,9 @@ value[48] -> value[*]). For each mode, corner and check the listing gives
 every family with an endpoint under the margin: its count of such
 endpoints, its worst slack and that path's start and end.
 
+Each endpoint row is the endpoint's worst path, so a family counts only the
+endpoints whose worst path it holds.
+
 A folder without timing results, a mode or corner without its sta.tsv, or a
 slack row that does not parse stops the listing with an error.
 """
@@ -86,6 +89,8 @@ def compare(before, after, args):
     """Each family under the margin in the earlier run, with its worst slack
     in both runs and its endpoints under the margin in each."""
     print(f"# Families under {args.margin:+.3f} ns in {before}, and the same families in {after}")
+    print("# A run keeps only each endpoint's worst path: '(no worst)' means that no endpoint's worst")
+    print("# path belongs to the family there, so each of its paths is at least as good as that worst.")
     print("# check         before  count   after  count  family (start -> end)")
     for mode in args.modes:
         for corner in args.corners:
@@ -103,7 +108,7 @@ def compare(before, after, args):
             for key, (count, (slack, _, _)) in listed:
                 check, start, end = key
                 if key not in new_worst:
-                    after_text = "   (none)     -"
+                    after_text = " (no worst)    -"
                 else:
                     after_count = new_listed[key][0] if key in new_listed else 0
                     after_text = f"{new_worst[key]:+8.3f} {after_count:5d}"
