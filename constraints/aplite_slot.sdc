@@ -1,6 +1,10 @@
 # ==============================================================================
-# aplite_slot.sdc : slot partition timing constraints by mode
+# aplite_slot.sdc : slot partition timing constraints by speed grade and mode
 # ==============================================================================
+
+# One file serves both speed grades: APLITE_GRADE selects 150 MHz (core
+# period 6.666 ns) or 166 MHz (6.0 ns) and must be set; SIGNOFF_MODE selects
+# the mode. Both are read below.
 
 # The mode comes from SIGNOFF_MODE, as a Tcl global or an environment variable,
 # and is func when neither is set. Sign-off times func, shift and capture. The
