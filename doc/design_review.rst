@@ -19,8 +19,10 @@ that covers the change. Rows F1 to F4 come from a second reading of the plan
 after the first review, rows F5 to F8 from the first routed sign-off runs
 of the cluster, rows F9 to F12 from the plan's changes at RTL freeze,
 worked through the same cases, rows F13 and F14 from the routed runs on
-the frozen outline, and rows F15 to F17 from reading release 1.1 as a
-hand-off.
+the frozen outline, rows F15 to F17 from reading release 1.1 as a
+hand-off, and rows G1 to G3 from the review of the 166 MHz grade's plan
+(plan, Section 11.3) against its budgets and at its limits and mode
+changes.
 
 2. Findings
 ===========
@@ -388,3 +390,48 @@ rule would be missed.
        command fails a bench that reaches inside the design.
      - Bench run ``test=collide``; sign-off ``mutants`` at the slot (``l_valid``
        stuck at 1 caught); the survivors in the README.
+   * - G1
+     - The cascade's neighbour is another cluster. With the cascade budgets
+       of 2.4 ns kept at 6.0 ns, each of two abutted clusters could use
+       3.4 ns of its own on the hop, 6.8 ns in all against 5.8 ns, before
+       any clock difference between the two. On the release 1.2 layout, timed
+       with 3.3 ns outside, the cascade input missed by 0.906 ns: 2.5 ns of
+       wire and buffers from the pin to its register, and 0.6 ns of setup
+       at the slow slew there.
+     - serious
+     - In the 166 MHz grade the cascade's input and output delays are
+       3.3 ns: each cluster's share is at most 2.5 ns, and 0.8 ns is left
+       for the clock difference between clusters (plan, Section 11.3). The
+       flow closes the layout at those constraints.
+     - Sign-off ``sdc`` and ``slack`` of ``aplite_cluster_166`` (whole run
+       of ``make signoff``); the test top's sign-off ``slack`` in the
+       166 MHz grade at slow and fast, across the shared edge
+       (``runs/pair_signoff_166.txt``).
+   * - G2
+     - More SRAM clock lead for the read is taken from the paths into the
+       SRAM in the cycle before the access (the address crossbar from the
+       four generators, the port-B cascade and ring writes): 0.3 ns more
+       lead and the grade's 0.666 ns cut their window by about 0.97 ns. The
+       hold check that tightens with an earlier SRAM clock is the SRAM
+       output into the bank registers at the fast corner.
+     - serious
+     - The lead stays at 0.8 ns (``SRAM_CLOCK_LEAD``): the flow closed the
+       SRAM read into the bank registers at 6.0 ns without more lead, so
+       the paths into the SRAM keep their window (``runs/grade_166.rst``).
+     - Sign-off ``slack`` of ``aplite_cluster_166`` at slow (paths into the
+       SRAM) and fast (SRAM outputs into the bank registers), listed by
+       family in ``runs/grade_166.rst``.
+   * - G3
+     - The expected path families came from each report's single worst
+       path. The test top's worst func setup at 150 MHz, +0.675 ns on a port
+       or shared-edge path, was estimated at about +0.009 ns at 6.0 ns and
+       to belong to none of them.
+     - serious
+     - Every family within 0.1 ns of failing was listed from every endpoint
+       of the sign-off runs on the release 1.2 layouts at 6.0 ns, before
+       any change (``scripts/path_families.py``). At the test top the worst
+       was -0.647 ns at ``casc_out_data[62]`` (output setup through
+       ``u_south``), since the grade's cascade budget rose by 0.9 ns as well
+       as the period fell; the cascade input at ``u_north`` missed by
+       0.519 ns.
+     - The listing of ``runs/grade_166/`` (step 2 of ``runs/grade_166.rst``).

@@ -11,13 +11,14 @@ Aplite-DSP cluster: integration notes
 ========
 
 The Aplite-DSP cluster (``aplite_cluster``) is a hard macro of 1224.96 x
-3674.16 µm (4.50 mm², 2,552 sites by 972 rows) on IHP SG13G2 that runs at 150
-MHz at the slow corner. It is placed in a column between the digital front end
-on the west and the LDPC decoder on the east, and copies abut on their north
-and south edges. Its ports and registers are specified in "Aplite-DSP cluster:
-interface", and its architecture, floorplan and clocking in "Aplite-DSP
-cluster: plan". The outline was fixed at RTL freeze from the routed areas of
-both levels (plan, Section 7.2.1).
+3674.16 µm (4.50 mm², 2,552 sites by 972 rows) on IHP SG13G2 in two speed
+grades on one layout: 150 MHz and 166 MHz at the slow corner (Section 11). It
+is placed in a column between the digital front end on the west and the LDPC
+decoder on the east, and copies abut on their north and south edges. Its ports
+and registers are specified in "Aplite-DSP cluster: interface", and its
+architecture, floorplan and clocking in "Aplite-DSP cluster: plan". The outline
+was fixed at RTL freeze from the routed areas of both levels (plan, Section
+7.2.1).
 
 2. Deliverables
 ===============
@@ -37,7 +38,8 @@ the Makefile from a checkout of the repository.
               25 °C) and fast (1.32 V, -40 °C) corners
    Netlist    routed gate-level Verilog of the cluster and its slots
    SPEF       parasitics of the routed cluster
-   SDC        the cluster's constraints in the ``func`` and ``shift`` modes
+   SDC        the cluster's constraints of each speed grade in the ``func``,
+              ``shift`` and ``capture`` modes
    Insertion  the mean ``core_clk`` and ``ring_clk`` arrival at the cluster's
               own registers at each corner, which the port budgets count from
    =========  ==================================================================
@@ -130,14 +132,15 @@ pins is not part of that budget.
 6. Clocks
 =========
 
-``core_clk`` runs at 150 MHz in functional mode. Its insertion delay inside
-the cluster is targeted at 3.5 ns against the specification's limit of 4.6 ns,
-and the Liberty models carry the measured value. The chip balances its tree
-against that delay, both with its other sinks on ``core_clk`` and between the
-clusters of a column. A difference in clock arrival between two abutted
-clusters is taken from the cascade's margins, of which at least 0.8 ns remain
-at setup (estimate, plan Section 11.2). The difference allowed at hold is
-found on the two-cluster test top (Section 10).
+``core_clk`` runs at 150 MHz or, in the 166 MHz grade, at 166 MHz in functional
+mode. Its insertion delay inside the cluster is targeted at 3.5 ns against the
+specification's limit of 4.6 ns, and the Liberty models carry the measured
+value. The chip balances its tree against that delay, both with its other sinks
+on ``core_clk`` and between the clusters of a column. A difference in clock
+arrival between two abutted clusters is taken from the cascade's margins, of
+which at least 0.8 ns remain at setup (estimate, plan Sections 11.2 and 11.3;
+measured in Section 11). The difference allowed at hold is found on the
+two-cluster test top (Section 10).
 
 ``ring_clk`` runs at 25 MHz and is asynchronous to ``core_clk``. The cluster
 generates and divides no clock.
@@ -160,8 +163,9 @@ timed at the specification's floor of 30% of the period on each side (2.0 ns in
 
 The views are accepted when a test top of two abutted clusters, built from the
 LEF and the Liberty models, routes with no DRC across the shared edge and
-meets 150 MHz at the slow and fast corners, and when its port timing from the
-models agrees with the timing of the full netlists within 50 ps.
+meets each grade's frequency at the slow and fast corners, and when its port
+timing from the models agrees with the timing of the full netlists within
+50 ps.
 
 8. Resets
 =========
@@ -204,7 +208,8 @@ and both clocks run at 25 MHz. The 21 chains are served by ``scan_in`` and
    ========  ===========  =============  =============  =============================================
    Mode      ``scan_en``  ``test_mode``  Clocks         Resets
    ========  ===========  =============  =============  =============================================
-   func      0            0              150 / 25 MHz   asynchronous, released through a synchronizer
+   func      0            0              150 or 166 /   asynchronous, released through a synchronizer
+                                         25 MHz
    shift     1            1              25 / 25 MHz    raw pin at every register, held inactive
    capture   0            1              25 / 25 MHz    raw pin at every register, driven as data
    ========  ===========  =============  =============  =============================================
@@ -269,21 +274,23 @@ GDS of the hand-off (Table 8), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
-so the views include it for each corner (2.756 ns slow, 1.780 ns typical and
-1.227 ns fast for ``core_clk``, and 2.252, 1.425 and 0.970 ns for
-``ring_clk``, on the layout of the release run).
+so the views include it for each corner (2.377 ns slow, 1.524 ns typical and
+1.041 ns fast for ``core_clk``, and 2.432, 1.556 and 1.069 ns for
+``ring_clk``, on the layout of the release run of release 1.3).
 Once the tree is built, the test top's constraints add it to the clock at the
 cluster's ``core_clk`` or ``ring_clk`` pin. The two clock trees of the test
-top reach both clusters' pins with 756 ps (``core_clk``) and 1376 to 1377 ps
+top reach both clusters' pins with 767 to 768 ps (``core_clk``) and 1378 ps
 (``ring_clk``) of insertion, as the tree builder reports them. The flow
 repairs no timing after the tree, because one set of
 constraints for both corners can hold only one of these arrivals. Each corner
 is judged in a session of its own instead.
 
 The checks of the exit criterion are run by ``make pair-signoff``, which
-``make signoff`` calls, and summarized in ``runs/pair_signoff.txt``. The
-sign-off command judges the test top (``signoff/aplite_pair.toml``, run by
-``make pair-signoff-run`` after the cluster's whole run): placement, macros,
+``make signoff`` calls, for each grade, and summarized in
+``runs/pair_signoff.txt`` (150 MHz) and ``runs/pair_signoff_166.txt``
+(166 MHz). The sign-off command judges the test top
+(``signoff/aplite_pair.toml`` and ``signoff/aplite_pair_166.toml``, run by
+``make pair-signoff-run`` after the cluster's whole run of the same grade): placement, macros,
 supply grid, routing, antennas, DRC and LVS of the merged GDS; setup, hold,
 recovery and removal in func, shift and capture at the slow, typical and fast
 corners on the cluster's Liberty views, with clocks, electrical limits,
@@ -330,48 +337,57 @@ The cluster's views carry a setup arc for each reset pin and no removal arc,
 so removal at those pins rests on the cluster's own run, which times it
 inside the cluster.
 
-The figures below come from the release run of release 1.2 (README), whose
-test top checks are summarized in ``runs/pair_signoff.txt``. The sign-off
-run passes ``routing``, ``drc``, ``antenna`` and ``lvs`` on the merged GDS,
+The figures below come from the release run of release 1.3 (README), whose
+test top checks are summarized in ``runs/pair_signoff.txt`` and
+``runs/pair_signoff_166.txt``. The sign-off run of each grade passes ``routing``, ``drc``, ``antenna`` and ``lvs`` on the merged GDS,
 and the kit's deck finds no marker in the shared-edge window (it lists 6
 markers within 5 µm of the window's cut edges, which the check does not
 judge). ``make pair-abutment`` finds the 225 abutted nets that the sign-off
-run counts. Table 6 gives the slack of the test top from its sign-off run,
-on the cluster's views.
+run counts. Table 6 gives the slack of the test top from the sign-off run of
+each grade, on the cluster's views.
 
-.. table:: Table 6. Test top slack, sign-off run
+.. table:: Table 6. Test top slack, sign-off run of each grade
 
-   ==============================  ==========  ==========  ==========  =======
-   Item                            Slow        Typical     Fast        Limit
-   ==============================  ==========  ==========  ==========  =======
-   Worst setup slack, func         +0.675 ns   +1.768 ns   +2.288 ns   0
-   Worst hold slack, func          +0.420 ns   +0.240 ns   +0.147 ns   0
-   Worst setup slack, shift        +14.858 ns  +16.380 ns  +17.268 ns  0
-   Worst hold slack, shift         +0.420 ns   +0.240 ns   +0.147 ns   0
-   Worst setup slack, capture      +14.858 ns  +16.380 ns  +17.268 ns  0
-   Worst hold slack, capture       +0.420 ns   +0.240 ns   +0.147 ns   0
-   ==============================  ==========  ==========  ==========  =======
+   ==================================  ===========  ===========  ===========  =======
+   Item                                Slow         Typical      Fast         Limit
+   ==================================  ===========  ===========  ===========  =======
+   150 MHz, worst setup, func          +1.091 ns    +2.061 ns    +2.628 ns    0
+   150 MHz, worst hold, func           +0.313 ns    +0.179 ns    +0.115 ns    0
+   150 MHz, worst setup, shift         +16.265 ns   +17.273 ns   +17.855 ns   0
+   150 MHz, worst hold, shift          +0.313 ns    +0.179 ns    +0.115 ns    0
+   150 MHz, worst setup, capture       +16.265 ns   +17.273 ns   +17.855 ns   0
+   150 MHz, worst hold, capture        +0.313 ns    +0.179 ns    +0.115 ns    0
+   166 MHz, worst setup, func          +0.412 ns    +1.164 ns    +1.603 ns    0
+   166 MHz, worst hold, func           +0.313 ns    +0.179 ns    +0.115 ns    0
+   166 MHz, worst setup, shift         +16.265 ns   +17.273 ns   +17.855 ns   0
+   166 MHz, worst hold, shift          +0.313 ns    +0.179 ns    +0.115 ns    0
+   166 MHz, worst setup, capture       +16.265 ns   +17.273 ns   +17.855 ns   0
+   166 MHz, worst hold, capture        +0.313 ns    +0.179 ns    +0.115 ns    0
+   ==================================  ===========  ===========  ===========  =======
 
-The test top routes with no violation and meets 150 MHz at every corner, and
-25 MHz in shift and capture.
+The test top routes with no violation and meets 150 MHz and 166 MHz at every
+corner, and 25 MHz in shift and capture.
 
 Table 7 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
+The differences are those of the views and do not depend on the grade: the
+comparison of each grade (``make pair-compare`` with ``PAIR_GRADE`` 150 and
+166) gave the same figures.
 
 .. table:: Table 7. Model against flat timing, worst difference in ps
 
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -5.9         -2.9        -4.1         -0.7
-   West operation and east result ports    558    -6.7         -1.1        -0.4         -1.0
-   South cascade and ring outputs          75     -5.5         -3.2        -3.8         -1.2
-   North cascade and ring inputs           75     -0.5         -0.3        -0.6         +0.3
+   Across the shared edge                  75     -8.1         +1.1        -2.3         +0.7
+   West operation and east result ports    558    -4.0         -0.7        -0.5         -0.9
+   South cascade and ring outputs          75     -7.4         -0.6        -1.6         -1.1
+   North cascade and ring inputs           75     -1.8         +1.9        -1.8         +1.6
    ======================================  =====  ===========  ==========  ===========  ==========
 
 Every group agrees within the limit of 50 ps, and every driver of both runs
-has parasitics. The clock reaches the clusters' own registers 35.2 to 39.1 ps
-later at the slow corner, and 18.5 to 21.2 ps later at the fast corner, than
+has parasitics. The clock reaches the clusters' own registers 35.9 to 42.2 ps
+later at the slow corner, and 21.4 to 22.0 ps later at the fast corner, than
 the constraints take from the views, since the views' figure is measured
 with an ideal clock at the cluster pin; the limit is 50 ps. The port buffers at the die edge of the center channels give
 the north inputs a gate load, where the trial outline's 1.2 mm of channel wire
@@ -388,11 +404,12 @@ top's constraints do not carry the cluster's bound on that crossing
 (``ring_clk``) into the synchronizer ``u_config.u_sync_request.stage1``
 (``core_clk``), whose hold check the cluster's constraints remove. These
 two figures were read from a flat run of the release 1.1 layouts with the
-whole path report added, and were not read again on release 1.2; the checks
+whole path report added, and were not read again on release 1.2 or 1.3; the checks
 record only the worst slack.
 
 Table 8 lists the files that ``make handoff`` copies into ``build/handoff``,
-with a SHA-256 manifest of all of them (``MANIFEST.sha256``). The slot's files
+with a SHA-256 manifest of all of them (``MANIFEST.sha256``) and one that
+gives each file's grade (``MANIFEST.txt``). The slot's files
 are in ``build/handoff/slot``, although the cluster GDS already holds the
 slot.
 
@@ -412,17 +429,76 @@ slot.
                                                 fill
    ``aplite_cluster_slow.spef``,                parasitics of the final layout, one corner each
    ``_typ.spef``, ``_fast.spef``
-   ``aplite_cluster_func.sdc``,                 constraints of each mode, resolved on the final
-   ``aplite_cluster_shift.sdc``,                layout
-   ``aplite_cluster_capture.sdc``
+   ``aplite_cluster_GRADE_func.sdc``,           constraints of each grade (150, 166) and mode,
+   ``aplite_cluster_GRADE_shift.sdc``,          resolved on the final layout
+   ``aplite_cluster_GRADE_capture.sdc``
+   ``MANIFEST.txt``                             each file's SHA-256, grade (150, 166 or both)
+                                                and the grade's core period
    ``slot/aplite_slot.*``                       the same files of the slot, without the insertion
                                                 figures
    ===========================================  ===================================================
 
-The SDC files of the hand-off hold the constraints of each mode as the final
-layout resolves them, from the level's constraints of the interface.
+The SDC files of the hand-off hold the constraints of each grade and mode as
+the final layout resolves them, from the level's constraints of the
+interface.
 
-11. Open items
+11. Speed grades
+================
+
+Table 9 gives the two grades. They share the GDS, the LEF, the Liberty
+models, the netlist, the parasitics and the insertion figures; only the
+constraints differ. The layout is closed at the 166 MHz constraints and
+signed off by each grade's own.
+
+.. table:: Table 9. Speed grades
+
+   ============================  =================================  =====================================
+   Item                          150 MHz                            166 MHz
+   ============================  =================================  =====================================
+   ``core_clk`` in ``func``      6.666 ns                           6.0 ns
+   Cascade budget, in and out    2.4 ns                             3.3 ns
+   West, east, ring budgets      3.0, 2.7, 20 ns                    3.0, 2.7, 20 ns
+   Slot port budgets             2.0 ns                             2.0 ns
+   Crossing bound                6.0 ns                             5.4 ns
+   Shift and capture             25 MHz, both clocks                25 MHz, both clocks
+   Constraints (hand-off)        ``aplite_cluster_150_MODE.sdc``    ``aplite_cluster_166_MODE.sdc``
+   Sign-off configuration        ``signoff/aplite_cluster.toml``    ``signoff/aplite_cluster_166.toml``
+   ============================  =================================  =====================================
+
+The chip uses the constraints of its grade and mode; ``MANIFEST.txt`` of the
+hand-off gives each file's grade. The project's constraints select the grade
+by ``APLITE_GRADE`` (150 or 166), as the sign-off configurations do, and
+stop when it is not set.
+
+In the 166 MHz grade each cluster takes at most 2.5 ns of the cascade hop on
+its side (3.3 ns outside), and the plan keeps 0.8 ns of the 5.8 ns for the
+difference in clock arrival between two abutted clusters (plan, Section
+11.3). On the test top of the release run, whose tree reaches both clusters'
+clock pins within a few picoseconds, the 65 cascade paths across the shared
+edge have these margins in func (test top sign-off, ``slack``):
+
+.. table:: Table 10. Cascade across the shared edge, worst slack
+
+   ==================================  ==========  ==========
+   Item                                150 MHz     166 MHz
+   ==================================  ==========  ==========
+   Setup, slow corner                  +2.970 ns   +2.304 ns
+   Hold, fast corner                   +0.523 ns   +0.523 ns
+   ==================================  ==========  ==========
+
+So at 166 MHz the clock of the southern cluster may arrive up to 2.30 ns
+before that of the northern one at the slow corner before the hop misses
+setup, and up to 0.52 ns after it at the fast corner before it misses hold;
+the plan's 0.8 ns at setup is kept. The chip's own balance between the
+clusters of a column is to stay within those figures, less its own
+uncertainty.
+
+Power at the FIR workload of the bench (sign-off ``power``, typical corner,
+slots included, each slot at its own run's figure) is 129.6 mW at 150 MHz
+and 143.9 mW at 166 MHz for the cluster, of which each slot takes 19.2 mW
+and 21.3 mW.
+
+12. Open items
 ==============
 
 These items are open on the layouts of the release run:
@@ -443,14 +519,15 @@ These items are open on the layouts of the release run:
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
 
-12. Status
+13. Status
 ==========
 
 Both levels are laid out on the outline of Section 1, and the release run
-(README) of release 1.2 gives SIGNOFF PASS at slot and cluster level in the
-modes func, shift and capture, with the test top's sign-off run (three items
-open under ``tool:`` rows, Section 10) and own checks passing in the same
-run. The pin offsets of
-Section 4 are those that the floorplan check reads from the placed cluster.
-The measured figures of these notes come from the layouts of that run.
-Every other figure is a target or an estimate from the plan.
+(README) of release 1.3 gives SIGNOFF PASS at slot and cluster level in both
+speed grades, 150 MHz and 166 MHz, on one layout, in the modes func, shift
+and capture, with the test top's sign-off run (three items open under
+``tool:`` rows, Section 10) and own checks passing at both grades in the
+same run. The pin offsets of Section 4 are those that the floorplan check
+reads from the placed cluster. The measured figures of these notes come
+from the layouts of that run. Every other figure is a target or an estimate
+from the plan.

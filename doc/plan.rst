@@ -340,13 +340,18 @@ Table 7 lists the clocks. SDC clock names equal the clock port names
 
 .. table:: Table 7. Clocks
 
-   ============  ============  ===========  ==============================
-   Clock         Mode          Period (ns)  Setup / hold uncertainty (ns)
-   ============  ============  ===========  ==============================
-   ``core_clk``  func           6.666       0.20 / 0.05
-   ``core_clk``  shift         40.0         0.20 / 0.05
-   ``ring_clk``  func, shift   40.0         1.00 / 0.05
-   ============  ============  ===========  ==============================
+   ============  ================  ===========  ==============================
+   Clock         Mode              Period (ns)  Setup / hold uncertainty (ns)
+   ============  ================  ===========  ==============================
+   ``core_clk``  func, 150 MHz      6.666       0.20 / 0.05
+   ``core_clk``  func, 166 MHz      6.0         0.20 / 0.05
+   ``core_clk``  shift, capture    40.0         0.20 / 0.05
+   ``ring_clk``  all               40.0         1.00 / 0.05
+   ============  ================  ===========  ==============================
+
+The block has two speed grades on one layout: 150 MHz (6.666 ns) and
+166 MHz (6.0 ns) in ``func``; Section 11.3 gives what the faster grade
+changes. Both grades run scan shift and capture at 25 MHz.
 
 The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode ``shift``
 holds both at 1 and runs both clocks at 25 MHz. All timing carries 5% OCV
@@ -747,6 +752,67 @@ allows, which leaves at least 0.8 ns for the difference in clock arrival
 between the two clusters at setup (estimate). The
 hold side of that difference is set by the chip's clock balance and is checked
 on the two-cluster test top.
+
+11.3 The 166 MHz speed grade
+----------------------------
+
+The 166 MHz grade is a drop-in part: the same outline at both levels, the
+same pins and abstract, the same cycle behaviour at every port and one
+layout for both grades. The specification's limits for it are those of the
+150 MHz grade with these changes:
+
+* core clock (``core_clk``, the slot's ``clk``) 6.0 ns in ``func``; 40 ns
+  in shift and capture, and ``ring_clk`` 40 ns, as before; uncertainty
+  0.20 ns setup and 0.05 ns hold on the core clock, 1.0 ns setup on the
+  ring clock;
+* west operations 3.0 ns, east results 2.7 ns and ring 20 ns, as before;
+  the cascade 3.3 ns in place of 2.4 ns;
+* the 30% port floor, 1.5% IR drop a level, routing layers, cell ceilings,
+  64 cycles per output and the frozen outline, as before.
+
+The cascade's neighbour is another cluster. One cluster's output share,
+the next cluster's input share and the difference in clock arrival between
+the two must fit in one period less the setup uncertainty, 6.0 - 0.2 =
+5.8 ns. With 0.8 ns kept for that difference, which the integration notes
+promise the chip, each share is at most (5.8 - 0.8) / 2 = 2.5 ns, so the
+delay outside one cluster is at least 6.0 - 0.2 - 2.5 = 3.3 ns on both
+the input and the output side. At 150 MHz the 2.4 ns budgets left each
+share 4.07 ns, and two shares together could exceed the period.
+
+Table 12a gives the inside time of each port group in the 166 MHz grade
+(period less budget less setup uncertainty). The estimates of the inside
+paths are those of Table 12.
+
+.. table:: Table 12a. Port margins, 166 MHz grade
+
+   ==============================  ===========  ===========
+   Ports                           Budget (ns)  Inside (ns)
+   ==============================  ===========  ===========
+   ``op_valid``, ``op_bundle``     3.0           2.8
+   ``op_ready``                    3.0           2.8
+   ``res_valid``, ``res_data``     2.7           3.1
+   ``res_ready``                   2.7           3.1
+   ``casc_*``                      3.3           2.5
+   ``ring_*``                      20           19.0
+   slot ports                      2.0           3.8
+   ==============================  ===========  ===========
+
+What the grade changes in the constraints, beside the period and the
+cascade budget: the bound on each clock-domain crossing, chosen below one
+core period so that a request and its held word land within one core cycle
+of each other, is 6.0 ns at 150 MHz and 5.4 ns at 166 MHz, each
+10% below the period; the reset pins' bound in ``func`` is one core period
+in both grades. Every other exception is on the ring clock or in shift and
+capture, which the grade does not change. One SDC a level serves both
+grades, selected by the variable ``APLITE_GRADE`` (150 or 166).
+
+The flow closes the one layout at the 166 MHz constraints, and each grade
+signs it off with its own: ``signoff/aplite_slot.toml`` and
+``signoff/aplite_cluster.toml`` at 150 MHz, ``signoff/aplite_slot_166.toml``
+and ``signoff/aplite_cluster_166.toml`` at 166 MHz, each including its
+grade's limits. The RTL, the testbench and the bench's cycle counts are the
+same in both grades; the bench runs with the core clock at 6.0 ns in the
+166 MHz configurations.
 
 12. References
 ==============

@@ -395,6 +395,138 @@ run.
      - 0
      - 
 
+   * - grade166-listing
+     - ``86c9b1d``
+     - slot
+     - release 1.2 layout, sign-off slack at 6.0 ns
+     - -0.009
+     - -0.009
+     - +0.067
+     - 14
+     - 0
+     - 406,420
+
+   * - grade166-listing
+     - ``86c9b1d``
+     - cluster
+     - release 1.2 layout, sign-off slack at 6.0 ns
+     - -0.906
+     - -35.110
+     - +0.104
+     - 97
+     - 0
+     - 534,450
+
+   * - grade166-listing
+     - ``86c9b1d``
+     - test top
+     - release 1.2 layout, sign-off slack at 6.0 ns
+     - -0.647
+     - -3.847
+     - +0.147
+     - 
+     - 0
+     - 
+
+   * - grade166-first
+     - ``4595376``
+     - slot
+     - flow at 6.0 ns, sign-off slack at 6.0 ns
+     - +0.434
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - grade166-first
+     - ``4595376``
+     - cluster
+     - flow at 6.0 ns, sign-off slack at 6.0 ns; whole run fails antenna
+     - +0.087
+     - 0.000
+     - +0.096
+     - 250
+     - 0
+     - 534,337
+
+   * - grade166-record
+     - ``79beb1e``
+     - cluster
+     - slot input buffers, ECO aim 0.10 ns; whole runs at 150 and 166 MHz, PASS
+     - +0.161
+     - 0.000
+     - +0.092
+     - 242
+     - 0
+     - 538,890
+
+   * - release-1.3
+     - ``959e4fb``
+     - slot
+     - whole sign-off, 150 MHz, three modes, PASS
+     - +1.100
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - release-1.3
+     - ``959e4fb``
+     - slot
+     - whole sign-off, 166 MHz, three modes, PASS
+     - +0.434
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - release-1.3
+     - ``959e4fb``
+     - cluster
+     - whole sign-off, 150 MHz, three modes, PASS
+     - +0.827
+     - 0.000
+     - +0.092
+     - 242
+     - 0
+     - 538,890
+
+   * - release-1.3
+     - ``959e4fb``
+     - cluster
+     - whole sign-off, 166 MHz, three modes, PASS
+     - +0.161
+     - 0.000
+     - +0.092
+     - 242
+     - 0
+     - 538,890
+
+   * - release-1.3
+     - ``959e4fb``
+     - test top
+     - sign-off run, 150 MHz, 17 pass, 3 open (tool rows)
+     - +1.091
+     - 0.000
+     - +0.115
+     - 
+     - 0
+     - 
+
+   * - release-1.3
+     - ``959e4fb``
+     - test top
+     - sign-off run, 166 MHz, 17 pass, 3 open (tool rows)
+     - +0.412
+     - 0.000
+     - +0.115
+     - 
+     - 0
+     - 
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
