@@ -165,7 +165,9 @@ Its whole sign-off runs (commit ``959e4fb``, which records them in
 
 ``runs/grade_166/closed_*.txt`` (``path_families.py --before``) gives each
 family of the release 1.2 listing with its worst slack on this layout, from
-the whole runs. No family is within 0.1 ns of failing in setup at 6.0 ns;
+the whole runs (the test top's from its sign-off run in the release run: the
+cascade output at +0.412 and input at +0.713 ns). No family is within 0.1 ns
+of failing in setup at 6.0 ns;
 every one that missed passes with at least 0.16 ns: cascade input +0.453
 and output +0.441, ``read_row`` to ``res_data`` +0.161, the SRAM outputs
 into the bank registers +0.181 to +0.217, the load path into the slot ports
