@@ -278,7 +278,8 @@ NEGATIVE      := $(CHECKS)/negative
 SMALL_LENGTHS := +length0=4 +length1=3 +length2=2 +length3=2 +invert3=1
 
 check-negative: check-negative-floorplan check-negative-scan check-negative-fourstate \
-                check-negative-flat-clock check-negative-pair check-negative-grades
+                check-negative-flat-clock check-negative-pair check-negative-grades \
+                check-negative-power
 
 # The path family listing and the hand-off manifest on small inputs: the
 # good ones pass; a slack row that does not parse, a missing corner, a
@@ -318,6 +319,42 @@ check-negative-grades:
 	  --out $(NEGATIVE_GRADE)/manifest_unnamed.txt > $(NEGATIVE_GRADE)/manifest_unnamed.log 2>&1
 	grep -q 'aplite_cluster_func.sdc names no grade' $(NEGATIVE_GRADE)/manifest_unnamed.log
 	@echo "negative grade cases: 5 bad inputs failed and 2 good ones passed, as expected"
+
+# The power breakdown on a three-cell run: the good one adds up; a missing
+# power row, an activity line that does not parse, an unknown cell and groups
+# that miss the run's figure fail.
+POWER_CASES    := tests/cases/checks/power/run
+NEGATIVE_POWER := $(NEGATIVE)/power
+KIT_TYP_LIB    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+power_case      = rm -rf $(NEGATIVE_POWER)/$(1) && cp -r $(POWER_CASES) $(NEGATIVE_POWER)/$(1) \
+                  && sed -i 's|KIT_LIB|$(KIT_TYP_LIB)|' $(NEGATIVE_POWER)/$(1)/power/power.tcl
+breakdown_small = python3 scripts/power_breakdown.py $(NEGATIVE_POWER)/$(1) > $(NEGATIVE_POWER)/$(1).log 2>&1
+
+.PHONY: check-negative-power
+check-negative-power:
+	rm -rf $(NEGATIVE_POWER)
+	mkdir -p $(NEGATIVE_POWER)
+	$(call power_case,good)
+	$(call breakdown_small,good)
+	grep -q '^register clock pins  *0.000  *0.001' $(NEGATIVE_POWER)/good.log
+	grep -q '^level total (mW)  *0.035' $(NEGATIVE_POWER)/good.log
+	$(call power_case,row)
+	sed -i '/^_1_/d' $(NEGATIVE_POWER)/row/power/instances.tsv
+	! $(call breakdown_small,row)
+	grep -q 'netlist instances have no power row' $(NEGATIVE_POWER)/row.log
+	$(call power_case,activity)
+	sed -i 's/(_1_.Y)" {1.5e+07 0.5}/(_1_.Y)" {fast}/' $(NEGATIVE_POWER)/activity/activity/activity.tcl
+	! $(call breakdown_small,activity)
+	grep -q 'activity line does not parse' $(NEGATIVE_POWER)/activity.log
+	$(call power_case,cell)
+	sed -i 's/sg13g2_nand2_1/sg13g2_nand9_1/' $(NEGATIVE_POWER)/cell/layout/final.v
+	! $(call breakdown_small,cell)
+	grep -q 'cell sg13g2_nand9_1 of _1_ is in no Liberty file' $(NEGATIVE_POWER)/cell.log
+	$(call power_case,total)
+	sed -i 's/"internal_power_mw": 0.0141/"internal_power_mw": 0.0241/' $(NEGATIVE_POWER)/total/report.json
+	! $(call breakdown_small,total)
+	grep -q 'groups add to 0.035 mW, the run gives 0.045 mW' $(NEGATIVE_POWER)/total.log
+	@echo "negative power cases: 4 bad inputs failed and 1 good one passed, as expected"
 
 check-negative-floorplan:
 	python3 scripts/negative_checks.py --cases tests/cases/checks/floorplan_cases.txt --work $(NEGATIVE)
