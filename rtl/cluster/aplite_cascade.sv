@@ -5,6 +5,7 @@
 module aplite_cascade (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -146,17 +147,37 @@ module aplite_cascade (
   // Port B write register (cycle c+3 at the macros)
   // ---------------------------------------------------------------------------
 
+  // The word and its place load only with an accepted word, and are used
+  // only while write_valid is 1
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = accept;
+
+  aplite_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_bank  <= 2'd0;
-      write_row   <= 8'd0;
-      write_data  <= 64'd0;
     end else begin
       write_valid <= accept;
-      write_bank  <= write_pointer[1:0];
-      write_row   <= write_pointer[9:2];
-      write_data  <= middle_data;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 2'd0;
+      write_row  <= 8'd0;
+      write_data <= 64'd0;
+    end else begin
+      write_bank <= write_pointer[1:0];
+      write_row  <= write_pointer[9:2];
+      write_data <= middle_data;
     end
   end
 

@@ -219,6 +219,7 @@ module aplite_cluster #(
   aplite_cascade u_cascade (
     .clk             (core_clk),
     .rst_n           (cascade_rst_n),
+    .test_enable     (test_enable),
     .in_valid        (casc_in_valid),
     .in_data         (casc_in_data),
     .out_valid       (casc_out_valid),
@@ -247,6 +248,7 @@ module aplite_cluster #(
 
   logic [3:0]   bank_read;
   logic [31:0]  bank_row;
+  logic         ring_take;
   logic [255:0] bank_a_data;
   logic [255:0] bank_b_data;
   logic [3:0]   cascade_select;
@@ -272,15 +274,18 @@ module aplite_cluster #(
   ) u_load_path (
     .clk             (core_clk),
     .rst_n           (bank_rst_n),
+    .test_enable     (test_enable),
     .load_read       (load_read),
     .load_address    (load_address),
     .bank_read       (bank_read),
     .bank_row        (bank_row),
     .bank_data       (bank_a_data),
+    .cascade_next    (cascade_next),
     .cascade_write   (cascade_write),
     .cascade_bank    (cascade_bank),
     .cascade_row     (cascade_row),
     .cascade_data    (cascade_data),
+    .ring_take       (ring_take),
     .ring_write      (port_valid && port_write),
     .ring_bank       (port_bank),
     .ring_row        (port_row),
@@ -402,6 +407,7 @@ module aplite_cluster #(
     .held_address      (held_address),
     .held_data         (held_data),
     .acknowledge       (core_acknowledge),
+    .access_take       (ring_take),
     .core_ready        (core_ready),
     .read_data         (core_read_data),
     .overrun           (overrun),

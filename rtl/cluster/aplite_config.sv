@@ -14,6 +14,7 @@ module aplite_config #(
   input  logic [15:0]                held_address,
   input  logic [63:0]                held_data,
   output logic                       acknowledge,
+  output logic                       access_take,
   output logic                       core_ready,
   output logic [63:0]                read_data,
 
@@ -82,7 +83,6 @@ module aplite_config #(
   logic          access_space;
   logic [15:0]   access_address;
   logic [1:0]    read_wait;
-  logic          access_take;
   logic          bank_grant;
   logic          register_access;
   logic          register_write;

@@ -7,6 +7,7 @@ module aplite_load_path #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   input  logic [NUM_SLOTS-1:0]     load_read,
   input  logic [10*NUM_SLOTS-1:0]  load_address,
@@ -15,10 +16,12 @@ module aplite_load_path #(
   output logic [31:0]              bank_row,
   input  logic [255:0]             bank_data,
 
+  input  logic                     cascade_next,
   input  logic                     cascade_write,
   input  logic [1:0]               cascade_bank,
   input  logic [7:0]               cascade_row,
   input  logic [63:0]              cascade_data,
+  input  logic                     ring_take,
   input  logic                     ring_write,
   input  logic [1:0]               ring_bank,
   input  logic [7:0]               ring_row,
@@ -116,35 +119,119 @@ module aplite_load_path #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid_macro    <= '0;
-      read_valid_output   <= '0;
+      read_valid_macro   <= '0;
+      read_valid_output  <= '0;
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         read_bank_macro[slot]  <= 2'd0;
         read_bank_output[slot] <= 2'd0;
       end
-      cascade_hit_macro   <= 4'd0;
-      cascade_hit_output  <= 4'd0;
-      ring_hit_macro      <= 4'd0;
-      ring_hit_output     <= 4'd0;
-      cascade_data_macro  <= 64'd0;
-      cascade_data_output <= 64'd0;
-      ring_data_macro     <= 64'd0;
-      ring_data_output    <= 64'd0;
+      cascade_hit_macro  <= 4'd0;
+      cascade_hit_output <= 4'd0;
+      ring_hit_macro     <= 4'd0;
+      ring_hit_output    <= 4'd0;
     end else begin
-      read_valid_macro    <= load_read;
-      read_valid_output   <= read_valid_macro;
+      read_valid_macro   <= load_read;
+      read_valid_output  <= read_valid_macro;
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         read_bank_macro[slot]  <= slot_bank[slot];
         read_bank_output[slot] <= read_bank_macro[slot];
       end
-      cascade_hit_macro   <= cascade_hit;
-      cascade_hit_output  <= cascade_hit_macro;
-      ring_hit_macro      <= ring_hit;
-      ring_hit_output     <= ring_hit_macro;
-      cascade_data_macro  <= cascade_data;
+      cascade_hit_macro  <= cascade_hit;
+      cascade_hit_output <= cascade_hit_macro;
+      ring_hit_macro     <= ring_hit;
+      ring_hit_output    <= ring_hit_macro;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forwarded words (cycles I+2 and I+3)
+  // ---------------------------------------------------------------------------
+
+  // The cascade word changes only on the edge after an accepted sample, and
+  // the ring word only on the edge after the configuration unit takes an
+  // access. Each stage loads in the cycle after the one before it may have
+  // changed, so it holds what an every-cycle load would. The enables are
+  // registered here from their sources, which lie across the band.
+  logic cascade_macro_enable;
+  logic cascade_output_enable;
+  logic ring_macro_enable;
+  logic ring_output_enable;
+  logic cascade_macro_clk;
+  logic cascade_output_clk;
+  logic ring_macro_clk;
+  logic ring_output_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_macro_enable  <= 1'b0;
+      cascade_output_enable <= 1'b0;
+      ring_macro_enable     <= 1'b0;
+      ring_output_enable    <= 1'b0;
+    end else begin
+      cascade_macro_enable  <= cascade_next;
+      cascade_output_enable <= cascade_macro_enable;
+      ring_macro_enable     <= ring_take;
+      ring_output_enable    <= ring_macro_enable;
+    end
+  end
+
+  aplite_clock_gate u_cascade_macro_gate (
+    .clk         (clk),
+    .enable      (cascade_macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (cascade_macro_clk)
+  );
+
+  aplite_clock_gate u_cascade_output_gate (
+    .clk         (clk),
+    .enable      (cascade_output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (cascade_output_clk)
+  );
+
+  aplite_clock_gate u_ring_macro_gate (
+    .clk         (clk),
+    .enable      (ring_macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (ring_macro_clk)
+  );
+
+  aplite_clock_gate u_ring_output_gate (
+    .clk         (clk),
+    .enable      (ring_output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (ring_output_clk)
+  );
+
+  always_ff @(posedge cascade_macro_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_data_macro <= 64'd0;
+    end else begin
+      cascade_data_macro <= cascade_data;
+    end
+  end
+
+  always_ff @(posedge cascade_output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_data_output <= 64'd0;
+    end else begin
       cascade_data_output <= cascade_data_macro;
-      ring_data_macro     <= ring_data;
-      ring_data_output    <= ring_data_macro;
+    end
+  end
+
+  always_ff @(posedge ring_macro_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_data_macro <= 64'd0;
+    end else begin
+      ring_data_macro <= ring_data;
+    end
+  end
+
+  always_ff @(posedge ring_output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_data_output <= 64'd0;
+    end else begin
+      ring_data_output <= ring_data_macro;
     end
   end
 
