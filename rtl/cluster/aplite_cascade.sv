@@ -49,9 +49,27 @@ module aplite_cascade (
     north_valid  <= in_valid;
     north_data   <= in_data;
     middle_valid <= north_valid;
-    middle_data  <= north_data;
     south_valid  <= middle_valid;
     south_data   <= middle_data;
+  end
+
+  // The middle word loads only with a valid word, so the bus to the south
+  // stage and the bank write stays still between samples. The north and
+  // south stages at the pins load every cycle.
+  logic middle_enable;
+  logic middle_clk;
+
+  assign middle_enable = north_valid;
+
+  aplite_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (middle_enable),
+    .test_enable (test_enable),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_data <= north_data;
   end
 
   assign out_valid = south_valid;
