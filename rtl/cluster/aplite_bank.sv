@@ -5,6 +5,7 @@
 module aplite_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        a_read,
   input  logic [7:0]  a_row,
@@ -72,13 +73,50 @@ module aplite_bank (
   // ---------------------------------------------------------------------------
 
   // The macro's clock-to-output takes most of the cycle, so these registers
-  // sit at its pins with no logic in front of them
+  // sit at its pins with no logic in front of them. A macro output changes
+  // only after a read of its port, so each register loads in the cycle after
+  // one and holds what an every-cycle load would.
+  logic a_capture_enable;
+  logic b_capture_enable;
+  logic a_capture_clk;
+  logic b_capture_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      a_capture_enable <= 1'b0;
+      b_capture_enable <= 1'b0;
+    end else begin
+      a_capture_enable <= a_read;
+      b_capture_enable <= b_enable && !b_write;
+    end
+  end
+
+  aplite_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (a_capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (a_capture_clk)
+  );
+
+  aplite_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (b_capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (b_capture_clk)
+  );
+
+  always_ff @(posedge a_capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_data <= 64'd0;
-      b_data <= 64'd0;
     end else begin
       a_data <= a_macro_data;
+    end
+  end
+
+  always_ff @(posedge b_capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_data <= 64'd0;
+    end else begin
       b_data <= b_macro_data;
     end
   end

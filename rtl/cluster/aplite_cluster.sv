@@ -298,6 +298,7 @@ module aplite_cluster #(
   aplite_bank u_bank0 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[0]),
     .a_row          (bank_row[7:0]),
     .a_data         (bank_a_data[63:0]),
@@ -314,6 +315,7 @@ module aplite_cluster #(
   aplite_bank u_bank1 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[1]),
     .a_row          (bank_row[15:8]),
     .a_data         (bank_a_data[127:64]),
@@ -330,6 +332,7 @@ module aplite_cluster #(
   aplite_bank u_bank2 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[2]),
     .a_row          (bank_row[23:16]),
     .a_data         (bank_a_data[191:128]),
@@ -346,6 +349,7 @@ module aplite_cluster #(
   aplite_bank u_bank3 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[3]),
     .a_row          (bank_row[31:24]),
     .a_data         (bank_a_data[255:192]),
