@@ -132,6 +132,7 @@ module aplite_cluster #(
   assign test_enable = scan_en || test_mode;
 
   logic                     issue_fire;
+  logic                     issue_load;
   logic [48*NUM_SLOTS+31:0] issue_bundle;
   logic [31:0]              cluster_op;
   logic                     wait_fire;
@@ -160,6 +161,7 @@ module aplite_cluster #(
     .blocks          (blocks),
     .capture_pending (capture_pending),
     .issue_fire      (issue_fire),
+    .issue_load      (issue_load),
     .issue_bundle    (issue_bundle),
     .wait_fire       (wait_fire),
     .capture_fire    (capture_fire),
@@ -259,7 +261,7 @@ module aplite_cluster #(
   logic [7:0]   port_row;
   logic         conflict_detect;
 
-  logic [NUM_SLOTS-1:0]    crossbar_valid;
+  logic [NUM_SLOTS-1:0]    crossbar_next;
   logic [64*NUM_SLOTS-1:0] crossbar_data;
 
   always_comb begin
@@ -291,7 +293,7 @@ module aplite_cluster #(
     .ring_row        (port_row),
     .ring_data       (access_data),
     .conflict        (conflict_detect),
-    .slot_load_valid (crossbar_valid),
+    .slot_load_next  (crossbar_next),
     .slot_load_data  (crossbar_data)
   );
 
@@ -472,10 +474,12 @@ module aplite_cluster #(
       .rst_n_pin     (core_rst_n),
       .rst_n_trunk   (core_trunk_n),
       .test_mode     (test_mode),
+      .test_enable   (test_enable),
       .slot_rst_n    (slot_rst_n[slot]),
       .issue_fire    (issue_fire),
+      .issue_load    (issue_load),
       .issue_word    (issue_bundle[48*slot +: 48]),
-      .load_valid    (crossbar_valid[slot]),
+      .load_next     (crossbar_next[slot]),
       .load_data     (crossbar_data[64*slot +: 64]),
       .slot_op_valid (slot_op_valid[slot]),
       .slot_op_word  (slot_op_word[slot]),

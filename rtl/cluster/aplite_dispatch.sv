@@ -18,6 +18,7 @@ module aplite_dispatch #(
   input  logic                      capture_pending,
 
   output logic                      issue_fire,
+  output logic                      issue_load,
   output logic [48*NUM_SLOTS+31:0]  issue_bundle,
   output logic                      wait_fire,
   output logic                      capture_fire,
@@ -135,7 +136,6 @@ module aplite_dispatch #(
 
   // Bundles bypass the empty queue, so a transfer at the end of cycle t
   // issues in cycle t+2
-  logic issue_load;
   logic issue_clk;
 
   assign issue_load = issue_free && (input_valid || !queue_empty);

@@ -29,7 +29,7 @@ module aplite_load_path #(
 
   output logic                     conflict,
 
-  output logic [NUM_SLOTS-1:0]     slot_load_valid,
+  output logic [NUM_SLOTS-1:0]     slot_load_next,
   output logic [64*NUM_SLOTS-1:0]  slot_load_data
 );
 
@@ -105,7 +105,6 @@ module aplite_load_path #(
   // ---------------------------------------------------------------------------
 
   logic [NUM_SLOTS-1:0] read_valid_macro;
-  logic [NUM_SLOTS-1:0] read_valid_output;
   logic [1:0]           read_bank_macro  [NUM_SLOTS];
   logic [1:0]           read_bank_output [NUM_SLOTS];
   logic [3:0]           cascade_hit_macro;
@@ -120,7 +119,6 @@ module aplite_load_path #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_macro   <= '0;
-      read_valid_output  <= '0;
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         read_bank_macro[slot]  <= 2'd0;
         read_bank_output[slot] <= 2'd0;
@@ -131,7 +129,6 @@ module aplite_load_path #(
       ring_hit_output    <= 4'd0;
     end else begin
       read_valid_macro   <= load_read;
-      read_valid_output  <= read_valid_macro;
       for (int slot = 0; slot < NUM_SLOTS; slot++) begin
         read_bank_macro[slot]  <= slot_bank[slot];
         read_bank_output[slot] <= read_bank_macro[slot];
@@ -255,10 +252,13 @@ module aplite_load_path #(
     end
   end
 
+  // The valid of the read crossbar stage is registered in each slot port,
+  // beside the clock gate of the transport register that it enables
+  assign slot_load_next = read_valid_macro;
+
   always_comb begin
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      slot_load_valid[slot]          = read_valid_output[slot];
-      slot_load_data[64*slot +: 64]  = bank_word[read_bank_output[slot]];
+      slot_load_data[64*slot +: 64] = bank_word[read_bank_output[slot]];
     end
   end
 
