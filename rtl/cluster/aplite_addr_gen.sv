@@ -5,6 +5,7 @@
 module aplite_addr_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        load_fire,
   input  logic        load_set,
@@ -14,7 +15,7 @@ module aplite_addr_gen (
   input  logic        setptr_set,
   input  logic [9:0]  setptr_value,
 
-  input  logic        config_write,
+  input  logic        config_select,
   input  logic        config_set,
   input  logic [50:0] config_data,
   output logic [63:0] sample_view,
@@ -65,7 +66,67 @@ module aplite_addr_gen (
   end
 
   // ---------------------------------------------------------------------------
-  // Set registers
+  // Ring writes
+  // ---------------------------------------------------------------------------
+
+  // The decoded write is registered here, beside the set gates, and acts one
+  // cycle after the decode. The held word is stable until the access ends.
+  logic [1:0] config_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_enable <= 2'b00;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        config_enable[set] <= config_select && (config_set == set[0]);
+      end
+    end
+  end
+
+  // Settings of each set, loaded only by a ring write. In simulation an
+  // asynchronous reset acts only on its falling edge or on a clock edge, and
+  // a reset that is low from time zero gives a gated group neither, so length
+  // and stride are held as their difference from the reset value and every
+  // register of the group resets to 0.
+  localparam logic [10:0] LENGTH_RESET = 11'd1024;
+  localparam logic [9:0]  STRIDE_RESET = 10'd1;
+
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic        set_clk;
+    logic [9:0]  set_base;
+    logic [10:0] set_length;
+    logic [9:0]  set_stride;
+    logic [9:0]  set_advance;
+
+    aplite_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (config_enable[set]),
+      .test_enable (test_enable),
+      .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        set_base    <= 10'd0;
+        set_length  <= 11'd0;
+        set_stride  <= 10'd0;
+        set_advance <= 10'd0;
+      end else begin
+        set_base    <= config_data[9:0];
+        set_length  <= config_data[20:10] ^ LENGTH_RESET;
+        set_stride  <= config_data[30:21] ^ STRIDE_RESET;
+        set_advance <= config_data[40:31];
+      end
+    end
+
+    assign base[set]    = set_base;
+    assign length[set]  = set_length ^ LENGTH_RESET;
+    assign stride[set]  = set_stride ^ STRIDE_RESET;
+    assign advance[set] = set_advance;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers
   // ---------------------------------------------------------------------------
 
   // A ring write replaces the whole set and wins over the bundle that issues
@@ -74,20 +135,12 @@ module aplite_addr_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int set = 0; set < 2; set++) begin
-        base[set]    <= 10'd0;
-        length[set]  <= 11'd1024;
-        stride[set]  <= 10'd1;
-        advance[set] <= 10'd0;
         pointer[set] <= 10'd0;
         origin[set]  <= 10'd0;
       end
     end else begin
       for (int set = 0; set < 2; set++) begin
-        if (config_write && (config_set == set[0])) begin
-          base[set]    <= config_data[9:0];
-          length[set]  <= config_data[20:10];
-          stride[set]  <= config_data[30:21];
-          advance[set] <= config_data[40:31];
+        if (config_enable[set]) begin
           pointer[set] <= config_data[50:41];
           origin[set]  <= config_data[50:41];
         end else if (setptr_fire && (setptr_set == set[0])) begin

@@ -179,7 +179,7 @@ module aplite_cluster #(
   logic [NUM_SLOTS-1:0]      load_read;
   logic [10*NUM_SLOTS-1:0]   load_address;
   logic [128*NUM_SLOTS-1:0]  generator_view;
-  logic [NUM_SLOTS-1:0]      generator_write;
+  logic [NUM_SLOTS-1:0]      generator_select;
   logic                      generator_set;
   logic [63:0]               access_data;
 
@@ -190,13 +190,14 @@ module aplite_cluster #(
     aplite_addr_gen u_generator (
       .clk              (core_clk),
       .rst_n            (generator_rst_n),
+      .test_enable      (test_enable),
       .load_fire        (issue_fire && issue_bundle[48*slot+47]),
       .load_set         (issue_bundle[48*slot+46]),
       .load_update      (issue_bundle[48*slot+44 +: 2]),
       .setptr_fire      (setptr_fire && cluster_op[SETPTR_BIT]),
       .setptr_set       (cluster_op[4]),
       .setptr_value     (cluster_op[14:5]),
-      .config_write     (generator_write[slot]),
+      .config_select    (generator_select[slot]),
       .config_set       (generator_set),
       .config_data      (access_data[50:0]),
       .sample_view      (generator_view[128*slot +: 64]),
@@ -425,7 +426,7 @@ module aplite_cluster #(
     .sat_flag          (slot_sat_flag),
     .clear_overrun     (clear_overrun),
     .generator_view    (generator_view),
-    .generator_write   (generator_write),
+    .generator_select  (generator_select),
     .generator_set     (generator_set),
     .cascade_next      (cascade_next),
     .cascade_next_bank (cascade_next_bank),

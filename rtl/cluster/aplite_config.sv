@@ -28,7 +28,7 @@ module aplite_config #(
   output logic                       clear_overrun,
 
   input  logic [128*NUM_SLOTS-1:0]   generator_view,
-  output logic [NUM_SLOTS-1:0]       generator_write,
+  output logic [NUM_SLOTS-1:0]       generator_select,
   output logic                       generator_set,
 
   input  logic                       cascade_next,
@@ -195,8 +195,9 @@ module aplite_config #(
   assign clear_overrun        = clear_fire || clear_write_overrun;
 
   // Register writes act one cycle after the decode, from registered strobes,
-  // because the held word fans out to every generator register. Slots 0 to 3
-  // use STATUS bits 4 to 7, a fifth slot bit 3.
+  // because the held word fans out to every generator register; each
+  // generator registers its own strobe. Slots 0 to 3 use STATUS bits 4 to 7,
+  // a fifth slot bit 3.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_write_overrun    <= 1'b0;
@@ -275,13 +276,9 @@ module aplite_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      generator_write <= '0;
-    end else begin
-      for (int index = 0; index < NUM_SLOTS; index++) begin
-        generator_write[index] <= register_write && generator_region && (generator_index == 3'(index));
-      end
+  always_comb begin
+    for (int index = 0; index < NUM_SLOTS; index++) begin
+      generator_select[index] = register_write && generator_region && (generator_index == 3'(index));
     end
   end
 
