@@ -133,6 +133,7 @@ module aplite_cluster #(
 
   logic                     issue_fire;
   logic                     issue_load;
+  logic                     result_fire;
   logic [48*NUM_SLOTS+31:0] issue_bundle;
   logic [31:0]              cluster_op;
   logic                     wait_fire;
@@ -162,6 +163,7 @@ module aplite_cluster #(
     .capture_pending (capture_pending),
     .issue_fire      (issue_fire),
     .issue_load      (issue_load),
+    .result_fire     (result_fire),
     .issue_bundle    (issue_bundle),
     .wait_fire       (wait_fire),
     .capture_fire    (capture_fire),
@@ -452,6 +454,7 @@ module aplite_cluster #(
     .clk           (core_clk),
     .rst_n         (collector_rst_n),
     .test_enable   (test_enable),
+    .result_fire   (result_fire),
     .slot_valid    (slot_res_valid),
     .slot_data     (slot_res_data),
     .res_valid     (res_valid),

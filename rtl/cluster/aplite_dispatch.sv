@@ -19,6 +19,7 @@ module aplite_dispatch #(
 
   output logic                      issue_fire,
   output logic                      issue_load,
+  output logic                      result_fire,
   output logic [48*NUM_SLOTS+31:0]  issue_bundle,
   output logic                      wait_fire,
   output logic                      capture_fire,
@@ -201,11 +202,13 @@ module aplite_dispatch #(
   // One credit per free row of the result FIFO, that is NUM_SLOTS free places.
   // A bundle with results takes a row at issue, and the row returns when its
   // last word has left for the output register.
+  assign result_fire = issue_fire && has_results;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 3'(RESULT_ROWS);
     end else begin
-      credits <= credits - {2'b00, issue_fire && has_results} + {2'b00, row_free};
+      credits <= credits - {2'b00, result_fire} + {2'b00, row_free};
     end
   end
 

@@ -9,6 +9,7 @@ module aplite_result_collector #(
   input  logic                     rst_n,
   input  logic                     test_enable,
 
+  input  logic                     result_fire,
   input  logic [NUM_SLOTS-1:0]     slot_valid,
   input  logic [64*NUM_SLOTS-1:0]  slot_data,
 
@@ -23,9 +24,39 @@ module aplite_result_collector #(
   // words of one bundle, and the dispatch unit keeps one credit per row.
   localparam int ROWS = 4;
 
+  // A bundle issued in cycle I with result words has them at the slots'
+  // output registers in cycle I+10
+  localparam int RESULT_DELAY = 10;
+
   // ---------------------------------------------------------------------------
   // Capture register
   // ---------------------------------------------------------------------------
+
+  // The words arrive only in the cycles that the issue of their bundles
+  // foretells, and a slot's word holds between its results, so the word
+  // register loads only then and holds what an every-cycle load would. The
+  // enable is timed from the issue here, beside the gate, because the slots'
+  // valid bits arrive too late across the band.
+  logic [RESULT_DELAY-1:0] result_expect;
+  logic                    capture_enable;
+  logic                    capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_expect <= '0;
+    end else begin
+      result_expect <= {result_expect[RESULT_DELAY-2:0], result_fire};
+    end
+  end
+
+  assign capture_enable = result_expect[RESULT_DELAY-1];
+
+  aplite_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
 
   // All words of one bundle leave the slots in the same cycle
   logic [NUM_SLOTS-1:0]    capture_valid;
@@ -34,10 +65,16 @@ module aplite_result_collector #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= '0;
-      capture_data  <= '0;
     end else begin
       capture_valid <= slot_valid;
-      capture_data  <= slot_data;
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= slot_data;
     end
   end
 
