@@ -12,8 +12,10 @@ EQ_MEMORY  ?= 8
 # The checker refuses a working folder reached through a symbolic link.
 EQ_DIR := $(shell readlink -m $(BUILD))/eq
 
-# Stages by preference, the latest first. EQ_STAGE=NAME picks one.
-EQ_STAGES := 6_final 5_route 4_cts 3_6_place_repair_timing 3_place
+# Stages by preference, the latest first. EQ_STAGE=NAME picks one, and
+# EQ_STAGE=1_2_yosys the synthesized netlist, which is read as it stands.
+EQ_STAGES      := 6_final 5_route 4_cts 3_6_place_repair_timing 3_place
+EQ_SYNTH_STAGE := 1_2_yosys
 
 # Fill, decap and antenna cells, which have no logic. The kit has no tap cell.
 EQ_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
@@ -53,6 +55,9 @@ EQ_SWAP_cluster      := op_ready res_valid
 eq_stage = $(or $(EQ_STAGE),$(basename $(notdir $(firstword $(wildcard \
              $(foreach stage,$(EQ_STAGES),$($(1)_RESULTS)/$(stage).odb))))))
 
+# $(call eq_file,LEVEL): the stage's database, or the synthesized netlist
+eq_file = $($(1)_RESULTS)/$(call eq_stage,$(1)).$(if $(filter $(EQ_SYNTH_STAGE),$(call eq_stage,$(1))),v,odb)
+
 # $(call eq_job,LEVEL,CANDIDATE,JOB,NAME)
 eq_job = python3 $(PROJECT_ROOT)/tools/eqcheck.py job $(EQ_DIR)/$(1)/$(3) \
            --golden ref/$(EQ_TOP_$(1)).v --boxes ref/$(EQ_TOP_$(1)).v.boxes \
@@ -75,14 +80,16 @@ equivalence: $(addprefix equivalence-,$(SIGNOFF_LEVELS))
 # Only exit 0 passes, and 2 (no answer) fails like 1. The bad copy exchanges
 # the port buffers of two outputs (EQ_SWAP_LEVEL), and its proof must end in
 # 1, a counterexample. With free registers, a wrong scan flop alone ended in
-# 2 on the cluster, since no relation of its registers was found.
+# 2 on the cluster, since no relation of its registers was found. In the
+# synthesized netlist the outputs leave their flops without a buffer, so
+# the exchange takes either pin.
 define eq_rules
 
 .PHONY: equivalence-$(1)
 
 equivalence-$(1):
-	test -n "$$(call eq_stage,$(1))" -a -f "$($(1)_RESULTS)/$$(call eq_stage,$(1)).odb" \
-	  || (echo "equivalence-$(1): no saved $(1) layout"; exit 1)
+	test -n "$$(call eq_stage,$(1))" -a -f "$$(call eq_file,$(1))" \
+	  || (echo "equivalence-$(1): no saved $(1) layout or netlist"; exit 1)
 	! grep -q '^[[:space:]]*[-+]' $(PROJECT_ROOT)/$(EQ_FILES_$(1)) \
 	  || (echo "$(EQ_FILES_$(1)): options are not read here"; exit 1)
 	rm -rf $(EQ_DIR)/$(1)
@@ -95,19 +102,23 @@ equivalence-$(1):
 	  $$(addprefix $(PROJECT_ROOT)/,$$(shell grep -v -e '^[[:space:]]*$$$$' -e '^[[:space:]]*//' $(PROJECT_ROOT)/$(EQ_FILES_$(1)))) \
 	  > $(EQ_DIR)/$(1)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/$(1)/ref/ref.log; exit 1)
 
-	CHECK_LAYOUT=$($(1)_RESULTS)/$$(call eq_stage,$(1)).odb \
-	CHECK_NETLIST=$(EQ_DIR)/$(1)/net/$$(call eq_stage,$(1)).v \
-	  $(call run_layout,$(PROJECT_ROOT)/scripts/write_netlist.tcl,$(EQ_DIR)/$(1)/net/write.log) \
-	  || (tail -20 $(EQ_DIR)/$(1)/net/write.log; exit 1)
+	if [ "$$(call eq_stage,$(1))" = "$(EQ_SYNTH_STAGE)" ]; then \
+	  cp $$(call eq_file,$(1)) $(EQ_DIR)/$(1)/net/$(EQ_SYNTH_STAGE).v; \
+	else \
+	  CHECK_LAYOUT=$$(call eq_file,$(1)) \
+	  CHECK_NETLIST=$(EQ_DIR)/$(1)/net/$$(call eq_stage,$(1)).v \
+	    $(call run_layout,$(PROJECT_ROOT)/scripts/write_netlist.tcl,$(EQ_DIR)/$(1)/net/write.log) \
+	    || (tail -20 $(EQ_DIR)/$(1)/net/write.log; exit 1); \
+	fi
 	python3 $(PROJECT_ROOT)/tools/eqcheck.py netlist $(EQ_DIR)/$(1)/net/$$(call eq_stage,$(1)).v \
 	  $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v --drop-cell $(EQ_PHYSICAL_CELLS) --remove-port $(EQ_SCAN_PORTS)
 
 	$(call eq_job,$(1),net/$(EQ_TOP_$(1)).v,job.yaml,proof)
 	$(call eq_run,$(1),job.yaml,proof); test $$$$status -eq 0
 
-	sed -e 's/\.X($$(word 1,$$(EQ_SWAP_$(1))))/.X(swapped_output)/' \
-	  -e 's/\.X($$(word 2,$$(EQ_SWAP_$(1))))/.X($$(word 1,$$(EQ_SWAP_$(1))))/' \
-	  -e 's/\.X(swapped_output)/.X($$(word 2,$$(EQ_SWAP_$(1))))/' \
+	sed -e 's/\.\([XQ]\)($$(word 1,$$(EQ_SWAP_$(1))))/.\1(swapped_output)/' \
+	  -e 's/\.\([XQ]\)($$(word 2,$$(EQ_SWAP_$(1))))/.\1($$(word 1,$$(EQ_SWAP_$(1))))/' \
+	  -e 's/\.\([XQ]\)(swapped_output)/.\1($$(word 2,$$(EQ_SWAP_$(1))))/' \
 	  $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v > $(EQ_DIR)/$(1)/bad/$(EQ_TOP_$(1)).v
 	! cmp -s $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v $(EQ_DIR)/$(1)/bad/$(EQ_TOP_$(1)).v
 	$(call eq_job,$(1),bad/$(EQ_TOP_$(1)).v,job_bad.yaml,bad)
