@@ -132,7 +132,7 @@ module aplite_cluster #(
   assign test_enable = scan_en || test_mode;
 
   logic                     issue_fire;
-  logic                     issue_load;
+  logic                     bundle_waiting;
   logic                     result_fire;
   logic [48*NUM_SLOTS+31:0] issue_bundle;
   logic [31:0]              cluster_op;
@@ -162,7 +162,7 @@ module aplite_cluster #(
     .blocks          (blocks),
     .capture_pending (capture_pending),
     .issue_fire      (issue_fire),
-    .issue_load      (issue_load),
+    .bundle_waiting  (bundle_waiting),
     .result_fire     (result_fire),
     .issue_bundle    (issue_bundle),
     .wait_fire       (wait_fire),
@@ -475,21 +475,21 @@ module aplite_cluster #(
 
   for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_port
     aplite_slot_port u_port (
-      .clk           (core_clk),
-      .rst_n_pin     (core_rst_n),
-      .rst_n_trunk   (core_trunk_n),
-      .test_mode     (test_mode),
-      .test_enable   (test_enable),
-      .slot_rst_n    (slot_rst_n[slot]),
-      .issue_fire    (issue_fire),
-      .issue_load    (issue_load),
-      .issue_word    (issue_bundle[48*slot +: 48]),
-      .load_next     (crossbar_next[slot]),
-      .load_data     (crossbar_data[64*slot +: 64]),
-      .slot_op_valid (slot_op_valid[slot]),
-      .slot_op_word  (slot_op_word[slot]),
-      .slot_ld_valid (slot_ld_valid[slot]),
-      .slot_ld_data  (slot_ld_data[slot])
+      .clk            (core_clk),
+      .rst_n_pin      (core_rst_n),
+      .rst_n_trunk    (core_trunk_n),
+      .test_mode      (test_mode),
+      .test_enable    (test_enable),
+      .slot_rst_n     (slot_rst_n[slot]),
+      .issue_fire     (issue_fire),
+      .bundle_waiting (bundle_waiting),
+      .issue_word     (issue_bundle[48*slot +: 48]),
+      .load_next      (crossbar_next[slot]),
+      .load_data      (crossbar_data[64*slot +: 64]),
+      .slot_op_valid  (slot_op_valid[slot]),
+      .slot_op_word   (slot_op_word[slot]),
+      .slot_ld_valid  (slot_ld_valid[slot]),
+      .slot_ld_data   (slot_ld_data[slot])
     );
   end
 

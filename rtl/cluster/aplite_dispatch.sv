@@ -18,7 +18,7 @@ module aplite_dispatch #(
   input  logic                      capture_pending,
 
   output logic                      issue_fire,
-  output logic                      issue_load,
+  output logic                      bundle_waiting,
   output logic                      result_fire,
   output logic [48*NUM_SLOTS+31:0]  issue_bundle,
   output logic                      wait_fire,
@@ -69,6 +69,7 @@ module aplite_dispatch #(
   logic [2:0]             queue_count;
   logic [2:0]             queue_count_next;
   logic                   queue_empty;
+  logic                   issue_load;
   logic                   queue_push;
   logic                   queue_pop;
   logic                   issue_valid;
@@ -139,13 +140,14 @@ module aplite_dispatch #(
   // issues in cycle t+2
   logic issue_clk;
 
-  assign issue_load = issue_free && (input_valid || !queue_empty);
+  assign bundle_waiting = input_valid || !queue_empty;
+  assign issue_load     = issue_free && bundle_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else if (issue_free) begin
-      issue_valid <= input_valid || !queue_empty;
+      issue_valid <= bundle_waiting;
     end
   end
 

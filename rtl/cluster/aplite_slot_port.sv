@@ -11,7 +11,7 @@ module aplite_slot_port (
   output logic        slot_rst_n,
 
   input  logic        issue_fire,
-  input  logic        issue_load,
+  input  logic        bundle_waiting,
   input  logic [47:0] issue_word,
   input  logic        load_next,
   input  logic [63:0] load_data,
@@ -39,8 +39,10 @@ module aplite_slot_port (
   // ---------------------------------------------------------------------------
 
   // Registered here from their sources across the band, a cycle ahead of the
-  // words they gate. The issue register loads a new bundle on the edge before
-  // op_enable is 1, and the load path's valid is one stage behind load_next.
+  // words they gate. The issue register loads a new bundle only on an edge
+  // at which a bundle waits for it, so op_enable is 1 in every cycle in which
+  // issue_word may have changed, without the stall logic behind the load.
+  // The load path's valid is one stage behind load_next.
   logic op_enable;
   logic load_enable;
   logic op_clk;
@@ -51,7 +53,7 @@ module aplite_slot_port (
       op_enable   <= 1'b0;
       load_enable <= 1'b0;
     end else begin
-      op_enable   <= issue_load;
+      op_enable   <= bundle_waiting;
       load_enable <= load_next;
     end
   end
