@@ -132,6 +132,8 @@ module aplite_cluster #(
   assign test_enable = scan_en || test_mode;
 
   logic                     issue_fire;
+  logic                     bundle_waiting;
+  logic                     result_fire;
   logic [48*NUM_SLOTS+31:0] issue_bundle;
   logic [31:0]              cluster_op;
   logic                     wait_fire;
@@ -160,6 +162,8 @@ module aplite_cluster #(
     .blocks          (blocks),
     .capture_pending (capture_pending),
     .issue_fire      (issue_fire),
+    .bundle_waiting  (bundle_waiting),
+    .result_fire     (result_fire),
     .issue_bundle    (issue_bundle),
     .wait_fire       (wait_fire),
     .capture_fire    (capture_fire),
@@ -177,7 +181,7 @@ module aplite_cluster #(
   logic [NUM_SLOTS-1:0]      load_read;
   logic [10*NUM_SLOTS-1:0]   load_address;
   logic [128*NUM_SLOTS-1:0]  generator_view;
-  logic [NUM_SLOTS-1:0]      generator_write;
+  logic [NUM_SLOTS-1:0]      generator_select;
   logic                      generator_set;
   logic [63:0]               access_data;
 
@@ -188,13 +192,14 @@ module aplite_cluster #(
     aplite_addr_gen u_generator (
       .clk              (core_clk),
       .rst_n            (generator_rst_n),
+      .test_enable      (test_enable),
       .load_fire        (issue_fire && issue_bundle[48*slot+47]),
       .load_set         (issue_bundle[48*slot+46]),
       .load_update      (issue_bundle[48*slot+44 +: 2]),
       .setptr_fire      (setptr_fire && cluster_op[SETPTR_BIT]),
       .setptr_set       (cluster_op[4]),
       .setptr_value     (cluster_op[14:5]),
-      .config_write     (generator_write[slot]),
+      .config_select    (generator_select[slot]),
       .config_set       (generator_set),
       .config_data      (access_data[50:0]),
       .sample_view      (generator_view[128*slot +: 64]),
@@ -219,6 +224,7 @@ module aplite_cluster #(
   aplite_cascade u_cascade (
     .clk             (core_clk),
     .rst_n           (cascade_rst_n),
+    .test_enable     (test_enable),
     .in_valid        (casc_in_valid),
     .in_data         (casc_in_data),
     .out_valid       (casc_out_valid),
@@ -247,6 +253,7 @@ module aplite_cluster #(
 
   logic [3:0]   bank_read;
   logic [31:0]  bank_row;
+  logic         ring_take;
   logic [255:0] bank_a_data;
   logic [255:0] bank_b_data;
   logic [3:0]   cascade_select;
@@ -257,7 +264,7 @@ module aplite_cluster #(
   logic [7:0]   port_row;
   logic         conflict_detect;
 
-  logic [NUM_SLOTS-1:0]    crossbar_valid;
+  logic [NUM_SLOTS-1:0]    crossbar_next;
   logic [64*NUM_SLOTS-1:0] crossbar_data;
 
   always_comb begin
@@ -272,27 +279,31 @@ module aplite_cluster #(
   ) u_load_path (
     .clk             (core_clk),
     .rst_n           (bank_rst_n),
+    .test_enable     (test_enable),
     .load_read       (load_read),
     .load_address    (load_address),
     .bank_read       (bank_read),
     .bank_row        (bank_row),
     .bank_data       (bank_a_data),
+    .cascade_next    (cascade_next),
     .cascade_write   (cascade_write),
     .cascade_bank    (cascade_bank),
     .cascade_row     (cascade_row),
     .cascade_data    (cascade_data),
+    .ring_take       (ring_take),
     .ring_write      (port_valid && port_write),
     .ring_bank       (port_bank),
     .ring_row        (port_row),
     .ring_data       (access_data),
     .conflict        (conflict_detect),
-    .slot_load_valid (crossbar_valid),
+    .slot_load_next  (crossbar_next),
     .slot_load_data  (crossbar_data)
   );
 
   aplite_bank u_bank0 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[0]),
     .a_row          (bank_row[7:0]),
     .a_data         (bank_a_data[63:0]),
@@ -309,6 +320,7 @@ module aplite_cluster #(
   aplite_bank u_bank1 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[1]),
     .a_row          (bank_row[15:8]),
     .a_data         (bank_a_data[127:64]),
@@ -325,6 +337,7 @@ module aplite_cluster #(
   aplite_bank u_bank2 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[2]),
     .a_row          (bank_row[23:16]),
     .a_data         (bank_a_data[191:128]),
@@ -341,6 +354,7 @@ module aplite_cluster #(
   aplite_bank u_bank3 (
     .clk            (core_clk),
     .rst_n          (bank_rst_n),
+    .test_enable    (test_enable),
     .a_read         (bank_read[3]),
     .a_row          (bank_row[31:24]),
     .a_data         (bank_a_data[255:192]),
@@ -396,12 +410,14 @@ module aplite_cluster #(
   ) u_config (
     .clk               (core_clk),
     .rst_n             (config_rst_n),
+    .test_enable       (test_enable),
     .request           (ring_request),
     .held_write        (held_write),
     .held_space        (held_space),
     .held_address      (held_address),
     .held_data         (held_data),
     .acknowledge       (core_acknowledge),
+    .access_take       (ring_take),
     .core_ready        (core_ready),
     .read_data         (core_read_data),
     .overrun           (overrun),
@@ -413,7 +429,7 @@ module aplite_cluster #(
     .sat_flag          (slot_sat_flag),
     .clear_overrun     (clear_overrun),
     .generator_view    (generator_view),
-    .generator_write   (generator_write),
+    .generator_select  (generator_select),
     .generator_set     (generator_set),
     .cascade_next      (cascade_next),
     .cascade_next_bank (cascade_next_bank),
@@ -438,6 +454,7 @@ module aplite_cluster #(
     .clk           (core_clk),
     .rst_n         (collector_rst_n),
     .test_enable   (test_enable),
+    .result_fire   (result_fire),
     .slot_valid    (slot_res_valid),
     .slot_data     (slot_res_data),
     .res_valid     (res_valid),
@@ -458,19 +475,21 @@ module aplite_cluster #(
 
   for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_port
     aplite_slot_port u_port (
-      .clk           (core_clk),
-      .rst_n_pin     (core_rst_n),
-      .rst_n_trunk   (core_trunk_n),
-      .test_mode     (test_mode),
-      .slot_rst_n    (slot_rst_n[slot]),
-      .issue_fire    (issue_fire),
-      .issue_word    (issue_bundle[48*slot +: 48]),
-      .load_valid    (crossbar_valid[slot]),
-      .load_data     (crossbar_data[64*slot +: 64]),
-      .slot_op_valid (slot_op_valid[slot]),
-      .slot_op_word  (slot_op_word[slot]),
-      .slot_ld_valid (slot_ld_valid[slot]),
-      .slot_ld_data  (slot_ld_data[slot])
+      .clk            (core_clk),
+      .rst_n_pin      (core_rst_n),
+      .rst_n_trunk    (core_trunk_n),
+      .test_mode      (test_mode),
+      .test_enable    (test_enable),
+      .slot_rst_n     (slot_rst_n[slot]),
+      .issue_fire     (issue_fire),
+      .bundle_waiting (bundle_waiting),
+      .issue_word     (issue_bundle[48*slot +: 48]),
+      .load_next      (crossbar_next[slot]),
+      .load_data      (crossbar_data[64*slot +: 64]),
+      .slot_op_valid  (slot_op_valid[slot]),
+      .slot_op_word   (slot_op_word[slot]),
+      .slot_ld_valid  (slot_ld_valid[slot]),
+      .slot_ld_data   (slot_ld_data[slot])
     );
   end
 

@@ -7,6 +7,7 @@ module aplite_config #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic                       request,
   input  logic                       held_write,
@@ -14,6 +15,7 @@ module aplite_config #(
   input  logic [15:0]                held_address,
   input  logic [63:0]                held_data,
   output logic                       acknowledge,
+  output logic                       access_take,
   output logic                       core_ready,
   output logic [63:0]                read_data,
 
@@ -27,7 +29,7 @@ module aplite_config #(
   output logic                       clear_overrun,
 
   input  logic [128*NUM_SLOTS-1:0]   generator_view,
-  output logic [NUM_SLOTS-1:0]       generator_write,
+  output logic [NUM_SLOTS-1:0]       generator_select,
   output logic                       generator_set,
 
   input  logic                       cascade_next,
@@ -82,7 +84,6 @@ module aplite_config #(
   logic          access_space;
   logic [15:0]   access_address;
   logic [1:0]    read_wait;
-  logic          access_take;
   logic          bank_grant;
   logic          register_access;
   logic          register_write;
@@ -99,13 +100,23 @@ module aplite_config #(
   assign bank_grant      = (access_state == ACCESS_EXECUTE) && access_space
                            && !(cascade_next && (cascade_next_bank == access_address[1:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Held access copy
+  logic take_clk;
+
+  aplite_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (access_take),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write   <= 1'b0;
       access_space   <= 1'b0;
       access_address <= 16'd0;
       access_data    <= 64'd0;
-    end else if (access_take) begin
+    end else begin
       access_write   <= held_write;
       access_space   <= held_space;
       access_address <= held_address;
@@ -195,8 +206,9 @@ module aplite_config #(
   assign clear_overrun        = clear_fire || clear_write_overrun;
 
   // Register writes act one cycle after the decode, from registered strobes,
-  // because the held word fans out to every generator register. Slots 0 to 3
-  // use STATUS bits 4 to 7, a fifth slot bit 3.
+  // because the held word fans out to every generator register; each
+  // generator registers its own strobe. Slots 0 to 3 use STATUS bits 4 to 7,
+  // a fifth slot bit 3.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_write_overrun    <= 1'b0;
@@ -275,13 +287,9 @@ module aplite_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      generator_write <= '0;
-    end else begin
-      for (int index = 0; index < NUM_SLOTS; index++) begin
-        generator_write[index] <= register_write && generator_region && (generator_index == 3'(index));
-      end
+  always_comb begin
+    for (int index = 0; index < NUM_SLOTS; index++) begin
+      generator_select[index] = register_write && generator_region && (generator_index == 3'(index));
     end
   end
 
@@ -303,10 +311,20 @@ module aplite_config #(
 
   // Crossing data register, so it has no reset. The ring node takes it only
   // after it has seen the acknowledge, and it is loaded before that rises.
-  always_ff @(posedge clk) begin
-    if ((access_state == ACCESS_READ) && (read_wait == 2'd2)) begin
-      read_data <= access_space ? port_read_data[64*access_address[1:0] +: 64] : register_word;
-    end
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = (access_state == ACCESS_READ) && (read_wait == 2'd2);
+
+  aplite_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= access_space ? port_read_data[64*access_address[1:0] +: 64] : register_word;
   end
 
 endmodule

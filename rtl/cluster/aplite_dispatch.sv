@@ -18,6 +18,8 @@ module aplite_dispatch #(
   input  logic                      capture_pending,
 
   output logic                      issue_fire,
+  output logic                      bundle_waiting,
+  output logic                      result_fire,
   output logic [48*NUM_SLOTS+31:0]  issue_bundle,
   output logic                      wait_fire,
   output logic                      capture_fire,
@@ -67,6 +69,7 @@ module aplite_dispatch #(
   logic [2:0]             queue_count;
   logic [2:0]             queue_count_next;
   logic                   queue_empty;
+  logic                   issue_load;
   logic                   queue_push;
   logic                   queue_pop;
   logic                   issue_valid;
@@ -135,16 +138,16 @@ module aplite_dispatch #(
 
   // Bundles bypass the empty queue, so a transfer at the end of cycle t
   // issues in cycle t+2
-  logic issue_load;
   logic issue_clk;
 
-  assign issue_load = issue_free && (input_valid || !queue_empty);
+  assign bundle_waiting = input_valid || !queue_empty;
+  assign issue_load     = issue_free && bundle_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else if (issue_free) begin
-      issue_valid <= input_valid || !queue_empty;
+      issue_valid <= bundle_waiting;
     end
   end
 
@@ -201,11 +204,13 @@ module aplite_dispatch #(
   // One credit per free row of the result FIFO, that is NUM_SLOTS free places.
   // A bundle with results takes a row at issue, and the row returns when its
   // last word has left for the output register.
+  assign result_fire = issue_fire && has_results;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 3'(RESULT_ROWS);
     end else begin
-      credits <= credits - {2'b00, issue_fire && has_results} + {2'b00, row_free};
+      credits <= credits - {2'b00, result_fire} + {2'b00, row_free};
     end
   end
 
