@@ -195,8 +195,9 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # Repairs on the sign-off parasitics aim past zero; limits keep a little
 # margin for the changed nets, which are routed again. At the 166 MHz grade
 # the configuration read mux came out 0.07 ns worse after the ECO's routing
-# than the ECO had estimated, so setup aims 0.10 ns past zero.
-export ECO_SETUP_MARGIN = 0.10
+# than the ECO had estimated, and sign-off keeps 0.10 ns of setup at 6.0 ns,
+# so setup aims 0.20 ns past zero.
+export ECO_SETUP_MARGIN = 0.20
 export ECO_HOLD_MARGIN  = 0.03
 export ECO_LIMIT_MARGIN = 5
 export ECO_DIODE_REACH  = 100

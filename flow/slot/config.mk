@@ -114,9 +114,9 @@ export VIEW_EDGE_DETAIL = 2
 # ------------------------------------------------------------------------------
 # Routed ECO
 # ------------------------------------------------------------------------------
-# Repairs on the sign-off parasitics aim just past zero; limits keep a little
-# margin for the changed nets, which are routed again.
-export ECO_SETUP_MARGIN = 0.05
+# Repairs on the sign-off parasitics aim past zero, as at the cluster; limits
+# keep a little margin for the changed nets, which are routed again.
+export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN  = 0.03
 export ECO_LIMIT_MARGIN = 5
 # Hold is repaired in the flow's merged mode alone: it leaves scan_en and
