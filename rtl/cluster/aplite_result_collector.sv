@@ -35,28 +35,23 @@ module aplite_result_collector #(
   // The words arrive only in the cycles that the issue of their bundles
   // foretells, and a slot's word holds between its results, so the word
   // register loads only then and holds what an every-cycle load would. The
-  // enable is timed from the issue here, beside the gate, because the slots'
-  // valid bits arrive too late across the band.
-  logic [RESULT_DELAY-1:0] result_expect;
-  logic                    capture_enable;
-  logic                    capture_clk;
+  // enable is timed from the issue here, because the slots' valid bits arrive
+  // too late across the band. Each slot's word has its own gate and enable
+  // register, which stand beside that slot's 64 registers: one gate for all
+  // four words gave a branch across the whole band, which the tree could not
+  // balance with the rest.
+  logic [RESULT_DELAY-2:0] result_expect;
+  logic [NUM_SLOTS-1:0]    capture_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_expect <= '0;
+      result_expect  <= '0;
+      capture_enable <= '0;
     end else begin
-      result_expect <= {result_expect[RESULT_DELAY-2:0], result_fire};
+      result_expect  <= {result_expect[RESULT_DELAY-3:0], result_fire};
+      capture_enable <= {NUM_SLOTS{result_expect[RESULT_DELAY-2]}};
     end
   end
-
-  assign capture_enable = result_expect[RESULT_DELAY-1];
-
-  aplite_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture_enable),
-    .test_enable (test_enable),
-    .gated_clk   (capture_clk)
-  );
 
   // All words of one bundle leave the slots in the same cycle
   logic [NUM_SLOTS-1:0]    capture_valid;
@@ -70,12 +65,26 @@ module aplite_result_collector #(
     end
   end
 
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_data <= '0;
-    end else begin
-      capture_data <= slot_data;
+  for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_capture
+    logic        capture_clk;
+    logic [63:0] word;
+
+    aplite_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_enable[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= slot_data[64*slot +: 64];
+      end
     end
+
+    assign capture_data[64*slot +: 64] = word;
   end
 
   // ---------------------------------------------------------------------------
