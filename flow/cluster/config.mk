@@ -161,6 +161,8 @@ export SRAM_CLOCK_PUSH_WEIGHT = 4
 # Routing and finishing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl
+# Global routing repairs only hold misses beyond this (pre_grt_cluster.tcl)
+export GRT_HOLD_SLACK_MARGIN = -0.5
 export ROUTE_ADJUSTMENT     = Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export SLOT_DIODE_CELL      = sg13g2_antennanp
 # Slot inputs driven from farther away get a buffer at the pin

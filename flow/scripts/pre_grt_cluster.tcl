@@ -3,6 +3,17 @@
 # ------------------------------------------------------------------------------
 source $::env(FLOW_SCRIPTS)/route_adjust.tcl
 
+# Hold margin of this stage's repair
+# The global routes' estimate put the clock gates' branches up to 0.47 ns
+# later at the fast corner than the routed layout has them (the collector's
+# capture branch 0.95 ns against 0.51 ns), so its hold repair added 2,283
+# buffers where sign-off then read 0.58 to 0.86 ns of hold slack. Hold is
+# repaired after the clock tree and in the routed ECO on the sign-off
+# parasitics; here only misses beyond GRT_HOLD_SLACK_MARGIN are mended.
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+}
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
