@@ -410,7 +410,6 @@ module aplite_cluster #(
   ) u_config (
     .clk               (core_clk),
     .rst_n             (config_rst_n),
-    .test_enable       (test_enable),
     .request           (ring_request),
     .held_write        (held_write),
     .held_space        (held_space),

@@ -7,7 +7,6 @@ module aplite_config #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_enable,
 
   input  logic                       request,
   input  logic                       held_write,
@@ -100,23 +99,13 @@ module aplite_config #(
   assign bank_grant      = (access_state == ACCESS_EXECUTE) && access_space
                            && !(cascade_next && (cascade_next_bank == access_address[1:0]));
 
-  // Held access copy
-  logic take_clk;
-
-  aplite_clock_gate u_take_gate (
-    .clk         (clk),
-    .enable      (access_take),
-    .test_enable (test_enable),
-    .gated_clk   (take_clk)
-  );
-
-  always_ff @(posedge take_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write   <= 1'b0;
       access_space   <= 1'b0;
       access_address <= 16'd0;
       access_data    <= 64'd0;
-    end else begin
+    end else if (access_take) begin
       access_write   <= held_write;
       access_space   <= held_space;
       access_address <= held_address;
@@ -311,20 +300,10 @@ module aplite_config #(
 
   // Crossing data register, so it has no reset. The ring node takes it only
   // after it has seen the acknowledge, and it is loaded before that rises.
-  logic read_enable;
-  logic read_clk;
-
-  assign read_enable = (access_state == ACCESS_READ) && (read_wait == 2'd2);
-
-  aplite_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_enable),
-    .test_enable (test_enable),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= access_space ? port_read_data[64*access_address[1:0] +: 64] : register_word;
+  always_ff @(posedge clk) begin
+    if ((access_state == ACCESS_READ) && (read_wait == 2'd2)) begin
+      read_data <= access_space ? port_read_data[64*access_address[1:0] +: 64] : register_word;
+    end
   end
 
 endmodule
