@@ -54,10 +54,13 @@ global_route -start_incremental
 repair_design -cap_margin $::env(ECO_LIMIT_MARGIN) -slew_margin $::env(ECO_LIMIT_MARGIN)
 read_level_mode func
 eco_report "in func, before setup repair"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+# No cell is made smaller: on the estimate of rerouted nets the setup
+# repair took the cascade input's second buffer from buf_4 to buf_2, and
+# sign-off then read that port path 0.25 ns worse.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_size_down
 read_level_mode merged
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_hold_other_modes $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
+repair_hold_other_modes $::env(ECO_HOLD_MARGIN) -skip_size_down
 
 # A repair can put a new net between a slot pin and its diode (at the
 # cluster, slot_diodes.tcl): each place without a diode within

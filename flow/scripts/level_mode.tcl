@@ -29,12 +29,12 @@ proc read_level_mode {mode} {
 
 # Hold repair in each mode of LEVEL_HOLD_MODES after the first (the flow's
 # merged mode, which the caller has repaired already), then merged again
-proc repair_hold_other_modes {margin} {
+proc repair_hold_other_modes {margin args} {
   foreach mode [lrange $::env(LEVEL_HOLD_MODES) 1 end] {
     read_level_mode $mode
     utl::info FLW 987 "hold repair in $mode, margin $margin ns"
     report_worst_slack -min -digits 3
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$args
     report_worst_slack -min -digits 3
   }
   read_level_mode [lindex $::env(LEVEL_HOLD_MODES) 0]
