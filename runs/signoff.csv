@@ -3,36 +3,36 @@ aplite_cluster,bench_cycles,9711
 aplite_cluster,bench_fir_cycles_per_output,64
 aplite_cluster,bench_fir_end_ns,63343.7
 aplite_cluster,bench_fir_start_ns,47707.3
-aplite_cluster,cell_area_um2,538890
+aplite_cluster,cell_area_um2,541602
 aplite_cluster,core_area_um2,4.49144e+06
 aplite_cluster,die_area_um2,4.5007e+06
-aplite_cluster,excepted_endpoints,10904
+aplite_cluster,excepted_endpoints,10970
 aplite_cluster,exceptions,18
-aplite_cluster,hold_slack_ns,0.091709
+aplite_cluster,hold_slack_ns,0.098866
 aplite_cluster,max_delays_ns,52.666
 aplite_cluster,period_ns,6.666
-aplite_cluster,power_mw,129.605
-aplite_cluster,setup_slack_ns,0.826894
-aplite_cluster,synth_cells,16912
-aplite_cluster,timed_endpoints,50069
-aplite_cluster,wire_length_um,3.74853e+06
+aplite_cluster,power_mw,112.868
+aplite_cluster,setup_slack_ns,0.817808
+aplite_cluster,synth_cells,15948
+aplite_cluster,timed_endpoints,50468
+aplite_cluster,wire_length_um,3.67369e+06
 aplite_cluster_166,bench_cycles,10514
 aplite_cluster_166,bench_fir_cycles_per_output,64
 aplite_cluster_166,bench_fir_end_ns,61779
 aplite_cluster_166,bench_fir_start_ns,47707.3
-aplite_cluster_166,cell_area_um2,538890
+aplite_cluster_166,cell_area_um2,541602
 aplite_cluster_166,core_area_um2,4.49144e+06
 aplite_cluster_166,die_area_um2,4.5007e+06
-aplite_cluster_166,excepted_endpoints,10904
+aplite_cluster_166,excepted_endpoints,10970
 aplite_cluster_166,exceptions,18
-aplite_cluster_166,hold_slack_ns,0.091709
+aplite_cluster_166,hold_slack_ns,0.098866
 aplite_cluster_166,max_delays_ns,51.4
 aplite_cluster_166,period_ns,6
-aplite_cluster_166,power_mw,143.936
-aplite_cluster_166,setup_slack_ns,0.160894
-aplite_cluster_166,synth_cells,16912
-aplite_cluster_166,timed_endpoints,50069
-aplite_cluster_166,wire_length_um,3.74853e+06
+aplite_cluster_166,power_mw,125.333
+aplite_cluster_166,setup_slack_ns,0.148055
+aplite_cluster_166,synth_cells,15948
+aplite_cluster_166,timed_endpoints,50468
+aplite_cluster_166,wire_length_um,3.67369e+06
 aplite_slot,bench_cycles,9711
 aplite_slot,bench_fir_cycles_per_output,64
 aplite_slot,bench_fir_end_ns,63343.7
