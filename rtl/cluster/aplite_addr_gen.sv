@@ -98,9 +98,12 @@ module aplite_addr_gen (
     logic [9:0]  set_stride;
     logic [9:0]  set_advance;
 
+    // The gate also opens while the unit is in reset: a simulator applies
+    // the asynchronous reset of these registers only on an edge, and with
+    // the gate shut from power-up they kept their start state.
     aplite_clock_gate u_gate (
       .clk         (clk),
-      .enable      (config_enable[set]),
+      .enable      (config_enable[set] | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (set_clk)
     );
