@@ -76,12 +76,10 @@ module aplite_result_collector #(
       .gated_clk   (capture_clk)
     );
 
-    always_ff @(posedge capture_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= slot_data[64*slot +: 64];
-      end
+    // No reset: a word is read only after its capture, and the reset tree
+    // to these registers beside the four slots missed recovery at 6.0 ns
+    always_ff @(posedge capture_clk) begin
+      word <= slot_data[64*slot +: 64];
     end
 
     assign capture_data[64*slot +: 64] = word;
