@@ -81,7 +81,9 @@ $(BENCH_CHECKS): bench-check-%:
 	  > $(BUILD)/ci/$*-bench.log 2>&1; status=$$?; cat $(BUILD)/ci/$*-bench.log; exit $$status
 
 # The flow at full size to GDS: the slot first, its views, then the cluster
-# and its routed ECO, with the slack reports of the three modes
+# and two rounds of its routed ECO, with the slack reports of the three
+# modes. The second round repairs on the extraction of the first one's
+# rerouted nets, which the first could only estimate.
 flow-checks:
 	$(MAKE) synth-slot
 	$(MAKE) layout-slot
@@ -91,6 +93,7 @@ flow-checks:
 	$(MAKE) views-slot
 	$(MAKE) synth-cluster
 	$(MAKE) layout-cluster
+	$(MAKE) eco-cluster
 	$(MAKE) eco-cluster
 	$(MAKE) report-cluster REPORT_MODE=func
 	$(MAKE) report-cluster REPORT_MODE=shift
