@@ -3,10 +3,10 @@ aplite_cluster,bench_cycles,9711
 aplite_cluster,bench_fir_cycles_per_output,64
 aplite_cluster,bench_fir_end_ns,63343.7
 aplite_cluster,bench_fir_start_ns,47707.3
-aplite_cluster,cell_area_um2,541602
+aplite_cluster,cell_area_um2,518808
 aplite_cluster,core_area_um2,4.49144e+06
 aplite_cluster,die_area_um2,4.5007e+06
-aplite_cluster,excepted_endpoints,10970
+aplite_cluster,excepted_endpoints,10474
 aplite_cluster,exceptions,18
 aplite_cluster,hold_slack_ns,0.098866
 aplite_cluster,max_delays_ns,52.666
@@ -20,10 +20,10 @@ aplite_cluster_166,bench_cycles,10514
 aplite_cluster_166,bench_fir_cycles_per_output,64
 aplite_cluster_166,bench_fir_end_ns,61779
 aplite_cluster_166,bench_fir_start_ns,47707.3
-aplite_cluster_166,cell_area_um2,541602
+aplite_cluster_166,cell_area_um2,518808
 aplite_cluster_166,core_area_um2,4.49144e+06
 aplite_cluster_166,die_area_um2,4.5007e+06
-aplite_cluster_166,excepted_endpoints,10970
+aplite_cluster_166,excepted_endpoints,10474
 aplite_cluster_166,exceptions,18
 aplite_cluster_166,hold_slack_ns,0.098866
 aplite_cluster_166,max_delays_ns,51.4
