@@ -527,10 +527,55 @@ run.
      - 0
      - 
 
+   * - release-1.4
+     - ``cb4f38c``
+     - slot
+     - whole sign-off, 150 MHz, three modes, PASS
+     - +1.100
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - release-1.4
+     - ``cb4f38c``
+     - slot
+     - whole sign-off, 166 MHz, three modes, PASS
+     - +0.434
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - release-1.4
+     - ``cb4f38c``
+     - cluster
+     - whole sign-off, 150 MHz, three modes, PASS (after the record renewal)
+     - +0.785
+     - 0.000
+     - +0.103
+     - 292
+     - 0
+     - 518,808
+
+   * - release-1.4
+     - ``cb4f38c``
+     - cluster
+     - whole sign-off, 166 MHz, three modes, PASS (after the record renewal)
+     - +0.119
+     - 0.000
+     - +0.103
+     - 292
+     - 0
+     - 518,808
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
 
 Records: ``first_placement.rst``, ``placement_repair.rst``,
 ``routing_first_pass.rst``, ``closure_frozen_outline.rst``,
-``test_top_closure.rst``, ``release_1_2.rst``.
+``test_top_closure.rst``, ``release_1_2.rst``, ``power_1_4.rst``,
+``release_1_4.rst``.
