@@ -20,9 +20,11 @@ after the first review, rows F5 to F8 from the first routed sign-off runs
 of the cluster, rows F9 to F12 from the plan's changes at RTL freeze,
 worked through the same cases, rows F13 and F14 from the routed runs on
 the frozen outline, rows F15 to F17 from reading release 1.1 as a
-hand-off, and rows G1 to G3 from the review of the 166 MHz grade's plan
+hand-off, rows G1 to G3 from the review of the 166 MHz grade's plan
 (plan, Section 11.3) against its budgets and at its limits and mode
-changes.
+changes, and rows P1 to P7 from the review of the power recovery's plan
+(plan, Section 11.4) against the budgets and at limits and mode changes,
+with the release 1.3 figures.
 
 2. Findings
 ===========
@@ -435,3 +437,109 @@ rule would be missed.
        as the period fell; the cascade input at ``u_north`` missed by
        0.519 ns.
      - The listing of ``runs/grade_166/`` (step 2 of ``runs/grade_166.rst``).
+   * - P1
+     - The ALU, shifter and shuffle read the operand registers ``s2_a``
+       and ``s2_b`` behind the multiplier's gate, so holding the registers
+       on MAC bundles stops the FIR, and a second operand set (about
+       8,100 um2) takes the slot from 67.65% to 69.0% against the 68.5% of
+       its utilization check.
+     - serious
+     - Isolation by AND gates from registered selects (``s2_alu_write``,
+       and a new ``s2_a_used``), off the multiplier's inputs, was built and
+       measured: it keeps the bench and mutants, and with the ALU and
+       readout fields behind their own gates it gains 0.69 mW a slot.
+       Every such netlist, isolation alone included, routed at 69.00 to
+       69.10% in the slot, because the clock tree builder clustered the
+       changed netlist differently (clock wire 117 to 127 mm against
+       77.6 mm, 190 more tree cells). The slot stays release 1.3's, and the
+       budget is met at the top (``runs/power_1_4.rst``, step 3).
+     - ``make utilization-slot`` on the trial layouts; the slot's whole
+       sign-off runs of the release.
+   * - P2
+     - The kit has no flip-flop with an enable, so a register hold is a
+       multiplexer a bit: on the four 64-bit transport registers 4,645 um2
+       against about 3,800 um2 left in the top, and +0.167 ns on the path
+       from the bank output into the transport register at 6.0 ns.
+     - serious
+     - Every new hold is a clock gate on its register group, whose
+       registers load on every gated edge, with no logic in the data path.
+       Groups that were multiplexer holds lost their multiplexers: top
+       synthesis came down by about 1,100 cells.
+     - ``make utilization-cluster``; sign-off ``slack`` at 6.0 ns
+       (``aplite_cluster_166``).
+   * - P3
+     - A gate at the root of its group's branch sees the clock earlier than
+       its registers by its own delay (0.47 to 0.97 ns at slow for 65 to
+       180 fF). The cascade's north stage could only be gated by
+       ``casc_in_valid``, which arrives with the 3.3 ns budget, and the
+       transport registers' enable would travel 1.5 mm.
+     - serious
+     - The port stages stay ungated (cascade in and out, west operation
+       input, east result output). A distant group's enable is computed a
+       cycle early and registered beside its gate (load path, bank outputs,
+       transport registers, generator settings, collector capture, one gate
+       a slot's word). The configuration unit's read word was gated and
+       then returned to an every-cycle load, since its gated branch came
+       0.27 ns before the select register's and the read mux missed setup
+       at 6.0 ns by 0.215 ns.
+     - Sign-off ``slack`` (clock gating checks among the setup and hold
+       checks) at 6.0 ns and the family listing of ``runs/power_1_4.rst``.
+   * - P4
+     - Removing buffers by timing alone removes those that hold slew and
+       capacitance on long nets and the slot-input buffers of the antenna
+       fix; the routed ECO's estimate ran 0.07 ns optimistic on rerouted
+       nets, and the slot's ECO aimed at 0.05 ns.
+     - serious
+     - No buffer is removed and no cell is downsized for power: the ECO's
+       power recovery, tried on the release 1.3 layout at a 0.17 ns aim,
+       resized 1,447 cells for 0.5% of the top's power, which is not worth
+       the rerouting. The ECO aims setup at 0.20 ns at the cluster and
+       0.10 ns at the slot (whose flow runs no routed ECO), and weighs area
+       less against slack, since its repair had stopped 0.15 ns short on a
+       cascade port buffer.
+     - Sign-off ``electrical``, ``antenna`` and ``slack`` of both levels at
+       both grades; the setup goals of ``aplite_slot_166`` and
+       ``aplite_cluster_166``.
+   * - P5
+     - Each macro port is already enabled only in a cycle that uses it.
+       The macros were estimated at about 10.2 mW over the FIR window, so
+       13.0 mW had to come from the other 119 mW.
+     - minor
+     - The breakdown measures the SRAMs at 4.86 mW (5,152 reads and 767
+       port-B accesses, 12.8 pJ an access as the command reads the kit's
+       view), 3.8% of the cluster; the rest carries the saving.
+     - ``scripts/power_breakdown.py`` on the release 1.3 run
+       (``runs/power/``), with its bad-input cases in
+       ``make check-negative-power``.
+   * - P6
+     - A tree change moves the SRAM clock lead (0.787 to 1.098 ns): at
+       6.0 ns it can fall by only 0.08 ns or rise by 0.15 ns before the
+       0.10 ns margin goes, and two fast-corner hold endpoints had +0.092
+       and +0.095 ns.
+     - minor
+     - Each tree is judged by the SRAM lead, fast-corner hold and the port
+       registers' arrival against the mean, not by skew alone. The gated
+       branches came later at global routing than once routed, so that
+       stage repairs only hold misses beyond -0.5 ns, and the routed ECO
+       repairs the rest on sign-off parasitics in two rounds. The
+       collector's capture words lost their reset, which reached them
+       beside the four slots and missed recovery on one layout.
+     - ``make flat-clock``; sign-off ``clocks`` and ``slack`` at both
+       corners.
+   * - P7
+     - New enables on registers that load every cycle are compared with
+       release 1.3 by no equivalence check, and a gated output register
+       changes the port's value on invalid cycles, so a mutant that holds
+       its enable open survives.
+     - minor
+     - New enables are named as such (``capture_enable``,
+       ``a_capture_enable`` and so on) and rest on the locked bench;
+       registers that drive output ports stay ungated. The cascade's
+       output word now holds its last valid word while
+       ``casc_out_valid`` is 0, a value that the interface leaves
+       unspecified (interface, Section 2.4). Each netlist is proved against
+       its own RTL. The generators' setting gates also open in reset, since
+       from a random start state a simulator left those registers unreset
+       behind a shut gate and two gate-level runs failed.
+     - Sign-off ``bench``, ``mutants``, ``gatesim`` and ``equiv`` of both
+       levels.

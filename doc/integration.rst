@@ -188,7 +188,11 @@ Table 3 gives the reset requirements from the interface (Section 8).
 The two resets may be asserted and released in any order, and either may be
 used alone while the other domain runs. The cascade keeps forwarding through a
 core reset, so one cluster of a column can be reset without interrupting the
-clusters south of it. The cascade stages have no reset. The chip must drive
+clusters south of it. The cascade stages have no reset. From release 1.4 the
+middle stage loads only with a valid word, so ``casc_out_data`` holds the
+last valid word while ``casc_out_valid`` is 0, and is unknown from power-up
+until the first valid word has passed; only valid words carry meaning
+(interface, Section 2.4). The chip must drive
 ``casc_in_valid`` of the northmost cluster to a known value (0 when idle) from
 power-up with ``core_clk`` running, and the valid bits of a column are known
 three cycles per cluster later. Bank contents survive a core reset and are
@@ -493,15 +497,38 @@ the plan's 0.8 ns at setup is kept. The chip's own balance between the
 clusters of a column is to stay within those figures, less its own
 uncertainty.
 
-Power at the FIR workload of the bench (sign-off ``power``, typical corner,
-slots included, each slot at its own run's figure) is 129.6 mW at 150 MHz
-and 143.9 mW at 166 MHz for the cluster, of which each slot takes 19.2 mW
-and 21.3 mW.
+Table 11 gives the power at the FIR workload of the bench (sign-off
+``power``, slots included, each slot at its own run's figure). The figure
+is that of the typical corner (1.20 V, 25 C), with activity from a
+simulation without cell delays, so glitches are left out; leakage is a few
+microwatts, and the figure scales with the clock. The SRAMs' share is
+fixed by the workload's accesses.
+
+.. table:: Table 11. Power at the FIR workload, release 1.4
+
+   ==============================  ==========  ==========
+   Item                            150 MHz     166 MHz
+   ==============================  ==========  ==========
+   Cluster, slots included         111.1 mW      123.3 mW
+   Budget                          116.6 mW    129.5 mW
+   Each slot                       19.1 mW      21.3 mW
+   The top's own cells             29.7 mW      32.9 mW
+   Eight SRAMs                     4.9 mW      5.4 mW
+   ==============================  ==========  ==========
+
+Release 1.3 took 129.6 and 143.9 mW; the top's clock gates make the
+difference (plan, Section 11.4).
 
 12. Open items
 ==============
 
 These items are open on the layouts of the release run:
+
+* The test top's ``make pair-compare`` finds the clock at the clusters'
+  registers 55.2 and 56.4 ps later at the slow corner than the constraints
+  take from the views, against 50 ps; a chip that budgets from the views
+  gets that much less margin at setup on the cluster's input paths and
+  that much more at hold.
 
 * The test top's LVS is the sign-off command's lvs check, with the cluster
   taken as right from its own whole run (Section 10). The kit's LVS deck did
@@ -523,11 +550,13 @@ These items are open on the layouts of the release run:
 ==========
 
 Both levels are laid out on the outline of Section 1, and the release run
-(README) of release 1.3 gives SIGNOFF PASS at slot and cluster level in both
-speed grades, 150 MHz and 166 MHz, on one layout, in the modes func, shift
-and capture, with the test top's sign-off run (three items open under
-``tool:`` rows, Section 10) and own checks passing at both grades in the
-same run. The pin offsets of Section 4 are those that the floorplan check
+(README) of release 1.4 gives SIGNOFF PASS at slot and cluster level in both speed grades, 150 MHz
+and 166 MHz, on one layout, in the modes func, shift and capture, with the
+test top's sign-off run (three items open under ``tool:`` rows, Section 10)
+and own checks not ended at the stop; the test top's ``make pair-compare``
+fails its clock arrival item (55 to 56 ps against 50 ps, Section 12). Release 1.4 keeps
+the pins, abstract and port behaviour of release 1.3, apart from the
+cascade output's value on invalid cycles (Section 8). The pin offsets of Section 4 are those that the floorplan check
 reads from the placed cluster. The measured figures of these notes come
 from the layouts of that run. Every other figure is a target or an estimate
 from the plan.

@@ -100,9 +100,9 @@ handshake. A word offered at ``casc_in`` with ``casc_in_valid`` = 1 in cycle
 ``c`` appears at ``casc_out`` with ``casc_out_valid`` = 1 in cycle ``c+3``,
 unchanged. Every valid word is forwarded, whatever the state of the core
 reset (Section 8). While ``casc_out_valid`` is 0, the value of
-``casc_out_data`` is not specified. A word holds two complex samples: sample ``2w`` in bits
-31:0 and sample ``2w+1`` in bits 63:32, each with I in the low 16 bits and Q
-in the high 16 bits.
+``casc_out_data`` is not specified. A word holds two complex samples:
+sample ``2w`` in bits 31:0 and sample ``2w+1`` in bits 63:32, each with I
+in the low 16 bits and Q in the high 16 bits.
 
 2.5 Configuration ring
 ----------------------

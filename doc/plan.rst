@@ -683,8 +683,9 @@ outline was fixed (Section 7.2.1).
    =====================  ==================  ==================  ==================================
    Item                   Slot                Top                 Source
    =====================  ==================  ==================  ==================================
-   Cells                  22,528              16,842              synthesis (``make synth-slot``,
-                                                                  ``make synth-cluster``)
+   Cells                  22,374              15,950              synthesis (``make synth-slot``,
+                                                                  ``make synth-cluster``),
+                                                                  release 1.4
    Cells, estimate        about 26,000        about 24,000        requirements
    Cell ceiling           52,000              48,000              specification
    Routed cell area       0.407 mm²           0.528 mm²           routed layouts of commit
@@ -698,12 +699,14 @@ outline was fixed (Section 7.2.1).
    Static IR drop         1.5%                1.5%                specification, 3% together
    =====================  ==================  ==================  ==================================
 
-The cluster comes to 4 x 22,528 + 16,842 = 106,954 cells at synthesis,
-against about 128,000 (4 x 26,000 + 24,000) in the requirements' estimates.
+The cluster comes to 4 x 22,374 + 15,950 = 105,446 cells at synthesis
+(release 1.4, at the 166 MHz constraints), against about 128,000
+(4 x 26,000 + 24,000) in the requirements' estimates. At RTL freeze it
+came to 4 x 22,528 + 16,842 = 106,954 cells.
 It holds 2.16 mm² of routed cells and 0.77 mm² of SRAM on a 4.50 mm² die. The
-design is neither padded nor cut toward the estimate. The registered word
-select of the configuration read, added after RTL freeze, brings the top to
-16,880 cells at synthesis.
+design is neither padded nor cut toward the estimate. The top's clock
+gates of release 1.4 took out the multiplexers of the registers that they
+hold, about 1,000 cells.
 
 ``NUM_SLOTS`` stays at 4. The specification gives the load of slot ``k`` its
 own address generator ``k`` ("Aplite-DSP cluster: interface", Sections 5.4
@@ -714,8 +717,8 @@ one in each bank. A fifth slot's sample load would fall four words after
 slot 0's, in the same bank one row further on, on every sample load of the
 FIR, and the address crossbar would give it slot 0's row and set the
 ``conflict`` flag (Section 3.3). Five slots would come nearer to 128,000
-cells (5 x 22,528 + 16,842 = 129,482) but could not run the workload that
-sizes the design, and three slots (84,426 cells) would fall further from it.
+cells (5 x 22,374 + 15,950 = 127,820) but could not run the workload that
+sizes the design, and three slots (83,072 cells) would fall further from it.
 
 11.2 Port budgets
 -----------------
@@ -813,6 +816,99 @@ and ``signoff/aplite_cluster_166.toml`` at 166 MHz, each including its
 grade's limits. The RTL, the testbench and the bench's cycle counts are the
 same in both grades; the bench runs with the core clock at 6.0 ns in the
 166 MHz configurations.
+
+11.4 Power at the workload
+--------------------------
+
+The power budget of the cluster at the FIR workload is 116.6 mW at
+150 MHz and 129.5 mW at 166 MHz, 10% below release 1.3, on the outline,
+pins, abstract, testbench and timing margins of release 1.3: setup at
+6.0 ns at least +0.10 ns at each level and hold positive in every mode
+and corner. Power is that of the sign-off command's ``power`` check (the
+final netlist with its typical-corner parasitics, the activity of the
+locked testbench's FIR window, each slot counted at its own run's
+figure). Leakage is a few microwatts, so the figure is dynamic and scales
+with the clock.
+
+Table 12b gives the breakdown at 150 MHz of release 1.3 and of the
+release run of release 1.4 (commit ``cb4f38c``), from
+``scripts/power_breakdown.py`` (``runs/power_1_4.rst``). The top's
+registers and the clock tree that drives them were most of the top's own
+power, and 1,318 of the top's registers were clocked every cycle without
+changing in the window. Release 1.4 measures 111.1 mW at 150 MHz and
+123.3 mW at 166 MHz for the cluster, 14.3% below release 1.3 at both
+grades; the slot is unchanged.
+
+.. table:: Table 12b. Power at the workload by group, 150 MHz, mW
+
+   =================================  ===========  ===========  ===========
+   Group                              Top, 1.3     Top, 1.4     Slot
+   =================================  ===========  ===========  ===========
+   Clock tree cells                   4.878        2.315        0.991
+   Clock tree wire and cell inputs    4.165        3.286        1.515
+   Register clock pins                2.150        1.205        0.661
+   Clock gates                        0.034        0.144        0.117
+   Registers                          25.787       15.266       10.170
+   Combinational logic                2.907        2.551        4.565
+   Repair and hold buffers            7.335        4.221        1.116
+   Port buffers                       0.650        0.672        0.074
+   SRAMs                              4.862        4.862        0.000
+   Level's own total                  52.768       34.522       19.209
+   =================================  ===========  ===========  ===========
+
+The saving comes from clock gates at the top. Every hold is a gate on its
+register group, the existing wrapper with the test enable driven as the
+other gates', and the group's registers load on every gated edge, so no
+multiplexer stands in a data path. The gate sits at the root of its
+group's branch and sees the clock earlier than the registers, so a
+distant group's enable is computed a cycle early and registered beside
+the gate. Table 12c lists the groups.
+
+.. table:: Table 12c. Gated register groups of the top
+
+   ==========================================  =========  ==========================================
+   Group                                       Registers  Enable
+   ==========================================  =========  ==========================================
+   Cascade write word, row and bank            74         accepted sample, two local registers
+   Cascade middle stage                        64         north stage's valid
+   Load path cascade and ring stages           256        registered from the accept, a stage apart
+   Bank output registers, ports A and B        512        registered read of the macro port
+   Slot transport words (``ld_data``)          256        registered load valid of the port
+   Slot operation words                        192        registered ``bundle_waiting``
+   Generator settings, per pointer set         328        registered ring write strobe
+   Collector capture, one gate a slot          256        issue plus ten cycles, a register a slot
+   ==========================================  =========  ==========================================
+
+The port stages stay ungated: the cascade's north and south stages, the
+west operation input and the east result output. The configuration
+unit's access and read words were gated and returned to an every-cycle
+load, because the read word's gated branch came 0.27 ns before its select
+register and the read mux missed setup at 6.0 ns. The generators'
+``pointer`` and ``origin`` registers load on the issue in the same cycle
+with 0.3 to 0.5 ns to spare at 6.0 ns, which a gate's lead would take, so
+they keep their multiplexers. The cascade's output word now holds its
+last valid word while ``casc_out_valid`` is 0 (interface, Section 2.4).
+
+The slot is that of release 1.3. Isolating its ALU, shifter and shuffle
+from the operand registers, by AND gates opened from registered selects
+and off the multiplier's inputs, gained 0.69 mW a slot together with
+gates on the ALU and readout fields. Every such netlist, isolation alone
+included, routed at 69.0 to 69.1% against the slot's 68.5%, because the
+clock tree builder clustered the changed netlist's registers differently
+(clock wire 117 to 127 mm against 77.6 mm). The SRAMs take 4.9 mW, 12.8 pJ
+an access, and are fixed by the workload. Downsizing after the routed ECO
+gained 0.5% of the top on the release 1.3 layout and is not used.
+
+The gated branches change the layout flow in three places. Global
+routing's estimate put the gated branches up to 0.47 ns later at the fast
+corner than the routed layout has them, so that stage repairs only hold
+misses beyond -0.5 ns, and hold is repaired after the clock tree and in
+the routed ECO. The routed ECO sizes cells up only, and runs two rounds,
+the second on the extraction of the nets that the first rerouted. The
+collector's capture words, read only after a capture, have no reset, so
+that the collector's reset tree does not reach the four slot corners.
+The generators' setting gates also open while their unit is in reset, so
+that a simulation from any start state takes the reset values.
 
 12. References
 ==============
