@@ -26,33 +26,41 @@ the test top, magenta frames are the two abutted clusters.
 
 ## Status
 
-Release 1.3 is commit `959e4fb`: the 166 MHz speed grade, a drop-in part on
-the outline, pins and abstract of release 1.2, with the 150 MHz grade signed
-off on the same layout. Its release run (`make signoff` from a clean
-checkout, 79 minutes on 15 cores) gives **SIGNOFF PASS for `aplite_slot`,
-`aplite_cluster`, `aplite_slot_166` and `aplite_cluster_166`** in the modes
-func, shift and capture: 29 checks at each slot and 31 at each cluster,
-each whole run in `runs/signoff/`. In the same run the project's own checks
-pass, and the test top's sign-off run and own checks pass at both grades
-(`runs/pair_signoff.txt`, `runs/pair_signoff_166.txt`): 17 checks of the
-sign-off command pass and three items stay open under `tool:` rows of
-`signoff/pending`, as in release 1.2, for which own checks stand in.
-`make handoff` wrote 33 files, the constraints of each grade and mode
-among them, with `MANIFEST.txt` naming each file's grade.
+Release 1.4 is commit `cb4f38c` (its sign-off record renewed in `86ced5f`):
+the power recovery at the FIR workload, a
+drop-in part on the outline, pins, abstract and testbench of release 1.3,
+with both speed grades signed off on one layout. Its release run (`make
+signoff` from a clean checkout, 67 minutes on 15 cores to the cluster's
+whole runs, which were then run again after a record renewal, see
+`runs/release_1_4.rst`) gives **SIGNOFF PASS for `aplite_slot`,
+`aplite_cluster`, `aplite_slot_166` and `aplite_cluster_166`**
+in the modes func, shift and capture, each whole run in `runs/signoff/`.
+The cluster's power at the workload is 111.1 mW at 150 MHz and 123.3 mW
+at 166 MHz, against the budgets of 116.6 and 129.5 mW (10% below release
+1.3's 129.6 and 143.9 mW), with setup at 6.0 ns of +0.119 ns at the
+cluster and +0.434 ns at the slot against the goal of +0.10 ns. In the
+same run the project's own checks pass, the whole runs passing 28 checks
+at each slot and 30 at each cluster, and `make handoff` wrote its files. The test top's
+own check `make pair-compare` fails one item: the clock reaches the
+clusters' registers 56.4 and 55.2 ps later at the slow corner than the
+constraints take from the cluster's views, against the limit of 50 ps
+(36 to 42 ps in release 1.3); its model-against-flat path items pass
+within 8.0 ps. The test top's sign-off runs had not ended when this was
+written (`runs/release_1_4.rst`).
 
-The work of the grade is recorded in `runs/grade_166.rst`: the release 1.2
-layouts timed at 6.0 ns before any change (`runs/grade_166/`, review row
-G3), the flow aimed at the 166 MHz constraints, which closed every listed
-family without an RTL change, an antenna miss found by the whole run and
-its fix, and the release run in `runs/release_1_3.rst`. The plan (Section
-11.3) gives the grade's specification and the cascade's derivation (review
-row G1), and the integration notes (Section 11) which constraints a chip
-uses. The RTL and the testbench are those of release 1.2; the testbench is
-locked for this work. A trial of CI (`.ci/run` on a clean clone of
-`959e4fb`, empty home) passed in 43 minutes on 15 cores, beside a
-first release run that ran out of memory and was started again
-(`runs/release_1_3.rst`); later commits change documents, run records and
-the figures in one reason of `signoff/pending`.
+The work is recorded in `runs/power_1_4.rst`: a breakdown of release 1.3's
+power by group, unit and register from the sign-off run
+(`scripts/power_breakdown.py`, `runs/power/`), 34 new clock gates on register
+groups of the top that loaded every cycle (1,938 registers), the slot's operand isolation
+(built, measured at 0.69 mW a slot and left out, since every changed slot
+netlist routed over the slot's utilization limit), the flow changes that
+the gated tree needed, and a gate-level failure from a random start state
+found by the first release run and its fix. The plan (Section 11.4) gives
+the budget, the breakdown and the levers, the design review rows P1 to P7,
+and the integration notes (Section 11) the power per grade. The slot's RTL
+and the testbench are those of release 1.3; the testbench is locked for
+this work.
+No CI trial was run on the release commit (`runs/release_1_4.rst`).
 Every figure below comes from the release run unless its row names another
 run.
 
@@ -61,76 +69,96 @@ run.
 | Core clock period, func | 6.666 / 6.0 ns | 6.666 ns | 6.0 ns | sign-off `sdc` of each grade |
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | 64 | bench `test=workload`, sign-off `bench` |
 | Testbench runs on the RTL | all pass | 13 of 13 | 13 of 13 | cluster whole sign-off `bench` |
-| Mutants caught, cluster | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 (2 and 1 more proved equivalent) | 28 of 30, 17 of 20 (the same draw) | cluster whole sign-off `mutants` |
+| Mutants caught, cluster | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (2 and 1 more proved equivalent) | 27 of 30, 17 of 20 (the same survivors) | cluster whole sign-off `mutants` |
 | Mutants caught, slot | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | slot whole sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.3% | the same | whole sign-off `coverage` of each level |
+| Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.4% | slot 100% / 99.4%, cluster 99.5% / 98.0% | whole sign-off `coverage` of each level |
 | Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,374 | (one netlist) | `make synth-slot` |
-| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 16,912 | (one netlist) | `make synth-cluster` |
+| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,952 | (one netlist) | `make synth-cluster` |
 | Slot setup / hold, worst mode and corner | 0 / 0 | +1.100 / +0.071 ns | +0.434 / +0.071 ns | slot whole sign-off |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.827 / +0.092 ns | +0.161 / +0.092 ns | cluster whole sign-off |
-| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.583 / +0.071 ns, cluster +4.737 / +0.092 ns | slot +24.583 / +0.071 ns, cluster +4.137 / +0.092 ns | whole sign-off `slack` |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.785 / +0.103 ns | +0.119 / +0.103 ns | cluster whole sign-off |
+| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.583 / +0.071 ns, cluster +3.929 / +0.103 ns | slot +24.583 / +0.071 ns, cluster +3.329 / +0.103 ns | whole sign-off `slack` |
 | Load, slew and fanout limits, both levels | none over | none over | none over | whole sign-off `electrical` |
-| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.223 / 0.109 / 0.049 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.788 / 1.186 ns | (one tree) | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.362 / 0.123 ns | (one tree) | `make flat-clock` |
-| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.79 to 1.10 ns (bank 1's upper SRAM 0.787 ns, 13 ps under the plan) | (one tree) | `make flat-clock` |
+| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.268 / 0.155 / 0.095 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.738 / 1.267 ns | (one tree) | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.552 / 0.236 ns | (one tree) | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.69 to 0.91 ns (bank 2's SRAMs 0.694 and 0.704 ns, under the plan; their read paths keep +0.13 ns at 6.0 ns) | (one tree) | `make flat-clock` |
 | Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | the same | `make check-floorplan-cluster`, sign-off `goals` |
 | Channels between the slot columns | at most 40 um | 39.84 um | the same | `make check-floorplan-cluster` |
 | Slot utilization, routed | 68% at freeze | 67.65% | the same | `make utilization-slot` |
-| Top utilization, routed | 62% at freeze | 62.32% | the same | `make utilization-cluster` |
+| Top utilization, routed | 62% at freeze (limit 62.5%) | 61.36% | the same | `make utilization-cluster` |
 | DRC, LVS, antennas, both levels | clean | clean | clean | whole sign-off of each level |
-| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.076% / 0.229% (ideal supplies) | 0.084% / 0.255% (ideal supplies) | whole sign-off `ir` |
-| Power, workload | none set | slot 19.2 mW, cluster 129.6 mW (slots included) | slot 21.3 mW, cluster 143.9 mW | whole sign-off `power` |
-| Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass (clusters as black boxes that their own run passed); kit deck 0 markers in the shared-edge window | the same layout | test top sign-off, `make pair-layout-drc` |
-| Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass; 225 nets joined by abutment | the same layout | test top sign-off, `make pair-abutment` |
-| Two-cluster test top, setup / hold, worst corner | 0 / 0 | func +1.091 / +0.115 ns, shift and capture +16.265 / +0.115 ns | func +0.412 / +0.115 ns, shift and capture +16.265 / +0.115 ns | test top sign-off `slack` of each grade |
-| Cascade across the shared edge, setup / hold | 0 / 0 | +2.970 / +0.523 ns | +2.304 / +0.523 ns | test top sign-off `slack` at slow / fast |
-| Model port timing against flat timing of the test top | within 50 ps | within 8.1 ps in every group; clock at the clusters' registers 21.4 to 42.2 ps later than the constraints take | the same | `make pair-compare` of each grade |
+| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.076% / 0.260% (ideal supplies) | 0.084% / 0.288% (ideal supplies) | whole sign-off `ir` |
+| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 111.1 mW (release 1.3: 129.6) | 123.3 mW (release 1.3: 143.9) | cluster whole sign-off `power`, `goals` |
+| Power at the workload, slot | none set | 19.1 mW | 21.3 mW | slot whole sign-off `power` |
+| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.434 / +0.119 ns | whole sign-off `goals` at 166 MHz |
+| Two-cluster test top, DRC and antennas | clean | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
+| Two-cluster test top, LVS and routing | clean | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
+| Two-cluster test top, setup / hold, worst corner | 0 / 0 | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
+| Cascade across the shared edge, setup / hold | 0 / 0 | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
+| Model port timing against flat timing of the test top | within 50 ps | paths within 8.0 ps in every group (150 MHz run); clock at the clusters' registers 55.2 and 56.4 ps later than the constraints take at slow: **fails** | not run before the stop | `make pair-compare` |
 
 ## Open items
 
+* The power budget is met at the top alone. The slot's operand isolation
+  (review row P1) works and gains 0.69 mW a slot, but every changed slot
+  netlist routed at 69.0 to 69.1% against the slot's 68.5%, because the
+  clock tree builder grouped its registers differently; the slot is release
+  1.3's (`runs/power_1_4.rst`, step 3).
 * Nine mutants survive in the release run's draws, within the bars; each
   level drew the same mutants in both grades. In the cluster's draws
   `u_mac.s5_replace` and `u_config.u_sync_request.stage1` never reset,
-  `u_ring.shake_state[1]` inverted, `s1_load` stuck at 1, and the term
+  `u_ring.shake_state[1]` inverted, `s1_load` stuck at 1, the term
   `alu_write | (|pair_write)` of the operand gate's enable `s1_operands`
-  stuck at 1 (drawn again this time, as at release 1.1, and still caught by
-  no test); in the slot's draws `s0_rd`, `s1_pair` and `s3_saturated` never
-  reset, and the `u_mac.u_s3_gate` enable stuck at 1. The never-reset
-  and handshake survivors were studied at release 1.0: two reset tests were
-  added (a core reset with every slot stage busy, and ring accesses from 2
-  ring cycles before to 6 after the core reset release), and every bench
-  run was repeated on each survivor from zero, all-ones and four random
-  start states (486 runs) without a catch. Each leaves the ports unchanged
-  in use as specified: the never-reset registers take their cleared value
-  at the first clock edge after reset from registers that are held in
-  reset, `s0_rd` acts only with `s0_valid`, the ring node withdraws its
-  request within three ring cycles of a core reset, and the inverted
-  handshake bit only moves the ring cycle in which a word is fetched.
-  The slot's `l_valid` stuck at 1 is caught since the interface
-  specification (Section 2.6) gives the slot port's rule for a `ld_valid`
-  without a load operation and a load operation without `ld_valid`, and the
-  `collide` run ends with a phase that drives a slot of the testbench's own
-  through both cases. The cluster's top raises a slot's `ld_valid` exactly
-  three cycles after each load operation, so `s1_load` stuck at 1 in a slot
-  of the cluster changes no port. The two clock gate enables only add loads
-  of registers whose readers are clocked only after a load of their own, so
-  they save power only (read in the RTL, not proved). A bench assertion that
-  each gated register group holds its value was asked for: the sign-off
-  command's design check fails a testbench that reaches inside the design
-  (`bench/inside`), and its mutant runs simulate the design without its
-  internal names, so no such check can count. The only gated group that a
-  port shows, the slot's result register, has its rule in the specification
-  and an assertion in that phase. The command's draw of control mutants at
-  the cluster was seen to differ between two runs of the same RTL (one of
-  twenty), so a survivor can enter or leave the draw from run to run.
-* Global route ends over the adjusted capacity on 242 tracks at the cluster
-  (2 at the slot); detailed routing ends with no violation at both levels.
+  stuck at 1 (still caught by no test), and, new in this release, the test
+  enable of a bank's port-B clock gate stuck at 0, which acts only in test
+  mode, where the bench never goes (the scan-shift check of the layout
+  netlist shifts through those registers); in the slot's draws `s0_rd`,
+  `s1_pair` and `s3_saturated` never reset, and the `u_mac.u_s3_gate`
+  enable stuck at 1. The never-reset and handshake survivors were studied
+  at release 1.0: two reset tests were added, and every bench run was
+  repeated on each survivor from zero, all-ones and four random start
+  states (486 runs) without a catch. Each leaves the ports unchanged in use
+  as specified: the never-reset registers take their cleared value at the
+  first clock edge after reset from registers that are held in reset,
+  `s0_rd` acts only with `s0_valid`, the ring node withdraws its request
+  within three ring cycles of a core reset, and the inverted handshake bit
+  only moves the ring cycle in which a word is fetched. The cluster's top
+  raises a slot's `ld_valid` exactly three cycles after each load
+  operation, so `s1_load` stuck at 1 in a slot of the cluster changes no
+  port. A clock gate's enable held open only adds loads of registers whose
+  readers act only after a load of their own, so such a mutant saves power
+  only; the sign-off command's design check fails a testbench that reaches
+  inside the design, so no bench assertion on a gated group can count. In
+  a trial draw of this release's RTL, `cascade_write` stuck at 1 in bank
+  2's cascade select also survived: with the cascade's write word held, the
+  extra writes rewrite the word already there, and a ring access to that
+  bank after the cascade's last write there would show it; no bench run
+  does that, and the testbench is locked.
+* The cascade's output word now holds its last valid word while
+  `casc_out_valid` is 0, where it followed the input before. The interface
+  leaves that value unspecified (Section 2.4), and the locked testbench
+  compares valid words only; a chip that looked at invalid words would see
+  the difference.
+* `make pair-compare` fails at the test top: the clock reaches the
+  clusters' registers 56.4 ps (north) and 55.2 ps (south) later at the slow
+  corner than the constraints take from the cluster's views, against 50 ps
+  (36 to 42 ps in release 1.3). The gated branches made the registers' mean
+  arrival move more with the clock pin's slew, which the views, written
+  with an ideal clock at the pin, leave out. The port paths themselves
+  agree within 8.0 ps. The test top's sign-off runs of release 1.4 had not
+  ended at the stop.
+* The gated branches of the clock tree are balanced by the tree builder
+  only roughly: from one netlist to the next the same paths moved by up to
+  0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
+  two rounds to bring the last of them back over the 0.10 ns goal.
+* Global route ends over the adjusted capacity on 292 tracks at the cluster
+  (2 at the slot), by the router's total in the release run; detailed
+  routing ends with no violation at both levels.
 * Static IR drop is computed with ideal supplies over every top pin shape,
   not from the chip's bumps, so the figures are low bounds. The slots' power
   in the cluster's figure is taken from the slot's own sign-off run.
 * `NUM_SLOTS` stays 4 (plan, Section 11.1): the cluster has 4 x 22,374 +
-  16,912 = 106,408 cells at synthesis (at the 166 MHz constraints) against
+  15,950 = 105,446 cells at synthesis (at the 166 MHz constraints) against
   the estimate of about 128,000. A fifth slot would need a fifth address generator, and its
   sample load would fall in slot 0's bank on every sample load of the FIR.
   The design is neither padded nor cut.
@@ -163,19 +191,12 @@ run.
   in capture rests on the cluster's own run.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
-* The 166 MHz grade was closed by aiming the flow at its constraints, with
-  no RTL change. The changes that its plan expected (the accumulate loop's
-  prefix structure, more SRAM clock lead, a pipelined result select, reset
-  release registered by region) were not made, since no path family needed
-  them (`runs/grade_166.rst`); the SRAM clock lead stays at 0.8 ns. The
-  worst setup at 6.0 ns is +0.161 ns at the cluster, in the load path into
-  the slot ports.
-* The synthesis now maps to the 166 MHz constraints: the slot has 22,374
-  cells and the top 16,912 (22,528 and 16,880 at release 1.2); plan Table 11
-  still gives the release 1.2 counts.
 * The slot input buffers and the SRAM output buffers of
   `flow/scripts/pre_grt_cluster.tcl` share seven lines of placement code
-  (the duplicates tool), left as they are.
+  (the duplicates tool), left as they are. The new clock gates repeat the
+  wrapper's instance and the gated register's block in each unit, and the
+  bad-input cases of the power breakdown repeat their three make lines; both
+  are left as they are.
 
 ## Build and test
 
