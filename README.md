@@ -17,7 +17,7 @@ abut.
 ![Routed two-cluster test top](runs/pictures/pair_routed.png)
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
-the final GDS of each level of the release run of commit `959e4fb`. Blue
+the final GDS of each level of the release run of commit `cb4f38c`. Blue
 marks the slot partitions and orange the 256 x 32 two-port SRAMs; green over
 beige is the density of logic cells among the filler cells; red, yellow and
 violet lines are the supply stripes on Metal5, Metal4 and TopMetal1, grey
