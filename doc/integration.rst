@@ -553,8 +553,9 @@ Both levels are laid out on the outline of Section 1, and the release run
 (README) of release 1.4 gives SIGNOFF PASS at slot and cluster level in both speed grades, 150 MHz
 and 166 MHz, on one layout, in the modes func, shift and capture, with the
 test top's sign-off run (three items open under ``tool:`` rows, Section 10)
-and own checks not ended at the stop; the test top's ``make pair-compare``
-fails its clock arrival item (55 to 56 ps against 50 ps, Section 12). Release 1.4 keeps
+ending at 150 MHz as in release 1.3 (the 166 MHz run had not ended at the
+stop); the test top's ``make pair-compare`` fails its clock arrival item
+(55 to 56 ps against 50 ps, Section 12). Release 1.4 keeps
 the pins, abstract and port behaviour of release 1.3, apart from the
 cascade output's value on invalid cycles (Section 8). The pin offsets of Section 4 are those that the floorplan check
 reads from the placed cluster. The measured figures of these notes come

@@ -71,8 +71,11 @@ and 55.2 ps (south) later at the slow corner than the constraints take
 from the cluster's views, against the limit of 50 ps (35.9 to 42.2 ps in
 release 1.3); at the fast corner 31.2 to 32.2 ps. The model's port paths
 agree with the flat netlists within 8.0 ps at slow and 4.5 ps at fast. The
-test top's sign-off runs of both grades were still running when this
-record was written, and their verdicts are not part of it.
+test top's sign-off run at 150 MHz then ended as in release 1.3: 17
+checks pass, and parasitics, electrical and sdc stay open on the rows of
+``signoff/pending`` whose reasons start with ``tool:``; its worst setup
+is +0.742 ns and hold +0.087 ns. The 166 MHz run and its own checks had
+not ended when this record was written.
 
 3. Runs beside the release
 ==========================

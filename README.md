@@ -45,8 +45,9 @@ own check `make pair-compare` fails one item: the clock reaches the
 clusters' registers 56.4 and 55.2 ps later at the slow corner than the
 constraints take from the cluster's views, against the limit of 50 ps
 (36 to 42 ps in release 1.3); its model-against-flat path items pass
-within 8.0 ps. The test top's sign-off runs had not ended when this was
-written (`runs/release_1_4.rst`).
+within 8.0 ps. The test top's sign-off run at 150 MHz ends as in release
+1.3 (17 checks pass, three open on `tool:` rows); the 166 MHz run had not
+ended at the stop (`runs/release_1_4.rst`).
 
 The work is recorded in `runs/power_1_4.rst`: a breakdown of release 1.3's
 power by group, unit and register from the sign-off run
@@ -91,10 +92,10 @@ run.
 | Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 111.1 mW (release 1.3: 129.6) | 123.3 mW (release 1.3: 143.9) | cluster whole sign-off `power`, `goals` |
 | Power at the workload, slot | none set | 19.1 mW | 21.3 mW | slot whole sign-off `power` |
 | Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.434 / +0.119 ns | whole sign-off `goals` at 166 MHz |
-| Two-cluster test top, DRC and antennas | clean | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
-| Two-cluster test top, LVS and routing | clean | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
-| Two-cluster test top, setup / hold, worst corner | 0 / 0 | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
-| Cascade across the shared edge, setup / hold | 0 / 0 | not measured: the release 1.4 test top run had not ended at the stop | | `runs/release_1_4.rst` |
+| Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass (150 MHz run) | not run before the stop | test top sign-off |
+| Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass (150 MHz run) | not run before the stop | test top sign-off |
+| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.742 / +0.087 ns, every mode | not run before the stop | test top sign-off `slack` (17 pass, 3 open on `tool:` rows) |
+| Cascade across the shared edge, setup / hold | 0 / 0 | inside the test top's `slack` above; not listed apart in this release | not run before the stop | test top sign-off `slack` |
 | Model port timing against flat timing of the test top | within 50 ps | paths within 8.0 ps in every group (150 MHz run); clock at the clusters' registers 55.2 and 56.4 ps later than the constraints take at slow: **fails** | not run before the stop | `make pair-compare` |
 
 ## Open items
@@ -145,8 +146,8 @@ run.
   (36 to 42 ps in release 1.3). The gated branches made the registers' mean
   arrival move more with the clock pin's slew, which the views, written
   with an ideal clock at the pin, leave out. The port paths themselves
-  agree within 8.0 ps. The test top's sign-off runs of release 1.4 had not
-  ended at the stop.
+  agree within 8.0 ps. The test top's 166 MHz sign-off run of release 1.4
+  had not ended at the stop.
 * The gated branches of the clock tree are balanced by the tree builder
   only roughly: from one netlist to the next the same paths moved by up to
   0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
