@@ -199,10 +199,14 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # the configuration read mux came out 0.07 ns worse after the ECO's routing
 # than the ECO had estimated, and sign-off keeps 0.10 ns of setup at 6.0 ns,
 # so setup aims 0.20 ns past zero.
-export ECO_SETUP_MARGIN = 0.20
-export ECO_HOLD_MARGIN  = 0.03
-export ECO_LIMIT_MARGIN = 5
-export ECO_DIODE_REACH  = 100
+export ECO_SETUP_MARGIN       = 0.20
+export ECO_HOLD_MARGIN        = 0.03
+export ECO_LIMIT_MARGIN       = 5
+export ECO_DIODE_REACH        = 100
+# The core clock's pin gets a buffer of its own beside it (the ring clock's
+# root already stands at its pin).
+export ECO_CLOCK_INPUT_PORTS  = core_clk
+export ECO_CLOCK_INPUT_BUFFER = sg13g2_buf_16
 # Hold is repaired in the flow's merged mode, then in capture (scan_en 0,
 # test_mode 1), where every reset root passes its raw pin on: merged holds
 # test_mode at 0, so only capture times the removal of the resets at the

@@ -51,6 +51,44 @@ source $::env(FLOW_SCRIPTS)/level_mode.tcl
 
 remove_fillers
 global_route -start_incremental
+
+# Clock input buffer
+# The tree builder puts the core clock's root buffer at its sinks' centre,
+# about 0.9 mm from the pin, so the chip's driver would see that wire and
+# the mean arrival inside would follow the driver's strength and slew. One
+# buffer beside the pin takes the wire over. The later round finds it.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach port $::env(ECO_CLOCK_INPUT_PORTS) {
+  set name clkbuf_input_$port
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  set port_net [[$block findBTerm $port] getNet]
+  set master [[ord::get_db] findMaster $::env(ECO_CLOCK_INPUT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xCenter]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yCenter] - [$master getHeight] / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tree_net [odb::dbNet_create $block clknet_input_$port]
+  $tree_net setSigType CLOCK
+  if {[$port_net getNonDefaultRule] ne "NULL"} {
+    $tree_net setNonDefaultRule [$port_net getNonDefaultRule]
+  }
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $tree_net
+  lappend clock_nets $port_net $tree_net
+  utl::info FLW 983 "ECO: $name placed at the $port pin"
+}
+
 repair_design -cap_margin $::env(ECO_LIMIT_MARGIN) -slew_margin $::env(ECO_LIMIT_MARGIN)
 read_level_mode func
 eco_report "in func, before setup repair"
@@ -82,6 +120,12 @@ dict for {name pins} [net_shapes] {
     continue
   }
   set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+foreach net $clock_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -20,6 +20,30 @@ set_propagated_clock [all_clocks]
 read_spef $spef_file
 set_clock_latency -source 0 [all_clocks]
 
+# Each clock pin is driven as the level's own constraints drive it, so that
+# the figure is the one the level's port budgets count from. The views SDC
+# leaves the driving cells out, and the stage's own names its corner's
+# library.
+set handle [open $::env(RESULTS_DIR)/$::env(VIEW_STAGE).sdc]
+set stage_sdc [read $handle]
+close $handle
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    set pattern "^set_driving_cell .* -lib_cell (\\S+) -pin \\{?(\\w+)\\}? .*\\\[get_ports \\{?$name\\}?\\\]\$"
+    set drive ""
+    foreach line [split $stage_sdc "\n"] {
+      if {[regexp $pattern $line -> cell pin]} {
+        set drive [list $cell $pin]
+      }
+    }
+    if {$drive eq ""} {
+      utl::error FLW 993 "no driving cell of clock pin $name in $::env(VIEW_STAGE).sdc"
+    }
+    set_driving_cell -lib_cell [lindex $drive 0] -pin [lindex $drive 1] $port
+  }
+}
+
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 
