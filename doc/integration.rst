@@ -41,7 +41,9 @@ the Makefile from a checkout of the repository.
    SDC        the cluster's constraints of each speed grade in the ``func``,
               ``shift`` and ``capture`` modes
    Insertion  the mean ``core_clk`` and ``ring_clk`` arrival at the cluster's
-              own registers at each corner, which the port budgets count from
+              own registers at each corner, which the port budgets count from,
+              with each clock pin driven by an ``sg13g2_buf_4`` as the
+              cluster's constraints drive it
    =========  ==================================================================
 
 The kit models the SRAM macro at the fast corner only at -55 °C, so the fast
@@ -141,6 +143,14 @@ arrival between two abutted clusters is taken from the cascade's margins, of
 which at least 0.8 ns remain at setup (estimate, plan Sections 11.2 and 11.3;
 measured in Section 11). The difference allowed at hold is found on the
 two-cluster test top (Section 10).
+
+Each clock pin meets one buffer beside it (``sg13g2_buf_16`` on ``core_clk``,
+the root of the ring tree on ``ring_clk``), so the chip's driver sees a
+short wire and one buffer input. The insertion figures of the hand-off are
+measured with an ``sg13g2_buf_4`` driving the pin. On the two-cluster test
+top, whose tree drives each pin through an ``sg13g2_inv_16``, the mean
+arrival at the cluster's registers came within 17 ps of that figure at
+both corners (``make pair-compare``).
 
 ``ring_clk`` runs at 25 MHz and is asynchronous to ``core_clk``. The cluster
 generates and divides no clock.

@@ -638,6 +638,13 @@ ns, and the skew between any two flip-flops of the cluster, slots included, is
 at most 0.7 ns. The farthest flip-flops lie in the outer corners of slots 1
 and 3, about 3.06 mm from the pin (Manhattan).
 
+The tree's root buffer stands near the centre of its sinks, about 0.86 mm
+east of the pin. A buffer beside the pin (``sg13g2_buf_16``) drives that
+wire, so that the arrival inside does not follow the strength of the chip's
+driver or the slew it gives. It is placed on the routed layout, in the first
+round of the routed ECO, since the tree builder places the root buffer by
+its sinks.
+
 Each slot builds a tree from its clock pin. The top delivers the clock to each
 slot pin at the target less the latency in the slot's timing view, so that the
 leaves of the slots and the top arrive together. Insertion and skew are
