@@ -19,22 +19,10 @@ release.
 2. Release run
 ==============
 
-``make signoff`` on a clean clone of ``cb4f38c`` (build folder empty),
-with a trial layout of the same commit and its checks beside it for its
-first 20 minutes: 67 minutes on 15 cores to the end of the
-cluster's whole runs. The slot's whole runs passed at both grades. The
-cluster's whole runs passed every check but ``record`` at both grades
-(29 passed): the cell area (518,808 against the recorded 541,602 um2)
-and the excepted endpoints (10,474 against 10,970) had moved with the
-last two changes, whose trial had renewed the record only from an earlier
-layout. The run was stopped before the test top. ``runs/signoff.csv`` was
-renewed for those two figures from the release run's own layout
-(``--only placement,exceptions --record``, commit ``86ced5f``), and on
-the same build the cluster's whole runs at both grades and then the test
-top's sign-off runs and own checks were run again (``make signoff-cluster
-signoff-cluster_166`` and ``make pair-verdicts-late-grades``); both
-cluster runs then passed.
-The layouts are those of the release run; no flow step was run again.
+``make signoff`` on a clean clone of ``24f94eb`` (build folder empty), with
+nothing else running: 58 minutes on 15 cores to the end of the cluster's
+whole runs, and the test top's late steps after them. All four whole runs
+passed, each in one pass on one layout.
 
 .. table:: Table 1. Whole sign-off runs of the release
 
@@ -43,50 +31,88 @@ The layouts are those of the release run; no flow step was run again.
    ======================  ==============  ============  ============  ==============
    ``aplite_slot``         PASS, 28        +1.100        +0.071        19.1 mW
    ``aplite_slot_166``     PASS, 28        +0.434        +0.071        21.3 mW
-   ``aplite_cluster``      PASS, 30        +0.785        +0.103        111.1 mW
-   ``aplite_cluster_166``  PASS, 30        +0.119        +0.103        123.3 mW
+   ``aplite_cluster``      PASS, 30        +0.800        +0.103        111.1 mW
+   ``aplite_cluster_166``  PASS, 30        +0.134        +0.103        123.4 mW
    ======================  ==============  ============  ============  ==============
 
 Slack is in nanoseconds, the worst over func, shift and capture at every
 corner; each run's log is in ``runs/signoff/``. The goals passed: power
 under 116.6 and 129.5 mW, setup at 6.0 ns at least +0.10 ns at both
-levels. The slot's power moved from 19.21 to 19.13 mW on an unchanged
-layout, since its inputs' activity comes from the top's workload. The
-``lock`` check is not applicable in a clone outside the project's folder.
-The slot caught 29 of 30 and 17 of 20 mutants, the cluster 27 of 30 and
-17 of 20 (README, Open items, names the survivors).
+levels. The ``lock`` check is not applicable in a clone outside the
+project's folder. The slot caught 29 of 30 and 17 of 20 mutants, the
+cluster 27 of 30 and 17 of 20 (README, Open items, names the survivors).
 
 The project's own checks passed in the release run: the floorplan and
 scan targets, scan shift through all chains, the four-state reset, the
-two-cluster reset bench, the flat clock (insertion 2.738 ns slow and
-1.267 ns fast, skew 0.552 and 0.236 ns), utilization (slot 67.65%, top
-61.36%) and the outline, and each check's bad inputs, the power
-breakdown's among them. ``make equivalence`` proved both levels' final
-netlists against their RTL on the release build.
+two-cluster reset bench, the flat clock (insertion 2.705 ns slow and
+1.273 ns fast, skew 0.551 and 0.235 ns, SRAM lead 0.694 to 0.904 ns at
+slow), utilization (slot 67.65%, top 61.36%) and the outline, and each
+check's bad inputs, the power breakdown's among them.
 
-The test top's own checks ran beside the slot's whole runs. ``make
-pair-layout-drc`` and the hand-off passed. ``make pair-compare`` (150 MHz)
-failed one item: the clock reaches the clusters' registers 56.4 ps (north)
-and 55.2 ps (south) later at the slow corner than the constraints take
-from the cluster's views, against the limit of 50 ps (35.9 to 42.2 ps in
-release 1.3); at the fast corner 31.2 to 32.2 ps. The model's port paths
-agree with the flat netlists within 8.0 ps at slow and 4.5 ps at fast. The
-test top's sign-off run at 150 MHz then ended as in release 1.3: 17
-checks pass, and parasitics, electrical and sdc stay open on the rows of
-``signoff/pending`` whose reasons start with ``tool:``; its worst setup
-is +0.742 ns and hold +0.087 ns. The 166 MHz run and its own checks had
-not ended when this record was written.
+The test top's own checks and sign-off runs passed at both grades, as in
+release 1.3. ``make pair-layout-drc`` and the hand-off passed. ``make
+pair-compare`` passed at both grades: the model's port paths agree with
+the flat netlists within 5.1 ps, and the clock reaches the clusters'
+registers within 13.5 ps (core_clk) and 16.6 ps (ring_clk) of the figure
+that the constraints take from the cluster's views at the slow corner,
+14.3 ps at the fast one (limit 50 ps). Each sign-off run of the test top
+passes 17 checks, and parasitics, electrical and sdc stay open on the rows
+of ``signoff/pending`` whose reasons start with ``tool:``, which were tried
+again in this run; worst setup +0.817 ns at 150 MHz, hold +0.138 ns.
+``make pair-abutment`` passed at both grades. The summaries are
+``runs/pair_signoff.txt`` and ``runs/pair_signoff_166.txt``.
 
-3. Runs beside the release
+3. Clock arrival at the test top
+================================
+
+The first release run of release 1.4 (``cb4f38c``) failed one item of
+``make pair-compare``: the clock reached the clusters' registers 56.4 ps
+(north) and 55.2 ps (south) later at the slow corner than the constraints
+took from the views (36 to 42 ps in release 1.3). A flat timing session of
+that layout put the same +56.3 ps on each of the 5,009 registers, so the
+cause lay ahead of the tree's first branch. The tree's root buffer
+(``sg13g2_buf_16``) stood 861 um east of the ``core_clk`` pin, on 898 um
+of wire. The views' figure was taken with an ideal edge at the pin, where
+the wire alone gave the root 44 ps and a slew of 85 ps. Driven by the test
+top's ``sg13g2_inv_16``, the wire gave 70 ps and 150 ps, and the root's
+output came 59 ps later. The ring clock's root stands at its pin, and its
+43 ps came from the pin's slew alone.
+
+.. table:: Table 2. Root of the core clock tree, slow corner, release 1.4 before the fix
+
+   ===========================  ===================  ====================
+   Item                         Views (ideal edge)   Test top, flat
+   ===========================  ===================  ====================
+   Pin to root input            44 ps, slew 85 ps    70 ps, slew 150 ps
+   Pin to root output           226 ps               285 ps
+   Mean arrival at registers    2.165 ns             2.222 ns
+   ===========================  ===================  ====================
+
+Two changes fix it. The first round of the routed ECO places an
+``sg13g2_buf_16`` beside the ``core_clk`` pin, which drives the wire to
+the root, so the chip's driver meets one buffer input. The insertion
+figures of the views are now measured with each clock pin driven by the
+``sg13g2_buf_4`` that the cluster's constraints put on every input, which
+is the drive under which the cluster's own port budgets are counted. The
+cluster's timing moved by under 0.02 ns (setup +0.800 and +0.134 ns, hold
++0.103 ns), power by 0.05 mW, flat insertion from 2.738 to 2.705 ns at
+slow, and the SRAM lead not at all. A sweep of the pins' input slew on the
+release layout (slow corner, 0 to 150 ps) moves the mean arrival by 0.58
+ps per ps on ``core_clk`` and 0.61 ps per ps on ``ring_clk``, so a chip
+driver with a much slower edge than the test top's still moves the figure.
+
+4. Runs beside the release
 ==========================
 
+* A run of ``cb4f38c`` (the record renewed in ``86ced5f``) gave SIGNOFF
+  PASS at both levels and both grades (cluster setup +0.785 and +0.119 ns,
+  power 111.06 and 123.33 mW) after the cluster's whole runs were run again
+  on the same build for the record, and failed ``make pair-compare`` as
+  described in Section 3.
 * A first release run of ``95fd675`` was stopped after its slot runs
   failed ``gatesim`` (``runs/power_1_4.rst``, step 5), and one of
   ``d2e1864`` after its trial layout missed setup and recovery at 6.0 ns
   (step 6). Neither is counted.
-* No CI trial was run on the release commit, for lack of time. Of
-  ``make test``'s parts, the flow, the own checks and ``make equivalence``
-  ran on that commit in the release run, and the bench, mutant and
-  coverage checks inside its whole runs; the early checks of the placed
-  DEFs were not run, and the routed checks ran only as part of the whole
-  runs.
+* The fix of Section 3 was tried on a copy of the ``cb4f38c`` layout
+  routed again from its routed stage (the two ECO rounds and the views and
+  test top again): the same figures as the release run.

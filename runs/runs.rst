@@ -571,6 +571,72 @@ run.
      - 0
      - 518,808
 
+   * - release-1.4
+     - ``24f94eb``
+     - slot
+     - whole sign-off, 150 MHz, three modes, PASS
+     - +1.100
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - release-1.4
+     - ``24f94eb``
+     - slot
+     - whole sign-off, 166 MHz, three modes, PASS
+     - +0.434
+     - 0.000
+     - +0.071
+     - 2
+     - 0
+     - 405,912
+
+   * - release-1.4
+     - ``24f94eb``
+     - cluster
+     - whole sign-off, 150 MHz, three modes, PASS (clock input buffer)
+     - +0.800
+     - 0.000
+     - +0.103
+     - 292
+     - 0
+     - 518,820
+
+   * - release-1.4
+     - ``24f94eb``
+     - cluster
+     - whole sign-off, 166 MHz, three modes, PASS (clock input buffer)
+     - +0.134
+     - 0.000
+     - +0.103
+     - 292
+     - 0
+     - 518,820
+
+   * - release-1.4
+     - ``24f94eb``
+     - test top
+     - sign-off run, 150 MHz, 17 pass, 3 open (tool rows)
+     - +0.817
+     - 0.000
+     - +0.138
+     - 
+     - 0
+     - 
+
+   * - release-1.4
+     - ``24f94eb``
+     - test top
+     - sign-off run, 166 MHz, 17 pass, 3 open (tool rows)
+     - +0.151
+     - 0.000
+     - +0.138
+     - 
+     - 0
+     - 
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
