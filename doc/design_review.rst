@@ -523,9 +523,12 @@ rule would be missed.
        stage repairs only hold misses beyond -0.5 ns, and the routed ECO
        repairs the rest on sign-off parasitics in two rounds. The
        collector's capture words lost their reset, which reached them
-       beside the four slots and missed recovery on one layout.
+       beside the four slots and missed recovery on one layout. The
+       clock input buffer added for the test top's arrival left the SRAM
+       lead (0.694 to 0.904 ns), hold (+0.103 ns) and the port registers'
+       arrival (0.268 ns) as they were.
      - ``make flat-clock``; sign-off ``clocks`` and ``slack`` at both
-       corners.
+       corners; ``make pair-compare``.
    * - P7
      - New enables on registers that load every cycle are compared with
        release 1.3 by no equivalence check, and a gated output register

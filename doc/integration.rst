@@ -508,7 +508,8 @@ clusters of a column is to stay within those figures, less its own
 uncertainty.
 
 Table 11 gives the power at the FIR workload of the bench (sign-off
-``power``, slots included, each slot at its own run's figure). The figure
+``power`` in the release run of ``24f94eb``, slots included, each slot at
+its own run's figure). The figure
 is that of the typical corner (1.20 V, 25 C), with activity from a
 simulation without cell delays, so glitches are left out; leakage is a few
 microwatts, and the figure scales with the clock. The SRAMs' share is
@@ -519,10 +520,10 @@ fixed by the workload's accesses.
    ==============================  ==========  ==========
    Item                            150 MHz     166 MHz
    ==============================  ==========  ==========
-   Cluster, slots included         111.1 mW      123.3 mW
+   Cluster, slots included         111.1 mW    123.4 mW
    Budget                          116.6 mW    129.5 mW
-   Each slot                       19.1 mW      21.3 mW
-   The top's own cells             29.7 mW      32.9 mW
+   Each slot                       19.1 mW     21.3 mW
+   The top's own cells             29.7 mW     32.9 mW
    Eight SRAMs                     4.9 mW      5.4 mW
    ==============================  ==========  ==========
 
@@ -533,12 +534,6 @@ difference (plan, Section 11.4).
 ==============
 
 These items are open on the layouts of the release run:
-
-* The test top's ``make pair-compare`` finds the clock at the clusters'
-  registers 55.2 and 56.4 ps later at the slow corner than the constraints
-  take from the views, against 50 ps; a chip that budgets from the views
-  gets that much less margin at setup on the cluster's input paths and
-  that much more at hold.
 
 * The test top's LVS is the sign-off command's lvs check, with the cluster
   taken as right from its own whole run (Section 10). The kit's LVS deck did
@@ -560,14 +555,13 @@ These items are open on the layouts of the release run:
 ==========
 
 Both levels are laid out on the outline of Section 1, and the release run
-(README) of release 1.4 gives SIGNOFF PASS at slot and cluster level in both speed grades, 150 MHz
-and 166 MHz, on one layout, in the modes func, shift and capture, with the
-test top's sign-off run (three items open under ``tool:`` rows, Section 10)
-ending at 150 MHz as in release 1.3 (the 166 MHz run had not ended at the
-stop); the test top's ``make pair-compare`` fails its clock arrival item
-(55 to 56 ps against 50 ps, Section 12). Release 1.4 keeps
-the pins, abstract and port behaviour of release 1.3, apart from the
-cascade output's value on invalid cycles (Section 8). The pin offsets of Section 4 are those that the floorplan check
+of release 1.4 (``24f94eb``, README) gives SIGNOFF PASS at slot and cluster
+level in both speed grades, 150 MHz and 166 MHz, on one layout, in the
+modes func, shift and capture. The test top's sign-off runs end at both
+grades as in release 1.3, with three items open under ``tool:`` rows
+(Section 10), and its own checks pass. Release 1.4 keeps the pins,
+abstract and port behaviour of release 1.3, apart from the cascade
+output's value on invalid cycles (Section 8). The pin offsets of Section 4 are those that the floorplan check
 reads from the placed cluster. The measured figures of these notes come
 from the layouts of that run. Every other figure is a target or an estimate
 from the plan.

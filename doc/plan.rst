@@ -842,9 +842,10 @@ release run of release 1.4 (commit ``cb4f38c``), from
 ``scripts/power_breakdown.py`` (``runs/power_1_4.rst``). The top's
 registers and the clock tree that drives them were most of the top's own
 power, and 1,318 of the top's registers were clocked every cycle without
-changing in the window. Release 1.4 measures 111.1 mW at 150 MHz and
-123.3 mW at 166 MHz for the cluster, 14.3% below release 1.3 at both
-grades; the slot is unchanged.
+changing in the window. That run measured 111.1 mW at 150 MHz and 123.3
+mW at 166 MHz for the cluster, and the release run of ``24f94eb``, which
+adds the clock input buffer of Section 9, 111.1 and 123.4 mW, 14.3% below
+release 1.3 at both grades; the slot is unchanged.
 
 .. table:: Table 12b. Power at the workload by group, 150 MHz, mW
 
