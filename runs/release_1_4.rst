@@ -104,6 +104,11 @@ driver with a much slower edge than the test top's still moves the figure.
 4. Runs beside the release
 ==========================
 
+* A CI trial, ``.ci/run`` on a clean clone of ``e6e0959`` (the release
+  commit with its records) with an empty home and nothing else running,
+  passed in 26 minutes 13 seconds. An earlier trial started with a cleared
+  environment stopped at its first flow step, since the flow's folder is
+  named by the machine's environment; it is not counted.
 * A run of ``cb4f38c`` (the record renewed in ``86ced5f``) gave SIGNOFF
   PASS at both levels and both grades (cluster setup +0.785 and +0.119 ns,
   power 111.06 and 123.33 mW) after the cluster's whole runs were run again

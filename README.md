@@ -17,7 +17,7 @@ abut.
 ![Routed two-cluster test top](runs/pictures/pair_routed.png)
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
-the final GDS of each level of the release run of commit `cb4f38c`. Blue
+the final GDS of each level of the release run of commit `24f94eb`. Blue
 marks the slot partitions and orange the 256 x 32 two-port SRAMs; green over
 beige is the density of logic cells among the filler cells; red, yellow and
 violet lines are the supply stripes on Metal5, Metal4 and TopMetal1, grey
@@ -26,28 +26,21 @@ the test top, magenta frames are the two abutted clusters.
 
 ## Status
 
-Release 1.4 is commit `cb4f38c` (its sign-off record renewed in `86ced5f`):
-the power recovery at the FIR workload, a
+Release 1.4 is commit `24f94eb`: the power recovery at the FIR workload, a
 drop-in part on the outline, pins, abstract and testbench of release 1.3,
 with both speed grades signed off on one layout. Its release run (`make
-signoff` from a clean checkout, 67 minutes on 15 cores to the cluster's
-whole runs, which were then run again after a record renewal, see
-`runs/release_1_4.rst`) gives **SIGNOFF PASS for `aplite_slot`,
-`aplite_cluster`, `aplite_slot_166` and `aplite_cluster_166`**
-in the modes func, shift and capture, each whole run in `runs/signoff/`.
-The cluster's power at the workload is 111.1 mW at 150 MHz and 123.3 mW
-at 166 MHz, against the budgets of 116.6 and 129.5 mW (10% below release
-1.3's 129.6 and 143.9 mW), with setup at 6.0 ns of +0.119 ns at the
-cluster and +0.434 ns at the slot against the goal of +0.10 ns. In the
-same run the project's own checks pass, the whole runs passing 28 checks
-at each slot and 30 at each cluster, and `make handoff` wrote its files. The test top's
-own check `make pair-compare` fails one item: the clock reaches the
-clusters' registers 56.4 and 55.2 ps later at the slow corner than the
-constraints take from the cluster's views, against the limit of 50 ps
-(36 to 42 ps in release 1.3); its model-against-flat path items pass
-within 8.0 ps. The test top's sign-off run at 150 MHz ends as in release
-1.3 (17 checks pass, three open on `tool:` rows); the 166 MHz run had not
-ended at the stop (`runs/release_1_4.rst`).
+signoff` from a clean checkout, 58 minutes on 15 cores to the end of the
+cluster's whole runs, `runs/release_1_4.rst`) gives **SIGNOFF PASS for
+`aplite_slot`, `aplite_cluster`, `aplite_slot_166` and
+`aplite_cluster_166`** in the modes func, shift and capture, each whole
+run in `runs/signoff/`. The cluster's power at the workload is 111.1 mW at
+150 MHz and 123.4 mW at 166 MHz, against the budgets of 116.6 and 129.5 mW
+(10% below release 1.3's 129.6 and 143.9 mW), with setup at 6.0 ns of
++0.134 ns at the cluster and +0.434 ns at the slot against the goal of
++0.10 ns. In the same run the project's own checks pass, the whole runs
+pass 28 checks at each slot and 30 at each cluster, `make handoff` wrote
+its files, and the test top's own checks and sign-off runs end at both
+grades as in release 1.3 (17 checks pass, three open on `tool:` rows).
 
 The work is recorded in `runs/power_1_4.rst`: a breakdown of release 1.3's
 power by group, unit and register from the sign-off run
@@ -60,8 +53,11 @@ found by the first release run and its fix. The plan (Section 11.4) gives
 the budget, the breakdown and the levers, the design review rows P1 to P7,
 and the integration notes (Section 11) the power per grade. The slot's RTL
 and the testbench are those of release 1.3; the testbench is locked for
-this work.
-No CI trial was run on the release commit (`runs/release_1_4.rst`).
+this work. `runs/release_1_4.rst` gives the release run and the clock input
+buffer beside the cluster's `core_clk` pin, which brought the clock arrival
+inside the test top's clusters back within 17 ps of the views' figure.
+A CI trial (`.ci/run` on a clean clone of `e6e0959`, the release commit
+with its records, empty home) passed in 26 minutes.
 Every figure below comes from the release run unless its row names another
 run.
 
@@ -76,27 +72,27 @@ run.
 | Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,374 | (one netlist) | `make synth-slot` |
 | Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,952 | (one netlist) | `make synth-cluster` |
 | Slot setup / hold, worst mode and corner | 0 / 0 | +1.100 / +0.071 ns | +0.434 / +0.071 ns | slot whole sign-off |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.785 / +0.103 ns | +0.119 / +0.103 ns | cluster whole sign-off |
-| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.583 / +0.071 ns, cluster +3.929 / +0.103 ns | slot +24.583 / +0.071 ns, cluster +3.329 / +0.103 ns | whole sign-off `slack` |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.800 / +0.103 ns | +0.134 / +0.103 ns | cluster whole sign-off |
+| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.583 / +0.071 ns, cluster +3.930 / +0.103 ns | slot +24.583 / +0.071 ns, cluster +3.329 / +0.103 ns | whole sign-off `slack` |
 | Load, slew and fanout limits, both levels | none over | none over | none over | whole sign-off `electrical` |
 | Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.268 / 0.155 / 0.095 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.738 / 1.267 ns | (one tree) | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.552 / 0.236 ns | (one tree) | `make flat-clock` |
-| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.69 to 0.91 ns (bank 2's SRAMs 0.694 and 0.704 ns, under the plan; their read paths keep +0.13 ns at 6.0 ns) | (one tree) | `make flat-clock` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.705 / 1.273 ns | (one tree) | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.551 / 0.235 ns | (one tree) | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.69 to 0.90 ns (bank 2's SRAMs 0.694 and 0.705 ns, under the plan; their read paths keep +0.13 ns at 6.0 ns) | (one tree) | `make flat-clock` |
 | Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | the same | `make check-floorplan-cluster`, sign-off `goals` |
 | Channels between the slot columns | at most 40 um | 39.84 um | the same | `make check-floorplan-cluster` |
 | Slot utilization, routed | 68% at freeze | 67.65% | the same | `make utilization-slot` |
 | Top utilization, routed | 62% at freeze (limit 62.5%) | 61.36% | the same | `make utilization-cluster` |
 | DRC, LVS, antennas, both levels | clean | clean | clean | whole sign-off of each level |
-| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.076% / 0.260% (ideal supplies) | 0.084% / 0.288% (ideal supplies) | whole sign-off `ir` |
-| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 111.1 mW (release 1.3: 129.6) | 123.3 mW (release 1.3: 143.9) | cluster whole sign-off `power`, `goals` |
+| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.076% / 0.262% (ideal supplies) | 0.084% / 0.291% (ideal supplies) | whole sign-off `ir` |
+| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 111.1 mW (release 1.3: 129.6) | 123.4 mW (release 1.3: 143.9) | cluster whole sign-off `power`, `goals` |
 | Power at the workload, slot | none set | 19.1 mW | 21.3 mW | slot whole sign-off `power` |
-| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.434 / +0.119 ns | whole sign-off `goals` at 166 MHz |
-| Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass (150 MHz run) | not run before the stop | test top sign-off |
-| Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass (150 MHz run) | not run before the stop | test top sign-off |
-| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.742 / +0.087 ns, every mode | not run before the stop | test top sign-off `slack` (17 pass, 3 open on `tool:` rows) |
-| Cascade across the shared edge, setup / hold | 0 / 0 | inside the test top's `slack` above; not listed apart in this release | not run before the stop | test top sign-off `slack` |
-| Model port timing against flat timing of the test top | within 50 ps | paths within 8.0 ps in every group (150 MHz run); clock at the clusters' registers 55.2 and 56.4 ps later than the constraints take at slow: **fails** | not run before the stop | `make pair-compare` |
+| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.434 / +0.134 ns | whole sign-off `goals` at 166 MHz |
+| Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass | the same | test top sign-off |
+| Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass | the same | test top sign-off |
+| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.817 / +0.138 ns, every mode | +0.151 / +0.138 ns, every mode | test top sign-off `slack` (17 pass, 3 open on `tool:` rows) |
+| Cascade across the shared edge, setup / hold | 0 / 0 | inside the test top's `slack` above; not listed apart in this release | the same | test top sign-off `slack` |
+| Model port timing against flat timing of the test top | within 50 ps | paths within 5.1 ps in every group; clock at the clusters' registers within 16.6 ps of the constraints' figure at slow, 14.3 ps at fast | the same | `make pair-compare` |
 
 ## Open items
 
@@ -140,14 +136,6 @@ run.
   leaves that value unspecified (Section 2.4), and the locked testbench
   compares valid words only; a chip that looked at invalid words would see
   the difference.
-* `make pair-compare` fails at the test top: the clock reaches the
-  clusters' registers 56.4 ps (north) and 55.2 ps (south) later at the slow
-  corner than the constraints take from the cluster's views, against 50 ps
-  (36 to 42 ps in release 1.3). The gated branches made the registers' mean
-  arrival move more with the clock pin's slew, which the views, written
-  with an ideal clock at the pin, leave out. The port paths themselves
-  agree within 8.0 ps. The test top's 166 MHz sign-off run of release 1.4
-  had not ended at the stop.
 * The gated branches of the clock tree are balanced by the tree builder
   only roughly: from one netlist to the next the same paths moved by up to
   0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
@@ -184,11 +172,12 @@ run.
   cluster pins (the buffers are inside the cluster), and the port delays of
   `sdc` (a top without registers of its own counts them from the clock at
   the reference pin). `make pair-abutment` and `make pair-compare` stand in.
-* The cluster's views give the mean clock arrival at its registers with an
-  ideal clock at the cluster pin; in the test top the clock at the registers
-  comes 36 to 42 ps later at the slow corner than the constraints assume
-  (`make pair-compare`, limit 50 ps), which makes the input budgets that
-  much easier. The views carry no removal arc for the reset pins, so removal
+* The cluster's views give the mean clock arrival at its registers with
+  each clock pin driven by an `sg13g2_buf_4`, as the cluster's constraints
+  drive every input; in the test top the clock at the registers comes
+  within 16.6 ps of that figure (`make pair-compare`, limit 50 ps). A chip
+  whose clock driver gives a much slower edge at the pins moves the figure
+  (about 0.6 ps per ps of slew at either pin, at the slow corner, by a sweep of the pin's slew on the release layout). The views carry no removal arc for the reset pins, so removal
   in capture rests on the cluster's own run.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
