@@ -42,6 +42,13 @@ levels. The ``lock`` check is not applicable in a clone outside the
 project's folder. The slot caught 29 of 30 and 17 of 20 mutants, the
 cluster 27 of 30 and 17 of 20 (README, Open items, names the survivors).
 
+The ``record`` check passed in each whole run against ``runs/signoff.csv``
+as it stood. After the run the record was renewed from the release run's
+own layouts and build (``--only bench,size,placement,routing,power,
+slack,constrained,exceptions --record`` for each configuration), so that
+it holds this run's figures (cluster power 111.105 and 123.378 mW, setup
++0.799901 and +0.1339 ns).
+
 The project's own checks passed in the release run: the floorplan and
 scan targets, scan shift through all chains, the four-state reset, the
 two-cluster reset bench, the flat clock (insertion 2.705 ns slow and
