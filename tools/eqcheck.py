@@ -9,6 +9,67 @@ import sys
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+CONNECTION = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
+
+
+def output_pins(liberty):
+    outputs = {}
+    cell = None
+    pin = None
+    with open(liberty) as handle:
+        for line in handle:
+            found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                outputs.setdefault(cell, set())
+                continue
+            found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+                continue
+            if cell and pin and re.match(r'\s*direction\s*:\s*"?output', line):
+                outputs[cell].add(pin)
+    return outputs
+
+
+# Spare instances are dropped only where no other cell, port or assignment
+# reads a net that one of them drives.
+def spare_statements(statements, prefix, liberty):
+    outputs = output_pins(liberty)
+    readers = {}
+    spares = {}
+    for index, statement in enumerate(statements):
+        words = statement.split(None, 2)
+        if not words or words[0] in ('module', 'wire', 'endmodule'):
+            continue
+        if words[0] in ('input', 'output', 'inout', 'assign'):
+            for net in re.findall(r'[\w$\\\[\]]+', statement):
+                readers.setdefault(net, set()).add(words[0])
+            continue
+        cell, name = words[0], words[1]
+        if name.startswith(prefix):
+            spares[index] = (cell, name)
+            continue
+        for pin, net in CONNECTION.findall(statement):
+            readers.setdefault(net, set()).add(name)
+
+    faults = []
+    for index, (cell, name) in spares.items():
+        if cell not in outputs:
+            faults.append('spare %s: cell %s is not in %s' % (name, cell, liberty))
+            continue
+        for pin, net in CONNECTION.findall(statements[index]):
+            if pin in outputs[cell] and net and readers.get(net):
+                faults.append('spare %s drives %s, which %s reads'
+                              % (name, net, ' '.join(sorted(readers[net]))))
+    if faults:
+        sys.exit('eqcheck.py: ' + '\neqcheck.py: '.join(faults))
+    return set(spares)
+
+
+# ------------------------------------------------------------------------------
 # Netlist copy
 # ------------------------------------------------------------------------------
 def copy_netlist(args):
@@ -16,11 +77,20 @@ def copy_netlist(args):
         text = handle.read()
 
     # Every statement of a written netlist ends a line with ';'.
+    statements = re.split(r'(?<=;)\n', text)
+    spares = set()
+    if args.drop_spare:
+        if not args.liberty:
+            sys.exit('eqcheck.py: --drop-spare needs --liberty')
+        spares = spare_statements(statements, args.drop_spare, args.liberty)
     kept = []
     dropped = {}
-    for statement in re.split(r'(?<=;)\n', text):
+    for index, statement in enumerate(statements):
         words = statement.split(None, 1)
         cell = words[0] if words else ''
+        if index in spares:
+            dropped['spare ' + cell] = dropped.get('spare ' + cell, 0) + 1
+            continue
         if any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.drop_cell):
             dropped[cell] = dropped.get(cell, 0) + 1
             continue
@@ -94,6 +164,8 @@ netlist.add_argument('input')
 netlist.add_argument('output')
 netlist.add_argument('--drop-cell', nargs='*', default=[])
 netlist.add_argument('--remove-port', nargs='*', default=[])
+netlist.add_argument('--drop-spare', default='')
+netlist.add_argument('--liberty', default='')
 netlist.set_defaults(run=copy_netlist)
 
 job = commands.add_parser('job')

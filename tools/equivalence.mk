@@ -20,6 +20,13 @@ EQ_SYNTH_STAGE := 1_2_yosys
 # Fill, decap and antenna cells, which have no logic. The kit has no tap cell.
 EQ_PHYSICAL_CELLS := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
 
+# Unused spare cells have no partner in the RTL. The netlist copy drops the
+# instances of the flow's spare prefix, and fails where one of them drives a
+# net that anything else reads. The bad copy joins a spare buffer's output
+# to scan_en.
+EQ_SPARE_PREFIX := spare_
+EQ_SPARE_BAD    := spare_g00_buf
+
 # The chains are stitched in the layout only, so scan_out is taken off both
 # sides and scan_en is held at 0. test_mode stays free: the reset roots and
 # clock gates that it steers are the same in the RTL and the netlist.
@@ -111,7 +118,18 @@ equivalence-$(1):
 	    || (tail -20 $(EQ_DIR)/$(1)/net/write.log; exit 1); \
 	fi
 	python3 $(PROJECT_ROOT)/tools/eqcheck.py netlist $(EQ_DIR)/$(1)/net/$$(call eq_stage,$(1)).v \
-	  $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v --drop-cell $(EQ_PHYSICAL_CELLS) --remove-port $(EQ_SCAN_PORTS)
+	  $(EQ_DIR)/$(1)/net/$(EQ_TOP_$(1)).v --drop-cell $(EQ_PHYSICAL_CELLS) --remove-port $(EQ_SCAN_PORTS) \
+	  --drop-spare $(EQ_SPARE_PREFIX) --liberty $(EQ_CELL_LIB)
+	if [ "$$(call eq_stage,$(1))" != "$(EQ_SYNTH_STAGE)" ]; then \
+	  sed 's/\(\b$(EQ_SPARE_BAD) ([^;]*\)));/\1, .X(scan_en));/' $(EQ_DIR)/$(1)/net/$$(call eq_stage,$(1)).v \
+	    > $(EQ_DIR)/$(1)/bad/spare.v; \
+	  ! cmp -s $(EQ_DIR)/$(1)/net/$$(call eq_stage,$(1)).v $(EQ_DIR)/$(1)/bad/spare.v \
+	    || (echo "equivalence-$(1): no $(EQ_SPARE_BAD) to connect"; exit 1); \
+	  ! python3 $(PROJECT_ROOT)/tools/eqcheck.py netlist $(EQ_DIR)/$(1)/bad/spare.v $(EQ_DIR)/$(1)/bad/spare_copy.v \
+	    --drop-spare $(EQ_SPARE_PREFIX) --liberty $(EQ_CELL_LIB) > $(EQ_DIR)/$(1)/bad/spare.log 2>&1 \
+	    || (echo "equivalence-$(1): a connected spare was dropped"; exit 1); \
+	  grep 'drives scan_en' $(EQ_DIR)/$(1)/bad/spare.log; \
+	fi
 
 	$(call eq_job,$(1),net/$(EQ_TOP_$(1)).v,job.yaml,proof)
 	$(call eq_run,$(1),job.yaml,proof); test $$$$status -eq 0
