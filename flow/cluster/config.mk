@@ -158,6 +158,22 @@ export SRAM_CLOCK_TRIES       = 12
 export SRAM_CLOCK_PUSH_WEIGHT = 4
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Grids over the logic columns and the band's edge strips that keep every
+# place within SPARE_REACH um of a group, one group in the die-edge port
+# strip of each center channel, two in each bank's pin channel
+# (spare_cells.tcl). The reach leaves 30 um of the 200 um goal for the
+# legalizer's displacement of a group's cells.
+include $(PROJECT_ROOT)/flow/spare_cells.mk
+export SPARE_REGIONS = cluster
+export SPARE_REACH   = 170
+# No leaf of either tree stands within 900 um of the die-edge port strips,
+# which hold only port buffers. Their groups go in before the clock tree,
+# with the flop on the clock port's net, so that the tree builds them a leaf.
+export SPARE_TREE_REGIONS = port_south port_north
+
+# ------------------------------------------------------------------------------
 # Routing and finishing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_cluster.tcl

@@ -24,3 +24,9 @@ if {[llength $::sram_clock_pins] != 16} {
   utl::error FLW 941 "expected 16 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 utl::info FLW 942 "[llength $::sram_clock_pins] SRAM clock pins left off the tree"
+
+# ------------------------------------------------------------------------------
+# Spare groups that the tree must reach
+# ------------------------------------------------------------------------------
+set ::spare_stage tree
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

@@ -144,3 +144,9 @@ check_placement
 # Wide metal at the slot edges
 # ------------------------------------------------------------------------------
 source $::env(FLOW_SCRIPTS)/wide_obstructions.tcl
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+set ::spare_stage route
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

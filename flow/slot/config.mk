@@ -93,10 +93,19 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# 20 groups on a 4 by 5 grid (148 x 203 um cells), so that no cell is more
+# than 176 um from the centre of a group
+include $(PROJECT_ROOT)/flow/spare_cells.mk
+export SPARE_REGIONS = slot
+export SPARE_GRID    = 4 5
+
+# ------------------------------------------------------------------------------
 # Routing and finishing
 # ------------------------------------------------------------------------------
 # No Metal5 signal routing in the slot, so Metal3 keeps the low adjustment.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_adjust.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_slot.tcl
 export ROUTE_ADJUSTMENT     = Metal2 0.65 Metal3 0.15 Metal4 0.15
 # Filler only: decap cells placed after routing break rule M1.b.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
