@@ -7,15 +7,6 @@
 # slot's whole run of the same grade.
 
 # ------------------------------------------------------------------------------
-# Layout
-# ------------------------------------------------------------------------------
-
-[files]
-synth = "build/cluster/synth/aplite_cluster.v"
-def   = "build/cluster/results/ihp-sg13g2/cluster/base/6_final.def"
-gds   = "build/cluster/results/ihp-sg13g2/cluster/base/6_final.gds"
-
-# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

@@ -1,7 +1,8 @@
 # ==============================================================================
 # aplite_cluster.toml : sign-off configuration of the cluster, 150 MHz grade
 # ==============================================================================
-include = ["signoff/aplite_cluster.limits.toml", "signoff/aplite_cluster.shared.toml"]
+include = ["signoff/aplite_cluster.limits.toml", "signoff/aplite_cluster.shared.toml",
+           "signoff/aplite_cluster.layout.toml"]
 design  = "designs/aplite_cluster.json"
 
 # ------------------------------------------------------------------------------

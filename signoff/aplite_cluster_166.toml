@@ -1,7 +1,8 @@
 # ==============================================================================
 # aplite_cluster_166.toml : sign-off configuration of the cluster, 166 MHz grade
 # ==============================================================================
-include = ["signoff/aplite_cluster_166.limits.toml", "signoff/aplite_cluster.shared.toml"]
+include = ["signoff/aplite_cluster_166.limits.toml", "signoff/aplite_cluster.shared.toml",
+           "signoff/aplite_cluster.layout.toml"]
 design  = "designs/aplite_cluster_166.json"
 
 # ------------------------------------------------------------------------------

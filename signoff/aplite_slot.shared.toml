@@ -2,17 +2,9 @@
 # aplite_slot.shared.toml : the slot's sign-off settings that both speed grades
 # share
 # ==============================================================================
-# Included by aplite_slot.toml (150 MHz) and aplite_slot_166.toml (166 MHz),
+# Included by aplite_slot.toml (150 MHz), aplite_slot_166.toml (166 MHz) and
+# the metal-only change's configurations of both grades,
 # which add the grade's limits, design description and modes.
-
-# ------------------------------------------------------------------------------
-# Layout
-# ------------------------------------------------------------------------------
-
-[files]
-synth = "build/slot/synth/aplite_slot.v"
-def   = "build/slot/results/ihp-sg13g2/slot/base/6_final.def"
-gds   = "build/slot/results/ihp-sg13g2/slot/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,7 +1,8 @@
 # ==============================================================================
 # aplite_slot.toml : sign-off configuration of the slot partition, 150 MHz grade
 # ==============================================================================
-include = ["signoff/aplite_slot.limits.toml", "signoff/aplite_slot.shared.toml"]
+include = ["signoff/aplite_slot.limits.toml", "signoff/aplite_slot.shared.toml",
+           "signoff/aplite_slot.layout.toml"]
 design  = "designs/aplite_slot.json"
 
 # ------------------------------------------------------------------------------
