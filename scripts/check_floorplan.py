@@ -667,12 +667,21 @@ def parse_chains(settings):
     return chains
 
 
-def check_scan(layout, library, settings, level, partitions, results, chains_out):
+def check_scan(layout, library, settings, level, partitions, results, chains_out, spare_prefix=''):
     netlist = Netlist(layout, library)
     planned = LEVELS[level]['chains']
 
     scan_flop = layout_db.require(settings, 'SCAN_FLOP')
     storage = {name: master.name for name, master in netlist.masters.items() if is_storage(master)}
+
+    # Unused spare flops stay off the chains by design: their Q drives nothing.
+    # A spare that a metal-only change uses is a register like any other.
+    unused = sorted(name for name in storage if spare_prefix and name.startswith(spare_prefix)
+                    and not netlist.loads(netlist.net(name, 'Q')))
+    for name in unused:
+        del storage[name]
+    if spare_prefix:
+        print(f"unused spare flops left out of the scan items: {len(unused)}")
     other = sorted({master for master in storage.values() if master != SCAN_FLOP})
     results.add('scan flops', scan_flop == SCAN_FLOP and not other and bool(storage),
                 f"{len(storage)} storage cells, settings swap to {scan_flop}, "
@@ -796,6 +805,8 @@ def main():
     parser.add_argument('--settings', required=True)
     parser.add_argument('--chains-out')
     parser.add_argument('--pending', help='open items, one key a row')
+    parser.add_argument('--spare-prefix', default='',
+                        help='name prefix of spare cells, whose unused flops the scan items leave out')
     args = parser.parse_args()
 
     try:
@@ -832,7 +843,8 @@ def main():
             check_slot_pins(layout, results)
         check_keepouts(layout, library, settings, results)
         check_layers(layout, library, settings, args.level, results)
-        check_scan(layout, library, settings, args.level, partitions, results, args.chains_out)
+        check_scan(layout, library, settings, args.level, partitions, results, args.chains_out,
+                   args.spare_prefix)
     except ReadError as error:
         layout_db.fail_exit(str(error))
 

@@ -10,6 +10,8 @@ CHECKS           := $(BUILD)/checks
 CHECK_STAGE      ?= 3_place
 SLOT_CHECK_STAGE ?= $(or $(SLOT_VIEW_STAGE),$(CHECK_STAGE))
 PENDING          := $(PROJECT_ROOT)/signoff/pending
+# Unused spare flops stay off the chains (flow/spare_cells.mk)
+CHECK_SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX *= *//p' $(PROJECT_ROOT)/flow/spare_cells.mk)
 
 SETTING_NAMES := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_AREA CORE_AREA \
                  PARTITION_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO \
@@ -82,7 +84,7 @@ scan-data-$(1)-$(2): check-settings-$(1)
 	$(call fresh_def,$(1),$(2))
 	rm -f $(CHECKS)/$(1)/$(2)_chains.tsv
 	-python3 scripts/check_floorplan.py --level $(1) --def $($(1)_RESULTS)/$(2).def \
-	  --settings $(CHECKS)/$(1)/settings.txt \
+	  --settings $(CHECKS)/$(1)/settings.txt --spare-prefix $(CHECK_SPARE_PREFIX) \
 	  --chains-out $(CHECKS)/$(1)/$(2)_chains.tsv > $(CHECKS)/$(1)/$(2)_scan_trace.txt
 	test -s $(CHECKS)/$(1)/$(2)_chains.tsv || (cat $(CHECKS)/$(1)/$(2)_scan_trace.txt; exit 1)
 	CHECK_LAYOUT=$($(1)_RESULTS)/$(2).odb CHECK_NETLIST=$(CHECKS)/$(1)/$(2).v \
