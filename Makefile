@@ -127,9 +127,9 @@ $(EARLY_CHECK_RUNS): early-check-%:
 
 # The project's own checks: floorplan and scan targets, scan shift through
 # every chain, the four-state reset check, the north core reset in a
-# two-cluster column, flat clock insertion and skew
-# across both levels, utilization and the outline it gives, and each check
-# against its bad inputs
+# two-cluster column, flat clock insertion and skew across both levels,
+# utilization and the outline it gives, the spare cells of each level, and
+# each check against its bad inputs
 own-checks:
 	$(MAKE) check-negative
 	$(MAKE) check-floorplan-slot
@@ -143,19 +143,22 @@ own-checks:
 	$(MAKE) utilization-slot
 	$(MAKE) utilization-cluster
 	$(MAKE) utilization-outline
+	$(MAKE) spares-slot
+	$(MAKE) spares-cluster
 
 # Both levels from the sources to GDS, then a whole sign-off run of each
 # level in each grade, the slot first since the cluster's reads its verdict
 # in the same grade, and beside them the project's own checks and the test
 # top's own checks; the test top's sign-off runs last, one a grade, since
-# their drc, lvs and levels read the cluster's whole run of that grade. Every
+# their drc, lvs and levels read the cluster's whole run of that grade, and
+# beside them the trial metal-only change of each level and its runs. Every
 # part runs to its end; the run fails if any part failed. Each verdict is
 # copied to runs/signoff with the commit.
 .PHONY: signoff-levels signoff-extras $(addprefix signoff-grade-,$(GRADES))
 signoff:
 	$(MAKE) flow-checks
 	$(MAKE) -k -j2 signoff-levels signoff-extras; parts=$$?; \
-	  $(MAKE) --no-print-directory pair-verdicts-late-grades; late=$$?; \
+	  $(MAKE) -k -j2 --no-print-directory pair-verdicts-late-grades signoff-changes; late=$$?; \
 	  test $$parts -eq 0 && test $$late -eq 0
 
 # The grades side by side, each grade's levels in turn. The layout flow's own
@@ -185,6 +188,19 @@ signoff-$(1):
 endef
 
 $(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level)$(call grade_name,$(grade))))))
+
+# The trial metal-only change of each level on its released layout
+# (scripts/metal_change.mk), the refusal of a list that resizes a cell, the
+# scan checks of the changed netlists, and the changes' whole sign-off runs
+# in both grades, two at a time
+CHANGE_NAMES := $(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(level)_change$(call grade_name,$(grade))))
+$(foreach name,$(CHANGE_NAMES),$(eval $(call signoff_rules,$(name))))
+
+.PHONY: signoff-changes
+signoff-changes:
+	$(MAKE) -k change-slot change-cluster change-refused-slot check-scan-change-slot check-scan-change-cluster; stage=$$?; \
+	  $(MAKE) -k -j2 $(addprefix signoff-,$(CHANGE_NAMES)); runs=$$?; \
+	  test $$stage -eq 0 && test $$runs -eq 0
 
 # ------------------------------------------------------------------------------
 # Level rules
@@ -348,5 +364,7 @@ $(eval $(call view_rules,slot,SLOT))
 $(eval $(call view_rules,cluster,CLUSTER))
 
 include $(PROJECT_ROOT)/scripts/checks.mk
+include $(PROJECT_ROOT)/scripts/spare_checks.mk
+include $(PROJECT_ROOT)/scripts/metal_change.mk
 include $(PROJECT_ROOT)/scripts/pair_reset.mk
 include $(PROJECT_ROOT)/scripts/pair.mk

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
 # flow/spare_cells.mk : spare cell groups of both levels
 # ------------------------------------------------------------------------------
-# Included by each level's config.mk. The groups go in before global routing
+# Included by each level's config.mk. SPARE_STAGE says whether the groups go
+# in before the clock tree or after it, before global routing
 # (spare_cells.tcl); SPARE_REGIONS and the level's own grid settings say
 # where.
 
@@ -30,7 +31,7 @@ export SPARE_TIE_HIGH     = sg13g2_tiehi
 export SPARE_TIE_HIGH_PIN = L_HI
 export SPARE_TIE_FANOUT   = 8
 
-# A spare flop joins a leaf net that drives fewer sinks than this
+# The tree leaves each spare flop on a leaf of at most this many sinks
 export SPARE_LEAF_SINKS   = 8
 
 # Cells of the clock trees, whose leaf nets the spare flops join. The tree's

@@ -108,20 +108,6 @@ class Results:
                 self.failed += 1
 
 
-def read_pending(path):
-    keys = set()
-    if not path:
-        return keys
-    try:
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words and not words[0].startswith('#') and ':' not in words[0]:
-                    keys.add(words[0])
-    except OSError as error:
-        raise ReadError(f"{path}: {error.strerror}")
-    return keys
-
 
 def um(layout, value):
     return value / layout.dbu
@@ -810,7 +796,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        results = Results(f"floorplan-{args.level}", read_pending(args.pending))
+        results = Results(f"floorplan-{args.level}", layout_db.read_pending(args.pending))
         settings = layout_db.read_settings(args.settings)
         library = utilization.read_library(settings)
         layout = layout_db.read_def(args.def_path)

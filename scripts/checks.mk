@@ -45,7 +45,7 @@ fresh_def = test -f $($(1)_RESULTS)/$(2).odb -o -f $($(1)_RESULTS)/$(2).def \
             if [ -f $($(1)_RESULTS)/$(2).odb ] && [ ! $($(1)_RESULTS)/$(2).def -nt $($(1)_RESULTS)/$(2).odb ]; \
               then $(MAKE) --no-print-directory export-def-$(1) EXPORT_STAGE=$(2); fi
 
-.PHONY: checks check-fourstate check-negative check-negative-floorplan check-negative-scan \
+.PHONY: checks check-fourstate check-negative check-negative-utilization check-negative-floorplan check-negative-scan \
         check-negative-fourstate check-negative-flat-clock
 
 checks: check-negative check-fourstate check-floorplan-slot check-floorplan-cluster \
@@ -177,7 +177,7 @@ define utilization_measure
 	      || (tail -5 $(UTILIZATION)/$(1)/$$$$stage.def.log; exit 2); \
 	    fi; \
 	  fi; \
-	  python3 scripts/utilization.py --level $(1) --def $$$$def --settings $(UTILIZATION)/$(1)/settings.txt \
+	  python3 scripts/utilization.py --level $(1) --def $$$$def --settings $(UTILIZATION)/$(1)/settings.txt --pending $(PENDING) \
 	    --out $(UTILIZATION)/$(1)/$$$${stage}_utilization.txt
 endef
 
@@ -279,7 +279,7 @@ flat-clock-slow flat-clock-fast: flat-clock-%: flat-clock-level-slot flat-clock-
 NEGATIVE      := $(CHECKS)/negative
 SMALL_LENGTHS := +length0=4 +length1=3 +length2=2 +length3=2 +invert3=1
 
-check-negative: check-negative-floorplan check-negative-scan check-negative-fourstate \
+check-negative: check-negative-utilization check-negative-floorplan check-negative-scan check-negative-fourstate \
                 check-negative-flat-clock check-negative-pair check-negative-grades \
                 check-negative-power
 
@@ -357,6 +357,15 @@ check-negative-power:
 	! $(call breakdown_small,total)
 	grep -q 'groups add to 0.035 mW, the run gives 0.045 mW' $(NEGATIVE_POWER)/total.log
 	@echo "negative power cases: 4 bad inputs failed and 1 good one passed, as expected"
+
+# A row of the open items under a utilization that passes must fail
+check-negative-utilization:
+	mkdir -p $(NEGATIVE)/utilization
+	printf 'utilization-slot  a stale row\n' > $(NEGATIVE)/utilization/pending
+	! python3 scripts/utilization.py --level slot --def tests/cases/checks/slot_small.def \
+	  --settings tests/cases/checks/slot_small.settings --pending $(NEGATIVE)/utilization/pending \
+	  > $(NEGATIVE)/utilization/stale.txt
+	grep '^FAIL pending  *utilization-slot no longer fails' $(NEGATIVE)/utilization/stale.txt
 
 check-negative-floorplan:
 	python3 scripts/negative_checks.py --cases tests/cases/checks/floorplan_cases.txt --work $(NEGATIVE)

@@ -699,3 +699,23 @@ def require(settings, name, path='settings'):
 def fail_exit(message):
     print(f"ERROR {message}")
     sys.exit(2)
+
+# ==============================================================================
+# Open items
+# ==============================================================================
+
+# Keys of the project's own checks in the open items: rows whose key holds
+# no colon
+def read_pending(path):
+    keys = set()
+    if not path:
+        return keys
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith('#') and ':' not in words[0]:
+                    keys.add(words[0])
+    except OSError as error:
+        raise ReadError(f"{path}: {error.strerror}")
+    return keys

@@ -162,20 +162,6 @@ class Faults:
         return lines
 
 
-def read_pending(path):
-    keys = set()
-    if not path:
-        return keys
-    try:
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words and not words[0].startswith('#') and ':' not in words[0]:
-                    keys.add(words[0])
-    except OSError as error:
-        raise ReadError(f"{path}: {error.strerror}")
-    return keys
-
 
 def check_places(design, spares, prefix, faults):
     layout = design.layout
@@ -465,7 +451,7 @@ def main():
         masters = list(dict.fromkeys(group_masters + [spare.master for spare in spares.values()]))
         cells = logic_cells(design, prefix, settings['SPARE_DIODE'])
         reach_rows = reach(design, masters, present, used, cells, args.reach, faults)
-        pending = read_pending(args.pending)
+        pending = layout_db.read_pending(args.pending)
     except ReadError as error:
         layout_db.fail_exit(str(error))
 

@@ -102,6 +102,7 @@ def main():
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--settings', required=True)
     parser.add_argument('--out')
+    parser.add_argument('--pending', help='open items, one key a row')
     args = parser.parse_args()
 
     try:
@@ -120,10 +121,22 @@ def main():
     if args.out:
         with open(args.out, 'w') as output:
             print_figures(figures, output)
+    # A miss under a row of the open items is OPEN; a row that no longer
+    # fails must go
+    key = f"utilization-{args.level}"
+    try:
+        pending = key in layout_db.read_pending(args.pending)
+    except layout_db.ReadError as error:
+        layout_db.fail_exit(str(error))
     passed = figures['utilization_pct'] <= limit
-    verdict = 'PASS' if passed else 'FAIL'
-    print(f"{verdict} {'utilization':<18} {figures['utilization_pct']:.2f}% against {limit:.1f}%")
-    sys.exit(0 if passed else 1)
+    detail = f"{figures['utilization_pct']:.2f}% against {limit:.1f}%"
+    if passed and pending:
+        print(f"FAIL {'pending':<18} {key} no longer fails, so its row must go")
+        sys.exit(1)
+    verdict = 'PASS' if passed else 'OPEN' if pending else 'FAIL'
+    print(f"{verdict} {'utilization':<18} {detail}{f' (pending as {key})' if verdict == 'OPEN' else ''}")
+    sys.exit(0 if passed or pending else 1)
+
 
 
 if __name__ == '__main__':

@@ -162,16 +162,23 @@ export SRAM_CLOCK_PUSH_WEIGHT = 4
 # ------------------------------------------------------------------------------
 # Grids over the logic columns and the band's edge strips that keep every
 # place within SPARE_REACH um of a group, one group in the die-edge port
-# strip of each center channel, two in each bank's pin channel
-# (spare_cells.tcl). The reach leaves 30 um of the 200 um goal for the
-# legalizer's displacement of a group's cells.
+# strip of each center channel, three in each bank's pin channel and in each
+# gap between banks (spare_cells.tcl). The reach leaves 50 um of the 200 um
+# goal for the legalizer's displacement of a group's cells, which reached
+# 50 um in the logic columns. The groups go in after the clock tree: placed
+# before it, their flops made the tree builder add 23,800 um2 of buffers
+# (utilization 63.04%). A flop then joins the nearest tree net with a free
+# sink within SPARE_LEAF_REACH um, or the group goes without one; the 182 um
+# wire of one such flop gave a clock slew of 170 ps against 150 ps. By global
+# routing the die-edge port strips are full of port buffers and diodes, so
+# their groups are placed before the tree. No tree net stands within 900 um
+# of them, and their flops on the tree cost 0.3 to 0.4 points of the top's
+# utilization in repair, so those groups have no flop.
 include $(PROJECT_ROOT)/flow/spare_cells.mk
-export SPARE_REGIONS = cluster
-export SPARE_REACH   = 170
-# No leaf of either tree stands within 900 um of the die-edge port strips,
-# which hold only port buffers. Their groups go in before the clock tree,
-# with the flop on the clock port's net, so that the tree builds them a leaf.
-export SPARE_TREE_REGIONS = port_south port_north
+export SPARE_REGIONS       = cluster
+export SPARE_REACH         = 150
+export SPARE_EARLY_REGIONS = port_*
+export SPARE_LEAF_REACH    = 120
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

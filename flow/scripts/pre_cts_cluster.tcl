@@ -26,7 +26,7 @@ if {[llength $::sram_clock_pins] != 16} {
 utl::info FLW 942 "[llength $::sram_clock_pins] SRAM clock pins left off the tree"
 
 # ------------------------------------------------------------------------------
-# Spare groups that the tree must reach
+# Spare groups of the die-edge port strips
 # ------------------------------------------------------------------------------
 set ::spare_stage tree
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl

@@ -148,5 +148,7 @@ source $::env(FLOW_SCRIPTS)/wide_obstructions.tcl
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
+# After the buffers and diodes above: placed ahead of them, the spares pushed
+# those cells off their pins, and repair then added 12,000 um2.
 set ::spare_stage route
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl

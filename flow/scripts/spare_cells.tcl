@@ -1,20 +1,26 @@
 # ------------------------------------------------------------------------------
 # spare_cells.tcl : spare cell groups for metal-only changes
 # ------------------------------------------------------------------------------
-# Sourced before global routing, after the clock tree and its repair. Each
-# group is created at a target point, legalized into free sites with every
-# other cell locked, and then fixed and kept from every later repair. The
-# group's flip-flop joins the nearest leaf net of the ungated tree of its
-# clock that drives fewer than SPARE_LEAF_SINKS sinks. SPARE_REGIONS names the
-# level's proc that returns the target points. Groups of SPARE_TREE_REGIONS
-# go in before the clock tree instead (see below).
+# Sourced before the clock tree (spare_stage "tree") and before global
+# routing (spare_stage "route"). Groups of the regions that
+# SPARE_TREE_REGIONS or SPARE_EARLY_REGIONS match are created before the
+# tree, the others after it: each at a target point, legalized into free
+# sites with every other cell locked, and fixed. In SPARE_TREE_REGIONS a
+# group's flop
+# joins the clock port of the nearest functional register, and the tree
+# builder gives it a leaf of the ungated tree. Otherwise the flop joins,
+# after the tree, the nearest tree net of that clock with a free sink, and
+# is left out where none lies within SPARE_LEAF_REACH um. Before global routing every
+# flop's leaf is checked, every spare is kept from later repair, and the
+# places are recorded. SPARE_REGIONS names the level's proc that returns the
+# target points.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Helpers
+# Common procedures
 # ------------------------------------------------------------------------------
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -138,20 +144,22 @@ proc spare_grid {region x0 y0 x1 y1} {
 
 # Cluster: grids over the two logic columns and the band's edge strips above
 # and below the SRAM column, one point in the die-edge port strip of each
-# center channel, and two in each bank's pin channel at one and two thirds of
-# its width. The SRAM column and the center channels hold no other group.
+# center channel, and three in each bank's pin channel and in each gap
+# between banks. The center channels hold no other group.
 proc spare_points_cluster {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set slots {}
   set srams {}
+  set sram_insts {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {$name eq $::env(SLOT_MASTER)} {
       lappend slots [$inst getBBox]
     } elseif {$name eq $::env(SRAM_MASTER)} {
       lappend srams [$inst getBBox]
+      lappend sram_insts $inst
     }
   }
   if {[llength $slots] != 4 || [llength $srams] != 8} {
@@ -205,21 +213,31 @@ proc spare_points_cluster {} {
     lappend points [list port_$side [expr {($west_edge + $east_edge) / 2}] $y]
   }
 
-  # Pin channels: the gap between the two SRAMs of each bank, counted from
-  # the south
-  set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $srams]
+  # Pin channels: the gap between the two SRAMs of each bank. The gaps between
+  # banks hold leaf buffers and port registers of the configuration ring, and
+  # get groups as well. Three groups a channel, at one, three and five
+  # sixths of its width: at thirds, cells at the channels' ends stood 212 um
+  # from the nearest group.
+  set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $sram_insts]
   set channel [expr {$::env(SRAM_PIN_CHANNEL) * $dbu}]
-  for {set bank 0} {$bank < 4} {incr bank} {
-    set lower [lindex $boxes [expr {2 * $bank}]]
-    set upper [lindex $boxes [expr {2 * $bank + 1}]]
+  for {set index 0} {$index < 8} {incr index 2} {
+    set lower [[lindex $banks $index] getBBox]
+    set upper [[lindex $banks [expr {$index + 1}]] getBBox]
+    set bank [lindex [split [[lindex $banks $index] getName] .] 0]
     set gap [expr {[$upper yMin] - [$lower yMax]}]
     if {abs($gap - $channel) > 10 * $dbu} {
-      utl::error FLW 973 "bank $bank: SRAM gap of [expr {$gap / double($dbu)}] um is not its pin channel"
+      utl::error FLW 973 "$bank: SRAM gap of [expr {$gap / double($dbu)}] um is not its pin channel"
     }
-    set y [expr {([$upper yMin] + [$lower yMax]) / 2}]
-    foreach third {1 2} {
-      set x [expr {round([$lower xMin] + $third * [$lower dx] / 3.0)}]
-      lappend points [list bank${bank}_pins $x $y]
+    set regions [list ${bank}_pins [expr {([$upper yMin] + [$lower yMax]) / 2}]]
+    if {$index < 6} {
+      set next [[lindex $banks [expr {$index + 2}]] getBBox]
+      lappend regions ${bank}_gap [expr {([$next yMin] + [$upper yMax]) / 2}]
+    }
+    foreach {region y} $regions {
+      foreach sixth {1 3 5} {
+        set x [expr {round([$lower xMin] + $sixth * [$lower dx] / 6.0)}]
+        lappend points [list $region $x $y]
+      }
     }
   }
   return $points
@@ -228,13 +246,8 @@ proc spare_points_cluster {} {
 # ------------------------------------------------------------------------------
 # Groups at their points
 # ------------------------------------------------------------------------------
-# The caller sets spare_stage: "tree" before the clock tree places only the
-# groups of SPARE_TREE_REGIONS, whose flops join the clock port's net so that
-# the tree reaches them (no leaf stands near those regions); "route" before
-# global routing places the others and fixes them all.
 set prefix $::env(SPARE_PREFIX)
-set tree_regions [expr {[info exists ::env(SPARE_TREE_REGIONS)] ? $::env(SPARE_TREE_REGIONS) : ""}]
-set points [spare_points_$::env(SPARE_REGIONS)]
+set limit $::env(SPARE_LEAF_SINKS)
 
 set ::spare_registers {}
 foreach inst [$block getInsts] {
@@ -255,207 +268,312 @@ proc spare_nearest_register {x y} {
   return $nearest
 }
 
-# Every placed cell is locked while the groups are legalized, so that only
-# the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Clock port of the register nearest a flop
+proc spare_flop_port {flop} {
+  set box [$flop getBBox]
+  set register [spare_nearest_register [$box xCenter] [$box yCenter]]
+  set port [lindex [spare_clock_root [[$register findITerm CLK] getNet]] 0]
+  if {$port eq ""} {
+    utl::error FLW 977 "clock of [$register getName] does not trace back to a port"
   }
+  return $port
 }
 
-set low_inputs $::env(SPARE_TIE_FANOUT)
-set groups {}
-set group -1
-foreach point $points {
-  lassign $point region x y
-  incr group
-  set name [format "%sg%02d" $prefix $group]
-  set early [expr {$region in $tree_regions}]
-  if {$::spare_stage eq "tree" && !$early} {
-    continue
+# Groups created at the points, tied and legalized, as {name cells tie_nets}
+# Whether a region's groups go in before the tree: those of
+# SPARE_TREE_REGIONS with their flops on the clock port, those of
+# SPARE_EARLY_REGIONS with their flops' clocks left for after the tree
+proc spare_region_in {region setting} {
+  if {![info exists ::env($setting)]} {
+    return 0
   }
-  if {$::spare_stage eq "route" && $early} {
+  foreach pattern $::env($setting) {
+    if {[string match $pattern $region]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_before_tree {region} {
+  expr {[spare_region_in $region SPARE_TREE_REGIONS] || [spare_region_in $region SPARE_EARLY_REGIONS]}
+}
+
+proc spare_create_groups {stage} {
+  set block [ord::get_db_block]
+  set prefix $::env(SPARE_PREFIX)
+  set points {}
+  foreach point [spare_points_$::env(SPARE_REGIONS)] {
+    if {[spare_before_tree [lindex $point 0]] == ($stage eq "tree")} {
+      lappend points $point
+    }
+  }
+  if {[llength $points] == 0} {
+    return {}
+  }
+
+  # Every placed cell is locked while the groups are legalized, so that
+  # only the new cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  set groups {}
+  set group -1
+  foreach point [spare_points_$::env(SPARE_REGIONS)] {
+    lassign $point region x y
+    incr group
+    if {[spare_before_tree $region] != ($stage eq "tree")} {
+      continue
+    }
+    set name [format "%sg%02d" $prefix $group]
     set cells {}
-    set tie_nets {}
-    foreach inst [$block getInsts] {
-      if {[string match ${name}_* [$inst getName]]} {
-        lappend cells $inst
+    foreach {role master_name} $::env(SPARE_GROUP_CELLS) {
+      set inst [odb::dbInst_create $block [spare_master $master_name] ${name}_$role]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells $inst
+    }
+
+    # Ties: every logic input low, the flop's reset high
+    set tie_net ""
+    set tie_loads 0
+    set tie_count 0
+    set high_net [odb::dbNet_create $block ${name}_tie_high]
+    set tie_nets [list $high_net]
+    set high [odb::dbInst_create $block [spare_master $::env(SPARE_TIE_HIGH)] ${name}_tiehi]
+    $high setLocation $x $y
+    $high setPlacementStatus PLACED
+    [$high findITerm $::env(SPARE_TIE_HIGH_PIN)] connect $high_net
+    set ties [list $high]
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[spare_is_flop $inst] && $pin eq "CLK"} {
+          continue
+        }
+        if {[spare_is_flop $inst] && $pin eq "RESET_B"} {
+          $iterm connect $high_net
+          continue
+        }
+        if {[[$inst getMaster] getName] eq $::env(SPARE_DIODE)} {
+          continue
+        }
+        if {$tie_net eq "" || $tie_loads == $::env(SPARE_TIE_FANOUT)} {
+          set tie_net [odb::dbNet_create $block ${name}_tie_low_$tie_count]
+          lappend tie_nets $tie_net
+          set low [odb::dbInst_create $block [spare_master $::env(SPARE_TIE_LOW)] ${name}_tielo_$tie_count]
+          $low setLocation $x $y
+          $low setPlacementStatus PLACED
+          [$low findITerm $::env(SPARE_TIE_LOW_PIN)] connect $tie_net
+          lappend ties $low
+          incr tie_count
+          set tie_loads 0
+        }
+        $iterm connect $tie_net
+        incr tie_loads
       }
     }
-    foreach net [list ${name}_tie_high ${name}_tie_low_0 ${name}_tie_low_1 ${name}_tie_low_2 ${name}_tie_low_3] {
-      if {[$block findNet $net] ne "NULL"} {
-        lappend tie_nets [$block findNet $net]
-      }
-    }
-    if {[llength $cells] == 0} {
-      utl::error FLW 976 "group $name of region $region was not placed before the clock tree"
-    }
-    lappend groups [list $name $region $cells $tie_nets 1]
-    continue
+    lappend groups [list $name [concat $cells $ties] $tie_nets $region]
   }
-  set cells {}
-  foreach {role master_name} $::env(SPARE_GROUP_CELLS) {
-    set inst [odb::dbInst_create $block [spare_master $master_name] ${name}_$role]
-    $inst setLocation $x $y
+
+  # The flops are legalized first, nearest their points, and the smaller
+  # cells round them after
+  global_connect
+  set waiting {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [string match ${prefix}* [$inst getName]]
+        && ![spare_is_flop $inst]} {
+      $inst setPlacementStatus UNPLACED
+      lappend waiting $inst
+    }
+  }
+  detailed_placement
+  foreach inst $waiting {
     $inst setPlacementStatus PLACED
-    lappend cells $inst
   }
-
-  # Ties: every logic input low, the flop's reset high
-  set tie_net ""
-  set tie_loads 0
-  set tie_count 0
-  set high_net [odb::dbNet_create $block ${name}_tie_high]
-  set tie_nets [list $high_net]
-  set high [odb::dbInst_create $block [spare_master $::env(SPARE_TIE_HIGH)] ${name}_tiehi]
-  $high setLocation $x $y
-  $high setPlacementStatus PLACED
-  [$high findITerm $::env(SPARE_TIE_HIGH_PIN)] connect $high_net
-  set ties [list $high]
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {[spare_is_flop $inst] && $pin eq "CLK"} {
-        continue
-      }
-      if {[spare_is_flop $inst] && $pin eq "RESET_B"} {
-        $iterm connect $high_net
-        continue
-      }
-      if {[[$inst getMaster] getName] eq $::env(SPARE_DIODE)} {
-        continue
-      }
-      if {$tie_net eq "" || $tie_loads == $low_inputs} {
-        set tie_net [odb::dbNet_create $block ${name}_tie_low_$tie_count]
-        lappend tie_nets $tie_net
-        set low [odb::dbInst_create $block [spare_master $::env(SPARE_TIE_LOW)] ${name}_tielo_$tie_count]
-        $low setLocation $x $y
-        $low setPlacementStatus PLACED
-        [$low findITerm $::env(SPARE_TIE_LOW_PIN)] connect $tie_net
-        lappend ties $low
-        incr tie_count
-        set tie_loads 0
-      }
-      $iterm connect $tie_net
-      incr tie_loads
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[spare_is_flop $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend flops $inst
     }
   }
-  lappend groups [list $name $region [concat $cells $ties] $tie_nets 0]
-}
-global_connect
-detailed_placement
-check_placement
+  detailed_placement
+  check_placement
+  foreach inst [concat $locked $flops] {
+    $inst setPlacementStatus PLACED
+  }
 
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  foreach entry $groups {
+    lassign $entry name cells tie_nets
+    foreach inst $cells {
+      $inst setPlacementStatus FIRM
+      if {![spare_is_flop $inst]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  return $groups
+}
+
+# Tie nets of a group kept from repair
+proc spare_keep_ties {name} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[string match ${name}_tie_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
-# Before the tree: flops on the clock port's net, cells fixed
+# Before the tree
 # ------------------------------------------------------------------------------
 # The tree builder refuses a dont_touch flop, so the flops stay free until
 # the tree is built.
 if {$::spare_stage eq "tree"} {
+  set groups [spare_create_groups tree]
   foreach entry $groups {
-    lassign $entry name region cells tie_nets
+    lassign $entry name cells tie_nets region
     set flop [$block findInst ${name}_$::env(SPARE_FLOP_ROLE)]
-    set box [$flop getBBox]
-    set register [spare_nearest_register [$box xCenter] [$box yCenter]]
-    set port [lindex [spare_clock_root [[$register findITerm CLK] getNet]] 0]
-    if {$port eq ""} {
-      utl::error FLW 977 "clock of [$register getName] does not trace back to a port"
+    if {[spare_region_in $region SPARE_TREE_REGIONS]} {
+      [$flop findITerm CLK] connect [[$block findBTerm [spare_flop_port $flop]] getNet]
     }
-    [$flop findITerm CLK] connect [[$block findBTerm $port] getNet]
-    foreach inst $cells {
-      $inst setPlacementStatus FIRM
-      if {$inst ne $flop} {
-        $inst setDoNotTouch 1
-      }
-    }
-    foreach net $tie_nets {
-      $net setDoNotTouch 1
-    }
+    spare_keep_ties $name
   }
   utl::info FLW 978 "[llength $groups] spare groups placed before the clock tree"
   return
 }
 
 # ------------------------------------------------------------------------------
-# Clocks of the spare flops
+# After the tree: groups, leaves of the flops
 # ------------------------------------------------------------------------------
-# Leaf nets of the ungated trees: driven by a tree buffer or inverter, with a
-# flop's clock pin among the loads, traced back to a clock port without a
-# clock gate
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver [spare_driver $net]
-  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(SPARE_TREE_CELLS)} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [spare_is_flop [$iterm getInst]]} {
-      incr flops
-    }
-  }
-  if {$flops == 0} {
-    continue
-  }
-  lassign [spare_clock_root $net] port gated
-  if {$port ne "" && !$gated} {
-    lappend leaves [list $net $port [[$driver getInst] getBBox]]
+# Tree nets: clock nets driven by a tree cell, traced back to a clock port
+# without a clock gate, as {net port pin_boxes}. Leaves come first; a branch
+# net serves where no leaf with a free sink is near, since its stronger
+# driver keeps the edge sharp over the longer wire.
+# Flops without a clock: those of the groups created now and of the early
+# regions
+spare_create_groups route
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match ${prefix}*_$::env(SPARE_FLOP_ROLE) [$inst getName]]
+      && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend groups [list [string range [$inst getName] 0 end-[string length _$::env(SPARE_FLOP_ROLE)]]]
   }
 }
-
-set record [open $::env(RESULTS_DIR)/spare_cells.txt w]
-puts $record "# Spare cells as placed before global routing (spare_cells.tcl)"
-puts $record [format "%-24s %-18s %10s %10s %-6s %-12s %s" instance master x_um y_um orient region clock_net]
-set limit $::env(SPARE_LEAF_SINKS)
-foreach entry $groups {
-  lassign $entry name region cells tie_nets early
-  set flop [$block findInst ${name}_$::env(SPARE_FLOP_ROLE)]
-  set box [$flop getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-
-  # A leaf of the clock of the nearest functional register
-  if {$early} {
-    set leaf [[$flop findITerm CLK] getNet]
-    lassign [spare_clock_root $leaf] port gated
-    if {$port eq "" || $gated || [spare_sinks $leaf] > $limit} {
-      utl::error FLW 979 "the tree left $name's flop on [$leaf getName], not on an ungated leaf"
+if {[llength $groups] > 0} {
+  set leaves {}
+  set branches {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
     }
-  } else {
-    set register [spare_nearest_register $x $y]
-    set port [lindex [spare_clock_root [[$register findITerm CLK] getNet]] 0]
+    set driver [spare_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(SPARE_TREE_CELLS)} {
+      continue
+    }
+    set boxes {}
+    set terminal 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(SPARE_TREE_CELLS)} {
+        set terminal 0
+      }
+      lappend boxes [$iterm getBBox]
+    }
+    lassign [spare_clock_root $net] port gated
+    if {$port eq "" || $gated} {
+      continue
+    }
+    if {$terminal} {
+      lappend leaves [list $net $port $boxes]
+    } else {
+      lappend branches [list $net $port $boxes]
+    }
+  }
+
+  # The nearest pin of a tree net with a free sink decides, leaves first; a
+  # flop with no such pin within reach is removed, since its clock wire
+  # would break the slew limit
+  set reach [expr {$::env(SPARE_LEAF_REACH) * $dbu}]
+  set removed 0
+  foreach entry $groups {
+    set flop [$block findInst [lindex $entry 0]_$::env(SPARE_FLOP_ROLE)]
+    set port [spare_flop_port $flop]
+    set box [$flop getBBox]
     set leaf ""
-    foreach candidate $leaves {
-      lassign $candidate net leaf_port driver_box
-      if {$leaf_port ne $port || [spare_sinks $net] >= $limit} {
-        continue
+    foreach nets [list $leaves $branches] {
+      foreach candidate $nets {
+        lassign $candidate net leaf_port boxes
+        if {$leaf_port ne $port || [spare_sinks $net] >= $limit} {
+          continue
+        }
+        foreach pin $boxes {
+          set distance [spare_distance $pin [$box xCenter] [$box yCenter]]
+          if {$leaf eq "" || $distance < $best} {
+            set leaf $net
+            set best $distance
+          }
+        }
       }
-      set distance [spare_distance $driver_box $x $y]
-      if {$leaf eq "" || $distance < $best} {
-        set leaf $net
-        set best $distance
+      if {$leaf ne "" && $best <= $reach} {
+        break
       }
     }
-    if {$leaf eq ""} {
-      utl::error FLW 974 "no leaf net of $port with fewer than $limit sinks for $name"
+    if {$leaf eq "" || $best > $reach} {
+      utl::warn FLW 974 "no leaf of $port with a free sink within $::env(SPARE_LEAF_REACH) um of [$flop getName]: the group has no flop"
+      foreach iterm [$flop getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      odb::dbInst_destroy $flop
+      incr removed
+      continue
     }
     [$flop findITerm CLK] connect $leaf
   }
+  foreach entry $groups {
+    spare_keep_ties [lindex $entry 0]
+  }
+  utl::info FLW 978 "[llength $groups] spare groups placed after the clock tree, $removed without a flop"
+}
 
-  foreach inst $cells {
-    $inst setPlacementStatus FIRM
+# ------------------------------------------------------------------------------
+# Leaves checked, spares kept from repair, places recorded
+# ------------------------------------------------------------------------------
+set record [open $::env(RESULTS_DIR)/spare_cells.txt w]
+puts $record "# Spare cells as placed (spare_cells.tcl)"
+puts $record [format "%-24s %-18s %10s %10s %-6s %-12s %s" instance master x_um y_um orient region clock_net]
+set groups 0
+foreach point [spare_points_$::env(SPARE_REGIONS)] {
+  set region [lindex $point 0]
+  set name [format "%sg%02d" $prefix $groups]
+  incr groups
+  set flop [$block findInst ${name}_$::env(SPARE_FLOP_ROLE)]
+  if {$flop ne "NULL"} {
+    set leaf [[$flop findITerm CLK] getNet]
+    set driver [spare_driver $leaf]
+    lassign [spare_clock_root $leaf] port gated
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(SPARE_TREE_CELLS)
+        || $port eq "" || $gated || [spare_sinks $leaf] > $limit} {
+      utl::error FLW 979 "$name's flop is on [$leaf getName], not on an ungated leaf of at most $limit sinks"
+    }
+  }
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match ${name}_* [$inst getName]]} {
+      continue
+    }
+    incr found
     $inst setDoNotTouch 1
     set origin [$inst getLocation]
     puts $record [format "%-24s %-18s %10.3f %10.3f %-6s %-12s %s" [$inst getName] \
@@ -463,11 +581,10 @@ foreach entry $groups {
       [expr {[lindex $origin 1] / double($dbu)}] [$inst getOrient] $region \
       [expr {$inst eq $flop ? [$leaf getName] : "-"}]]
   }
-  foreach net $tie_nets {
-    $net setDoNotTouch 1
+  if {$found == 0} {
+    utl::error FLW 976 "spare group $name of region $region is missing"
   }
 }
 close $record
-utl::info FLW 975 "[llength $groups] spare groups placed"
-
+utl::info FLW 975 "$groups spare groups kept and recorded"
 orfs_write_db $::env(RESULTS_DIR)/4_2_spares.odb

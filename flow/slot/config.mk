@@ -89,6 +89,7 @@ export CTS_BUF_DISTANCE       = 100
 export CTS_BUF_LIST           = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                                 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts_slot.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC              = $(SDC_FILE)
 
@@ -96,10 +97,15 @@ export LEVEL_SDC              = $(SDC_FILE)
 # Spare cells
 # ------------------------------------------------------------------------------
 # 20 groups on a 4 by 5 grid (148 x 203 um cells), so that no cell is more
-# than 176 um from the centre of a group
+# than 176 um from the centre of a group. The groups go in before the clock
+# tree, which gives each flop a leaf of its neighbourhood. Joined to a leaf
+# after the tree, the flops stood up to 172 um from the nearest leaf with a
+# free sink, and the slot's repairs grew by 1,500 um2 (utilization 68.61%
+# against 68.5%).
 include $(PROJECT_ROOT)/flow/spare_cells.mk
 export SPARE_REGIONS = slot
 export SPARE_GRID    = 4 5
+export SPARE_TREE_REGIONS = *
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
