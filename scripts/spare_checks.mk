@@ -118,6 +118,9 @@ check-negative-spares:
 	$(call spare_case,clock_root,$(call spare_clock_edit,( u_clk_gate GATE )))
 	$(call spare_small,clock_root); test $$? -eq 1
 	grep '^FAIL clock root  *spare_g00_flop clock net enable traces to no input clock port: u_logic0 (sg13g2_nand2_1) is not a buffer or inverter' $(NEGATIVE_SPARE)/clock_root.txt
+	$(call spare_case,clock_edge,-e 's/u_clk_leaf0 sg13g2_buf_4/u_clk_leaf0 sg13g2_inv_4/' -e 's/( u_clk_leaf0 X )/( u_clk_leaf0 Y )/')
+	$(call spare_small,clock_edge); test $$? -eq 1
+	grep '^FAIL clock edge  *spare_g00_flop clock net clknet_leaf_0 is the inverse of clk' $(NEGATIVE_SPARE)/clock_edge.txt
 	$(call spare_case,record_line,,-e 's/^\(spare_g00_buf .*\) R0 /\1 R45 /')
 	$(call spare_small,record_line); test $$? -eq 2
 	grep '^ERROR .*/record_line.record:[0-9]*: cannot read .spare_g00_buf ' $(NEGATIVE_SPARE)/record_line.txt
@@ -125,4 +128,4 @@ check-negative-spares:
 	rm $(NEGATIVE_SPARE)/no_layout.def
 	$(call spare_small,no_layout); test $$? -eq 2
 	grep '^ERROR .*/no_layout.def: No such file' $(NEGATIVE_SPARE)/no_layout.txt
-	@echo "negative spare cases: 16 bad inputs failed, 2 good ones passed and a pending row held one miss, as expected"
+	@echo "negative spare cases: 17 bad inputs failed, 2 good ones passed and a pending row held one miss, as expected"

@@ -15,6 +15,7 @@ REACH_LIMIT_UM  = 200.0
 FLOP_CLOCK_PIN  = 'CLK'
 FLOP_HIGH_PIN   = 'RESET_B'
 CLOCK_GATE_PIN  = 'GATE'
+INVERTER_OUTPUT = 'Y'
 TRACE_DEPTH     = 64
 
 # The record gives orientations by the database's names
@@ -110,15 +111,18 @@ class Design:
     # Clock port of a net, the clock gates passed and, when no port is
     # reached, where the trace stopped. Buffers and inverters are the cells
     # with one signal input.
+    # Clock port of a net, the clock gates on the way and whether an odd
+    # number of inverters lies between, as (port, gates, stop, inverted)
     def clock_root(self, net):
         gates = []
+        inverted = False
         for _ in range(TRACE_DEPTH):
             drivers = self.drivers(net)
             if len(drivers) != 1:
-                return '', gates, f"net {net} has {len(drivers)} drivers"
+                return '', gates, f"net {net} has {len(drivers)} drivers", inverted
             inst, pin = drivers[0]
             if inst == 'PIN':
-                return pin, gates, ''
+                return pin, gates, '', inverted
             master = self.master(inst)
             if CLOCK_GATE_PIN in master.pins:
                 gates.append(inst)
@@ -126,12 +130,13 @@ class Design:
             else:
                 inputs = master.signal_pins('INPUT')
                 if len(inputs) != 1:
-                    return '', gates, f"{inst} ({master.name}) is not a buffer or inverter"
+                    return '', gates, f"{inst} ({master.name}) is not a buffer or inverter", inverted
                 follow = inputs[0]
+                inverted ^= pin == INVERTER_OUTPUT
             net = self.pin_net.get((inst, follow))
             if net is None:
-                return '', gates, f"{inst} {follow} is open"
-        return '', gates, f"more than {TRACE_DEPTH} stages"
+                return '', gates, f"{inst} {follow} is open", inverted
+        return '', gates, f"more than {TRACE_DEPTH} stages", inverted
 
 
 # ==============================================================================
@@ -285,7 +290,7 @@ def flop_clocks(design, flops, registers, used, limit, faults):
         drivers = design.drivers(net)
         row['driver'] = ' '.join(f"{inst}/{pin}" for inst, pin in drivers) or '(none)'
         row['sinks'] = len(design.sinks(net))
-        port, gates, stop = design.clock_root(net)
+        port, gates, stop, inverted = design.clock_root(net)
         row['port'] = port or '(none)'
         row['gates'] = gates
         if nearest is not None:
@@ -304,6 +309,8 @@ def flop_clocks(design, flops, registers, used, limit, faults):
             faults.add('clock root', f"{spare.name} clock net {net} traces to no input clock port: {stop}")
         if gates:
             faults.add('clock gate', f"{spare.name} clock net {net} passes clock gate {', '.join(gates)}")
+        if port and inverted:
+            faults.add('clock edge', f"{spare.name} clock net {net} is the inverse of {port}")
         if nearest is None:
             faults.add('clock port', f"{spare.name} has no functional register to take its clock from")
         elif row['register_port'] == '(none)':

@@ -48,23 +48,28 @@ proc spare_driver {net} {
   return ""
 }
 
-# Clock port of a clock net and whether a clock gate lies between them, as
-# {port gated}, traced back through buffers, inverters and clock gates
+# Clock port of a clock net, whether a clock gate lies between them and
+# whether an odd number of inverters does, as {port gated inverted}, traced
+# back through buffers, inverters and clock gates
 proc spare_clock_root {net} {
   set gated 0
+  set inverted 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $gated]
+        return [list [$bterm getName] $gated $inverted]
       }
     }
     set driver [spare_driver $net]
     if {$driver eq ""} {
-      return [list "" $gated]
+      return [list "" $gated $inverted]
     }
     set inst [$driver getInst]
     if {[$inst findITerm GATE] ne "NULL"} {
       set gated 1
+    }
+    if {[[$driver getMTerm] getName] eq "Y"} {
+      set inverted [expr {!$inverted}]
     }
     set next "NULL"
     foreach pin {CLK A} {
@@ -74,11 +79,11 @@ proc spare_clock_root {net} {
       }
     }
     if {$next eq "NULL"} {
-      return [list "" $gated]
+      return [list "" $gated $inverted]
     }
     set net [$next getNet]
   }
-  return [list "" $gated]
+  return [list "" $gated $inverted]
 }
 
 proc spare_sinks {net} {
@@ -457,7 +462,8 @@ if {$::spare_stage eq "tree"} {
 # After the tree: groups, leaves of the flops
 # ------------------------------------------------------------------------------
 # Tree nets: clock nets driven by a tree cell, traced back to a clock port
-# without a clock gate, as {net port pin_boxes}. Leaves come first; a branch
+# without a clock gate or an odd number of inverters, as {net port
+# pin_boxes}. Leaves come first; a branch
 # net serves where no leaf with a free sink is near, since its stronger
 # driver keeps the edge sharp over the longer wire.
 # Flops without a clock: those of the groups created now and of the early
@@ -489,8 +495,8 @@ if {[llength $groups] > 0} {
       }
       lappend boxes [$iterm getBBox]
     }
-    lassign [spare_clock_root $net] port gated
-    if {$port eq "" || $gated} {
+    lassign [spare_clock_root $net] port gated inverted
+    if {$port eq "" || $gated || $inverted} {
       continue
     }
     if {$terminal} {
@@ -562,10 +568,10 @@ foreach point [spare_points_$::env(SPARE_REGIONS)] {
   if {$flop ne "NULL"} {
     set leaf [[$flop findITerm CLK] getNet]
     set driver [spare_driver $leaf]
-    lassign [spare_clock_root $leaf] port gated
+    lassign [spare_clock_root $leaf] port gated inverted
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(SPARE_TREE_CELLS)
-        || $port eq "" || $gated || [spare_sinks $leaf] > $limit} {
-      utl::error FLW 979 "$name's flop is on [$leaf getName], not on an ungated leaf of at most $limit sinks"
+        || $port eq "" || $gated || $inverted || [spare_sinks $leaf] > $limit} {
+      utl::error FLW 979 "$name's flop is on [$leaf getName], not on an ungated, uninverted tree net of at most $limit sinks"
     }
   }
   set found 0
