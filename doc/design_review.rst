@@ -22,9 +22,12 @@ worked through the same cases, rows F13 and F14 from the routed runs on
 the frozen outline, rows F15 to F17 from reading release 1.1 as a
 hand-off, rows G1 to G3 from the review of the 166 MHz grade's plan
 (plan, Section 11.3) against its budgets and at its limits and mode
-changes, and rows P1 to P7 from the review of the power recovery's plan
+changes, rows P1 to P7 from the review of the power recovery's plan
 (plan, Section 11.4) against the budgets and at limits and mode changes,
-with the release 1.3 figures.
+with the release 1.3 figures, and rows S1 to S7 from the review of the spare
+cells and the metal-only change stage (plan, Section 12) in ordinary
+operation, at limits and mode changes and against the budgets, with the
+release 1.4 figures.
 
 2. Findings
 ===========
@@ -546,3 +549,77 @@ rule would be missed.
        behind a shut gate and two gate-level runs failed.
      - Sign-off ``bench``, ``mutants``, ``gatesim`` and ``equiv`` of both
        levels.
+   * - S1
+     - The equivalence proof of the slot pairs registers and refuses one
+       without a partner, and the spare flops have none in the RTL (the
+       cluster's register-by-register proof likewise).
+     - serious
+     - The proof's copy of the netlist drops the instances of the spare
+       prefix once it has checked that none drives a net that another
+       cell, a port or an assignment reads. A metal-only variant is proved
+       by the sign-off command's ``equiv``.
+     - ``make equivalence`` of both levels in CI, with its bad copy (a
+       spare buffer's output joined to ``scan_en``) refused; the spare
+       listing's bad input with a connected spare.
+   * - S2
+     - A reach of 200 um from every logic cell fails at the top unless
+       groups stand in the die-edge port strips of the center channels and
+       in each bank's pin channel.
+     - serious
+     - One group in each die-edge port strip and groups in each bank's pin
+       channel. The trial layouts showed cells in the gaps between banks
+       310 um from any group, and cells at the channels' ends 212 um from
+       groups at one and two thirds of the width, so each pin channel and
+       each gap between banks gets three groups, at one, three and five
+       sixths. No tree net lies within 900 um of the port strips, so their
+       groups have no flop, and the port buffers there stand 1,248 um from
+       the nearest spare flop (open item).
+     - The spare listing's largest distance per spare type at both levels
+       (``make spares-slot``, ``make spares-cluster``).
+   * - S3
+     - New slot views re-place the cluster and rebuild its tree; the
+       cluster has +0.034 ns over its setup goal.
+     - serious
+     - The cluster is placed and its tree built again and closed by its
+       two-round routed ECO. In the slot the groups go in before the
+       tree: joined to leaves after it, the flops stood up to 172 um from
+       a leaf with a free sink and the slot's repairs grew until it routed
+       at 68.61%. In the cluster they go in after the tree, since the tree
+       built round them took 23,800 um2 more (63.04%). The top's
+       utilization stays over its 62.5% with its 69 groups (open item).
+     - Sign-off ``slack`` and the setup goals at 6.0 ns, fast-corner hold
+       and ``make utilization-slot`` and ``utilization-cluster`` on the
+       trial layouts (``runs/spares_1_5.rst``) and the release run.
+   * - S4
+     - Incremental routing of the touched nets also moves neighbouring
+       nets and clock trunks, which a metal-only change cannot mend.
+     - serious
+     - Only the touched nets are routed: every other net is held as special
+       wiring in a session read from the DEF, and the new wiring is spliced
+       into the patched layout. The stage's report compares every untouched
+       net's wiring with the released one.
+     - Sign-off ``frozen`` (its rerouted net count) and ``slack`` of the
+       change's configurations at both grades; ``check-negative-change``
+       (one moved net fails the report).
+   * - S5
+     - A used spare flop would leave a functional register off scan.
+     - minor
+     - The stage joins its scan enable to the nearest ``scan_en`` net with
+       a free load and stitches it into the nearest chain of its clock.
+       The scan items leave unused spare flops out by their prefix.
+     - ``make check-scan-change-slot`` and ``check-scan-change-cluster``:
+       scan shift through every chain and the scan enable, coverage and
+       chain items on the changed netlist.
+   * - S6
+     - One configuration for the change cannot hold both grades' limits.
+     - minor
+     - One configuration for each level and grade, each with that grade's
+       locked limits and the frozen section.
+     - The change's four sign-off runs.
+   * - S7
+     - Every spare flop on the core tree leaves no ring-clock register
+       within reach of the ring node and the ring registers.
+     - minor
+     - Each flop takes the clock of its nearest functional register.
+     - The spare listing's clock net and port per spare flop, against the
+       port of its nearest register.

@@ -530,7 +530,35 @@ fixed by the workload's accesses.
 Release 1.3 took 129.6 and 143.9 mW; the top's clock gates make the
 difference (plan, Section 11.4).
 
-12. Open items
+12. Spare cells and metal-only fixes
+====================================
+
+The base layers of both levels hold spare cell groups for fixes after a
+mask set exists (plan, Section 12). Each group has one scan flop with reset
+on a clock tree net, two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
+A21OI, an O21AI, a BUF4 and an antenna diode, with inputs tied low and
+outputs open. The slot holds 20 groups and the top 62; in the top, five
+groups stand where no tree net with a free sink lies within 120 um and have
+no flop. Spare instances are named ``spare_gNN_ROLE`` and appear in the
+hand-off netlist, LEF and GDS like any cell. They are fixed; a chip-level
+flow must not remove, resize or move them. ``make spares-slot`` and
+``make spares-cluster`` list them on a final layout.
+
+A fix is made as follows. The fix's RTL and testbench changes go as patches
+in ``eco/`` that make applies to a copy, which is simulated and
+resynthesized to find the logic to change. The change is then written as a
+list of pin connections of existing and spare cells (``eco/README.rst``)
+and applied by ``make change-LEVEL CHANGE=eco/NAME.changes
+CHANGE_VARIANT=NAME`` to the released layout. The stage refuses a list that
+adds, removes, moves or resizes a cell, routes only the touched nets, and
+writes the variant's GDS, netlist and report. The variant is signed off by
+its own configurations in both grades, whose frozen section keeps base
+layers, pins, pin order and outline, and its netlist gets the scan checks
+(``make check-scan-change-LEVEL``). A changed slot needs new slot views, and
+the cluster's abstract and timing views are then written again; the
+cluster's own base layers do not change.
+
+13. Open items
 ==============
 
 These items are open on the layouts of the release run:
@@ -551,7 +579,7 @@ These items are open on the layouts of the release run:
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
 
-13. Status
+14. Status
 ==========
 
 Both levels are laid out on the outline of Section 1, and the release run

@@ -275,7 +275,7 @@ cycle. Narrowing works with one bit above the accumulator width and narrows
 the largest accumulator to +32767 without wrapping. A register result
 (``res_kind`` = 1) is read in S1 and carried beside the MAC path. All results
 then leave the slot at the same stage and in bundle order. The arithmetic
-structures follow the reference documents of Section 12.
+structures follow the reference documents of Section 13.
 
 4.3 Accumulate loop budget
 --------------------------
@@ -690,7 +690,7 @@ outline was fixed (Section 7.2.1).
    =====================  ==================  ==================  ==================================
    Item                   Slot                Top                 Source
    =====================  ==================  ==================  ==================================
-   Cells                  22,374              15,950              synthesis (``make synth-slot``,
+   Cells                  22,374              15,952              synthesis (``make synth-slot``,
                                                                   ``make synth-cluster``),
                                                                   release 1.4
    Cells, estimate        about 26,000        about 24,000        requirements
@@ -706,7 +706,7 @@ outline was fixed (Section 7.2.1).
    Static IR drop         1.5%                1.5%                specification, 3% together
    =====================  ==================  ==================  ==================================
 
-The cluster comes to 4 x 22,374 + 15,950 = 105,446 cells at synthesis
+The cluster comes to 4 x 22,374 + 15,952 = 105,448 cells at synthesis
 (release 1.4, at the 166 MHz constraints), against about 128,000
 (4 x 26,000 + 24,000) in the requirements' estimates. At RTL freeze it
 came to 4 x 22,528 + 16,842 = 106,954 cells.
@@ -724,7 +724,7 @@ one in each bank. A fifth slot's sample load would fall four words after
 slot 0's, in the same bank one row further on, on every sample load of the
 FIR, and the address crossbar would give it slot 0's row and set the
 ``conflict`` flag (Section 3.3). Five slots would come nearer to 128,000
-cells (5 x 22,374 + 15,950 = 127,820) but could not run the workload that
+cells (5 x 22,374 + 15,952 = 127,822) but could not run the workload that
 sizes the design, and three slots (83,072 cells) would fall further from it.
 
 11.2 Port budgets
@@ -918,7 +918,104 @@ that the collector's reset tree does not reach the four slot corners.
 The generators' setting gates also open while their unit is in reset, so
 that a simulation from any start state takes the reset values.
 
-12. References
+12. Spare Cells and Metal-Only Changes
+======================================
+
+12.1 Spare groups
+-----------------
+
+Both levels hold spare cell groups in their base layers, so that a
+functional fix after a mask set exists changes only metal and via layers.
+Table 12d gives a group's cells. Every logic input is tied low, and the
+flop's data, scan input and scan enable low and its reset high, through
+tie cells of at most eight loads, the library's fanout limit. Outputs are
+open. The flop is not on a scan chain. Every spare instance is named
+``spare_gNN_ROLE``, is fixed, and no repair may resize, move, remove or use
+it.
+
+.. table:: Table 12d. Cells of a spare group
+
+   ====================  =====  =========================================
+   Cell                  Count  Inputs
+   ====================  =====  =========================================
+   ``sg13g2_sdfrbpq_1``  1      D, SCD, SCE low; RESET_B high; CLK on a tree net
+   ``sg13g2_nand2_1``    2      low
+   ``sg13g2_nor2_1``     2      low
+   ``sg13g2_inv_2``      2      low
+   ``sg13g2_mux2_1``     1      low
+   ``sg13g2_xor2_1``     1      low
+   ``sg13g2_a21oi_1``    1      low
+   ``sg13g2_o21ai_1``    1      low
+   ``sg13g2_buf_4``      1      low
+   ``sg13g2_antennanp``  1      open
+   ``sg13g2_tielo``      4      (25 low inputs)
+   ``sg13g2_tiehi``      1      (the flop's reset)
+   ====================  =====  =========================================
+
+A group takes 214 um2. Its flop must have a clock, since an unclocked
+register fails the timing checks. It takes the clock of the nearest
+functional register, so that groups beside the ring registers are on the
+ring clock.
+
+The slot has 20 groups on a 4 by 5 grid (148 by 203 um cells), which keeps
+every cell within 176 um of a group's point. They go in before the clock
+tree, with each flop on the clock port, and the tree gives each flop a leaf
+of its neighbourhood; the slot's placement stays. Joined to the tree's
+leaves after it instead, the flops stood up to 172 um from the nearest
+leaf with a free sink, and the slot's repairs grew until it routed at 68.61%
+against 68.5%.
+
+The top's groups stand on grids over the west and east logic columns and
+the band's edge strips, which keep every place within 150 um of a group's
+point, since the legalizer moved a group's cells up to 50 um from it in the
+logic columns. Three groups stand in each bank's pin channel and in each
+gap between banks, at one, three and five sixths of the SRAM column's
+width, and one in the die-edge port strip of each center channel. The
+top's groups go in after the clock tree, before global routing: built round
+54 groups' flops, the tree took 23,800 um2 more and the top routed at
+63.04% against 62.5%. A flop then joins the nearest tree net of its clock's
+own edge with a free sink, leaves first, within 120 um; a longer wire gave
+a clock slew of 170 ps against 150 ps. A group with no such net in reach
+has no flop. The port strips are full of port buffers and diodes by then,
+so their groups are placed before the tree; no tree net stands within
+900 um of them, and a tree branch to a flop there cost 0.3 to 0.4 points of
+utilization in repair, so they have no flop. ``runs/spares_1_5.rst`` gives
+the trial layouts behind these choices.
+
+``make spares-slot`` and ``make spares-cluster`` list the spares of each
+final layout (count by cell, groups, the clock net of each flop, the largest
+distance from a logic cell to each spare type) and fail on a missing, moved,
+resized, unrecorded or connected spare, a bad spare clock or a distance over
+200 um. The equivalence proof drops unused spares from its copy of the
+netlist after checking that none drives a net that anything else reads.
+
+12.2 Metal-only changes
+-----------------------
+
+A metal-only change is a script on a level's released final layout: the
+released RTL and scripts stay as they are, and any RTL or test change of a
+fix is a patch in ``eco/`` that make applies to a copy. The change stage
+(``make change-LEVEL CHANGE=eco/NAME.changes``) reads a list that only
+connects and disconnects pins of existing and spare cells, and refuses a
+list that adds, removes, moves or resizes a cell. A used spare flop gets its
+scan enable from the nearest ``scan_en`` net and joins the nearest chain of
+its clock. Only the touched nets are routed: every other net is held as
+special wiring in a session read from the DEF, and the new wiring is
+spliced into the patched layout, so that no neighbour or clock trunk moves.
+Antennas on the touched nets are repaired by a change of layer or by the
+group's diode. The stage writes a flow variant with its report, GDS and
+netlist.
+
+Each change has four sign-off configurations, one for each level and grade
+(``signoff/aplite_LEVEL_change.toml`` and ``_change_166.toml``), each with
+that grade's locked limits and a frozen section that starts from the
+released layout and keeps base layers, pins, pin order and outline. Release
+1.5 runs the stage on each level with a list that keeps the function, one
+register cloned onto a spare flop that takes part of its loads and a spare
+inverter pair put ahead of one load of a net, and signs the result off.
+That layout is not handed off.
+
+13. References
 ==============
 
 The arithmetic follows these documents:

@@ -2,21 +2,21 @@
 # trial_slot.changes : function-keeping trial change of the slot
 # ------------------------------------------------------------------------------
 
-# Clone of u_mac.s5_replace on the spare flop of group 14
-connect    spare_g14_flop/D           u_mac.s5_replace$_DFF_PP0_/D
-connect    spare_g14_flop/RESET_B     u_mac.s5_replace$_DFF_PP0_/RESET_B
+# Clone of s2_immediate[13] on the spare flop of group 06
+connect    spare_g06_flop/D           s2_immediate\[13\]$_DFF_PP0_/D
+connect    spare_g06_flop/RESET_B     s2_immediate\[13\]$_DFF_PP0_/RESET_B
 
 # Two of its four functional loads move to the clone
 net        trial_clone_q
-connect    spare_g14_flop/Q           trial_clone_q
-connect    _22271_/A1                 trial_clone_q
-connect    _22267_/A1                 trial_clone_q
+connect    spare_g06_flop/Q           trial_clone_q
+connect    _32869_/B1                 trial_clone_q
+connect    _32099_/A2                 trial_clone_q
 
-# Inverter pair of group 14 ahead of one load of _24149_
+# Inverter pair of group 16 ahead of one load of _06388_
 net        trial_pair_middle
 net        trial_pair_out
-connect    spare_g14_inv_0/A          _24149_/Y
-connect    spare_g14_inv_0/Y          trial_pair_middle
-connect    spare_g14_inv_1/A          trial_pair_middle
-connect    spare_g14_inv_1/Y          trial_pair_out
-connect    _24153_/B                  trial_pair_out
+connect    spare_g16_inv_0/A          _25706_/Y
+connect    spare_g16_inv_0/Y          trial_pair_middle
+connect    spare_g16_inv_1/A          trial_pair_middle
+connect    spare_g16_inv_1/Y          trial_pair_out
+connect    _25708_/A2                 trial_pair_out

@@ -223,7 +223,7 @@ flat_clock_env = FLAT_CLOCK_STEP=measure FLAT_CLOCK_SETTINGS=$(1) FLAT_CLOCK_NET
                  FLAT_CLOCK_TOP_SPEF=$(3) FLAT_CLOCK_PARTITION_SPEF=$(4) FLAT_CLOCK_STAGES="$(5)" \
                  FLAT_CLOCK_CORNER=$(6) FLAT_CLOCK_REPORT=$(7) FLAT_CLOCK_NAME=$(FLAT_CLOCK_NAME) \
                  FLAT_CLOCK_INSERTION_LIMIT=$(FLAT_CLOCK_INSERTION_LIMIT) \
-                 FLAT_CLOCK_SKEW_LIMIT=$(FLAT_CLOCK_SKEW_LIMIT)
+                 FLAT_CLOCK_SKEW_LIMIT=$(FLAT_CLOCK_SKEW_LIMIT) FLAT_CLOCK_SPARE_PREFIX=$(CHECK_SPARE_PREFIX)
 
 # The netlist of a level's stage, and its parasitics: the flow's own SPEF
 # where it is newer than the layout, else one written here, in a copy whose

@@ -179,9 +179,19 @@ foreach group $groups {
 }
 set flop_arrivals {}
 set register_clock_pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+
+# Unused spare flops (their Q drives nothing) are left out: their clock
+# comes from the nearest tree net with a free sink, often a branch.
+set spare_prefix $::env(FLAT_CLOCK_SPARE_PREFIX)
+set spares_left_out 0
 foreach pin $register_clock_pins {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $sram_master} {
+    continue
+  }
+  if {$spare_prefix ne "" && [string match ${spare_prefix}* [lindex [split [get_full_name $cell] /] end]]
+      && ![llength [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/Q]]]} {
+    incr spares_left_out
     continue
   }
   set name [get_full_name $pin]
@@ -336,6 +346,7 @@ foreach channel [list stdout $out] {
   puts $channel [format "%-24s %s" layouts $::env(FLAT_CLOCK_STAGES)]
   puts $channel [format "%-24s %s" arrivals "late, rising edge, SDC derates"]
   puts $channel [format "%-24s %d" flops [llength $flops]]
+  puts $channel [format "%-24s %d" unused_spare_flops $spares_left_out]
   puts $channel [format "%-24s %d" clock_drivers $clock_drivers]
   puts $channel [format "%-24s %d" unannotated_drivers [expr {$unannotated_count + $partial_count}]]
   puts $channel [format "%-24s %.3f  %s" insertion_ns $insertion [lindex $latest 0]]

@@ -147,7 +147,7 @@ run.
   not from the chip's bumps, so the figures are low bounds. The slots' power
   in the cluster's figure is taken from the slot's own sign-off run.
 * `NUM_SLOTS` stays 4 (plan, Section 11.1): the cluster has 4 x 22,374 +
-  15,950 = 105,446 cells at synthesis (at the 166 MHz constraints) against
+  15,952 = 105,448 cells at synthesis (at the 166 MHz constraints) against
   the estimate of about 128,000. A fifth slot would need a fifth address generator, and its
   sample load would fall in slot 0's bank on every sample load of the FIR.
   The design is neither padded nor cut.
