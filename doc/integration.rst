@@ -537,9 +537,9 @@ The base layers of both levels hold spare cell groups for fixes after a
 mask set exists (plan, Section 12). Each group has one scan flop with reset
 on a clock tree net, two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
 A21OI, an O21AI, a BUF4 and an antenna diode, with inputs tied low and
-outputs open. The slot holds 20 groups and the top 62; in the top, five
-groups stand where no tree net with a free sink lies within 120 um and have
-no flop. Spare instances are named ``spare_gNN_ROLE`` and appear in the
+outputs open. The slot holds 20 groups and the top 69. In the top, the two
+groups of the die-edge port strips and six others stand where no tree net
+of their clock with a free sink lies within 120 um, and have no flop. Spare instances are named ``spare_gNN_ROLE`` and appear in the
 hand-off netlist, LEF and GDS like any cell. They are fixed; a chip-level
 flow must not remove, resize or move them. ``make spares-slot`` and
 ``make spares-cluster`` list them on a final layout.

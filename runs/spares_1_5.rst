@@ -102,6 +102,14 @@ the nearest spare of each type, the worst type named.
      - 1,248 um (flop, port strips); every other type within 167 um
      - 8 groups without a flop; slack and electrical pass at 6.0 ns;
        taken for the top
+   * - H, top
+     - as G, flops only on tree nets of the clock's own edge (the release
+       layout, CI trial of ``9abaec5``)
+     - 69
+     - 62.59% (fail)
+     - 1,248 um (flop, port strips); every other type within 167.2 um
+     - 8 groups without a flop; flat clock skew 0.482 / 0.152 ns over the
+       functional flops (2.206 ns with the unused spare flops on branches)
    * - D, top
      - as C, tree clusters of 7 sinks
      - 62
@@ -129,11 +137,19 @@ global routing they are full, so their groups are placed before the tree,
 and their flops are left out, since a tree branch to them cost 0.3 to 0.4
 points of utilization in repair (trials 2 and F against 1 and C).
 
+A first CI trial of trial G's configuration found spare flops on the
+falling edge of ``core_clk``: a branch net after an odd number of
+inverters had been taken, and the flat clock check stopped on them. The
+stage and the listing now take only tree nets of the clock's own edge
+(trial H). The flat clock check leaves unused spare flops out of its
+figures, since a flop on a branch net arrives up to 1.9 ns before the
+leaves.
+
 The top's utilization is the miss that remains. Its spares take 14,800 um2
 (0.70 points), and in every trial the layout's repairs grew by another 0.3
 to 0.9 points over release 1.4, with the cluster's setup at 6.0 ns close to
 its goal: the same configuration with 54 groups gave 62.23% and with 69
-groups 62.95%, and the 54 groups left cells of the SRAM column 214 to 310 um
+groups 62.95% and 62.59%, and the 54 groups left cells of the SRAM column 214 to 310 um
 from any group. Both the utilization of the top and the reach of its port
 strips to a spare flop stand in the open items.
 
