@@ -191,14 +191,16 @@ $(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signof
 
 # The trial metal-only change of each level on its released layout
 # (scripts/metal_change.mk), the refusal of a list that resizes a cell, the
-# scan checks of the changed netlists, and the changes' whole sign-off runs
-# in both grades, two at a time
+# scan checks of the changed netlists, one after the other, and the changes'
+# whole sign-off runs in both grades, two at a time. Under the parallel make
+# of make signoff, the flow's report and GDS steps of a change once ran side
+# by side and the GDS was never written.
 CHANGE_NAMES := $(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(level)_change$(call grade_name,$(grade))))
 $(foreach name,$(CHANGE_NAMES),$(eval $(call signoff_rules,$(name))))
 
 .PHONY: signoff-changes
 signoff-changes:
-	$(MAKE) -k change-slot change-cluster change-refused-slot check-scan-change-slot check-scan-change-cluster; stage=$$?; \
+	$(MAKE) -j1 -k change-slot change-cluster change-refused-slot check-scan-change-slot check-scan-change-cluster; stage=$$?; \
 	  $(MAKE) -k -j2 $(addprefix signoff-,$(CHANGE_NAMES)); runs=$$?; \
 	  test $$stage -eq 0 && test $$runs -eq 0
 

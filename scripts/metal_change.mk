@@ -34,7 +34,8 @@ $(1)_CHANGE_LIST     = $$(abspath $$(or $$(CHANGE),eco/trial_$(1).changes))
 .PHONY: change-$(1) change-refused-$(1) change-slack-$(1) check-scan-change-$(1) check-negative-change-$(1)
 
 # Patch, route of the touched nets, splice, then the flow's final report and
-# GDS merge on the spliced layout
+# GDS merge on the spliced layout. The merge reads the report's DEF, so the
+# two run one after the other even under a parallel make.
 change-$(1):
 	test "$$(CHANGE_VARIANT)" != base || (echo "change-$(1): the variant may not be base"; exit 1)
 	test -f $$($(1)_CHANGE_BASE)/6_final.odb -a -f $$($(1)_CHANGE_BASE)/6_final.def -a -f $$($(1)_CHANGE_BASE)/6_final.sdc \
@@ -61,7 +62,7 @@ change-$(1):
 	  RUN_LOG_NAME_STEM=metal_final > /dev/null 2>&1
 	test -f $$($(1)_CHANGE_RESULTS)/6_1_fill.odb \
 	  || (tail -5 $$($(1)_CHANGE_LOGS)/metal_final.log; echo "change-$(1): no spliced layout"; exit 1)
-	$$($(1)_CHANGE_FLOW) FLOW_VARIANT=$$(CHANGE_VARIANT) do-6_report do-gds > $$($(1)_CHANGE_LOGS)/metal_finish.log 2>&1 \
+	$$($(1)_CHANGE_FLOW) -j1 FLOW_VARIANT=$$(CHANGE_VARIANT) do-6_report do-gds > $$($(1)_CHANGE_LOGS)/metal_finish.log 2>&1 \
 	  || (tail -20 $$($(1)_CHANGE_LOGS)/metal_finish.log; exit 1)
 	touch $$($(1)_CHANGE_RESULTS)/6_final.def
 	$$($(1)_change_slack)

@@ -104,6 +104,20 @@ if {[llength $drivers] != $unannotated} {
   read_fail "$unannotated drivers without parasitics counted, [llength $drivers] listed"
 }
 
+# An output on no net, such as a spare cell's, drives nothing to annotate
+set open_outputs 0
+set loaded {}
+foreach name $drivers {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && ![llength [get_nets -quiet -of_objects $pin]]} {
+    incr open_outputs
+  } else {
+    lappend loaded $name
+  }
+}
+set drivers $loaded
+set unannotated [llength $drivers]
+
 # ==============================================================================
 # Paths
 # ==============================================================================
@@ -276,5 +290,5 @@ if {$run eq "flat"} {
 }
 puts $out "end"
 close $out
-puts "pair timing: $run run in $mode at $corner, [llength $rows] paths, $unannotated drivers without parasitics"
+puts "pair timing: $run run in $mode at $corner, [llength $rows] paths, $unannotated drivers without parasitics, $open_outputs outputs on no net"
 exit 0
