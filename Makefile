@@ -200,7 +200,8 @@ $(foreach name,$(CHANGE_NAMES),$(eval $(call signoff_rules,$(name))))
 
 .PHONY: signoff-changes
 signoff-changes:
-	$(MAKE) -j1 -k change-slot change-cluster change-refused-slot check-scan-change-slot check-scan-change-cluster; stage=$$?; \
+	$(MAKE) -j1 -k change-slot change-cluster change-refused-slot check-scan-change-slot check-scan-change-cluster \
+	  check-negative-change-slot check-negative-change-cluster; stage=$$?; \
 	  $(MAKE) -k -j2 $(addprefix signoff-,$(CHANGE_NAMES)); runs=$$?; \
 	  test $$stage -eq 0 && test $$runs -eq 0
 

@@ -508,27 +508,28 @@ clusters of a column is to stay within those figures, less its own
 uncertainty.
 
 Table 11 gives the power at the FIR workload of the bench (sign-off
-``power`` in the release run of ``24f94eb``, slots included, each slot at
+``power`` in the release run of ``30834bf``, slots included, each slot at
 its own run's figure). The figure
 is that of the typical corner (1.20 V, 25 C), with activity from a
 simulation without cell delays, so glitches are left out; leakage is a few
 microwatts, and the figure scales with the clock. The SRAMs' share is
 fixed by the workload's accesses.
 
-.. table:: Table 11. Power at the FIR workload, release 1.4
+.. table:: Table 11. Power at the FIR workload, release 1.5
 
    ==============================  ==========  ==========
    Item                            150 MHz     166 MHz
    ==============================  ==========  ==========
-   Cluster, slots included         111.1 mW    123.4 mW
+   Cluster, slots included         115.1 mW    127.8 mW
    Budget                          116.6 mW    129.5 mW
-   Each slot                       19.1 mW     21.3 mW
-   The top's own cells             29.7 mW     32.9 mW
-   Eight SRAMs                     4.9 mW      5.4 mW
+   Each slot                       19.6 mW     21.8 mW
+   The top's own cells             36.5 mW     40.4 mW
    ==============================  ==========  ==========
 
 Release 1.3 took 129.6 and 143.9 mW; the top's clock gates make the
-difference (plan, Section 11.4).
+difference (plan, Section 11.4). Release 1.4 took 111.1 and 123.4 mW; the
+spare groups of Section 12 and the layouts rebuilt round them add 4.0 and
+4.4 mW; no breakdown of that difference was run.
 
 12. Spare cells and metal-only fixes
 ====================================
@@ -582,14 +583,13 @@ These items are open on the layouts of the release run:
 14. Status
 ==========
 
-Both levels are laid out on the outline of Section 1, and the release run
-of release 1.4 (``24f94eb``, README) gives SIGNOFF PASS at slot and cluster
-level in both speed grades, 150 MHz and 166 MHz, on one layout, in the
-modes func, shift and capture. The test top's sign-off runs end at both
-grades as in release 1.3, with three items open under ``tool:`` rows
-(Section 10), and its own checks pass. Release 1.4 keeps the pins,
-abstract and port behaviour of release 1.3, apart from the cascade
-output's value on invalid cycles (Section 8). The pin offsets of Section 4 are those that the floorplan check
-reads from the placed cluster. The measured figures of these notes come
-from the layouts of that run. Every other figure is a target or an estimate
-from the plan.
+Both levels are laid out on the outline of Section 1. Release 1.5
+(``30834bf``, README) adds the spare groups of Section 12 to both levels and
+keeps the pins, abstract, constraints and port behaviour of release 1.4.
+Its release run gives the verdicts that the README lists; the top's
+utilization (62.59% against 62.5%) and the reach of its die-edge port
+strips to a spare flop stay open. The pin offsets of Section 4 are those
+that the floorplan check reads from the placed cluster. A measured figure
+of these notes names the release run that it comes from where that is not
+release 1.5's. Every other figure is a target or an estimate from the
+plan.

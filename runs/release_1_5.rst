@@ -1,0 +1,88 @@
+..
+   ===========================================================================
+   release_1_5.rst : spare cells and the metal-only change stage
+   ===========================================================================
+
+==========================================================
+Release 1.5: spare cells and the metal-only change stage
+==========================================================
+
+1. Scope
+========
+
+Release 1.5 puts spare cell groups into the base layers of both levels and
+adds the scripted metal-only change stage, proved on each level with a
+trial change that keeps the function (plan, Section 12; review rows S1 to
+S7). ``runs/spares_1_5.rst`` gives the trial layouts that decided where and
+when the groups go in. This record gives the release run and what else was
+run for the release.
+
+2. Release run
+==============
+
+``make signoff`` on a clean clone of ``30834bf`` (build folder empty), with
+nothing else running. The four whole runs of the levels passed, each in one
+pass on one layout, 50 minutes after the start. The sign-off record had
+been written beforehand from the same layouts (a CI trial of ``9abaec5``
+built them, bit for bit the same flow), and each whole run's ``record``
+check passed against it.
+
+.. table:: Table 1. Whole sign-off runs of the levels
+
+   ======================  ==============  ============  ============  ==============
+   Configuration           Verdict         Setup         Hold          Power, workload
+   ======================  ==============  ============  ============  ==============
+   ``aplite_slot``         PASS, 28        +0.883        +0.082        19.6 mW
+   ``aplite_slot_166``     PASS, 28        +0.217        +0.082        21.8 mW
+   ``aplite_cluster``      PASS, 30        +0.813        +0.092        115.1 mW
+   ``aplite_cluster_166``  PASS, 30        +0.147        +0.092        127.8 mW
+   ======================  ==============  ============  ============  ==============
+
+Slack is in nanoseconds, the worst over func, shift and capture at every
+corner; each run's log is in ``runs/signoff/``. The goals passed: power
+under 116.6 and 129.5 mW, setup at 6.0 ns at least +0.10 ns at both levels.
+The ``lock`` check is not applicable in a clone outside the project's
+folder. Mutants: slot 29 of 30 and 17 of 20, cluster 27 of 30 and 17 of 20,
+the survivors of release 1.4 but one: the cluster's draw put a clock gate's
+test enable stuck at 0 on generator 0's setting gate, where release 1.4's
+put it on a bank's port-B gate.
+
+The project's own checks passed in the same run, or ended OPEN on a row of
+``signoff/pending``: floorplan and scan targets, scan shift through all
+chains, the four-state reset, the two-cluster reset bench, the flat clock
+(insertion 2.979 ns slow and 1.267 ns fast, skew 0.482 and 0.152 ns over
+the functional flops, SRAM lead 0.890 to 1.080 ns at slow), the equivalence
+proof's spare handling in CI, utilization (slot 68.43%, top 62.59%, OPEN),
+the outline, the spare listing of each level (slot PASS, reach at most
+197.0 um; top OPEN on the flop reach of the port strips, 1,248 um, every
+other type within 167.2 um) and each check's bad inputs.
+
+3. Trial change
+===============
+
+CHANGE_SECTION
+
+4. Test top
+===========
+
+PAIR_SECTION
+
+5. Not run
+==========
+
+No CI trial of the release commit itself was run; section 6 gives the CI
+trials that were. The kit's LVS deck was not run on any level, as in
+earlier releases. No power breakdown of the spares was run.
+
+6. CI trials
+============
+
+``.ci/run`` on a clean clone of ``0415723`` with an empty home stopped in
+the flat clock check: spare flops of the top had taken a branch net after
+an odd number of inverters, on the falling edge of ``core_clk``. After the
+fix (``9abaec5``), a CI trial on a clean clone stopped in the same check on
+the skew, 2.206 ns, which the unused spare flops on branch nets set. The
+check now leaves unused spare flops out (``3c7a02f``); on that trial's build
+the flat clock check and the remaining own checks (utilization, outline,
+spare listings) were run by hand and passed or ended OPEN on their rows;
+every step before them had passed in the trial.

@@ -17,7 +17,7 @@ abut.
 ![Routed two-cluster test top](runs/pictures/pair_routed.png)
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
-the final GDS of each level of the release run of commit `24f94eb`. Blue
+the final GDS of each level of the release run of commit `30834bf`. Blue
 marks the slot partitions and orange the 256 x 32 two-port SRAMs; green over
 beige is the density of logic cells among the filler cells; red, yellow and
 violet lines are the supply stripes on Metal5, Metal4 and TopMetal1, grey
@@ -26,40 +26,31 @@ the test top, magenta frames are the two abutted clusters.
 
 ## Status
 
-Release 1.4 is commit `24f94eb`: the power recovery at the FIR workload, a
-drop-in part on the outline, pins, abstract and testbench of release 1.3,
-with both speed grades signed off on one layout. Its release run (`make
-signoff` from a clean checkout, 58 minutes on 15 cores to the end of the
-cluster's whole runs, `runs/release_1_4.rst`) gives **SIGNOFF PASS for
-`aplite_slot`, `aplite_cluster`, `aplite_slot_166` and
-`aplite_cluster_166`** in the modes func, shift and capture, each whole
-run in `runs/signoff/`. The cluster's power at the workload is 111.1 mW at
-150 MHz and 123.4 mW at 166 MHz, against the budgets of 116.6 and 129.5 mW
-(10% below release 1.3's 129.6 and 143.9 mW), with setup at 6.0 ns of
-+0.134 ns at the cluster and +0.434 ns at the slot against the goal of
-+0.10 ns. In the same run the project's own checks pass, the whole runs
-pass 28 checks at each slot and 30 at each cluster, `make handoff` wrote
-its files, and the test top's own checks and sign-off runs end at both
-grades as in release 1.3 (17 checks pass, three open on `tool:` rows).
+Release 1.5 is commit `30834bf`: spare cell groups in the base layers of
+both levels and a scripted metal-only change stage, on the outline, pins,
+testbench and constraints of release 1.4. The slot holds 20 groups and the
+top 69 (plan, Section 12); each group has a scan flop on a clock tree net,
+two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an A21OI, an O21AI, a
+BUF4 and an antenna diode, with inputs tied low. The change stage (`make
+change-LEVEL`, `eco/README.rst`) reads a list of pin connections, refuses
+one that adds, removes, moves or resizes a cell, routes only the touched
+nets with every other net held, and writes a flow variant that has four
+sign-off configurations of its own (`signoff/aplite_LEVEL_change*.toml`,
+with a frozen section on the released layout). Release 1.5 proves it on
+each level with a trial change that keeps the function.
 
-The work is recorded in `runs/power_1_4.rst`: a breakdown of release 1.3's
-power by group, unit and register from the sign-off run
-(`scripts/power_breakdown.py`, `runs/power/`), 34 new clock gates on register
-groups of the top that loaded every cycle (1,938 registers), the slot's operand isolation
-(built, measured at 0.69 mW a slot and left out, since every changed slot
-netlist routed over the slot's utilization limit), the flow changes that
-the gated tree needed, and a gate-level failure from a random start state
-found by the first release run and its fix. The plan (Section 11.4) gives
-the budget, the breakdown and the levers, the design review rows P1 to P7,
-and the integration notes (Section 11) the power per grade. The slot's RTL
-and the testbench are those of release 1.3; the testbench is locked for
-this work. `runs/release_1_4.rst` gives the release run and the clock input
-buffer beside the cluster's `core_clk` pin, which brought the clock arrival
-inside the test top's clusters back within 17 ps of the views' figure.
-A CI trial (`.ci/run` on a clean clone of `e6e0959`, the release commit
-with its records, empty home) passed in 26 minutes.
-Every figure below comes from the release run unless its row names another
-run.
+RELEASE_RUN_PARAGRAPH
+
+Release 1.5 is not signed off as a whole: two targets of the spares stay
+open in `signoff/pending`. The top routes at 62.59% against the
+utilization check's 62.5%: its 69 groups take 0.70 points, and in every
+trial the top's repairs grew by another 0.3 to 0.9 points whenever the
+spares went in (`runs/spares_1_5.rst`). The die-edge port strips of the top
+have spare logic cells but no spare flop, since no clock tree net lies
+within 900 um of them, so their port buffers stand 1,248 um from the
+nearest spare flop against the 200 um reach; every other spare type is
+within 167 um of every logic cell of the top, and every type within 197 um
+in the slot.
 
 | Target (specification) | Limit | Measured, 150 MHz | Measured, 166 MHz | Run |
 |---|---|---|---|---|
@@ -71,23 +62,26 @@ run.
 | Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.4% | slot 100% / 99.4%, cluster 99.5% / 98.0% | whole sign-off `coverage` of each level |
 | Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,374 | (one netlist) | `make synth-slot` |
 | Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,952 | (one netlist) | `make synth-cluster` |
-| Slot setup / hold, worst mode and corner | 0 / 0 | +1.100 / +0.071 ns | +0.434 / +0.071 ns | slot whole sign-off |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.800 / +0.103 ns | +0.134 / +0.103 ns | cluster whole sign-off |
-| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.583 / +0.071 ns, cluster +3.930 / +0.103 ns | slot +24.583 / +0.071 ns, cluster +3.329 / +0.103 ns | whole sign-off `slack` |
+| Slot setup / hold, worst mode and corner | 0 / 0 | +0.883 / +0.082 ns | +0.217 / +0.082 ns | slot whole sign-off |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.813 / +0.092 ns | +0.147 / +0.092 ns | cluster whole sign-off |
+| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.313 / +0.082 ns, cluster +4.246 / +0.092 ns | slot +24.313 / +0.082 ns, cluster +3.646 / +0.092 ns | whole sign-off `slack` |
 | Load, slew and fanout limits, both levels | none over | none over | none over | whole sign-off `electrical` |
-| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.268 / 0.155 / 0.095 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.705 / 1.273 ns | (one tree) | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.551 / 0.235 ns | (one tree) | `make flat-clock` |
-| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.69 to 0.90 ns (bank 2's SRAMs 0.694 and 0.705 ns, under the plan; their read paths keep +0.13 ns at 6.0 ns) | (one tree) | `make flat-clock` |
+| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.268 / 0.130 / 0.049 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.979 / 1.267 ns | (one tree) | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.482 / 0.152 ns (functional flops; unused spare flops left out) | (one tree) | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.89 to 1.08 ns | (one tree) | `make flat-clock` |
 | Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | the same | `make check-floorplan-cluster`, sign-off `goals` |
 | Channels between the slot columns | at most 40 um | 39.84 um | the same | `make check-floorplan-cluster` |
-| Slot utilization, routed | 68% at freeze | 67.65% | the same | `make utilization-slot` |
-| Top utilization, routed | 62% at freeze (limit 62.5%) | 61.36% | the same | `make utilization-cluster` |
+| Slot utilization, routed | 68% at freeze (limit 68.5%) | 68.43% | the same | `make utilization-slot` |
+| Top utilization, routed | 62% at freeze (limit 62.5%) | **62.59%, open** (`signoff/pending`) | the same | `make utilization-cluster` |
 | DRC, LVS, antennas, both levels | clean | clean | clean | whole sign-off of each level |
-| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.076% / 0.262% (ideal supplies) | 0.084% / 0.291% (ideal supplies) | whole sign-off `ir` |
-| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 111.1 mW (release 1.3: 129.6) | 123.4 mW (release 1.3: 143.9) | cluster whole sign-off `power`, `goals` |
-| Power at the workload, slot | none set | 19.1 mW | 21.3 mW | slot whole sign-off `power` |
-| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.434 / +0.134 ns | whole sign-off `goals` at 166 MHz |
+| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.083% / 0.320% (ideal supplies) | 0.092% / 0.355% (ideal supplies) | whole sign-off `ir` |
+| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 115.1 mW (release 1.4: 111.1) | 127.8 mW (release 1.4: 123.4) | cluster whole sign-off `power`, `goals` |
+| Power at the workload, slot | none set | 19.6 mW | 21.8 mW | slot whole sign-off `power` |
+| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.217 / +0.147 ns | whole sign-off `goals` at 166 MHz |
+| Spare groups, slot / top | plan, Section 12: about 20 / 58 | 20 groups (360 cells) / 69 groups (1,234 cells, 61 flops) | (one layout) | `make spares-slot`, `make spares-cluster` |
+| Largest distance from a logic cell to each spare type | at most 200 um | slot 197.0 um (`sg13g2_mux2_1`); top 167.2 um for every type but the flop, **flop 1,248 um at the die-edge port strips, open** | (one layout) | `make spares-slot`, `make spares-cluster` |
+| Trial metal-only change, slot and top, each grade | SIGNOFF PASS, frozen base layers, pins, pin order, outline | TRIAL_150 | TRIAL_166 | whole sign-off of `aplite_slot_change*`, `aplite_cluster_change*` |
 | Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass | the same | test top sign-off |
 | Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass | the same | test top sign-off |
 | Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.817 / +0.138 ns, every mode | +0.151 / +0.138 ns, every mode | test top sign-off `slack` (17 pass, 3 open on `tool:` rows) |
@@ -96,6 +90,35 @@ run.
 
 ## Open items
 
+* The top's utilization is 62.59% against its check's 62.5% (`make
+  utilization-cluster`, open in `signoff/pending`). Its 69 spare groups
+  take 0.70 points, and the top's repairs grew by another 0.3 to 0.9 points
+  in every trial layout with spares; fewer groups left cells of the SRAM
+  column 214 to 310 um from any group (`runs/spares_1_5.rst`).
+* The top's die-edge port strips have spare logic but no spare flop: no
+  clock tree net lies within 900 um of them, and a tree branch to a flop
+  there cost 0.3 to 0.4 points of utilization. Their port buffers stand
+  1,248 um from the nearest spare flop (open in `signoff/pending`). Six more
+  groups of the top have no flop, since no tree net of their clock with a
+  free sink lay within 120 um; the listing's reach figure covers them.
+* Unused spare flops of the top may sit on a branch of the clock tree and
+  see the clock up to 1.9 ns before the leaves; the flat clock figures leave
+  them out. A change that uses one must time its paths (the change stage
+  reports slack at the touched nets at both grades).
+* The trial change lists name cells of the release layout; a rebuilt layout
+  needs them picked again. A spare pin can lie under held wiring with no
+  access point, and the stage then stops (`eco/README.rst`). A register
+  under a timing exception must not be cloned, since the exception does not
+  cover the clone.
+* The release run's own trial change runs wrote no GDS (the parallel make
+  ran the change's report and GDS steps side by side), so their drc and lvs
+  could not run; they were stopped, the stage fixed (`bc00e36`), and `make
+  signoff-changes` run again on the same build (`runs/release_1_5.rst`).
+* `duplicates` finds the clock trace of `flow/scripts/metal_change.tcl`
+  repeating that of `flow/scripts/scan_stitch.tcl`, the driver lookup of
+  `spare_cells.tcl` repeating it as well, and the design reading of
+  `metal_final.tcl` and `metal_route.tcl`; left as they are, since the flow
+  of the release was run with them.
 * The power budget is met at the top alone. The slot's operand isolation
   (review row P1) works and gains 0.69 mW a slot, but every changed slot
   netlist routed at 69.0 to 69.1% against the slot's 68.5%, because the
@@ -106,9 +129,9 @@ run.
   `u_mac.s5_replace` and `u_config.u_sync_request.stage1` never reset,
   `u_ring.shake_state[1]` inverted, `s1_load` stuck at 1, the term
   `alu_write | (|pair_write)` of the operand gate's enable `s1_operands`
-  stuck at 1 (still caught by no test), and, new in this release, the test
-  enable of a bank's port-B clock gate stuck at 0, which acts only in test
-  mode, where the bench never goes (the scan-shift check of the layout
+  stuck at 1 (still caught by no test), and the test enable of a clock gate
+  stuck at 0 (generator 0's setting gate in this release's draw, a bank's
+  port-B gate in release 1.4's), which acts only in test mode, where the bench never goes (the scan-shift check of the layout
   netlist shifts through those registers); in the slot's draws `s0_rd`,
   `s1_pair` and `s3_saturated` never reset, and the `u_mac.u_s3_gate`
   enable stuck at 1. The never-reset and handshake survivors were studied
@@ -140,7 +163,7 @@ run.
   only roughly: from one netlist to the next the same paths moved by up to
   0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
   two rounds to bring the last of them back over the 0.10 ns goal.
-* Global route ends over the adjusted capacity on 292 tracks at the cluster
+* Global route ends over the adjusted capacity on 360 tracks at the cluster
   (2 at the slot), by the router's total in the release run; detailed
   routing ends with no violation at both levels.
 * Static IR drop is computed with ideal supplies over every top pin shape,
@@ -206,8 +229,8 @@ both grades (`sdc`, `constrained`, `macros`, `grid`, `routing`, `slack`,
 the project's own checks: floorplan and scan targets, scan shift through
 every chain, the four-state reset check, the two-cluster column with the
 north core reset (`make check-pair-reset`, review row R6), flat clock
-insertion and skew, utilization and the outline, each against its bad
-inputs. The cluster's
+insertion and skew, utilization and the outline, the spare cell listing of
+each level (`make spares-LEVEL`), each against its bad inputs. The cluster's
 flow includes its routed ECO (`make eco-cluster`), which reads the sign-off
 command's parasitics of the final layout.
 
@@ -216,7 +239,9 @@ whole sign-off of each level in each grade (the slot first in each grade,
 the two grades side by side), and beside them the project's own checks; then
 the test top's sign-off run and its own checks in each grade
 (`make pair-signoff`, summaries in `runs/pair_signoff.txt` and
-`runs/pair_signoff_166.txt`). `make handoff` collects the GDS, LEF, Liberty
+`runs/pair_signoff_166.txt`), and beside them the trial metal-only change of
+each level with its refusal and scan checks and its four whole sign-off
+runs (`make signoff-changes`). `make handoff` collects the GDS, LEF, Liberty
 views, netlist and SPEF, and the SDC of each grade and mode (func, shift,
 capture) for chip integration, with manifests (`MANIFEST.txt` names each
 file's grade). The grade of the flow is `FLOW_GRADE` (166); the constraints
