@@ -104,12 +104,15 @@ if {[llength $drivers] != $unannotated} {
   read_fail "$unannotated drivers without parasitics counted, [llength $drivers] listed"
 }
 
-# An output on no net, such as a spare cell's, drives nothing to annotate
+# An output on no net or on a net without loads, such as a spare cell's or
+# the tie of a spare group without a flop, drives nothing to annotate
 set open_outputs 0
 set loaded {}
 foreach name $drivers {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1 && ![llength [get_nets -quiet -of_objects $pin]]} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] == 1 && (![llength $net]
+      || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
     incr open_outputs
   } else {
     lappend loaded $name
