@@ -637,6 +637,116 @@ run.
      - 0
      - 
 
+   * - trial-B
+     - working copy
+     - slot
+     - spares before the tree, sign-off slack at 166 MHz
+     - +0.217
+     - 0.000
+     - +0.082
+     - 
+     - 0
+     - 
+
+   * - trial-G
+     - working copy
+     - cluster
+     - spares after the tree, 69 groups, sign-off slack at 166 MHz
+     - +0.269
+     - 0.000
+     - +0.087
+     - 
+     - 0
+     - 
+
+   * - release-1.5
+     - ``30834bf``
+     - slot
+     - whole sign-off, 150 MHz, PASS
+     - +0.883
+     - 0.000
+     - +0.082
+     - 2
+     - 0
+     - 410,620
+
+   * - release-1.5
+     - ``30834bf``
+     - slot
+     - whole sign-off, 166 MHz, PASS
+     - +0.217
+     - 0.000
+     - +0.082
+     - 2
+     - 0
+     - 410,620
+
+   * - release-1.5
+     - ``30834bf``
+     - cluster
+     - whole sign-off, 150 MHz, PASS
+     - +0.813
+     - 0.000
+     - +0.092
+     - 360
+     - 0
+     - 544,570
+
+   * - release-1.5
+     - ``30834bf``
+     - cluster
+     - whole sign-off, 166 MHz, PASS
+     - +0.147
+     - 0.000
+     - +0.092
+     - 360
+     - 0
+     - 544,570
+
+   * - release-1.5
+     - ``bc00e36``
+     - slot change
+     - whole sign-off, 150 and 166 MHz, PASS
+     - +0.231
+     - 0.000
+     - +0.080
+     - 
+     - 0
+     - 
+
+   * - release-1.5
+     - ``bc00e36``
+     - cluster change
+     - whole sign-off, 150 and 166 MHz, PASS
+     - +0.813
+     - 0.000
+     - +0.092
+     - 
+     - 0
+     - 
+
+   * - release-1.5
+     - ``30834bf``
+     - test top
+     - sign-off run, 150 MHz, 17 pass, 3 open (tool rows)
+     - +0.555
+     - 0.000
+     - +0.141
+     - 
+     - 0
+     - 
+
+   * - release-1.5
+     - ``30834bf``
+     - test top
+     - sign-off run, 166 MHz, slack fails (reset path)
+     - -0.111
+     - -0.111
+     - +0.141
+     - 
+     - 0
+     - 
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
@@ -644,4 +754,4 @@ where marked; overflow there is counted against the adjusted capacity.
 Records: ``first_placement.rst``, ``placement_repair.rst``,
 ``routing_first_pass.rst``, ``closure_frozen_outline.rst``,
 ``test_top_closure.rst``, ``release_1_2.rst``, ``power_1_4.rst``,
-``release_1_4.rst``.
+``release_1_4.rst``, ``spares_1_5.rst``, ``release_1_5.rst``.

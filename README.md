@@ -39,10 +39,37 @@ sign-off configurations of its own (`signoff/aplite_LEVEL_change*.toml`,
 with a frozen section on the released layout). Release 1.5 proves it on
 each level with a trial change that keeps the function.
 
-RELEASE_RUN_PARAGRAPH
+Its release run (`make signoff` from a clean checkout, 50 minutes on 15
+cores to the end of the levels' whole runs, `runs/release_1_5.rst`) gives
+**SIGNOFF PASS for `aplite_slot`, `aplite_cluster`, `aplite_slot_166` and
+`aplite_cluster_166`** in the modes func, shift and capture, on one layout
+with the spares in it, each whole run in `runs/signoff/`. The cluster's
+power at the workload is 115.1 mW at 150 MHz and 127.8 mW at 166 MHz
+against the budgets of 116.6 and 129.5 mW, with setup at 6.0 ns of +0.147
+ns at the cluster and +0.217 ns at the slot against the goal of +0.10 ns.
+The trial change's four sign-off runs give **SIGNOFF PASS for
+`aplite_slot_change`, `aplite_slot_change_166`, `aplite_cluster_change` and
+`aplite_cluster_change_166`**, each with the
+frozen check keeping base layers, pins, pin order and outline (0 cells
+added, removed, resized or moved, 12 nets rerouted). In that run they wrote
+no GDS at first (the parallel make ran the change's report and GDS steps
+side by side); they were stopped, the stage fixed (`bc00e36`) and `make
+signoff-changes` run again on the same build. The test top's sign-off runs
+end as in release 1.4 at 150 MHz (17 checks pass, three open on `tool:`
+rows, setup +0.555 ns, hold +0.141 ns), and at 166 MHz on one setup miss
+of its reset path into the south cluster, -0.111 ns, now listed in
+`signoff/pending`. Its comparison of model and flat timing first failed
+on the spare cells' open outputs, which have nothing to annotate; the
+script was fixed (`7758765`) and passed at both grades on the same build
+(clock at the clusters' registers within 24.3 ps of the views' figure).
+A CI trial of `9abaec5` passed every step but the project's flat clock
+check; after its fix (`3c7a02f`) that check and the remaining own checks
+were run by hand on the trial's build and passed or ended on their open
+rows; no CI trial of the release commit was run. Every figure below comes
+from the release run unless its row names another run.
 
-Release 1.5 is not signed off as a whole: two targets of the spares stay
-open in `signoff/pending`. The top routes at 62.59% against the
+Release 1.5 is not signed off as a whole: two targets of the spares and
+one setup miss of the test top stay open in `signoff/pending`. The top routes at 62.59% against the
 utilization check's 62.5%: its 69 groups take 0.70 points, and in every
 trial the top's repairs grew by another 0.3 to 0.9 points whenever the
 spares went in (`runs/spares_1_5.rst`). The die-edge port strips of the top
@@ -50,7 +77,10 @@ have spare logic cells but no spare flop, since no clock tree net lies
 within 900 um of them, so their port buffers stand 1,248 um from the
 nearest spare flop against the 200 um reach; every other spare type is
 within 167 um of every logic cell of the top, and every type within 197 um
-in the slot.
+in the slot. The test top's reset path from `core_rst_n` into the south
+cluster misses its 6.0 ns bound by 0.111 ns at 166 MHz: the cluster's view
+now asks 5.215 ns at that pin (release 1.4: 4.929 ns), the raw reset's arc
+through the test-mode reset root, and the test top's flow was not changed.
 
 | Target (specification) | Limit | Measured, 150 MHz | Measured, 166 MHz | Run |
 |---|---|---|---|---|
@@ -81,12 +111,12 @@ in the slot.
 | Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.217 / +0.147 ns | whole sign-off `goals` at 166 MHz |
 | Spare groups, slot / top | plan, Section 12: about 20 / 58 | 20 groups (360 cells) / 69 groups (1,234 cells, 61 flops) | (one layout) | `make spares-slot`, `make spares-cluster` |
 | Largest distance from a logic cell to each spare type | at most 200 um | slot 197.0 um (`sg13g2_mux2_1`); top 167.2 um for every type but the flop, **flop 1,248 um at the die-edge port strips, open** | (one layout) | `make spares-slot`, `make spares-cluster` |
-| Trial metal-only change, slot and top, each grade | SIGNOFF PASS, frozen base layers, pins, pin order, outline | TRIAL_150 | TRIAL_166 | whole sign-off of `aplite_slot_change*`, `aplite_cluster_change*` |
+| Trial metal-only change, slot and top, each grade | SIGNOFF PASS, frozen base layers, pins, pin order, outline | PASS slot (29 checks, setup +0.897 ns), PASS top (31, +0.813 ns); 12 nets rerouted, 0 cells changed | PASS slot (+0.231 ns), PASS top (+0.147 ns) | whole sign-off of `aplite_slot_change*`, `aplite_cluster_change*` |
 | Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass | the same | test top sign-off |
 | Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass | the same | test top sign-off |
-| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.817 / +0.138 ns, every mode | +0.151 / +0.138 ns, every mode | test top sign-off `slack` (17 pass, 3 open on `tool:` rows) |
+| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.555 / +0.141 ns, every mode | **-0.111 ns (reset path core_rst_n into the south cluster, open)** / +0.141 ns | test top sign-off `slack` (150 MHz: 17 pass, 3 open on `tool:` rows) |
 | Cascade across the shared edge, setup / hold | 0 / 0 | inside the test top's `slack` above; not listed apart in this release | the same | test top sign-off `slack` |
-| Model port timing against flat timing of the test top | within 50 ps | paths within 5.1 ps in every group; clock at the clusters' registers within 16.6 ps of the constraints' figure at slow, 14.3 ps at fast | the same | `make pair-compare` |
+| Model port timing against flat timing of the test top | within 50 ps | paths within 5.4 ps in every group; clock at the clusters' registers within 24.3 ps of the constraints' figure at slow, 17.8 ps at fast | the same | `make pair-compare` (run again after the fix of `7758765`) |
 
 ## Open items
 
