@@ -965,7 +965,8 @@ leaves after it instead, the flops stood up to 172 um from the nearest
 leaf with a free sink, and the slot's repairs grew until it routed at 68.61%
 against 68.5%.
 
-The top's groups stand on grids over the west and east logic columns and
+The top has 69 groups (14,800 um2 with their ties, 0.70 points of its
+utilization). They stand on grids over the west and east logic columns and
 the band's edge strips, which keep every place within 150 um of a group's
 point, since the legalizer moved a group's cells up to 50 um from it in the
 logic columns. Three groups stand in each bank's pin channel and in each
