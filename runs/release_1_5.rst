@@ -127,8 +127,7 @@ were written again from the steps' results after that.
 5. Not run
 ==========
 
-No CI trial of the release commit itself was run; section 6 gives the CI
-trials that were. The kit's LVS deck was not run on any level, as in
+The kit's LVS deck was not run on any level, as in
 earlier releases. No power breakdown of the spares was run.
 
 6. CI trials
@@ -143,3 +142,6 @@ check now leaves unused spare flops out (``3c7a02f``); on that trial's build
 the flat clock check and the remaining own checks (utilization, outline,
 spare listings) were run by hand and passed or ended OPEN on their rows;
 every step before them had passed in the trial.
+
+A CI trial on a clean clone of ``ee56277`` (the release commit with its
+records) with an empty home passed in 24 minutes 47 seconds.

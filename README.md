@@ -62,10 +62,8 @@ of its reset path into the south cluster, -0.111 ns, now listed in
 on the spare cells' open outputs, which have nothing to annotate; the
 script was fixed (`7758765`) and passed at both grades on the same build
 (clock at the clusters' registers within 24.3 ps of the views' figure).
-A CI trial of `9abaec5` passed every step but the project's flat clock
-check; after its fix (`3c7a02f`) that check and the remaining own checks
-were run by hand on the trial's build and passed or ended on their open
-rows; no CI trial of the release commit was run. Every figure below comes
+A CI trial (`.ci/run` on a clean clone of `ee56277`, the release commit
+with its records, empty home) passed in 25 minutes. Every figure below comes
 from the release run unless its row names another run.
 
 Release 1.5 is not signed off as a whole: two targets of the spares and
