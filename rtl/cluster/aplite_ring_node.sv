@@ -223,6 +223,7 @@ module aplite_ring_node (
   logic [4:0]  send_index;
   logic [2:0]  send_byte;
   logic        read_drop;
+  logic        fill;
 
   logic        shake_free;
   logic        pending_local;
@@ -236,7 +237,7 @@ module aplite_ring_node (
   logic [15:0] discarded_count;
 
   assign read_active   = send_state != SEND_IDLE;
-  assign fetch_request = read_active && !fetch_busy && !reply_valid && !pending_valid
+  assign fetch_request = read_active && !fill && !fetch_busy && !reply_valid && !pending_valid
                          && (fetch_index <= {1'b0, read_count});
 
   // RING is kept here, so it is read without the core and never dropped
@@ -283,7 +284,7 @@ module aplite_ring_node (
     end else if (assemble) begin
       byte_shift <= {receive_data, byte_shift[63:8]};
     end else if (reply_taken) begin
-      byte_shift <= word_data;
+      byte_shift <= fill ? 64'd0 : word_data;
     end else if (send_state == SEND_DATA) begin
       byte_shift <= {8'd0, byte_shift[63:8]};
     end
@@ -359,17 +360,20 @@ module aplite_ring_node (
   // Response sequencer
   // ---------------------------------------------------------------------------
 
-  // Word 0 is read before the response starts, so a read that the core drops
-  // sends nothing. A later word that is dropped cuts the response short.
-  // While the response runs, the next word is fetched behind it, and a gap
-  // is left if it is late.
+  // Word 0 is read before the response starts, so a read whose word 0 the
+  // core drops sends nothing. Once the header is out the response always
+  // runs to its announced length: a word that the core drops, and every word
+  // after it, goes out as zero and is not fetched. While the response runs,
+  // the next word is fetched behind it, and a gap is left if it is late.
   logic last_word;
   logic quiet;
+  logic word_ready;
 
   assign last_word   = send_index == read_count;
   assign quiet       = !packet_open && !receive_valid;
   assign sending     = (send_state == SEND_HEADER) || (send_state == SEND_DATA) || (send_state == SEND_GAP);
-  assign reply_taken = reply_valid && !read_drop
+  assign word_ready  = reply_valid || fill;
+  assign reply_taken = word_ready && !read_drop
                        && (((send_state == SEND_QUIET) && quiet)
                            || ((send_state == SEND_DATA) && (send_byte == 3'd7) && !last_word)
                            || (send_state == SEND_GAP));
@@ -415,10 +419,20 @@ module aplite_ring_node (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill <= 1'b0;
+    end else if (read_start) begin
+      fill <= 1'b0;
+    end else if (read_drop && sending) begin
+      fill <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       send_state <= SEND_IDLE;
       send_index <= 5'd0;
       send_byte  <= 3'd0;
-    end else if (read_drop) begin
+    end else if (read_drop && !sending) begin
       send_state <= SEND_IDLE;
     end else begin
       case (send_state)
