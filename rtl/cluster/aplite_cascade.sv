@@ -122,24 +122,29 @@ module aplite_cascade (
   assign write_next      = accept;
   assign write_next_bank = write_pointer[1:0];
 
+  // The write pointer has no reset, so that it holds still through a core
+  // reset and the bank write in flight keeps its row. CAPTURE starts it.
+  always_ff @(posedge clk) begin
+    if (capture_delayed2) begin
+      write_pointer <= 10'd0;
+    end else if (accept) begin
+      write_pointer <= (write_pointer == LAST_SAMPLE_WORD) ? 10'd0 : write_pointer + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running       <= 1'b0;
-      write_pointer <= 10'd0;
       blocks        <= 8'd0;
       mark          <= 8'd0;
       overrun       <= 1'b0;
     end else begin
       if (capture_delayed2) begin
         running       <= 1'b1;
-        write_pointer <= 10'd0;
         blocks        <= 8'd0;
       end else begin
         if (halt_delayed2) begin
           running <= 1'b0;
-        end
-        if (accept) begin
-          write_pointer <= (write_pointer == LAST_SAMPLE_WORD) ? 10'd0 : write_pointer + 10'd1;
         end
         if (block_done) begin
           blocks <= blocks_next;
@@ -155,7 +160,7 @@ module aplite_cascade (
 
       if (clear_overrun) begin
         overrun <= 1'b0;
-      end else if (block_done && (blocks_ahead >= 8'd5)) begin
+      end else if (block_done && (blocks_ahead >= 8'd4)) begin
         overrun <= 1'b1;
       end
     end
@@ -166,7 +171,9 @@ module aplite_cascade (
   // ---------------------------------------------------------------------------
 
   // The word and its place load only with an accepted word, and are used
-  // only while write_valid is 1
+  // only while write_valid is 1. A core reset must never change port B
+  // between clock edges, so write_valid clears in step with the clock and
+  // the word and its place have no reset.
   logic write_enable;
   logic write_clk;
 
@@ -179,7 +186,7 @@ module aplite_cascade (
     .gated_clk   (write_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -187,16 +194,10 @@ module aplite_cascade (
     end
   end
 
-  always_ff @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_bank <= 2'd0;
-      write_row  <= 8'd0;
-      write_data <= 64'd0;
-    end else begin
-      write_bank <= write_pointer[1:0];
-      write_row  <= write_pointer[9:2];
-      write_data <= middle_data;
-    end
+  always_ff @(posedge write_clk) begin
+    write_bank <= write_pointer[1:0];
+    write_row  <= write_pointer[9:2];
+    write_data <= middle_data;
   end
 
 endmodule

@@ -99,13 +99,10 @@ module aplite_config #(
   assign bank_grant      = (access_state == ACCESS_EXECUTE) && access_space
                            && !(cascade_next && (cascade_next_bank == access_address[1:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_write   <= 1'b0;
-      access_space   <= 1'b0;
-      access_address <= 16'd0;
-      access_data    <= 64'd0;
-    end else if (access_take) begin
+  // No reset: the access word feeds port B, which a core reset must never
+  // change between clock edges
+  always_ff @(posedge clk) begin
+    if (access_take) begin
       access_write   <= held_write;
       access_space   <= held_space;
       access_address <= held_address;
@@ -162,19 +159,21 @@ module aplite_config #(
   // Port B request (at the macros in the next cycle)
   // ---------------------------------------------------------------------------
 
-  // Bank words wrap at 1,024
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Bank words wrap at 1,024. The enable clears in step with the clock and
+  // the rest has no reset, so a core reset lets the write in flight reach
+  // the macros whole or not at all.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      port_write <= 1'b0;
-      port_bank  <= 2'd0;
-      port_row   <= 8'd0;
     end else begin
       port_valid <= bank_grant;
-      port_write <= access_write;
-      port_bank  <= access_address[1:0];
-      port_row   <= access_address[9:2];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    port_write <= access_write;
+    port_bank  <= access_address[1:0];
+    port_row   <= access_address[9:2];
   end
 
   // ---------------------------------------------------------------------------
