@@ -469,12 +469,19 @@ its bank at the end of cycle ``c+3``, which is when a load issued in cycle
 increments the 8-bit counter ``blocks`` once it has been written, so a
 ``WAIT`` that the new count satisfies issues after the block's last word is
 in the bank and its own loads see it. ``CAPTURE`` also clears ``blocks``
-and the wait mark. ``HALT`` stops capture after the words already accepted.
+and the wait mark. ``HALT`` issued in cycle ``I`` stops capture after the
+word at ``casc_in`` in cycle ``I``, and words from cycle ``I+1`` on are not
+written.
 
 The wait mark is the operand of the last ``WAIT`` that issued. When a block
-completes and ``blocks - mark`` (8 bits, as an unsigned number) is 5 or more,
-the sticky ``overrun`` flag is set, since the writer then enters a block that
-a reader at the mark may still need.
+completes and ``blocks - mark`` (8 bits, as an unsigned number) is 4 or more,
+where ``blocks`` is the count after that completion, the sticky ``overrun``
+flag is set. The writer then enters block ``blocks``, which takes the place of
+block ``blocks - 7`` in the sample ring, and a reader at the mark may still
+need that block. The FIR of the plan (Section 2.2) reads up to three blocks
+below the mark, because one output pair reads 129 words and the four slots of
+a readout round read one word apart, so a round reads 131 words below its
+newest word.
 
 6.5 Cluster operations
 ----------------------
@@ -553,30 +560,47 @@ forwarded nor performed. Each discarded tail increments the counter
 7.3 Accesses
 ------------
 
-A write performs its words in order. A read, once it has been forwarded,
-makes the node send a response packet with the words read, with byte 0 set to
-255, byte 1 of kind 3 with the space and count of the read, and the address
-of the read. The node sends the response as soon as no packet is passing
-through it; the ring's source must not send the next packet until the
-response has passed (the node sends it within 64 ``ring_clk`` cycles of the
-read's last byte). Bytes that arrive while a node sends a response are
-discarded and counted in ``discarded``.
+A write performs its words in order, and packets to one node take effect in
+the order in which they arrive. A read, once it has been forwarded, makes the
+node send a response packet with the words read, with byte 0 set to 255,
+byte 1 of kind 3 with the space and count of the read, and the address of the
+read. The node sends the response as soon as no packet is passing through it.
+The ring's source must not send the next packet until the response has passed
+(the node sends it within 64 ``ring_clk`` cycles of the read's last byte).
+Bytes that arrive while a node sends a response are discarded, and each run
+of discarded bytes, up to the next first byte that the node accepts, counts
+once in ``discarded``.
 
 A register or bank access goes to the core over a request and acknowledge
 handshake that holds the address and data. A bank write uses port B of the
-bank when the cascade leaves it free, so it waits one core cycle at most. An
-access that arrives while the core is in reset, or is in flight when the core
-reset asserts, is dropped and counts in ``dropped``; a dropped read sends no
-response, and a write dropped in flight may or may not have been performed.
-The order between ring accesses and bundles is free: a ring write takes
-effect between two issue cycles, and the bundles it falls between are not
-specified.
+bank when the cascade leaves it free, so it waits one core cycle at most. A
+ring read or write and a cascade write of the same bank word take effect in
+either order, each word whole. The order between ring accesses and bundles is
+free. A ring write takes effect between two issue cycles, and the bundles it
+falls between are not specified.
+
+``RING`` is held in the node and never reaches the core. A read of ``RING``
+alone is answered and a write to it is ignored, whatever the state of the
+core reset, and neither counts in ``dropped``. Every other word of an access
+that arrives while the core is in reset, or is in flight when the core reset
+asserts, is dropped. ``dropped`` counts each word of a dropped write and each
+dropped read once. A write word dropped in flight may or may not have been
+performed, but never in part (Section 8.1).
+
+A node never begins a response that it cannot finish. It reads word 0 of a
+read before it sends the header, and a read whose word 0 is dropped sends no
+response and counts once in ``dropped``. Once the header has gone out, the
+response is sent whole (``4 + 8*count`` bytes). If a later word is dropped,
+that word and every word after it read as 0, and the read counts once in
+``dropped``. A read that starts at ``RING`` and goes on into core registers
+while the core is in reset therefore sends the word of ``RING``, then 0 for
+every later word, and counts once in ``dropped``.
 
 7.4 Register map
 ----------------
 
 Table 12 gives the registers, each a 64-bit word. Bits not listed read 0 and
-ignore writes.
+ignore writes. A write to ``STATUS`` or ``RING`` is ignored.
 
 .. table:: Table 12. Registers
 
@@ -603,6 +627,11 @@ address that Table 12 does not list, or of ``CLEAR``, returns 0, and a write
 to it is ignored. A bank packet whose words run past word 1023 wraps to word
 0.
 
+With ``NUM_SLOTS`` below 4, the ``AG_k_s`` of absent generators and the
+saturation bits of absent slots read 0 and ignore writes. With ``NUM_SLOTS``
+= 5, the saturation bit of slot 4 is ``STATUS`` bit 3, and it is cleared by
+writing 1 to bit 3 of ``CLEAR``.
+
 8. Resets
 =========
 
@@ -620,9 +649,13 @@ the core has left it:
   pipeline are lost;
 * the cascade keeps forwarding, and capture is idle until the next
   ``CAPTURE``;
-* ring accesses to this cluster are dropped and counted; bytes keep being
-  forwarded;
+* ring accesses to the core of this cluster are dropped and counted
+  (Section 7.3), and bytes keep being forwarded;
 * bank contents are kept.
+
+A ring or cascade write that reaches the banks in the ``core_clk`` cycle in
+which ``core_rst_n`` asserts is performed whole or not at all, and no other
+bank word changes.
 
 The first bundle after the core reset is taken in the first cycle in which
 ``op_ready`` is 1.
@@ -632,14 +665,18 @@ The first bundle after the core reset is taken in the first cycle in which
 
 ``ring_rst_n`` asserts asynchronously and releases through a reset
 synchronizer on ``ring_clk``. It must stay low for at least 320 ns. During a
-ring reset the ring node forwards nothing and ``ring_out_valid`` is 0; it
-clears ``RING``. The core keeps running. A ring access that is in flight
-when the ring reset asserts is either performed whole or not at all: the
-core never performs a write with a mixture of old and new address or data,
-because the held address and data are not reset and are not reloaded until
-the core has seen the request fall. After release the node discards bytes up
-to the next first byte (Section 7.2). A packet whose first byte arrives in
-the first ``ring_clk`` cycle after the release is accepted.
+ring reset the ring node forwards nothing, ``ring_out_valid`` is 0 and
+``RING`` is cleared. The core keeps running. A ring access that is in flight
+when the ring reset asserts is either performed whole, before any access that
+follows the release, or not at all. The held address and data are not reset
+and are not reloaded until the core has seen the request fall, so the core
+never performs a write with a mixture of old and new address or data.
+
+After release the node discards bytes up to the next first byte
+(Section 7.2). A first byte sampled at the second rising edge of ``ring_clk``
+after ``ring_rst_n`` rises, or later, is accepted, and bytes sampled at the
+first edge are ignored. A release within the recovery or removal time of the
+synchronizer at an edge counts from that edge or from the next one.
 
 8.3 Both resets
 ---------------

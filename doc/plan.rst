@@ -361,7 +361,7 @@ The two clocks are asynchronous and are constrained as such. Every crossing
 uses the synchronizer wrapper or a request and acknowledge handshake with held
 data. The handshake carries ring accesses to the registers and banks and their
 read data back, and the synchronizer carries the core's reset state to the
-ring node, which drops and counts accesses while the core is in reset.
+ring node, which drops and counts accesses to the core while it is in reset.
 
 6. Resets
 =========
