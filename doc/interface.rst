@@ -512,7 +512,8 @@ cycle.
 Other values behave as ``NOP``. Bits 27 to 15 are reserved and ignored.
 
 A saturation or conflict is raised several cycles after its bundle issues.
-``CLEAR`` therefore clears every flag raised by bundles issued 12 or more
+The saturation of a bundle issued in cycle ``I`` is in ``STATUS`` from cycle
+``I+11``, and its conflict from cycle ``I+3``. ``CLEAR`` therefore clears every flag raised by bundles issued 12 or more
 bundles before it, keeps every flag raised by its own bundle and later ones,
 and may or may not clear a flag raised in the 11 bundles before it. A ring
 write to ``CLEAR`` acts between two issue cycles in the same way.
@@ -656,6 +657,14 @@ the core has left it:
 A ring or cascade write that reaches the banks in the ``core_clk`` cycle in
 which ``core_rst_n`` asserts is performed whole or not at all, and no other
 bank word changes.
+
+A ring write whose last byte arrives less than five ``ring_clk`` cycles
+before ``core_rst_n`` asserts, or less than three after it releases, may be
+dropped or performed. One that arrives earlier is performed, and one that
+arrives between those windows is dropped. A read takes each word from the
+core when it fetches it, up to the end of its response, so the same windows
+apply to each word's fetch and Section 7.3 gives what the response then
+holds.
 
 The first bundle after the core reset is taken in the first cycle in which
 ``op_ready`` is 1.
