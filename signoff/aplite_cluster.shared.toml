@@ -23,6 +23,12 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously at the pins and released through a reset synchronizer in each domain"
 
+# The SRAMs' port-B inputs get no entry. A core reset that clears a register
+# in front of them asynchronously is a reset-domain crossing, which this
+# search leaves out: its reset crossings end at the reset synchronizers, and
+# an entry that names the macros matches no crossing and fails. make
+# check-reset-macros searches those paths instead.
+
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "ring_rst_n"]
