@@ -128,8 +128,8 @@ $(EARLY_CHECK_RUNS): early-check-%:
 # The project's own checks: floorplan and scan targets, scan shift through
 # every chain, the four-state reset check, the north core reset in a
 # two-cluster column, flat clock insertion and skew across both levels,
-# utilization and the outline it gives, the spare cells of each level, and
-# each check against its bad inputs
+# utilization and the outline it gives, the spare cells of each level, the
+# reset paths into the SRAMs' port B, and each check against its bad inputs
 own-checks:
 	$(MAKE) check-negative
 	$(MAKE) check-floorplan-slot
@@ -145,6 +145,8 @@ own-checks:
 	$(MAKE) utilization-outline
 	$(MAKE) spares-slot
 	$(MAKE) spares-cluster
+	$(MAKE) check-reset-macros
+	$(MAKE) check-negative-reset-macros
 
 # Both levels from the sources to GDS, then a whole sign-off run of each
 # level in each grade, the slot first since the cluster's reads its verdict
@@ -367,6 +369,7 @@ $(eval $(call view_rules,slot,SLOT))
 $(eval $(call view_rules,cluster,CLUSTER))
 
 include $(PROJECT_ROOT)/scripts/checks.mk
+include $(PROJECT_ROOT)/scripts/reset_checks.mk
 include $(PROJECT_ROOT)/scripts/spare_checks.mk
 include $(PROJECT_ROOT)/scripts/metal_change.mk
 include $(PROJECT_ROOT)/scripts/pair_reset.mk
