@@ -15,7 +15,11 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # ------------------------------------------------------------------------------
 # The stock flow Makefile, run by the layout tool. The synthesized netlist and
 # its SDC are given as old files, so the flow never runs its own synthesis.
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) ECO_HOLD_OPTIONS=$(ECO_HOLD_OPTIONS)
+
+# The routed ECO repairs hold only at ends that miss its margin; by default
+# the layout tool also pads every end that meets the margin narrowly
+ECO_HOLD_OPTIONS ?= -hold_missed_only
 
 # A layout script of our own, run on a saved database: $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR_EXE) -exit $(1) > $(2) 2>&1
