@@ -96,9 +96,14 @@ eco_report "in func, before setup repair"
 # repair took the cascade input's second buffer from buf_4 to buf_2, and
 # sign-off then read that port path 0.25 ns worse.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_size_down
+# Hold is repaired only where it misses the margin. Padding every end that
+# meets it narrowly on the extracted wires once took 365 buffers over the
+# SRAM column, and the router left shorts there. ECO_HOLD_OPTIONS holds the
+# router's own option for that.
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : {}}]
 read_level_mode merged
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
-repair_hold_other_modes $::env(ECO_HOLD_MARGIN) -skip_size_down
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down {*}$hold_options
+repair_hold_other_modes $::env(ECO_HOLD_MARGIN) -skip_size_down {*}$hold_options
 
 # A repair can put a new net between a slot pin and its diode (at the
 # cluster, slot_diodes.tcl): each place without a diode within
