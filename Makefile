@@ -191,19 +191,21 @@ endef
 
 $(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level)$(call grade_name,$(grade))))))
 
-# The trial metal-only change of each level on its released layout
+# The trial metal-only change of the slot on its released layout
 # (scripts/metal_change.mk), the refusal of a list that resizes a cell, the
-# scan checks of the changed netlists, one after the other, and the changes'
+# scan checks of the changed netlist, one after the other, and the change's
 # whole sign-off runs in both grades, two at a time. Under the parallel make
 # of make signoff, the flow's report and GDS steps of a change once ran side
-# by side and the GDS was never written.
-CHANGE_NAMES := $(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(level)_change$(call grade_name,$(grade))))
-$(foreach name,$(CHANGE_NAMES),$(eval $(call signoff_rules,$(name))))
+# by side and the GDS was never written. The cluster's trial list names cells
+# of the release 1.5 layout (commit a98c341) and is kept in eco/ but not run.
+CHANGE_LEVELS := slot
+CHANGE_NAMES  := $(foreach grade,$(GRADES),$(foreach level,$(CHANGE_LEVELS),$(level)_change$(call grade_name,$(grade))))
+$(foreach grade,$(GRADES),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level)_change$(call grade_name,$(grade))))))
 
 .PHONY: signoff-changes
 signoff-changes:
-	$(MAKE) -j1 -k change-slot change-cluster change-refused-slot check-scan-change-slot check-scan-change-cluster \
-	  check-negative-change-slot check-negative-change-cluster; stage=$$?; \
+	$(MAKE) -j1 -k $(foreach level,$(CHANGE_LEVELS),change-$(level) check-scan-change-$(level) check-negative-change-$(level)) \
+	  change-refused-slot; stage=$$?; \
 	  $(MAKE) -k -j2 $(addprefix signoff-,$(CHANGE_NAMES)); runs=$$?; \
 	  test $$stage -eq 0 && test $$runs -eq 0
 

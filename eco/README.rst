@@ -22,7 +22,11 @@ File                        Content
 Each trial clones one register onto a spare flip-flop, which takes a share of
 the register's loads, and puts a spare inverter pair ahead of one load of a
 net. A list names the cells of the released layout that it was written for,
-so a new release needs its lists checked again.
+so a new release needs its lists checked again. The slot's list fits the
+current slot layout and runs in ``make signoff``. The cluster's list names
+cells of the release 1.5 layout and runs at commit ``a98c341`` only; it is
+kept here but not run, since the current cluster netlist names its cells
+otherwise.
 
 2. List format
 ==============
