@@ -30,8 +30,21 @@ class Outcome:
     cluster: Cluster
 
 
+def parse_pace(text):
+    """'b1,c512,b2' to [("bundles", 1), ("cascade", 512), ("bundles", 2)]."""
+    steps = []
+    for item in (text or "").split(","):
+        item = item.strip()
+        if not item:
+            continue
+        if item[0] not in "bc" or not item[1:].isdigit():
+            raise ValueError("pace step '%s' is not b<bundles> or c<words>" % item)
+        steps.append(("bundles" if item[0] == "b" else "cascade", int(item[1:])))
+    return steps
+
+
 def run_case(case):
-    cluster = Cluster(cascade=case.cascade)
+    cluster = Cluster(cascade=case.cascade, pace=parse_pace(case.meta.get("pace")))
     responses, output = cluster.ring_input(case.ring_stream) if case.ring_stream else ([], [])
     results = cluster.run(case.bundles)
     return Outcome(results, cluster.status(), cluster.status_mask(), responses, output,
@@ -57,6 +70,11 @@ def read_case(folder):
     name = os.path.basename(os.path.normpath(folder))
     bundles = [Bundle.from_hex(line) for line in _lines(os.path.join(folder, "program.hex"))]
     case = Case(name, bundles)
+    path = os.path.join(folder, "meta.txt")
+    if os.path.exists(path):
+        for line in _lines(path):
+            key, _, value = line.partition(" ")
+            case.meta[key] = value.strip()
     path = os.path.join(folder, "ring.hex")
     if os.path.exists(path):
         case.ring_stream = ring.lines_to_stream(_lines(path))

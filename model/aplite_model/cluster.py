@@ -13,7 +13,7 @@ BANK_WORDS = 1024
 NUM_BANKS = 4
 SAMPLE_WORDS = 896
 BLOCK_WORDS = 128
-OVERRUN_DISTANCE = 5
+OVERRUN_DISTANCE = 4
 
 # Sticky flag events closer than this before a CLEAR may land on either side
 # of it, because the flags reach the top several cycles after issue.
@@ -98,7 +98,7 @@ class Slot:
 # ------------------------------------------------------------------------------
 
 class Cluster:
-    def __init__(self, cascade=None, num_slots=enc.NUM_SLOTS):
+    def __init__(self, cascade=None, num_slots=enc.NUM_SLOTS, pace=None):
         self.num_slots = num_slots
         self.banks = [None] * BANK_WORDS
         self.generators = [[PointerSet(), PointerSet()] for _ in range(num_slots)]
@@ -124,6 +124,11 @@ class Cluster:
         self.mark = 0
         self.mark_history = []
 
+        # A paced run alternates the two streams (see run), so every cascade
+        # word has a known place between two bundles
+        self.pace = list(pace or [])
+        self.written = 0
+
         self.dropped = 0
         self.discarded = 0
 
@@ -139,7 +144,23 @@ class Cluster:
     # --------------------------------------------------------------------------
 
     def total_blocks(self):
+        if self.pace:
+            return self.written // BLOCK_WORDS if self.captured else 0
         return len(self.cascade) // BLOCK_WORDS if self.captured else 0
+
+    def write_cascade(self, count):
+        """Paced runs: cascade words up to count written before the next bundle."""
+        if not self.captured or not self.running:
+            self.report("cascade before capture",
+                        text="cascade words %d to %d sent with capture idle" % (self.written, count - 1))
+        count = min(count, len(self.cascade))
+        for index in range(self.written, count):
+            if (index + 1) % BLOCK_WORDS == 0:
+                blocks = (index + 1) // BLOCK_WORDS
+                if ((blocks - self.mark) & 0xFF) >= OVERRUN_DISTANCE:
+                    self.overrun = True
+                    self.flag_event()
+        self.written = max(self.written, count)
 
     def start_capture(self):
         if self.cascade and (self.index != 0 or self.captured):
@@ -154,7 +175,10 @@ class Cluster:
     def wait(self, operand):
         total = self.total_blocks()
         reached = None
-        for blocks in range(self.known_blocks, total + 1):
+        # paced: the block count is known, and nothing more arrives until the
+        # WAIT has issued
+        first = total if self.pace else self.known_blocks
+        for blocks in range(first, total + 1):
             if ((blocks - operand) & 0xFF) < 0x80:
                 reached = blocks
                 break
@@ -180,6 +204,15 @@ class Cluster:
                 self.report("load of unwritten word", slot, "word %d" % word)
                 return 0
             return value
+        if self.pace:
+            writes = list(range(word, self.written, SAMPLE_WORDS))
+            if writes:
+                return self.cascade[writes[-1]]
+            value = self.banks[word]
+            if value is None:
+                self.report("load of unwritten word", slot, "word %d" % word)
+                return 0
+            return value
         writes = list(range(word, len(self.cascade), SAMPLE_WORDS))
         complete = self.known_blocks * BLOCK_WORDS
         if any(index >= complete for index in writes):
@@ -195,6 +228,8 @@ class Cluster:
         return value
 
     def overrun_possible(self):
+        if self.pace:
+            return False
         total = self.total_blocks()
         for mark, reached in self.mark_history:
             for blocks in range(reached + 1, total + 1):
@@ -340,6 +375,29 @@ class Cluster:
             value = self.sample_value(served[number], number)
             self.slots[number].write_later(self.index, op.ld_rd, value)
 
+    def run_paced(self, bundles):
+        """Bundles and cascade words in the order of the pace steps.
+
+        A step ("bundles", N) issues every bundle before bundle N while the
+        cascade is held, and ("cascade", N) writes every word before word N
+        while the bundles are held. The last step must send the whole cascade;
+        the bundles after it follow on their own.
+        """
+        for kind, count in self.pace:
+            if kind == "bundles":
+                while self.index < min(count, len(bundles)):
+                    self.execute(bundles[self.index])
+            else:
+                self.write_cascade(count)
+        if self.written < len(self.cascade):
+            self.report("pace leaves the cascade open",
+                        text="%d of %d cascade words paced" % (self.written, len(self.cascade)))
+        while self.index < len(bundles):
+            self.execute(bundles[self.index])
+        for slot in self.slots:
+            slot.drain()
+        return self.results
+
     def set_pointers(self, cluster):
         for number in range(self.num_slots):
             if cluster.setptr_mask & (1 << number):
@@ -351,6 +409,8 @@ class Cluster:
                                 "SETPTR %d beyond length %d" % (cluster.setptr_value, pointers.length))
 
     def run(self, bundles):
+        if self.pace:
+            return self.run_paced(bundles)
         for bundle in bundles:
             self.execute(bundle)
         for slot in self.slots:

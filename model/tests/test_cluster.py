@@ -265,10 +265,48 @@ class Capture(unittest.TestCase):
         cluster = Cluster(cascade=self.cascade)
         cluster.run([bundle(cluster=enc.CAPTURE), bundle(cluster=enc.wait(1))])
         self.assertEqual(cluster.status_mask() & 1, 1)
-        long_cascade = [0] * (5 * 128)
+        long_cascade = [0] * (4 * 128)
         cluster = Cluster(cascade=long_cascade)
-        cluster.run([bundle(cluster=enc.CAPTURE), bundle(cluster=enc.wait(5))])
+        cluster.run([bundle(cluster=enc.CAPTURE), bundle(cluster=enc.wait(4))])
         self.assertEqual(cluster.status_mask() & 1, 0)
+
+    # Paced runs: the cascade waits for the bundles and the bundles for the
+    # cascade, so loads and the overrun flag are exact
+
+    def paced(self, pace, blocks=6):
+        cascade = [0xC000_0000_0000_0000 | index for index in range(blocks * 128)]
+        cluster = Cluster(cascade=cascade, pace=pace)
+        cluster.generators[0][0] = PointerSet(base=5, length=1, stride=0)
+        cluster.run([bundle(cluster=enc.CAPTURE), bundle(cluster=enc.wait(1)),
+                     bundle(cluster=enc.wait(2)), bundle(load(3)), bundle(), bundle(show(3))])
+        return cluster
+
+    def test_paced_overrun_at_four_blocks_ahead(self):
+        cluster = self.paced([("bundles", 1), ("cascade", 4 * 128), ("bundles", 6)], blocks=4)
+        self.assertEqual(cluster.issues, [])
+        self.assertEqual(cluster.status() & 0xFF_FF_07, 0x02_04_05)
+        self.assertEqual(cluster.status_mask() & 1, 1)
+
+    def test_paced_three_blocks_ahead_is_no_overrun(self):
+        cluster = self.paced([("bundles", 1), ("cascade", 3 * 128), ("bundles", 3),
+                              ("cascade", 5 * 128)], blocks=5)
+        self.assertEqual(cluster.issues, [])
+        self.assertEqual(cluster.status() & 0xFF_FF_07, 0x02_05_04)
+
+    def test_paced_load_sees_the_word_written_last(self):
+        cluster = self.paced([("bundles", 1), ("cascade", 256), ("bundles", 3),
+                              ("cascade", 902), ("bundles", 6), ("cascade", 8 * 128)], blocks=8)
+        self.assertEqual([issue.kind for issue in cluster.issues], [])
+        self.assertEqual(cluster.results, [0xC000_0000_0000_0000 | 901])
+        self.assertEqual(cluster.status() & 1, 1)
+
+    def test_paced_wait_without_its_block_is_reported(self):
+        cluster = self.paced([("bundles", 1), ("cascade", 128), ("bundles", 6)], blocks=2)
+        self.assertIn("wait never issues", [issue.kind for issue in cluster.issues])
+
+    def test_paced_cascade_left_open_is_reported(self):
+        cluster = self.paced([("bundles", 1), ("cascade", 256), ("bundles", 6)], blocks=3)
+        self.assertEqual([issue.kind for issue in cluster.issues], ["pace leaves the cascade open"])
 
     def test_clear_close_after_a_flag_is_reported(self):
         cluster = Cluster()
