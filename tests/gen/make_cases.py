@@ -7,6 +7,7 @@ import sys
 
 import address_generators
 import arithmetic_limits
+import overrun
 import pair_reset
 import random_bundles
 import ring_access
@@ -19,6 +20,7 @@ GENERATORS = {
     "agu": address_generators.generate,
     "ring": ring_access.generate,
     "pair_reset": pair_reset.generate,
+    "overrun": overrun.generate,
 }
 
 

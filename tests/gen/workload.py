@@ -69,8 +69,16 @@ def sample_register(group, index):
     return SAMPLE_REGISTERS[(129 * group + index) % 2]
 
 
-def build_program(groups, wait_plan):
-    """wait_plan maps a group to the WAIT operand placed at its first bundle."""
+def wait_bundle(start, group, early):
+    """Bundle of the WAIT for a group: its first bundle, or with early the
+    bundle before the first load of its samples (last step of the group before)."""
+    if early:
+        return start + BUNDLES_PER_GROUP * (group - 1) + 4 * (STEPS - 1)
+    return start + BUNDLES_PER_GROUP * group
+
+
+def build_program(groups, wait_plan, early_waits=False):
+    """wait_plan maps a group to the WAIT operand placed for it."""
     program = Program()
     program.append(cluster=enc.CAPTURE)
     program.append(cluster=enc.wait(wait_plan[0]))
@@ -111,11 +119,59 @@ def build_program(groups, wait_plan):
                 program.put_all(index, op)
 
         if group + 1 in wait_plan:
-            program.cluster(start + BUNDLES_PER_GROUP * (group + 1), enc.wait(wait_plan[group + 1]))
+            program.cluster(wait_bundle(start, group + 1, early_waits), enc.wait(wait_plan[group + 1]))
 
     program.put_all(start + BUNDLES_PER_GROUP * groups,
                     SlotOp().with_result(enc.RES_ACCUMULATORS, shift=SHIFT))
     return program, start
+
+
+def make_wait_plan(first_output, groups):
+    """WAIT operand for each group whose newest sample word opens a new block."""
+    outputs_per_group = 2 * enc.NUM_SLOTS
+
+    def needed_blocks(group):
+        return (first_output + outputs_per_group * group + outputs_per_group - 1) // 2 \
+            // BLOCK_WORDS + 1
+    wait_plan = {0: needed_blocks(0)}
+    for group in range(1, groups):
+        if needed_blocks(group) > needed_blocks(group - 1):
+            wait_plan[group] = needed_blocks(group)
+    return wait_plan
+
+
+def setup_packets(coefficients, first_output):
+    """Ring packets: coefficients, then the address generators."""
+    slots = enc.NUM_SLOTS
+    coefficient_words = [complex_word(coefficients[2 * v], coefficients[2 * v + 1])
+                         for v in range(COEFFICIENT_WORDS)]
+    packets = bank_writes(COEFFICIENT_BASE, coefficient_words)
+    generator_words = []
+    for slot in range(slots):
+        window_start = (first_output + 2 * slot) // 2 - STEPS
+        generator_words.append(pointer_word(base=0, length=SAMPLE_WORDS, stride=1,
+                                            advance=slots, pointer=window_start))
+        generator_words.append(pointer_word(base=COEFFICIENT_BASE, length=COEFFICIENT_WORDS,
+                                            stride=COEFFICIENT_WORDS - 1, advance=0,
+                                            pointer=COEFFICIENT_WORDS - 1))
+    packets.append(ring.write_packet(ring.SPACE_REGISTERS, ring.REG_AG_FIRST, generator_words))
+    return packets
+
+
+def direct_outputs(coefficients, samples, first_output, groups):
+    """Result words of the direct convolution, and the count of clamped lanes."""
+    expected = []
+    clamped = 0
+    for group in range(groups):
+        for slot in range(enc.NUM_SLOTS):
+            n = first_output + 2 * enc.NUM_SLOTS * group + 2 * slot
+            lanes = []
+            for m in (n, n + 1):
+                for value, hit in fir_output(coefficients, samples, m):
+                    lanes.append(value & 0xFFFF)
+                    clamped += hit
+            expected.append(lanes[0] | lanes[1] << 16 | lanes[2] << 32 | lanes[3] << 48)
+    return expected, clamped
 
 
 # ------------------------------------------------------------------------------
@@ -137,28 +193,8 @@ def generate(seed=496, first_output=496, groups=4, name="workload"):
     samples = make_samples(rng, sample_count, first_output - 250, 24)
     cascade = [complex_word(samples[2 * w], samples[2 * w + 1]) for w in range(sample_count // 2)]
 
-    def needed_blocks(group):
-        return (first_output + outputs_per_group * group + outputs_per_group - 1) // 2 \
-            // BLOCK_WORDS + 1
-    wait_plan = {0: needed_blocks(0)}
-    for group in range(1, groups):
-        if needed_blocks(group) > needed_blocks(group - 1):
-            wait_plan[group] = needed_blocks(group)
-
-    # ring: coefficients, then the address generators
-    coefficient_words = [complex_word(coefficients[2 * v], coefficients[2 * v + 1])
-                         for v in range(COEFFICIENT_WORDS)]
-    packets = bank_writes(COEFFICIENT_BASE, coefficient_words)
-    generator_words = []
-    for slot in range(slots):
-        window_start = (first_output + 2 * slot) // 2 - STEPS
-        generator_words.append(pointer_word(base=0, length=SAMPLE_WORDS, stride=1,
-                                            advance=slots, pointer=window_start))
-        generator_words.append(pointer_word(base=COEFFICIENT_BASE, length=COEFFICIENT_WORDS,
-                                            stride=COEFFICIENT_WORDS - 1, advance=0,
-                                            pointer=COEFFICIENT_WORDS - 1))
-    packets.append(ring.write_packet(ring.SPACE_REGISTERS, ring.REG_AG_FIRST, generator_words))
-
+    wait_plan = make_wait_plan(first_output, groups)
+    packets = setup_packets(coefficients, first_output)
     program, start = build_program(groups, wait_plan)
     outputs = outputs_per_group * groups
     case = Case(name, program.bundles, ring.stream(packets), cascade)
@@ -178,17 +214,7 @@ def generate(seed=496, first_output=496, groups=4, name="workload"):
     outcome = finish(name, case, "tests/gen/workload.py seed %d" % seed)
 
     # independent check against the direct convolution
-    expected = []
-    clamped = 0
-    for group in range(groups):
-        for slot in range(slots):
-            n = first_output + outputs_per_group * group + 2 * slot
-            lanes = []
-            for m in (n, n + 1):
-                for value, hit in fir_output(coefficients, samples, m):
-                    lanes.append(value & 0xFFFF)
-                    clamped += hit
-            expected.append(lanes[0] | lanes[1] << 16 | lanes[2] << 32 | lanes[3] << 48)
+    expected, clamped = direct_outputs(coefficients, samples, first_output, groups)
     if expected != outcome.results:
         raise SystemExit("workload: model disagrees with the direct convolution")
     if not 0 < clamped < outputs:
