@@ -79,7 +79,9 @@
       "+test=ring",
       "+test=resets",
       "+test=backpressure",
-      "+test=collide"
+      "+test=collide",
+      "+test=responses",
+      "+test=overrun"
     ]
   },
   "spec": "doc/interface.rst",
