@@ -4,6 +4,7 @@
 
 import os
 import sys
+from dataclasses import replace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -70,9 +71,13 @@ def complex_word(first, second):
     return pack(first) | (pack(second) << 32)
 
 
-def finish(name, case, generator, allow=()):
-    """Run a case through the model, refuse it on any report, and write it."""
-    outcome = run_case(case)
+def finish(name, case, generator, allow=(), pace=None):
+    """Run a case through the model, refuse it on any report, and write it.
+
+    A pace given here orders the model's run only and is not written to
+    meta.txt, for a case whose testbench fixes that order itself.
+    """
+    outcome = run_case(replace(case, meta=dict(case.meta, pace=pace)) if pace else case)
     issues = [issue for issue in outcome.issues if issue.kind not in allow]
     if issues:
         for issue in issues[:20]:

@@ -231,6 +231,20 @@ def generate(seed=SEED, name=NAME):
 
     program = south_program(coefficients, blocks)
     case = Case(name, program.bundles, ring.stream([packet for _, packet in plan]), cascade)
+
+    # South pace, given to the model only. The testbench
+    # (tb/aplite_pair_reset_tb.sv) queues the whole south program when it
+    # lets words 0 to casc_restart - 1 go, and raises the cascade limit for
+    # the fourth block only after all of them have left the south cluster and
+    # the north CAPTURE has been taken. The bundles ahead of the first WAIT
+    # give no results, so that WAIT issues once block 1 is in and the mark is
+    # 1 before block 4 starts. The pace holds the WAIT back to block 3, the
+    # latest that order allows, and overrun must then stay clear. The north
+    # cluster gets at most three blocks before its reset and one after its
+    # restart, so it needs no pace.
+    first_wait = next(index for index, bundle in enumerate(program.bundles)
+                      if bundle.cluster.kind == enc.C_WAIT)
+    pace = "b%d,c%d,b%d,c%d" % (first_wait, len(before), first_wait + 1, len(cascade))
     case.meta.update({
         "ring_phases": ",".join(phase for phase, _ in plan),
         "assert_byte": ASSERT_BYTE,
@@ -240,7 +254,7 @@ def generate(seed=SEED, name=NAME):
         "north_capture": capture_index,
         "north_after_results": len(north_after.results),
     })
-    outcome = finish(name, case, "tests/gen/pair_reset.py seed %d" % seed)
+    outcome = finish(name, case, "tests/gen/pair_reset.py seed %d" % seed, pace=pace)
 
     # independent check: the south cluster sends every cascade word in order
     # and the north cluster, after its restart, words 0 to 34 of the last block
