@@ -11,6 +11,8 @@ PAIR_RESET_BENCH    := $(addprefix $(PROJECT_ROOT)/tb/,aplite_tb_pkg.sv aplite_p
                        aplite_ring_monitor.sv aplite_pair_port.sv aplite_pair_reset_tb.sv)
 PAIR_RESET_CASCADE  := $(filter %/aplite_cascade.sv,$(CLUSTER_RTL))
 PAIR_RESET_OTHERS   := $(filter-out %/aplite_cascade.sv,$(CLUSTER_RTL))
+PAIR_RESET_RING     := $(filter %/aplite_ring_node.sv,$(CLUSTER_RTL))
+PAIR_RESET_NO_RING  := $(filter-out %/aplite_ring_node.sv,$(CLUSTER_RTL))
 
 # The run is held to four of the CPUs that make may use, and to five minutes
 # of wall time; it takes about a second.
@@ -46,6 +48,8 @@ check-pair-reset:
 #   expect    one south result word changed, a sample captured while the north
 #             core is in reset
 #   missing   the expected ring output removed from the case
+#   short     every read response stopped after its first word, which the
+#             ring monitor must report as cut short of its announced length
 # $(call pair_reset_fails,NAME,SOURCES,CASE,MESSAGE)
 define pair_reset_fails
 	$(call pair_reset_run,negative/$(1),$(2),$(3)) || true
@@ -72,4 +76,8 @@ check-negative-pair-reset:
 	cp $(PAIR_RESET_CASE)/expect.hex $(PAIR_RESET_NEGATIVE)/case/expect.hex
 	rm $(PAIR_RESET_NEGATIVE)/case/ring_out.hex
 	$(call pair_reset_fails,missing,$(CLUSTER_RTL),$(PAIR_RESET_NEGATIVE)/case,cannot read .*ring_out.hex)
-	@echo "negative pair reset cases: 4 passed, 0 failed"
+	sed "s/assign last_word   = send_index == read_count;/assign last_word   = 1'b1;/" \
+	  $(PAIR_RESET_RING) > $(PAIR_RESET_NEGATIVE)/short.sv
+	grep -q "assign last_word   = 1'b1;" $(PAIR_RESET_NEGATIVE)/short.sv
+	$(call pair_reset_fails,short,$(PAIR_RESET_NO_RING) $(PAIR_RESET_NEGATIVE)/short.sv,$(PAIR_RESET_CASE),ring_out response cut after)
+	@echo "negative pair reset cases: 5 passed, 0 failed"
