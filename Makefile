@@ -328,18 +328,24 @@ CLUSTER_VIEW_STAGE  ?= $(call view_stage,cluster,$(CLUSTER_VIEW_STAGES))
 CLUSTER_VIEW_ARGS := VIEW_EDGE_DETAIL=10
 
 # The views SDC is the stage's own less its set_driving_cell lines (see the
-# views script) and less any case analysis on test_mode, which the flow's
-# merged mode holds at 0 at the cluster: the views then keep the arcs of
-# every mode, and a top's capture mode sees the reset pins reach every
-# register through the reset roots.
+# views script). The cluster's flow mode holds test_mode at 0, as in func,
+# so its views carry the functional arcs, in which core_rst_n and ring_rst_n
+# reach only the reset synchronizers' clears. Its test-mode views
+# (aplite_cluster_test_CORNER.lib) come from the same SDC with test_mode at
+# 1, in which both reset pins reach every register through the reset roots;
+# they serve shift and capture. The slot's flow leaves test_mode free, so its
+# views keep the arcs of every mode for the cluster's sign-off.
 
-# Sessions at each corner, as script and log name. The cluster also gets the
-# mean clock arrival at its own registers, to which its port budgets count
-# and which a top adds to the clock at its pin.
+# Sessions at each corner, as script, log name and view mode. The cluster
+# also gets the mean clock arrival at its own registers, to which its port
+# budgets count and which a top adds to the clock at its pin.
 SLOT_VIEW_RUNS    := $(TOOLS_DIR)/write_views.tcl:views
-CLUSTER_VIEW_RUNS := $(TOOLS_DIR)/write_views.tcl:views $(PROJECT_ROOT)/flow/scripts/view_insertion.tcl:insertion
+CLUSTER_VIEW_RUNS := $(TOOLS_DIR)/write_views.tcl:views $(PROJECT_ROOT)/flow/scripts/view_insertion.tcl:insertion \
+                     $(TOOLS_DIR)/write_views.tcl:views_test:test
+CLUSTER_VIEW_TEST := 1
 SLOT_VIEW_FILES    = aplite_slot.lef $(foreach corner,slow typ fast,aplite_slot_$(corner).lib)
-CLUSTER_VIEW_FILES = aplite_cluster.lef $(foreach corner,slow typ fast,aplite_cluster_$(corner).lib aplite_cluster_insertion_$(corner).txt)
+CLUSTER_VIEW_FILES = aplite_cluster.lef $(foreach corner,slow typ fast,aplite_cluster_$(corner).lib \
+                     aplite_cluster_test_$(corner).lib aplite_cluster_insertion_$(corner).txt)
 
 # The flow's run target reports the status of its log copy, not that of the
 # script, so each view must be found newer than the layout it comes from.
@@ -349,12 +355,16 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1):
 	test -n "$$($(2)_VIEW_STAGE)" || (echo "views-$(1): no saved $(1) layout"; exit 1)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*test_mode' \
-	  $$($(1)_RESULTS)/$$(patsubst 3_6_place_repair_timing,3_place,$$($(2)_VIEW_STAGE)).sdc \
+	grep -v '^set_driving_cell' $$($(1)_RESULTS)/$$(patsubst 3_6_place_repair_timing,3_place,$$($(2)_VIEW_STAGE)).sdc \
 	  > $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views.sdc
+	$$(if $$($(2)_VIEW_TEST),sed 's/^set_case_analysis 0 \(.*test_mode.*\)$$$$/set_case_analysis 1 \1/' \
+	  $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views.sdc > $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views_test.sdc)
+	$$(if $$($(2)_VIEW_TEST),test "$$$$(grep -c '^set_case_analysis 0 .*test_mode' $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views.sdc)" = 1 \
+	  && grep -q '^set_case_analysis 1 .*test_mode' $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE)_views_test.sdc \
+	  || { echo "views-$(1): the views SDC does not hold test_mode at 0 once"; exit 1; })
 	$$(foreach corner,slow typ fast,$$(foreach run,$$($(2)_VIEW_RUNS),$$($(1)_FLOW) run CORNERS=$$(corner) $$($(2)_VIEW_ARGS) \
-	  RUN_SCRIPT=$$(firstword $$(subst :, ,$$(run))) RUN_LOG_NAME_STEM=$$(lastword $$(subst :, ,$$(run)))_$$(corner) \
-	  VIEW_STAGE=$$($(2)_VIEW_STAGE) VIEW_DIR=$$($(2)_VIEWS) > /dev/null;))
+	  RUN_SCRIPT=$$(word 1,$$(subst :, ,$$(run))) RUN_LOG_NAME_STEM=$$(word 2,$$(subst :, ,$$(run)))_$$(corner) \
+	  VIEW_MODE=$$(word 3,$$(subst :, ,$$(run))) VIEW_STAGE=$$($(2)_VIEW_STAGE) VIEW_DIR=$$($(2)_VIEWS) > /dev/null;))
 	for view in $$($(2)_VIEW_FILES); do \
 	  test $$($(2)_VIEWS)/$$$$view -nt $$($(1)_RESULTS)/$$($(2)_VIEW_STAGE).odb \
 	    || { echo "views-$(1): $$$$view was not written from $$($(2)_VIEW_STAGE)"; exit 1; }; \
