@@ -324,8 +324,10 @@ CLUSTER_VIEW_STAGE  ?= $(call view_stage,cluster,$(CLUSTER_VIEW_STAGES))
 
 # The cluster's abstract keeps the real shapes within 10 um of its outline,
 # as the slot's does (its config.mk), so that a top's router reaches the
-# edge pins.
-CLUSTER_VIEW_ARGS := VIEW_EDGE_DETAIL=10
+# edge pins. Its reset pins are bounded with the clock latency ignored at
+# every level, and their functional arcs are written to match (see the
+# views script).
+CLUSTER_VIEW_ARGS := VIEW_EDGE_DETAIL=10 VIEW_RESETS="core_rst_n ring_rst_n"
 
 # The views SDC is the stage's own less its set_driving_cell lines (see the
 # views script). The cluster's flow mode holds test_mode at 0, as in func,
