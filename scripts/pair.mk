@@ -93,17 +93,21 @@ pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FI
 # ------------------------------------------------------------------------------
 # Timing runs
 # ------------------------------------------------------------------------------
-# Both runs time the routed pair in func at one corner. The model run reads
-# the pair's layout and parasitics with the cluster views. The flat run reads
-# the same pair netlist and SPEF with the cluster netlist and SPEF on both
-# instances and the slot's on all eight; its Liberty is the cluster's less
+# Each run times the routed pair in one mode at one corner. The model run
+# reads the pair's layout and parasitics with the cluster's functional views.
+# The flat run reads the same pair netlist and SPEF with the cluster netlist
+# and SPEF on both instances and the slot's on all eight, and the cluster's
+# own crossing exceptions on each instance; its Liberty is the cluster's less
 # the slot views. The sign-off command times every mode on the views.
+PAIR_FLAT_MODES := func shift capture
+PAIR_FLAT_RUNS  := $(foreach mode,$(PAIR_FLAT_MODES),$(addprefix pair-timing-flat-$(mode)_,$(PAIR_CORNERS)))
+
 # $(call pair_timing_env,CORNER)
 pair_timing_env = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) APLITE_GRADE=$(PAIR_GRADE) \
                   PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_pair.sdc \
                   PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef_$(1).txt)
 
-.PHONY: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
+.PHONY: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(PAIR_FLAT_RUNS) pair-flat
 
 $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)): pair-timing-model-func_%: pair-level-pair
 	mkdir -p $(PAIR_TIMING)
@@ -114,24 +118,36 @@ $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)): pair-timing-model-func_%: 
 	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/model_func_$*.log) \
 	  || (grep '^ERROR' $(PAIR_TIMING)/model_func_$*.log; tail -3 $(PAIR_TIMING)/model_func_$*.log; exit 1)
 
-$(addprefix pair-timing-flat-func_,$(PAIR_CORNERS)): pair-timing-flat-func_%: pair-level-pair pair-level-cluster pair-level-slot
+# The target's stem is MODE_CORNER
+$(PAIR_FLAT_RUNS): pair-timing-flat-%: pair-level-pair pair-level-cluster pair-level-slot
 	mkdir -p $(PAIR_TIMING)
-	rm -f $(PAIR_TIMING)/flat_func_$*.txt
-	$(call pair_timing_env,$*) PAIR_RUN=flat PAIR_MODE=func PAIR_CORNER=$* \
-	  PAIR_LIBERTY="$$(for path in $(call pair_libraries,cluster,$*); do case $$path in */aplite_slot_*) ;; *) echo $$path ;; esac; done)" \
+	rm -f $(PAIR_TIMING)/flat_$*.txt
+	$(call pair_timing_env,$(lastword $(subst _, ,$*))) PAIR_RUN=flat PAIR_MODE=$(firstword $(subst _, ,$*)) \
+	  PAIR_CORNER=$(lastword $(subst _, ,$*)) CLUSTER_SDC=$(PROJECT_ROOT)/constraints/aplite_cluster.sdc \
+	  PAIR_LIBERTY="$$(for path in $(call pair_libraries,cluster,$(lastword $(subst _, ,$*))); do case $$path in */aplite_slot_*) ;; *) echo $$path ;; esac; done)" \
 	  PAIR_NETLISTS="$(PAIR_CHECKS)/slot/6_final.v $(PAIR_CHECKS)/cluster/6_final.v $(PAIR_CHECKS)/pair/6_final.v" \
-	  PAIR_PARTITION_SPEFS="aplite_cluster $$(cat $(PAIR_CHECKS)/cluster/spef_$*.txt) aplite_slot $$(cat $(PAIR_CHECKS)/slot/spef_$*.txt)" \
-	  PAIR_REPORT=$(PAIR_TIMING)/flat_func_$*.txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/flat_func_$*.log) \
-	  || (grep '^ERROR' $(PAIR_TIMING)/flat_func_$*.log; tail -3 $(PAIR_TIMING)/flat_func_$*.log; exit 1)
+	  PAIR_PARTITION_SPEFS="aplite_cluster $$(cat $(PAIR_CHECKS)/cluster/spef_$(lastword $(subst _, ,$*)).txt) aplite_slot $$(cat $(PAIR_CHECKS)/slot/spef_$(lastword $(subst _, ,$*)).txt)" \
+	  PAIR_REPORT=$(PAIR_TIMING)/flat_$*.txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/flat_$*.log) \
+	  || (grep '^ERROR' $(PAIR_TIMING)/flat_$*.log; tail -3 $(PAIR_TIMING)/flat_$*.log; exit 1)
 
-# Port and edge slack of the models against the flat netlists, per corner
-# and path group, with the clock arrival at each cluster's registers that
-# the port budgets count from. The ports without a timed path must end at
-# cluster inputs that the cluster's configuration lists as unread.
+# Port, reset and edge slack of the models against the flat netlists, per
+# corner and path group, with the clock arrival at each cluster's registers
+# that the port budgets count from. The ports without a timed path must end
+# at cluster inputs that the cluster's configuration lists as unread.
 pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
 	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) --unread signoff/aplite_cluster.shared.toml \
 	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_TIMING)/model_func_$(corner).txt $(PAIR_TIMING)/flat_func_$(corner).txt)
+
+# Worst setup and hold slack of the flat netlists over every path, in each
+# mode at both corners of the grade. It covers the paths between the
+# cluster's top and its slots, and the reset through the reset roots in
+# shift and capture, which the views alone do not time. Each mode runs
+# after the other, so that only one flat session is loaded at a time.
+pair-flat:
+	$(foreach run,$(PAIR_FLAT_RUNS),$(MAKE) --no-print-directory $(run) &&) true
+	python3 scripts/pair_check.py flat --grade $(PAIR_GRADE) --modes $(subst $(pair_empty) $(pair_empty),$(pair_comma),$(PAIR_FLAT_MODES)) \
+	  --corners $(subst $(pair_empty) $(pair_empty),$(pair_comma),$(PAIR_CORNERS)) $(foreach run,$(PAIR_FLAT_RUNS),$(PAIR_TIMING)/flat_$(patsubst pair-timing-flat-%,%,$(run)).txt)
 
 # ------------------------------------------------------------------------------
 # Kit deck across the shared edge
@@ -237,7 +253,7 @@ PAIR_SHARED        := $(BUILD)/pair/signoff-shared
 # The drc window and the hand-off serve both grades and run once; the timing
 # comparison and the sign-off run are the grade's own
 PAIR_SHARED_STEPS  := pair-layout-drc handoff
-PAIR_GRADE_STEPS   := pair-compare pair-signoff-run pair-abutment
+PAIR_GRADE_STEPS   := pair-compare pair-flat pair-signoff-run pair-abutment
 PAIR_SIGNOFF_STEPS := $(PAIR_SHARED_STEPS) $(PAIR_GRADE_STEPS)
 PAIR_LATE_STEPS    := pair-signoff-run pair-abutment
 PAIR_EARLY_STEPS   := $(filter-out $(PAIR_LATE_STEPS) $(PAIR_SHARED_STEPS),$(PAIR_SIGNOFF_STEPS))
@@ -296,12 +312,15 @@ pair-verdicts-late-grades:
 # ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
-# The small reports, layouts and window pass. A flat slack 60 ps off, a path
-# missing from the flat run, a flat run with a driver that lacks parasitics
-# or that counts one it does not name, a clock arrival 60 ps off, a flat run
-# without arrivals, a port without a path at a cluster input that is read,
-# or without its cluster pin, an unparsed line, a mode the check does not
-# know, a DRC marker at the edge (in a cell placed there), a net without
+# The small reports, layouts and window pass. A flat slack 60 ps off, a
+# reset slack 60 ps off, reset pins missing from both runs, a path missing
+# from the flat run, a flat run with a driver that lacks parasitics or that
+# counts one it does not name, a clock arrival 60 ps off, a flat run without
+# arrivals, a port without a path at a cluster input that is read, or
+# without its cluster pin, an unparsed line, a mode the check does not know,
+# a negative worst setup or hold slack of the flat run, a flat run without
+# the cluster's exceptions, a mode missing from the flat runs, a DRC marker
+# at the edge (in a cell placed there), a net without
 # wire that meets a cell, a sign-off count of nets without parasitics or of
 # ports without a buffer that differs from the layout's, and a failed step
 # that the pending list does not name must each fail. The checks of the
@@ -312,6 +331,9 @@ NEGATIVE_PAIR := $(BUILD)/pair/negative
 # $(call small_compare,FLAT,MODEL): the comparison of the small runs
 small_compare = python3 scripts/pair_check.py compare --limit 0.050 --unread signoff/aplite_cluster.shared.toml \
                   $(or $(2),$(PAIR_CASES)_model.txt) $(1)
+
+# $(call small_flat,FLAT,MODES): the flat check of the small run
+small_flat = python3 scripts/pair_check.py flat --grade 166 --modes $(or $(2),func) --corners slow $(1)
 
 # $(call small_window,RDB): the DRC judge on the small report
 small_window = python3 scripts/pair_gds.py judge --rdb $(1) --top pair_edge_small --window edge,0,40,100,60 \
@@ -330,7 +352,15 @@ check-negative-pair:
 	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_shift.txt
 	! $(call small_compare,$(NEGATIVE_PAIR)/flat_shift.txt) > $(NEGATIVE_PAIR)/flat_shift.log
 	grep '^FAIL slow  west_east setup worst model - flat    +60.0 ps' $(NEGATIVE_PAIR)/flat_shift.log
-	sed -e '/res_data_south\[7\]/d' -e 's/^paths            5/paths            4/' $(PAIR_CASES)_flat.txt \
+	sed 's/5.1164       none/5.0564       none/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_reset.txt
+	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_reset.txt
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_reset.txt) > $(NEGATIVE_PAIR)/flat_reset.log
+	grep '^FAIL slow  reset     setup worst model - flat    +72.3 ps at core_rst_n' $(NEGATIVE_PAIR)/flat_reset.log
+	sed -e '/_rst_n /d' -e 's/^paths            7/paths            5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_no_reset.txt
+	sed -e '/_rst_n /d' -e 's/^paths            7/paths            5/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_no_reset.txt
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_no_reset.txt,$(NEGATIVE_PAIR)/model_no_reset.txt) > $(NEGATIVE_PAIR)/no_reset.log
+	grep '^FAIL slow: reset pins not compared: core_rst_n, ring_rst_n' $(NEGATIVE_PAIR)/no_reset.log
+	sed -e '/res_data_south\[7\]/d' -e 's/^paths            7/paths            6/' $(PAIR_CASES)_flat.txt \
 	  > $(NEGATIVE_PAIR)/flat_missing.txt
 	! $(call small_compare,$(NEGATIVE_PAIR)/flat_missing.txt) > $(NEGATIVE_PAIR)/flat_missing.log
 	grep '^FAIL slow: 1 paths in one run only' $(NEGATIVE_PAIR)/flat_missing.log
@@ -363,6 +393,26 @@ check-negative-pair:
 	sed 's/^mode             func/mode             scan/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_mode.txt
 	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_mode.txt) > $(NEGATIVE_PAIR)/model_mode.log
 	grep '^ERROR pair check: .* mode scan, not func, shift, capture' $(NEGATIVE_PAIR)/model_mode.log
+
+	$(call small_flat,$(PAIR_CASES)_flat.txt) > $(NEGATIVE_PAIR)/flat_good.txt
+	grep '^PASS 166 func    slow  setup   +1.435 ns' $(NEGATIVE_PAIR)/flat_good.txt
+	grep '^PASS 166 func    slow  hold    +0.029 ns' $(NEGATIVE_PAIR)/flat_good.txt
+	sed -e 's/^setup_worst      1.4346/setup_worst      -2.8040/' -e 's/^worst setup     1.4346/worst setup    -2.8040/' \
+	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_setup.txt
+	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_setup.txt
+	! $(call small_flat,$(NEGATIVE_PAIR)/flat_setup.txt) > $(NEGATIVE_PAIR)/flat_setup.log
+	grep '^FAIL 166 func    slow  setup   -2.804 ns' $(NEGATIVE_PAIR)/flat_setup.log
+	sed -e 's/^hold_worst       0.0287/hold_worst       -0.0480/' -e 's/^worst hold      0.0287/worst hold     -0.0480/' \
+	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_hold.txt
+	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_hold.txt
+	! $(call small_flat,$(NEGATIVE_PAIR)/flat_hold.txt) > $(NEGATIVE_PAIR)/flat_hold.log
+	grep '^FAIL 166 func    slow  hold    -0.048 ns' $(NEGATIVE_PAIR)/flat_hold.log
+	sed 's/^exceptions       16/exceptions       0/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_exceptions.txt
+	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_exceptions.txt
+	! $(call small_flat,$(NEGATIVE_PAIR)/flat_exceptions.txt) > $(NEGATIVE_PAIR)/flat_exceptions.log
+	grep '^ERROR pair check: .* no cluster exception was applied' $(NEGATIVE_PAIR)/flat_exceptions.log
+	! $(call small_flat,$(PAIR_CASES)_flat.txt,func$(pair_comma)capture) > $(NEGATIVE_PAIR)/flat_modes.log
+	grep '^ERROR pair check: flat runs missing: capture at slow' $(NEGATIVE_PAIR)/flat_modes.log
 
 	$(call small_window,$(PAIR_CASES)_drc_window.lyrdb) > $(NEGATIVE_PAIR)/window_good.txt
 	grep '^markers within 5 um of a cut      2 ' $(NEGATIVE_PAIR)/window_good.txt
@@ -400,7 +450,7 @@ check-negative-pair:
 	! python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-layout-drc pair-compare \
 	  --pending $(NEGATIVE_PAIR)/summary/empty --commit small --out $(NEGATIVE_PAIR)/summary/empty.txt
 	grep '^FAIL pair sign-off: pair-compare failed and not listed' $(NEGATIVE_PAIR)/summary/empty.txt
-	@echo "negative pair cases: 15 bad inputs failed and 4 good ones passed, as expected"
+	@echo "negative pair cases: 21 bad inputs failed and 5 good ones passed, as expected"
 
 # ------------------------------------------------------------------------------
 # Hand-off

@@ -6,6 +6,8 @@
 
 compare   model run against flat run: slack of each port and edge path, the
           clock arrival at each cluster's registers, and ports without a path
+flat      worst setup and hold slack of the flat runs over the whole netlist,
+          in each mode at each corner of one grade
 abutment  nets without wire in the final layout, against the sign-off run's
           counts of nets without parasitics and ports without a buffer
 
@@ -37,6 +39,7 @@ def read_lines(path):
 HEADER = ("run", "corner", "mode", "unannotated", "setup_worst", "hold_worst", "paths")
 MODES = ("func", "shift", "capture")
 PATH = re.compile(r"^path (edge|port)\s+(\S+)\s+(\S+)\s+(\S+)$")
+WORST = re.compile(r"^worst (setup|hold)\s+(-?[\d.]+) (\S+) (\S+)$")
 UNTIMED = re.compile(r"^untimed (\S+)\s+(\S+)$")
 ARRIVAL = re.compile(r"^arrival (\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)$")
 
@@ -57,6 +60,7 @@ def read_timing(path):
     drivers = []
     untimed = {}
     arrivals = []
+    worst = {}
     ended = False
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
@@ -72,6 +76,14 @@ def read_timing(path):
             continue
         if len(fields) == 2 and fields[0] == "driver":
             drivers.append(fields[1])
+            continue
+        if len(fields) == 2 and fields[0] == "exceptions" and "exceptions" not in report:
+            report["exceptions"] = fields[1]
+            continue
+        match = WORST.match(line)
+        if match and match.group(1) not in worst:
+            side, slack, start, end = match.groups()
+            worst[side] = (float(slack), start, end)
             continue
         match = PATH.match(line)
         if match:
@@ -104,7 +116,13 @@ def read_timing(path):
     report["unannotated"] = int(report["unannotated"])
     if report["unannotated"] != len(drivers):
         raise ReadError(f"{path}: {report['unannotated']} drivers without parasitics counted, {len(drivers)} listed")
+    if "exceptions" in report:
+        try:
+            report["exceptions"] = int(report["exceptions"])
+        except ValueError:
+            raise ReadError(f"{path}: exceptions '{report['exceptions']}' is not a count")
     report["drivers"] = drivers
+    report["worst"] = worst
     report["table"] = paths
     report["untimed"] = untimed
     report["arrivals"] = arrivals
@@ -132,7 +150,9 @@ def read_unread(path):
 
 
 # Path groups of the comparison, by the port's interface
+RESETS = ("core_rst_n", "ring_rst_n")
 GROUPS = (("edge", "edge", None),
+          ("reset", "port", RESETS),
           ("west_east", "port", ("op_", "res_")),
           ("north_in", "port", ("casc_in_", "ring_in_")),
           ("south_out", "port", ("casc_out_", "ring_out_")),
@@ -204,6 +224,10 @@ def check_compare(args):
             print(f"FAIL {corner}: drivers without parasitics, {model['unannotated']} in the model run "
                   f"and {flat['unannotated']} in the flat run, first {first}")
             status = 1
+        absent = [pin for pin in RESETS if ("port", pin) not in model["table"] or ("port", pin) not in flat["table"]]
+        if absent:
+            print(f"FAIL {corner}: reset pins not compared: {', '.join(absent)}")
+            status = 1
         if set(model["table"]) != set(flat["table"]):
             only = sorted(set(model["table"]) ^ set(flat["table"]))
             print(f"FAIL {corner}: {len(only)} paths in one run only, first {only[0][0]} {only[0][1]}")
@@ -245,6 +269,48 @@ def check_compare(args):
                   f"at {name} ({counts[(group, side)]} paths, limit {args.limit * 1000:.0f} ps)")
         status |= check_arrivals(flat, args.limit)
         status |= check_untimed(model, untimed, unread)
+    return status
+
+
+def check_flat(args):
+    """Worst slack of each flat run, which must cover every mode and corner once."""
+    runs = {}
+    for path in args.reports:
+        report = read_timing(path)
+        key = (report["mode"], report["corner"])
+        if report["run"] != "flat":
+            raise ReadError(f"{path} is a {report['run']} run, not a flat one")
+        if key in runs:
+            raise ReadError(f"{path}: {key[0]} at {key[1]} given twice")
+        if not report.get("exceptions"):
+            raise ReadError(f"{path}: no cluster exception was applied")
+        if sorted(report["worst"]) != ["hold", "setup"]:
+            raise ReadError(f"{path}: no worst setup and hold path")
+        for side in ("setup", "hold"):
+            if abs(report["worst"][side][0] - report[f"{side}_worst"]) > 0.0005:
+                raise ReadError(f"{path}: worst {side} path {report['worst'][side][0]:.4f} ns, "
+                                f"worst slack {report[f'{side}_worst']:.4f} ns")
+        runs[key] = report
+    expected = [(mode, corner) for mode in args.modes for corner in args.corners]
+    missing = [f"{mode} at {corner}" for mode, corner in expected if (mode, corner) not in runs]
+    extra = [f"{mode} at {corner}" for mode, corner in runs if (mode, corner) not in expected]
+    if missing or extra:
+        raise ReadError(f"flat runs missing: {', '.join(missing) or 'none'}; not asked for: {', '.join(extra) or 'none'}")
+
+    status = 0
+    for mode, corner in expected:
+        report = runs[(mode, corner)]
+        if report["unannotated"]:
+            print(f"FAIL {args.grade} {mode:7s} {corner:5s} {report['unannotated']} drivers without parasitics, "
+                  f"first {report['drivers'][0]}")
+            status = 1
+        for side in ("setup", "hold"):
+            slack, start, end = report["worst"][side]
+            verdict = "PASS" if slack >= 0.0 else "FAIL"
+            if verdict == "FAIL":
+                status = 1
+            print(f"{verdict} {args.grade} {mode:7s} {corner:5s} {side:5s} {slack:+8.3f} ns  from {start} to {end} "
+                  f"({report['exceptions']} cluster exceptions)")
     return status
 
 
@@ -364,13 +430,18 @@ def main():
     compare.add_argument("--limit", type=float, required=True)
     compare.add_argument("--unread", required=True, help="the cluster's sign-off configuration")
     compare.add_argument("reports", nargs="+")
+    flat = commands.add_parser("flat")
+    flat.add_argument("--grade", required=True)
+    flat.add_argument("--modes", type=lambda text: text.split(","), required=True, help="func,shift,capture")
+    flat.add_argument("--corners", type=lambda text: text.split(","), required=True, help="slow,fast")
+    flat.add_argument("reports", nargs="+")
     abutment = commands.add_parser("abutment")
     abutment.add_argument("--def", dest="def_file", required=True)
     abutment.add_argument("--report", required=True, help="report.json of the test top's sign-off run")
     abutment.add_argument("--macro", required=True)
     args = parser.parse_args()
     try:
-        return {"compare": check_compare, "abutment": check_abutment}[args.command](args)
+        return {"compare": check_compare, "flat": check_flat, "abutment": check_abutment}[args.command](args)
     except ReadError as error:
         print(f"ERROR pair check: {error}")
         return 2

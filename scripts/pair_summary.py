@@ -23,6 +23,7 @@ import sys
 ROWS = {
     "pair-layout-drc": "pair_layout_drc",
     "pair-compare": "pair_model_timing",
+    "pair-flat": "pair_flat_timing",
     "handoff": "pair_handoff",
     "pair-signoff-run": None,
     "pair-abutment": "pair_abutment",

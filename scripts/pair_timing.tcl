@@ -6,7 +6,8 @@
 # Both runs read the same SDC in one mode (PAIR_MODE) at one corner, and
 # write the same table of slacks, which pair_check.py judges. The model run
 # also names the cluster pin behind each port without a timed path, and the
-# flat run the clock arrival at each cluster's own registers.
+# flat run the clock arrival at each cluster's own registers and the worst
+# path over the whole netlist.
 
 proc read_fail {message} {
   puts "ERROR pair timing: $message"
@@ -80,6 +81,69 @@ set ::clock_tree_built 1
 read_sdc [require_file [require_env PAIR_SDC]]
 set_propagated_clock [all_clocks]
 
+# ==============================================================================
+# Cluster exceptions
+# ==============================================================================
+# The flat run times the clusters' insides, so it takes the cluster's own
+# crossing bounds and the hold checks that they remove, from the crossings
+# section of the cluster's constraints, on each instance. That section is
+# read at the grade of the run with each cell pattern under the instance.
+# The test top's clocks are the clusters' clocks under the same names.
+namespace eval ::cluster_sdc {
+  variable instance ""
+  variable count 0
+}
+
+proc ::cluster_sdc::get_cells {args} {
+  variable instance
+  set patterns [lmap pattern [lindex $args end] { string cat $instance / $pattern }]
+  ::get_cells {*}[lrange $args 0 end-1] $patterns
+}
+
+proc ::cluster_sdc::set_max_delay {args} {
+  variable count
+  incr count
+  ::set_max_delay {*}$args
+}
+
+proc ::cluster_sdc::set_false_path {args} {
+  variable count
+  incr count
+  ::set_false_path {*}$args
+}
+
+set cluster_exceptions 0
+if {$run eq "flat"} {
+  set path [require_file [require_env CLUSTER_SDC]]
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set title [lsearch -exact $lines "# Crossings between core_clk and ring_clk"]
+  if {$title < 0} {
+    read_fail "no crossings section in $path"
+  }
+  set section {}
+  foreach line [lrange $lines [expr {$title + 2}] end] {
+    if {[string match "# ----*" $line]} {
+      break
+    }
+    lappend section $line
+  }
+  set ::cluster_sdc::sdc_grade [require_env APLITE_GRADE]
+  foreach cluster [dict get $partitions aplite_cluster] {
+    set ::cluster_sdc::instance $cluster
+    set before $::cluster_sdc::count
+    if {[catch {namespace eval ::cluster_sdc [join $section "\n"]} message]} {
+      read_fail "the crossings section of $path on $cluster: $message"
+    }
+    if {$::cluster_sdc::count == $before} {
+      read_fail "the crossings section of $path sets no exception on $cluster"
+    }
+    puts "pair timing: [expr {$::cluster_sdc::count - $before}] exceptions of $path on $cluster"
+  }
+  set cluster_exceptions $::cluster_sdc::count
+}
+
 # Drivers without parasitics, fully or in part, are listed; the judge
 # accepts none
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -124,12 +188,37 @@ set unannotated [llength $drivers]
 # ==============================================================================
 # Paths
 # ==============================================================================
-# Worst slack of the paths that match the options, empty where none does
+# A path that ends at an input whose arcs a case-analysis constant stops,
+# such as the test-mode side of a reset root in func, meets no check there
+# and has no counterpart in a view, so the rows leave it out. It still counts
+# in the worst slack over all paths.
+proc checked_end {end} {
+  set pin [get_property $end endpoint]
+  if {[get_property $pin is_port]} {
+    return 1
+  }
+  set cell [get_cells -of_objects $pin]
+  expr {[get_property $cell is_sequential] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]}
+}
+
+# Worst slack of the checked paths that match the options, empty where none
+# does. The worst path of each group is looked at first, and all paths only
+# where one of those meets no check.
 proc worst_slack {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  set unchecked 0
+  foreach end $ends {
+    if {![checked_end $end]} {
+      set unchecked 1
+    }
+  }
+  if {$unchecked} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 {*}$args]
+  }
   set worst ""
-  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+  foreach end $ends {
     set slack [get_property $end slack]
-    if {$worst eq "" || $slack < $worst} {
+    if {[checked_end $end] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
   }
@@ -153,10 +242,10 @@ foreach pin [get_pins -quiet u_north/* -filter "direction == output"] {
   }
 }
 
-# Ports of the interfaces of the mode; clocks, resets and the mode pins have
-# budgets of their own or none, and the scan ports carry no path in func
-set skipped {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode}
-if {$mode eq "func"} {
+# Ports of the interfaces of the mode, the resets among them; clocks and the
+# mode pins carry no path, and the scan ports carry one only in shift
+set skipped {core_clk ring_clk scan_en test_mode}
+if {$mode ne "shift"} {
   lappend skipped scan_in_* scan_out_*
 }
 foreach port [get_ports *] {
@@ -193,6 +282,22 @@ foreach name $drivers {
 }
 puts $out [format "%-16s %.4f" setup_worst [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $out [format "%-16s %.4f" hold_worst [expr {[sta::worst_slack_cmd min] * 1e9}]]
+if {$run eq "flat"} {
+  puts $out [format "%-16s %d" exceptions $cluster_exceptions]
+  foreach {side delay} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      read_fail "no $side path"
+    }
+    puts $out [format "worst %-5s %10.4f %s %s" $side [get_property $worst slack] \
+                 [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+}
 puts $out [format "%-16s %d" paths [llength $rows]]
 set untimed {}
 foreach row $rows {
