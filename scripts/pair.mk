@@ -94,29 +94,38 @@ pair_libraries = $$(sed -n 's/^$(subst slow,SLOW,$(subst fast,FAST,$(2)))_LIB_FI
 # Timing runs
 # ------------------------------------------------------------------------------
 # Each run times the routed pair in one mode at one corner. The model run
-# reads the pair's layout and parasitics with the cluster's functional views.
-# The flat run reads the same pair netlist and SPEF with the cluster netlist
-# and SPEF on both instances and the slot's on all eight, and the cluster's
-# own crossing exceptions on each instance; its Liberty is the cluster's less
-# the slot views. The sign-off command times every mode on the views.
-PAIR_FLAT_MODES := func shift capture
-PAIR_FLAT_RUNS  := $(foreach mode,$(PAIR_FLAT_MODES),$(addprefix pair-timing-flat-$(mode)_,$(PAIR_CORNERS)))
+# reads the pair's layout and parasitics with the cluster's views, the
+# functional ones in func and the test-mode ones in capture. The flat run
+# reads the same pair netlist and SPEF with the cluster netlist and SPEF on
+# both instances and the slot's on all eight, and the cluster's own
+# crossing exceptions on each instance; its Liberty is the cluster's less
+# the slot views. The sign-off command times every mode on the functional
+# views.
+PAIR_COMPARE_MODES := func capture
+PAIR_FLAT_MODES    := func shift capture
+PAIR_MODEL_RUNS    := $(foreach mode,$(PAIR_COMPARE_MODES),$(addprefix pair-timing-model-$(mode)_,$(PAIR_CORNERS)))
+PAIR_FLAT_RUNS     := $(foreach mode,$(PAIR_FLAT_MODES),$(addprefix pair-timing-flat-$(mode)_,$(PAIR_CORNERS)))
 
 # $(call pair_timing_env,CORNER)
 pair_timing_env = PAIR_TOP=aplite_pair CLUSTER_VIEWS=$(CLUSTER_VIEWS) APLITE_GRADE=$(PAIR_GRADE) \
                   PAIR_SDC=$(PROJECT_ROOT)/constraints/aplite_pair.sdc \
                   PAIR_SPEF=$$(cat $(PAIR_CHECKS)/pair/spef_$(1).txt)
 
-.PHONY: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(PAIR_FLAT_RUNS) pair-flat
+.PHONY: $(PAIR_MODEL_RUNS) $(PAIR_FLAT_RUNS) pair-flat
 
-$(addprefix pair-timing-model-func_,$(PAIR_CORNERS)): pair-timing-model-func_%: pair-level-pair
+# The target's stem is MODE_CORNER. In capture the test-mode view stands in
+# for the functional one, and a run without it stops.
+$(PAIR_MODEL_RUNS): pair-timing-model-%: pair-level-pair
 	mkdir -p $(PAIR_TIMING)
-	rm -f $(PAIR_TIMING)/model_func_$*.txt
-	$(call pair_timing_env,$*) PAIR_RUN=model PAIR_MODE=func PAIR_CORNER=$* \
-	  PAIR_LIBERTY="$(call pair_libraries,pair,$*)" \
-	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_TIMING)/model_func_$*.txt \
-	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/model_func_$*.log) \
-	  || (grep '^ERROR' $(PAIR_TIMING)/model_func_$*.log; tail -3 $(PAIR_TIMING)/model_func_$*.log; exit 1)
+	rm -f $(PAIR_TIMING)/model_$*.txt
+	libraries="$(call pair_libraries,pair,$(lastword $(subst _, ,$*)))"; \
+	  $(if $(filter capture,$(firstword $(subst _, ,$*))),libraries="$$(echo $$libraries | sed 's|/aplite_cluster_\([a-z]*\)\.lib|/aplite_cluster_test_\1.lib|g')"; \
+	  echo "$$libraries" | grep -q aplite_cluster_test_ || { echo "pair timing: no test-mode cluster view"; exit 1; };) \
+	  $(call pair_timing_env,$(lastword $(subst _, ,$*))) PAIR_RUN=model PAIR_MODE=$(firstword $(subst _, ,$*)) \
+	  PAIR_CORNER=$(lastword $(subst _, ,$*)) PAIR_LIBERTY="$$libraries" \
+	  PAIR_LAYOUT=$(pair_RESULTS)/6_final.odb PAIR_REPORT=$(PAIR_TIMING)/model_$*.txt \
+	  $(call run_layout,scripts/pair_timing.tcl,$(PAIR_TIMING)/model_$*.log) \
+	  || (grep '^ERROR' $(PAIR_TIMING)/model_$*.log; tail -3 $(PAIR_TIMING)/model_$*.log; exit 1)
 
 # The target's stem is MODE_CORNER
 $(PAIR_FLAT_RUNS): pair-timing-flat-%: pair-level-pair pair-level-cluster pair-level-slot
@@ -132,12 +141,13 @@ $(PAIR_FLAT_RUNS): pair-timing-flat-%: pair-level-pair pair-level-cluster pair-l
 	  || (grep '^ERROR' $(PAIR_TIMING)/flat_$*.log; tail -3 $(PAIR_TIMING)/flat_$*.log; exit 1)
 
 # Port, reset and edge slack of the models against the flat netlists, per
-# corner and path group, with the clock arrival at each cluster's registers
-# that the port budgets count from. The ports without a timed path must end
-# at cluster inputs that the cluster's configuration lists as unread.
-pair-compare: $(addprefix pair-timing-model-func_,$(PAIR_CORNERS)) $(addprefix pair-timing-flat-func_,$(PAIR_CORNERS))
+# mode, corner and path group, with the clock arrival at each cluster's
+# registers that the port budgets count from. The ports without a timed path
+# must end at cluster inputs that the cluster's configuration lists as
+# unread.
+pair-compare: $(PAIR_MODEL_RUNS) $(foreach mode,$(PAIR_COMPARE_MODES),$(addprefix pair-timing-flat-$(mode)_,$(PAIR_CORNERS)))
 	python3 scripts/pair_check.py compare --limit $(PAIR_COMPARE_LIMIT) --unread signoff/aplite_cluster.shared.toml \
-	  $(foreach corner,$(PAIR_CORNERS),$(PAIR_TIMING)/model_func_$(corner).txt $(PAIR_TIMING)/flat_func_$(corner).txt)
+	  $(foreach mode,$(PAIR_COMPARE_MODES),$(foreach corner,$(PAIR_CORNERS),$(PAIR_TIMING)/model_$(mode)_$(corner).txt $(PAIR_TIMING)/flat_$(mode)_$(corner).txt))
 
 # Worst setup and hold slack of the flat netlists over every path, in each
 # mode at both corners of the grade. It covers the paths between the
@@ -312,19 +322,20 @@ pair-verdicts-late-grades:
 # ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
-# The small reports, layouts and window pass. A flat slack 60 ps off, a
-# reset slack 60 ps off, reset pins missing from both runs, a path missing
-# from the flat run, a flat run with a driver that lacks parasitics or that
-# counts one it does not name, a clock arrival 60 ps off, a flat run without
-# arrivals, a port without a path at a cluster input that is read, or
-# without its cluster pin, an unparsed line, a mode the check does not know,
-# a negative worst setup or hold slack of the flat run, a flat run without
-# the cluster's exceptions, a mode missing from the flat runs, a DRC marker
-# at the edge (in a cell placed there), a net without
-# wire that meets a cell, a sign-off count of nets without parasitics or of
-# ports without a buffer that differs from the layout's, and a failed step
-# that the pending list does not name must each fail. The checks of the
-# sign-off run are the command's own and are not tested here.
+# The small reports, layouts and window pass, and in capture the removal
+# check that the views lack is shown as skipped. A flat slack 60 ps off, a
+# reset slack 60 ps off in func or in capture, reset pins missing from both
+# runs, a path missing from the flat run, a flat run with a driver that
+# lacks parasitics or that counts one it does not name, a clock arrival 60
+# ps off, a flat run without arrivals, a port without a path at a cluster
+# input that is read, or without its cluster pin, an unparsed line, a mode
+# the check does not know, a negative worst setup or hold slack of the flat
+# run, a flat run without the cluster's exceptions, a mode missing from the
+# flat runs, a DRC marker at the edge (in a cell placed there), a net
+# without wire that meets a cell, a sign-off count of nets without
+# parasitics or of ports without a buffer that differs from the layout's,
+# and a failed step that the pending list does not name must each fail. The
+# checks of the sign-off run are the command's own and are not tested here.
 PAIR_CASES    := tests/cases/checks/pair
 NEGATIVE_PAIR := $(BUILD)/pair/negative
 
@@ -360,6 +371,17 @@ check-negative-pair:
 	sed -e '/_rst_n /d' -e 's/^paths            7/paths            5/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_no_reset.txt
 	! $(call small_compare,$(NEGATIVE_PAIR)/flat_no_reset.txt,$(NEGATIVE_PAIR)/model_no_reset.txt) > $(NEGATIVE_PAIR)/no_reset.log
 	grep '^FAIL slow: reset pins not compared: core_rst_n, ring_rst_n' $(NEGATIVE_PAIR)/no_reset.log
+	sed -e 's/^mode             func/mode             capture/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_capture.txt
+	sed -e 's/^mode             func/mode             capture/' -e 's/5.1164       none/5.1164     1.6085/' \
+	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_capture.txt
+	$(call small_compare,$(NEGATIVE_PAIR)/flat_capture.txt,$(NEGATIVE_PAIR)/model_capture.txt) > $(NEGATIVE_PAIR)/capture.txt
+	grep '^SKIP slow capture reset     hold  at core_rst_n: the views carry no removal arc, flat +1.6085 ns' \
+	  $(NEGATIVE_PAIR)/capture.txt
+	grep '^PASS slow capture reset     setup worst model - flat    +12.3 ps' $(NEGATIVE_PAIR)/capture.txt
+	sed 's/5.1164     1.6085/5.0564     1.6085/' $(NEGATIVE_PAIR)/flat_capture.txt > $(NEGATIVE_PAIR)/flat_capture_reset.txt
+	! $(call small_compare,$(NEGATIVE_PAIR)/flat_capture_reset.txt,$(NEGATIVE_PAIR)/model_capture.txt) \
+	  > $(NEGATIVE_PAIR)/capture_reset.log
+	grep '^FAIL slow capture reset     setup worst model - flat    +72.3 ps at core_rst_n' $(NEGATIVE_PAIR)/capture_reset.log
 	sed -e '/res_data_south\[7\]/d' -e 's/^paths            7/paths            6/' $(PAIR_CASES)_flat.txt \
 	  > $(NEGATIVE_PAIR)/flat_missing.txt
 	! $(call small_compare,$(NEGATIVE_PAIR)/flat_missing.txt) > $(NEGATIVE_PAIR)/flat_missing.log
@@ -450,7 +472,7 @@ check-negative-pair:
 	! python3 scripts/pair_summary.py --folder $(NEGATIVE_PAIR)/summary --steps pair-layout-drc pair-compare \
 	  --pending $(NEGATIVE_PAIR)/summary/empty --commit small --out $(NEGATIVE_PAIR)/summary/empty.txt
 	grep '^FAIL pair sign-off: pair-compare failed and not listed' $(NEGATIVE_PAIR)/summary/empty.txt
-	@echo "negative pair cases: 21 bad inputs failed and 5 good ones passed, as expected"
+	@echo "negative pair cases: 22 bad inputs failed and 6 good ones passed, as expected"
 
 # ------------------------------------------------------------------------------
 # Hand-off

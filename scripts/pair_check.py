@@ -171,6 +171,11 @@ def some(names, count=3):
     return shown + (f" and {len(names) - count} more" if len(names) > count else "")
 
 
+def run_label(report):
+    """The corner, and the mode where it is not func."""
+    return report["corner"] if report["mode"] == "func" else f"{report['corner']} {report['mode']}"
+
+
 def check_arrivals(flat, limit):
     """The clock at each cluster's registers, as the SDC takes it and as the flat run measures it."""
     if not flat["arrivals"]:
@@ -181,7 +186,7 @@ def check_arrivals(flat, limit):
         verdict = "PASS" if abs(difference) <= limit else "FAIL"
         if verdict == "FAIL":
             status = 1
-        print(f"{verdict} {flat['corner']:5s} arrival   {cluster} {clock:8s} SDC {expected:.4f} ns, registers {measured:.4f} ns "
+        print(f"{verdict} {run_label(flat):5s} arrival   {cluster} {clock:8s} SDC {expected:.4f} ns, registers {measured:.4f} ns "
               f"{difference * 1000:+6.1f} ps ({count} registers, limit {limit * 1000:.0f} ps)")
     return status
 
@@ -190,18 +195,18 @@ def check_untimed(model, untimed, unread):
     """Each port without a timed path ends at a cluster input that the cluster reads nowhere."""
     unnamed = sorted(set(untimed) - set(model["untimed"]))
     if unnamed:
-        print(f"FAIL {model['corner']:5s} untimed   {len(unnamed)} ports without a path and without their cluster pin: "
+        print(f"FAIL {run_label(model):5s} untimed   {len(unnamed)} ports without a path and without their cluster pin: "
               f"{some(unnamed)}")
         return 1
     read = sorted(port for port in untimed
                   if not any(matches(name, model["untimed"][port].split("/", 1)[-1]) for name in unread))
     if read:
         places = [f"{port} at {model['untimed'][port]}" for port in read]
-        print(f"FAIL {model['corner']:5s} untimed   {len(read)} ports without a path end at a cluster input that is "
+        print(f"FAIL {run_label(model):5s} untimed   {len(read)} ports without a path end at a cluster input that is "
               f"not listed as unread: {some(places)}")
         return 1
     if untimed:
-        print(f"PASS {model['corner']:5s} untimed   {len(untimed)} ports without a path, each at an unread cluster "
+        print(f"PASS {run_label(model):5s} untimed   {len(untimed)} ports without a path, each at an unread cluster "
               f"input: {some(sorted(untimed), 2)}")
     return 0
 
@@ -218,7 +223,7 @@ def check_compare(args):
             raise ReadError(f"{model_path} and {flat_path} are not a model and a flat run")
         if model["corner"] != flat["corner"] or model["mode"] != flat["mode"]:
             raise ReadError(f"{model_path} and {flat_path} are of different corners or modes")
-        corner = model["corner"]
+        corner = run_label(model)
         if model["unannotated"] or flat["unannotated"]:
             first = (model["drivers"] + flat["drivers"])[0]
             print(f"FAIL {corner}: drivers without parasitics, {model['unannotated']} in the model run "
@@ -243,6 +248,10 @@ def check_compare(args):
             if key[0] == "port" and model["table"][key] == (None, None) and flat["table"][key] == (None, None):
                 untimed.append(key[1])
             for side, model_slack, flat_slack in zip(("setup", "hold"), model["table"][key], flat["table"][key]):
+                if group == "reset" and side == "hold" and model_slack is None and flat_slack is not None:
+                    print(f"SKIP {corner:5s} reset     hold  at {key[1]}: the views carry no removal arc, "
+                          f"flat {flat_slack:+.4f} ns")
+                    continue
                 if (model_slack is None) != (flat_slack is None):
                     mismatched.append(f"{key[0]} {key[1]} {side}")
                     continue
