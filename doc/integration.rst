@@ -34,8 +34,9 @@ the Makefile from a checkout of the repository.
    GDS        layout of the cluster with its slots and SRAM macros merged
    LEF        abstract with the outline, the pins, obstructions on Metal1 to
               TopMetal1, and the supply pins on TopMetal1
-   Liberty    timing models at the slow (1.08 V, 125 °C), typical (1.20 V,
-              25 °C) and fast (1.32 V, -40 °C) corners
+   Liberty    functional and test-mode timing models at the slow (1.08 V,
+              125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C)
+              corners
    Netlist    routed gate-level Verilog of the cluster and its slots
    SPEF       parasitics of the routed cluster
    SDC        the cluster's constraints of each speed grade in the ``func``,
@@ -48,6 +49,31 @@ the Makefile from a checkout of the repository.
 
 The kit models the SRAM macro at the fast corner only at -55 °C, so the fast
 view combines cells at -40 °C with the macro at -55 °C.
+
+The functional models (``aplite_cluster_CORNER.lib``) hold ``test_mode`` at
+0 and serve func. In them ``core_rst_n`` and ``ring_rst_n`` reach only the
+clears of the two reset synchronizers. Every level bounds these pins with
+the clock latency ignored (Section 9), so their setup arcs are written with
+the synchronizers' clock ideal. Each arc is then the delay from the pin to
+the synchronizer plus its recovery time, and a bound of one period reads
+the same slack on the model as on the netlist. The test-mode models
+(``aplite_cluster_test_CORNER.lib``) hold ``test_mode`` at 1 and serve shift
+and capture. In them both pins reach every register through the reset
+roots, and their arcs count from the clock at the cluster's pin, as in
+capture, where the pins are timed as data. The two sets differ only in the
+arcs of the reset pins, which the following list gives at the smallest
+slews:
+
+* ``core_rst_n``: 2.297 ns slow, 1.438 ns typical and 0.963 ns fast in the
+  functional models, and 5.093 ns slow and 2.057 ns fast in the test-mode
+  models;
+* ``ring_rst_n``: 0.678, 0.421 and 0.282 ns in the functional models, and
+  2.432 ns slow and 0.971 ns fast in the test-mode models.
+
+Neither set carries a removal arc for the reset pins, so removal rests on
+the cluster's own run. A chip that times func, shift and capture on one set
+of models takes the functional one, and its shift and capture then see the
+reset pins reach only the synchronizers.
 
 3. Placement in a column
 ========================
@@ -245,7 +271,7 @@ too; at the cluster the merged mode holds ``test_mode`` at 0, and hold is
 repaired once more in capture after the clock tree and in the routed ECO. The
 sign-off of each level times setup, hold, recovery and removal in all three
 modes at the slow, typical and fast corners. ``make handoff`` writes the
-constraints of each mode as the final layout resolves them (Table 8).
+constraints of each mode as the final layout resolves them (Table 9).
 
 .. table:: Table 5. Scan chains
 
@@ -284,7 +310,7 @@ buffers and the clock trees. The test top's straps are on TopMetal2, east-west
 at a 100.8 µm pitch, and join the clusters' TopMetal1 supply pins where they
 cross, as the chip's straps will. The test top is synthesized with the cluster
 as a black box and laid out from the LEF abstract, the Liberty models and the
-GDS of the hand-off (Table 8), with the clusters as fixed macros.
+GDS of the hand-off (Table 9), with the clusters as fixed macros.
 
 The port budgets are those of Section 7, counted from the mean clock arrival
 at the cluster's own registers. The Liberty models cannot carry that arrival,
@@ -338,96 +364,149 @@ these and cover what the command does not do:
 * ``make pair-compare``: the model run against a flat run of the same netlist
   with the final netlist of the cluster on both instances and of the slot on
   all eight, each with the parasitics from which its views were written at
-  that corner, in func at the slow and fast corners. It also compares the
-  clock arrival at each cluster's own registers, from which the port budgets
-  count, with the figure that the constraints take from the views, and
-  checks that every port without a timed path ends at a cluster input that
-  the cluster's configuration lists as unread. The 26 bits 207 to 219 of
-  each ``op_bundle`` are such ports: no cluster operation reads them, so the
-  cluster's views give their pins a capacitance and no arc.
+  that corner, at the slow and fast corners, in func on the functional
+  models and in capture on the test-mode models. The reset pins are
+  compared with the other ports. Removal at the reset pins is timed in the
+  flat run only, since the models carry no removal arc, and is listed as
+  skipped. It also compares the clock arrival at each cluster's own
+  registers, from which the port budgets count, with the figure that the
+  constraints take from the views, and checks that every port without a
+  timed path ends at a cluster input that the cluster's configuration lists
+  as unread. The 26 bits 207 to 219 of each ``op_bundle`` are such ports:
+  no cluster operation reads them, so the cluster's views give their pins a
+  capacitance and no arc. Paths that end where a case-analysis constant
+  stops the arcs (the test-mode input of a reset root in func) meet no
+  check and are left out of the compared rows;
+* ``make pair-flat``: the worst setup and hold slack of the flat run over
+  all its paths, in func, shift and capture at the slow and fast corners of
+  the grade, which must not be negative. The flat run takes the cluster's
+  own crossing bounds and the hold checks that they remove from the
+  cluster's constraints (16 exceptions on the two instances). It times the
+  paths between each cluster's top and its slots, which the sign-off run
+  sees only through the views, and the reset pins through the reset roots
+  in shift and capture.
 
-In capture the test top times its reset pins as inputs on their own clocks.
-The cluster's views carry a setup arc for each reset pin and no removal arc,
-so removal at those pins rests on the cluster's own run, which times it
-inside the cluster.
+The sign-off command takes one set of cluster models for all three modes,
+so the test top's sign-off run times func, shift and capture on the
+functional models. The test-mode reset arcs are judged at the test top by
+the capture comparison and by the flat run.
 
-The figures below come from the release run of release 1.3 (README), whose
-test top checks are summarized in ``runs/pair_signoff.txt`` and
-``runs/pair_signoff_166.txt``. The sign-off run of each grade passes ``routing``, ``drc``, ``antenna`` and ``lvs`` on the merged GDS,
-and the kit's deck finds no marker in the shared-edge window (it lists 6
-markers within 5 µm of the window's cut edges, which the check does not
-judge). ``make pair-abutment`` finds the 225 abutted nets that the sign-off
-run counts. Table 6 gives the slack of the test top from the sign-off run of
-each grade, on the cluster's views.
+The layout checks below come from the release run of release 1.3 (README),
+whose test top checks are summarized in ``runs/pair_signoff.txt`` and
+``runs/pair_signoff_166.txt``. The sign-off run of each grade passes
+``routing``, ``drc``, ``antenna`` and ``lvs`` on the merged GDS, and the
+kit's deck finds no marker in the shared-edge window (it lists 6 markers
+within 5 µm of the window's cut edges, which the check does not judge).
+``make pair-abutment`` finds the 225 abutted nets that the sign-off run
+counts.
+
+The timing figures of Tables 6 to 8 come from the release 1.5 layouts, with
+the test top laid out again on the views of Section 2 as written at commit
+``179a83c``: a sign-off run of each grade with the checks ``slack``,
+``sdc``, ``constrained`` and ``exceptions``, and ``make pair-compare`` and
+``make pair-flat`` of each grade. Table 6 gives the slack of the test top
+from the sign-off run of each grade, on the functional models.
 
 .. table:: Table 6. Test top slack, sign-off run of each grade
 
    ==================================  ===========  ===========  ===========  =======
    Item                                Slow         Typical      Fast         Limit
    ==================================  ===========  ===========  ===========  =======
-   150 MHz, worst setup, func          +1.091 ns    +2.061 ns    +2.628 ns    0
-   150 MHz, worst hold, func           +0.313 ns    +0.179 ns    +0.115 ns    0
-   150 MHz, worst setup, shift         +16.265 ns   +17.273 ns   +17.855 ns   0
-   150 MHz, worst hold, shift          +0.313 ns    +0.179 ns    +0.115 ns    0
-   150 MHz, worst setup, capture       +16.265 ns   +17.273 ns   +17.855 ns   0
-   150 MHz, worst hold, capture        +0.313 ns    +0.179 ns    +0.115 ns    0
-   166 MHz, worst setup, func          +0.412 ns    +1.164 ns    +1.603 ns    0
-   166 MHz, worst hold, func           +0.313 ns    +0.179 ns    +0.115 ns    0
-   166 MHz, worst setup, shift         +16.265 ns   +17.273 ns   +17.855 ns   0
-   166 MHz, worst hold, shift          +0.313 ns    +0.179 ns    +0.115 ns    0
-   166 MHz, worst setup, capture       +16.265 ns   +17.273 ns   +17.855 ns   0
-   166 MHz, worst hold, capture        +0.313 ns    +0.179 ns    +0.115 ns    0
+   150 MHz, worst setup, func          +0.970 ns    +2.042 ns    +2.640 ns    0
+   150 MHz, worst hold, func           +0.446 ns    +0.247 ns    +0.140 ns    0
+   150 MHz, worst setup, shift         +15.563 ns   +16.766 ns   +17.470 ns   0
+   150 MHz, worst hold, shift          +0.446 ns    +0.247 ns    +0.140 ns    0
+   150 MHz, worst setup, capture       +15.563 ns   +16.766 ns   +17.470 ns   0
+   150 MHz, worst hold, capture        +0.446 ns    +0.247 ns    +0.140 ns    0
+   166 MHz, worst setup, func          +0.331 ns    +1.168 ns    +1.582 ns    0
+   166 MHz, worst hold, func           +0.446 ns    +0.247 ns    +0.140 ns    0
+   166 MHz, worst setup, shift         +15.563 ns   +16.766 ns   +17.470 ns   0
+   166 MHz, worst hold, shift          +0.446 ns    +0.247 ns    +0.140 ns    0
+   166 MHz, worst setup, capture       +15.563 ns   +16.766 ns   +17.470 ns   0
+   166 MHz, worst hold, capture        +0.446 ns    +0.247 ns    +0.140 ns    0
    ==================================  ===========  ===========  ===========  =======
 
-The test top routes with no violation and meets 150 MHz and 166 MHz at every
-corner, and 25 MHz in shift and capture.
+The test top meets 150 MHz and 166 MHz at every corner, and 25 MHz in shift
+and capture. The reset path from ``core_rst_n`` into the south cluster, on
+which release 1.5 missed 166 MHz by 0.111 ns, has 2.678 ns of slack at the
+slow corner in func. That miss came from views that kept the test-mode arc
+of the reset pin (5.215 ns through the reset roots) in func, where
+``test_mode`` is 0 and the pin reaches only the synchronizers.
 
 Table 7 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
 The differences are those of the views and do not depend on the grade: the
 comparison of each grade (``make pair-compare`` with ``PAIR_GRADE`` 150 and
-166) gave the same figures.
+166) gave the same figures. In capture every group but the reset pins gives
+the figures of func within 0.1 ps.
 
 .. table:: Table 7. Model against flat timing, worst difference in ps
 
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -8.1         +1.1        -2.3         +0.7
-   West operation and east result ports    558    -4.0         -0.7        -0.5         -0.9
-   South cascade and ring outputs          75     -7.4         -0.6        -1.6         -1.1
-   North cascade and ring inputs           75     -1.8         +1.9        -1.8         +1.6
+   Across the shared edge                  75     -5.5         +1.1        -2.0         +0.5
+   West operation and east result ports    558    -0.9         -0.7        -0.5         -0.6
+   South cascade and ring outputs          75     -4.4         -1.6        -1.8         -1.2
+   North cascade and ring inputs           75     -0.9         +0.8        -0.6         +0.5
+   Reset pins, func                        2      +0.0         none        +0.1         none
+   Reset pins, capture                     2      +2.7         skipped     +2.4         skipped
    ======================================  =====  ===========  ==========  ===========  ==========
 
 Every group agrees within the limit of 50 ps, and every driver of both runs
-has parasitics. The clock reaches the clusters' own registers 35.9 to 42.2 ps
-later at the slow corner, and 21.4 to 22.0 ps later at the fast corner, than
-the constraints take from the views, since the views' figure is measured
-with an ideal clock at the cluster pin; the limit is 50 ps. The port buffers at the die edge of the center channels give
-the north inputs a gate load, where the trial outline's 1.2 mm of channel wire
-had put them 69.6 ps apart, and the west and east port buffers stand in the
-rows beside their pins. The 26 operation bits that the cluster does not read
-(bits 207 to 219 of each ``op_bundle``) have no timed path in either run. Only
-the compared paths are judged: over all its paths, the flat run reads -2.80 ns
-of setup slack at the slow corner, from ``u_config.read_data`` (``core_clk``)
-to ``u_ring.word_data`` (``ring_clk``) inside each cluster, because the test
-top's constraints do not carry the cluster's bound on that crossing
-(``set_max_delay -ignore_clock_latency`` in
-``constraints/aplite_cluster.sdc``), which the cluster's sign-off times; and
--0.048 ns of hold slack at the fast corner, from ``u_ring.request``
-(``ring_clk``) into the synchronizer ``u_config.u_sync_request.stage1``
-(``core_clk``), whose hold check the cluster's constraints remove. These
-two figures were read from a flat run of the release 1.1 layouts with the
-whole path report added, and were not read again on release 1.2 or 1.3; the checks
-record only the worst slack.
+has parasitics. The reset pins have no hold check in func. In capture their
+removal is timed in the flat run only (+1.609 ns slow and +0.628 ns fast at
+``core_rst_n``), since the models carry no removal arc. The clock reaches the
+clusters' own registers from 13.6 ps earlier to 17.9 ps later at the slow
+corner, and 3.6 to 14.0 ps later at the fast corner, than the constraints
+take from the views; the limit is 50 ps. The 26 operation bits that the
+cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
+path in either run.
 
-Table 8 lists the files that ``make handoff`` copies into ``build/handoff``,
+Two results of the reset comparison shaped the views. With the test-mode
+arcs in func, as the release 1.5 views had them, the model run read
+-0.092 ns at ``core_rst_n`` at the slow corner and the flat run +2.678 ns.
+With functional arcs counted from the propagated clock, the model read
+2.51 ns (slow) and 1.11 ns (fast) more slack than the flat run, which is
+the clock insertion at the synchronizers, because a bound that ignores clock
+latency removes it from the flat path but not from a setup arc. The
+functional arcs are therefore written with that clock ideal (Section 2).
+
+Table 8 gives the worst slack of the flat run over all its paths, which
+``make pair-flat`` judges. The flat run carries the cluster's crossing bounds
+(5.4 ns at 166 MHz and 6.0 ns at 150 MHz) and the hold checks that they
+remove.
+
+.. table:: Table 8. Flat timing of the test top, worst slack over all paths
+
+   ==============================  ===========  ==========  ===========  ==========
+   Grade and mode                  Slow setup   Slow hold   Fast setup   Fast hold
+   ==============================  ===========  ==========  ===========  ==========
+   150 MHz, func                   +0.821 ns    +0.282 ns   +2.632 ns    +0.099 ns
+   150 MHz, shift                  +4.327 ns    +0.282 ns   +5.326 ns    +0.099 ns
+   150 MHz, capture                +4.327 ns    +0.282 ns   +5.326 ns    +0.099 ns
+   166 MHz, func                   +0.155 ns    +0.282 ns   +1.589 ns    +0.099 ns
+   166 MHz, shift                  +3.728 ns    +0.282 ns   +4.726 ns    +0.099 ns
+   166 MHz, capture                +3.727 ns    +0.282 ns   +4.726 ns    +0.099 ns
+   ==============================  ===========  ==========  ===========  ==========
+
+The worst setup path in func at the slow corner is an SRAM read inside a
+cluster (``u_bank2.u_sram_lo`` to ``u_bank2.a_data``), in shift and capture
+the bounded crossing from ``u_ring.held_data`` to ``u_config.access_data``.
+The worst hold path is a scan path inside a cluster (``u_collector`` into
+``u_cascade.south_data`` at the slow corner, within ``u_collector`` at the
+fast corner). Without the cluster's crossing exceptions the flat run read
+-2.80 ns of setup slack on the crossing from ``u_config.read_data`` to
+``u_ring.word_data`` and -0.048 ns of hold slack into the synchronizer
+``u_config.u_sync_request.stage1`` on the release 1.1 layouts.
+
+Table 9 lists the files that ``make handoff`` copies into ``build/handoff``,
 with a SHA-256 manifest of all of them (``MANIFEST.sha256``) and one that
 gives each file's grade (``MANIFEST.txt``). The slot's files
 are in ``build/handoff/slot``, although the cluster GDS already holds the
 slot.
 
-.. table:: Table 8. Hand-off files
+.. table:: Table 9. Hand-off files
 
    ===========================================  ===================================================
    File                                         Contents
@@ -435,8 +514,10 @@ slot.
    ``aplite_cluster.gds``                       final layout with the slots and SRAM macros merged
    ``aplite_cluster.lef``                       abstract with real shapes within 10 µm of the
                                                 outline
-   ``aplite_cluster_slow.lib``, ``_typ.lib``,   timing models, one corner each
+   ``aplite_cluster_slow.lib``, ``_typ.lib``,   functional timing models, one corner each
    ``_fast.lib``
+   ``aplite_cluster_test_slow.lib``,            test-mode timing models, one corner each
+   ``_typ.lib``, ``_fast.lib``
    ``aplite_cluster_insertion_slow.txt``,       mean clock arrival at the cluster's own registers
    ``_typ.txt``, ``_fast.txt``
    ``aplite_cluster.v``                         final netlist with the antenna diodes, without
@@ -448,8 +529,8 @@ slot.
    ``aplite_cluster_GRADE_capture.sdc``
    ``MANIFEST.txt``                             each file's SHA-256, grade (150, 166 or both)
                                                 and the grade's core period
-   ``slot/aplite_slot.*``                       the same files of the slot, without the insertion
-                                                figures
+   ``slot/aplite_slot.*``                       the same files of the slot, without the test-mode
+                                                models and the insertion figures
    ===========================================  ===================================================
 
 The SDC files of the hand-off hold the constraints of each grade and mode as
@@ -459,12 +540,12 @@ interface.
 11. Speed grades
 ================
 
-Table 9 gives the two grades. They share the GDS, the LEF, the Liberty
+Table 10 gives the two grades. They share the GDS, the LEF, the Liberty
 models, the netlist, the parasitics and the insertion figures; only the
 constraints differ. The layout is closed at the 166 MHz constraints and
 signed off by each grade's own.
 
-.. table:: Table 9. Speed grades
+.. table:: Table 10. Speed grades
 
    ============================  =================================  =====================================
    Item                          150 MHz                            166 MHz
@@ -491,7 +572,7 @@ difference in clock arrival between two abutted clusters (plan, Section
 clock pins within a few picoseconds, the 65 cascade paths across the shared
 edge have these margins in func (test top sign-off, ``slack``):
 
-.. table:: Table 10. Cascade across the shared edge, worst slack
+.. table:: Table 11. Cascade across the shared edge, worst slack
 
    ==================================  ==========  ==========
    Item                                150 MHz     166 MHz
@@ -507,7 +588,7 @@ the plan's 0.8 ns at setup is kept. The chip's own balance between the
 clusters of a column is to stay within those figures, less its own
 uncertainty.
 
-Table 11 gives the power at the FIR workload of the bench (sign-off
+Table 12 gives the power at the FIR workload of the bench (sign-off
 ``power`` in the release run of ``30834bf``, slots included, each slot at
 its own run's figure). The figure
 is that of the typical corner (1.20 V, 25 C), with activity from a
@@ -515,7 +596,7 @@ simulation without cell delays, so glitches are left out; leakage is a few
 microwatts, and the figure scales with the clock. The SRAMs' share is
 fixed by the workload's accesses.
 
-.. table:: Table 11. Power at the FIR workload, release 1.5
+.. table:: Table 12. Power at the FIR workload, release 1.5
 
    ==============================  ==========  ==========
    Item                            150 MHz     166 MHz
