@@ -6,6 +6,8 @@
 
 compare   model run against flat run: slack of each port and edge path, the
           clock arrival at each cluster's registers, and ports without a path
+flat      worst setup and hold slack of the flat runs over the whole netlist,
+          in each mode at each corner of one grade
 abutment  nets without wire in the final layout, against the sign-off run's
           counts of nets without parasitics and ports without a buffer
 
@@ -37,6 +39,7 @@ def read_lines(path):
 HEADER = ("run", "corner", "mode", "unannotated", "setup_worst", "hold_worst", "paths")
 MODES = ("func", "shift", "capture")
 PATH = re.compile(r"^path (edge|port)\s+(\S+)\s+(\S+)\s+(\S+)$")
+WORST = re.compile(r"^worst (setup|hold)\s+(-?[\d.]+) (\S+) (\S+)$")
 UNTIMED = re.compile(r"^untimed (\S+)\s+(\S+)$")
 ARRIVAL = re.compile(r"^arrival (\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)$")
 
@@ -57,6 +60,7 @@ def read_timing(path):
     drivers = []
     untimed = {}
     arrivals = []
+    worst = {}
     ended = False
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
@@ -72,6 +76,14 @@ def read_timing(path):
             continue
         if len(fields) == 2 and fields[0] == "driver":
             drivers.append(fields[1])
+            continue
+        if len(fields) == 2 and fields[0] == "exceptions" and "exceptions" not in report:
+            report["exceptions"] = fields[1]
+            continue
+        match = WORST.match(line)
+        if match and match.group(1) not in worst:
+            side, slack, start, end = match.groups()
+            worst[side] = (float(slack), start, end)
             continue
         match = PATH.match(line)
         if match:
@@ -104,7 +116,13 @@ def read_timing(path):
     report["unannotated"] = int(report["unannotated"])
     if report["unannotated"] != len(drivers):
         raise ReadError(f"{path}: {report['unannotated']} drivers without parasitics counted, {len(drivers)} listed")
+    if "exceptions" in report:
+        try:
+            report["exceptions"] = int(report["exceptions"])
+        except ValueError:
+            raise ReadError(f"{path}: exceptions '{report['exceptions']}' is not a count")
     report["drivers"] = drivers
+    report["worst"] = worst
     report["table"] = paths
     report["untimed"] = untimed
     report["arrivals"] = arrivals
@@ -132,7 +150,9 @@ def read_unread(path):
 
 
 # Path groups of the comparison, by the port's interface
+RESETS = ("core_rst_n", "ring_rst_n")
 GROUPS = (("edge", "edge", None),
+          ("reset", "port", RESETS),
           ("west_east", "port", ("op_", "res_")),
           ("north_in", "port", ("casc_in_", "ring_in_")),
           ("south_out", "port", ("casc_out_", "ring_out_")),
@@ -151,6 +171,11 @@ def some(names, count=3):
     return shown + (f" and {len(names) - count} more" if len(names) > count else "")
 
 
+def run_label(report):
+    """The corner, and the mode where it is not func."""
+    return report["corner"] if report["mode"] == "func" else f"{report['corner']} {report['mode']}"
+
+
 def check_arrivals(flat, limit):
     """The clock at each cluster's registers, as the SDC takes it and as the flat run measures it."""
     if not flat["arrivals"]:
@@ -161,7 +186,7 @@ def check_arrivals(flat, limit):
         verdict = "PASS" if abs(difference) <= limit else "FAIL"
         if verdict == "FAIL":
             status = 1
-        print(f"{verdict} {flat['corner']:5s} arrival   {cluster} {clock:8s} SDC {expected:.4f} ns, registers {measured:.4f} ns "
+        print(f"{verdict} {run_label(flat):5s} arrival   {cluster} {clock:8s} SDC {expected:.4f} ns, registers {measured:.4f} ns "
               f"{difference * 1000:+6.1f} ps ({count} registers, limit {limit * 1000:.0f} ps)")
     return status
 
@@ -170,18 +195,18 @@ def check_untimed(model, untimed, unread):
     """Each port without a timed path ends at a cluster input that the cluster reads nowhere."""
     unnamed = sorted(set(untimed) - set(model["untimed"]))
     if unnamed:
-        print(f"FAIL {model['corner']:5s} untimed   {len(unnamed)} ports without a path and without their cluster pin: "
+        print(f"FAIL {run_label(model):5s} untimed   {len(unnamed)} ports without a path and without their cluster pin: "
               f"{some(unnamed)}")
         return 1
     read = sorted(port for port in untimed
                   if not any(matches(name, model["untimed"][port].split("/", 1)[-1]) for name in unread))
     if read:
         places = [f"{port} at {model['untimed'][port]}" for port in read]
-        print(f"FAIL {model['corner']:5s} untimed   {len(read)} ports without a path end at a cluster input that is "
+        print(f"FAIL {run_label(model):5s} untimed   {len(read)} ports without a path end at a cluster input that is "
               f"not listed as unread: {some(places)}")
         return 1
     if untimed:
-        print(f"PASS {model['corner']:5s} untimed   {len(untimed)} ports without a path, each at an unread cluster "
+        print(f"PASS {run_label(model):5s} untimed   {len(untimed)} ports without a path, each at an unread cluster "
               f"input: {some(sorted(untimed), 2)}")
     return 0
 
@@ -198,11 +223,15 @@ def check_compare(args):
             raise ReadError(f"{model_path} and {flat_path} are not a model and a flat run")
         if model["corner"] != flat["corner"] or model["mode"] != flat["mode"]:
             raise ReadError(f"{model_path} and {flat_path} are of different corners or modes")
-        corner = model["corner"]
+        corner = run_label(model)
         if model["unannotated"] or flat["unannotated"]:
             first = (model["drivers"] + flat["drivers"])[0]
             print(f"FAIL {corner}: drivers without parasitics, {model['unannotated']} in the model run "
                   f"and {flat['unannotated']} in the flat run, first {first}")
+            status = 1
+        absent = [pin for pin in RESETS if ("port", pin) not in model["table"] or ("port", pin) not in flat["table"]]
+        if absent:
+            print(f"FAIL {corner}: reset pins not compared: {', '.join(absent)}")
             status = 1
         if set(model["table"]) != set(flat["table"]):
             only = sorted(set(model["table"]) ^ set(flat["table"]))
@@ -219,6 +248,10 @@ def check_compare(args):
             if key[0] == "port" and model["table"][key] == (None, None) and flat["table"][key] == (None, None):
                 untimed.append(key[1])
             for side, model_slack, flat_slack in zip(("setup", "hold"), model["table"][key], flat["table"][key]):
+                if group == "reset" and side == "hold" and model_slack is None and flat_slack is not None:
+                    print(f"SKIP {corner:5s} reset     hold  at {key[1]}: the views carry no removal arc, "
+                          f"flat {flat_slack:+.4f} ns")
+                    continue
                 if (model_slack is None) != (flat_slack is None):
                     mismatched.append(f"{key[0]} {key[1]} {side}")
                     continue
@@ -245,6 +278,48 @@ def check_compare(args):
                   f"at {name} ({counts[(group, side)]} paths, limit {args.limit * 1000:.0f} ps)")
         status |= check_arrivals(flat, args.limit)
         status |= check_untimed(model, untimed, unread)
+    return status
+
+
+def check_flat(args):
+    """Worst slack of each flat run, which must cover every mode and corner once."""
+    runs = {}
+    for path in args.reports:
+        report = read_timing(path)
+        key = (report["mode"], report["corner"])
+        if report["run"] != "flat":
+            raise ReadError(f"{path} is a {report['run']} run, not a flat one")
+        if key in runs:
+            raise ReadError(f"{path}: {key[0]} at {key[1]} given twice")
+        if not report.get("exceptions"):
+            raise ReadError(f"{path}: no cluster exception was applied")
+        if sorted(report["worst"]) != ["hold", "setup"]:
+            raise ReadError(f"{path}: no worst setup and hold path")
+        for side in ("setup", "hold"):
+            if abs(report["worst"][side][0] - report[f"{side}_worst"]) > 0.0005:
+                raise ReadError(f"{path}: worst {side} path {report['worst'][side][0]:.4f} ns, "
+                                f"worst slack {report[f'{side}_worst']:.4f} ns")
+        runs[key] = report
+    expected = [(mode, corner) for mode in args.modes for corner in args.corners]
+    missing = [f"{mode} at {corner}" for mode, corner in expected if (mode, corner) not in runs]
+    extra = [f"{mode} at {corner}" for mode, corner in runs if (mode, corner) not in expected]
+    if missing or extra:
+        raise ReadError(f"flat runs missing: {', '.join(missing) or 'none'}; not asked for: {', '.join(extra) or 'none'}")
+
+    status = 0
+    for mode, corner in expected:
+        report = runs[(mode, corner)]
+        if report["unannotated"]:
+            print(f"FAIL {args.grade} {mode:7s} {corner:5s} {report['unannotated']} drivers without parasitics, "
+                  f"first {report['drivers'][0]}")
+            status = 1
+        for side in ("setup", "hold"):
+            slack, start, end = report["worst"][side]
+            verdict = "PASS" if slack >= 0.0 else "FAIL"
+            if verdict == "FAIL":
+                status = 1
+            print(f"{verdict} {args.grade} {mode:7s} {corner:5s} {side:5s} {slack:+8.3f} ns  from {start} to {end} "
+                  f"({report['exceptions']} cluster exceptions)")
     return status
 
 
@@ -364,13 +439,18 @@ def main():
     compare.add_argument("--limit", type=float, required=True)
     compare.add_argument("--unread", required=True, help="the cluster's sign-off configuration")
     compare.add_argument("reports", nargs="+")
+    flat = commands.add_parser("flat")
+    flat.add_argument("--grade", required=True)
+    flat.add_argument("--modes", type=lambda text: text.split(","), required=True, help="func,shift,capture")
+    flat.add_argument("--corners", type=lambda text: text.split(","), required=True, help="slow,fast")
+    flat.add_argument("reports", nargs="+")
     abutment = commands.add_parser("abutment")
     abutment.add_argument("--def", dest="def_file", required=True)
     abutment.add_argument("--report", required=True, help="report.json of the test top's sign-off run")
     abutment.add_argument("--macro", required=True)
     args = parser.parse_args()
     try:
-        return {"compare": check_compare, "abutment": check_abutment}[args.command](args)
+        return {"compare": check_compare, "flat": check_flat, "abutment": check_abutment}[args.command](args)
     except ReadError as error:
         print(f"ERROR pair check: {error}")
         return 2
