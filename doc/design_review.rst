@@ -24,10 +24,11 @@ hand-off, rows G1 to G3 from the review of the 166 MHz grade's plan
 (plan, Section 11.3) against its budgets and at its limits and mode
 changes, rows P1 to P7 from the review of the power recovery's plan
 (plan, Section 11.4) against the budgets and at limits and mode changes,
-with the release 1.3 figures, and rows S1 to S7 from the review of the spare
+with the release 1.3 figures, rows S1 to S7 from the review of the spare
 cells and the metal-only change stage (plan, Section 12) in ordinary
 operation, at limits and mode changes and against the budgets, with the
-release 1.4 figures.
+release 1.4 figures, and rows F18 to F22 from reading release 1.5 at its
+ports, its views and its flat timing.
 
 2. Findings
 ===========
@@ -395,6 +396,81 @@ rule would be missed.
        command fails a bench that reaches inside the design.
      - Bench run ``test=collide``; sign-off ``mutants`` at the slot (``l_valid``
        stuck at 1 caught); the survivors in the README.
+   * - F18
+     - A core reset 8 ring cycles after a read of two registers: the node
+       has fetched word 0 and sends the header, the fetch of word 1 is
+       dropped, and the response stops after 2 of its 20 bytes. The
+       ring's source waits for bytes that never come, and nodes south of
+       it see a cut packet.
+     - serious
+     - A node begins a response only with word 0 read, and once the header
+       is out it always sends the whole response. A word that the core
+       drops, and every later one, goes out as 0 and is not fetched, and
+       the read counts once in ``dropped`` (interface, Section 7.3).
+     - Bench run ``test=responses`` (reads across a core reset at each
+       ring cycle from 0 to 15 and 10 to 70 after the read, and reads
+       from ``RING`` onward in a core reset), with the ring monitor
+       failing any response shorter than its count; it fails on release
+       1.5.
+   * - F19
+     - The plan's FIR with the cascade paced four blocks ahead of each
+       mark: a readout round reads 131 words below its newest word, so
+       with that word among the first three of block B its slots 0 to 2
+       read block B-2, three blocks below the mark. The writer enters
+       that block's place at ``blocks - mark`` = 4, where the flag was not
+       set, and pair 31's outputs in slots 0 and 1 came out wrong with
+       ``overrun`` at 0.
+     - serious
+     - ``overrun`` is set when a block completes with ``blocks - mark`` at
+       4 or more, ``blocks`` counted after the completion (interface,
+       Section 6.4), in the RTL, the model and the generators.
+     - Bench run ``test=overrun`` (case ``tests/cases/overrun``, STATUS
+       at each pace point and 0x408f5 at the end); run ``test=collide``
+       checks the flag clear after three blocks and set after four.
+   * - F20
+     - A core reset asserting near a clock edge while a ring or cascade
+       write reaches port B: the enables, row and data registers clear
+       asynchronously at unrelated times inside the macro's window, so
+       the macro can write a part-cleared word into a coefficient row.
+     - serious
+     - The port-B enables clear in step with ``core_clk``, and the row,
+       bank, data and write pointer behind port B have no reset, so port
+       B changes only at clock edges through a core reset (interface,
+       Section 8.1).
+     - ``make check-reset-macros``: a timing search with clear arcs on
+       finds no path from ``core_rst_n`` or ``ring_rst_n`` to a port-B
+       pin (release 1.5: 344 pins through 151 registers), with its bad
+       inputs (``make check-negative-reset-macros``).
+   * - F21
+     - The cluster's views were written with the test-mode case analysis
+       removed, so ``core_rst_n`` reached every register through the
+       reset roots in func. The test top then asked 5.215 ns at the south
+       cluster's ``core_rst_n`` and missed its 6.0 ns bound at 166 MHz,
+       and a chip bounding the pin at one period would see the same
+       false requirement.
+     - moderate
+     - The functional views are written with ``test_mode`` held at 0, and
+       their reset arcs with the synchronizers' clock ideal, since every
+       level bounds the reset pins with the clock latency ignored. Views
+       of their own (``aplite_cluster_test_CORNER.lib``) carry the arcs
+       through the reset roots for shift and capture (integration notes,
+       Section 2).
+     - ``make pair-compare`` compares ``core_rst_n`` and ``ring_rst_n``
+       in func on the functional views and in capture on the test-mode
+       views, and fails where either is missing; on release 1.5's views it
+       fails by 2,769.5 ps. The test top's sign-off ``slack`` at 166 MHz.
+   * - F22
+     - The test top's flat run recorded its worst setup and hold slack but
+       judged neither, so the paths between the cluster's top and its
+       slots were timed only through the slot's view.
+     - moderate
+     - The flat run takes the cluster's crossing bounds and removed hold
+       checks on each cluster instance, and ``make pair-flat`` fails on its
+       worst setup or hold slack in func, shift and capture at the slow and
+       fast corners of each grade.
+     - ``make pair-flat`` in each grade's test-top sign-off steps, and its
+       bad inputs in ``make check-negative-pair`` (negative setup, negative
+       hold, no exceptions, a missing mode).
    * - G1
      - The cascade's neighbour is another cluster. With the cascade budgets
        of 2.4 ns kept at 6.0 ns, each of two abutted clusters could use
