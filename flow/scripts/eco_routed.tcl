@@ -138,7 +138,28 @@ foreach net $clock_nets {
 }
 utl::info FLW 985 "ECO: $touched nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The touched nets near the middle of the SRAM column can leave a few shorts
+# on Metal5 after one call, which a further call, starting from those wires,
+# clears. A layout that still has violations is not written.
+proc route_violations {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [route_violations $drc_report]
+  utl::info FLW 988 "ECO: detailed route call $call leaves $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
+if {$violations > 0} {
+  utl::error FLW 991 "ECO: $violations routing violations left after $::env(ECO_ROUTE_CALLS) calls (see $drc_report)"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
