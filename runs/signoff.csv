@@ -6,7 +6,7 @@ aplite_cluster,bench_fir_start_ns,47707.3
 aplite_cluster,cell_area_um2,544570
 aplite_cluster,core_area_um2,4.49144e+06
 aplite_cluster,die_area_um2,4.5007e+06
-aplite_cluster,excepted_endpoints,10474
+aplite_cluster,excepted_endpoints,10122
 aplite_cluster,exceptions,18
 aplite_cluster,hold_slack_ns,0.092422
 aplite_cluster,max_delays_ns,52.666
@@ -14,7 +14,7 @@ aplite_cluster,period_ns,6.666
 aplite_cluster,power_mw,115.057
 aplite_cluster,setup_slack_ns,0.813261
 aplite_cluster,synth_cells,15952
-aplite_cluster,timed_endpoints,49700
+aplite_cluster,timed_endpoints,49172
 aplite_cluster,wire_length_um,3.70279e+06
 aplite_cluster_166,bench_cycles,10514
 aplite_cluster_166,bench_fir_cycles_per_output,64
@@ -23,7 +23,7 @@ aplite_cluster_166,bench_fir_start_ns,47707.3
 aplite_cluster_166,cell_area_um2,544570
 aplite_cluster_166,core_area_um2,4.49144e+06
 aplite_cluster_166,die_area_um2,4.5007e+06
-aplite_cluster_166,excepted_endpoints,10474
+aplite_cluster_166,excepted_endpoints,10122
 aplite_cluster_166,exceptions,18
 aplite_cluster_166,hold_slack_ns,0.092422
 aplite_cluster_166,max_delays_ns,51.4
@@ -31,7 +31,7 @@ aplite_cluster_166,period_ns,6
 aplite_cluster_166,power_mw,127.762
 aplite_cluster_166,setup_slack_ns,0.147261
 aplite_cluster_166,synth_cells,15952
-aplite_cluster_166,timed_endpoints,49700
+aplite_cluster_166,timed_endpoints,49172
 aplite_cluster_166,wire_length_um,3.70279e+06
 aplite_cluster_change,bench_cycles,9711
 aplite_cluster_change,bench_fir_cycles_per_output,64
