@@ -224,7 +224,7 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 # so setup aims 0.20 ns past zero.
 export ECO_SETUP_MARGIN       = 0.20
 export ECO_HOLD_MARGIN        = 0.03
-export ECO_ROUTE_CALLS        = 3
+export ECO_ROUTE_CALLS        = 6
 export ECO_LIMIT_MARGIN       = 5
 export ECO_DIODE_REACH        = 100
 # The core clock's pin gets a buffer of its own beside it (the ring clock's

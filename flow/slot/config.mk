@@ -133,7 +133,7 @@ export VIEW_EDGE_DETAIL = 2
 # keep a little margin for the changed nets, which are routed again.
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN  = 0.03
-export ECO_ROUTE_CALLS  = 3
+export ECO_ROUTE_CALLS  = 6
 export ECO_LIMIT_MARGIN = 5
 # Hold is repaired in the flow's merged mode alone: it leaves scan_en and
 # test_mode free, so it holds the shift and capture paths too.
