@@ -64,11 +64,10 @@ capture, where the pins are timed as data. The two sets differ only in the
 arcs of the reset pins, which the following list gives at the smallest
 slews:
 
-* ``core_rst_n``: 2.297 ns slow, 1.438 ns typical and 0.963 ns fast in the
-  functional models, and 5.093 ns slow and 2.057 ns fast in the test-mode
-  models;
-* ``ring_rst_n``: 0.678, 0.421 and 0.282 ns in the functional models, and
-  2.432 ns slow and 0.971 ns fast in the test-mode models.
+* ``core_rst_n``: 0.680 ns slow, 0.422 ns typical and 0.283 ns fast in the
+  functional models, and 6.259, 3.869 and 2.512 ns in the test-mode models;
+* ``ring_rst_n``: 0.672, 0.418 and 0.281 ns in the functional models, and
+  1.242, 0.768 and 0.473 ns in the test-mode models.
 
 Neither set carries a removal arc for the reset pins, so removal rests on
 the cluster's own run. A chip that times func, shift and capture on one set
@@ -391,20 +390,19 @@ so the test top's sign-off run times func, shift and capture on the
 functional models. The test-mode reset arcs are judged at the test top by
 the capture comparison and by the flat run.
 
-The layout checks below come from the release run of release 1.3 (README),
-whose test top checks are summarized in ``runs/pair_signoff.txt`` and
-``runs/pair_signoff_166.txt``. The sign-off run of each grade passes
-``routing``, ``drc``, ``antenna`` and ``lvs`` on the merged GDS, and the
-kit's deck finds no marker in the shared-edge window (it lists 6 markers
-within 5 µm of the window's cut edges, which the check does not judge).
+The layout checks below come from the release run of release 1.6
+(``3cf602d``), whose test top checks are summarized in
+``runs/pair_signoff.txt`` and ``runs/pair_signoff_166.txt``. The sign-off
+run of each grade passes ``routing``, ``drc``, ``antenna`` and ``lvs`` on
+the merged GDS, and the kit's deck finds no marker in the shared-edge window
+(it lists 9 markers within 5 µm of the window's cut edges, which the check
+does not judge).
 ``make pair-abutment`` finds the 225 abutted nets that the sign-off run
 counts.
 
-The timing figures of Tables 6 to 8 come from the release 1.5 layouts, with
-the test top laid out again on the views of Section 2 as written at commit
-``179a83c``: a sign-off run of each grade with the checks ``slack``,
-``sdc``, ``constrained`` and ``exceptions``, and ``make pair-compare`` and
-``make pair-flat`` of each grade. Table 6 gives the slack of the test top
+The timing figures of Tables 6 to 8 come from the release run of release
+1.6 (``3cf602d``): the test top's whole sign-off run of each grade, and
+``make pair-compare`` and ``make pair-flat`` of each grade. Table 6 gives the slack of the test top
 from the sign-off run of each grade, on the functional models.
 
 .. table:: Table 6. Test top slack, sign-off run of each grade
@@ -412,26 +410,24 @@ from the sign-off run of each grade, on the functional models.
    ==================================  ===========  ===========  ===========  =======
    Item                                Slow         Typical      Fast         Limit
    ==================================  ===========  ===========  ===========  =======
-   150 MHz, worst setup, func          +0.970 ns    +2.042 ns    +2.640 ns    0
-   150 MHz, worst hold, func           +0.446 ns    +0.247 ns    +0.140 ns    0
-   150 MHz, worst setup, shift         +15.563 ns   +16.766 ns   +17.470 ns   0
-   150 MHz, worst hold, shift          +0.446 ns    +0.247 ns    +0.140 ns    0
-   150 MHz, worst setup, capture       +15.563 ns   +16.766 ns   +17.470 ns   0
-   150 MHz, worst hold, capture        +0.446 ns    +0.247 ns    +0.140 ns    0
-   166 MHz, worst setup, func          +0.331 ns    +1.168 ns    +1.582 ns    0
-   166 MHz, worst hold, func           +0.446 ns    +0.247 ns    +0.140 ns    0
-   166 MHz, worst setup, shift         +15.563 ns   +16.766 ns   +17.470 ns   0
-   166 MHz, worst hold, shift          +0.446 ns    +0.247 ns    +0.140 ns    0
-   166 MHz, worst setup, capture       +15.563 ns   +16.766 ns   +17.470 ns   0
-   166 MHz, worst hold, capture        +0.446 ns    +0.247 ns    +0.140 ns    0
+   150 MHz, worst setup, func          +0.890 ns    +1.948 ns    +2.559 ns    0
+   150 MHz, worst hold, func           +0.385 ns    +0.212 ns    +0.108 ns    0
+   150 MHz, worst setup, shift         +16.259 ns   +17.249 ns   +17.806 ns   0
+   150 MHz, worst hold, shift          +0.385 ns    +0.212 ns    +0.108 ns    0
+   150 MHz, worst setup, capture       +16.259 ns   +17.249 ns   +17.806 ns   0
+   150 MHz, worst hold, capture        +0.385 ns    +0.212 ns    +0.108 ns    0
+   166 MHz, worst setup, func          +0.224 ns    +1.172 ns    +1.545 ns    0
+   166 MHz, worst hold, func           +0.385 ns    +0.212 ns    +0.108 ns    0
+   166 MHz, worst setup, shift         +16.259 ns   +17.249 ns   +17.806 ns   0
+   166 MHz, worst hold, shift          +0.385 ns    +0.212 ns    +0.108 ns    0
+   166 MHz, worst setup, capture       +16.259 ns   +17.249 ns   +17.806 ns   0
+   166 MHz, worst hold, capture        +0.385 ns    +0.212 ns    +0.108 ns    0
    ==================================  ===========  ===========  ===========  =======
 
 The test top meets 150 MHz and 166 MHz at every corner, and 25 MHz in shift
-and capture. The reset path from ``core_rst_n`` into the south cluster, on
-which release 1.5 missed 166 MHz by 0.111 ns, has 2.678 ns of slack at the
-slow corner in func. That miss came from views that kept the test-mode arc
-of the reset pin (5.215 ns through the reset roots) in func, where
-``test_mode`` is 0 and the pin reaches only the synchronizers.
+and capture. In func, where ``test_mode`` is 0 and the reset pins reach only
+the synchronizers, the reset path from ``core_rst_n`` into the clusters has
+4.294 ns of slack at the slow corner under its 6.0 ns bound at 166 MHz.
 
 Table 7 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
@@ -445,32 +441,29 @@ the figures of func within 0.1 ps.
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -5.5         +1.1        -2.0         +0.5
-   West operation and east result ports    558    -0.9         -0.7        -0.5         -0.6
-   South cascade and ring outputs          75     -4.4         -1.6        -1.8         -1.2
-   North cascade and ring inputs           75     -0.9         +0.8        -0.6         +0.5
+   Across the shared edge                  75     -5.5         +1.5        -2.2         +0.9
+   West operation and east result ports    558    -1.0         -0.7        -0.5         -0.6
+   South cascade and ring outputs          75     -5.1         -1.4        -1.8         -1.6
+   North cascade and ring inputs           75     -1.4         +1.2        -1.7         +1.0
    Reset pins, func                        2      +0.0         none        +0.1         none
-   Reset pins, capture                     2      +2.7         skipped     +2.4         skipped
+   Reset pins, capture                     2      +1.7         skipped     +1.2         skipped
    ======================================  =====  ===========  ==========  ===========  ==========
 
 Every group agrees within the limit of 50 ps, and every driver of both runs
 has parasitics. The reset pins have no hold check in func. In capture their
-removal is timed in the flat run only (+1.609 ns slow and +0.628 ns fast at
+removal is timed in the flat run only (+1.408 ns slow and +0.528 ns fast at
 ``core_rst_n``), since the models carry no removal arc. The clock reaches the
-clusters' own registers from 13.6 ps earlier to 17.9 ps later at the slow
-corner, and 3.6 to 14.0 ps later at the fast corner, than the constraints
+clusters' own registers from 12.5 ps earlier to 19.8 ps later at the slow
+corner, and 4.1 to 14.7 ps later at the fast corner, than the constraints
 take from the views; the limit is 50 ps. The 26 operation bits that the
 cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
 path in either run.
 
-Two results of the reset comparison shaped the views. With the test-mode
-arcs in func, as the release 1.5 views had them, the model run read
--0.092 ns at ``core_rst_n`` at the slow corner and the flat run +2.678 ns.
-With functional arcs counted from the propagated clock, the model read
-2.51 ns (slow) and 1.11 ns (fast) more slack than the flat run, which is
-the clock insertion at the synchronizers, because a bound that ignores clock
-latency removes it from the flat path but not from a setup arc. The
-functional arcs are therefore written with that clock ideal (Section 2).
+The functional reset arcs are written with the synchronizers' clock ideal
+(Section 2). A bound that ignores clock latency removes the clock insertion
+at the synchronizers from the flat path but not from a setup arc counted
+from the propagated clock, which would read about 2.5 ns (slow) and 1.1 ns
+(fast) more slack in the model than in the flat run.
 
 Table 8 gives the worst slack of the flat run over all its paths, which
 ``make pair-flat`` judges. The flat run carries the cluster's crossing bounds
@@ -482,20 +475,20 @@ remove.
    ==============================  ===========  ==========  ===========  ==========
    Grade and mode                  Slow setup   Slow hold   Fast setup   Fast hold
    ==============================  ===========  ==========  ===========  ==========
-   150 MHz, func                   +0.821 ns    +0.282 ns   +2.632 ns    +0.099 ns
-   150 MHz, shift                  +4.327 ns    +0.282 ns   +5.326 ns    +0.099 ns
-   150 MHz, capture                +4.327 ns    +0.282 ns   +5.326 ns    +0.099 ns
-   166 MHz, func                   +0.155 ns    +0.282 ns   +1.589 ns    +0.099 ns
-   166 MHz, shift                  +3.728 ns    +0.282 ns   +4.726 ns    +0.099 ns
-   166 MHz, capture                +3.727 ns    +0.282 ns   +4.726 ns    +0.099 ns
+   150 MHz, func                   +0.893 ns    +0.184 ns   +2.554 ns    +0.048 ns
+   150 MHz, shift                  +4.014 ns    +0.184 ns   +5.181 ns    +0.048 ns
+   150 MHz, capture                +4.014 ns    +0.184 ns   +5.181 ns    +0.048 ns
+   166 MHz, func                   +0.227 ns    +0.184 ns   +1.542 ns    +0.048 ns
+   166 MHz, shift                  +3.414 ns    +0.184 ns   +4.582 ns    +0.048 ns
+   166 MHz, capture                +3.414 ns    +0.184 ns   +4.582 ns    +0.048 ns
    ==============================  ===========  ==========  ===========  ==========
 
-The worst setup path in func at the slow corner is an SRAM read inside a
-cluster (``u_bank2.u_sram_lo`` to ``u_bank2.a_data``), in shift and capture
-the bounded crossing from ``u_ring.held_data`` to ``u_config.access_data``.
-The worst hold path is a scan path inside a cluster (``u_collector`` into
-``u_cascade.south_data`` at the slow corner, within ``u_collector`` at the
-fast corner). Without the cluster's crossing exceptions the flat run read
+The worst setup path in func at the slow corner runs from the port
+``res_ready_north`` into the north cluster's dispatch credits, and in shift
+and capture it is the bounded crossing from ``u_config.read_data`` to
+``u_ring.word_data``. The worst hold path is a scan path inside a cluster
+(``u_collector`` into ``u_load_path`` at the slow corner, within
+``u_load_path`` at the fast corner). Without the cluster's crossing exceptions the flat run read
 -2.80 ns of setup slack on the crossing from ``u_config.read_data`` to
 ``u_ring.word_data`` and -0.048 ns of hold slack into the synchronizer
 ``u_config.u_sync_request.stage1`` on the release 1.1 layouts.
@@ -589,28 +582,27 @@ clusters of a column is to stay within those figures, less its own
 uncertainty.
 
 Table 12 gives the power at the FIR workload of the bench (sign-off
-``power`` in the release run of ``30834bf``, slots included, each slot at
+``power`` in the release run of ``3cf602d``, slots included, each slot at
 its own run's figure). The figure
 is that of the typical corner (1.20 V, 25 C), with activity from a
 simulation without cell delays, so glitches are left out; leakage is a few
 microwatts, and the figure scales with the clock. The SRAMs' share is
 fixed by the workload's accesses.
 
-.. table:: Table 12. Power at the FIR workload, release 1.5
+.. table:: Table 12. Power at the FIR workload, release 1.6
 
    ==============================  ==========  ==========
    Item                            150 MHz     166 MHz
    ==============================  ==========  ==========
-   Cluster, slots included         115.1 mW    127.8 mW
+   Cluster, slots included         115.2 mW    128.0 mW
    Budget                          116.6 mW    129.5 mW
    Each slot                       19.6 mW     21.8 mW
-   The top's own cells             36.5 mW     40.4 mW
+   The top's own cells             36.6 mW     40.6 mW
    ==============================  ==========  ==========
 
-Release 1.3 took 129.6 and 143.9 mW; the top's clock gates make the
-difference (plan, Section 11.4). Release 1.4 took 111.1 and 123.4 mW; the
-spare groups of Section 12 and the layouts rebuilt round them add 4.0 and
-4.4 mW; no breakdown of that difference was run.
+The top's clock gates (plan, Section 11.4) bring the figure under the
+budget. The spare groups of Section 12 and the layouts rebuilt round them
+take about 4 mW at each grade; no breakdown of that share was run.
 
 12. Spare cells and metal-only fixes
 ====================================
@@ -620,7 +612,7 @@ mask set exists (plan, Section 12). Each group has one scan flop with reset
 on a clock tree net, two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
 A21OI, an O21AI, a BUF4 and an antenna diode, with inputs tied low and
 outputs open. The slot holds 20 groups and the top 69. In the top, the two
-groups of the die-edge port strips and six others stand where no tree net
+groups of the die-edge port strips and seven others stand where no tree net
 of their clock with a free sink lies within 120 um, and have no flop. Spare instances are named ``spare_gNN_ROLE`` and appear in the
 hand-off netlist, LEF and GDS like any cell. They are fixed; a chip-level
 flow must not remove, resize or move them. ``make spares-slot`` and
@@ -664,13 +656,14 @@ These items are open on the layouts of the release run:
 14. Status
 ==========
 
-Both levels are laid out on the outline of Section 1. Release 1.5
-(``30834bf``, README) adds the spare groups of Section 12 to both levels and
-keeps the pins, abstract, constraints and port behaviour of release 1.4.
-Its release run gives the verdicts that the README lists; the top's
-utilization (62.59% against 62.5%) and the reach of its die-edge port
-strips to a spare flop stay open. The pin offsets of Section 4 are those
-that the floorplan check reads from the placed cluster. A measured figure
-of these notes names the release run that it comes from where that is not
-release 1.5's. Every other figure is a target or an estimate from the
-plan.
+Both levels are laid out on the outline of Section 1. Release 1.6
+(``3cf602d``, README) keeps the pins, abstract, constraints and spare groups
+of release 1.5 and the slot's layout. It answers every ring read whole once
+its header is out, sets ``overrun`` at four blocks past the mark, keeps the
+SRAMs' port-B inputs still through a core reset, and hands off functional
+and test-mode timing views (Section 2). Its release run gives the verdicts
+that the README lists; the reach of the top's die-edge port strips to a
+spare flop stays open. The pin offsets of Section 4 are those that the
+floorplan check reads from the placed cluster. A measured figure of these
+notes names the release run that it comes from where that is not release
+1.6's. Every other figure is a target or an estimate from the plan.

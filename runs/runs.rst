@@ -747,6 +747,127 @@ run.
      - 0
      - 
 
+   * - trial-1.6
+     - ``77b4cf1``
+     - cluster
+     - routed ECO round 1, hold padding, fails (extraction refused)
+     - -0.318
+     - -2.393
+     - +0.057
+     - 219
+     - 8
+     - 
+
+   * - trial-1.6
+     - ``863f6f8``
+     - cluster
+     - routed ECO, hold unpadded, 166 MHz slack
+     - +0.201
+     - 0.000
+     - +0.057
+     - 219
+     - 0
+     - 
+
+   * - clean-1.6
+     - ``4bef459``
+     - cluster
+     - routed ECO round 1, three route calls, fails
+     - -0.318
+     - 
+     - +0.057
+     - 219
+     - 1
+     - 
+
+   * - clean-1.6
+     - ``3cf602d``
+     - cluster
+     - routed ECO, six route calls, 166 MHz slack
+     - +0.200
+     - 0.000
+     - +0.057
+     - 219
+     - 0
+     - 
+
+   * - release-1.6
+     - ``3cf602d``
+     - slot
+     - whole sign-off, 150 and 166 MHz, PASS
+     - +0.217
+     - 0.000
+     - +0.082
+     - 2
+     - 0
+     - 410,617
+
+   * - release-1.6
+     - ``3cf602d``
+     - cluster
+     - whole sign-off, 150 MHz, PASS
+     - +0.866
+     - 0.000
+     - +0.057
+     - 219
+     - 0
+     - 537,703
+
+   * - release-1.6
+     - ``3cf602d``
+     - cluster
+     - whole sign-off, 166 MHz, PASS
+     - +0.200
+     - 0.000
+     - +0.057
+     - 219
+     - 0
+     - 537,703
+
+   * - release-1.6
+     - ``3cf602d``
+     - slot change
+     - whole sign-off, 150 and 166 MHz, PASS
+     - +0.231
+     - 0.000
+     - +0.080
+     - 
+     - 0
+     - 
+
+   * - release-1.6
+     - ``3cf602d``
+     - test top
+     - sign-off run, 150 MHz, 17 pass, 3 open (tool rows)
+     - +0.890
+     - 0.000
+     - +0.108
+     - 
+     - 0
+     - 
+
+   * - release-1.6
+     - ``3cf602d``
+     - test top
+     - sign-off run, 166 MHz, 17 pass, 3 open (tool rows)
+     - +0.224
+     - 0.000
+     - +0.108
+     - 
+     - 0
+     - 
+
+   * - release-1.6
+     - ``3cf602d``
+     - test top
+     - flat run, every mode, slow and fast, 166 MHz (make pair-flat)
+     - +0.227
+     - 0.000
+     - +0.048
+     - 
+     - 
+     - 
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
@@ -754,4 +875,5 @@ where marked; overflow there is counted against the adjusted capacity.
 Records: ``first_placement.rst``, ``placement_repair.rst``,
 ``routing_first_pass.rst``, ``closure_frozen_outline.rst``,
 ``test_top_closure.rst``, ``release_1_2.rst``, ``power_1_4.rst``,
-``release_1_4.rst``, ``spares_1_5.rst``, ``release_1_5.rst``.
+``release_1_4.rst``, ``spares_1_5.rst``, ``release_1_5.rst``,
+``release_1_6.rst``.
