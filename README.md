@@ -17,7 +17,7 @@ abut.
 ![Routed two-cluster test top](runs/pictures/pair_routed.png)
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
-the final GDS of each level of the release run of commit `30834bf`. Blue
+the final GDS of each level of the release run of commit `3cf602d`. Blue
 marks the slot partitions and orange the 256 x 32 two-port SRAMs; green over
 beige is the density of logic cells among the filler cells; red, yellow and
 violet lines are the supply stripes on Metal5, Metal4 and TopMetal1, grey
@@ -26,133 +26,142 @@ the test top, magenta frames are the two abutted clusters.
 
 ## Status
 
-Release 1.5 is commit `30834bf`: spare cell groups in the base layers of
-both levels and a scripted metal-only change stage, on the outline, pins,
-testbench and constraints of release 1.4. The slot holds 20 groups and the
-top 69 (plan, Section 12); each group has a scan flop on a clock tree net,
-two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an A21OI, an O21AI, a
-BUF4 and an antenna diode, with inputs tied low. The change stage (`make
-change-LEVEL`, `eco/README.rst`) reads a list of pin connections, refuses
-one that adds, removes, moves or resizes a cell, routes only the touched
-nets with every other net held, and writes a flow variant that has four
-sign-off configurations of its own (`signoff/aplite_LEVEL_change*.toml`,
-with a frozen section on the released layout). Release 1.5 proves it on
-each level with a trial change that keeps the function.
+Release 1.6 is commit `3cf602d`. It mends four faults of release 1.5 at the
+ports and views and judges the test top's flat timing, on the outline,
+pins and spare groups of release 1.5 and with the slot's layout unchanged:
 
-Its release run (`make signoff` from a clean checkout, 50 minutes on 15
-cores to the end of the levels' whole runs, `runs/release_1_5.rst`) gives
-**SIGNOFF PASS for `aplite_slot`, `aplite_cluster`, `aplite_slot_166` and
-`aplite_cluster_166`** in the modes func, shift and capture, on one layout
-with the spares in it, each whole run in `runs/signoff/`. The cluster's
-power at the workload is 115.1 mW at 150 MHz and 127.8 mW at 166 MHz
-against the budgets of 116.6 and 129.5 mW, with setup at 6.0 ns of +0.147
-ns at the cluster and +0.217 ns at the slot against the goal of +0.10 ns.
-The trial change's four sign-off runs give **SIGNOFF PASS for
-`aplite_slot_change`, `aplite_slot_change_166`, `aplite_cluster_change` and
-`aplite_cluster_change_166`**, each with the
-frozen check keeping base layers, pins, pin order and outline (0 cells
-added, removed, resized or moved, 12 nets rerouted). In that run they wrote
-no GDS at first (the parallel make ran the change's report and GDS steps
-side by side); they were stopped, the stage fixed (`bc00e36`) and `make
-signoff-changes` run again on the same build. The test top's sign-off runs
-end as in release 1.4 at 150 MHz (17 checks pass, three open on `tool:`
-rows, setup +0.555 ns, hold +0.141 ns), and at 166 MHz on one setup miss
-of its reset path into the south cluster, -0.111 ns, now listed in
-`signoff/pending`. Its comparison of model and flat timing first failed
-on the spare cells' open outputs, which have nothing to annotate; the
-script was fixed (`7758765`) and passed at both grades on the same build
-(clock at the clusters' registers within 24.3 ps of the views' figure).
-A CI trial (`.ci/run` on a clean clone of `ee56277`, the release commit
-with its records, empty home) passed in 25 minutes. Every figure below comes
-from the release run unless its row names another run.
+* A ring read whose header has gone out is always answered whole; a word
+  that the core drops in a core reset, and every later word, reads as 0,
+  and the read counts once in `dropped` (interface, Section 7.3).
+* `overrun` is set when a block completes four or more blocks past the
+  mark, since the plan's FIR reads up to three blocks below it (interface,
+  Section 6.4), in the RTL, the model and the generators.
+* The SRAMs' port-B enables clear in step with `core_clk` and the row, data
+  and write pointer behind them have no reset, so a core reset never
+  changes port B between clock edges (interface, Section 8.1).
+* The cluster's functional views hold `test_mode` at 0, so the reset pins
+  reach only the reset synchronizers in them; views of their own carry the
+  test-mode arcs (integration notes, Section 2).
+* The test top's flat run takes the cluster's own exceptions, and `make
+  pair-flat` fails on its worst setup or hold slack in every mode at the
+  slow and fast corners of each grade.
 
-Release 1.5 is not signed off as a whole: two targets of the spares and
-one setup miss of the test top stay open in `signoff/pending`. The top routes at 62.59% against the
-utilization check's 62.5%: its 69 groups take 0.70 points, and in every
-trial the top's repairs grew by another 0.3 to 0.9 points whenever the
-spares went in (`runs/spares_1_5.rst`). The die-edge port strips of the top
-have spare logic cells but no spare flop, since no clock tree net lies
-within 900 um of them, so their port buffers stand 1,248 um from the
-nearest spare flop against the 200 um reach; every other spare type is
-within 167 um of every logic cell of the top, and every type within 197 um
-in the slot. The test top's reset path from `core_rst_n` into the south
-cluster misses its 6.0 ns bound by 0.111 ns at 166 MHz: the cluster's view
-now asks 5.215 ns at that pin (release 1.4: 4.929 ns), the raw reset's arc
-through the test-mode reset root, and the test top's flow was not changed.
+Each mend has a test that fails on release 1.5 (bench runs `test=responses`
+and `test=overrun`, `make check-reset-macros`, the reset pins in `make
+pair-compare`), and the interface now settles the outcomes that a reader
+of the ports had to guess.
+
+Its release run (`make signoff` from a clean checkout, `runs/release_1_6.rst`)
+gives **SIGNOFF PASS for `aplite_slot`, `aplite_cluster`, `aplite_slot_166`
+and `aplite_cluster_166`** in the modes func, shift and capture, each whole
+run in `runs/signoff/`. The cluster's power at the workload is 115.2 mW at
+150 MHz and 128.0 mW at 166 MHz against the budgets of 116.6 and 129.5 mW,
+with setup at 6.0 ns of +0.200 ns at the cluster and +0.217 ns at the slot
+against the goal of +0.10 ns. The top routes at 62.26%, under its check's 62.5%. The slot's trial metal-only change gives **SIGNOFF PASS for
+`aplite_slot_change` and `aplite_slot_change_166`**; the cluster's trial
+list names cells of release 1.5 and runs at commit `a98c341` only
+(`eco/README.rst`). The test top's sign-off runs end at both grades with 17
+checks passing and three open on `tool:` rows (setup +0.890 ns at 150 MHz
+and +0.224 ns at 166 MHz, hold +0.108 ns); its comparison of model and flat
+timing, now with the reset pins, agrees within 5.5 ps, and its flat timing
+check passes in every mode at both corners of both grades. Every figure
+below comes from the release run unless its row names another run.
+
+A CI trial (`.ci/run` on a clean clone of `3cf602d`, empty home) passed in
+56 minutes, over the 30 minutes aimed at: the first round of the cluster's
+routed ECO now takes four detailed route calls. Later commits change
+documents only.
+
+Release 1.6 is not signed off as a whole, since one target of the spares
+stays open in `signoff/pending`: the die-edge port strips of the top have spare cells but no spare flop, since no clock tree net lies within
+900 um of them, so their port buffers stand 1,066 um from the nearest spare
+flop against the 200 um reach; every other spare type is within 166.0 um of
+every logic cell of the top, and every type within 197.0 um in the slot.
 
 | Target (specification) | Limit | Measured, 150 MHz | Measured, 166 MHz | Run |
 |---|---|---|---|---|
 | Core clock period, func | 6.666 / 6.0 ns | 6.666 ns | 6.0 ns | sign-off `sdc` of each grade |
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | 64 | bench `test=workload`, sign-off `bench` |
-| Testbench runs on the RTL | all pass | 13 of 13 | 13 of 13 | cluster whole sign-off `bench` |
+| Testbench runs on the RTL | all pass | 15 of 15 | 15 of 15 | cluster whole sign-off `bench` |
 | Mutants caught, cluster | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (2 and 1 more proved equivalent) | 27 of 30, 17 of 20 (the same survivors) | cluster whole sign-off `mutants` |
 | Mutants caught, slot | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | slot whole sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.4% | slot 100% / 99.4%, cluster 99.5% / 98.0% | whole sign-off `coverage` of each level |
 | Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,374 | (one netlist) | `make synth-slot` |
-| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,952 | (one netlist) | `make synth-cluster` |
+| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,974 | (one netlist) | `make synth-cluster` |
 | Slot setup / hold, worst mode and corner | 0 / 0 | +0.883 / +0.082 ns | +0.217 / +0.082 ns | slot whole sign-off |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.813 / +0.092 ns | +0.147 / +0.092 ns | cluster whole sign-off |
-| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.313 / +0.082 ns, cluster +4.246 / +0.092 ns | slot +24.313 / +0.082 ns, cluster +3.646 / +0.092 ns | whole sign-off `slack` |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.866 / +0.057 ns | +0.200 / +0.057 ns | cluster whole sign-off |
+| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.313 / +0.082 ns, cluster +3.891 / +0.057 ns | slot +24.313 / +0.082 ns, cluster +3.291 / +0.057 ns | whole sign-off `slack` |
 | Load, slew and fanout limits, both levels | none over | none over | none over | whole sign-off `electrical` |
-| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.268 / 0.130 / 0.049 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 2.979 / 1.267 ns | (one tree) | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.482 / 0.152 ns (functional flops; unused spare flops left out) | (one tree) | `make flat-clock` |
-| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.89 to 1.08 ns | (one tree) | `make flat-clock` |
+| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.167 / 0.101 / 0.064 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 3.016 / 1.330 ns | (one tree) | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.447 / 0.190 ns (functional flops; unused spare flops left out) | (one tree) | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.91 to 1.05 ns | (one tree) | `make flat-clock` |
 | Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | the same | `make check-floorplan-cluster`, sign-off `goals` |
 | Channels between the slot columns | at most 40 um | 39.84 um | the same | `make check-floorplan-cluster` |
 | Slot utilization, routed | 68% at freeze (limit 68.5%) | 68.43% | the same | `make utilization-slot` |
-| Top utilization, routed | 62% at freeze (limit 62.5%) | **62.59%, open** (`signoff/pending`) | the same | `make utilization-cluster` |
+| Top utilization, routed | 62% at freeze (limit 62.5%) | 62.26% | the same | `make utilization-cluster` |
 | DRC, LVS, antennas, both levels | clean | clean | clean | whole sign-off of each level |
-| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.083% / 0.320% (ideal supplies) | 0.092% / 0.355% (ideal supplies) | whole sign-off `ir` |
-| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 115.1 mW (release 1.4: 111.1) | 127.8 mW (release 1.4: 123.4) | cluster whole sign-off `power`, `goals` |
+| Asynchronous reset paths into the SRAMs' port-B pins | none (interface, Section 8.1) | none from `core_rst_n` or `ring_rst_n` | (one netlist) | `make check-reset-macros` |
+| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.083% / 0.239% (ideal supplies) | 0.092% / 0.267% (ideal supplies) | whole sign-off `ir` |
+| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 115.2 mW | 128.0 mW | cluster whole sign-off `power`, `goals` |
 | Power at the workload, slot | none set | 19.6 mW | 21.8 mW | slot whole sign-off `power` |
-| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.217 / +0.147 ns | whole sign-off `goals` at 166 MHz |
-| Spare groups, slot / top | plan, Section 12: about 20 / 58 | 20 groups (360 cells) / 69 groups (1,234 cells, 61 flops) | (one layout) | `make spares-slot`, `make spares-cluster` |
-| Largest distance from a logic cell to each spare type | at most 200 um | slot 197.0 um (`sg13g2_mux2_1`); top 167.2 um for every type but the flop, **flop 1,248 um at the die-edge port strips, open** | (one layout) | `make spares-slot`, `make spares-cluster` |
-| Trial metal-only change, slot and top, each grade | SIGNOFF PASS, frozen base layers, pins, pin order, outline | PASS slot (29 checks, setup +0.897 ns), PASS top (31, +0.813 ns); 12 nets rerouted, 0 cells changed | PASS slot (+0.231 ns), PASS top (+0.147 ns) | whole sign-off of `aplite_slot_change*`, `aplite_cluster_change*` |
+| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.217 / +0.200 ns | whole sign-off `goals` at 166 MHz |
+| Spare groups, slot / top | plan, Section 12: about 20 / 58 | 20 groups (360 cells) / 69 groups (1,233 cells, 60 flops) | (one layout) | `make spares-slot`, `make spares-cluster` |
+| Largest distance from a logic cell to each spare type | at most 200 um | slot 197.0 um (`sg13g2_mux2_1`); top 166.0 um for every type but the flop, **flop 1,066 um at the die-edge port strips, open** | (one layout) | `make spares-slot`, `make spares-cluster` |
+| Trial metal-only change, slot, each grade | SIGNOFF PASS, frozen base layers, pins, pin order, outline | PASS (29 checks, setup +0.897 ns, hold +0.080 ns); 12 nets rerouted, 0 cells changed | PASS (+0.231 ns) | whole sign-off of `aplite_slot_change*` |
 | Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass | the same | test top sign-off |
 | Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass | the same | test top sign-off |
-| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.555 / +0.141 ns, every mode | **-0.111 ns (reset path core_rst_n into the south cluster, open)** / +0.141 ns | test top sign-off `slack` (150 MHz: 17 pass, 3 open on `tool:` rows) |
+| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.890 / +0.108 ns, every mode | +0.224 / +0.108 ns | test top sign-off `slack` (each grade: 17 pass, 3 open on `tool:` rows) |
 | Cascade across the shared edge, setup / hold | 0 / 0 | inside the test top's `slack` above; not listed apart in this release | the same | test top sign-off `slack` |
-| Model port timing against flat timing of the test top | within 50 ps | paths within 5.4 ps in every group; clock at the clusters' registers within 24.3 ps of the constraints' figure at slow, 17.8 ps at fast | the same | `make pair-compare` (run again after the fix of `7758765`) |
+| Model port timing against flat timing of the test top | within 50 ps | paths within 5.5 ps in every group, the reset pins within 1.7 ps (func and capture); clock at the clusters' registers within 19.8 ps of the constraints' figure at slow, 14.7 ps at fast | the same | `make pair-compare` |
+| Flat timing of the test top, worst over func, shift and capture, slow and fast corners | 0 / 0 | setup +0.893 ns, hold +0.048 ns | setup +0.227 ns, hold +0.048 ns | `make pair-flat` |
 
 ## Open items
 
-* The top's utilization is 62.59% against its check's 62.5% (`make
-  utilization-cluster`, open in `signoff/pending`). Its 69 spare groups
-  take 0.70 points, and the top's repairs grew by another 0.3 to 0.9 points
-  in every trial layout with spares; fewer groups left cells of the SRAM
-  column 214 to 310 um from any group (`runs/spares_1_5.rst`).
 * The top's die-edge port strips have spare logic but no spare flop: no
   clock tree net lies within 900 um of them, and a tree branch to a flop
-  there cost 0.3 to 0.4 points of utilization. Their port buffers stand
-  1,248 um from the nearest spare flop (open in `signoff/pending`). Six more
-  groups of the top have no flop, since no tree net of their clock with a
-  free sink lay within 120 um; the listing's reach figure covers them.
+  there cost 0.3 to 0.4 points of utilization in the trials of release 1.5
+  (`runs/spares_1_5.rst`). Their port buffers stand 1,066 um from the
+  nearest spare flop (open in `signoff/pending`). Seven more groups of the
+  top have no flop, since no tree net of their clock with a free sink lay
+  within 120 um; the listing's reach figure covers them.
 * Unused spare flops of the top may sit on a branch of the clock tree and
   see the clock up to 1.9 ns before the leaves; the flat clock figures leave
   them out. A change that uses one must time its paths (the change stage
   reports slack at the touched nets at both grades).
-* The trial change lists name cells of the release layout; a rebuilt layout
-  needs them picked again. A spare pin can lie under held wiring with no
-  access point, and the stage then stops (`eco/README.rst`). A register
-  under a timing exception must not be cloned, since the exception does not
-  cover the clone.
-* The release run's own trial change runs wrote no GDS (the parallel make
-  ran the change's report and GDS steps side by side), so their drc and lvs
-  could not run; they were stopped, the stage fixed (`bc00e36`), and `make
-  signoff-changes` run again on the same build (`runs/release_1_5.rst`).
+* The trial change lists name cells of the layout they were picked on. The
+  slot's fits the release layout; the cluster's names cells of release 1.5
+  and runs at commit `a98c341` only, so the cluster's change stage is not
+  run in this release. A spare pin can lie under held wiring with no access
+  point, and the stage then stops (`eco/README.rst`). A register under a
+  timing exception must not be cloned, since the exception does not cover
+  the clone.
 * `duplicates` finds the clock trace of `flow/scripts/metal_change.tcl`
   repeating that of `flow/scripts/scan_stitch.tcl`, the driver lookup of
   `spare_cells.tcl` repeating it as well, and the design reading of
-  `metal_final.tcl` and `metal_route.tcl`; left as they are, since the flow
-  of the release was run with them.
+  `metal_final.tcl` and `metal_route.tcl`. In this release it also finds the
+  settings reading and error handling of `scripts/reset_macro_paths.tcl`
+  repeating those of `scripts/flat_clock.tcl` and `scripts/pair_timing.tcl`,
+  the bad-input steps of the comparison and the flat check in
+  `scripts/pair.mk`, which repeat one shape, the bank word
+  lookup of the model's paced and unpaced runs (`model/aplite_model/cluster.py`)
+  and the unpacking of response words in two tasks of the testbench. All
+  are left as they are, since the release run was made with them.
+* The crossing check of the sign-off command ends its reset crossings at
+  the reset synchronizers and does not judge reset-domain crossings, so the
+  SRAMs' port-B inputs cannot be listed in the sign-off configuration's
+  crossings (an entry that names the macros matches no crossing and
+  fails). `make check-reset-macros` stands in: a timing search with the
+  clear and preset arcs on finds no path from either reset pin to a port-B
+  pin. A register whose input a core reset's assertion changes near a clock
+  edge may still resolve either way, as any register may; port B then
+  takes the whole word or none.
 * The power budget is met at the top alone. The slot's operand isolation
   (review row P1) works and gains 0.69 mW a slot, but every changed slot
   netlist routed at 69.0 to 69.1% against the slot's 68.5%, because the
   clock tree builder grouped its registers differently; the slot is release
   1.3's (`runs/power_1_4.rst`, step 3).
-* Nine mutants survive in the release run's draws, within the bars; each
+* Ten mutants survive in the release run's draws, within the bars; each
   level drew the same mutants in both grades. In the cluster's draws
   `u_mac.s5_replace` and `u_config.u_sync_request.stage1` never reset,
   `u_ring.shake_state[1]` inverted, `s1_load` stuck at 1, the term
@@ -177,28 +186,31 @@ through the test-mode reset root, and the test top's flow was not changed.
   readers act only after a load of their own, so such a mutant saves power
   only; the sign-off command's design check fails a testbench that reaches
   inside the design, so no bench assertion on a gated group can count. In
-  a trial draw of this release's RTL, `cascade_write` stuck at 1 in bank
+  a trial draw of release 1.5's RTL, `cascade_write` stuck at 1 in bank
   2's cascade select also survived: with the cascade's write word held, the
   extra writes rewrite the word already there, and a ring access to that
   bank after the cascade's last write there would show it; no bench run
-  does that, and the testbench is locked.
+  does that.
 * The cascade's output word now holds its last valid word while
   `casc_out_valid` is 0, where it followed the input before. The interface
-  leaves that value unspecified (Section 2.4), and the locked testbench
-  compares valid words only; a chip that looked at invalid words would see
+  leaves that value unspecified (Section 2.4), and the testbench compares
+  valid words only; a chip that looked at invalid words would see
   the difference.
 * The gated branches of the clock tree are balanced by the tree builder
   only roughly: from one netlist to the next the same paths moved by up to
   0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
   two rounds to bring the last of them back over the 0.10 ns goal.
-* Global route ends over the adjusted capacity on 360 tracks at the cluster
+* Global route ends over the adjusted capacity on 219 tracks at the cluster
   (2 at the slot), by the router's total in the release run; detailed
-  routing ends with no violation at both levels.
+  routing ends with no violation at both levels. The first round of the
+  cluster's routed ECO needs four detailed route calls to clear the Metal5
+  shorts that one call leaves in the middle of the SRAM column
+  (`runs/release_1_6.rst`).
 * Static IR drop is computed with ideal supplies over every top pin shape,
   not from the chip's bumps, so the figures are low bounds. The slots' power
   in the cluster's figure is taken from the slot's own sign-off run.
 * `NUM_SLOTS` stays 4 (plan, Section 11.1): the cluster has 4 x 22,374 +
-  15,952 = 105,448 cells at synthesis (at the 166 MHz constraints) against
+  15,974 = 105,470 cells at synthesis (at the 166 MHz constraints) against
   the estimate of about 128,000. A fifth slot would need a fifth address generator, and its
   sample load would fall in slot 0's bank on every sample load of the FIR.
   The design is neither padded nor cut.
@@ -226,12 +238,25 @@ through the test-mode reset root, and the test top's flow was not changed.
 * The cluster's views give the mean clock arrival at its registers with
   each clock pin driven by an `sg13g2_buf_4`, as the cluster's constraints
   drive every input; in the test top the clock at the registers comes
-  within 16.6 ps of that figure (`make pair-compare`, limit 50 ps). A chip
+  within 19.8 ps of that figure (`make pair-compare`, limit 50 ps). A chip
   whose clock driver gives a much slower edge at the pins moves the figure
-  (about 0.6 ps per ps of slew at either pin, at the slow corner, by a sweep of the pin's slew on the release layout). The views carry no removal arc for the reset pins, so removal
-  in capture rests on the cluster's own run.
+  (about 0.6 ps per ps of slew at either pin, at the slow corner, by a sweep of the pin's slew on the release layout). The views carry no removal arc for the reset pins; removal
+  in capture is timed in the test top's flat run (`make pair-flat`; +1.408
+  ns at `core_rst_n` at slow in `make pair-compare`).
+* The test top's sign-off takes one set of cluster views for every mode, the
+  functional ones, in which the reset pins reach only the synchronizers.
+  Its shift and capture checks therefore do not see the reset pins reach
+  every register through the reset roots; `make pair-compare` in capture
+  (on the test-mode views) and `make pair-flat` time those paths instead.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
+* The interface's Table 10 gives bits 27 to 15 of the cluster operation as
+  reserved, but with `NUM_SLOTS` at 5 bit 15 selects generator 4 for
+  `SETPTR` (the comment at `g_generator` in `rtl/cluster/aplite_cluster.sv`).
+  The released design has 4 slots, and the table is left as it is.
+* The interface gives the window around each edge of `core_rst_n` in which
+  a ring write may be dropped or performed (Section 8.1) from the RTL's
+  handshake and synchronizer depths, read and not simulated.
 * The slot input buffers and the SRAM output buffers of
   `flow/scripts/pre_grt_cluster.tcl` share seven lines of placement code
   (the duplicates tool), left as they are. The new clock gates repeat the
@@ -258,7 +283,8 @@ the project's own checks: floorplan and scan targets, scan shift through
 every chain, the four-state reset check, the two-cluster column with the
 north core reset (`make check-pair-reset`, review row R6), flat clock
 insertion and skew, utilization and the outline, the spare cell listing of
-each level (`make spares-LEVEL`), each against its bad inputs. The cluster's
+each level (`make spares-LEVEL`), the asynchronous reset path search into
+the SRAMs' port B (`make check-reset-macros`), each against its bad inputs. The cluster's
 flow includes its routed ECO (`make eco-cluster`), which reads the sign-off
 command's parasitics of the final layout.
 
@@ -266,11 +292,12 @@ command's parasitics of the final layout.
 whole sign-off of each level in each grade (the slot first in each grade,
 the two grades side by side), and beside them the project's own checks; then
 the test top's sign-off run and its own checks in each grade
-(`make pair-signoff`, summaries in `runs/pair_signoff.txt` and
-`runs/pair_signoff_166.txt`), and beside them the trial metal-only change of
-each level with its refusal and scan checks and its four whole sign-off
-runs (`make signoff-changes`). `make handoff` collects the GDS, LEF, Liberty
-views, netlist and SPEF, and the SDC of each grade and mode (func, shift,
+(`make pair-signoff`, with the comparison of model and flat timing and the
+flat timing check `make pair-flat`, summaries in `runs/pair_signoff.txt`
+and `runs/pair_signoff_166.txt`), and beside them the slot's trial
+metal-only change with its refusal and scan checks and its two whole
+sign-off runs (`make signoff-changes`). `make handoff` collects the GDS, LEF, Liberty
+views (functional and test-mode), netlist and SPEF, and the SDC of each grade and mode (func, shift,
 capture) for chip integration, with manifests (`MANIFEST.txt` names each
 file's grade). The grade of the flow is `FLOW_GRADE` (166); the constraints
 read `APLITE_GRADE`.
