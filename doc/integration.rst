@@ -488,10 +488,12 @@ The worst setup path in func at the slow corner runs from the port
 and capture it is the bounded crossing from ``u_config.read_data`` to
 ``u_ring.word_data``. The worst hold path is a scan path inside a cluster
 (``u_collector`` into ``u_load_path`` at the slow corner, within
-``u_load_path`` at the fast corner). Without the cluster's crossing exceptions the flat run read
--2.80 ns of setup slack on the crossing from ``u_config.read_data`` to
-``u_ring.word_data`` and -0.048 ns of hold slack into the synchronizer
-``u_config.u_sync_request.stage1`` on the release 1.1 layouts.
+``u_load_path`` at the fast corner). The flat run takes the cluster's
+crossing exceptions because it times both clusters as one flat netlist, and
+without them it would judge the crossing from ``u_config.read_data`` to
+``u_ring.word_data`` against one period of a clock that the cluster treats as
+unrelated, and the synchronizer ``u_config.u_sync_request.stage1`` against a
+hold check that the cluster removes.
 
 Table 9 lists the files that ``make handoff`` copies into ``build/handoff``,
 with a SHA-256 manifest of all of them (``MANIFEST.sha256``) and one that

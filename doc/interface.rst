@@ -501,7 +501,8 @@ cycle.
    2            ``CAPTURE``  restarts sample capture at word 0 (Section 6.4)
    3            ``HALT``     stops sample capture
    4            ``SETPTR``   for each generator ``k`` with bit ``k`` of
-                             ``[3:0]`` set, the set ``[4]`` gets ``pointer`` and
+                             ``[3:0]`` set (with ``NUM_SLOTS`` = 5, generator 4
+                             with bit 15), the set ``[4]`` gets ``pointer`` and
                              ``origin`` equal to ``[14:5]``, acting from the next
                              bundle's loads (it wins over the update of this
                              bundle's own load)
@@ -509,7 +510,8 @@ cycle.
                              and the slots' saturation bits (see below)
    ===========  ===========  ===================================================
 
-Other values behave as ``NOP``. Bits 27 to 15 are reserved and ignored.
+Other values behave as ``NOP``. Bits 27 to 15 are reserved and ignored
+(bits 27 to 16 with ``NUM_SLOTS`` = 5).
 
 A saturation or conflict is raised several cycles after its bundle issues.
 The saturation of a bundle issued in cycle ``I`` is in ``STATUS`` from cycle

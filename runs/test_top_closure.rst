@@ -139,7 +139,24 @@ clock figures are those of the release run of ``ed3444d``; the hold repair
 figures come from the log of the cluster's clock tree stage in the same
 layout.
 
-8. Runs
+8. Flat run without the cluster's exceptions
+============================================
+
+The flat run of the test top on the release 1.1 layouts (release run of
+``ed3444d``) took the test top's constraints only, without the cluster's
+crossing bounds. Over all its paths it read -2.80 ns of setup slack at the
+slow corner, from ``u_config.read_data`` (``core_clk``) to
+``u_ring.word_data`` (``ring_clk``) inside each cluster, and -0.048 ns of
+hold slack at the fast corner, from ``u_ring.request`` (``ring_clk``) into
+the synchronizer ``u_config.u_sync_request.stage1`` (``core_clk``). The
+cluster's constraints bound the first crossing with ``set_max_delay
+-ignore_clock_latency`` and remove the hold check of the second. Both figures
+were read from a flat run of those layouts with the whole path report added,
+since the checks record only the worst slack. The flat run has since taken
+the cluster's crossing bounds and the hold checks that they remove
+(Integration Notes, Section 10).
+
+9. Runs
 =======
 
 Table 1 gives the runs of this record, each on the layouts of both levels

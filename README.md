@@ -191,11 +191,10 @@ every logic cell of the top, and every type within 197.0 um in the slot.
   extra writes rewrite the word already there, and a ring access to that
   bank after the cascade's last write there would show it; no bench run
   does that.
-* The cascade's output word now holds its last valid word while
-  `casc_out_valid` is 0, where it followed the input before. The interface
-  leaves that value unspecified (Section 2.4), and the testbench compares
-  valid words only; a chip that looked at invalid words would see
-  the difference.
+* The cascade's output word holds its last valid word while
+  `casc_out_valid` is 0. The interface leaves that value unspecified
+  (Section 2.4), and the testbench compares valid words only, so no test
+  checks the held word.
 * The gated branches of the clock tree are balanced by the tree builder
   only roughly: from one netlist to the next the same paths moved by up to
   0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
@@ -250,10 +249,6 @@ every logic cell of the top, and every type within 197.0 um in the slot.
   (on the test-mode views) and `make pair-flat` time those paths instead.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
-* The interface's Table 10 gives bits 27 to 15 of the cluster operation as
-  reserved, but with `NUM_SLOTS` at 5 bit 15 selects generator 4 for
-  `SETPTR` (the comment at `g_generator` in `rtl/cluster/aplite_cluster.sv`).
-  The released design has 4 slots, and the table is left as it is.
 * The interface gives the window around each edge of `core_rst_n` in which
   a ring write may be dropped or performed (Section 8.1) from the RTL's
   handshake and synchronizer depths, read and not simulated.
