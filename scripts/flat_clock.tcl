@@ -2,45 +2,8 @@
 # flat_clock.tcl : core clock insertion and skew across both levels
 # ==============================================================================
 
-proc read_fail {message} {
-  puts "ERROR flat clock: $message"
-  exit 2
-}
-
-proc require_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    read_fail "cannot read '$path'"
-  }
-  return $path
-}
-
-# Settings as NAME: VALUE lines, in which $NAME stands for an environment
-# variable
-proc read_settings {path} {
-  set settings {}
-  set handle [open [require_file $path]]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^([A-Z_][A-Z0-9_]*): ?(.*)$} $line -> name value]} {
-      continue
-    }
-    while {[regexp {\$\{?([A-Za-z_][A-Za-z0-9_]*)\}?} $value reference variable]} {
-      if {![info exists ::env($variable)]} {
-        read_fail "$path: $variable is not set in the environment"
-      }
-      set value [string map [list $reference $::env($variable)] $value]
-    }
-    dict set settings $name [string trim $value]
-  }
-  close $handle
-  return $settings
-}
-
-proc setting {name} {
-  if {![dict exists $::settings $name] || [dict get $::settings $name] eq ""} {
-    read_fail "$name is not set in $::env(FLAT_CLOCK_SETTINGS)"
-  }
-  return [dict get $::settings $name]
-}
+set check_title "flat clock"
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # Liberty of one corner. The timing views of hardened partitions are left
 # out, because their netlists stand in for them.
@@ -59,7 +22,7 @@ proc read_corner_liberty {corner} {
   }
 }
 
-set ::settings [read_settings $::env(FLAT_CLOCK_SETTINGS)]
+read_settings $::env(FLAT_CLOCK_SETTINGS)
 
 # ==============================================================================
 # Netlist and parasitics of one level

@@ -9,24 +9,8 @@
 # flat run the clock arrival at each cluster's own registers and the worst
 # path over the whole netlist.
 
-proc read_fail {message} {
-  puts "ERROR pair timing: $message"
-  exit 2
-}
-
-proc require_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    read_fail "cannot read '$path'"
-  }
-  return $path
-}
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    read_fail "$name is not set"
-  }
-  return $::env($name)
-}
+set check_title "pair timing"
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 set run    [require_env PAIR_RUN]
 set corner [require_env PAIR_CORNER]

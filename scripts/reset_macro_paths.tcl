@@ -2,52 +2,8 @@
 # reset_macro_paths.tcl : asynchronous reset paths into SRAM port B
 # ==============================================================================
 
-proc read_fail {message} {
-  puts "ERROR reset macro paths: $message"
-  exit 2
-}
-
-proc require_file {path} {
-  if {$path eq "" || ![file readable $path]} {
-    read_fail "cannot read '$path'"
-  }
-  return $path
-}
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    read_fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-# Settings as NAME: VALUE lines, in which $NAME stands for an environment
-# variable
-proc read_settings {path} {
-  set settings {}
-  set handle [open [require_file $path]]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^([A-Z_][A-Z0-9_]*): ?(.*)$} $line -> name value]} {
-      continue
-    }
-    while {[regexp {\$\{?([A-Za-z_][A-Za-z0-9_]*)\}?} $value reference variable]} {
-      if {![info exists ::env($variable)]} {
-        read_fail "$path: $variable is not set in the environment"
-      }
-      set value [string map [list $reference $::env($variable)] $value]
-    }
-    dict set settings $name [string trim $value]
-  }
-  close $handle
-  return $settings
-}
-
-proc setting {name} {
-  if {![dict exists $::settings $name] || [dict get $::settings $name] eq ""} {
-    read_fail "$name is not set in $::env(RESET_MACROS_SETTINGS)"
-  }
-  return [dict get $::settings $name]
-}
+set check_title "reset macro paths"
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 proc require_port {name} {
   set port [get_ports -quiet $name]
@@ -73,7 +29,7 @@ proc path_registers {path} {
   return $registers
 }
 
-set ::settings [read_settings [require_env RESET_MACROS_SETTINGS]]
+read_settings [require_env RESET_MACROS_SETTINGS]
 set netlist    [require_file [require_env RESET_MACROS_NETLIST]]
 set report     [require_env RESET_MACROS_REPORT]
 set sram       [setting SRAM_MASTER]
