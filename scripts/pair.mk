@@ -354,19 +354,25 @@ small_window = python3 scripts/pair_gds.py judge --rdb $(1) --top pair_edge_smal
 small_abutment = python3 scripts/pair_check.py abutment --def $(1) --report $(or $(2),$(PAIR_CASES)_abutment.json) \
                    --macro small_cluster
 
+# $(call bad_case,NAME,SOURCE,EDIT,RUN,MESSAGE): SOURCE edited by sed with
+# EDIT into NAME, which must differ from it. RUN must fail, with MESSAGE in
+# its log (NAME with .log).
+define bad_case
+	sed $(3) $(2) > $(NEGATIVE_PAIR)/$(1)
+	! cmp -s $(2) $(NEGATIVE_PAIR)/$(1)
+	! $(4) > $(NEGATIVE_PAIR)/$(basename $(1)).log
+	grep $(5) $(NEGATIVE_PAIR)/$(basename $(1)).log
+endef
+
 check-negative-pair:
 	rm -rf $(NEGATIVE_PAIR)
 	mkdir -p $(NEGATIVE_PAIR)
 	$(call small_compare,$(PAIR_CASES)_flat.txt) > $(NEGATIVE_PAIR)/compare.txt
 	grep '^PASS slow  untimed   1 ports without a path' $(NEGATIVE_PAIR)/compare.txt
-	sed 's/1.5302     0.0287/1.4520     0.0287/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_shift.txt
-	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_shift.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_shift.txt) > $(NEGATIVE_PAIR)/flat_shift.log
-	grep '^FAIL slow  west_east setup worst model - flat    +60.0 ps' $(NEGATIVE_PAIR)/flat_shift.log
-	sed 's/5.1164       none/5.0564       none/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_reset.txt
-	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_reset.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_reset.txt) > $(NEGATIVE_PAIR)/flat_reset.log
-	grep '^FAIL slow  reset     setup worst model - flat    +72.3 ps at core_rst_n' $(NEGATIVE_PAIR)/flat_reset.log
+	$(call bad_case,flat_shift.txt,$(PAIR_CASES)_flat.txt,'s/1.5302     0.0287/1.4520     0.0287/', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_shift.txt),'^FAIL slow  west_east setup worst model - flat    +60.0 ps')
+	$(call bad_case,flat_reset.txt,$(PAIR_CASES)_flat.txt,'s/5.1164       none/5.0564       none/', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_reset.txt),'^FAIL slow  reset     setup worst model - flat    +72.3 ps at core_rst_n')
 	sed -e '/_rst_n /d' -e 's/^paths            7/paths            5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_no_reset.txt
 	sed -e '/_rst_n /d' -e 's/^paths            7/paths            5/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_no_reset.txt
 	! $(call small_compare,$(NEGATIVE_PAIR)/flat_no_reset.txt,$(NEGATIVE_PAIR)/model_no_reset.txt) > $(NEGATIVE_PAIR)/no_reset.log
@@ -382,57 +388,39 @@ check-negative-pair:
 	! $(call small_compare,$(NEGATIVE_PAIR)/flat_capture_reset.txt,$(NEGATIVE_PAIR)/model_capture.txt) \
 	  > $(NEGATIVE_PAIR)/capture_reset.log
 	grep '^FAIL slow capture reset     setup worst model - flat    +72.3 ps at core_rst_n' $(NEGATIVE_PAIR)/capture_reset.log
-	sed -e '/res_data_south\[7\]/d' -e 's/^paths            7/paths            6/' $(PAIR_CASES)_flat.txt \
-	  > $(NEGATIVE_PAIR)/flat_missing.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_missing.txt) > $(NEGATIVE_PAIR)/flat_missing.log
-	grep '^FAIL slow: 1 paths in one run only' $(NEGATIVE_PAIR)/flat_missing.log
-	sed -e 's/^unannotated      0/unannotated      1/' -e '/^unannotated/a driver           u_north/u_slot0/_38980__1/L_LO' \
-	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_unannotated.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_unannotated.txt) > $(NEGATIVE_PAIR)/flat_unannotated.log
-	grep '^FAIL slow: drivers without parasitics, 0 in the model run and 1 in the flat run, first u_north/u_slot0/_38980__1/L_LO' \
-	  $(NEGATIVE_PAIR)/flat_unannotated.log
-	sed 's/^unannotated      0/unannotated      5/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_uncounted.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_uncounted.txt) > $(NEGATIVE_PAIR)/flat_uncounted.log
-	grep '^ERROR pair check: .* 5 drivers without parasitics counted, 0 listed' $(NEGATIVE_PAIR)/flat_uncounted.log
-	sed 's/3.3659     3.4009/3.3659     3.4259/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_arrival.txt
-	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_arrival.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_arrival.txt) > $(NEGATIVE_PAIR)/flat_arrival.log
-	grep '^FAIL slow  arrival   u_north core_clk .* +60.0 ps' $(NEGATIVE_PAIR)/flat_arrival.log
-	sed '/^arrival/d' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_no_arrival.txt
-	! $(call small_compare,$(NEGATIVE_PAIR)/flat_no_arrival.txt) > $(NEGATIVE_PAIR)/flat_no_arrival.log
-	grep '^ERROR pair check: .* no clock arrival at the cluster registers' $(NEGATIVE_PAIR)/flat_no_arrival.log
-	sed 's|u_north/op_bundle\[207\]|u_north/op_bundle[3]|' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_read.txt
-	! cmp -s $(PAIR_CASES)_model.txt $(NEGATIVE_PAIR)/model_read.txt
-	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_read.txt) > $(NEGATIVE_PAIR)/model_read.log
-	grep '^FAIL slow  untimed   1 ports without a path end at a cluster input that is not listed as unread' \
-	  $(NEGATIVE_PAIR)/model_read.log
-	sed '/^untimed/d' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_unnamed.txt
-	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_unnamed.txt) > $(NEGATIVE_PAIR)/model_unnamed.log
-	grep '^FAIL slow  untimed   1 ports without a path and without their cluster pin' $(NEGATIVE_PAIR)/model_unnamed.log
-	sed 's/^end$$/path port  res_data_south[8]   0.1000\nend/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_unparsed.txt
-	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_unparsed.txt) > $(NEGATIVE_PAIR)/model_unparsed.log
-	grep '^ERROR pair check: .* unparsed line' $(NEGATIVE_PAIR)/model_unparsed.log
-	sed 's/^mode             func/mode             scan/' $(PAIR_CASES)_model.txt > $(NEGATIVE_PAIR)/model_mode.txt
-	! $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_mode.txt) > $(NEGATIVE_PAIR)/model_mode.log
-	grep '^ERROR pair check: .* mode scan, not func, shift, capture' $(NEGATIVE_PAIR)/model_mode.log
+	$(call bad_case,flat_missing.txt,$(PAIR_CASES)_flat.txt,-e '/res_data_south\[7\]/d' -e 's/^paths            7/paths            6/', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_missing.txt),'^FAIL slow: 1 paths in one run only')
+	$(call bad_case,flat_unannotated.txt,$(PAIR_CASES)_flat.txt, \
+	  -e 's/^unannotated      0/unannotated      1/' -e '/^unannotated/a driver           u_north/u_slot0/_38980__1/L_LO', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_unannotated.txt), \
+	  '^FAIL slow: drivers without parasitics$(pair_comma) 0 in the model run and 1 in the flat run$(pair_comma) first u_north/u_slot0/_38980__1/L_LO')
+	$(call bad_case,flat_uncounted.txt,$(PAIR_CASES)_flat.txt,'s/^unannotated      0/unannotated      5/', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_uncounted.txt),'^ERROR pair check: .* 5 drivers without parasitics counted$(pair_comma) 0 listed')
+	$(call bad_case,flat_arrival.txt,$(PAIR_CASES)_flat.txt,'s/3.3659     3.4009/3.3659     3.4259/', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_arrival.txt),'^FAIL slow  arrival   u_north core_clk .* +60.0 ps')
+	$(call bad_case,flat_no_arrival.txt,$(PAIR_CASES)_flat.txt,'/^arrival/d', \
+	  $(call small_compare,$(NEGATIVE_PAIR)/flat_no_arrival.txt),'^ERROR pair check: .* no clock arrival at the cluster registers')
+	$(call bad_case,model_read.txt,$(PAIR_CASES)_model.txt,'s|u_north/op_bundle\[207\]|u_north/op_bundle[3]|', \
+	  $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_read.txt), \
+	  '^FAIL slow  untimed   1 ports without a path end at a cluster input that is not listed as unread')
+	$(call bad_case,model_unnamed.txt,$(PAIR_CASES)_model.txt,'/^untimed/d', \
+	  $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_unnamed.txt),'^FAIL slow  untimed   1 ports without a path and without their cluster pin')
+	$(call bad_case,model_unparsed.txt,$(PAIR_CASES)_model.txt,'s/^end$$/path port  res_data_south[8]   0.1000\nend/', \
+	  $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_unparsed.txt),'^ERROR pair check: .* unparsed line')
+	$(call bad_case,model_mode.txt,$(PAIR_CASES)_model.txt,'s/^mode             func/mode             scan/', \
+	  $(call small_compare,$(PAIR_CASES)_flat.txt,$(NEGATIVE_PAIR)/model_mode.txt),'^ERROR pair check: .* mode scan$(pair_comma) not func$(pair_comma) shift$(pair_comma) capture')
 
 	$(call small_flat,$(PAIR_CASES)_flat.txt) > $(NEGATIVE_PAIR)/flat_good.txt
 	grep '^PASS 166 func    slow  setup   +1.435 ns' $(NEGATIVE_PAIR)/flat_good.txt
 	grep '^PASS 166 func    slow  hold    +0.029 ns' $(NEGATIVE_PAIR)/flat_good.txt
-	sed -e 's/^setup_worst      1.4346/setup_worst      -2.8040/' -e 's/^worst setup     1.4346/worst setup    -2.8040/' \
-	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_setup.txt
-	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_setup.txt
-	! $(call small_flat,$(NEGATIVE_PAIR)/flat_setup.txt) > $(NEGATIVE_PAIR)/flat_setup.log
-	grep '^FAIL 166 func    slow  setup   -2.804 ns' $(NEGATIVE_PAIR)/flat_setup.log
-	sed -e 's/^hold_worst       0.0287/hold_worst       -0.0480/' -e 's/^worst hold      0.0287/worst hold     -0.0480/' \
-	  $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_hold.txt
-	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_hold.txt
-	! $(call small_flat,$(NEGATIVE_PAIR)/flat_hold.txt) > $(NEGATIVE_PAIR)/flat_hold.log
-	grep '^FAIL 166 func    slow  hold    -0.048 ns' $(NEGATIVE_PAIR)/flat_hold.log
-	sed 's/^exceptions       16/exceptions       0/' $(PAIR_CASES)_flat.txt > $(NEGATIVE_PAIR)/flat_exceptions.txt
-	! cmp -s $(PAIR_CASES)_flat.txt $(NEGATIVE_PAIR)/flat_exceptions.txt
-	! $(call small_flat,$(NEGATIVE_PAIR)/flat_exceptions.txt) > $(NEGATIVE_PAIR)/flat_exceptions.log
-	grep '^ERROR pair check: .* no cluster exception was applied' $(NEGATIVE_PAIR)/flat_exceptions.log
+	$(call bad_case,flat_setup.txt,$(PAIR_CASES)_flat.txt, \
+	  -e 's/^setup_worst      1.4346/setup_worst      -2.8040/' -e 's/^worst setup     1.4346/worst setup    -2.8040/', \
+	  $(call small_flat,$(NEGATIVE_PAIR)/flat_setup.txt),'^FAIL 166 func    slow  setup   -2.804 ns')
+	$(call bad_case,flat_hold.txt,$(PAIR_CASES)_flat.txt, \
+	  -e 's/^hold_worst       0.0287/hold_worst       -0.0480/' -e 's/^worst hold      0.0287/worst hold     -0.0480/', \
+	  $(call small_flat,$(NEGATIVE_PAIR)/flat_hold.txt),'^FAIL 166 func    slow  hold    -0.048 ns')
+	$(call bad_case,flat_exceptions.txt,$(PAIR_CASES)_flat.txt,'s/^exceptions       16/exceptions       0/', \
+	  $(call small_flat,$(NEGATIVE_PAIR)/flat_exceptions.txt),'^ERROR pair check: .* no cluster exception was applied')
 	! $(call small_flat,$(PAIR_CASES)_flat.txt,func$(pair_comma)capture) > $(NEGATIVE_PAIR)/flat_modes.log
 	grep '^ERROR pair check: flat runs missing: capture at slow' $(NEGATIVE_PAIR)/flat_modes.log
 
