@@ -426,27 +426,20 @@ check-negative-pair:
 
 	$(call small_window,$(PAIR_CASES)_drc_window.lyrdb) > $(NEGATIVE_PAIR)/window_good.txt
 	grep '^markers within 5 um of a cut      2 ' $(NEGATIVE_PAIR)/window_good.txt
-	sed 's/r0 \*1 30,41/r0 *1 30,49/' $(PAIR_CASES)_drc_window.lyrdb > $(NEGATIVE_PAIR)/window_edge.lyrdb
-	! cmp -s $(PAIR_CASES)_drc_window.lyrdb $(NEGATIVE_PAIR)/window_edge.lyrdb
-	! $(call small_window,$(NEGATIVE_PAIR)/window_edge.lyrdb) > $(NEGATIVE_PAIR)/window_edge.txt
-	grep '^markers at the edge  *1 ' $(NEGATIVE_PAIR)/window_edge.txt
-	grep '^FAIL pair layout drc edge, first M2.a at (31.00, 50.00)' $(NEGATIVE_PAIR)/window_edge.txt
+	$(call bad_case,window_edge.lyrdb,$(PAIR_CASES)_drc_window.lyrdb,'s/r0 \*1 30$(pair_comma)41/r0 *1 30$(pair_comma)49/', \
+	  $(call small_window,$(NEGATIVE_PAIR)/window_edge.lyrdb),'^markers at the edge  *1 ')
+	grep '^FAIL pair layout drc edge, first M2.a at (31.00, 50.00)' $(NEGATIVE_PAIR)/window_edge.log
 
 	$(call small_abutment,$(PAIR_CASES)_abutment.def) > $(NEGATIVE_PAIR)/abutment.txt
 	grep '^PASS pair abutment' $(NEGATIVE_PAIR)/abutment.txt
-	sed '/- wired/,/;/s/ + ROUTED.*/ ;/' $(PAIR_CASES)_abutment.def > $(NEGATIVE_PAIR)/abutment_cell.def
-	! cmp -s $(PAIR_CASES)_abutment.def $(NEGATIVE_PAIR)/abutment_cell.def
-	! $(call small_abutment,$(NEGATIVE_PAIR)/abutment_cell.def) > $(NEGATIVE_PAIR)/abutment_cell.txt
-	grep '^FAIL pair abutment: 1 nets without wire join more than two pins or a cell: wired' $(NEGATIVE_PAIR)/abutment_cell.txt
-	sed 's/"2 of 4 loaded nets/"3 of 4 loaded nets/' $(PAIR_CASES)_abutment.json > $(NEGATIVE_PAIR)/abutment_count.json
-	! cmp -s $(PAIR_CASES)_abutment.json $(NEGATIVE_PAIR)/abutment_count.json
-	! $(call small_abutment,$(PAIR_CASES)_abutment.def,$(NEGATIVE_PAIR)/abutment_count.json) > $(NEGATIVE_PAIR)/abutment_count.txt
-	grep '^FAIL pair abutment: sign-off finds 3 nets without parasitics at slow_1p08V_125C, the layout has 2' \
-	  $(NEGATIVE_PAIR)/abutment_count.txt
-	sed 's/"1 ports meet logic/"2 ports meet logic/' $(PAIR_CASES)_abutment.json > $(NEGATIVE_PAIR)/abutment_ports.json
-	! cmp -s $(PAIR_CASES)_abutment.json $(NEGATIVE_PAIR)/abutment_ports.json
-	! $(call small_abutment,$(PAIR_CASES)_abutment.def,$(NEGATIVE_PAIR)/abutment_ports.json) > $(NEGATIVE_PAIR)/abutment_ports.txt
-	grep '^FAIL pair abutment: sign-off finds 2 ports with no buffer, 1 ports lie on a cluster pin' $(NEGATIVE_PAIR)/abutment_ports.txt
+	$(call bad_case,abutment_cell.def,$(PAIR_CASES)_abutment.def,'/- wired/$(pair_comma)/;/s/ + ROUTED.*/ ;/', \
+	  $(call small_abutment,$(NEGATIVE_PAIR)/abutment_cell.def),'^FAIL pair abutment: 1 nets without wire join more than two pins or a cell: wired')
+	$(call bad_case,abutment_count.json,$(PAIR_CASES)_abutment.json,'s/"2 of 4 loaded nets/"3 of 4 loaded nets/', \
+	  $(call small_abutment,$(PAIR_CASES)_abutment.def,$(NEGATIVE_PAIR)/abutment_count.json), \
+	  '^FAIL pair abutment: sign-off finds 3 nets without parasitics at slow_1p08V_125C$(pair_comma) the layout has 2')
+	$(call bad_case,abutment_ports.json,$(PAIR_CASES)_abutment.json,'s/"1 ports meet logic/"2 ports meet logic/', \
+	  $(call small_abutment,$(PAIR_CASES)_abutment.def,$(NEGATIVE_PAIR)/abutment_ports.json), \
+	  '^FAIL pair abutment: sign-off finds 2 ports with no buffer$(pair_comma) 1 ports lie on a cluster pin')
 
 	mkdir -p $(NEGATIVE_PAIR)/summary
 	echo 'PASS pair layout drc edge' > $(NEGATIVE_PAIR)/summary/pair-layout-drc.log
