@@ -140,13 +140,14 @@ every logic cell of the top, and every type within 197.0 um in the slot.
   repeating that of `flow/scripts/scan_stitch.tcl`, the driver lookup of
   `spare_cells.tcl` repeating it as well, and the design reading of
   `metal_final.tcl` and `metal_route.tcl`. In this release it also finds the
-  settings reading and error handling of `scripts/reset_macro_paths.tcl`
-  repeating those of `scripts/flat_clock.tcl` and `scripts/pair_timing.tcl`,
-  the bad-input steps of the comparison and the flat check in
-  `scripts/pair.mk`, which repeat one shape, the bank word
-  lookup of the model's paced and unpaced runs (`model/aplite_model/cluster.py`)
-  and the unpacking of response words in two tasks of the testbench. All
-  are left as they are, since the release run was made with them.
+  bank word lookup of the model's paced and unpaced runs
+  (`model/aplite_model/cluster.py`) and the unpacking of response words in
+  two tasks of the testbench. All are left as they are, since the release
+  run was made with them. After the release, the settings reading and input
+  errors of the three Tcl checks were moved to `scripts/check_inputs.tcl`,
+  and the bad-input steps of `check-negative-pair` to one make function.
+  The affected checks and their bad inputs, run again on the release
+  layouts, give the same figures.
 * The crossing check of the sign-off command ends its reset crossings at
   the reset synchronizers and does not judge reset-domain crossings, so the
   SRAMs' port-B inputs cannot be listed in the sign-off configuration's
