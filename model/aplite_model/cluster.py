@@ -199,28 +199,25 @@ class Cluster:
     def sample_value(self, word, slot):
         """Bank word as a load sees it, with a report when it is not determined."""
         if not (self.captured and self.cascade and word < SAMPLE_WORDS):
-            value = self.banks[word]
-            if value is None:
-                self.report("load of unwritten word", slot, "word %d" % word)
-                return 0
-            return value
+            return self.bank_word(word, slot)
         if self.pace:
-            writes = list(range(word, self.written, SAMPLE_WORDS))
-            if writes:
-                return self.cascade[writes[-1]]
-            value = self.banks[word]
-            if value is None:
-                self.report("load of unwritten word", slot, "word %d" % word)
-                return 0
-            return value
-        writes = list(range(word, len(self.cascade), SAMPLE_WORDS))
+            return self.captured_word(word, self.written, slot)
+        writes = range(word, len(self.cascade), SAMPLE_WORDS)
         complete = self.known_blocks * BLOCK_WORDS
         if any(index >= complete for index in writes):
             self.report("load before capture", slot,
                         "word %d, cascade word %d, %d blocks known complete"
                         % (word, max(writes), self.known_blocks))
+        return self.captured_word(word, len(self.cascade), slot)
+
+    def captured_word(self, word, end, slot):
+        """Last cascade word below 'end' written to a sample word, else the bank word."""
+        writes = range(word, end, SAMPLE_WORDS)
         if writes:
             return self.cascade[writes[-1]]
+        return self.bank_word(word, slot)
+
+    def bank_word(self, word, slot):
         value = self.banks[word]
         if value is None:
             self.report("load of unwritten word", slot, "word %d" % word)
