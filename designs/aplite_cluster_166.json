@@ -81,6 +81,7 @@
       "+test=backpressure",
       "+test=collide",
       "+test=responses",
+      "+test=reset_windows",
       "+test=overrun"
     ]
   },
