@@ -387,4 +387,5 @@ include $(PROJECT_ROOT)/scripts/reset_checks.mk
 include $(PROJECT_ROOT)/scripts/spare_checks.mk
 include $(PROJECT_ROOT)/scripts/metal_change.mk
 include $(PROJECT_ROOT)/scripts/pair_reset.mk
+include $(PROJECT_ROOT)/scripts/bench_checks.mk
 include $(PROJECT_ROOT)/scripts/pair.mk
