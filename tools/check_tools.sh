@@ -7,7 +7,7 @@
 # build here rather than halfway through a stage.
 set -u
 missing=0
-for tool in gatesyn laypnr poppy eqcheck signoff openroad yosys verilator klayout; do
+for tool in gatesyn laypnr poppy eqcheck signoff openroad yosys verilator klayout sby yices-smt2; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "check_tools: $tool is not installed" >&2
         missing=1
