@@ -129,7 +129,8 @@ $(EARLY_CHECK_RUNS): early-check-%:
 # every chain, the four-state reset check, the north core reset in a
 # two-cluster column, flat clock insertion and skew across both levels,
 # utilization and the outline it gives, the spare cells of each level, the
-# reset paths into the SRAMs' port B, and each check against its bad inputs
+# reset paths into the SRAMs' port B, the proof behind the multicycle paths,
+# and each check against its bad inputs
 own-checks:
 	$(MAKE) check-negative
 	$(MAKE) check-floorplan-slot
@@ -147,6 +148,7 @@ own-checks:
 	$(MAKE) spares-cluster
 	$(MAKE) check-reset-macros
 	$(MAKE) check-negative-reset-macros
+	$(MAKE) prove-read-select
 
 # Both levels from the sources to GDS, then a whole sign-off run of each
 # level in each grade, the slot first since the cluster's reads its verdict
@@ -388,4 +390,5 @@ include $(PROJECT_ROOT)/scripts/spare_checks.mk
 include $(PROJECT_ROOT)/scripts/metal_change.mk
 include $(PROJECT_ROOT)/scripts/pair_reset.mk
 include $(PROJECT_ROOT)/scripts/bench_checks.mk
+include $(PROJECT_ROOT)/scripts/formal.mk
 include $(PROJECT_ROOT)/scripts/pair.mk
