@@ -257,3 +257,23 @@ set_false_path -hold -from [get_clocks core_clk] -to [crossing_cells u_ring.u_sy
 # Held read word, taken by the ring once it sees the acknowledge
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [crossing_cells u_ring.word_data*]
 set_false_path -hold -from [get_clocks core_clk] -to [crossing_cells u_ring.word_data*]
+
+# ------------------------------------------------------------------------------
+# Read word of a ring access
+# ------------------------------------------------------------------------------
+
+# In func, the access address and space and the registered word selects hold
+# for the three cycles before u_config.read_data loads: it loads in the third
+# cycle of ACCESS_READ, which follows ACCESS_EXECUTE, and the address is taken
+# only in ACCESS_IDLE. These paths are three-cycle paths, with the hold check
+# kept at the launch edge. make prove-read-select proves the hold time from the
+# RTL. Scan capture loads these registers in one test cycle, so the other
+# modes keep single-cycle paths.
+if {$sdc_mode in {func merged}} {
+    set read_select [crossing_cells {u_config.access_address* u_config.access_space* u_config.select_*}]
+    set read_word   [crossing_cells u_config.read_data*]
+
+    # Address, space and selects to the read word: three cycles
+    set_multicycle_path 3 -setup -from $read_select -to $read_word
+    set_multicycle_path 2 -hold  -from $read_select -to $read_word
+}

@@ -69,10 +69,11 @@ set_propagated_clock [all_clocks]
 # Cluster exceptions
 # ==============================================================================
 # The flat run times the clusters' insides, so it takes the cluster's own
-# crossing bounds and the hold checks that they remove, from the crossings
-# section of the cluster's constraints, on each instance. That section is
-# read at the grade of the run with each cell pattern under the instance.
-# The test top's clocks are the clusters' clocks under the same names.
+# crossing bounds and the hold checks that they remove, and its multicycle
+# paths, from the crossings and read word sections of the cluster's
+# constraints, on each instance. Those sections are read at the grade and in
+# the mode of the run with each cell pattern under the instance. The test
+# top's clocks are the clusters' clocks under the same names.
 namespace eval ::cluster_sdc {
   variable instance ""
   variable count 0
@@ -96,32 +97,41 @@ proc ::cluster_sdc::set_false_path {args} {
   ::set_false_path {*}$args
 }
 
+proc ::cluster_sdc::set_multicycle_path {args} {
+  variable count
+  incr count
+  ::set_multicycle_path {*}$args
+}
+
 set cluster_exceptions 0
 if {$run eq "flat"} {
   set path [require_file [require_env CLUSTER_SDC]]
   set handle [open $path]
   set lines [split [read $handle] "\n"]
   close $handle
-  set title [lsearch -exact $lines "# Crossings between core_clk and ring_clk"]
-  if {$title < 0} {
-    read_fail "no crossings section in $path"
-  }
   set section {}
-  foreach line [lrange $lines [expr {$title + 2}] end] {
-    if {[string match "# ----*" $line]} {
-      break
+  foreach heading {"# Crossings between core_clk and ring_clk" "# Read word of a ring access"} {
+    set title [lsearch -exact $lines $heading]
+    if {$title < 0} {
+      read_fail "no section '[string range $heading 2 end]' in $path"
     }
-    lappend section $line
+    foreach line [lrange $lines [expr {$title + 2}] end] {
+      if {[string match "# ----*" $line]} {
+        break
+      }
+      lappend section $line
+    }
   }
   set ::cluster_sdc::sdc_grade [require_env APLITE_GRADE]
+  set ::cluster_sdc::sdc_mode $mode
   foreach cluster [dict get $partitions aplite_cluster] {
     set ::cluster_sdc::instance $cluster
     set before $::cluster_sdc::count
     if {[catch {namespace eval ::cluster_sdc [join $section "\n"]} message]} {
-      read_fail "the crossings section of $path on $cluster: $message"
+      read_fail "the crossings and read word sections of $path on $cluster: $message"
     }
     if {$::cluster_sdc::count == $before} {
-      read_fail "the crossings section of $path sets no exception on $cluster"
+      read_fail "the crossings and read word sections of $path set no exception on $cluster"
     }
     puts "pair timing: [expr {$::cluster_sdc::count - $before}] exceptions of $path on $cluster"
   }
