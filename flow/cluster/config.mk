@@ -168,17 +168,25 @@ export SRAM_CLOCK_PUSH_WEIGHT = 4
 # 50 um in the logic columns. The groups go in after the clock tree: placed
 # before it, their flops made the tree builder add 23,800 um2 of buffers
 # (utilization 63.04%). A flop then joins the nearest tree net with a free
-# sink within SPARE_LEAF_REACH um, or the group goes without one; the 182 um
-# wire of one such flop gave a clock slew of 170 ps against 150 ps. By global
-# routing the die-edge port strips are full of port buffers and diodes, so
-# their groups are placed before the tree. No tree net stands within 900 um
-# of them, and their flops on the tree cost 0.3 to 0.4 points of the top's
-# utilization in repair, so those groups have no flop.
+# sink within SPARE_LEAF_REACH um; the 182 um wire of one such flop gave a
+# clock slew of 170 ps against 150 ps. A flop with no such tree net gets a
+# branch of its own in the first routed ECO round, which the tree builder
+# does not balance. By global routing the die-edge port strips are full of
+# port buffers and diodes, so their groups are placed before the tree. No
+# tree net stands within 900 um of them, and their flops on the tree cost
+# 0.3 to 0.4 points of the top's utilization in repair. Their branches'
+# buffers stand at the tap and SPARE_BRANCH_END um from each end of the
+# blocked center channel, since a buffer in the middle of the channel would
+# stand 440 um from any group, and a buf_16 drives the 730 um between them.
 include $(PROJECT_ROOT)/flow/spare_cells.mk
-export SPARE_REGIONS       = cluster
-export SPARE_REACH         = 150
-export SPARE_EARLY_REGIONS = port_*
-export SPARE_LEAF_REACH    = 120
+export SPARE_REGIONS        = cluster
+export SPARE_REACH          = 150
+export SPARE_EARLY_REGIONS  = port_*
+export SPARE_LEAF_REACH     = 120
+export SPARE_BRANCH_REGIONS = *
+export SPARE_BRANCH_CELLS   = sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_4
+export SPARE_BRANCH_END     = 150
+export SPARE_BRANCH_SEARCH  = 20
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

@@ -89,6 +89,16 @@ foreach port $::env(ECO_CLOCK_INPUT_PORTS) {
   utl::info FLW 983 "ECO: $name placed at the $port pin"
 }
 
+# Spare flop branches
+# The spare flops that no tree net reaches get their clock branches in the
+# first round (spare_cells.tcl), and their nets are routed with the clock
+# input's. The later round finds them built.
+if {[info exists ::env(SPARE_BRANCH_REGIONS)]} {
+  set ::spare_stage branch
+  source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+  lappend clock_nets {*}$::spare_branch_nets
+}
+
 repair_design -cap_margin $::env(ECO_LIMIT_MARGIN) -slew_margin $::env(ECO_LIMIT_MARGIN)
 read_level_mode func
 eco_report "in func, before setup repair"

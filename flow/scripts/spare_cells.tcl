@@ -1,19 +1,20 @@
 # ------------------------------------------------------------------------------
 # spare_cells.tcl : spare cell groups for metal-only changes
 # ------------------------------------------------------------------------------
-# Sourced before the clock tree (spare_stage "tree") and before global
-# routing (spare_stage "route"). Groups of the regions that
-# SPARE_TREE_REGIONS or SPARE_EARLY_REGIONS match are created before the
-# tree, the others after it: each at a target point, legalized into free
-# sites with every other cell locked, and fixed. In SPARE_TREE_REGIONS a
-# group's flop
-# joins the clock port of the nearest functional register, and the tree
-# builder gives it a leaf of the ungated tree. Otherwise the flop joins,
-# after the tree, the nearest tree net of that clock with a free sink, and
-# is left out where none lies within SPARE_LEAF_REACH um. Before global routing every
-# flop's leaf is checked, every spare is kept from later repair, and the
-# places are recorded. SPARE_REGIONS names the level's proc that returns the
-# target points.
+# Sourced before the clock tree (spare_stage "tree"), before global routing
+# (spare_stage "route") and in the first routed ECO round (spare_stage
+# "branch"). Groups of the regions that SPARE_TREE_REGIONS or
+# SPARE_EARLY_REGIONS match are created before the tree, the others after
+# it: each at a target point, legalized into free sites with every other
+# cell locked, and fixed. In SPARE_TREE_REGIONS a group's flop joins the
+# clock port of the nearest functional register, and the tree builder gives
+# it a leaf of the ungated tree. Otherwise the flop joins, after the tree,
+# the nearest tree net of that clock with a free sink. Where none lies within
+# SPARE_LEAF_REACH um, the flop is left out, or in SPARE_BRANCH_REGIONS gets
+# a buffered branch of its own in the ECO. Before global routing every flop's
+# leaf is checked, every spare is kept from later repair, and the places are
+# recorded. SPARE_REGIONS names the level's proc that returns the target
+# points.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -459,27 +460,202 @@ if {$::spare_stage eq "tree"} {
 }
 
 # ------------------------------------------------------------------------------
-# After the tree: groups, leaves of the flops
+# Branches of the far flops
 # ------------------------------------------------------------------------------
-# Tree nets: clock nets driven by a tree cell, traced back to a clock port
-# without a clock gate or an odd number of inverters, as {net port
-# pin_boxes}. Leaves come first; a branch
-# net serves where no leaf with a free sink is near, since its stronger
-# driver keeps the edge sharp over the longer wire.
-# Flops without a clock: those of the groups created now and of the early
-# regions
-spare_create_groups route
-set groups {}
-foreach inst [$block getInsts] {
-  if {[string match ${prefix}*_$::env(SPARE_FLOP_ROLE) [$inst getName]]
-      && [[$inst findITerm CLK] getNet] eq "NULL"} {
-    lappend groups [list [string range [$inst getName] 0 end-[string length _$::env(SPARE_FLOP_ROLE)]]]
+proc spare_group_regions {} {
+  set regions {}
+  set group 0
+  foreach point [spare_points_$::env(SPARE_REGIONS)] {
+    dict set regions [format "%sg%02d" $::env(SPARE_PREFIX) $group] [lindex $point 0]
+    incr group
+  }
+  return $regions
+}
+
+# Nearest free row place for a single-height cell, searched within
+# SPARE_BRANCH_SEARCH um. Rows inside placement blockages count, since the
+# branches of the die-edge port strips run through the blocked center
+# channels.
+proc spare_free_place {inst x y} {
+  set block [ord::get_db_block]
+  set search [expr {$::env(SPARE_BRANCH_SEARCH) * [$block getDbUnitsPerMicron]}]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x - $search - $width && [$box xMin] < $x + $search + $width
+        && [$box yMax] > $y - $search - $height && [$box yMin] < $y + $search + $height} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set places {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] - [$row_box yMin] != $height || abs([$row_box yMin] - $y) > $search} {
+      continue
+    }
+    set step [$row getSpacing]
+    set first [expr {max([$row_box xMin], $x - $search)}]
+    set first [expr {[$row_box xMin] + (($first - [$row_box xMin] + $step - 1) / $step) * $step}]
+    for {set place $first} {$place + $width <= min([$row_box xMax], $x + $search)} {incr place $step} {
+      lappend places [list [expr {abs($place - $x) + abs([$row_box yMin] - $y)}] $place [$row_box yMin] [$row getOrient]]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $places] {
+    lassign $candidate distance place_x place_y orient
+    set free 1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $place_x + $width && $x1 > $place_x && $y0 < $place_y + $height && $y1 > $place_y} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient $orient
+      $inst setLocation $place_x $place_y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  utl::error FLW 935 "no free place within $::env(SPARE_BRANCH_SEARCH) um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [$inst getName]"
+}
+
+# Hard placement blockages cut round the given cells, so that the cells lie
+# outside every one
+proc spare_open_blockages {insts} {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set cut 0
+    foreach inst $insts {
+      set cell [$inst getBBox]
+      lassign [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] cx0 cy0 cx1 cy1
+      set next {}
+      foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if {$cx1 <= $x0 || $cx0 >= $x1 || $cy1 <= $y0 || $cy0 >= $y1} {
+          lappend next $piece
+          continue
+        }
+        set cut 1
+        foreach part [list [list $x0 $y0 $x1 $cy0] [list $x0 $cy1 $x1 $y1] \
+                           [list $x0 [expr {max($y0, $cy0)}] $cx0 [expr {min($y1, $cy1)}]] \
+                           [list $cx1 [expr {max($y0, $cy0)}] $x1 [expr {min($y1, $cy1)}]]] {
+          lassign $part px0 py0 px1 py1
+          if {$px1 > $px0 && $py1 > $py0} {
+            lappend next $part
+          }
+        }
+      }
+      set pieces $next
+    }
+    if {!$cut} {
+      continue
+    }
+    set density [$blockage getMaxDensity]
+    set corner "([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
+    odb::dbBlockage_destroy $blockage
+    foreach piece $pieces {
+      set opened [odb::dbBlockage_create $block {*}$piece]
+      if {$density > 0} {
+        $opened setMaxDensity $density
+      }
+    }
+    utl::info FLW 937 "placement blockage at $corner cut into [llength $pieces] pieces round the spare branches"
   }
 }
-if {[llength $groups] > 0} {
+
+# A branch of buffers along the path from the nearest pin of the tree net to
+# the flop, first across and then along the flop's column: one at the tap,
+# and one SPARE_BRANCH_END um from each end of the path, so that no branch
+# cell stands farther from a spare group than the tap and the flop do. A
+# shorter path takes the last one or two cells of SPARE_BRANCH_CELLS. The tree
+# builder does not balance the branch: an unused spare flop has no timed
+# path, and a change that uses one times it. Returns the new nets.
+proc spare_branch {flop net name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flop_box [$flop getBBox]
+  set flop_x [$flop_box xCenter]
+  set flop_y [$flop_box yCenter]
+  set best ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set distance [spare_distance $box $flop_x $flop_y]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set tap_x [$box xCenter]
+      set tap_y [$box yCenter]
+    }
+  }
+  set across [expr {abs($flop_x - $tap_x)}]
+  set end [expr {$::env(SPARE_BRANCH_END) * $dbu}]
+  set places [list 0]
+  if {$best > $end} {
+    lappend places $end
+  }
+  if {$best - $end > $end} {
+    lappend places [expr {$best - $end}]
+  }
+  set suffix [string range $name [string length $::env(SPARE_PREFIX)] end]
+  set input $net
+  set kept {}
+  set nets {}
+  set index 0
+  foreach along $places master_name [lrange $::env(SPARE_BRANCH_CELLS) end-[expr {[llength $places] - 1}] end] {
+    if {$along <= $across} {
+      set x [expr {$tap_x + ($flop_x > $tap_x ? $along : -$along)}]
+      set y $tap_y
+    } else {
+      set x $flop_x
+      set y [expr {$tap_y + ($flop_y > $tap_y ? 1 : -1) * ($along - $across)}]
+    }
+    set buffer [odb::dbInst_create $block [spare_master $master_name] clkbuf_branch_${suffix}_$index]
+    spare_free_place $buffer $x $y
+    if {$index == [llength $places] - 1} {
+      set output [odb::dbNet_create $block [spare_branch_net_name $name]]
+    } else {
+      set output [odb::dbNet_create $block [spare_branch_net_name $name]_$index]
+    }
+    $output setSigType CLOCK
+    lappend nets $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    lappend kept $buffer $output
+    set input $output
+    incr index
+  }
+  [$flop findITerm CLK] connect $input
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  spare_open_blockages [lmap {buffer output} $kept {set buffer}]
+  utl::info FLW 936 "[$flop getName]: branch of $index buffers from [$net getName], [expr {$best / double($dbu)}] um"
+  return $nets
+}
+
+# ------------------------------------------------------------------------------
+# Tree nets
+# ------------------------------------------------------------------------------
+# Clock nets driven by a tree cell, traced back to a clock port without a
+# clock gate or an odd number of inverters, as {leaves branches}, each entry
+# {net port pin_boxes}. Leaves come first; a branch net serves where no leaf
+# with a free sink is near, since its stronger driver keeps the edge sharp
+# over the longer wire.
+proc spare_tree_nets {} {
   set leaves {}
   set branches {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
       continue
     }
@@ -505,37 +681,106 @@ if {[llength $groups] > 0} {
       lappend branches [list $net $port $boxes]
     }
   }
+  return [list $leaves $branches]
+}
 
-  # The nearest pin of a tree net with a free sink decides, leaves first; a
-  # flop with no such pin within reach is removed, since its clock wire
-  # would break the slew limit
-  set reach [expr {$::env(SPARE_LEAF_REACH) * $dbu}]
-  set removed 0
-  foreach entry $groups {
-    set flop [$block findInst [lindex $entry 0]_$::env(SPARE_FLOP_ROLE)]
-    set port [spare_flop_port $flop]
-    set box [$flop getBBox]
-    set leaf ""
-    foreach nets [list $leaves $branches] {
-      foreach candidate $nets {
-        lassign $candidate net leaf_port boxes
-        if {$leaf_port ne $port || [spare_sinks $net] >= $limit} {
-          continue
-        }
-        foreach pin $boxes {
-          set distance [spare_distance $pin [$box xCenter] [$box yCenter]]
-          if {$leaf eq "" || $distance < $best} {
-            set leaf $net
-            set best $distance
-          }
-        }
+# Nearest pin of a tree net of the flop's clock with a free sink, as {net
+# distance}, leaves first and branch nets where no leaf lies within reach
+proc spare_nearest_tree_net {flop tree_nets reach} {
+  set port [spare_flop_port $flop]
+  set box [$flop getBBox]
+  set leaf ""
+  set best ""
+  foreach nets $tree_nets {
+    foreach candidate $nets {
+      lassign $candidate net leaf_port boxes
+      if {$leaf_port ne $port || [spare_sinks $net] >= $::env(SPARE_LEAF_SINKS)} {
+        continue
       }
-      if {$leaf ne "" && $best <= $reach} {
-        break
+      foreach pin $boxes {
+        set distance [spare_distance $pin [$box xCenter] [$box yCenter]]
+        if {$leaf eq "" || $distance < $best} {
+          set leaf $net
+          set best $distance
+        }
       }
     }
-    if {$leaf eq "" || $best > $reach} {
-      utl::warn FLW 974 "no leaf of $port with a free sink within $::env(SPARE_LEAF_REACH) um of [$flop getName]: the group has no flop"
+    if {$leaf ne "" && $best <= $reach} {
+      break
+    }
+  }
+  return [list $leaf $best]
+}
+
+proc spare_branch_net_name {group} {
+  return clknet_branch_[string range $group [string length $::env(SPARE_PREFIX)] end]
+}
+
+# ------------------------------------------------------------------------------
+# Branches, in the routed ECO
+# ------------------------------------------------------------------------------
+# The flops of SPARE_BRANCH_REGIONS that no tree net reaches are left without
+# a clock until the first routed ECO round, which sources this file with
+# spare_stage "branch" and routes the nets in spare_branch_nets again. Built
+# before global routing, the branches moved the routes and repairs that
+# followed, and the ECO then took 1,222 more buffers.
+if {$::spare_stage eq "branch"} {
+  set ::spare_branch_nets {}
+  set tree_nets [spare_tree_nets]
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}*_$::env(SPARE_FLOP_ROLE) [$inst getName]]
+        || [[$inst findITerm CLK] getNet] ne "NULL"} {
+      continue
+    }
+    set group [string range [$inst getName] 0 end-[string length _$::env(SPARE_FLOP_ROLE)]]
+    lassign [spare_nearest_tree_net $inst $tree_nets 0] leaf best
+    if {$leaf eq ""} {
+      utl::error FLW 938 "no tree net with a free sink for [$inst getName]"
+    }
+    $inst setDoNotTouch 0
+    lappend ::spare_branch_nets $leaf {*}[spare_branch $inst $leaf $group]
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm CLK] getNet]
+    lassign [spare_clock_root $net] port gated inverted
+    if {$port eq "" || $gated || $inverted || [$net getName] ne [spare_branch_net_name $group]} {
+      utl::error FLW 979 "[$inst getName] is on [$net getName], not on an ungated, uninverted branch of the tree"
+    }
+  }
+  return
+}
+
+# ------------------------------------------------------------------------------
+# After the tree: groups, leaves of the flops
+# ------------------------------------------------------------------------------
+# Flops without a clock: those of the groups created now and of the early
+# regions
+spare_create_groups route
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match ${prefix}*_$::env(SPARE_FLOP_ROLE) [$inst getName]]
+      && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend groups [list [string range [$inst getName] 0 end-[string length _$::env(SPARE_FLOP_ROLE)]]]
+  }
+}
+set regions [spare_group_regions]
+if {[llength $groups] > 0} {
+  set tree_nets [spare_tree_nets]
+
+  # A flop with no tree net within reach is removed, since its clock wire
+  # would break the slew limit, or in SPARE_BRANCH_REGIONS left for its
+  # branch
+  set reach [expr {$::env(SPARE_LEAF_REACH) * $dbu}]
+  set removed 0
+  set branched 0
+  foreach entry $groups {
+    set flop [$block findInst [lindex $entry 0]_$::env(SPARE_FLOP_ROLE)]
+    lassign [spare_nearest_tree_net $flop $tree_nets $reach] leaf best
+    if {$leaf ne "" && $best <= $reach} {
+      [$flop findITerm CLK] connect $leaf
+    } elseif {[spare_region_in [dict get $regions [lindex $entry 0]] SPARE_BRANCH_REGIONS]} {
+      incr branched
+    } else {
+      utl::warn FLW 974 "no leaf of [spare_flop_port $flop] with a free sink within $::env(SPARE_LEAF_REACH) um of [$flop getName]: the group has no flop"
       foreach iterm [$flop getITerms] {
         if {[$iterm getNet] ne "NULL"} {
           [$iterm getNet] setDoNotTouch 0
@@ -543,19 +788,19 @@ if {[llength $groups] > 0} {
       }
       odb::dbInst_destroy $flop
       incr removed
-      continue
     }
-    [$flop findITerm CLK] connect $leaf
   }
   foreach entry $groups {
     spare_keep_ties [lindex $entry 0]
   }
-  utl::info FLW 978 "[llength $groups] spare groups placed after the clock tree, $removed without a flop"
+  utl::info FLW 978 "[llength $groups] spare groups placed after the clock tree, $removed without a flop, $branched left for a branch of their own"
 }
 
 # ------------------------------------------------------------------------------
 # Leaves checked, spares kept from repair, places recorded
 # ------------------------------------------------------------------------------
+# A flop left for its branch is recorded on the net that the branch will end
+# in.
 set record [open $::env(RESULTS_DIR)/spare_cells.txt w]
 puts $record "# Spare cells as placed (spare_cells.tcl)"
 puts $record [format "%-24s %-18s %10s %10s %-6s %-12s %s" instance master x_um y_um orient region clock_net]
@@ -567,11 +812,16 @@ foreach point [spare_points_$::env(SPARE_REGIONS)] {
   set flop [$block findInst ${name}_$::env(SPARE_FLOP_ROLE)]
   if {$flop ne "NULL"} {
     set leaf [[$flop findITerm CLK] getNet]
-    set driver [spare_driver $leaf]
-    lassign [spare_clock_root $leaf] port gated inverted
-    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(SPARE_TREE_CELLS)
-        || $port eq "" || $gated || $inverted || [spare_sinks $leaf] > $limit} {
-      utl::error FLW 979 "$name's flop is on [$leaf getName], not on an ungated, uninverted tree net of at most $limit sinks"
+    if {$leaf eq "NULL" && [spare_region_in $region SPARE_BRANCH_REGIONS]} {
+      set clock_net [spare_branch_net_name $name]
+    } else {
+      set driver [spare_driver $leaf]
+      lassign [spare_clock_root $leaf] port gated inverted
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::env(SPARE_TREE_CELLS)
+          || $port eq "" || $gated || $inverted || [spare_sinks $leaf] > $limit} {
+        utl::error FLW 979 "$name's flop is on [$leaf getName], not on an ungated, uninverted tree net of at most $limit sinks"
+      }
+      set clock_net [$leaf getName]
     }
   }
   set found 0
@@ -585,7 +835,7 @@ foreach point [spare_points_$::env(SPARE_REGIONS)] {
     puts $record [format "%-24s %-18s %10.3f %10.3f %-6s %-12s %s" [$inst getName] \
       [[$inst getMaster] getName] [expr {[lindex $origin 0] / double($dbu)}] \
       [expr {[lindex $origin 1] / double($dbu)}] [$inst getOrient] $region \
-      [expr {$inst eq $flop ? [$leaf getName] : "-"}]]
+      [expr {$inst eq $flop ? $clock_net : "-"}]]
   }
   if {$found == 0} {
     utl::error FLW 976 "spare group $name of region $region is missing"
