@@ -186,7 +186,7 @@ export SPARE_LEAF_REACH     = 120
 export SPARE_BRANCH_REGIONS = *
 export SPARE_BRANCH_CELLS   = sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_4
 export SPARE_BRANCH_END     = 150
-export SPARE_BRANCH_SEARCH  = 20
+export SPARE_BRANCH_SEARCH  = 60
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
