@@ -6,10 +6,11 @@ aplite_cluster,bench_fir_start_ns,47707.3
 aplite_cluster,cell_area_um2,544570
 aplite_cluster,core_area_um2,4.49144e+06
 aplite_cluster,die_area_um2,4.5007e+06
-aplite_cluster,excepted_endpoints,10122
-aplite_cluster,exceptions,18
+aplite_cluster,excepted_endpoints,10252
+aplite_cluster,exceptions,20
 aplite_cluster,hold_slack_ns,0.092422
 aplite_cluster,max_delays_ns,52.666
+aplite_cluster,multicycles,5
 aplite_cluster,period_ns,6.666
 aplite_cluster,power_mw,115.057
 aplite_cluster,setup_slack_ns,0.813261
@@ -23,10 +24,11 @@ aplite_cluster_166,bench_fir_start_ns,47707.3
 aplite_cluster_166,cell_area_um2,544570
 aplite_cluster_166,core_area_um2,4.49144e+06
 aplite_cluster_166,die_area_um2,4.5007e+06
-aplite_cluster_166,excepted_endpoints,10122
-aplite_cluster_166,exceptions,18
+aplite_cluster_166,excepted_endpoints,10252
+aplite_cluster_166,exceptions,20
 aplite_cluster_166,hold_slack_ns,0.092422
 aplite_cluster_166,max_delays_ns,51.4
+aplite_cluster_166,multicycles,5
 aplite_cluster_166,period_ns,6
 aplite_cluster_166,power_mw,127.762
 aplite_cluster_166,setup_slack_ns,0.147261
