@@ -471,6 +471,33 @@ rule would be missed.
      - ``make pair-flat`` in each grade's test-top sign-off steps, and its
        bad inputs in ``make check-negative-pair`` (negative setup, negative
        hold, no exceptions, a missing mode).
+   * - F23
+     - The routed ECO met its setup margin on the paths from the access
+       address and word selects to ``u_config.read_data`` only by inserting
+       1,029 to 1,222 buffers on the trial layouts of release 1.7, which
+       took the top's utilization to 63.10% against 62.5%. Those paths have
+       three cycles in the RTL.
+     - moderate
+     - In func the constraints time them as three-cycle paths with the hold
+       check at the launch edge, and the test top's flat run takes them
+       too. A formal proof shows that the access address, access space and
+       word selects hold for the two cycles before every load of the read
+       word.
+     - ``make prove-read-select`` in the own checks (k-induction from
+       reset), with its bad input (the read word loaded right after
+       ``ACCESS_EXECUTE``) in ``make check-negative``; sign-off
+       ``exceptions`` and ``record`` of the cluster.
+   * - F24
+     - The die-edge port strips' spare groups had no flop, so their port
+       buffers stood 1,066 um from the nearest spare flop against the
+       200 um reach, and seven more groups had none.
+     - moderate
+     - Every spare flop that no tree net with a free sink reaches within
+       120 um gets a clock branch of its own in the first routed ECO round,
+       with no branch buffer farther from a group than 200 um.
+     - ``make spares-cluster`` (largest distance per spare type, the clock
+       of every spare flop), sign-off ``clocks`` and ``electrical`` of the
+       cluster.
    * - G1
      - The cascade's neighbour is another cluster. With the cascade budgets
        of 2.4 ns kept at 6.0 ns, each of two abutted clusters could use
@@ -648,8 +675,9 @@ rule would be missed.
        groups at one and two thirds of the width, so each pin channel and
        each gap between banks gets three groups, at one, three and five
        sixths. No tree net lies within 900 um of the port strips, so their
-       groups have no flop, and the port buffers there stand 1,248 um from
-       the nearest spare flop (open item).
+       flops, and those of seven groups with no tree net in reach, get
+       clock branches of their own in the first routed ECO round; every
+       logic cell then stands within 200 um of a spare flop.
      - The spare listing's largest distance per spare type at both levels
        (``make spares-slot``, ``make spares-cluster``).
    * - S3

@@ -196,6 +196,14 @@ Section 7.4). Ports without a named budget, the test ports among them, are
 timed at the specification's floor of 30% of the period on each side (2.0 ns in
 ``func`` mode and 12 ns in ``shift`` mode).
 
+The cluster's constraints hold one group of multicycle paths inside the
+block. In ``func`` the access address, access space and word select
+registers of ``u_config`` reach ``u_config.read_data`` in three cycles, with
+the hold check at the launch edge, since the read word loads only in the
+third cycle of a ring read and those registers hold for that time (formal
+proof by ``make prove-read-select``). A chip-level timing run of the flat
+netlist takes these paths from the handed-off SDC.
+
 The views are accepted when a test top of two abutted clusters, built from the
 LEF and the Liberty models, routes with no DRC across the shared edge and
 meets each grade's frequency at the slow and fast corners, and when its port
@@ -379,8 +387,9 @@ these and cover what the command does not do:
 * ``make pair-flat``: the worst setup and hold slack of the flat run over
   all its paths, in func, shift and capture at the slow and fast corners of
   the grade, which must not be negative. The flat run takes the cluster's
-  own crossing bounds and the hold checks that they remove from the
-  cluster's constraints (16 exceptions on the two instances). It times the
+  own crossing bounds, the hold checks that they remove and, in func, its
+  multicycle paths from the cluster's constraints (20 exceptions on the two
+  instances in func, 16 in shift and capture). It times the
   paths between each cluster's top and its slots, which the sign-off run
   sees only through the views, and the reset pins through the reset roots
   in shift and capture.
@@ -613,10 +622,19 @@ The base layers of both levels hold spare cell groups for fixes after a
 mask set exists (plan, Section 12). Each group has one scan flop with reset
 on a clock tree net, two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
 A21OI, an O21AI, a BUF4 and an antenna diode, with inputs tied low and
-outputs open. The slot holds 20 groups and the top 69. In the top, the two
-groups of the die-edge port strips and seven others stand where no tree net
-of their clock with a free sink lies within 120 um, and have no flop. Spare instances are named ``spare_gNN_ROLE`` and appear in the
-hand-off netlist, LEF and GDS like any cell. They are fixed; a chip-level
+outputs open. The slot holds 20 groups and the top 69. In the top, the
+flops of the two groups of the die-edge port strips and of seven others,
+where no tree net of their clock with a free sink lies within 120 um, hang
+on clock branches of their own (``clkbuf_branch_gNN_K`` buffers and
+``clknet_branch_gNN`` nets), which the tree does not balance. The branch of
+each port strip runs about 1 mm up its center channel with one buffer near
+each end. At the slow corner the port strips' flops see the clock 0.65 ns
+after the mean arrival at the functional registers, and flops on branch
+nets of the tree up to 1.7 ns before it, so a fix that uses a spare flop
+times its paths like any other (the change stage reports slack at the
+touched nets). Spare instances are named
+``spare_gNN_ROLE`` and appear in the hand-off netlist, LEF and GDS like any
+cell. They are fixed; a chip-level
 flow must not remove, resize or move them. ``make spares-slot`` and
 ``make spares-cluster`` list them on a final layout.
 

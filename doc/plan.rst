@@ -976,12 +976,18 @@ top's groups go in after the clock tree, before global routing: built round
 54 groups' flops, the tree took 23,800 um2 more and the top routed at
 63.04% against 62.5%. A flop then joins the nearest tree net of its clock's
 own edge with a free sink, leaves first, within 120 um; a longer wire gave
-a clock slew of 170 ps against 150 ps. A group with no such net in reach
-has no flop. The port strips are full of port buffers and diodes by then,
-so their groups are placed before the tree; no tree net stands within
-900 um of them, and a tree branch to a flop there cost 0.3 to 0.4 points of
-utilization in repair, so they have no flop. ``runs/spares_1_5.rst`` gives
-the trial layouts behind these choices.
+a clock slew of 170 ps against 150 ps. The port strips are full of port
+buffers and diodes by then, so their groups are placed before the tree; no
+tree net stands within 900 um of them, and a tree branch to a flop there
+cost 0.3 to 0.4 points of utilization in repair. A flop with no tree net in
+reach, those of the port strips among them, gets a clock branch of its own
+in the first routed ECO round: a buffer at the nearest tree pin with a free
+sink and one 150 um from each end of the path, with a ``buf_16`` over the
+730 um of blocked center channel between the port strip's two. The tree
+does not balance these branches, since an unused spare flop has no timed
+path. Built before global routing, the branches moved the routes and the
+repairs after them. ``runs/spares_1_5.rst`` and ``runs/release_1_7.rst``
+give the trial layouts behind these choices.
 
 ``make spares-slot`` and ``make spares-cluster`` list the spares of each
 final layout (count by cell, groups, the clock net of each flop, the largest
