@@ -440,7 +440,12 @@ rule would be missed.
      - ``make check-reset-macros``: a timing search with clear arcs on
        finds no path from ``core_rst_n`` or ``ring_rst_n`` to a port-B
        pin (release 1.5: 344 pins through 151 registers), with its bad
-       inputs (``make check-negative-reset-macros``).
+       inputs (``make check-negative-reset-macros``). Bench run
+       ``test=reset_windows`` moves a ring write's last byte from seven
+       ring cycles before to two after the assertion, and from two before
+       to six after the release, at two clock phases, and checks the
+       outcomes of interface Section 8.1 with no word written in part; its
+       bad input (a narrower window) is in ``make check-negative-bench``.
    * - F21
      - The cluster's views were written with the test-mode case analysis
        removed, so ``core_rst_n`` reached every register through the
