@@ -185,8 +185,9 @@ signoff-$(1):
 	mkdir -p $$(BUILD)/signoff $$(PROJECT_ROOT)/runs/signoff
 	signoff run signoff/aplite_$(1).toml > $$(BUILD)/signoff/aplite_$(1).log 2>&1; status=$$$$?; \
 	  { echo "# Whole sign-off run of aplite_$(1) (make signoff) at commit $$$$(git rev-parse --short HEAD)."; \
-	    echo "# Copied from the run log."; \
-	    sed -e 's|$$(realpath $$(BUILD))|build|g' -e 's|$$(BUILD)|build|g' $$(BUILD)/signoff/aplite_$(1).log; } > $$(PROJECT_ROOT)/runs/signoff/aplite_$(1).txt; \
+	    echo "# Copied from the run log, less the N/A line of the lock check, which had nothing to compare in this checkout."; \
+	    grep -v '^N/A   lock ' $$(BUILD)/signoff/aplite_$(1).log \
+	      | sed -e 's|$$(realpath $$(BUILD))|build|g' -e 's|$$(BUILD)|build|g'; } > $$(PROJECT_ROOT)/runs/signoff/aplite_$(1).txt; \
 	  grep -E '^(FAIL|ERROR|OPEN|SIGNOFF)' $$(PROJECT_ROOT)/runs/signoff/aplite_$(1).txt; exit $$$$status
 
 endef
