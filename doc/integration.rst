@@ -174,7 +174,7 @@ the root of the ring tree on ``ring_clk``), so the chip's driver sees a
 short wire and one buffer input. The insertion figures of the hand-off are
 measured with an ``sg13g2_buf_4`` driving the pin. On the two-cluster test
 top, whose tree drives each pin through an ``sg13g2_inv_16``, the mean
-arrival at the cluster's registers came within 17 ps of that figure at
+arrival at the cluster's registers came within 13.2 ps of that figure at
 both corners (``make pair-compare``).
 
 ``ring_clk`` runs at 25 MHz and is asynchronous to ``core_clk``. The cluster
@@ -399,8 +399,8 @@ so the test top's sign-off run times func, shift and capture on the
 functional models. The test-mode reset arcs are judged at the test top by
 the capture comparison and by the flat run.
 
-The layout checks below come from the release run of release 1.6
-(``3cf602d``), whose test top checks are summarized in
+The layout checks below come from the release run of release 1.7
+(``81b1da3``), whose test top checks are summarized in
 ``runs/pair_signoff.txt`` and ``runs/pair_signoff_166.txt``. The sign-off
 run of each grade passes ``routing``, ``drc``, ``antenna`` and ``lvs`` on
 the merged GDS, and the kit's deck finds no marker in the shared-edge window
@@ -410,7 +410,7 @@ does not judge).
 counts.
 
 The timing figures of Tables 6 to 8 come from the release run of release
-1.6 (``3cf602d``): the test top's whole sign-off run of each grade, and
+1.7 (``81b1da3``): the test top's whole sign-off run of each grade, and
 ``make pair-compare`` and ``make pair-flat`` of each grade. Table 6 gives the slack of the test top
 from the sign-off run of each grade, on the functional models.
 
@@ -419,24 +419,24 @@ from the sign-off run of each grade, on the functional models.
    ==================================  ===========  ===========  ===========  =======
    Item                                Slow         Typical      Fast         Limit
    ==================================  ===========  ===========  ===========  =======
-   150 MHz, worst setup, func          +0.890 ns    +1.948 ns    +2.559 ns    0
-   150 MHz, worst hold, func           +0.385 ns    +0.212 ns    +0.108 ns    0
-   150 MHz, worst setup, shift         +16.259 ns   +17.249 ns   +17.806 ns   0
-   150 MHz, worst hold, shift          +0.385 ns    +0.212 ns    +0.108 ns    0
-   150 MHz, worst setup, capture       +16.259 ns   +17.249 ns   +17.806 ns   0
-   150 MHz, worst hold, capture        +0.385 ns    +0.212 ns    +0.108 ns    0
-   166 MHz, worst setup, func          +0.224 ns    +1.172 ns    +1.545 ns    0
-   166 MHz, worst hold, func           +0.385 ns    +0.212 ns    +0.108 ns    0
-   166 MHz, worst setup, shift         +16.259 ns   +17.249 ns   +17.806 ns   0
-   166 MHz, worst hold, shift          +0.385 ns    +0.212 ns    +0.108 ns    0
-   166 MHz, worst setup, capture       +16.259 ns   +17.249 ns   +17.806 ns   0
-   166 MHz, worst hold, capture        +0.385 ns    +0.212 ns    +0.108 ns    0
+   150 MHz, worst setup, func          +0.829 ns    +1.901 ns    +2.493 ns    0
+   150 MHz, worst hold, func           +0.472 ns    +0.272 ns    +0.156 ns    0
+   150 MHz, worst setup, shift         +15.954 ns   +16.909 ns   +17.484 ns   0
+   150 MHz, worst hold, shift          +0.472 ns    +0.272 ns    +0.156 ns    0
+   150 MHz, worst setup, capture       +15.954 ns   +16.909 ns   +17.484 ns   0
+   150 MHz, worst hold, capture        +0.472 ns    +0.272 ns    +0.156 ns    0
+   166 MHz, worst setup, func          +0.193 ns    +0.900 ns    +1.183 ns    0
+   166 MHz, worst hold, func           +0.472 ns    +0.272 ns    +0.156 ns    0
+   166 MHz, worst setup, shift         +15.954 ns   +16.909 ns   +17.484 ns   0
+   166 MHz, worst hold, shift          +0.472 ns    +0.272 ns    +0.156 ns    0
+   166 MHz, worst setup, capture       +15.954 ns   +16.909 ns   +17.484 ns   0
+   166 MHz, worst hold, capture        +0.472 ns    +0.272 ns    +0.156 ns    0
    ==================================  ===========  ===========  ===========  =======
 
 The test top meets 150 MHz and 166 MHz at every corner, and 25 MHz in shift
 and capture. In func, where ``test_mode`` is 0 and the reset pins reach only
 the synchronizers, the reset path from ``core_rst_n`` into the clusters has
-4.294 ns of slack at the slow corner under its 6.0 ns bound at 166 MHz.
+2.528 ns of slack at the slow corner under its 6.0 ns bound at 166 MHz.
 
 Table 7 compares the slack of the model run with that of the flat run. Each
 row gives the worst difference (model less flat) over the paths of its group.
@@ -450,20 +450,20 @@ the figures of func within 0.1 ps.
    ======================================  =====  ===========  ==========  ===========  ==========
    Paths                                   Count  Slow setup   Slow hold   Fast setup   Fast hold
    ======================================  =====  ===========  ==========  ===========  ==========
-   Across the shared edge                  75     -5.5         +1.5        -2.2         +0.9
-   West operation and east result ports    558    -1.0         -0.7        -0.5         -0.6
-   South cascade and ring outputs          75     -5.1         -1.4        -1.8         -1.6
-   North cascade and ring inputs           75     -1.4         +1.2        -1.7         +1.0
-   Reset pins, func                        2      +0.0         none        +0.1         none
-   Reset pins, capture                     2      +1.7         skipped     +1.2         skipped
+   Across the shared edge                  75     -6.6         +1.2        -2.4         +0.6
+   West operation and east result ports    558    -3.6         -1.5        -0.7         -0.6
+   South cascade and ring outputs          75     -6.2         -1.3        -1.5         -1.5
+   North cascade and ring inputs           75     -1.4         +1.6        -1.2         +1.5
+   Reset pins, func                        2      +0.2         none        +0.0         none
+   Reset pins, capture                     2      +1.8         skipped     +0.7         skipped
    ======================================  =====  ===========  ==========  ===========  ==========
 
 Every group agrees within the limit of 50 ps, and every driver of both runs
 has parasitics. The reset pins have no hold check in func. In capture their
-removal is timed in the flat run only (+1.408 ns slow and +0.528 ns fast at
+removal is timed in the flat run only (+1.360 ns slow and +0.532 ns fast at
 ``core_rst_n``), since the models carry no removal arc. The clock reaches the
-clusters' own registers from 12.5 ps earlier to 19.8 ps later at the slow
-corner, and 4.1 to 14.7 ps later at the fast corner, than the constraints
+clusters' own registers from 13.2 ps earlier to 5.5 ps later at the slow
+corner, and 3.6 to 10.5 ps later at the fast corner, than the constraints
 take from the views; the limit is 50 ps. The 26 operation bits that the
 cluster does not read (bits 207 to 219 of each ``op_bundle``) have no timed
 path in either run.
@@ -476,28 +476,28 @@ from the propagated clock, which would read about 2.5 ns (slow) and 1.1 ns
 
 Table 8 gives the worst slack of the flat run over all its paths, which
 ``make pair-flat`` judges. The flat run carries the cluster's crossing bounds
-(5.4 ns at 166 MHz and 6.0 ns at 150 MHz) and the hold checks that they
-remove.
+(5.4 ns at 166 MHz and 6.0 ns at 150 MHz), the hold checks that they
+remove and, in func, the read word's multicycle paths.
 
 .. table:: Table 8. Flat timing of the test top, worst slack over all paths
 
    ==============================  ===========  ==========  ===========  ==========
    Grade and mode                  Slow setup   Slow hold   Fast setup   Fast hold
    ==============================  ===========  ==========  ===========  ==========
-   150 MHz, func                   +0.893 ns    +0.184 ns   +2.554 ns    +0.048 ns
-   150 MHz, shift                  +4.014 ns    +0.184 ns   +5.181 ns    +0.048 ns
-   150 MHz, capture                +4.014 ns    +0.184 ns   +5.181 ns    +0.048 ns
-   166 MHz, func                   +0.227 ns    +0.184 ns   +1.542 ns    +0.048 ns
-   166 MHz, shift                  +3.414 ns    +0.184 ns   +4.582 ns    +0.048 ns
-   166 MHz, capture                +3.414 ns    +0.184 ns   +4.582 ns    +0.048 ns
+   150 MHz, func                   +0.799 ns    +0.306 ns   +2.487 ns    +0.106 ns
+   150 MHz, shift                  +4.304 ns    +0.307 ns   +5.323 ns    +0.106 ns
+   150 MHz, capture                +4.304 ns    +0.306 ns   +5.323 ns    +0.106 ns
+   166 MHz, func                   +0.133 ns    +0.306 ns   +1.194 ns    +0.106 ns
+   166 MHz, shift                  +3.704 ns    +0.307 ns   +4.723 ns    +0.106 ns
+   166 MHz, capture                +3.704 ns    +0.306 ns   +4.723 ns    +0.106 ns
    ==============================  ===========  ==========  ===========  ==========
 
-The worst setup path in func at the slow corner runs from the port
-``res_ready_north`` into the north cluster's dispatch credits, and in shift
-and capture it is the bounded crossing from ``u_config.read_data`` to
-``u_ring.word_data``. The worst hold path is a scan path inside a cluster
-(``u_collector`` into ``u_load_path`` at the slow corner, within
-``u_load_path`` at the fast corner). The flat run takes the cluster's
+The worst setup path in func at the slow corner runs from port B of an SRAM
+of the north cluster's bank 3 into its ``b_data`` register, and in shift
+and capture it is the bounded crossing from ``u_ring.held_address`` to
+``u_config.access_address`` at the slow corner. The worst hold path is a
+scan path inside a cluster (within ``u_collector`` at the slow corner,
+within ``u_load_path`` at the fast corner). The flat run takes the cluster's
 crossing exceptions because it times both clusters as one flat netlist, and
 without them it would judge the crossing from ``u_config.read_data`` to
 ``u_ring.word_data`` against one period of a clock that the cluster treats as
@@ -574,41 +574,42 @@ its side (3.3 ns outside), and the plan keeps 0.8 ns of the 5.8 ns for the
 difference in clock arrival between two abutted clusters (plan, Section
 11.3). On the test top of the release run, whose tree reaches both clusters'
 clock pins within a few picoseconds, the 65 cascade paths across the shared
-edge have these margins in func (test top sign-off, ``slack``):
+edge have these margins in func (the model run of ``make pair-compare``,
+which the flat run matches within 6.6 ps):
 
 .. table:: Table 11. Cascade across the shared edge, worst slack
 
    ==================================  ==========  ==========
    Item                                150 MHz     166 MHz
    ==================================  ==========  ==========
-   Setup, slow corner                  +2.970 ns   +2.304 ns
-   Hold, fast corner                   +0.523 ns   +0.523 ns
+   Setup, slow corner                  +2.512 ns   +1.846 ns
+   Hold, fast corner                   +0.720 ns   +0.720 ns
    ==================================  ==========  ==========
 
-So at 166 MHz the clock of the southern cluster may arrive up to 2.30 ns
+So at 166 MHz the clock of the southern cluster may arrive up to 1.84 ns
 before that of the northern one at the slow corner before the hop misses
-setup, and up to 0.52 ns after it at the fast corner before it misses hold;
+setup, and up to 0.72 ns after it at the fast corner before it misses hold;
 the plan's 0.8 ns at setup is kept. The chip's own balance between the
 clusters of a column is to stay within those figures, less its own
 uncertainty.
 
 Table 12 gives the power at the FIR workload of the bench (sign-off
-``power`` in the release run of ``3cf602d``, slots included, each slot at
+``power`` in the release run of ``81b1da3``, slots included, each slot at
 its own run's figure). The figure
 is that of the typical corner (1.20 V, 25 C), with activity from a
 simulation without cell delays, so glitches are left out; leakage is a few
 microwatts, and the figure scales with the clock. The SRAMs' share is
 fixed by the workload's accesses.
 
-.. table:: Table 12. Power at the FIR workload, release 1.6
+.. table:: Table 12. Power at the FIR workload, release 1.7
 
    ==============================  ==========  ==========
    Item                            150 MHz     166 MHz
    ==============================  ==========  ==========
-   Cluster, slots included         115.2 mW    128.0 mW
+   Cluster, slots included         115.8 mW    128.7 mW
    Budget                          116.6 mW    129.5 mW
    Each slot                       19.6 mW     21.8 mW
-   The top's own cells             36.6 mW     40.6 mW
+   The top's own cells             37.3 mW     41.3 mW
    ==============================  ==========  ==========
 
 The top's clock gates (plan, Section 11.4) bring the figure under the
@@ -676,14 +677,13 @@ These items are open on the layouts of the release run:
 14. Status
 ==========
 
-Both levels are laid out on the outline of Section 1. Release 1.6
-(``3cf602d``, README) keeps the pins, abstract, constraints and spare groups
-of release 1.5 and the slot's layout. It answers every ring read whole once
-its header is out, sets ``overrun`` at four blocks past the mark, keeps the
-SRAMs' port-B inputs still through a core reset, and hands off functional
-and test-mode timing views (Section 2). Its release run gives the verdicts
-that the README lists; the reach of the top's die-edge port strips to a
-spare flop stays open. The pin offsets of Section 4 are those that the
-floorplan check reads from the placed cluster. A measured figure of these
-notes names the release run that it comes from where that is not release
-1.6's. Every other figure is a target or an estimate from the plan.
+Both levels are laid out on the outline of Section 1. Release 1.7
+(``81b1da3``, README) keeps the pins, abstract, RTL and the slot's layout of
+release 1.6. Every spare group of the top has its flop, the far ones on
+clock branches of their own (Section 12), and the constraints time the read
+word of a ring access as three-cycle paths in func (Section 7). Its release
+run gives the verdicts that the README lists. The pin offsets of Section 4
+are those that the floorplan check reads from the placed cluster. A measured
+figure of these notes names the release run that it comes from where that
+is not release 1.7's. Every other figure is a target or an estimate from the
+plan.

@@ -868,6 +868,115 @@ run.
      - 
      - 
 
+   * - trial-1.7-T3
+     - ``1f6ffba``
+     - cluster
+     - port strip branches in the routed ECO (flow of this commit with branches for the port strips only, constraints of release 1.6), 166 MHz slack before the second round
+     - +0.106
+     - 0.000
+     - +0.062
+     - 
+     - 0
+     - 
+
+   * - trial-1.7-T4
+     - ``1f6ffba``
+     - cluster
+     - every far spare flop on a branch (flow of this commit, constraints of release 1.6), 166 MHz slack before the second round, utilization 63.10%
+     - +0.242
+     - 0.000
+     - +0.045
+     - 
+     - 0
+     - 
+
+   * - trial-1.7-T5
+     - ``510bdd4``
+     - cluster
+     - with the read word's multicycle paths (the content of this commit), 166 MHz slack
+     - +0.112
+     - 0.000
+     - +0.093
+     - 101
+     - 0
+     - 
+
+   * - release-1.7
+     - ``81b1da3``
+     - slot
+     - whole sign-off, 150 and 166 MHz, PASS
+     - +0.217
+     - 0.000
+     - +0.082
+     - 2
+     - 0
+     - 410,617
+
+   * - release-1.7
+     - ``81b1da3``
+     - cluster
+     - whole sign-off, 150 MHz, PASS
+     - +0.778
+     - 0.000
+     - +0.093
+     - 101
+     - 0
+     - 539,764
+
+   * - release-1.7
+     - ``81b1da3``
+     - cluster
+     - whole sign-off, 166 MHz, PASS
+     - +0.112
+     - 0.000
+     - +0.093
+     - 101
+     - 0
+     - 539,764
+
+   * - release-1.7
+     - ``81b1da3``
+     - slot change
+     - whole sign-off, 150 and 166 MHz, PASS
+     - +0.231
+     - 0.000
+     - +0.080
+     - 
+     - 0
+     - 
+   * - release-1.7
+     - ``81b1da3``
+     - test top
+     - sign-off run, 150 MHz, 17 pass, 3 open (tool rows)
+     - +0.829
+     - 0.000
+     - +0.156
+     - 
+     - 0
+     - 
+
+   * - release-1.7
+     - ``81b1da3``
+     - test top
+     - sign-off run, 166 MHz, 17 pass, 3 open (tool rows)
+     - +0.193
+     - 0.000
+     - +0.156
+     - 
+     - 0
+     - 
+
+   * - release-1.7
+     - ``81b1da3``
+     - test top
+     - flat run, every mode, slow and fast, 166 MHz (make pair-flat)
+     - +0.133
+     - 0.000
+     - +0.106
+     - 
+     - 
+     - 
+
 On the frozen outline the slot's row gives the flow's own slack, and the
 cluster's rows give sign-off's (``--only slack,electrical,antenna``) except
 where marked; overflow there is counted against the adjusted capacity.
@@ -876,4 +985,4 @@ Records: ``first_placement.rst``, ``placement_repair.rst``,
 ``routing_first_pass.rst``, ``closure_frozen_outline.rst``,
 ``test_top_closure.rst``, ``release_1_2.rst``, ``power_1_4.rst``,
 ``release_1_4.rst``, ``spares_1_5.rst``, ``release_1_5.rst``,
-``release_1_6.rst``.
+``release_1_6.rst``, ``release_1_7.rst``.

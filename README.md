@@ -17,7 +17,7 @@ abut.
 ![Routed two-cluster test top](runs/pictures/pair_routed.png)
 
 The pictures are drawn by `make pictures` (`scripts/layout_picture.py`) from
-the final GDS of each level of the release run of commit `3cf602d`. Blue
+the final GDS of each level of the release run of commit `81b1da3`. Blue
 marks the slot partitions and orange the 256 x 32 two-port SRAMs; green over
 beige is the density of logic cells among the filler cells; red, yellow and
 violet lines are the supply stripes on Metal5, Metal4 and TopMetal1, grey
@@ -26,109 +26,96 @@ the test top, magenta frames are the two abutted clusters.
 
 ## Status
 
-Release 1.6 is commit `3cf602d`. It mends four faults of release 1.5 at the
-ports and views and judges the test top's flat timing, on the outline,
-pins and spare groups of release 1.5 and with the slot's layout unchanged:
+Release 1.7 is commit `81b1da3`. It keeps the outline, pins, RTL and the
+slot's layout of release 1.6 and closes the last open target of the
+spares:
 
-* A ring read whose header has gone out is always answered whole; a word
-  that the core drops in a core reset, and every later word, reads as 0,
-  and the read counts once in `dropped` (interface, Section 7.3).
-* `overrun` is set when a block completes four or more blocks past the
-  mark, since the plan's FIR reads up to three blocks below it (interface,
-  Section 6.4), in the RTL, the model and the generators.
-* The SRAMs' port-B enables clear in step with `core_clk` and the row, data
-  and write pointer behind them have no reset, so a core reset never
-  changes port B between clock edges (interface, Section 8.1).
-* The cluster's functional views hold `test_mode` at 0, so the reset pins
-  reach only the reset synchronizers in them; views of their own carry the
-  test-mode arcs (integration notes, Section 2).
-* The test top's flat run takes the cluster's own exceptions, and `make
-  pair-flat` fails on its worst setup or hold slack in every mode at the
-  slow and fast corners of each grade.
+* Every spare group of the top now has its flop. A flop that no tree net
+  with a free sink reaches within 120 um, the two of the die-edge port
+  strips among them, gets a clock branch of its own in the first routed
+  ECO round (review row F24). Every logic cell of the top stands within
+  176.5 um of a spare of each type.
+* In func the access address, space and word selects of the configuration
+  reach its read word as three-cycle paths, which a formal proof backs
+  (`make prove-read-select`, review row F23). Without them the routed ECO
+  kept its setup margin on those paths with 1,029 to 1,222 buffers on the
+  trial layouts, and the top routed at 63.10%.
+* The bench's run `test=reset_windows` simulates the core reset windows of
+  interface Section 8.1, and run `test=collide` writes a bank over the
+  ring after the cascade's last write there, which catches the
+  `cascade_write` survivor of release 1.5's draw; both have bad inputs in
+  `make check-negative-bench`.
 
-Each mend has a test that fails on release 1.5 (bench runs `test=responses`
-and `test=overrun`, `make check-reset-macros`, the reset pins in `make
-pair-compare`), and the interface now settles the outcomes that a reader
-of the ports had to guess.
-
-Its release run (`make signoff` from a clean checkout, `runs/release_1_6.rst`)
+Its release run (`make signoff` from a clean checkout, `runs/release_1_7.rst`)
 gives **SIGNOFF PASS for `aplite_slot`, `aplite_cluster`, `aplite_slot_166`
 and `aplite_cluster_166`** in the modes func, shift and capture, each whole
-run in `runs/signoff/`. The cluster's power at the workload is 115.2 mW at
-150 MHz and 128.0 mW at 166 MHz against the budgets of 116.6 and 129.5 mW,
-with setup at 6.0 ns of +0.200 ns at the cluster and +0.217 ns at the slot
-against the goal of +0.10 ns. The top routes at 62.26%, under its check's 62.5%. The slot's trial metal-only change gives **SIGNOFF PASS for
+run in `runs/signoff/`. The cluster's power at the workload is 115.8 mW at
+150 MHz and 128.7 mW at 166 MHz against the budgets of 116.6 and 129.5 mW,
+with setup at 6.0 ns of +0.112 ns at the cluster and +0.217 ns at the slot
+against the goal of +0.10 ns. The top routes at 62.36%, under its check's
+62.5%. The slot's trial metal-only change gives **SIGNOFF PASS for
 `aplite_slot_change` and `aplite_slot_change_166`**; the cluster's trial
 list names cells of release 1.5 and runs at commit `a98c341` only
 (`eco/README.rst`). The test top's sign-off runs end at both grades with 17
-checks passing and three open on `tool:` rows (setup +0.890 ns at 150 MHz
-and +0.224 ns at 166 MHz, hold +0.108 ns); its comparison of model and flat
-timing, now with the reset pins, agrees within 5.5 ps, and its flat timing
-check passes in every mode at both corners of both grades. Every figure
-below comes from the release run unless its row names another run.
+checks passing and three open on `tool:` rows (setup +0.829 ns at 150 MHz
+and +0.193 ns at 166 MHz, hold +0.156 ns); its comparison of model and flat
+timing agrees within 6.6 ps, and its flat timing check passes in every mode
+at both corners of both grades. Every figure below comes from the release
+run unless its row names another run.
 
-A CI trial (`.ci/run` on a clean clone of `3cf602d`, empty home) passed in
-56 minutes, over the 30 minutes aimed at: the first round of the cluster's
-routed ECO now takes four detailed route calls. Later commits change
-documents only.
-
-Release 1.6 is not signed off as a whole, since one target of the spares
-stays open in `signoff/pending`: the die-edge port strips of the top have spare cells but no spare flop, since no clock tree net lies within
-900 um of them, so their port buffers stand 1,066 um from the nearest spare
-flop against the 200 um reach; every other spare type is within 166.0 um of
-every logic cell of the top, and every type within 197.0 um in the slot.
+A CI trial (`.ci/run` on a clean clone of `81b1da3`, empty home) passed in
+40.5 minutes beside the release run, over the 30 minutes aimed at. Later
+commits change documents, run records and the tools notes only.
 
 | Target (specification) | Limit | Measured, 150 MHz | Measured, 166 MHz | Run |
 |---|---|---|---|---|
 | Core clock period, func | 6.666 / 6.0 ns | 6.666 ns | 6.0 ns | sign-off `sdc` of each grade |
 | FIR throughput, `fir_cycles_per_output` | at most 64 | 64 | 64 | bench `test=workload`, sign-off `bench` |
-| Testbench runs on the RTL | all pass | 15 of 15 | 15 of 15 | cluster whole sign-off `bench` |
+| Testbench runs on the RTL | all pass | 12 runs, `bench` 16 of 16 | 12 runs, `bench` 16 of 16 | cluster whole sign-off `bench` |
 | Mutants caught, cluster | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 (2 and 1 more proved equivalent) | 27 of 30, 17 of 20 (the same survivors) | cluster whole sign-off `mutants` |
 | Mutants caught, slot | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | slot whole sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | slot 100% / 99.4%, cluster 99.6% / 98.4% | slot 100% / 99.4%, cluster 99.5% / 98.0% | whole sign-off `coverage` of each level |
 | Slot cells at synthesis | about 26,000 (ceiling 52,000) | 22,374 | (one netlist) | `make synth-slot` |
-| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,974 | (one netlist) | `make synth-cluster` |
+| Top's own cells at synthesis | about 24,000 (ceiling 48,000) | 15,753 | (one netlist) | `make synth-cluster` |
 | Slot setup / hold, worst mode and corner | 0 / 0 | +0.883 / +0.082 ns | +0.217 / +0.082 ns | slot whole sign-off |
-| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.866 / +0.057 ns | +0.200 / +0.057 ns | cluster whole sign-off |
-| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.313 / +0.082 ns, cluster +3.891 / +0.057 ns | slot +24.313 / +0.082 ns, cluster +3.291 / +0.057 ns | whole sign-off `slack` |
+| Cluster setup / hold, worst mode and corner | 0 / 0 | +0.778 / +0.093 ns | +0.112 / +0.093 ns | cluster whole sign-off |
+| Capture setup / hold, slot / cluster, worst corner | 0 / 0 | slot +24.313 / +0.082 ns, cluster +4.239 / +0.093 ns | slot +24.313 / +0.082 ns, cluster +3.639 / +0.093 ns | whole sign-off `slack` |
 | Load, slew and fanout limits, both levels | none over | none over | none over | whole sign-off `electrical` |
-| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.167 / 0.101 / 0.064 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
-| Core clock insertion, flat, slow / fast | at most 4.6 ns | 3.016 / 1.330 ns | (one tree) | `make flat-clock` |
-| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.447 / 0.190 ns (functional flops; unused spare flops left out) | (one tree) | `make flat-clock` |
-| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.91 to 1.05 ns | (one tree) | `make flat-clock` |
+| Port registers' clock arrival against the mean, cluster, func | at most 0.5 ns | 0.165 / 0.084 / 0.052 ns slow / typical / fast | the same (one tree) | cluster whole sign-off `clocks` |
+| Core clock insertion, flat, slow / fast | at most 4.6 ns | 3.185 / 1.377 ns | (one tree) | `make flat-clock` |
+| Core clock skew, flat, slow / fast | at most 0.7 ns | 0.340 / 0.131 ns (functional flops; unused spare flops left out) | (one tree) | `make flat-clock` |
+| SRAM clock lead over the bank registers, slow | 0.8 ns (plan) | 0.85 to 0.97 ns | (one tree) | `make flat-clock` |
 | Outline | 3:1, at most 7 mm2 | 1224.96 x 3674.16 um (aspect 2.999), 4.50 mm2; slot 592.32 x 1013.04 um | the same | `make check-floorplan-cluster`, sign-off `goals` |
 | Channels between the slot columns | at most 40 um | 39.84 um | the same | `make check-floorplan-cluster` |
 | Slot utilization, routed | 68% at freeze (limit 68.5%) | 68.43% | the same | `make utilization-slot` |
-| Top utilization, routed | 62% at freeze (limit 62.5%) | 62.26% | the same | `make utilization-cluster` |
+| Top utilization, routed | 62% at freeze (limit 62.5%) | 62.36% | the same | `make utilization-cluster` |
 | DRC, LVS, antennas, both levels | clean | clean | clean | whole sign-off of each level |
 | Asynchronous reset paths into the SRAMs' port-B pins | none (interface, Section 8.1) | none from `core_rst_n` or `ring_rst_n` | (one netlist) | `make check-reset-macros` |
-| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.083% / 0.239% (ideal supplies) | 0.092% / 0.267% (ideal supplies) | whole sign-off `ir` |
-| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 115.2 mW | 128.0 mW | cluster whole sign-off `power`, `goals` |
+| Ring writes across a core reset edge | outcomes of interface Section 8.1 | as stated, no word written in part | the same | bench `test=reset_windows` |
+| Read word selects held for their three-cycle paths | proof (constraints) | proved by k-induction from reset | (one RTL) | `make prove-read-select` |
+| Static IR drop, slot / cluster, worse rail | 1.5% a level (3% in all) | 0.083% / 0.232% (ideal supplies) | 0.092% / 0.257% (ideal supplies) | whole sign-off `ir` |
+| Power at the workload, cluster (slots included) | at most 116.6 / 129.5 mW | 115.8 mW | 128.7 mW | cluster whole sign-off `power`, `goals` |
 | Power at the workload, slot | none set | 19.6 mW | 21.8 mW | slot whole sign-off `power` |
-| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.217 / +0.200 ns | whole sign-off `goals` at 166 MHz |
-| Spare groups, slot / top | plan, Section 12: about 20 / 58 | 20 groups (360 cells) / 69 groups (1,233 cells, 60 flops) | (one layout) | `make spares-slot`, `make spares-cluster` |
-| Largest distance from a logic cell to each spare type | at most 200 um | slot 197.0 um (`sg13g2_mux2_1`); top 166.0 um for every type but the flop, **flop 1,066 um at the die-edge port strips, open** | (one layout) | `make spares-slot`, `make spares-cluster` |
+| Setup at 6.0 ns, slot / cluster | at least +0.10 ns | | +0.217 / +0.112 ns | whole sign-off `goals` at 166 MHz |
+| Spare groups, slot / top | plan, Section 12: about 20 / 58 | 20 groups (360 cells) / 69 groups (1,242 cells, 69 flops, 9 of them on branches of their own) | (one layout) | `make spares-slot`, `make spares-cluster` |
+| Largest distance from a logic cell to each spare type | at most 200 um | slot 197.0 um (`sg13g2_mux2_1`); top 176.5 um (`sg13g2_sdfrbpq_1`) | (one layout) | `make spares-slot`, `make spares-cluster` |
 | Trial metal-only change, slot, each grade | SIGNOFF PASS, frozen base layers, pins, pin order, outline | PASS (29 checks, setup +0.897 ns, hold +0.080 ns); 12 nets rerouted, 0 cells changed | PASS (+0.231 ns) | whole sign-off of `aplite_slot_change*` |
 | Two-cluster test top, DRC and antennas | clean | sign-off `drc` and `antenna` pass | the same | test top sign-off |
 | Two-cluster test top, LVS and routing | clean | sign-off `lvs` on the merged GDS and `routing` pass | the same | test top sign-off |
-| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.890 / +0.108 ns, every mode | +0.224 / +0.108 ns | test top sign-off `slack` (each grade: 17 pass, 3 open on `tool:` rows) |
+| Two-cluster test top, setup / hold, worst corner | 0 / 0 | +0.829 / +0.156 ns, every mode | +0.193 / +0.156 ns | test top sign-off `slack` (each grade: 17 pass, 3 open on `tool:` rows) |
 | Cascade across the shared edge, setup / hold | 0 / 0 | inside the test top's `slack` above; not listed apart in this release | the same | test top sign-off `slack` |
-| Model port timing against flat timing of the test top | within 50 ps | paths within 5.5 ps in every group, the reset pins within 1.7 ps (func and capture); clock at the clusters' registers within 19.8 ps of the constraints' figure at slow, 14.7 ps at fast | the same | `make pair-compare` |
-| Flat timing of the test top, worst over func, shift and capture, slow and fast corners | 0 / 0 | setup +0.893 ns, hold +0.048 ns | setup +0.227 ns, hold +0.048 ns | `make pair-flat` |
+| Model port timing against flat timing of the test top | within 50 ps | paths within 6.6 ps in every group, the reset pins within 1.8 ps (func and capture); clock at the clusters' registers within 13.2 ps of the constraints' figure at slow, 10.5 ps at fast | the same | `make pair-compare` |
+| Flat timing of the test top, worst over func, shift and capture, slow and fast corners | 0 / 0 | setup +0.799 ns, hold +0.106 ns | setup +0.133 ns, hold +0.106 ns | `make pair-flat` |
 
 ## Open items
 
-* The top's die-edge port strips have spare logic but no spare flop: no
-  clock tree net lies within 900 um of them, and a tree branch to a flop
-  there cost 0.3 to 0.4 points of utilization in the trials of release 1.5
-  (`runs/spares_1_5.rst`). Their port buffers stand 1,066 um from the
-  nearest spare flop (open in `signoff/pending`). Seven more groups of the
-  top have no flop, since no tree net of their clock with a free sink lay
-  within 120 um; the listing's reach figure covers them.
-* Unused spare flops of the top may sit on a branch of the clock tree and
-  see the clock up to 1.9 ns before the leaves; the flat clock figures leave
-  them out. A change that uses one must time its paths (the change stage
-  reports slack at the touched nets at both grades).
+* The spare flops of the top are not balanced with the tree. At the slow
+  corner the port strips' flops, on branches of their own, see the clock
+  0.65 ns after the mean arrival at the functional registers, and flops on
+  branch nets of the tree up to 1.7 ns before it (trial layout of
+  `1f6ffba`, the release layout's equal up to the routed ECO); the flat
+  clock figures leave them out. A change that uses one must time its paths
+  (the change stage reports slack at the touched nets at both grades).
 * The trial change lists name cells of the layout they were picked on. The
   slot's fits the release layout; the cluster's names cells of release 1.5
   and runs at commit `a98c341` only, so the cluster's change stage is not
@@ -139,15 +126,12 @@ every logic cell of the top, and every type within 197.0 um in the slot.
 * `duplicates` finds the clock trace of `flow/scripts/metal_change.tcl`
   repeating that of `flow/scripts/scan_stitch.tcl`, the driver lookup of
   `spare_cells.tcl` repeating it as well, and the design reading of
-  `metal_final.tcl` and `metal_route.tcl`. In this release it also finds the
-  bank word lookup of the model's paced and unpaced runs
-  (`model/aplite_model/cluster.py`) and the unpacking of response words in
-  two tasks of the testbench. All are left as they are, since the release
-  run was made with them. After the release, the settings reading and input
-  errors of the three Tcl checks were moved to `scripts/check_inputs.tcl`,
-  and the bad-input steps of `check-negative-pair` to one make function.
-  The affected checks and their bad inputs, run again on the release
-  layouts, give the same figures.
+  `metal_final.tcl` and `metal_route.tcl`; these layout scripts are left as
+  they are. The settings reading of the Tcl checks (now
+  `scripts/check_inputs.tcl`), the bad-input steps of `scripts/pair.mk`,
+  the model's bank word lookup and the testbench's response unpacking were
+  folded in this release; the folded checks, run again on the release 1.6
+  layouts, gave the same figures.
 * The crossing check of the sign-off command ends its reset crossings at
   the reset synchronizers and does not judge reset-domain crossings, so the
   SRAMs' port-B inputs cannot be listed in the sign-off configuration's
@@ -186,12 +170,10 @@ every logic cell of the top, and every type within 197.0 um in the slot.
   port. A clock gate's enable held open only adds loads of registers whose
   readers act only after a load of their own, so such a mutant saves power
   only; the sign-off command's design check fails a testbench that reaches
-  inside the design, so no bench assertion on a gated group can count. In
-  a trial draw of release 1.5's RTL, `cascade_write` stuck at 1 in bank
-  2's cascade select also survived: with the cascade's write word held, the
-  extra writes rewrite the word already there, and a ring access to that
-  bank after the cascade's last write there would show it; no bench run
-  does that.
+  inside the design, so no bench assertion on a gated group can count. The
+  `cascade_write` stuck at 1 in a bank's cascade select that survived a
+  trial draw of release 1.5's RTL now fails run `test=collide` in every
+  bank.
 * The cascade's output word holds its last valid word while
   `casc_out_valid` is 0. The interface leaves that value unspecified
   (Section 2.4), and the testbench compares valid words only, so no test
@@ -200,12 +182,12 @@ every logic cell of the top, and every type within 197.0 um in the slot.
   only roughly: from one netlist to the next the same paths moved by up to
   0.3 ns at 6.0 ns (`runs/power_1_4.rst`, step 4), and the routed ECO runs
   two rounds to bring the last of them back over the 0.10 ns goal.
-* Global route ends over the adjusted capacity on 219 tracks at the cluster
+* Global route ends over the adjusted capacity on 101 tracks at the cluster
   (2 at the slot), by the router's total in the release run; detailed
-  routing ends with no violation at both levels. The first round of the
-  cluster's routed ECO needs four detailed route calls to clear the Metal5
-  shorts that one call leaves in the middle of the SRAM column
-  (`runs/release_1_6.rst`).
+  routing ends with no violation at both levels. The routed ECO may call
+  detailed routing up to six times while violations remain; in release 1.6
+  its first round needed four calls (`runs/release_1_6.rst`), in this
+  release one call a round.
 * Static IR drop is computed with ideal supplies over every top pin shape,
   not from the chip's bumps, so the figures are low bounds. The slots' power
   in the cluster's figure is taken from the slot's own sign-off run.
@@ -238,10 +220,10 @@ every logic cell of the top, and every type within 197.0 um in the slot.
 * The cluster's views give the mean clock arrival at its registers with
   each clock pin driven by an `sg13g2_buf_4`, as the cluster's constraints
   drive every input; in the test top the clock at the registers comes
-  within 19.8 ps of that figure (`make pair-compare`, limit 50 ps). A chip
+  within 13.2 ps of that figure (`make pair-compare`, limit 50 ps). A chip
   whose clock driver gives a much slower edge at the pins moves the figure
   (about 0.6 ps per ps of slew at either pin, at the slow corner, by a sweep of the pin's slew on the release layout). The views carry no removal arc for the reset pins; removal
-  in capture is timed in the test top's flat run (`make pair-flat`; +1.408
+  in capture is timed in the test top's flat run (`make pair-flat`; +1.360
   ns at `core_rst_n` at slow in `make pair-compare`).
 * The test top's sign-off takes one set of cluster views for every mode, the
   functional ones, in which the reset pins reach only the synchronizers.
@@ -250,9 +232,15 @@ every logic cell of the top, and every type within 197.0 um in the slot.
   (on the test-mode views) and `make pair-flat` time those paths instead.
 * The pitch of the chip's TopMetal2 straps that the IR-drop analysis assumes
   is to be agreed with the chip team.
-* The interface gives the window around each edge of `core_rst_n` in which
-  a ring write may be dropped or performed (Section 8.1) from the RTL's
-  handshake and synchronizer depths, read and not simulated.
+* Run `test=reset_windows` sweeps ring writes across both edges of
+  `core_rst_n`; reads around the edges are covered only by run
+  `test=resets`. In the release run at 150 MHz, writes whose last byte
+  came 133 ns or more before the assertion were performed and those from
+  93 ns before it dropped (one, 106 ns before it in the core phase, both
+  performed and counted as dropped, as Section 7.3 allows), and writes up
+  to 27 ns after the release were dropped and those from 51 ns after it
+  performed, all inside the interface's windows of five ring cycles before
+  the assertion and three after the release.
 * The slot input buffers and the SRAM output buffers of
   `flow/scripts/pre_grt_cluster.tcl` share seven lines of placement code
   (the duplicates tool), left as they are. The new clock gates repeat the
@@ -280,9 +268,12 @@ every chain, the four-state reset check, the two-cluster column with the
 north core reset (`make check-pair-reset`, review row R6), flat clock
 insertion and skew, utilization and the outline, the spare cell listing of
 each level (`make spares-LEVEL`), the asynchronous reset path search into
-the SRAMs' port B (`make check-reset-macros`), each against its bad inputs. The cluster's
-flow includes its routed ECO (`make eco-cluster`), which reads the sign-off
-command's parasitics of the final layout.
+the SRAMs' port B (`make check-reset-macros`), the formal proof behind the
+read word's multicycle paths (`make prove-read-select`), each against its
+bad inputs, the testbench's among them (`make check-negative-bench`). The
+cluster's flow includes its routed ECO (`make eco-cluster`), which reads
+the sign-off command's parasitics of the final layout and builds the clock
+branches of the far spare flops in its first round.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of each level in each grade (the slot first in each grade,
@@ -300,8 +291,9 @@ read `APLITE_GRADE`.
 `make pictures` draws the routed levels.
 
 The project needs the installed sign-off command `signoff`, the
-OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
-`tools/README.rst` lists with their versions and steps.
+OpenROAD-flow-scripts flow with the IHP SG13G2 kit, the formal prover `sby`
+with the Yices solver, and the design tools that `tools/README.rst` lists
+with their versions and steps.
 
 ## Contents
 
@@ -315,6 +307,7 @@ OpenROAD-flow-scripts flow with the IHP SG13G2 kit, and the design tools that
 | `constraints/` | SDC of every level, speed grades 150 and 166 MHz, modes `func`, `shift` and `capture` |
 | `flow/` | layout settings and scripts of every level |
 | `scripts/` | the project's own checks |
+| `formal/` | property module of the read word proof (`make prove-read-select`) |
 | `signoff/` | sign-off configurations of each grade (a shared file and one per grade), locked limits, open items |
 | `designs/` | design descriptions for sign-off; the 166 MHz ones written by `scripts/grade_designs.py` |
 | `tools/` | synthesis script, make include, hooks and notes on the design tools |
