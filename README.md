@@ -65,7 +65,8 @@ run unless its row names another run.
 
 A CI trial (`.ci/run` on a clean clone of `81b1da3`, empty home) passed in
 40.5 minutes beside the release run, over the 30 minutes aimed at. Later
-commits change documents, run records and the tools notes only.
+commits change documents, run records, the tools notes and the header of
+the sign-off excerpts only.
 
 | Target (specification) | Limit | Measured, 150 MHz | Measured, 166 MHz | Run |
 |---|---|---|---|---|
