@@ -631,7 +631,8 @@ on clock branches of their own (``clkbuf_branch_gNN_K`` buffers and
 each port strip runs about 1 mm up its center channel with one buffer near
 each end. At the slow corner the port strips' flops see the clock 0.65 ns
 after the mean arrival at the functional registers, and flops on branch
-nets of the tree up to 1.7 ns before it, so a fix that uses a spare flop
+nets of the tree up to 1.68 ns before it (one timing run of the release
+layout of release 1.7), so a fix that uses a spare flop
 times its paths like any other (the change stage reports slack at the
 touched nets). Spare instances are named
 ``spare_gNN_ROLE`` and appear in the hand-off netlist, LEF and GDS like any

@@ -113,10 +113,16 @@ the sign-off excerpts only.
 * The spare flops of the top are not balanced with the tree. At the slow
   corner the port strips' flops, on branches of their own, see the clock
   0.65 ns after the mean arrival at the functional registers, and flops on
-  branch nets of the tree up to 1.7 ns before it (trial layout of
-  `1f6ffba`, the release layout's equal up to the routed ECO); the flat
-  clock figures leave them out. A change that uses one must time its paths
-  (the change stage reports slack at the touched nets at both grades).
+  branch nets of the tree up to 1.68 ns before it (one timing run of the
+  release layout on the sign-off command's slow extraction, which no
+  project check repeats); the flat clock figures leave them out. A change
+  that uses one must time its paths (the change stage reports slack at the
+  touched nets at both grades).
+* The cluster meets the 166 MHz grade's setup goal of +0.10 ns at 6.0 ns
+  with +0.112 ns. Its worst path is the cascade input `casc_in_data[38]`
+  into `u_cascade.north_data[38]`, a millimetre from the north pin behind
+  the 3.3 ns input delay, whose wire the routed ECO can only size round.
+  The test top's flat run reads +0.133 ns at 166 MHz.
 * The trial change lists name cells of the layout they were picked on. The
   slot's fits the release layout; the cluster's names cells of release 1.5
   and runs at commit `a98c341` only, so the cluster's change stage is not
@@ -193,7 +199,7 @@ the sign-off excerpts only.
   not from the chip's bumps, so the figures are low bounds. The slots' power
   in the cluster's figure is taken from the slot's own sign-off run.
 * `NUM_SLOTS` stays 4 (plan, Section 11.1): the cluster has 4 x 22,374 +
-  15,974 = 105,470 cells at synthesis (at the 166 MHz constraints) against
+  15,753 = 105,249 cells at synthesis (at the 166 MHz constraints) against
   the estimate of about 128,000. A fifth slot would need a fifth address generator, and its
   sample load would fall in slot 0's bank on every sample load of the FIR.
   The design is neither padded nor cut.
