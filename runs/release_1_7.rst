@@ -188,4 +188,6 @@ branches are timed only by sign-off's ``clocks`` and ``electrical``.
 ``.ci/run`` on a clean clone of ``81b1da3`` with an empty home passed in
 40.5 minutes, with the release run going beside it for the whole time.
 Each routed ECO round of T5, whose layout the release run and the trial
-repeat, took one detailed route call.
+repeat, took one detailed route call. A second trial, of ``647dce9`` (the
+release with later documents and the sign-off excerpts' header), passed in
+31 minutes with the machine to itself.

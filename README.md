@@ -64,9 +64,10 @@ at both corners of both grades. Every figure below comes from the release
 run unless its row names another run.
 
 A CI trial (`.ci/run` on a clean clone of `81b1da3`, empty home) passed in
-40.5 minutes beside the release run, over the 30 minutes aimed at. Later
-commits change documents, run records, the tools notes and the header of
-the sign-off excerpts only.
+40.5 minutes beside the release run, and a trial of `647dce9` (the
+release with the documents and the sign-off excerpts' header of the later
+commits) passed in 31 minutes alone, just over the 30 minutes aimed at.
+Later commits change documents only.
 
 | Target (specification) | Limit | Measured, 150 MHz | Measured, 166 MHz | Run |
 |---|---|---|---|---|
